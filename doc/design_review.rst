@@ -1,0 +1,209 @@
+Luganville-EQ design review
+===========================
+
+The plan of the cluster was worked through case by case before design work began, and every row
+below is a fault that was shown with a concrete failing case. The specification carries each fix.
+Rows R1 to R17 come from the first reading of the plan and rows S1 to S5 from a second one.
+
+The last two columns name what covers each row in this repository and whether it has run. The
+testbench runs are those of the top-level testbench (``tb/eq_cluster_tb.sv``), and the model checks
+are in ``model/test_model.py``. For now timing means placement timing of each level. Flat timing
+across both levels is planned and has not been run, and rows that depend on it say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 25 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - serious
+     - The 300 ps seam skew split as 150 ps of hold on each overlap port. Hold padding for 150 ps
+       at FF takes about twice as long at SS and overruns the setup room on both sides.
+     - The 300 ps is setup allowance only. The lane clocks against the overlap data, and the seam
+       tolerates 100 ps of the other sign as -50 ps minimum delays on ``overlap_in`` and
+       ``overlap_out`` (Luganville-EQ integration notes, The seam between clusters).
+     - Constraints with the -50 ps minimums, placement timing of ``eq_cluster``, and flat timing
+       of both overlap paths at SS and FF in both modes, which is not yet run.
+     - planned
+   * - R2
+     - serious
+     - A synchronous reset cannot reach registers behind a closed clock gate, so configuration
+       and update-engine state and the SRAM enables stay unknown after reset.
+     - Every clock gate's enable is ORed with its domain's reset.
+     - Four-state reset run (no control output or SRAM enable unknown after reset), reset_sweep
+       from a random start.
+     - planned
+   * - R3
+     - serious
+     - After reset the coefficient SRAM holds random words, so adaptation starts from unknown taps
+       and the loop never settles.
+     - The taps reset to the defaults, the controller writes the same defaults into every
+       coefficient SRAM after ``rst_n``, adaptation stays off until software enables it, and the
+       AXI port waits for the initialization.
+     - reset_sweep from a random start with no AXI write (``eq_out`` against the model from
+       pipeline fill on), four-state reset run.
+     - planned
+   * - R4
+     - serious
+     - A coefficient driven past the top of its range wraps to the negative end, the output
+       inverts and the loop oscillates.
+     - Apply saturates the 32-bit coefficient, and the tap is rounded and saturated from it.
+     - full_scale against the model, model checks of both saturations.
+     - planned
+   * - R5
+     - serious
+     - A coefficient access is outstanding when one domain alone is reset. After ``rst_n`` the
+       answer never comes, and after a short ``axi_rst_n`` a new read receives the old data.
+     - An outstanding coefficient access ends with SLVERR at a core reset. Requests carry a tag,
+       so a late answer is dropped, and the minimum reset lengths cover the round trip.
+     - core_reset, axi_reset, and reset_sweep (each reset in every cycle of a transfer, then an
+       access in the first cycle after release).
+     - planned
+   * - R6
+     - serious
+     - Strobes of one ``clk`` cycle between the clocks with no phase reference. An answer is
+       missed by ``axi_clk`` for half of the pipeline depths, and a request held for one
+       ``axi_clk`` cycle is taken twice.
+     - The core samples a toggle register of the AXI domain to learn the phase. Answers are held
+       until taken, and the core takes a request exactly once.
+     - phases (reads and writes back to back, so answers arrive at both ``clk`` parities),
+       reset_sweep.
+     - planned
+   * - R7
+     - moderate
+     - An AXI coefficient write during the gradient read-modify-write returns OKAY and is then
+       overwritten with the stale word, because the SRAM has no write mask.
+     - Coefficient writes are accepted only while adaptation is off (made stricter by S3) and
+       otherwise end with SLVERR. Every partial write is a read-modify-write.
+     - phases (a write in each update phase, response and stored value checked).
+     - planned
+   * - R8
+     - moderate
+     - A 7-bit stride field accepts 0 and 65 to 127, and S = 127 needs about 18,600 cycles per
+       block.
+     - ``STRIDE`` holds S - 1 in six bits, so S runs from 1 to 64 and every code is legal.
+     - stride64 (``update_cycles`` at S = 64), model check of the interval at ``NUM_CROSS`` = 6.
+     - planned
+   * - R9
+     - moderate
+     - With a plain two-flop synchronizer, AXI valid and ready stay high for up to three
+       ``axi_clk`` cycles after ``axi_rst_n`` falls, and a transfer can still be accepted.
+     - Synchronizers of asynchronous-reset flops, off the chains. The AXI valid and ready outputs
+       are forced low by the synchronizer output at once.
+     - axi_reset (``axi_rst_n`` asserted in mid-handshake, outputs checked before the next edge),
+       reset_sweep.
+     - planned
+   * - R10
+     - moderate
+     - A coefficient read through the gradient adder returns the sum of eight copies and
+       overflows the adder.
+     - A read takes the lane of the slice that ``READ_SLICE`` names, around the adder.
+     - phases (readback from each slice, checked against the single copy).
+     - planned
+   * - R11
+     - moderate
+     - Cross weights stepped with the unshifted product move 32 to 64 times faster than their
+       forward scale, so no single MU suits both kinds of coefficient.
+     - The cross feature enters the gradient lanes with the forward path's right shift.
+     - Model checks and adapt (convergence from a perturbed start with cross terms active).
+     - planned
+   * - R12
+     - moderate
+     - ``axi_clk`` leaves a divider flop and trails ``clk`` by at least its clock-to-output, 35 to
+       45 ps at FF, far more than the 8 ps hold uncertainty.
+     - The chip keeps ``axi_clk`` within 40 ps of its aligned ``clk`` edge, and the constraints add
+       40 ps of uncertainty between the clocks.
+     - Constraints, hold of the crossing paths at FF after the clock tree, and flat timing, which
+       is not yet run.
+     - planned
+   * - R13
+     - minor
+     - In funnel and apply the coefficient SRAM would need three accesses in one cycle once the
+       steps return.
+     - Funnel reads and apply writes alternate on a two-cycle beat, and the slice holds the
+       coefficients in flight.
+     - workload and stride64 (``update_cycles``, coefficients after each block against the model).
+     - planned
+   * - R14
+     - minor
+     - Two figures for the update interval that follow no single formula.
+     - One formula, T = 128 S + 128 (12 + ``NUM_CROSS``) + F, with its worst case
+       (Luganville-EQ specification, Update interval).
+     - workload and stride64 (``update_cycles`` against the formula), model check.
+     - planned
+   * - R15
+     - minor
+     - The sign of the error was open, and with e = d - y the subtracted step drives the taps the
+       wrong way.
+     - e = y - d, with y the saturated output and d the nearest PAM4 level.
+     - Model checks and adapt.
+     - planned
+   * - R16
+     - minor
+     - The gradient stations differed between the bus table and the list of hazards.
+     - The bus plan lists the station at the adder (Luganville-EQ specification, Bus plan).
+     - Bus plan against the routed database, which is not yet routed.
+     - planned
+   * - R17
+     - minor
+     - The lane's wrap-around overlap, from its last cluster to its first, arrives one word off.
+     - The lane adds one register on the wrap (Luganville-EQ integration notes, Wrap-around of
+       the overlap).
+     - Integration notes, and workload with ``overlap_out`` fed back to ``overlap_in`` through
+       one register.
+     - notes written, run planned
+   * - S1
+     - serious
+     - Cross products taken on x[k] miss the main tap by one symbol. With channels 0 and 1
+       nonzero only at step 3, the symbol leaves through slice 4 but its product enters slice 3,
+       so the weights cannot cancel its beat term. A model written the same way agrees with the
+       RTL.
+     - Every cross product uses the middle-tap samples x[k-1], in the forward path, the gradient
+       features and the model (Luganville-EQ specification, Function).
+     - Model check of that directed case, workload against the model's vectors, adapt.
+     - planned
+   * - S2
+     - serious
+     - An asynchronous reset edge reaches synchronous logic and the live AXI handshake directly.
+       With ``rst_n`` falling just before an ``axi_clk`` edge, ARREADY and the slave's accept
+       term can disagree and the read is never answered. Control flops can leave reset in
+       different cycles, and a clock gate can glitch.
+     - Each synchronizer's output passes two ordinary flops in every domain that uses it, and only
+       those drive synchronous resets, clock-gate enables and ready terms. Only the AXI valid and
+       ready outputs are forced straight from the synchronizer (Luganville-EQ specification,
+       Clocking and resets).
+     - reset_sweep (``rst_n`` in each cycle of an AXI read, which must complete or end with
+       SLVERR), core_reset, constraints on the reset paths.
+     - planned
+   * - S3
+     - moderate
+     - Software clears ADAPT_EN during the funnel phase and writes a coefficient. The write is
+       accepted and then lost to the running block's apply, or has a stale step applied to it.
+     - A running block finishes. A coefficient write ends with OKAY only with ADAPT_EN at 0 and the
+       controller idle (``STATUS.IDLE`` = 1), and otherwise with SLVERR and no change
+       (Luganville-EQ interface, Coefficient access).
+     - phases (ADAPT_EN cleared in each phase, a write before IDLE refused and one after it
+       kept).
+     - planned
+   * - S4
+     - serious
+     - ``axi_rst_n`` alone during a read. The core holds its answer through the reset, the first
+       read after release reuses the same tag, and it returns the old data with OKAY.
+     - The AXI reset is registered into the core, which drops every held answer and ignores
+       answers to requests from before the reset (Luganville-EQ interface, Resets).
+     - axi_reset (a read outstanding at the reset, then a read of another coefficient in the
+       first cycle after release returns its own value), reset_sweep.
+     - planned
+   * - S5
+     - moderate
+     - ``rst_n`` alone leaves ADAPT_EN at 1 in the AXI domain. Adaptation restarts by itself after
+       the coefficient initialization, and software's coefficient writes are refused.
+     - ``CTRL`` is also reset by ``rst_n`` alone (Luganville-EQ interface, Registers).
+     - core_reset (ADAPT_EN set, then ``rst_n`` alone: ``CTRL`` reads 0, no block starts, and a
+       coefficient write after the initialization ends with OKAY).
+     - planned

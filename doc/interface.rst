@@ -1,0 +1,199 @@
+Luganville-EQ interface
+=======================
+
+This page gives what can be seen at the ports and registers of ``eq_cluster`` and of its partition
+``eq_slice``. The arithmetic of the equalizer and the update is in the specification (the plan,
+section Function); this page repeats only what a port or register shows. A testbench can be
+written from the two pages alone.
+
+Conventions
+-----------
+
+All buses are packed time step major, channel minor. Samples, taps, errors and coefficients are
+two's complement. ``clk`` is the core clock (1.0 ns) and ``axi_clk`` runs at half its rate,
+each rising edge aligned with every second rising edge of ``clk``. A "cycle" without a clock
+name is a ``clk`` cycle.
+
+Ports of eq_cluster
+-------------------
+
+=================== ===== ====== ========= ==============================================================
+Port                Width Dir    Clock     Meaning
+=================== ===== ====== ========= ==============================================================
+``clk``             1     in               core clock
+``rst_n``           1     in     async     core reset, active low
+``axi_clk``         1     in               configuration clock, ``clk`` divided by two
+``axi_rst_n``       1     in     async     configuration reset, active low
+``sample_in``       192   in     clk       ``sample_in[24k+6c +: 6]`` is channel c of time step k
+``overlap_in``      48    in     clk       previous cluster's steps 6 and 7, one cycle behind ``sample_in``
+``eq_out``          256   out    clk       ``eq_out[32k+8c +: 8]`` is the equalized sample y of channel c, step k
+``overlap_out``     48    out    clk       steps 6 and 7 of ``sample_in``, registered once
+``s_axi_aw*``             in/out axi_clk   ``awvalid``, ``awready``, ``awaddr[11:0]``
+``s_axi_w*``              in/out axi_clk   ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
+``s_axi_b*``              in/out axi_clk   ``bvalid``, ``bready``, ``bresp[1:0]``
+``s_axi_ar*``             in/out axi_clk   ``arvalid``, ``arready``, ``araddr[11:0]``
+``s_axi_r*``              in/out axi_clk   ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+``scan_en``         1     in               scan shift enable, 0 in functional mode
+``scan_in``         5     in               chains 0 to 3 on ``clk``, chain 4 on ``axi_clk``
+``scan_out``        5     out              as ``scan_in``
+=================== ===== ====== ========= ==============================================================
+
+``overlap_in[24s+6c +: 6]`` for s = 0, 1 is channel c of the previous cluster's step 6 + s, and
+``overlap_out`` is packed the same way. The AXI ports carry the full names ``s_axi_awvalid`` and
+so on. The protection signals of AXI4-Lite are left out because the slave does not use them.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+* ``eq_out`` word n carries the outputs for the sample word that was on ``sample_in`` in cycle
+  n - 8, so the latency is 8 cycles (limit 13).
+* ``overlap_out`` in cycle n carries steps 6 and 7 of the word on ``sample_in`` in cycle n - 1.
+* ``overlap_in`` in cycle n belongs with the word on ``sample_in`` in cycle n - 1. A single
+  cluster closes its own lane when ``overlap_out`` is fed back to ``overlap_in`` through one more
+  register, which is what the lane does on its wrap-around.
+
+Ports of eq_slice
+-----------------
+
+Every input and output of the slice is a register inside the slice.
+
+=============== ===== === ==============================================================================
+Port            Width Dir Meaning
+=============== ===== === ==============================================================================
+``clk``         1     in  core clock
+``rst_n``       1     in  synchronous reset, active low, already synchronized and registered by the top
+``window_in``   72    in  ``window_in[24t+6c +: 6]`` is x_c[k-t], t = 0, 1, 2
+``slice_out``   32    out ``slice_out[8c +: 8]`` is y_c
+``grad_out``    32    out partial gradient (sign extended) or a coefficient, qualified by ``grad_valid``
+``grad_valid``  1     out ``grad_out`` holds a result
+``bcast_in``    32    in  a step or a coefficient, qualified by the operation in ``ctl_in``
+``ctl_in``      18    in  command word, below
+``scan_en``     1     in  scan shift enable
+``scan_in``     4     in  four chains
+``scan_out``    4     out four chains
+=============== ===== === ==============================================================================
+
+The command word ``ctl_in`` holds two independent fields, so that a capture and a coefficient
+operation can arrive in one cycle.
+
+============== ============ ==========================================================================
+Bits           Field        Meaning
+============== ============ ==========================================================================
+``[6:0]``      snap_addr    snapshot address for a capture
+``[7]``        capture      write the snapshot of this window and its errors at snap_addr
+``[14:8]``     coef_index   coefficient index c for the operation below
+``[17:15]``    coef_op      0 none, 1 gradient, 2 funnel, 3 apply, 4 write, 5 read, 6 init
+============== ============ ==========================================================================
+
+Operations:
+
+gradient
+  Starts the gradient phase. The slice reads its 128 snapshots once per feature and writes each
+  partial gradient beside its coefficient. It takes exactly ``GRADIENT_CYCLES`` =
+  128 x (12 + ``NUM_CROSS``) + 16 cycles, after which the coefficient SRAM is free again. No other
+  coefficient operation may arrive during that time.
+funnel
+  Reads word c, returns its partial gradient on ``grad_out`` with ``grad_valid``, and holds the
+  coefficient until its step returns. Funnel operations arrive on every second cycle.
+apply
+  ``bcast_in`` holds the step for the oldest coefficient in flight. The slice writes
+  sat32(C - step) with a zero gradient and refreshes that tap. Apply operations arrive in the cycles
+  between funnel operations, in the order of the funnels.
+write
+  ``bcast_in`` holds a new coefficient for c. The slice writes it with a zero gradient and
+  refreshes the tap.
+read
+  Returns coefficient c on ``grad_out`` with ``grad_valid``.
+init
+  Writes the default coefficient of c with a zero gradient and sets its tap to the default.
+
+``grad_valid`` rises a fixed number of cycles after the funnel or read operation arrived, the same
+for both, and the top relies on that number.
+
+Registers
+---------
+
+The slave decodes ``awaddr[11:0]`` and ``araddr[11:0]``. An address whose two low bits are not
+zero, an address that is not listed, a write to a read-only register, or a write whose ``wstrb``
+is not ``4'b1111`` ends with SLVERR and changes nothing. A read of an unlisted address returns
+zero data with SLVERR. Unused bits read as zero and ignore writes.
+
+=========== ============== ====== ======== ===========================================================
+Offset      Name           Access Reset    Fields
+=========== ============== ====== ======== ===========================================================
+``0x000``   ``CTRL``       RW     0        ``[0]`` ADAPT_EN: run update blocks back to back
+``0x004``   ``STATUS``     RO     1        ``[0]`` IDLE: the update controller runs no block
+``0x008``   ``STRIDE``     RW     0        ``[5:0]`` S - 1, capture stride S from 1 to 64
+``0x00C``   ``MU``         RW     8        ``[3:0]`` step shift: step = sat32(G << MU)
+``0x010``   ``READ_SLICE`` RW     0        ``[2:0]`` slice whose coefficients ``COEF`` reads return
+``0x014``   ``BLOCKS``     RO     0        ``[15:0]`` update blocks completed since ``rst_n``, wrapping
+``0x400``   ``COEF[c]``    RW     default  coefficient c at ``0x400 + 4c``, c = 0 to 4 x (12 + ``NUM_CROSS``) - 1
+=========== ============== ====== ======== ===========================================================
+
+``CTRL``, ``STRIDE``, ``MU`` and ``READ_SLICE`` live in the ``axi_clk`` domain. ``STATUS`` and
+``BLOCKS`` are read from the core. ``CTRL`` is reset by ``axi_rst_n`` and also by ``rst_n`` alone,
+so a core reset always leaves adaptation disabled. The other writable registers are reset by
+``axi_rst_n`` only.
+
+Coefficient access
+~~~~~~~~~~~~~~~~~~
+
+A read of ``COEF[c]`` returns coefficient c of the slice that ``READ_SLICE`` names, as it is in
+that slice's coefficient SRAM when the read reaches the slice. A write of ``COEF[c]`` writes the
+value to coefficient c of all eight slices and sets the taps that follow from it. The write
+ends with OKAY only when ``CTRL.ADAPT_EN`` is 0 and the update controller is idle
+(``STATUS.IDLE`` = 1) at the time the write reaches the core. Otherwise it ends with SLVERR and
+changes nothing. Clearing ADAPT_EN lets a running block finish, so software waits for IDLE before
+it writes coefficients.
+
+A coefficient access is carried out between update phases that do not hold the coefficient SRAM:
+while the controller is idle or capturing, it completes within 40 cycles. One that arrives during
+the gradient, funnel or apply phase waits until that phase has ended, at most
+``GRADIENT_CYCLES`` + 200 cycles. A read that waited returns the coefficient after the update.
+
+Ordering
+~~~~~~~~
+
+* The slave carries out one transaction at a time. When a read address and a write (address and
+  data) are both waiting at the same ``axi_clk`` edge, the read goes first. Two accesses to the
+  same coefficient therefore complete in the order in which they were accepted, and a read
+  accepted together with a write of the same address returns the old value.
+* A coefficient write and an update never meet on one coefficient, because the write is refused
+  unless the controller is idle with adaptation disabled.
+* ``BLOCKS`` and ``STATUS`` are read from the core without waiting. A read in the cycle in which a
+  block ends may return either the old or the new value.
+* Writes to ``STRIDE`` and ``MU`` take effect at the start of the next block and never within one.
+
+Resets
+------
+
+=============== ============== =================================================================================
+Reset           Minimum length What happens
+=============== ============== =================================================================================
+``rst_n``       16 clk cycles  All core control state, the slices' control state and the taps are reset.
+                               The taps take their defaults at once, and after release the update controller
+                               writes the default coefficient into every word of every slice's coefficient
+                               SRAM, which takes 4 x (12 + ``NUM_CROSS``) + 16 cycles. The datapath pipeline is
+                               not reset, so ``eq_out`` is defined 8 cycles after the first defined input.
+``axi_rst_n``   8 axi_clk      The configuration registers take their reset values and the slave forgets any
+                cycles         transaction. AXI valid and ready outputs fall with the reset, without waiting for
+                               a clock edge.
+=============== ============== =================================================================================
+
+The port accepts no transfer while ``axi_rst_n`` is low, while the core is in reset (seen in the
+AXI domain within two ``axi_clk`` cycles of ``rst_n`` falling), or while the coefficient
+initialization runs. While ``rst_n`` alone is low:
+
+* a coefficient access that is outstanding ends with SLVERR (read data zero), and an answer to it
+  that comes later is dropped;
+* ``CTRL.ADAPT_EN`` is cleared;
+* non-coefficient registers keep their values, and their reads and writes wait until the port
+  accepts again.
+
+While ``axi_rst_n`` alone is low, the core drops every answer that it holds for the AXI domain and
+ignores answers to requests made before the reset. The update controller finishes a running block
+and then stays idle, because ADAPT_EN is now 0. The datapath runs on.
+
+Each reset may be asserted at any time, in any cycle of a transfer, alone or with the other.
+After release, the first access may be presented in the first cycle. It is accepted once the port
+is ready, and completes normally.
