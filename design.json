@@ -1,0 +1,89 @@
+{
+  "top": "eq_cluster",
+  "files": [
+    "rtl/eq_pkg.sv",
+    "rtl/eq_clock_gate.sv",
+    "rtl/eq_sram_128x64.sv",
+    "rtl/eq_slice_cross.sv",
+    "rtl/eq_slice_datapath.sv",
+    "rtl/eq_slice_gradient_lane.sv",
+    "rtl/eq_slice_gradient.sv",
+    "rtl/eq_slice_taps.sv",
+    "rtl/eq_slice_update.sv",
+    "rtl/eq_slice.sv",
+    "rtl/eq_reset_sync.sv",
+    "rtl/eq_cluster_resets.sv",
+    "rtl/eq_cluster_station.sv",
+    "rtl/eq_cluster_samples.sv",
+    "rtl/eq_cluster_outputs.sv",
+    "rtl/eq_cluster_funnel.sv",
+    "rtl/eq_update_ctrl.sv",
+    "rtl/eq_axi_crossing.sv",
+    "rtl/eq_axi_slave.sv",
+    "rtl/eq_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "eq_cluster_tb",
+    "files": [
+      "tb/eq_tb_pkg.sv",
+      "tb/eq_stream.sv",
+      "tb/eq_axi_master.sv",
+      "tb/eq_axi_monitor.sv",
+      "tb/eq_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/eq_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "eq_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/eq_cluster/config.mk",
+    "sdc": [
+      "constraints/eq_cluster.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
