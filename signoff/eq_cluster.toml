@@ -25,7 +25,7 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "eq_slice"
 lef = "build/eq_slice/abstract/eq_slice.lef"
 gds = "build/eq_slice/final/eq_slice.gds"
-lib = { slow = "build/eq_slice/abstract/eq_slice_SS.lib", typical = "build/eq_slice/abstract/eq_slice_TT.lib", fast = "build/eq_slice/abstract/eq_slice_FF.lib" }
+lib = { slow = "build/eq_slice/abstract/eq_slice_slow.lib", typical = "build/eq_slice/abstract/eq_slice_typ.lib", fast = "build/eq_slice/abstract/eq_slice_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
