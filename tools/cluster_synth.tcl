@@ -1,4 +1,4 @@
-# eq_cluster synthesis with the slices as hard macros, run by tools/cluster.mk
+# eq_cluster synthesis with the slices as hard macros (make DESIGN=eq_cluster synth)
 
 set_thread_count $::env(NUM_CORES)
 
