@@ -19,6 +19,8 @@ SHELL := /bin/bash
 
 RTL_eq_slice := rtl/eq_pkg.sv rtl/eq_clock_gate.sv rtl/eq_sram_128x64.sv \
   $(sort $(wildcard rtl/eq_slice*.sv))
+RTL_eq_cluster := rtl/eq_pkg.sv rtl/eq_slice.sv \
+  $(filter-out rtl/eq_pkg.sv rtl/eq_slice% rtl/eq_sram%,$(sort $(wildcard rtl/*.sv)))
 
 RTL_FILES = $(RTL_$(DESIGN))
 SDC_FUNC := $(ROOT)/constraints/$(DESIGN).func.sdc
@@ -52,11 +54,23 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 .PHONY: synth
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl
+ifeq ($(DESIGN),eq_cluster)
+# The top takes the slices as macros, with the slice's timing view once it exists and as black
+# boxes until then. The stock flow's variables name the libraries, and the netlist lands as the
+# flow's synthesis result.
+SLICE_VIEW := $(wildcard $(ROOT)/build/eq_slice/abstract/eq_slice_slow.lib)
+
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(TOP_SYNTH_SCRIPT) $(DESIGN_DIR)/config.mk $(SLICE_VIEW)
+	mkdir -p $(SYNTH_DIR) $(foreach kind,results reports logs,$(BUILD)/$(kind)/asap7/$(DESIGN)/base)
+	$(SYNTHESIZE_IN_FLOW) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cp $(RESULTS)/1_2_yosys.v $@
+else
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT)
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(SDC_FUNC) \
 	LIB_FILES="$(SYNTH_LIBS)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_DIR=$(SYNTH_DIR) \
 	NUM_CORES=$(NUM_CORES) $(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+endif
 
 # Layout, by the stock flow with the design's hooks
 
@@ -87,7 +101,14 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_HOOKS)
 	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-1_synth do-floorplan
 
+ifeq ($(DESIGN),eq_cluster)
+place: $(RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(DESIGN_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_9_report_place
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) $(FLOW_ARGS) run OPENROAD_EXE=$$(command -v openroad) \
+	  RUN_SCRIPT=$(DESIGN_DIR)/picture.tcl RUN_LOG_NAME_STEM=3_9_picture
+else
 place: $(BUILD)/place/report.txt
+endif
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -95,9 +116,18 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(PLACE_HOOKS)
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# CI checks of the global placement, one session for each mode
+# CI checks of the global placement, one session for each mode, and its DEF and netlists for
+# the early sign-off, the equivalence check and the floorplan rules
 
-check-place: $(RESULTS)/3_3_place_gp.odb
+CI_DIR := $(BUILD)/ci
+CI_DEF := $(CI_DIR)/3_3_place_gp.def
+
+$(CI_DEF) $(CI_DIR)/3_3_place_gp.v $(CI_DIR)/3_3_place_gp.equiv.v &: $(RESULTS)/3_3_place_gp.odb \
+    $(COMMON_DIR)/export.tcl
+	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/export.tcl RUN_LOG_NAME_STEM=export \
+	  EXPORT_DB=$< EXPORT_DIR=$(CI_DIR)
+
+check-place: $(RESULTS)/3_3_place_gp.odb $(CI_DEF)
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/check.tcl RUN_LOG_NAME_STEM=check_func \
 	  CHECK_DB=$< CHECK_MODE=func CHECK_SDC=$(SDC_FUNC)
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/check.tcl RUN_LOG_NAME_STEM=check_shift \
@@ -135,3 +165,42 @@ $(ABSTRACT_DIR)/$(DESIGN)_%.lib: $(RESULTS)/3_place.odb $(COMMON_DIR)/abstract.t
 	  ABSTRACT_CORNER=$* ABSTRACT_DIR=$(ABSTRACT_DIR)
 
 $(ABSTRACT_DIR)/$(DESIGN).lef: $(ABSTRACT_DIR)/$(DESIGN)_typ.lib
+
+# Equivalence of the placed netlist with the RTL
+
+include $(TOOLS_DIR)/equiv.mk
+
+# Floorplan and scan rules of the specification on the placed DEF and the flow's settings
+
+RULES_DEF ?= $(CI_DEF)
+
+.PHONY: check-floorplan check-floorplan-selftest ci
+
+check-floorplan: $(RULES_DEF) $(COMMON_DIR)/floorplan_rules.tcl
+	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/floorplan_rules.tcl \
+	  RUN_LOG_NAME_STEM=floorplan_rules RULES_DEF=$(RULES_DEF)
+
+# The rules must fail on a slice with a wrong top routing layer in its settings, an SRAM that is
+# not mirrored, the clock pin on the north edge and two scan chains run into one, and name each
+# of these, having run to the end.
+SELFTEST_DIR := $(BUILD)/selftest
+
+check-floorplan-selftest: $(CI_DEF) tests/cases/eq_slice.floorplan_bad.mk scripts/floorplan_bad_def.py \
+    $(COMMON_DIR)/floorplan_rules.tcl
+	test $(DESIGN) = eq_slice || (echo "selftest: the bad floorplan is a slice's"; exit 1)
+	mkdir -p $(SELFTEST_DIR)
+	python3 scripts/floorplan_bad_def.py $< $(SELFTEST_DIR)/bad.def
+	if $(LAYOUT_FLOW) DESIGN_CONFIG=$(ROOT)/tests/cases/eq_slice.floorplan_bad.mk WORK_HOME=$(SELFTEST_DIR) \
+	    run RUN_SCRIPT=$(COMMON_DIR)/floorplan_rules.tcl RUN_LOG_NAME_STEM=floorplan_rules \
+	    RULES_DEF=$(SELFTEST_DIR)/bad.def > $(SELFTEST_DIR)/rules.log 2>&1; then \
+	  echo "selftest: the floorplan rules passed a bad slice"; exit 1; fi
+	grep -E '^(PASS|FAIL|     |floorplan rules)' $(SELFTEST_DIR)/rules.log
+	grep -q '^floorplan rules of eq_slice: ' $(SELFTEST_DIR)/rules.log
+	grep -q '^FAIL routing layers' $(SELFTEST_DIR)/rules.log
+	grep -q '^FAIL SRAM orientation' $(SELFTEST_DIR)/rules.log
+	grep -q '^FAIL pins by edge' $(SELFTEST_DIR)/rules.log
+	grep -q '^FAIL scan chains' $(SELFTEST_DIR)/rules.log
+	@echo "selftest: the floorplan rules failed the bad slice as expected"
+
+ci:
+	bash scripts/ci.sh

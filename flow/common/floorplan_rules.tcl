@@ -1,0 +1,570 @@
+# Floorplan and scan rules of the specification, held against a placed DEF and the flow's settings
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(RULES_DEF)
+
+set design $::env(DESIGN_NAME)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# Targets by design. A port belongs to the first edge with a pattern that matches it. The
+# cluster's outline ratio holds for every slice height between 150 and 175 um.
+set targets [dict create \
+  eq_slice [dict create \
+    utilization 0.52 \
+    utilization_tolerance 0.02 \
+    top_layer M5 \
+    edges {south {window_in* clk rst_n} north *} \
+    chains {clk {0 1 2 3}} \
+    unchained {} \
+    sram_orientation MY \
+    keep_out 2.0] \
+  eq_cluster [dict create \
+    top_layer M7 \
+    edges {south {sample_in* clk rst_n} west {overlap_in* s_axi_* axi_clk axi_rst_n} \
+      east {overlap_out*} north *} \
+    chains {clk {0 1 2 3} axi_clk {4}} \
+    unchained {u_resets.*_sync.*} \
+    slices 8 \
+    channel 12.0 \
+    aspect {2.3 2.6}]]
+if {![dict exists $targets $design]} {
+  puts "FAIL setup: no floorplan targets for $design"
+  exit 1
+}
+set target [dict get $targets $design]
+
+set passed 0
+set failed 0
+proc judge {rule faults summary} {
+  global passed failed
+  if {[llength $faults]} {
+    incr failed
+    puts "FAIL $rule: $summary"
+    foreach fault [lrange $faults 0 19] {
+      puts "     $fault"
+    }
+    if {[llength $faults] > 20} {
+      puts "     and [expr {[llength $faults] - 20}] more"
+    }
+  } else {
+    incr passed
+    puts "PASS $rule: $summary"
+  }
+}
+
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+proc master_area {master} {
+  expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+
+proc physical_only {master} {
+  set type [$master getType]
+  expr {$type in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match "ENDCAP*" $type]}
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc overlaps {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] \
+    && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+
+proc box_list {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set srams {}
+set slices {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match "fakeram*" [$master getName]]} {
+    lappend srams $inst
+  } elseif {[$master getName] eq "eq_slice"} {
+    lappend slices $inst
+  }
+}
+
+# Starting utilization, as the outline takes it: cells, with their scan flops, and macros over
+# the core. Taps and fill come later and are left out.
+if {[dict exists $target utilization]} {
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [master_area $master]}]
+    } elseif {![physical_only $master]} {
+      set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+  }
+  set utilization [expr {($cell_area + $macro_area) / $core_area}]
+  set goal [dict get $target utilization]
+  set tolerance [dict get $target utilization_tolerance]
+  set faults {}
+  if {abs($utilization - $goal) > $tolerance} {
+    lappend faults [format "%.1f%% is more than %.0f points from %.0f%%" [expr {100 * $utilization}] \
+      [expr {100 * $tolerance}] [expr {100 * $goal}]]
+  }
+  judge "starting utilization" $faults [format "%.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+    [expr {100 * $utilization}] $cell_area $macro_area $core_area]
+}
+
+# SRAM keep-out: no row within the distance of an SRAM's pin side (east once mirrored) or of its
+# south edge, which covers the gaps between the macros and the south end of the column. A row
+# under a hard placement blockage is not counted.
+if {[dict exists $target keep_out]} {
+  set distance [expr {round([dict get $target keep_out] * $dbu)}]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend blockages [box_list [$blockage getBBox]]
+    }
+  }
+  set faults {}
+  foreach inst $srams {
+    set box [box_list [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
+    set zone [list $x0 [expr {$y0 - $distance}] [expr {$x1 + $distance}] $y1]
+    set east_gap ""
+    set south_gap ""
+    foreach row [$block getRows] {
+      set row_box [box_list [$row getBBox]]
+      if {![overlaps $row_box $zone]} {
+        continue
+      }
+      set part [list [expr {max([lindex $row_box 0], [lindex $zone 0])}] [lindex $row_box 1] \
+        [expr {min([lindex $row_box 2], [lindex $zone 2])}] [lindex $row_box 3]]
+      set covered 0
+      foreach blocked $blockages {
+        if {[lindex $blocked 0] <= [lindex $part 0] && [lindex $blocked 1] <= [lindex $part 1] \
+            && [lindex $blocked 2] >= [lindex $part 2] && [lindex $blocked 3] >= [lindex $part 3]} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      if {[lindex $row_box 1] >= $y0} {
+        set gap [expr {max(0, [lindex $row_box 0] - $x1)}]
+        set east_gap [expr {$east_gap eq "" ? $gap : min($east_gap, $gap)}]
+      } else {
+        set gap [expr {max(0, $y0 - [lindex $row_box 3])}]
+        set south_gap [expr {$south_gap eq "" ? $gap : min($south_gap, $gap)}]
+      }
+    }
+    if {$east_gap ne ""} {
+      lappend faults [format "%s: rows %.2f um from its east edge" [$inst getName] [um $east_gap]]
+    }
+    if {$south_gap ne ""} {
+      lappend faults [format "%s: rows %.2f um from its south edge" [$inst getName] [um $south_gap]]
+    }
+    foreach other $srams {
+      if {$other ne $inst && [overlaps [box_list [$other getBBox]] $zone]} {
+        lappend faults "[$inst getName]: [$other getName] lies within the keep-out"
+      }
+    }
+  }
+  if {![llength $srams]} {
+    lappend faults "no SRAM found"
+  }
+  set settings {}
+  foreach name {MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+    if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+      lappend settings "$name $::env($name)"
+    } else {
+      lappend faults "the flow sets no $name"
+    }
+  }
+  judge "SRAM keep-out" $faults [format "%.1f um east of and below %d SRAMs; %s" \
+    [dict get $target keep_out] [llength $srams] [join $settings ", "]]
+}
+
+# SRAM orientation: mirrored, so that the pins on the kit's west side face east
+if {[dict exists $target sram_orientation]} {
+  set orientation [dict get $target sram_orientation]
+  set faults {}
+  foreach inst $srams {
+    if {[$inst getOrient] ne $orientation} {
+      lappend faults "[$inst getName] is [$inst getOrient]"
+    }
+    set east [[$inst getBBox] xMax]
+    set away 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getBBox] xMax] != $east} {
+        incr away
+      }
+    }
+    if {$away} {
+      lappend faults "[$inst getName] has $away signal pins off its east edge"
+    }
+  }
+  if {![llength $srams]} {
+    lappend faults "no SRAM found"
+  }
+  judge "SRAM orientation" $faults "[llength $srams] SRAMs $orientation, pins facing east"
+}
+
+# Slices in one row, R0, slice k at the k-th place from the west, and the channels between them
+if {[dict exists $target slices]} {
+  set faults {}
+  set by_step {}
+  foreach inst $slices {
+    if {![regexp {(\d+)} [$inst getName] -> step]} {
+      lappend faults "[$inst getName] has no time step in its name"
+      continue
+    }
+    lappend by_step [list $step $inst]
+    if {[$inst getOrient] ne "R0"} {
+      lappend faults "[$inst getName] is [$inst getOrient]"
+    }
+  }
+  set by_step [lsort -integer -index 0 $by_step]
+  if {[llength $by_step] != [dict get $target slices]} {
+    lappend faults "[llength $by_step] slices, not [dict get $target slices]"
+  }
+  set widest 0.0
+  set previous ""
+  foreach entry $by_step {
+    set box [[lindex $entry 1] getBBox]
+    if {$previous ne ""} {
+      if {[$box yMin] != [$previous yMin]} {
+        lappend faults "slice [lindex $entry 0] stands at y [um [$box yMin]], off the row"
+      }
+      set channel [um [expr {[$box xMin] - [$previous xMax]}]]
+      if {$channel <= 0} {
+        lappend faults "slice [lindex $entry 0] is not east of slice [expr {[lindex $entry 0] - 1}]"
+      }
+      set widest [expr {max($widest, $channel)}]
+    }
+    set previous $box
+  }
+  judge "slice row" $faults "[llength $by_step] slices in one row by time step, all R0"
+
+  set faults {}
+  if {$widest > [dict get $target channel]} {
+    lappend faults [format "a channel is %.2f um wide" $widest]
+  }
+  judge "channels" $faults [format "widest %.2f um, limit %.1f um" $widest [dict get $target channel]]
+}
+
+if {[dict exists $target aspect]} {
+  lassign [dict get $target aspect] low high
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  set faults {}
+  if {$ratio < $low || $ratio > $high} {
+    lappend faults [format "%.2f to 1 lies outside %.1f to %.1f" $ratio $low $high]
+  }
+  judge "outline ratio" $faults [format "die %.2f x %.2f um, %.2f to 1" [um [$die dx]] [um [$die dy]] $ratio]
+}
+
+# Pins by edge
+set edge_of_pattern {}
+dict for {edge patterns} [dict get $target edges] {
+  foreach pattern $patterns {
+    lappend edge_of_pattern $pattern $edge
+  }
+}
+set faults {}
+set counts [dict create south 0 north 0 west 0 east 0]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set expected ""
+  foreach {pattern edge} $edge_of_pattern {
+    if {[string match $pattern $name]} {
+      set expected $edge
+      break
+    }
+  }
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} {
+    lappend faults "$name has no pin"
+    continue
+  }
+  foreach bpin $bpins {
+    set box [$bpin getBBox]
+    set edges {}
+    if {[$box yMin] == [$die yMin]} { lappend edges south }
+    if {[$box yMax] == [$die yMax]} { lappend edges north }
+    if {[$box xMin] == [$die xMin]} { lappend edges west }
+    if {[$box xMax] == [$die xMax]} { lappend edges east }
+    if {[llength $edges] != 1} {
+      lappend faults "$name is on [expr {[llength $edges] ? [join $edges " and "] : "no edge"}], not $expected"
+    } elseif {$edges ne $expected} {
+      lappend faults "$name is on the $edges edge, not the $expected"
+    } else {
+      dict incr counts $edges
+    }
+  }
+}
+judge "pins by edge" $faults [join [lmap {edge count} $counts { expr {"$count $edge"} }] ", "]
+
+# Routing layers: the flow's setting, and no pin above it
+set top_layer [dict get $target top_layer]
+set faults {}
+if {![info exists ::env(MAX_ROUTING_LAYER)]} {
+  lappend faults "the flow sets no MAX_ROUTING_LAYER"
+} elseif {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
+  lappend faults "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER)"
+}
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend faults "[$bterm getName] has a pin on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+judge "routing layers" $faults "signals up to $top_layer"
+
+# Scan chains
+
+proc is_flop {master} {
+  expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && ![string match "ICG*" [$master getName]]}
+}
+
+proc is_scan_flop {master} {
+  expr {[is_flop $master] && [$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}
+}
+
+proc passes_through {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
+# Input port that clocks a pin, through buffers, inverters and clock gates; "" if none
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set clock_pin [$driver findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      set inputs [lmap candidate [$driver getITerms] {
+        expr {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" ? $candidate : [continue]}
+      }]
+      if {[llength $inputs] != 1} {
+        return ""
+      }
+      set clock_pin [lindex $inputs 0]
+    }
+    set net [$clock_pin getNet]
+  }
+  return ""
+}
+
+# Stops of a chain reached from a net through buffers and inverters: scan inputs of flops, scan
+# inputs of hardened blocks and scan output ports
+proc chain_stops {net} {
+  set stops {}
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match "scan_out*" [$bterm getName]]} {
+        lappend stops [list port [$bterm getName] $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [is_scan_flop [$inst getMaster]]} {
+        lappend stops [list flop [$inst getName] $inst]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        lappend stops [list block "[$inst getName]/$pin" [list $inst $index]]
+      } elseif {[passes_through $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $stops
+}
+
+set faults {}
+set expected [dict get $target chains]
+if {[info exists ::env(SCAN_CHAINS)] && [lrange $::env(SCAN_CHAINS) 0 end] ne [lrange $expected 0 end]} {
+  lappend faults "the flow's SCAN_CHAINS is {$::env(SCAN_CHAINS)}, not {$expected}"
+}
+set clock_of_chain {}
+dict for {clock indices} $expected {
+  foreach index $indices {
+    dict set clock_of_chain $index $clock
+  }
+}
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    incr ports
+    if {![dict exists $clock_of_chain $index]} {
+      lappend faults "[$bterm getName] is a chain that the specification does not have"
+    }
+  }
+}
+set on_chain [dict create]
+set lengths {}
+foreach index [lsort -integer [dict keys $clock_of_chain]] {
+  set clock [dict get $clock_of_chain $index]
+  set in_term [$block findBTerm "scan_in\[$index\]"]
+  if {$in_term eq "NULL" || [$in_term getNet] eq "NULL"} {
+    lappend faults "chain $index has no scan_in\[$index\] port, or it drives nothing"
+    lappend lengths "$index: none"
+    continue
+  }
+  set net [$in_term getNet]
+  set length 0
+  set blocks 0
+  set clocks {}
+  set end ""
+  while {$end eq ""} {
+    set stops [chain_stops $net]
+    if {![llength $stops]} {
+      set end "open"
+      lappend faults "chain $index stops after $length flops, before any scan output"
+      break
+    } elseif {[llength $stops] > 1} {
+      set end "fork"
+      lappend faults "chain $index forks after $length flops into [llength $stops] scan inputs"
+      break
+    }
+    lassign [lindex $stops 0] kind name object
+    switch $kind {
+      port {
+        set end $name
+        if {$name ne "scan_out\[$index\]"} {
+          lappend faults "chain $index ends at $name"
+        }
+      }
+      flop {
+        if {[dict exists $on_chain $name]} {
+          set end "loop"
+          lappend faults "chain $index meets $name a second time"
+          break
+        }
+        dict set on_chain $name $index
+        incr length
+        set root [clock_root [$object findITerm CLK]]
+        dict incr clocks [expr {$root eq "" ? "no clock" : $root}]
+        set out [$object findITerm QN]
+        if {$out eq "NULL"} {
+          set out [$object findITerm Q]
+        }
+        set net [$out getNet]
+        if {$net eq "NULL"} {
+          set end "open"
+          lappend faults "chain $index stops at $name, whose output is open"
+        }
+      }
+      block {
+        lassign $object inst block_index
+        if {$block_index != $index} {
+          lappend faults "chain $index enters $name"
+        }
+        if {[dict exists $on_chain $name]} {
+          set end "loop"
+          lappend faults "chain $index meets $name a second time"
+          break
+        }
+        dict set on_chain $name $index
+        incr blocks
+        set root [clock_root [$inst findITerm clk]]
+        dict incr clocks [expr {$root eq "" ? "no clock" : $root}]
+        set out [$inst findITerm "scan_out\[$block_index\]"]
+        set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+        if {$net eq "NULL"} {
+          set end "open"
+          lappend faults "chain $index stops at $name, whose scan output is open"
+        }
+      }
+    }
+  }
+  if {[dict size $clocks] && [dict keys $clocks] ne [list $clock]} {
+    lappend faults "chain $index is clocked by [join [lmap {root count} $clocks { expr {"$root ($count)"} }] ", "], not $clock alone"
+  }
+  if {[llength $slices] && $blocks != [llength $slices] && $clock eq "clk"} {
+    lappend faults "chain $index passes $blocks of [llength $slices] slices"
+  }
+  lappend lengths "$index: $length[expr {$blocks ? " + $blocks slices" : ""}]"
+}
+
+set unchained {}
+set plain {}
+set excepted 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![is_flop $master] || [dict exists $on_chain [$inst getName]]} {
+    continue
+  }
+  if {[matches_any [$inst getName] [dict get $target unchained]]} {
+    incr excepted
+    continue
+  }
+  if {[is_scan_flop $master]} {
+    lappend unchained [$inst getName]
+  } else {
+    lappend plain [$inst getName]
+  }
+}
+if {[llength $unchained]} {
+  lappend faults "[llength $unchained] scan flops are on no chain, such as [join [lrange $unchained 0 2] ", "]"
+}
+if {[llength $plain]} {
+  lappend faults "[llength $plain] flops are not scan flops, such as [join [lrange $plain 0 2] ", "]"
+}
+if {$ports != [dict size $clock_of_chain]} {
+  lappend faults "$ports scan_in ports for [dict size $clock_of_chain] chains"
+}
+judge "scan chains" $faults "[dict size $clock_of_chain] chains, flops [join $lengths ", "];\
+ $excepted synchronizer flops off the chains"
+
+puts "floorplan rules of $design: $passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}

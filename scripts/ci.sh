@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Checks of every landing: model, bench, slice placement, equivalence, early sign-off, floorplan rules
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+THREADS=6
+mkdir -p "$LOGS"
+export OMP_NUM_THREADS=$THREADS OPENBLAS_NUM_THREADS=$THREADS
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -n 25 "$LOGS/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# A verdict line must be present: a run that printed none has not passed
+signoff_step() {
+  local log=$LOGS/$1.verdict
+  shift
+  signoff "$1" -j "$THREADS" "${@:2}" | tee "$log"
+  local status=${PIPESTATUS[0]}
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log" && [ "$status" -eq 0 ]
+}
+
+flow() {
+  make --no-print-directory NUM_CORES="$THREADS" "$@"
+}
+
+step tools flow check-tools
+step model python3 model/test_model.py
+step bench-slice signoff_step bench-slice run signoff/eq_slice.toml --only lock,design,bench
+step bench-cluster signoff_step bench-cluster run signoff/eq_cluster.toml --only lock,design,bench
+step place-slice flow DESIGN=eq_slice check-place
+step equiv-slice flow DESIGN=eq_slice equiv
+step early-slice signoff_step early-slice run signoff/eq_slice.toml --early build/eq_slice/ci/3_3_place_gp.def
+step synth-cluster flow DESIGN=eq_cluster synth
+step early-cluster signoff_step early-cluster run signoff/eq_cluster.toml --early build/eq_cluster/synth/eq_cluster.v
+step floorplan-rules flow DESIGN=eq_slice check-floorplan
+step floorplan-selftest flow DESIGN=eq_slice check-floorplan-selftest
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
