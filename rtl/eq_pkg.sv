@@ -2,7 +2,7 @@
 package eq_pkg;
 
   // Set once from the first synthesis to bring the slice nearest its cell estimate
-  localparam int NUM_CROSS = 4;
+  localparam int NUM_CROSS = 6;
 
   localparam int NUM_FEATURES = 12 + NUM_CROSS;
   localparam int NUM_COEF = 4 * NUM_FEATURES;
