@@ -83,7 +83,7 @@ PLACE_HOOKS := $(COMMON_DIR)/scan.tcl $(COMMON_DIR)/stitch.tcl $(COMMON_DIR)/rep
 .PHONY: outline floorplan place check-place abstract
 
 # Outline at the starting utilization, from the synthesized netlist, for the design's config.mk
-OUTLINE_ARGS_eq_slice := OUTLINE_UTILIZATION=0.52 OUTLINE_CORE_WIDTH=45.9 OUTLINE_MARGIN=1.08
+OUTLINE_ARGS_eq_slice := OUTLINE_UTILIZATION=0.52 OUTLINE_CORE_WIDTH=43.2 OUTLINE_MARGIN=1.08
 
 outline: $(NETLIST)
 	mkdir -p $(RESULTS)

@@ -19,19 +19,20 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
-# Outline from the first synthesis (make outline): 13,256 cells of 1,924 um2, 184 um2 more once
-# the 2,522 flops are scan flops, and three SRAMs of 1,084 um2 fill 52% of a core 45.9 um wide
-# when it is 133.9 um tall, rounded up to whole rows. The core's width keeps eight slices and
-# their channels within the cluster's die; the margin of 1.08 um holds the ring and the pins.
-export DIE_AREA = 0 0 48.06 136.08
-export CORE_AREA = 1.08 1.08 46.98 135.00
+# Outline from the synthesis at NUM_CROSS = 6 (make outline): 14,664 cells of 2,123 um2, 195 um2
+# more once the 2,675 flops are scan flops, and three SRAMs of 1,084 um2 fill 52% of a core
+# 43.2 um wide when it is 153.4 um tall, rounded up to whole rows (51.3%). The width is the one
+# that makes the cluster's die, eight slices with their channels and strips, 2.5 times as wide as
+# tall; the margin of 1.08 um holds the ring and the pins.
+export DIE_AREA = 0 0 45.36 155.52
+export CORE_AREA = 1.08 1.08 44.28 154.44
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
-export MACRO_PLACE_HALO = 2.16 1.08
+export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl
 
