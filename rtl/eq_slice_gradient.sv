@@ -232,6 +232,7 @@ module eq_slice_gradient
   end
 
   assign rmw_address = 7'({rmw_feature, rmw_lane});
+
   always_comb begin
     lane_result[0] = lane_total[0];
     for (int i = 1; i < 4; i++) begin

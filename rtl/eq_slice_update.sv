@@ -29,6 +29,7 @@ module eq_slice_update
 
   // cycles from a funnel or read op on ctl_in to its grad_valid
   localparam int RESULT_LATENCY = 5;
+  // An apply may follow its funnel by an odd number of cycles from 5 to 2 x INFLIGHT_DEPTH + 3.
   localparam int INFLIGHT_DEPTH = 6;
   localparam int POINTER_BITS = $clog2(INFLIGHT_DEPTH);
 
@@ -95,7 +96,8 @@ module eq_slice_update
   assign op_init = operation == OP_INIT;
 
   // clock gate
-  assign enable = reset || operation != OP_NONE || rmw_busy || coef_enable || fetch_pipe != '0 || grad_valid || tap_valid;
+  assign enable = reset || operation != OP_NONE || rmw_busy || coef_enable || fetch_pipe != '0
+    || grad_valid || tap_valid;
 
   eq_clock_gate u_gate (
     .clk       (clk),
@@ -115,6 +117,7 @@ module eq_slice_update
       end
     end
   end
+
   assign difference = signed'({head_coef[COEF_BITS-1], head_coef}) - signed'({broadcast[COEF_BITS-1], broadcast});
 
   always_comb begin
@@ -214,6 +217,7 @@ module eq_slice_update
   end
 
   // tap write bus
+  assign tap_index = index_pipe[1];
   assign tap_biased = signed'({coef_value[COEF_BITS-1], coef_value}) + (COEF_BITS+1)'(2**25);
   assign tap_rounded = 7'(tap_biased >>> 26);
 
@@ -223,7 +227,6 @@ module eq_slice_update
     end else begin
       tap_valid <= refresh;
     end
-    tap_index <= coef_address;
     // the rounded value runs from -32 to 32, so only the top needs a clamp
     if (tap_rounded > 7'sd31) begin
       tap_value <= 6'sd31;
