@@ -1,0 +1,194 @@
+# Flat timing of the cluster across both levels, in one mode and corner
+
+set out [open $::env(FLAT_REPORT) w]
+proc record {key args} {
+  upvar #0 out out
+  puts $out [join [concat $key $args] " "]
+  flush $out
+}
+proc ps {value} {
+  format %.1f $value
+}
+
+# Libraries and netlists, linked for timing alone as in a plain timer; a cell that no library
+# holds becomes an empty box and is counted below.
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design $::env(FLAT_TOP)
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::env(FLAT_SLICE)" *] { get_full_name $cell }]]
+record slices [llength $slices]
+set by_master [dict create]
+foreach cell [get_cells -hierarchical *] {
+  dict lappend by_master [get_property $cell ref_name] [get_full_name $cell]
+}
+set cells 0
+set untimed {}
+dict for {master names} $by_master {
+  if {[llength [get_lib_cells -quiet */$master]]} {
+    incr cells [llength $names]
+  } elseif {$master ne $::env(FLAT_SLICE)} {
+    lappend untimed {*}$names
+  }
+}
+record cells $cells
+record untimed_cells [llength $untimed] {*}[lrange $untimed 0 4]
+
+# parasitics, the top's own and one copy of the slice's for each instance
+foreach slice $slices {
+  read_spef -path [string map {[ \\[ ] \\]} $slice] $::env(FLAT_SLICE_SPEF)
+}
+read_spef $::env(FLAT_TOP_SPEF)
+
+# Drivers without loads (unused sum outputs, unread SRAM bits) and tie cells, whose nets never
+# switch, do not count.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+foreach line [split $text "\n"] {
+  set escaped [string trim $line]
+  set name [string map {\\ ""} $escaped]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $escaped]
+  if {[llength $pin]} {
+    if {[string match "TIE*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+  } else {
+    set pin [get_ports -quiet $escaped]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $pin] || ([llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0)} {
+    incr unannotated
+    if {$unannotated <= 10} {
+      record unannotated_driver $name
+    }
+  }
+}
+record unannotated_loaded $unannotated
+
+# constraints; the sign-off's port budgets need to know whether the tree is built
+set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+set ::clock_tree_built $propagated
+read_sdc $::env(FLAT_SDC)
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+record clocks $::env(FLAT_CLOCKS)
+
+# Slack of all paths, and apart for the paths from or to the ports. The SDC's port budgets count
+# from the mean clock arrival at every flop of the flat design, where the top's own sign-off takes
+# the top's flops alone, so a port path's slack here can differ from the top's by that offset.
+group_path -name ports -from [all_inputs -no_clocks]
+group_path -name ports -to [all_outputs]
+
+# Worst slack, and the failing endpoints with the worst slack of each, by category. An endpoint
+# can end paths of both categories.
+proc slack_summary {side} {
+  set wns [dict create]
+  set failing [dict create all {} internal {} ports {}]
+  with_output_to_variable worst { report_checks -path_delay $side -group_path_count 1 -format end -no_line_splits }
+  with_output_to_variable text { report_checks -path_delay $side -slack_max 0 -group_path_count 1000000 -format end \
+    -no_line_splits }
+  foreach {report kind} [list $worst worst $text failing] {
+    set category internal
+    foreach line [split $report "\n"] {
+      if {[regexp {^(max|min)_delay/\S+ group (\S+)$} $line -> -> group]} {
+        set category [expr {$group eq "ports" ? "ports" : "internal"}]
+      } elseif {[regexp {^(\S+) .* (-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> endpoint slack]} {
+        foreach key [list all $category] {
+          if {$kind eq "worst"} {
+            if {![dict exists $wns $key] || $slack < [dict get $wns $key]} {
+              dict set wns $key $slack
+            }
+          } elseif {$slack < 0 && (![dict exists $failing $key $endpoint] || $slack < [dict get $failing $key $endpoint])} {
+            dict set failing $key $endpoint $slack
+          }
+        }
+      }
+    }
+  }
+  set summary {}
+  foreach key {all internal ports} {
+    set slacks [dict values [dict get $failing $key]]
+    dict set summary $key [list [expr {[dict exists $wns $key] ? [dict get $wns $key] : ""}] \
+      [expr {[llength $slacks] ? [tcl::mathop::+ {*}$slacks] : 0.0}] [llength $slacks]]
+  }
+  return $summary
+}
+foreach {side name} {max setup min hold} {
+  dict for {category values} [slack_summary $side] {
+    lassign $values wns tns count
+    set prefix [dict get {all "" internal internal_ ports port_} $category]$name
+    if {$wns eq ""} {
+      record ${prefix}_paths 0
+      continue
+    }
+    record ${prefix}_wns_ps [ps $wns]
+    record ${prefix}_tns_ps [ps $tns]
+    record ${prefix}_failing $count
+  }
+}
+
+set registers [all_registers -clock_pins -edge_triggered]
+set unclocked 0
+foreach pin $registers {
+  if {![llength [get_property $pin clocks]]} {
+    incr unclocked
+  }
+}
+record unclocked_registers $unclocked
+
+set paths $::env(FLAT_PATHS)
+report_checks -path_delay max -group_path_count 20 -format end > $paths
+report_checks -path_delay min -group_path_count 20 -format end >> $paths
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} >> $paths
+report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} >> $paths
+
+# Clock arrival at the flops of each level, midway between early and late, and the greatest slew
+# on a clock pin of a flop, clock gate or SRAM. Macros and clock gates are no flops.
+if {$propagated} {
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set groups [dict create]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match "ICG*" $master] || [string match "fakeram*" $master]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set group top
+      foreach slice $slices {
+        if {[string first "$slice/" $name] == 0} {
+          set group $slice
+          break
+        }
+      }
+      dict lappend groups $group [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    }
+    dict for {group arrivals} $groups {
+      set sorted [lsort -real $arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      record arrival $clock $group [llength $arrivals] [ps [lindex $sorted 0]] [ps $mean] [ps [lindex $sorted end]]
+    }
+  }
+  set slew 0.0
+  set worst ""
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+    foreach side {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $side]
+      if {$value ne "" && $value > $slew} {
+        set slew $value
+        set worst [get_full_name $pin]
+      }
+    }
+  }
+  record clock_slew_max_ps [ps $slew] $worst
+}
+
+record complete
+close $out

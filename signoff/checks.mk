@@ -1,0 +1,212 @@
+# The project's own checks beside the sign-off, on the routed results or with CHECK_FROM=placed
+
+# Every call runs its sessions afresh and names no file of the layout flow as a prerequisite, so
+# that a check never starts a step of the flow.
+
+CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(CHECK_ROOT)/tools/check_commands.mk
+
+CHECK_DIR ?= $(CHECK_ROOT)/build/checks
+CHECK_FROM ?= routed
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 1800
+CHECK_MODES := func shift
+CHECK_CORNERS := SS FF
+CHECK_SLICES := 8
+CHECK_SRAMS := 24
+
+# Kit
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+check_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) $(CHECK_KIT)/lib/NLDM/fakeram7_128x64.lib
+CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CHECK_KIT)/lef/fakeram7_128x64.lef
+CHECK_SLICE_ABSTRACT ?= $(CHECK_ROOT)/build/eq_slice/abstract
+
+# Inputs. The routed ones are the sign-off's netlists and extracted parasitics and each level's
+# final DEF. The placed ones are stand-ins written from each level's placed database, with
+# parasitics estimated from the placement and ideal clocks.
+CHECK_SLICE_RESULTS := $(CHECK_ROOT)/build/eq_slice/results/asap7/eq_slice/base
+CHECK_TOP_RESULTS := $(CHECK_ROOT)/build/eq_cluster/results/asap7/eq_cluster/base
+ifeq ($(CHECK_FROM),placed)
+CHECK_VIEWS := $(CHECK_DIR)/placed
+CHECK_CLOCKS := ideal
+CHECK_SLICE_LAYOUT ?= $(CHECK_SLICE_RESULTS)/3_place.odb
+CHECK_TOP_LAYOUT ?= $(CHECK_TOP_RESULTS)/3_place.odb
+else ifeq ($(CHECK_FROM),routed)
+CHECK_VIEWS := $(CHECK_ROOT)/build/signoff
+CHECK_CLOCKS := propagated
+CHECK_SLICE_LAYOUT ?= $(CHECK_ROOT)/build/eq_slice/final/eq_slice.def
+CHECK_TOP_LAYOUT ?= $(CHECK_ROOT)/build/eq_cluster/final/eq_cluster.def
+else
+$(error CHECK_FROM is placed or routed, not $(CHECK_FROM))
+endif
+CHECK_SLICE_NETLIST ?= $(CHECK_VIEWS)/eq_slice/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_VIEWS)/eq_cluster/layout/final.v
+check_spef = $(CHECK_VIEWS)/$(1)/parasitics/$(2).spef
+CHECK_SLICE_FLOORPLAN ?= $(CHECK_SLICE_RESULTS)/2_floorplan.odb
+CHECK_SLICE_SYNTH ?= $(CHECK_ROOT)/build/eq_slice/synth/eq_slice.v
+CHECK_TOP_SYNTH ?= $(CHECK_ROOT)/build/eq_cluster/synth/eq_cluster.v
+CHECK_SLICE_SIGNOFF ?= $(CHECK_ROOT)/build/signoff/eq_slice/report.json
+CHECK_TOP_SIGNOFF ?= $(CHECK_ROOT)/build/signoff/eq_cluster/report.json
+CHECK_SDCS := $(wildcard $(CHECK_ROOT)/constraints/*.sdc)
+
+.PHONY: check-flat check-scan check-xprop check-targets check-selftests checks-standins checks-flat-runs \
+  checks-target-runs checks-cell-models check-flat-selftest check-scan-selftest check-xprop-selftest \
+  check-targets-selftest
+
+# A session writes STEM.txt and its log, and its exit status to STEM.status; a report that ends
+# early or not at all fails in the verdict that reads it.
+check_session = echo "  $(1)"; $(2) > $(1).log 2>&1; echo $$? > $(1).status
+
+# Placed stand-ins, laid out as the sign-off lays out a routed level
+check_view_session = mkdir -p $(CHECK_DIR)/placed/$(1) && VIEW_DB=$(2) VIEW_DIR=$(CHECK_DIR)/placed/$(1) \
+  VIEW_CORNERS="$(CHECK_CORNERS)" VIEW_LIBS="$(call check_libs,SS)" PLATFORM_DIR=$(CHECK_KIT) \
+  $(call check_layout_session,$(CHECK_ROOT)/flow/checks/placed_views.tcl) > $(CHECK_DIR)/placed/$(1)/views.log 2>&1 \
+  || { echo "placed views of $(1) failed, see $(CHECK_DIR)/placed/$(1)/views.log"; exit 1; }
+
+checks-standins:
+ifeq ($(CHECK_FROM),placed)
+	@rm -rf $(CHECK_DIR)/placed
+	@$(call check_view_session,eq_slice,$(CHECK_SLICE_LAYOUT))
+	@$(call check_view_session,eq_cluster,$(CHECK_TOP_LAYOUT))
+endif
+
+# Flat timing, one session for each mode and corner. $(1) stem, $(2) corner, $(3) SDC.
+CHECK_FLAT := $(CHECK_DIR)/flat
+check_flat_session = mkdir -p $(dir $(1)) && cd $(CHECK_ROOT) && $(call check_session,$(1),FLAT_REPORT=$(1).txt \
+  FLAT_PATHS=$(1).paths FLAT_LIBS="$(call check_libs,$(2))" FLAT_TOP=eq_cluster FLAT_SLICE=eq_slice \
+  FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  FLAT_SLICE_SPEF=$(call check_spef,eq_slice,$(2)) FLAT_TOP_SPEF=$(call check_spef,eq_cluster,$(2)) \
+  FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_SDC=$(strip $(3)) $(call check_layout_session,flow/checks/flat.tcl))
+
+checks-flat-runs: checks-standins
+	@rm -rf $(CHECK_FLAT)
+	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
+	  $(call check_flat_session,$(CHECK_FLAT)/$(mode)_$(corner),$(corner),$(CHECK_ROOT)/constraints/eq_cluster.$(mode).sdc);))
+
+check-flat: checks-flat-runs
+	@python3 $(CHECK_ROOT)/scripts/check_flat.py --dir $(CHECK_FLAT) --modes $(CHECK_MODES) \
+	  --corners $(CHECK_CORNERS) --slices $(CHECK_SLICES) --clocks $(CHECK_CLOCKS)
+
+# Models of the kit's cells from their functions, from the slow corner's files
+CHECK_MODELS := $(CHECK_DIR)/models/cells.v
+
+checks-cell-models:
+	@mkdir -p $(dir $(CHECK_MODELS))
+	@python3 $(CHECK_ROOT)/scripts/check_cell_models.py --out $(CHECK_MODELS) \
+	  $(filter-out %fakeram7_128x64.lib,$(call check_libs,SS))
+
+# Scan shift: the chains traced in a level's netlist, then a pattern through all of them at
+# once. $(1) level, $(2) its bench, $(3) netlists to trace, $(4) further arguments of the trace,
+# $(5) netlists to simulate.
+CHECK_SCAN := $(CHECK_DIR)/scan
+define check_scan_level
+@rm -rf $(CHECK_SCAN)/$(1) && mkdir -p $(CHECK_SCAN)/$(1)
+@$(call check_session,$(CHECK_SCAN)/$(1)/chains,python3 $(CHECK_ROOT)/scripts/check_scan_chains.py \
+  $(foreach netlist,$(3),--netlist $(netlist)) --top $(1) $(if $(filter eq_cluster,$(1)),--block eq_slice) \
+  --json $(CHECK_SCAN)/$(1)/chains.json --plusargs $(CHECK_SCAN)/$(1)/plusargs $(4))
+@[ "$$(cat $(CHECK_SCAN)/$(1)/chains.status)" != 0 ] || { $(call check_session,$(CHECK_SCAN)/$(1)/build, \
+  $(call check_two_state_build,$(2),$(CHECK_SCAN)/$(1)/obj,$(CHECK_MODELS) $(CHECK_ROOT)/sim/fakeram7_128x64.sv \
+  $(5) $(CHECK_ROOT)/scripts/check_scan_tb.sv)); }
+@[ "$$(cat $(CHECK_SCAN)/$(1)/build.status 2>/dev/null)" != 0 ] || { $(call check_session,$(CHECK_SCAN)/$(1)/run, \
+  $(call check_two_state_run,$(2),$(CHECK_SCAN)/$(1)/obj,$$(cat $(CHECK_SCAN)/$(1)/plusargs))); }
+endef
+
+check-scan: checks-standins checks-cell-models
+	@$(call check_scan_level,eq_slice,check_scan_slice,$(CHECK_SLICE_NETLIST),,$(CHECK_SLICE_NETLIST))
+	@$(call check_scan_level,eq_cluster,check_scan_cluster,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST),, \
+	  $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST))
+	@python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) --level eq_slice 4 --level eq_cluster 5
+
+# Four-state runs of the testbench's xcheck test with monitors bound into the design, on the RTL
+# and on both levels' synthesized netlists. $(1) run, $(2) further arguments of the file list.
+CHECK_XPROP := $(CHECK_DIR)/xprop
+define check_xprop_run
+@mkdir -p $(CHECK_XPROP) && rm -f $(CHECK_XPROP)/$(1).*
+@cd $(CHECK_ROOT) && python3 scripts/check_filelist.py --design design.json --config signoff/eq_cluster.toml \
+  --cells $(CHECK_MODELS) --extra scripts/check_xprop_bind.sv --out $(CHECK_XPROP)/$(1).f $(2) \
+  > $(CHECK_XPROP)/$(1).log 2>&1 || echo 1 > $(CHECK_XPROP)/$(1).status
+@[ -f $(CHECK_XPROP)/$(1).status ] || { cd $(CHECK_ROOT) && $(call check_session,$(CHECK_XPROP)/$(1), \
+  $(call check_four_state_run,$(CHECK_XPROP)/$(1).f,eq_cluster_tb,+test=xcheck +period_ns=1.0)); }
+endef
+
+check-xprop: checks-cell-models
+	@$(call check_xprop_run,rtl)
+	@$(call check_xprop_run,netlist,--keep rtl/eq_pkg.sv --netlist $(CHECK_SLICE_SYNTH) --netlist $(CHECK_TOP_SYNTH))
+	@python3 $(CHECK_ROOT)/scripts/check_xprop.py --dir $(CHECK_XPROP) --run rtl --run netlist --srams $(CHECK_SRAMS)
+
+# Targets: cell counts, outline and slice row of each layout, the slice at its floorplan, and
+# each level's drop at the typical corner. The top counts each slice at the power that the
+# slice's own analysis found.
+CHECK_TARGETS := $(CHECK_DIR)/targets
+check_targets_session = $(call check_session,$(CHECK_TARGETS)/$(1),TARGETS_REPORT=$(CHECK_TARGETS)/$(1).txt \
+  TARGETS_LAYOUT=$(2) TARGETS_SLICE=eq_slice TARGETS_LEFS="$(CHECK_LEFS) $(CHECK_SLICE_ABSTRACT)/eq_slice.lef" \
+  $(call check_layout_session,$(CHECK_ROOT)/flow/checks/targets.tcl))
+check_ir_session = mkdir -p $(CHECK_TARGETS)/ir_$(1) && $(call check_session,$(CHECK_TARGETS)/ir_$(1), \
+  IR_REPORT=$(CHECK_TARGETS)/ir_$(1).txt IR_DIR=$(CHECK_TARGETS)/ir_$(1) IR_LAYOUT=$(2) IR_LIBS="$(3)" \
+  IR_MACRO_MW="$(strip $(4))" IR_LEFS="$(CHECK_LEFS) $(CHECK_SLICE_ABSTRACT)/eq_slice.lef" \
+  IR_SDC=$(CHECK_ROOT)/constraints/$(1).func.sdc IR_SUPPLY=0.7 IR_ACTIVITY=0.2 PLATFORM_DIR=$(CHECK_KIT) \
+  $(call check_layout_session,$(CHECK_ROOT)/flow/checks/ir.tcl))
+
+checks-target-runs:
+	@rm -rf $(CHECK_TARGETS) && mkdir -p $(CHECK_TARGETS)
+	@$(call check_targets_session,slice,$(CHECK_SLICE_LAYOUT))
+	@$(call check_targets_session,top,$(CHECK_TOP_LAYOUT))
+	@$(call check_targets_session,floorplan,$(CHECK_SLICE_FLOORPLAN))
+	@$(call check_ir_session,eq_slice,$(CHECK_SLICE_LAYOUT),$(call check_libs,TT),fakeram7_128x64 1.5)
+	@$(call check_ir_session,eq_cluster,$(CHECK_TOP_LAYOUT),$(call check_libs,TT) \
+	  $(CHECK_SLICE_ABSTRACT)/eq_slice_typ.lib,fakeram7_128x64 1.5 eq_slice \
+	  $$(awk '$$1 == "power_mw" { print $$2 }' $(CHECK_TARGETS)/ir_eq_slice.txt 2>/dev/null))
+
+check_targets_judge = python3 $(CHECK_ROOT)/scripts/check_targets.py --slice-layout $(CHECK_TARGETS)/slice.txt \
+  --top-layout $(CHECK_TARGETS)/top.txt --floorplan $(CHECK_TARGETS)/floorplan.txt \
+  --signoff eq_slice $(strip $(1)) --signoff eq_cluster $(strip $(2)) \
+  --ir eq_slice $(CHECK_TARGETS)/ir_eq_slice.txt --ir eq_cluster $(CHECK_TARGETS)/ir_eq_cluster.txt \
+  --flat $(foreach corner,$(CHECK_CORNERS),$(CHECK_FLAT)/func_$(corner).txt) --sdc $(3) --slices $(CHECK_SLICES)
+
+check-targets: checks-flat-runs checks-target-runs
+	@$(call check_targets_judge,$(CHECK_SLICE_SIGNOFF),$(CHECK_TOP_SIGNOFF),$(CHECK_SDCS))
+
+# Negative cases: each check must fail on its bad input from tests/cases and name the fault. In
+# the lines expected, + stands for a space.
+CHECK_SELFTEST := $(CHECK_DIR)/selftest
+check_expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: $(strip $(3)) passed its bad input"; \
+  exit 1; fi; cat $(2); $(foreach line,$(4),grep -q '^$(subst +, ,$(line))' $(2) \
+  || { echo "selftest: no line '$(subst +, ,$(line))'"; exit 1; };) \
+  echo "selftest: $(strip $(3)) failed its bad input, as it must"
+
+check-selftests: check-flat-selftest check-scan-selftest check-xprop-selftest check-targets-selftest
+
+# Flat timing with 700 ps more setup uncertainty on clk than the design has
+check-flat-selftest: checks-standins
+	@rm -rf $(CHECK_SELFTEST)/flat
+	@$(call check_flat_session,$(CHECK_SELFTEST)/flat/func_SS,SS,$(CHECK_ROOT)/tests/cases/eq_cluster.func_uncertainty.sdc)
+	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_flat.py --dir $(CHECK_SELFTEST)/flat \
+	  --modes func --corners SS --slices $(CHECK_SLICES) --clocks $(CHECK_CLOCKS),$(CHECK_SELFTEST)/flat/verdict.txt, \
+	  flat timing,FAIL+setup+func+SS)
+
+# The slice with the scan enable of one flop of chain 1 tied low
+check-scan-selftest: CHECK_SCAN := $(CHECK_SELFTEST)/scan
+check-scan-selftest: checks-standins checks-cell-models
+	@$(call check_scan_level,eq_slice,check_scan_slice,$(CHECK_SLICE_NETLIST), \
+	  --fault $(CHECK_ROOT)/tests/cases/scan_fault.txt --faulty-netlist $(CHECK_SCAN)/eq_slice/faulty.v, \
+	  $(CHECK_SCAN)/eq_slice/faulty.v)
+	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) \
+	  --level eq_slice 4,$(CHECK_SCAN)/verdict.txt,scan shift, \
+	  FAIL+shift+eq_slice+chain+1)
+
+# The RTL with an SRAM enable that passes a register without reset
+check-xprop-selftest: CHECK_XPROP := $(CHECK_SELFTEST)/xprop
+check-xprop-selftest: checks-cell-models
+	@$(call check_xprop_run,rtl,--replace rtl/eq_sram_128x64.sv=tests/cases/eq_sram_128x64.unreset.sv)
+	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_xprop.py --dir $(CHECK_XPROP) --run rtl \
+	  --srams $(CHECK_SRAMS),$(CHECK_XPROP)/verdict.txt,four-state reset,PASS+run+rtl FAIL+SRAM+enables+rtl)
+
+# Sign-off reports whose drops add up to more than 2%, and an SDC that limits clock-path slew
+check-targets-selftest: checks-flat-runs checks-target-runs
+	@mkdir -p $(CHECK_SELFTEST)/targets
+	@$(call check_expect_failure,$(call check_targets_judge,$(CHECK_ROOT)/tests/cases/signoff_ir_eq_slice.json, \
+	  $(CHECK_ROOT)/tests/cases/signoff_ir_eq_cluster.json,$(CHECK_SDCS) $(CHECK_ROOT)/tests/cases/clock_slew_limit.sdc), \
+	  $(CHECK_SELFTEST)/targets/verdict.txt,targets,FAIL+IR+drop+VDD FAIL+IR+drop+VSS FAIL+clock-path+slew)
