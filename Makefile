@@ -77,7 +77,8 @@ endif
 RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
 FLOW_ARGS = DESIGN_CONFIG=$(DESIGN_DIR)/config.mk WORK_HOME=$(BUILD) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
-FLOORPLAN_HOOKS := $(wildcard $(DESIGN_DIR)/*) $(COMMON_DIR)/scan.tcl
+LATE_SETTINGS := $(addprefix $(DESIGN_DIR)/,tree.mk route.mk)
+FLOORPLAN_HOOKS := $(filter-out $(LATE_SETTINGS),$(wildcard $(DESIGN_DIR)/*)) $(COMMON_DIR)/scan.tcl
 PLACE_HOOKS := $(COMMON_DIR)/scan.tcl $(COMMON_DIR)/stitch.tcl $(COMMON_DIR)/repair.tcl
 
 .PHONY: outline floorplan place check-place abstract
@@ -116,6 +117,42 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(PLACE_HOOKS)
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Clock tree, routing and finish. Each stage starts from the database that the one before saved,
+# so a change restarts the flow at the stage that it touches.
+
+TREE_HOOKS := $(wildcard $(DESIGN_DIR)/tree.mk) $(COMMON_DIR)/tree_setup.tcl $(COMMON_DIR)/tree_repair.tcl
+ROUTE_HOOKS := $(wildcard $(DESIGN_DIR)/route.mk)
+
+.PHONY: cts grt route final
+
+cts: $(BUILD)/cts/report.txt
+grt: $(RESULTS)/5_1_grt.odb
+route: $(BUILD)/route/report.txt
+final: $(BUILD)/final/report.txt $(BUILD)/final/ir.txt
+
+# Report of a stage: timing at both corners, the clock tree's arrivals, cells and area
+STAGE_REPORT = $(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/stage_report.tcl \
+  RUN_LOG_NAME_STEM=$(1)_report STAGE_DB=$(RESULTS)/$(2).odb STAGE_SDC=$(RESULTS)/$(2).sdc \
+  STAGE_DIR=$(BUILD)/$(1) STAGE_PARASITICS=$(3)
+
+$(BUILD)/cts/report.txt: $(RESULTS)/4_cts.odb $(COMMON_DIR)/stage_report.tcl
+	$(call STAGE_REPORT,cts,4_cts,placement)
+
+$(BUILD)/route/report.txt: $(RESULTS)/5_route.odb $(COMMON_DIR)/stage_report.tcl
+	$(call STAGE_REPORT,route,5_route,extracted)
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SDC_FUNC) $(TREE_HOOKS)
+	$(LAYOUT_FLOW) $(FLOW_ARGS) do-4_1_cts do-4_cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+	$(LAYOUT_FLOW) $(FLOW_ARGS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(LAYOUT_FLOW) $(FLOW_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(LAYOUT_FLOW) $(FLOW_ARGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
 # CI checks of the global placement, one session for each mode, and its DEF and netlists for
 # the early sign-off, the equivalence check and the floorplan rules
 
@@ -151,20 +188,67 @@ $(PLACE_DIR)/report.txt: $(RESULTS)/3_place.odb $(COMMON_DIR)/report.tcl $(COMMO
 	  $(COMMON_DIR)/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 	cat $@ $(PLACE_DIR)/ir.txt
 
-# Views of the placed block for the top, one corner a session; the typical one also writes the LEF
+# Views of the block for the top, one corner a session; the typical one also writes the LEF. They
+# come from the final database, or from another stage's (ABSTRACT_SOURCE=3_place for the placed
+# block), under the same names, so that the top's flow reads whichever was made last.
 
+ABSTRACT_SOURCE ?= 6_final
+ABSTRACT_DB := $(RESULTS)/$(ABSTRACT_SOURCE).odb
+ABSTRACT_PARASITICS := $(if $(filter 3_%,$(ABSTRACT_SOURCE)),placement,extracted)
 ABSTRACT_DIR := $(BUILD)/abstract
 ABSTRACT_VIEWS := $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(DESIGN)_$(corner).lib) \
   $(ABSTRACT_DIR)/$(DESIGN).lef
 
-abstract: $(ABSTRACT_VIEWS)
+.PHONY: views check-views
 
-$(ABSTRACT_DIR)/$(DESIGN)_%.lib: $(RESULTS)/3_place.odb $(COMMON_DIR)/abstract.tcl $(SDC_FUNC)
+abstract: $(ABSTRACT_VIEWS)
+views: abstract check-views
+
+$(ABSTRACT_DIR)/$(DESIGN)_%.lib: $(ABSTRACT_DB) $(COMMON_DIR)/abstract.tcl $(COMMON_DIR)/abstract_lef.tcl $(SDC_FUNC)
 	mkdir -p $(ABSTRACT_DIR)
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
-	  ABSTRACT_CORNER=$* ABSTRACT_DIR=$(ABSTRACT_DIR)
+	  ABSTRACT_CORNER=$* ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_DB=$(ABSTRACT_DB) \
+	  ABSTRACT_PARASITICS=$(ABSTRACT_PARASITICS)
 
 $(ABSTRACT_DIR)/$(DESIGN).lef: $(ABSTRACT_DIR)/$(DESIGN)_typ.lib
+
+# The top must reach every pin of the LEF: no obstruction within spacing of a pin shape
+CHECK_LEF ?= $(ABSTRACT_DIR)/$(DESIGN).lef
+
+check-views: $(CHECK_LEF) $(COMMON_DIR)/check_abstract.tcl
+	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/check_abstract.tcl RUN_LOG_NAME_STEM=check_views \
+	  CHECK_LEF=$(CHECK_LEF)
+
+# Files for the sign-off: the final database as DEF with its netlist, the GDS merged from the
+# cells' layouts, and a picture of the routed block
+
+FINAL_DIR := $(BUILD)/final
+
+.PHONY: gds
+
+gds: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png
+
+$(FINAL_DIR)/report.txt: $(RESULTS)/6_final.odb $(COMMON_DIR)/stage_report.tcl
+	$(call STAGE_REPORT,final,6_final,extracted)
+
+$(FINAL_DIR)/ir.txt: $(RESULTS)/6_final.odb $(COMMON_DIR)/ir.tcl
+	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/ir.tcl RUN_LOG_NAME_STEM=final_ir \
+	  IR_DIR=$(FINAL_DIR) IR_REPORT=$@ IR_DB=$< IR_PARASITICS=extracted
+	cat $@
+
+$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v &: $(RESULTS)/6_final.odb $(COMMON_DIR)/export.tcl
+	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/export.tcl RUN_LOG_NAME_STEM=export_final \
+	  EXPORT_DB=$< EXPORT_DIR=$(FINAL_DIR) EXPORT_NAME=$(DESIGN)
+
+$(FINAL_DIR)/$(DESIGN).gds: $(RESULTS)/6_final.odb
+	mkdir -p $(FINAL_DIR)
+	$(LAYOUT_FLOW) $(FLOW_ARGS) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def $(COMMON_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(COMMON_DIR)/picture.tcl \
+	  > $(FINAL_DIR)/picture.log 2>&1
 
 # Equivalence of the placed netlist with the RTL
 

@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(EXPORT_DB)
 
 set dir $::env(EXPORT_DIR)
-set stem [file rootname [file tail $::env(EXPORT_DB)]]
+set stem [expr {[info exists ::env(EXPORT_NAME)] ? $::env(EXPORT_NAME) : [file rootname [file tail $::env(EXPORT_DB)]]}]
 file mkdir $dir
 write_def $dir/$stem.def
 write_verilog -remove_cells [find_physical_only_masters] $dir/$stem.v

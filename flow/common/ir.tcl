@@ -1,12 +1,22 @@
-# Static IR drop of the placed block at the typical corner
+# Static IR drop of the block at the typical corner
 
 foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db [expr {[info exists ::env(IR_DB)] ? $::env(IR_DB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(IR_PARASITICS)] && $::env(IR_PARASITICS) eq "extracted"} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(IR_DIR)/ir.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+} else {
+  estimate_parasitics -placement
+}
 # Every input toggles in one cycle of five, a little above the equalizer's random samples on
 # average once the quiet control ports are counted in.
 set_power_activity -input -activity 0.2

@@ -44,3 +44,6 @@ export PLACE_DENSITY = 0.45
 export SCAN_CHAINS = clk {0 1 2 3}
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair.tcl
+
+# clock tree and routing, in files of their own so that a change there restarts no placement
+include $(SLICE_DIR)/tree.mk $(SLICE_DIR)/route.mk

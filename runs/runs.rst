@@ -1,0 +1,45 @@
+Runs
+====
+
+One row for each run that decided something. Slack is from sign-off where the run reached it, and
+from the flow's report otherwise. Area is the cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - eq_slice clock tree, SRAMs on a register leaf (eq_slice_clock_tree.rst)
+     - eq_slice
+     - clock tree
+     - +32.0 SS
+     - 0
+     - +10.1 FF
+     - not routed
+     - not routed
+     - 2,452.9
+   * - eq_slice clock tree, SRAMs on their own buffers (eq_slice_clock_tree.rst)
+     - eq_slice
+     - clock tree
+     - +28.1 SS
+     - 0
+     - +10.1 FF
+     - not routed
+     - not routed
+     - 2,445.7
+   * - eq_slice to GDS and sign-off (eq_slice_signoff.rst)
+     - eq_slice
+     - sign-off, OPEN
+     - +54.8 SS
+     - 0
+     - +8.7 FF
+     - 0
+     - 0
+     - 2,449.2
