@@ -51,7 +51,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stride64",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets",
+      "+test=reset_sweep",
+      "+test=phases",
+      "+test=full_scale",
+      "+test=adapt",
+      "+test=xcheck"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

@@ -173,8 +173,10 @@ Reset           Minimum length What happens
 ``rst_n``       16 clk cycles  All core control state, the slices' control state and the taps are reset.
                                The taps take their defaults at once, and after release the update controller
                                writes the default coefficient into every word of every slice's coefficient
-                               SRAM, which takes 4 x (12 + ``NUM_CROSS``) + 16 cycles. The datapath pipeline is
-                               not reset, so ``eq_out`` is defined 8 cycles after the first defined input.
+                               SRAM. Counted from the release at the pin, this ends after at least
+                               4 x (12 + ``NUM_CROSS``) and at most 4 x (12 + ``NUM_CROSS``) + 16 cycles. The
+                               datapath pipeline is not reset, so ``eq_out`` is defined 8 cycles after the first
+                               defined input.
 ``axi_rst_n``   8 axi_clk      The configuration registers take their reset values and the slave forgets any
                 cycles         transaction. AXI valid and ready outputs fall with the reset, without waiting for
                                a clock edge.

@@ -103,6 +103,6 @@ module eq_slice
   assign scan_out = '0;
 
   // the gradient phase owns the coefficient SRAM
-  assert property (@(posedge clk) disable iff (reset) !(gradient_busy && ctl_in[17:15] != OP_NONE));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(gradient_busy && ctl_in[17:15] != OP_NONE));
 
 endmodule

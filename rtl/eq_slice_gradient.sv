@@ -243,7 +243,7 @@ module eq_slice_gradient
   assign rmw_gradient = lane_result[rmw_lane];
 
   // A capture can share its cycle with the gradient op, never come while snapshots are read.
-  assert property (@(posedge clk) disable iff (reset) !(capture && issue_active));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(capture && issue_active));
 
   // Counted from the gradient op on ctl_in, the first snapshot read is loaded in cycle 2, a
   // snapshot reaches its lane 4 cycles after its read and the last feature's read-modify-write

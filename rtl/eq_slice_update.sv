@@ -236,7 +236,7 @@ module eq_slice_update
   end
 
   // result timing that the top relies on
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     grad_valid == $past(ctl_in[17:15] == OP_FUNNEL || ctl_in[17:15] == OP_READ, RESULT_LATENCY));
 
 endmodule
