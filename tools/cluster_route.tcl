@@ -1,0 +1,17 @@
+# laypnr settings and steps of eq_cluster ahead of global routing (PRE_GLOBAL_ROUTE_TCL)
+
+# laypnr's repair_design buffers every net into or over a hardened block against crosstalk
+# (RSZ-9972), some 1,900 nets here, which the sign-off timing does not ask for. The cures are
+# turned off, and the database keeps the setting for the later steps.
+set_signoff_parts -noise_cures 0
+
+# estimates as extraction will find them, as ahead of the tree
+set_extraction_rules_file $::env(RCX_RULES)
+
+# The tree was balanced on placement estimates, and repair_clock_tree evens it out again on the
+# global routes, ahead of hold repair. The flow sets the cells to leave out only after this hook,
+# so they are set here too.
+set_dont_use $::env(DONT_USE_CELLS)
+global_route
+estimate_parasitics -global_routing
+repair_clock_tree
