@@ -43,3 +43,12 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 0
      - 2,449.2
+   * - eq_cluster to GDS and sign-off (eq_cluster_signoff.rst)
+     - eq_cluster
+     - sign-off, OPEN
+     - +7.9 SS
+     - 0
+     - +5.7 FF
+     - 0
+     - 2,146 inside the slices
+     - 1,442.0

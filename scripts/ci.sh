@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/ci
 THREADS=6
+SIGNOFF_JOBS=12
 mkdir -p "$LOGS"
 export OMP_NUM_THREADS=$THREADS OPENBLAS_NUM_THREADS=$THREADS
 passed=0
@@ -31,7 +32,7 @@ step() {
 signoff_step() {
   local log=$LOGS/$1.verdict
   shift
-  signoff "$1" -j "$THREADS" "${@:2}" | tee "$log"
+  signoff "$1" -j "$SIGNOFF_JOBS" "${@:2}" | tee "$log"
   local status=${PIPESTATUS[0]}
   grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log" && [ "$status" -eq 0 ]
 }
@@ -42,13 +43,13 @@ flow() {
 
 step tools flow check-tools
 step model python3 model/test_model.py
-step bench-slice signoff_step bench-slice run signoff/eq_slice.toml --only lock,design,bench
-step bench-cluster signoff_step bench-cluster run signoff/eq_cluster.toml --only lock,design,bench
+step bench-slice signoff_step bench-slice run signoff/eq_slice.toml --only lock,design,bench,mutants --out build/ci/signoff/eq_slice
+step bench-cluster signoff_step bench-cluster run signoff/eq_cluster.toml --only lock,design,bench,mutants --out build/ci/signoff/eq_cluster
 step place-slice flow DESIGN=eq_slice check-place
 step equiv-slice flow DESIGN=eq_slice equiv
-step early-slice signoff_step early-slice run signoff/eq_slice.toml --early build/eq_slice/ci/3_3_place_gp.def
+step early-slice signoff_step early-slice run signoff/eq_slice.toml --early build/eq_slice/ci/3_3_place_gp.def --out build/ci/signoff/eq_slice.early
 step synth-cluster flow DESIGN=eq_cluster synth
-step early-cluster signoff_step early-cluster run signoff/eq_cluster.toml --early build/eq_cluster/synth/eq_cluster.v
+step early-cluster signoff_step early-cluster run signoff/eq_cluster.toml --early build/eq_cluster/synth/eq_cluster.v --out build/ci/signoff/eq_cluster.early
 step floorplan-rules flow DESIGN=eq_slice check-floorplan
 step floorplan-selftest flow DESIGN=eq_slice check-floorplan-selftest
 

@@ -61,5 +61,8 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/stitch.tcl
 export PRE_RESIZE_TCL = $(CLUSTER_FLOW)/scan_enable.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/repair.tcl
 export PLACE_DENSITY = 0.50
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree, routing and finish
+include $(CLUSTER_FLOW)/tree.mk $(CLUSTER_FLOW)/route.mk

@@ -30,11 +30,16 @@ foreach inst [$block getInsts] {
   dict lappend flops $root $inst
 }
 
-# Puts flops into the chain ahead of one load pin, an instance pin or, with a buffer, a port
-proc splice_chain {flops load port} {
+# Puts flops into the chain ahead of one load pin, an instance pin or, with a buffer, the chain's
+# scan output port
+proc splice_chain {flops load port chain} {
   set block [ord::get_db_block]
   set previous [$load getNet]
   $load disconnect
+  if {$port} {
+    # The port's old net stays inside the chain, under a name that is no port's.
+    $previous rename "scan_slices\[$chain\]"
+  }
   foreach inst $flops {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -44,9 +49,8 @@ proc splice_chain {flops load port} {
     set previous [[$inst findITerm QN] getNet]
   }
   if {$port} {
-    set name [$load getName]
-    set net [odb::dbNet_create $block "${name}_chain"]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+    set net [odb::dbNet_create $block "scan_out_chain\[$chain\]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $net
     lassign [scan_center [lindex $flops end]] x y
@@ -66,9 +70,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set strip [scan_order_strip [lmap entry [lrange $by_x $first $last] { lindex $entry 0 }]]
   set next [expr {2 * $chain + 2}]
   if {$next < 8} {
-    splice_chain $strip [[lindex $slices $next] findITerm "scan_in\[$chain\]"] 0
+    splice_chain $strip [[lindex $slices $next] findITerm "scan_in\[$chain\]"] 0 $chain
   } else {
-    splice_chain $strip [$block findBTerm "scan_out\[$chain\]"] 1
+    splice_chain $strip [$block findBTerm "scan_out\[$chain\]"] 1 $chain
   }
   puts "Scan chain $chain: [llength $strip] top flops ahead of [expr {$next < 8 ? "slice $next" : "scan_out"}]"
 }

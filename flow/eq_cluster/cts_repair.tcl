@@ -1,0 +1,52 @@
+# Clock balance and timing repair behind the tree
+# The port budgets count from the mean clock arrival at the registers, so the SDC is read again
+# once the tree stands and its delays take a reference pin.
+
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# axi_clk against clk
+# The chip aligns the two clocks at the pins, and paths between them keep only the 40 ps that the
+# pins may differ. The tree builder balances each clock on its own, so the small axi_clk tree
+# comes out 150 to 200 ps ahead of the clk tree. Its root gets buffers until, summed over both
+# corners, its mean arrival is no longer ahead of the clk tree's, which also keeps the crossings
+# out of hold repair.
+proc clock_gap {} {
+  set gap 0.0
+  foreach corner $::env(CORNERS) {
+    set gap [expr {$gap + [mean_clock_arrival clk $corner] - [mean_clock_arrival axi_clk $corner]}]
+  }
+  return $gap
+}
+
+set stages 0
+while {[clock_gap] > 0 && $stages < 16} {
+  set buffer [insert_buffer -net [get_nets -of_objects [get_ports axi_clk]] -buffer_cell BUFx4f_ASAP7_75t_R \
+    -buffer_name axi_clk_delay -net_name axi_clk_delay]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+  incr stages
+}
+foreach corner $::env(CORNERS) {
+  puts [format "%s corner: mean clock arrival %.1f ps at clk, %.1f ps at axi_clk, with %d buffers at the axi_clk root" \
+    $corner [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner] $stages]
+}
+
+# The reference pins follow the balanced trees.
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach corner $::env(CORNERS) {
+  puts [format "%s corner after the tree: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner]]
+}
