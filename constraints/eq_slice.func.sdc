@@ -32,7 +32,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # rst_n gets 500 ps. It leaves the top's reset register at the south centre, beside the clock pin.
 # slice_out, grad_out and grad_valid get 500 ps. Each goes straight north to the top's output
 # register or to the station above the slice, and the slice keeps clock-to-output and its own wire.
-# The scan ports get 30% of the period, as test access has no position-dependent route.
+# scan_in and scan_out get 30% of the period, as test access has no position-dependent route.
+# scan_en gets 500 ps. The top's scan_en port already takes 300 ps and its route must reach all
+# eight slices from the north centre, so the slice keeps the other half for its own enable tree.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -52,8 +54,9 @@ set_output_delay {*}$outside -max 500 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # test access
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max 300 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -max 500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 300 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

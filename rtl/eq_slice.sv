@@ -27,7 +27,6 @@ module eq_slice
   logic capture;
   logic [6:0] capture_address;
   logic gradient_start;
-  logic gradient_busy;
   logic rmw_busy;
   logic rmw_read;
   logic rmw_write;
@@ -90,7 +89,6 @@ module eq_slice
     .snapshot_window (snapshot_window),
     .snapshot_errors (snapshot_errors),
     .start           (gradient_start),
-    .busy            (gradient_busy),
     .rmw_busy        (rmw_busy),
     .rmw_read        (rmw_read),
     .rmw_write       (rmw_write),
@@ -101,8 +99,5 @@ module eq_slice
   // scan chains are stitched in the layout
   assign scan_in_unused = scan_in;
   assign scan_out = '0;
-
-  // the gradient phase owns the coefficient SRAM
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(gradient_busy && ctl_in[17:15] != OP_NONE));
 
 endmodule

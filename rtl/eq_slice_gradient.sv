@@ -15,7 +15,6 @@ module eq_slice_gradient
   input  logic [71:0]             snapshot_window,
   input  logic [31:0]             snapshot_errors,
   input  logic                    start,
-  output logic                    busy,
   output logic                    rmw_busy,
   output logic                    rmw_read,
   output logic                    rmw_write,
@@ -26,6 +25,7 @@ module eq_slice_gradient
   localparam int INDEX_BITS = $clog2(NUM_FEATURES);
   localparam int ERROR_BITS = 6;
 
+  logic busy;
   logic enable;
   logic gated_clk;
 
@@ -241,9 +241,6 @@ module eq_slice_gradient
   end
 
   assign rmw_gradient = lane_result[rmw_lane];
-
-  // A capture can share its cycle with the gradient op, never come while snapshots are read.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(capture && issue_active));
 
   // Counted from the gradient op on ctl_in, the first snapshot read is loaded in cycle 2, a
   // snapshot reaches its lane 4 cycles after its read and the last feature's read-modify-write

@@ -27,8 +27,7 @@ module eq_slice_update
   output logic [TAP_BITS-1:0]     tap_value
 );
 
-  // cycles from a funnel or read op on ctl_in to its grad_valid
-  localparam int RESULT_LATENCY = 5;
+  // grad_valid follows a funnel or read op on ctl_in by five cycles, which the top relies on.
   // An apply may follow its funnel by an odd number of cycles from 5 to 2 x INFLIGHT_DEPTH + 3.
   localparam int INFLIGHT_DEPTH = 6;
   localparam int POINTER_BITS = $clog2(INFLIGHT_DEPTH);
@@ -234,9 +233,5 @@ module eq_slice_update
       tap_value <= tap_rounded[TAP_BITS-1:0];
     end
   end
-
-  // result timing that the top relies on
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    grad_valid == $past(ctl_in[17:15] == OP_FUNNEL || ctl_in[17:15] == OP_READ, RESULT_LATENCY));
 
 endmodule

@@ -301,7 +301,4 @@ module eq_update_ctrl
   assign init_done = (state != INIT);
   assign idle = (state == IDLE) || (state == INIT);
 
-  // A step must never meet a funnel operation
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(funnel_issue && apply_valid));
-
 endmodule

@@ -124,7 +124,14 @@ foreach corner $corners {
     }
   }
   row "port registers $corner, farthest from mean (ps)" [format "%d, %.1f at %s" $count $worst $worst_pin]
-  set gate_times [lmap pin $gates { clock_arrival $pin $corner }]
+  # gates of other clocks (axi_clk at the top) give no clk arrival and are left out
+  set gate_times {}
+  foreach pin $gates {
+    set time [clock_arrival $pin $corner]
+    if {$time ne ""} {
+      lappend gate_times $time
+    }
+  }
   if {[llength $gate_times]} {
     row "clock gate arrival $corner: least, most (ps)" [format "%.1f, %.1f" \
       [tcl::mathfunc::min {*}$gate_times] [tcl::mathfunc::max {*}$gate_times]]
