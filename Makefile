@@ -245,8 +245,11 @@ $(FINAL_DIR)/$(DESIGN).gds: $(RESULTS)/6_final.odb
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-gds
 	cp $(RESULTS)/6_final.gds $@
 
+# the top's picture also needs the slice's LEF
+PICTURE_LEFS_eq_cluster := $(ROOT)/build/eq_slice/abstract/eq_slice.lef
+
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def $(COMMON_DIR)/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$< PICTURE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(PICTURE_LEFS_$(DESIGN))" PICTURE_DEF=$< PICTURE_FILE=$@ \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(COMMON_DIR)/picture.tcl \
 	  > $(FINAL_DIR)/picture.log 2>&1
 
@@ -288,3 +291,12 @@ check-floorplan-selftest: $(CI_DEF) tests/cases/eq_slice.floorplan_bad.mk script
 
 ci:
 	bash scripts/ci.sh
+
+# Every level from its RTL to GDS, the sign-off of each, then the project's own checks
+
+.PHONY: signoff
+
+signoff:
+	bash scripts/signoff.sh
+
+include signoff/checks.mk
