@@ -7,8 +7,16 @@ Rows R1 to R17 come from the first reading of the plan and rows S1 to S5 from a 
 
 The last two columns name what covers each row in this repository and whether it has run. The
 testbench runs are those of the top-level testbench (``tb/eq_cluster_tb.sv``), and the model checks
-are in ``model/test_model.py``. For now timing means placement timing of each level. Flat timing
-across both levels is planned and has not been run, and rows that depend on it say so.
+are in ``model/test_model.py``. Timing means the sign-off timing of each level on its routed
+layout, which passes at both levels (runs, eq_slice to GDS and sign-off, and eq_cluster to GDS and
+sign-off). Flat timing across both levels has run and misses setup by 0.5 to 2.8 ps on port
+paths, so the rows that depend on it stay open.
+
+A row passes when every run that covers it has run and passed. The testbench runs (workload,
+stride64, core_reset, axi_reset, both_resets, reset_sweep, phases, full_scale, adapt and xcheck)
+pass on the RTL, and the gate-level check of the slice's sign-off passes them on the slice's
+synthesized and routed netlists. The model checks pass, and so do the four-state reset run and
+the scan shift of the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +35,9 @@ across both levels is planned and has not been run, and rows that depend on it s
      - The 300 ps is setup allowance only. The lane clocks against the overlap data, and the seam
        tolerates 100 ps of the other sign as -50 ps minimum delays on ``overlap_in`` and
        ``overlap_out`` (Luganville-EQ integration notes, The seam between clusters).
-     - Constraints with the -50 ps minimums, placement timing of ``eq_cluster``, and flat timing
-       of both overlap paths at SS and FF in both modes, which is not yet run.
-     - planned
+     - Constraints with the -50 ps minimums, timing of ``eq_cluster``, and flat timing of both
+       overlap paths at SS and FF in both modes. The seam itself relies on the integration notes.
+     - run, misses 0.5 to 2.8 ps, open
    * - R2
      - serious
      - A synchronous reset cannot reach registers behind a closed clock gate, so configuration
@@ -37,7 +45,7 @@ across both levels is planned and has not been run, and rows that depend on it s
      - Every clock gate's enable is ORed with its domain's reset.
      - Four-state reset run (no control output or SRAM enable unknown after reset), reset_sweep
        from a random start.
-     - planned
+     - passes
    * - R3
      - serious
      - After reset the coefficient SRAM holds random words, so adaptation starts from unknown taps
@@ -47,14 +55,14 @@ across both levels is planned and has not been run, and rows that depend on it s
        AXI port waits for the initialization.
      - reset_sweep from a random start with no AXI write (``eq_out`` against the model from
        pipeline fill on), four-state reset run.
-     - planned
+     - passes
    * - R4
      - serious
      - A coefficient driven past the top of its range wraps to the negative end, the output
        inverts and the loop oscillates.
      - Apply saturates the 32-bit coefficient, and the tap is rounded and saturated from it.
      - full_scale against the model, model checks of both saturations.
-     - planned
+     - passes
    * - R5
      - serious
      - A coefficient access is outstanding when one domain alone is reset. After ``rst_n`` the
@@ -63,7 +71,7 @@ across both levels is planned and has not been run, and rows that depend on it s
        so a late answer is dropped, and the minimum reset lengths cover the round trip.
      - core_reset, axi_reset, and reset_sweep (each reset in every cycle of a transfer, then an
        access in the first cycle after release).
-     - planned
+     - passes
    * - R6
      - serious
      - Strobes of one ``clk`` cycle between the clocks with no phase reference. An answer is
@@ -73,7 +81,7 @@ across both levels is planned and has not been run, and rows that depend on it s
        until taken, and the core takes a request exactly once.
      - phases (reads and writes back to back, so answers arrive at both ``clk`` parities),
        reset_sweep.
-     - planned
+     - passes
    * - R7
      - moderate
      - An AXI coefficient write during the gradient read-modify-write returns OKAY and is then
@@ -81,14 +89,14 @@ across both levels is planned and has not been run, and rows that depend on it s
      - Coefficient writes are accepted only while adaptation is off (made stricter by S3) and
        otherwise end with SLVERR. Every partial write is a read-modify-write.
      - phases (a write in each update phase, response and stored value checked).
-     - planned
+     - passes
    * - R8
      - moderate
      - A 7-bit stride field accepts 0 and 65 to 127, and S = 127 needs about 18,600 cycles per
        block.
      - ``STRIDE`` holds S - 1 in six bits, so S runs from 1 to 64 and every code is legal.
-     - stride64 (``update_cycles`` at S = 64), model check of the interval at ``NUM_CROSS`` = 6.
-     - planned
+     - stride64 (10,604 cycles at S = 64 and ``NUM_CROSS`` = 6, limit 12,000).
+     - passes
    * - R9
      - moderate
      - With a plain two-flop synchronizer, AXI valid and ready stay high for up to three
@@ -97,30 +105,30 @@ across both levels is planned and has not been run, and rows that depend on it s
        are forced low by the synchronizer output at once.
      - axi_reset (``axi_rst_n`` asserted in mid-handshake, outputs checked before the next edge),
        reset_sweep.
-     - planned
+     - passes
    * - R10
      - moderate
      - A coefficient read through the gradient adder returns the sum of eight copies and
        overflows the adder.
      - A read takes the lane of the slice that ``READ_SLICE`` names, around the adder.
      - phases (readback from each slice, checked against the single copy).
-     - planned
+     - passes
    * - R11
      - moderate
      - Cross weights stepped with the unshifted product move 32 to 64 times faster than their
        forward scale, so no single MU suits both kinds of coefficient.
      - The cross feature enters the gradient lanes with the forward path's right shift.
      - Model checks and adapt (convergence from a perturbed start with cross terms active).
-     - planned
+     - passes
    * - R12
      - moderate
      - ``axi_clk`` leaves a divider flop and trails ``clk`` by at least its clock-to-output, 35 to
        45 ps at FF, far more than the 8 ps hold uncertainty.
      - The chip keeps ``axi_clk`` within 40 ps of its aligned ``clk`` edge, and the constraints add
        40 ps of uncertainty between the clocks.
-     - Constraints, hold of the crossing paths at FF after the clock tree, and flat timing, which
-       is not yet run.
-     - planned
+     - Constraints, hold of the crossing paths at FF in the top's timing, flat timing, and the
+       chip's 40 ps (Luganville-EQ integration notes, Clocks).
+     - run, misses 0.5 to 2.8 ps, open
    * - R13
      - minor
      - In funnel and apply the coefficient SRAM would need three accesses in one cycle once the
@@ -128,27 +136,28 @@ across both levels is planned and has not been run, and rows that depend on it s
      - Funnel reads and apply writes alternate on a two-cycle beat, and the slice holds the
        coefficients in flight.
      - workload and stride64 (``update_cycles``, coefficients after each block against the model).
-     - planned
+     - passes
    * - R14
      - minor
      - Two figures for the update interval that follow no single formula.
      - One formula, T = 128 S + 128 (12 + ``NUM_CROSS``) + F, with its worst case
        (Luganville-EQ specification, Update interval).
-     - workload and stride64 (``update_cycles`` against the formula), model check.
-     - planned
+     - workload and stride64 (``update_cycles`` against the formula).
+     - passes
    * - R15
      - minor
      - The sign of the error was open, and with e = d - y the subtracted step drives the taps the
        wrong way.
      - e = y - d, with y the saturated output and d the nearest PAM4 level.
      - Model checks and adapt.
-     - planned
+     - passes
    * - R16
      - minor
      - The gradient stations differed between the bus table and the list of hazards.
      - The bus plan lists the station at the adder (Luganville-EQ specification, Bus plan).
-     - Bus plan against the routed database, which is not yet routed.
-     - planned
+     - Bus plan against the routed database. The top is routed, and the buses have not yet been
+       checked one by one.
+     - routed, bus check open
    * - R17
      - minor
      - The lane's wrap-around overlap, from its last cluster to its first, arrives one word off.
@@ -156,7 +165,7 @@ across both levels is planned and has not been run, and rows that depend on it s
        the overlap).
      - Integration notes, and workload with ``overlap_out`` fed back to ``overlap_in`` through
        one register.
-     - notes written, run planned
+     - passes in the testbench, the lane relies on the notes
    * - S1
      - serious
      - Cross products taken on x[k] miss the main tap by one symbol. With channels 0 and 1
@@ -166,7 +175,7 @@ across both levels is planned and has not been run, and rows that depend on it s
      - Every cross product uses the middle-tap samples x[k-1], in the forward path, the gradient
        features and the model (Luganville-EQ specification, Function).
      - Model check of that directed case, workload against the model's vectors, adapt.
-     - planned
+     - passes
    * - S2
      - serious
      - An asynchronous reset edge reaches synchronous logic and the live AXI handshake directly.
@@ -179,7 +188,7 @@ across both levels is planned and has not been run, and rows that depend on it s
        Clocking and resets).
      - reset_sweep (``rst_n`` in each cycle of an AXI read, which must complete or end with
        SLVERR), core_reset, constraints on the reset paths.
-     - planned
+     - passes
    * - S3
      - moderate
      - Software clears ADAPT_EN during the funnel phase and writes a coefficient. The write is
@@ -189,7 +198,7 @@ across both levels is planned and has not been run, and rows that depend on it s
        (Luganville-EQ interface, Coefficient access).
      - phases (ADAPT_EN cleared in each phase, a write before IDLE refused and one after it
        kept).
-     - planned
+     - passes
    * - S4
      - serious
      - ``axi_rst_n`` alone during a read. The core holds its answer through the reset, the first
@@ -198,7 +207,7 @@ across both levels is planned and has not been run, and rows that depend on it s
        answers to requests from before the reset (Luganville-EQ interface, Resets).
      - axi_reset (a read outstanding at the reset, then a read of another coefficient in the
        first cycle after release returns its own value), reset_sweep.
-     - planned
+     - passes
    * - S5
      - moderate
      - ``rst_n`` alone leaves ADAPT_EN at 1 in the AXI domain. Adaptation restarts by itself after
@@ -206,4 +215,4 @@ across both levels is planned and has not been run, and rows that depend on it s
      - ``CTRL`` is also reset by ``rst_n`` alone (Luganville-EQ interface, Registers).
      - core_reset (ADAPT_EN set, then ``rst_n`` alone: ``CTRL`` reads 0, no block starts, and a
        coefficient write after the initialization ends with OKAY).
-     - planned
+     - passes

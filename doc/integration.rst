@@ -5,9 +5,9 @@ Every optical lane of the chip runs its 32 samples per clock through four ``eq_c
 so the chip holds sixteen of them. The clusters of a lane stand in one row and abut without a
 channel. Cluster j (j = 0 to 3, from west to east) takes samples 8j to 8j + 7 of the lane's word
 on ``sample_in``, and the two samples before them arrive on ``overlap_in`` from its western
-neighbour. Each cluster is a hard block with its own clock trees, power grid and scan chains. Its
-ports and their timing are given in Luganville-EQ interface, and its pins by edge in
-Luganville-EQ specification, section Floorplan.
+neighbour. Each cluster is a hard block of 448.69 x 178.47 um with its own clock trees, power
+grid and scan chains. Its ports and their timing are given in Luganville-EQ interface, and its
+pins by edge in Luganville-EQ specification, section Floorplan.
 
 Clocks
 ------
@@ -19,9 +19,11 @@ each of its rising edges must reach the cluster's ``axi_clk`` pin within 40 ps o
 The divider may start in either phase, because the core finds out by itself which of its edges
 are aligned.
 
-The port budgets count from the mean clock arrival at the cluster's port registers. The timing
-view gives the insertion delay from the ``clk`` pin to that mean, and the chip uses it when it
-balances the cluster against its neighbours, the converter front end and the FEC.
+The port budgets count from the mean clock arrival at the cluster's port registers. The chip uses
+the insertion delay from the ``clk`` pin to that mean when it balances the cluster against its
+neighbours, the converter front end and the FEC. In the top's sign-off run (runs, eq_cluster to
+GDS and sign-off) it is 324.7 ps at SS and 192.4 ps at FF. The cluster's own timing view, which
+will carry it, is not yet produced.
 
 The seam between clusters
 -------------------------
@@ -71,7 +73,7 @@ one register from ``overlap_out`` back to ``overlap_in``.
 Each leg of the wrap has the 650 ps that the cluster's budget leaves at its port, less the lane's
 uncertainty and the register's own delays. That is about 590 ps of wire from the last cluster's
 east pins to the register and about 490 ps from the register to the first cluster's west pins, at
-SS. In a straight row of four clusters these pins are about 1.84 mm apart, so the wrap has to
+SS. In a straight row of four clusters these pins are about 1.79 mm apart, so the wrap has to
 travel at about 0.6 ps per um. By our estimate that is at or beyond what buffered M6 and M7 wire
 reaches at SS. The lane must plan the placement of this register and the route of the wrap early.
 
@@ -90,10 +92,12 @@ Reset           Minimum length         After release
 ``axi_rst_n``   8 ``axi_clk`` cycles   the port accepts
 =============== ====================== ==================================================
 
-After ``rst_n`` the cluster writes the default coefficients into every slice, which takes
-4 x (12 + ``NUM_CROSS``) + 16 cycles (80 at ``NUM_CROSS`` = 4), and the AXI port accepts no
-transfer until that has ended. The datapath itself is not reset, so ``eq_out`` is defined from the
-eighth cycle after the first defined word on ``sample_in``. Adaptation is off after either reset.
+After ``rst_n`` the cluster writes the default coefficients into every slice, and the AXI port
+accepts no transfer until that has ended. The initialization ends between 4 x (12 + ``NUM_CROSS``)
+and 4 x (12 + ``NUM_CROSS``) + 16 cycles after the release, which is 72 to 88 cycles at
+``NUM_CROSS`` = 6. The testbench measured 78 cycles in the slice's sign-off run (runs, eq_slice to
+GDS and sign-off). The datapath itself is not reset, so ``eq_out`` is defined from the eighth
+cycle after the first defined word on ``sample_in``. Adaptation is off after either reset.
 Software sets ``STRIDE`` and ``MU``, writes any coefficients of its own and then sets
 ``CTRL.ADAPT_EN``.
 
@@ -105,9 +109,32 @@ Scan
 
 The cluster has five chains. Chains 0 to 3 run on ``clk`` and chain 4 on ``axi_clk``, and no chain
 mixes the two. ``scan_en`` is 1 during shift and 0 in functional mode. Shift runs at 100 MHz, with
-both clocks at 10 ns, and the scan ports have input and output delays of 30% of that period. By the
-size estimate each core chain will hold about 5,000 flops, so one load takes about 50 us. The
-exact lengths follow from scan insertion.
+both clocks at 10 ns, and the scan ports have input and output delays of 30% of that period.
+
+============ ========== ===============================================================
+Chain        Flops      Path
+============ ========== ===============================================================
+0 to 3       5,784 each chain i of all eight slices (667 flops each) and the top's segments
+4            75         the ``axi_clk`` flops of the top
+============ ========== ===============================================================
+
+One load of the core chains takes 5,784 shift cycles, about 58 us. A shift of a pattern through
+every chain of both levels passes in the project's scan check (``make check-scan``) on the
+routed netlists.
+
+In functional mode ``scan_en`` is timed like a data input on ``clk``, and its cycle is split
+between the chip, the top and the slices:
+
+============================================= ========
+Part of the ``scan_en`` path                  Budget
+============================================= ========
+chip, up to the cluster's ``scan_en`` pin     300 ps
+top, from the pin to the eight slices' pins   200 ps
+slice, its own enable tree                    500 ps
+============================================= ========
+
+The top's share is short because its route must reach all eight slices from the north centre.
+The chip must deliver ``scan_en`` within its 300 ps.
 
 Power
 -----
@@ -115,23 +142,76 @@ Power
 The cluster has one supply, ``VDD`` and ``VSS``, with its supply pins on the M9 stripes of its own
 mesh. The chip connects its grid or bumps there. Inside the cluster the static IR drop stays
 within 2% per rail from those pins, 1.5% in the top and 0.5% in each slice. The chip's own drop up
-to the pins comes on top of that and is not part of the cluster's budget. The analysis counts
-1.5 mW for every SRAM, which is 36 mW for the 24 SRAMs of a cluster. The power of the cells comes
-from the sustained workload of the testbench, which has not been run yet.
+to the pins comes on top of that and is not part of the cluster's budget.
+
+The top's sign-off analyzes its drop with bumps assumed over the cluster. They are 16 um bumps
+on a 45 um grid from (22, 22) um, ``VDD`` and ``VSS`` alternating, and each feeds the M9 straps of
+its net beneath it. This grid is our assumption and not the chip's plan, so the chip's bump plan
+must confirm it before the top's drop can be taken as final.
+
+================================================ ================ ======================================
+Figure                                           Value            Source
+================================================ ================ ======================================
+power of one slice under the workload            21.1 mW          slice's sign-off run
+static drop of the slice (limit 0.5%)            0.13%            slice's sign-off run
+drop of both levels added, VDD / VSS (limit 2%)  1.80% / 1.57%    ``make check-targets``, with 55 mW
+                                                                  for every slice in place of the
+                                                                  workload power
+================================================ ================ ======================================
+
+The slice's sign-off run is the one recorded as eq_slice to GDS and sign-off in the table of runs.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off views of both levels from the routed databases. None has been
-built yet.
+``make signoff`` builds both levels from the RTL to GDS, runs the sign-off of each level, and then
+the project's own checks. It leaves the views below, and the constraints of each level and mode
+stand under ``constraints/``.
 
-=========== ======================================================= ===============
-View        Contents                                                Status
-=========== ======================================================= ===============
-GDS         merged layout of ``eq_cluster`` and ``eq_slice``        not yet built
-LEF         abstracts with pins, blockages and supply pins          not yet built
-Liberty     timing views at SS and FF, both modes                   not yet built
-netlist     gate-level Verilog with scan                            not yet built
-SPEF        extracted parasitics at each corner                     not yet built
-SDC         constraints by level and mode                           not yet built
-=========== ======================================================= ===============
+=========== ================================================ ==================================================
+View        ``eq_slice``                                     ``eq_cluster``
+=========== ================================================ ==================================================
+GDS         ``build/eq_slice/final/eq_slice.gds``            ``build/eq_cluster/final/eq_cluster.gds``, with the
+                                                             slice's layout merged in
+DEF         ``build/eq_slice/final/eq_slice.def``            ``build/eq_cluster/final/eq_cluster.def``
+netlist     ``build/eq_slice/final/eq_slice.v``, with scan   ``build/eq_cluster/final/eq_cluster.v``, with scan
+LEF         ``build/eq_slice/abstract/eq_slice.lef``         not yet produced
+Liberty     ``build/eq_slice/abstract/``, slow, typical and  not yet produced
+            fast (``eq_slice_slow.lib`` and so on),
+            functional mode
+SPEF        ``build/signoff/eq_slice/parasitics/``, SS, TT   ``build/signoff/eq_cluster/parasitics/``, SS, TT
+            and FF                                           and FF
+SDC         ``eq_slice.func.sdc``, ``eq_slice.shift.sdc``    ``eq_cluster.func.sdc``, ``eq_cluster.shift.sdc``
+=========== ================================================ ==================================================
+
+The chip needs the cluster's own LEF and Liberty, which are not yet produced.
+
+Each level's sign-off run is recorded in the table of runs (eq_slice to GDS and sign-off, and
+eq_cluster to GDS and sign-off). Its main figures are:
+
+=================================================== ===================== =====================
+Figure                                              ``eq_slice``          ``eq_cluster``
+=================================================== ===================== =====================
+setup WNS, SS (ps)                                  +54.8                 +7.9
+hold WNS, FF (ps)                                   +8.7                  +5.7
+farthest port register from the mean (ps, max 50)   11.0                  16.2
+clock slew at the registers, TT (ps, max 60)        29.4                  35.5
+wire length (mm)                                    87.4                  145.2
+DRC, LVS                                            clean, clean          open (below), clean
+=================================================== ===================== =====================
+
+Open items
+----------
+
+* The top's DRC reports M4.W.3 on the M4 landings of the slices' supply vias onto their SRAMs'
+  pins, 2,146 markers inside the slices in the top's sign-off run. The check draws the pins of a
+  black box only where the box is placed at the top level, and not inside a hardened block. The
+  slice's own DRC, which draws them, passes on the same GDS. We take this as a limit of the check,
+  but the item stays open until the top's DRC sees the SRAM pins inside the slices.
+* The AXI pins stand on the upper part of the west edge. When clusters abut, they face the east
+  edge of the western neighbour, with no channel between, so the chip cannot reach them from the
+  side. Where the AXI port is reached from, or whether the clusters of a lane leave a channel for
+  it, needs the chip's decision.
+* The bump grid of the top's drop analysis is an assumption (section Power).
+* Flat timing across both levels misses setup by a few ps on ``overlap_out`` in functional mode
+  at SS (Luganville-EQ specification, Port budgets).

@@ -53,7 +53,7 @@ output step k carries the symbol x[k-1], and the beat interference of that symbo
 the output that carries it.
 
 Coefficient c = 4f + i weights feature f into output channel i, so a slice has
-4 x (12 + ``NUM_CROSS``) coefficients (64 at ``NUM_CROSS`` = 4). With h_c the tap of coefficient c,
+4 x (12 + ``NUM_CROSS``) coefficients (72 at ``NUM_CROSS`` = 6). With h_c the tap of coefficient c,
 
   s_i = sum over f of h_(4f+i) x feature_f,   y_i = sat8((s_i + 2) >>> 2).
 
@@ -86,9 +86,7 @@ cycle.
    writes alternate on a two-cycle beat.
 
 A block takes T = 128 S + 128 (12 + ``NUM_CROSS``) + F cycles, with F the funnel, apply and fill.
-With 2 x 4 x (12 + ``NUM_CROSS``) cycles of funnel and apply and about 60 of pipeline, F is about
-190 at ``NUM_CROSS`` = 4 and 250 at 6. The worst case, S = 64 and ``NUM_CROSS`` = 6, is about
-10,800 cycles against the limit of 12,000.
+Its measured values are in the section Update interval.
 
 The snapshot's window is delayed inside the slice to meet its errors, which leave the pipeline four
 cycles after the window register. With ADAPT_EN set, blocks run back to back. The stride and MU
@@ -145,20 +143,27 @@ overlap runs along the south strip to the east edge.
 Slice outline
 ~~~~~~~~~~~~~
 
-The first synthesis gives ... um2 of cell area for ``eq_slice`` (first synthesis of the slice, in
-the table of runs). Until that figure is in, the outline rests on the size estimate. Of the 28,000
-cells about 2,300 are scan flops at 0.36 um2 and the rest average about 0.10 um2, so the cells
-take about 3,400 um2. At the starting utilization of 52% they need 6,540 um2 of rows. The SRAM
-column adds about 19 x 71 um (three macros of 16.72 x 21.6 um with a 2 um keep-out on the pin
-side, between the macros and at the south end of the column), or about 1,350 um2. The slice needs
-about 7,890 um2 in all.
+The outline is derived from the first synthesis of ``eq_slice`` at ``NUM_CROSS`` = 6, which gave
+14,664 cells of 2,123 um2 with 2,675 flops. The layout swaps every flop for a scan flop, which adds
+195 um2, and the three SRAMs (16.72 x 21.6 um each) take 1,084 um2. At the starting utilization
+of 52% these 3,402 um2 need a core of 6,542 um2.
 
-We fix the width at 48 um, which is exactly 1,000 M5 tracks and gives a slice pitch of 58 um with
-its channel. The height follows as 165 um (611 rows of 0.27 um). When the synthesized area is in,
-only the height changes.
+============== ================================================= ==================
+Dimension      Sum                                               Value
+============== ================================================= ==================
+core width     chosen for the die's ratio, below                 43.2 um
+core height    6,542 um2 / 43.2 um = 151.4 um, rounded up to     153.36 um
+               whole steps of 2.16 um (eight rows)
+utilization    3,402 um2 / (43.2 x 153.36 um)                    51.3%
+slice die      core and a margin of 1.08 um on every side        45.36 x 155.52 um
+============== ================================================= ==================
+
+The width was chosen so that the cluster's die comes out 2.5 to 1 (section Channels, strips and
+die). A narrower slice is taller and lowers the ratio, and a wider one raises it. Every SRAM has a
+keep-out of 2.16 um on every side.
 
 Inside the slice the datapath runs from south to north. The window register stands at the south
-edge and the product array fills the south half, with every tap flop (384 at ``NUM_CROSS`` = 4)
+edge and the product array fills the south half, with every tap flop (432 at ``NUM_CROSS`` = 6)
 placed beside its multiplier. The adder trees and the rounding and slicer stage follow, and the slice output
 registers stand at the north edge. The three SRAMs form a column on the west edge of the north
 half. Their pins are all on M4 on one long side (the west side in the kit's own orientation), so
@@ -168,28 +173,31 @@ the rest of the north half.
 Channels, strips and die
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The channels between slices are 10 um wide (limit 12 um). No bus feeds through a slice, so the
-channels hold the repeaters of the strip buses and of the routes over the slices, one site every
-58 um, and the vertical clock and scan routes between the two strips.
+The slices stand on a pitch of 55.73 um, which is the slice's 45.36 um and a channel of 10 um
+rounded up to whole sites of 0.432 um. The channels are therefore 10.37 um wide (limit 12 um), as
+the project's targets check (``make check-targets``) measures them in the routed top. No bus feeds
+through a slice, so the channels hold the repeaters of the strip buses and of the routes over the
+slices, one site every 55.73 um, and the vertical clock and scan routes between the two strips.
 
-The south strip is 10 um tall. It holds the sample, alignment, west and overlap registers, about
-480 flops, with the overlap register at the south-east corner beside the east pins. The north
-strip is 12 um tall because its buses are wider (see the bus plan). It holds the output registers,
-a station above each slice for the gradient, broadcast and control buses, the adder tree and
-update controller at the centre, and the AXI slave with the configuration registers at the west
-end.
+The south strip is 10.8 um tall (10 um rounded up to the slices' grid of 2.16 um). It holds the
+sample, alignment, west and overlap registers, about 480 flops, with the overlap register at the
+south-east corner beside the east pins. The north strip is 12 um tall because its buses are wider
+(see the bus plan). It holds the output registers, a station above each slice for the gradient,
+broadcast and control buses, the adder tree and update controller at the centre, and the AXI
+slave with the configuration registers at the west end.
 
-============== ========================================== ==========
-Dimension      Sum                                        Value
-============== ========================================== ==========
-die width      8 x 48 um + 7 x 10 um + 2 x 3 um           460 um
-die height     165 um + 10 um + 12 um, rounded up         190 um
-aspect ratio   460 / 190                                  2.4 to 1
-============== ========================================== ==========
+============== ==================================================== =============
+Dimension      Sum                                                  Value
+============== ==================================================== =============
+die width      8.21 um + 7 x 55.73 um + 45.36 um + 5 um, rounded    448.69 um
+               up to 0.054 um
+die height     10.8 um + 155.52 um + 12 um, rounded up to whole     178.47 um
+               rows of 0.27 um
+aspect ratio   448.69 / 178.47                                      2.51 to 1
+============== ==================================================== =============
 
-The 3 um at each end leave room for the edge pins and their keep-out. The target is about 2.5 to
-1, and any slice height between 150 and 175 um keeps the ratio between 2.6 and 2.3 with the same
-row.
+The west end (8 um, placed on the site grid at 8.21 um) and the east end (5 um) hold the edge
+pins and their keep-out. The target is about 2.5 to 1, within 2.3 to 2.6.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -230,82 +238,65 @@ Bus plan
 --------
 
 Every top-level bus starts and ends at registers and runs in a strip or over the slices. None
-feeds through a slice, so the eight copies of the slice carry no top-level wire. The slack and
-slew columns are filled from the routed flat database.
+feeds through a slice, so the eight copies of the slice carry no top-level wire.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 26 10 22 7 7
+   :widths: 16 16 30 12 26
 
    * - Bus
      - Width
      - Stations
      - Layers
      - Route
-     - Worst flat slack
-     - Worst slew
    * - windows
      - 8 x 72, from 240 register bits
      - alignment or west register, slice window register
      - M4 and M6 along, M5 into the slice
      - south strip, at most two slices sideways
-     - not yet routed
-     - not yet routed
    * - outputs
      - 8 x 32
      - slice output register, top output register
      - M3, M5
      - straight north into the north strip
-     - not yet routed
-     - not yet routed
    * - overlap in
      - 48
      - west register
      - M4, M6
      - south strip, west end
-     - not yet routed
-     - not yet routed
    * - overlap out
      - 48
      - overlap register
      - M4, M6
      - south strip, from the step 6 and 7 pins to the south-east corner
-     - not yet routed
-     - not yet routed
    * - gradient fan-in
      - 8 x 33
      - slice port register, station above the slice, station at the adder, adder tree
      - M4, M6, M7
      - north strip, and over the slices on M6 and M7 where the strip is full
-     - not yet routed
-     - not yet routed
    * - broadcast and control
      - 50 to every slice
      - register at the centre, station above each slice
      - M6, M7
      - north strip
-     - not yet routed
-     - not yet routed
    * - AXI and configuration
      - 106 pins, about 80 wires to the controller
      - slave registers at the west end, request and answer registers at the controller
      - M4, M6
      - north strip, west end to the centre
-     - not yet routed
-     - not yet routed
 
 The north strip is the crowded one. West of the centre about 130 gradient wires from four slices,
 the 50 broadcast and control wires and about 80 wires between the AXI slave and the controller run
 side by side, about 260 in all. Twelve microns give 250 M4 tracks and 187 M6 tracks, but the
 rails, the strip's own cells and the vertical routes of the outputs take a good share of them. The
 gradient lanes of the outer slices therefore leave the strip, run over the slices on M6 and drop
-to their stations on M7. Over a slice M6 offers about 2,500 tracks less the top's power straps.
+to their stations on M7. Over a slice M6 offers about 2,400 tracks less the top's power straps.
 The south strip carries at most about 100 wires past any channel (48 window wires and the overlap)
-on 208 M4 and 156 M6 tracks.
+on 225 M4 and 168 M6 tracks.
 
-The longest gradient lane runs about 200 um, from the station above slice 0 or 7 to the station
+The longest gradient lane runs about 195 um, from the station above slice 0 or 7 to the station
 at the adder. Buffered M6 costs about 1.7 ps per um at SS, so with 110 ps of clock-to-output and
-about 60 ps of setup and uncertainty the stage needs about 510 ps of its cycle. The broadcast runs
+about 60 ps of setup and uncertainty the stage needs about 500 ps of its cycle. The broadcast runs
 the same distance the other way. The outgoing overlap runs from the step 6 and 7 pins to the
 overlap register at the south-east corner, at most about 110 um, well inside the 550 ps that the
 ``sample_in`` budget leaves.
@@ -313,12 +304,24 @@ overlap register at the south-east corner, at most about 110 um, well inside the
 ``rst_n`` reaches every slice from a reset register in the south strip beside the slice's clock
 pin. ``scan_en`` and the top's scan segments run in the north strip.
 
+The top is routed on M2 to M7 with no overflow and no router marker, on 145.2 mm of wire (runs,
+eq_cluster to GDS and sign-off). M6 carries 36.6 mm of it and M7 4.1 mm, and over the slices only
+these two layers carry the top's wires. The worst slack and slew of each bus have not yet been read from the flat
+timing, which so far reports its worst paths by path group only.
+
 Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the registers of its own level, not from the
 clock pin. The clock skew between the two levels is therefore outside the budgets, and only flat
 timing across both levels shows it.
+
+Flat timing has run in both modes at SS and FF on the routed levels. It misses setup by 0.5 to
+2.8 ps on port paths (``overlap_out``) in functional mode at SS, depending on the run, and passes
+everywhere else. The miss is 0.5 ps in the top's sign-off run (runs, eq_cluster to GDS and
+sign-off). The miss comes from the reference point. The top's own timing counts its port budgets
+from the mean arrival at its own flops, and the flat run from the mean over the registers of both
+levels, which lies a few ps later.
 
 Slice
 ~~~~~
@@ -334,17 +337,18 @@ Port                           Dir  Maximum delay      Minimum Register in the t
 ``bcast_in``, ``ctl_in``       in   500 ps             0 ps    station above the slice
 ``slice_out``                  out  500 ps             0 ps    output register above the slice
 ``grad_out``, ``grad_valid``   out  500 ps             0 ps    station above the slice
-``scan_en``, ``scan_in``       in   30% of the period  0 ps    scan segment of the top
+``scan_en``                    in   500 ps             0 ps    ``scan_en`` port of the top
+``scan_in``                    in   30% of the period  0 ps    scan segment of the top
 ``scan_out``                   out  30% of the period  0 ps    scan segment of the top
 ============================== ==== ================== ======= ==================================
 
 The window budget is the one with wire in it. The longest window net runs from the alignment
 register under slice k - 2 to the south pins of slice k, across slice k - 1 and two channels. At a
-pitch of 58 um that is two pitches and the climb into the slice, about 120 um. Slices 0 and 1 take
-their older samples from the west register at the west end, which is nearer. At SS the register's
-clock-to-output is about 110 ps, and 120 um of M4 buffered about every 40 um costs three stages of
-about 70 ps. The top needs about 320 ps, or 340 ps with the 5% derate, so the 600 ps budget leaves
-it about 260 ps for detours and for the third branch of each sample net. The slice keeps 400 ps
+pitch of 55.73 um that is two pitches and the climb into the slice, about 115 um. Slices 0 and 1
+take their older samples from the west register at the west end, which is nearer. At SS the
+register's clock-to-output is about 110 ps, and 115 um of M4 buffered about every 40 um costs
+three stages of about 70 ps. The top needs about 320 ps, or 340 ps with the 5% derate, so the
+600 ps budget leaves it about 260 ps for detours and for the third branch of each sample net. The slice keeps 400 ps
 less the 30 ps uncertainty for an input buffer and the window register's setup.
 
 The other inputs come from registers beside or above the slice, at most about 30 um away, and the
@@ -352,6 +356,10 @@ top needs only its clock-to-output and one buffer, about 200 ps. The outputs are
 seen from the slice. Its output registers stand at the north edge, so about 200 ps of
 clock-to-output and buffer fits well inside the 470 ps that a 500 ps output delay leaves after
 uncertainty.
+
+``scan_en`` has no register in the top. The top's ``scan_en`` port already takes 300 ps, and its
+route must reach all eight slices from the north centre, so the slice takes 500 ps for its own
+enable tree and leaves the top 200 ps for that route.
 
 All minimum delays are 0 ps, so each side must be hold-safe on its own. In shift mode every port of
 the slice takes 30% of the 10 ns period.
@@ -388,19 +396,25 @@ One update block takes
 
 The first term is the capture of 128 snapshots S cycles apart. The second is the gradient phase
 without its 16-cycle tail, and F collects that tail, the funnel and apply beats and the pipeline
-fill. The testbench measures T from the first capture of a block to the last tap refresh of the
-same block and reports it as ``update_cycles``.
+fill. The testbench runs blocks back to back, times them by the rises of ``BLOCKS`` to within
+about two cycles, and reports the interval as ``update_cycles`` (S = 1, workload run) and
+``update_cycles_s64`` (S = 64, stride64 run).
 
-============== ==== ============= ======= ========================== ========= ============
-Case           S    ``NUM_CROSS`` 128 S   128 (12 + ``NUM_CROSS``)   F         T
-============== ==== ============= ======= ========================== ========= ============
-reset values   1    4             128     2,048                      about 190 about 2,370
-worst case     64   6             8,192   2,304                      about 250 about 10,750
-============== ==== ============= ======= ========================== ========= ============
+At ``NUM_CROSS`` = 6 the measurements give F = 171 - S. F falls with S because the capture spans
+127 S + 1 cycles, from the first snapshot to the last, and not the 128 S of the formula. The fixed
+170 cycles are the 16-cycle tail, 2 x 72 cycles of funnel and apply, and about 10 cycles of
+pipeline and hand-over. ``NUM_CROSS`` = 6 with S = 64 is the worst case.
 
-The limit is 12,000 cycles. The worst case leaves about 1,250 cycles, so F could grow to about
-1,500 cycles before the limit is reached. ``STRIDE`` holds S - 1 in six bits, so no larger stride
-can be programmed.
+===== ============= ======= ========================== ===== ============ ================
+S     ``NUM_CROSS`` 128 S   128 (12 + ``NUM_CROSS``)   F     T, formula   T, measured
+===== ============= ======= ========================== ===== ============ ================
+1     6             128     2,304                      170   2,602        2,602
+64    6             8,192   2,304                      107   10,603       10,604
+===== ============= ======= ========================== ===== ============ ================
+
+The measured values come from the testbench in the slice's sign-off run (runs, eq_slice to GDS
+and sign-off). The limit is 12,000 cycles, so the worst case leaves about 1,400 cycles.
+``STRIDE`` holds S - 1 in six bits, so no larger stride can be programmed.
 
 Power and IR drop
 -----------------
@@ -411,6 +425,23 @@ its M9 pins through the mesh and straps to the slice supply pins and the strip r
 slice 0.5% (from its M5 pins to its cells and SRAM pins). At the nominal 0.7 V these are 10.5 mV
 and 3.5 mV. The analysis counts 1.5 mW for every SRAM, which is 4.5 mW per slice and 36 mW for
 the cluster, and takes the power of the cells from the activity of the sustained workload.
+
+==================================================== =========== ==============================
+Figure                                               Value       Run
+==================================================== =========== ==============================
+power of the slice under the workload                21.1 mW     slice's sign-off run
+static drop of the slice (limit 0.5%)                0.13%       slice's sign-off run
+drop of both levels added, VDD / VSS (limit 2%)      1.80% /     ``make check-targets``, before
+                                                     1.57%       the workload power existed
+==================================================== =========== ==============================
+
+The slice's figures come from its sign-off run (runs, eq_slice to GDS and sign-off). Its workload
+power includes about 13 mW in the three SRAMs, well above the 1.5 mW per SRAM that our own drop
+analysis counts. That analysis took the added drop of both levels with a stand-in of 55 mW for
+every slice (every input toggling in one cycle of five) and the top fed over all its M9 straps,
+so it should be taken again with the workload power. The added drop is the sum of the top's 1.49%
+(VDD) and 1.24% (VSS), as the top's sign-off run records them (runs, eq_cluster to GDS and
+sign-off), and the slice's 0.31% and 0.33% from the same check.
 
 =============== ============= ====================================================================
 Level           Signal layers Supply
@@ -438,11 +469,28 @@ the pipeline's clock. During shift ``scan_en`` opens every gate.
 Sizes
 -----
 
-A slice is about 28,000 cells and three SRAMs, and the top about 12,000 cells, so the cluster
-holds about 236,000 cells and 24 SRAMs. ``NUM_CROSS`` moves the size most. It is set once, after
-the first synthesis and within 2 to 6, to bring the slice nearest 28,000 cells (planned 4). Every
+The estimate was about 28,000 cells and three SRAMs for a slice and about 12,000 cells for the
+top, or 236,000 cells for the cluster. ``NUM_CROSS`` moves the size most, and it was to be set
+once, after the first synthesis and within 2 to 6, to bring the slice nearest 28,000 cells. Every
 cross term adds one 6x6 product, four weighted products, four taps (24 flops) and one more input
 to each of the four adder trees.
+
+The slice synthesized to 12,153, 13,256 and 14,664 cells at ``NUM_CROSS`` = 2, 4 and 6, so
+``NUM_CROSS`` is 6, the top of its range. Even there the slice is about half the estimate, and no
+logic was added to make up the difference. The top synthesizes to about 4,500 cells. The cluster
+is therefore about 122,000 cells and 24 SRAMs, about half of the 236,000 cells that were
+estimated.
+
+=================== ========= ====================================== ===============================
+Level               Estimate  First synthesis, ``NUM_CROSS`` = 6     Sign-off runs
+=================== ========= ====================================== ===============================
+``eq_slice``        28,000    14,664 cells, 2,123 um2, 2,675 flops   14,530 cells
+top of the cluster  12,000                                           4,521 cells
+cluster             236,000   about 122,000 cells                    about 121,000 cells
+=================== ========= ====================================== ===============================
+
+The sign-off runs (runs, eq_slice to GDS and sign-off, and eq_cluster to GDS and sign-off)
+synthesize the RTL as it stands after later changes to the slice.
 
 The SRAM words are wide enough for every choice of ``NUM_CROSS``:
 
