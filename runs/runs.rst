@@ -16,6 +16,42 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - Overflow
      - DRC
      - Area (um2)
+   * - first synthesis, NUM_CROSS 2, 4 and 6 (first_synthesis.rst)
+     - eq_slice
+     - synthesis
+     - estimate only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,759.0 / 1,923.7 / 2,123.1
+   * - first placement, NUM_CROSS 4 (placement.rst)
+     - eq_slice
+     - placement
+     - +61.5 SS
+     - 0
+     - -10.0 ideal
+     - n/a
+     - n/a
+     - not recorded
+   * - second placement, NUM_CROSS 6, 2.5 to 1 die (placement.rst)
+     - eq_slice
+     - placement
+     - +55.5 SS
+     - 0
+     - -10.5 ideal
+     - n/a
+     - n/a
+     - 2,393.1
+   * - second placement on the placed slice views (placement.rst)
+     - eq_cluster
+     - placement
+     - +29.0 SS
+     - 0
+     - -18.1 ideal
+     - n/a
+     - n/a
+     - 1,555
    * - eq_slice clock tree, SRAMs on a register leaf (eq_slice_clock_tree.rst)
      - eq_slice
      - clock tree
