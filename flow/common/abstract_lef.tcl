@@ -18,7 +18,8 @@ foreach bterm [$block getBTerms] {
         [expr {max([$box yMin] - $space, [$die yMin])}] [expr {min([$box xMax] + $space, [$die xMax])}] \
         [expr {min([$box yMax] + $space, [$die yMax])}]]
       dict lappend windows [$layer getName] $window
-      set owner [list [$layer getName] $window [$bterm getNet]]
+      set pin_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set owner [list [$layer getName] $window [$bterm getNet] $pin_box $space]
       for {set x [expr {[lindex $window 0] / $bin}]} {$x <= [lindex $window 2] / $bin} {incr x} {
         dict lappend bins $x $owner
       }
@@ -27,14 +28,23 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Distance between two rectangles, corner to corner where they are apart in both directions
+proc abstract_distance {a b} {
+  set dx [expr {max(0, max([lindex $a 0] - [lindex $b 2], [lindex $b 0] - [lindex $a 2]))}]
+  set dy [expr {max(0, max([lindex $a 1] - [lindex $b 3], [lindex $b 1] - [lindex $a 3]))}]
+  expr {hypot($dx, $dy)}
+}
+
 proc abstract_overlap {a b} {
   expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] \
     && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
 }
 
-# A window must hold no metal of another net, or the top could route over it. Vias count with the
-# whole of their outline.
+# Metal of another net inside a window must keep its spacing from the pin itself, which a clean
+# block does; it then stays in the LEF as an obstruction, so that the top keeps clear of it. Vias
+# count with the whole of their outline.
 set exposed {}
+set kept [dict create]
 foreach net [$block getNets] {
   set shapes {}
   set wire [$net getWire]
@@ -76,9 +86,13 @@ foreach net [$block getNets] {
         continue
       }
       foreach owner [dict get $bins $x] {
-        lassign $owner layer window pin_net
+        lassign $owner layer window pin_net pin_box space
         if {$layer eq $name && $pin_net ne $net && [abstract_overlap $rect $window]} {
-          lappend exposed "[$net getName] on $layer at [lmap value $rect { expr {double($value) / $dbu} }]"
+          if {[abstract_distance $rect $pin_box] < $space} {
+            lappend exposed "[$net getName] on $layer at [lmap value $rect { expr {double($value) / $dbu} }]"
+          } else {
+            dict lappend kept $layer $rect
+          }
         }
       }
     }
@@ -149,6 +163,13 @@ foreach line $text {
     set in_obs 0
   } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
     set layer [lindex $words 1]
+    lappend out $line
+    if {[dict exists $kept $layer]} {
+      foreach rect [lsort -unique [dict get $kept $layer]] {
+        lappend out [format "     RECT  %s ;" [join [lmap value $rect { expr {double($value) / $dbu} }] " "]]
+      }
+    }
+    continue
   } elseif {$in_obs && [lindex $words 0] eq "RECT" && [dict exists $windows $layer]} {
     set area [lmap value [lrange $words 1 4] { expr {round($value * $dbu)} }]
     foreach rect [abstract_subtract $area [dict get $windows $layer]] {
@@ -161,4 +182,8 @@ foreach line $text {
 set copy [open $lef w]
 puts -nonewline $copy [join $out "\n"]
 close $copy
-puts "LEF: [dict size $windows] pin layers with windows for [llength $owners] pin shapes"
+set kept_count 0
+dict for {layer rects} $kept {
+  incr kept_count [llength [lsort -unique $rects]]
+}
+puts "LEF: [dict size $windows] pin layers with windows for [llength $owners] pin shapes, $kept_count shapes of other nets kept as obstructions"

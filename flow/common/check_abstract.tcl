@@ -16,6 +16,13 @@ if {$master eq ""} {
   exit 1
 }
 
+# Distance between two rectangles, corner to corner where they are apart in both directions
+proc distance {a b} {
+  set dx [expr {max(0, max([lindex $a 0] - [lindex $b 2], [lindex $b 0] - [lindex $a 2]))}]
+  set dy [expr {max(0, max([lindex $a 1] - [lindex $b 3], [lindex $b 1] - [lindex $a 3]))}]
+  expr {hypot($dx, $dy)}
+}
+
 proc overlap {a b} {
   expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] \
     && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
@@ -40,8 +47,9 @@ foreach mterm [$master getMTerms] {
         [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
       set name [$layer getName]
       set faults {}
+      set pin_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       foreach rect [expr {[dict exists $blocked $name] ? [dict get $blocked $name] : {}}] {
-        if {[overlap $rect $window]} {
+        if {[distance $rect $pin_box] < $space} {
           lappend faults "obstruction on $name within [expr {double($space) / 1000}] um"
           break
         }
