@@ -42,7 +42,7 @@ proc abstract_overlap {a b} {
 
 # Metal of another net inside a window must keep its spacing from the pin itself, which a clean
 # block does; it then stays in the LEF as an obstruction, so that the top keeps clear of it. Vias
-# count with the whole of their outline.
+# count with the enclosure of each of their metal layers.
 set exposed {}
 set kept [dict create]
 foreach net [$block getNets] {
@@ -54,13 +54,22 @@ foreach net [$block getNets] {
     $iterator begin $wire
     while {[$iterator next $shape]} {
       if {[$shape isVia]} {
+        # each metal layer of a via with its own enclosure, placed where the via's outline lies
         set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+        set boxes [$via getBoxes]
+        set left [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+        set bottom [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+        set dx [expr {[$shape xMin] - $left}]
+        set dy [expr {[$shape yMin] - $bottom}]
+        foreach box $boxes {
+          set layer [$box getTechLayer]
+          if {[$layer getType] eq "ROUTING"} {
+            lappend shapes [$layer getName] [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+              [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+          }
+        }
       } else {
-        set layers [list [[$shape getTechLayer] getName]]
-      }
-      foreach name [lsort -unique $layers] {
-        lappend shapes $name [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lappend shapes [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
