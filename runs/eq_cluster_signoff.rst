@@ -58,7 +58,7 @@ The first tree on the placed views gave 480 to 900 ps of latency and 790 ps of s
 placed view's clock pin carries all 2,668 sinks of the slice (909 fF). The routed view's pin
 (2.3 fF) builds a normal tree.
 
-laypnr's repair at global routing buffered 1,887 nets into or over the slices against crosstalk,
+The router's repair at global routing buffered 1,887 nets into or over the slices against crosstalk,
 which sign-off does not time. Those cures are turned off ahead of global routing.
 
 The platform's wire values put the ``clk`` tree 30 ps later than extraction, while the
