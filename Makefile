@@ -128,7 +128,9 @@ ROUTE_HOOKS := $(wildcard $(DESIGN_DIR)/route.mk)
 cts: $(BUILD)/cts/report.txt
 grt: $(RESULTS)/5_1_grt.odb
 route: $(BUILD)/route/report.txt
-final: $(BUILD)/final/report.txt $(BUILD)/final/ir.txt
+# The flow's own drop estimate serves the slice, whose supply pins feed it; the top's drop, fed at
+# its bumps, is the sign-off's and the own checks'.
+final: $(BUILD)/final/report.txt $(if $(filter eq_slice,$(DESIGN)),$(BUILD)/final/ir.txt)
 
 # Report of a stage: timing at both corners, the clock tree's arrivals, cells and area
 STAGE_REPORT = $(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/stage_report.tcl \
