@@ -78,6 +78,8 @@ RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
 FLOW_ARGS = DESIGN_CONFIG=$(DESIGN_DIR)/config.mk WORK_HOME=$(BUILD) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 LATE_SETTINGS := $(addprefix $(DESIGN_DIR)/,tree.mk route.mk)
+# eco.tcl runs on the routed database, so no floorplan waits on it
+LATE_SETTINGS += $(DESIGN_DIR)/eco.tcl
 FLOORPLAN_HOOKS := $(filter-out $(LATE_SETTINGS),$(wildcard $(DESIGN_DIR)/*)) $(COMMON_DIR)/scan.tcl
 PLACE_HOOKS := $(COMMON_DIR)/scan.tcl $(COMMON_DIR)/stitch.tcl $(COMMON_DIR)/repair.tcl
 
@@ -254,6 +256,33 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def $(COMMON_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(PICTURE_LEFS_$(DESIGN))" PICTURE_DEF=$< PICTURE_FILE=$@ \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(COMMON_DIR)/picture.tcl \
 	  > $(FINAL_DIR)/picture.log 2>&1
+
+# Hold ECO of the routed top, from 6_final.odb to 6_eco.odb, with its own stage report. eco-gds
+# then writes the sign-off's files under the same names as gds, from the ECO's database. Its GDS
+# is merged in a flow variant of its own, so that the stock 6_final.gds stays as it was.
+
+ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
+
+.PHONY: eco eco-gds
+
+eco: $(BUILD)/eco/report.txt
+
+$(RESULTS)/6_eco.odb $(RESULTS)/6_eco.sdc $(RESULTS)/6_eco.def &: $(RESULTS)/6_final.odb $(SDC_FUNC) \
+    $(DESIGN_DIR)/eco.tcl $(TOOLS_DIR)/cluster_eco.tcl
+	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(DESIGN_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SDC=$(SDC_FUNC) POST_ECO_TCL=$(TOOLS_DIR)/cluster_eco.tcl
+
+$(BUILD)/eco/report.txt: $(RESULTS)/6_eco.odb $(COMMON_DIR)/stage_report.tcl
+	$(call STAGE_REPORT,eco,6_eco,extracted)
+
+eco-gds: $(BUILD)/eco/report.txt
+	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/export.tcl RUN_LOG_NAME_STEM=export_eco \
+	  EXPORT_DB=$(RESULTS)/6_eco.odb EXPORT_DIR=$(FINAL_DIR) EXPORT_NAME=$(DESIGN)
+	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/$(DESIGN)/eco
+	cp $(RESULTS)/6_eco.def $(ECO_RESULTS)/6_final.def
+	$(LAYOUT_FLOW) $(FLOW_ARGS) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+	$(MAKE) --no-print-directory $(FINAL_DIR)/$(DESIGN).png
 
 # Equivalence of the placed netlist with the RTL
 

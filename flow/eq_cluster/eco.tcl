@@ -1,0 +1,204 @@
+# Hold ECO of the routed eq_cluster: delay on the input paths that miss hold at the fast corner
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source_env_var_if_exists FASTROUTE_TCL
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Extraction, read once for each corner as the sign-off reads it
+define_process_corner -ext_model_index 0 X
+proc read_extraction {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+read_extraction $::env(RESULTS_DIR)/6_eco_before.spef
+
+# The port budgets count from the mean clock arrival of the routed tree, so the constraints are
+# read again once the tree's wires are extracted.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+proc report_corners {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "%s, %s corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+report_corners "before the ECO"
+
+proc hold_slack {pin} {
+  get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $pin] 0] slack
+}
+proc setup_slack {pin} {
+  get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack
+}
+
+# RVT buffers that drive the endpoint and nothing else, the nearest first
+proc own_rvt_buffers {pin} {
+  set buffers {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      break
+    }
+    set driver [lsearch -inline -not [$net getITerms] $iterm]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![$driver isOutputSignal] || ![string match BUF* $master] || [$inst isDoNotTouch]} {
+      break
+    }
+    if {[string match *_R $master]} {
+      lappend buffers $inst
+    }
+    set iterm [$inst findITerm A]
+  }
+  return $buffers
+}
+
+# Margins and the delay cell
+# The failing overlap inputs miss hold by up to 9 ps with only 17 to 28 ps of setup in hand, and a
+# cell takes over twice as long at the slow corner as at the fast one. The delay cell and the
+# path's own buffers are therefore LVT, whose delay grows less from the fast to the slow corner
+# than RVT's, so that each ps of hold costs the least setup. The margins cover the difference
+# between this extraction and the sign-off's.
+set hold_margin 3.0
+set setup_margin 3.0
+set delay_cell BUFx2_ASAP7_75t_L
+
+# One round: delay cells in front of each endpoint until hold has its margin, then the path's own
+# buffers to LVT until setup has its margin again. A delay cell takes over the old net's load, so
+# that net is routed anew, as is the new one. The LVT twin has the same footprint and pins, so its
+# wires stay.
+proc repair_round {round ends} {
+  upvar #0 hold_margin hold_margin setup_margin setup_margin delay_cell delay_cell
+  set new_cells {}
+  set changed_nets {}
+  foreach pin $ends {
+    set name [get_full_name $pin]
+    set hold_before [hold_slack $pin]
+    set setup_before [setup_slack $pin]
+    set buffers [own_rvt_buffers $pin]
+    set added 0
+    set swapped 0
+    while {$added + $swapped < 12} {
+      set hold [hold_slack $pin]
+      set setup [setup_slack $pin]
+      if {$hold >= $hold_margin && $setup >= $setup_margin} {
+        break
+      }
+      if {$hold < $hold_margin} {
+        set driver_net [[sta::sta_to_db_pin $pin] getNet]
+        set cell [insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name eco_hold -net_name eco_hold]
+        set inst [sta::sta_to_db_inst $cell]
+        lappend new_cells $inst
+        lappend changed_nets $driver_net [[$inst findITerm Y] getNet]
+        incr added
+      } elseif {[llength $buffers]} {
+        set buffers [lassign $buffers inst]
+        replace_cell [$inst getName] [regsub {_R$} [[$inst getMaster] getName] _L]
+        incr swapped
+      } else {
+        break
+      }
+    }
+    puts [format "round %d, %s: hold %.1f to %.1f ps, setup %.1f to %.1f ps, %d delay cells, %d buffers to LVT" \
+      $round $name $hold_before [hold_slack $pin] $setup_before [setup_slack $pin] $added $swapped]
+  }
+  return [list $new_cells $changed_nets]
+}
+
+# Rounds: repair on the extraction, legalize and route the change, extract again
+set touched {}
+set placement_ok 1
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+file delete $drc_report
+for {set round 1} {$round <= 3} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+  }
+  foreach pin $touched {
+    if {$pin ni $ends && ([hold_slack $pin] < 0 || [setup_slack $pin] < 0)} {
+      lappend ends $pin
+    }
+  }
+  if {![llength $ends]} {
+    break
+  }
+  puts "round $round: [llength $ends] endpoints"
+  set touched [lsort -unique [concat $touched $ends]]
+
+  remove_fillers
+  global_route -start_incremental
+  lassign [repair_round $round $ends] new_cells changed_nets
+
+  # Only the new cells move: the others are locked around the legalization, then take back their
+  # own status.
+  set status {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $new_cells} {
+      dict set status $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst value} $status {
+    $inst setPlacementStatus $value
+  }
+  if {[catch {check_placement -verbose} message]} {
+    puts "check_placement: $message"
+    set placement_ok 0
+  }
+
+  foreach net [lsort -unique $changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  read_extraction $::env(RESULTS_DIR)/6_eco.spef
+  report_corners "round $round"
+}
+source_env_var_if_exists POST_ECO_TCL
+
+# Results
+set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+set routed [design_is_routed]
+set drc_violations 0
+if {[file exists $drc_report]} {
+  set drc_violations [llength [lsearch -all [split [read [open $drc_report]] "\n"] "violation type*"]]
+}
+report_corners "after the ECO"
+foreach pin $touched {
+  puts [format "after the ECO, %s: hold %.1f ps fast, setup %.1f ps slow" [get_full_name $pin] [hold_slack $pin] [setup_slack $pin]]
+}
+puts "after the ECO: [llength $touched] endpoints repaired, $drc_violations routing violations, $antenna_violations antenna violations"
+write_db $::env(RESULTS_DIR)/6_eco.odb
+write_sdc $::env(RESULTS_DIR)/6_eco.sdc
+
+# The GDS is streamed from a DEF without the routing blockages over the slices, as the flow's own.
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_eco.def
+
+if {!$routed || !$placement_ok || $drc_violations || $antenna_violations} {
+  error "ECO layout not clean: routed $routed, legal placement $placement_ok, $drc_violations routing and $antenna_violations antenna violations"
+}
+foreach corner $::env(CORNERS) {
+  if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
+    error "ECO leaves setup or hold failing at the $corner corner"
+  }
+}
