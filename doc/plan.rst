@@ -505,3 +505,11 @@ The gradient widths follow from the operand ranges. The error and every feature 
 32, so one product is at most 2^10 in magnitude and the sum over 128 snapshots at most 2^17. A
 partial gradient of +2^17 needs 19 bits with its sign, and the sum of eight, at most 2^20, needs
 22. MU can shift that by up to 15 places, so the step saturates to 32 bits.
+
+RTL freeze
+----------
+
+The RTL is frozen from the release run on (runs, release run of both levels). The die is
+448.69 x 178.47 um, 80,077 um2, from the 45.36 x 155.52 um slice that 52% starting utilization
+gives and the row of eight slices at 2.5 to 1. Later RTL changes need a reason from a report, a
+review or a failing test.

@@ -88,3 +88,21 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 2,146 inside the slices
      - 1,442.0
+   * - release run, commit a8792dd (release.rst)
+     - eq_slice
+     - sign-off, PASS
+     - +56.4 SS
+     - 0
+     - +10.9 FF
+     - 0
+     - 0
+     - 2,456.4
+   * - release run with the hold ECO, commit a8792dd (release.rst)
+     - eq_cluster
+     - sign-off, open on ir and drc
+     - +2.0 SS
+     - 0
+     - +0.4 FF
+     - 0
+     - 2,370 inside the slices
+     - 1,479.9

@@ -43,8 +43,8 @@ flow() {
 
 step tools flow check-tools
 step model python3 model/test_model.py
-step bench-slice signoff_step bench-slice run signoff/eq_slice.toml --only lock,design,bench,mutants --out build/ci/signoff/eq_slice
-step bench-cluster signoff_step bench-cluster run signoff/eq_cluster.toml --only lock,design,bench,mutants --out build/ci/signoff/eq_cluster
+step bench-slice signoff_step bench-slice run signoff/eq_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/eq_slice
+step bench-cluster signoff_step bench-cluster run signoff/eq_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/eq_cluster
 step place-slice flow DESIGN=eq_slice check-place
 step equiv-slice flow DESIGN=eq_slice equiv
 step early-slice signoff_step early-slice run signoff/eq_slice.toml --early build/eq_slice/ci/3_3_place_gp.def --out build/ci/signoff/eq_slice.early
