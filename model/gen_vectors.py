@@ -196,6 +196,13 @@ def build(num_cross=model.NUM_CROSS):
         files[f"adapt_s{stride}_mu{ADAPT_MU}.hex"] = table_text(
             rows, f"{note}, S = {stride}, MU = {ADAPT_MU}, rows w0 = {FIRST_W0} to {LAST_W0 - 1}")
 
+    # From the defaults every error is a multiple of 4, so only a block from the random set brings
+    # the low error bits into the gradients
+    rows = [model.first_block(stream, chosen, 1, ADAPT_MU, first_word) for first_word in range(FIRST_W0, LAST_W0)]
+    assert len({tuple(row) for row in rows}) == len(rows), "two snapshot positions give one result"
+    files[f"adapt_random_s1_mu{ADAPT_MU}.hex"] = table_text(
+        rows, f"{note}, from coef_random.hex, S = 1, MU = {ADAPT_MU}, rows w0 = {FIRST_W0} to {LAST_W0 - 1}")
+
     start, rows = saturation_rows(num_cross)
     files["stream_sat.hex"] = stream_text(SATURATION_WORD[None])
     files["coef_sat.hex"] = coefficient_text(start, note)
