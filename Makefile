@@ -1,7 +1,7 @@
 # Luganville-EQ implementation flow, one level at a time (make TARGET DESIGN=eq_slice)
 
 DESIGN ?= eq_slice
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 
 ROOT := $(CURDIR)
 TOOLS_DIR := $(ROOT)/tools
@@ -331,3 +331,4 @@ signoff:
 	bash scripts/signoff.sh
 
 include signoff/checks.mk
+-include flow/handoff.mk

@@ -164,27 +164,61 @@ The slice's sign-off run is the one recorded as eq_slice to GDS and sign-off in 
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from the RTL to GDS, runs the sign-off of each level, and then
-the project's own checks. It leaves the views below, and the constraints of each level and mode
-stand under ``constraints/``.
+``make handoff`` gathers what the chip needs of both levels into ``build/handoff/``, with one folder
+for each level, a check of the views against their databases (``check.txt``) and a manifest. It
+takes the databases and files that the layout kept, so it can run after ``make signoff`` or on its
+own, and it never reruns a layout stage. If an input is missing, or is older than the database it
+was written from, it stops and names the file and the make target that writes it. The top is handed
+off from its hold ECO (``6_eco.odb`` and the GDS that ``make DESIGN=eq_cluster eco-gds`` merges)
+where that has run, and from ``6_final.odb`` otherwise.
 
-=========== ================================================ ==================================================
-View        ``eq_slice``                                     ``eq_cluster``
-=========== ================================================ ==================================================
-GDS         ``build/eq_slice/final/eq_slice.gds``            ``build/eq_cluster/final/eq_cluster.gds``, with the
-                                                             slice's layout merged in
-DEF         ``build/eq_slice/final/eq_slice.def``            ``build/eq_cluster/final/eq_cluster.def``
-netlist     ``build/eq_slice/final/eq_slice.v``, with scan   ``build/eq_cluster/final/eq_cluster.v``, with scan
-LEF         ``build/eq_slice/abstract/eq_slice.lef``         not yet produced
-Liberty     ``build/eq_slice/abstract/``, slow, typical and  not yet produced
-            fast (``eq_slice_slow.lib`` and so on),
-            functional mode
-SPEF        ``build/signoff/eq_slice/parasitics/``, SS, TT   ``build/signoff/eq_cluster/parasitics/``, SS, TT
-            and FF                                           and FF
-SDC         ``eq_slice.func.sdc``, ``eq_slice.shift.sdc``    ``eq_cluster.func.sdc``, ``eq_cluster.shift.sdc``
-=========== ================================================ ==================================================
+================== ================================== ======================================
+View               ``eq_slice/``                      ``eq_cluster/``
+================== ================================== ======================================
+GDS                ``eq_slice.gds``                   ``eq_cluster.gds``, with the slice's
+                                                      layout merged in
+DEF                ``eq_slice.def``                   ``eq_cluster.def``
+netlist with scan  ``eq_slice.v``                     ``eq_cluster.v``
+netlist for LVS    ``eq_slice.pg.v``                  ``eq_cluster.pg.v``
+SPEF               ``eq_slice.rcx_patterns.spef``     ``eq_cluster.rcx_patterns.spef``
+SDC                ``eq_slice.func.sdc``,             ``eq_cluster.func.sdc``,
+                   ``eq_slice.shift.sdc``             ``eq_cluster.shift.sdc``
+LEF                ``eq_slice.lef``                   ``eq_cluster.lef``
+Liberty            ``eq_slice_slow.lib``,             ``eq_cluster_slow.lib``,
+                   ``eq_slice_typ.lib``,              ``eq_cluster_fast.lib``
+                   ``eq_slice_fast.lib``
+================== ================================== ======================================
 
-The chip needs the cluster's own LEF and Liberty, which are not yet produced.
+The netlist with scan is the final netlist, written beside the DEF that the sign-off reads. The
+netlist for LVS is written from the same database with ``VDD`` and ``VSS`` on every cell and slice,
+and like the final netlist it leaves out the cells that have no timing model (taps, decaps and
+fill).
+
+ASAP7 has one set of extraction rules with a single density model, so each level has one SPEF,
+named for those rules, and the chip reads it at SS, TT and FF alike.
+
+The slice's LEF and Liberty are the views that the top was built on (``make DESIGN=eq_slice
+views``). The top's own LEF blocks every layer in use except for a window around each pin, as the
+slice's does, so the chip can reach the signal pins on the edges and the ``VDD`` and ``VSS`` pins
+on the M9 stripes. Its Liberty covers functional mode at SS and FF and carries the clock insertion
+delay of ``clk`` and ``axi_clk``. Each corner is written in a session that loads that corner alone,
+the cells together with the slice's view of the same corner. With both corners loaded, the fast
+view would get the slow clock-to-output and hide hold. The session reads the functional SDC
+without its ``set_driving_cell`` line, because the timing model would otherwise add the clock
+port's driving cell to every arc.
+
+Each view is checked against its database before the manifest is written. A LEF must have the same
+pins, with the same directions, and the same size as the DEF's die, and a Liberty must have the
+ports of both netlists with the same directions and bus ranges. ``make handoff-selftest`` shows the
+check failing on a slice LEF without its ``scan_en`` pin, on a slice Liberty where ``grad_valid``
+is an input and ``window_in`` is one bit short, on a LEF that is not there and on a Liberty that is
+cut short.
+
+``MANIFEST`` gives every file with its stage (the database and the target that wrote it), the
+commit of the checkout at hand-off and whether the work tree had changes, and its sha256. Note that
+this is the commit checked out when ``make handoff`` runs, and the layout that it gathers may have
+been built at an earlier one. ``HANDOFF_BUILD`` and ``HANDOFF_DIR`` point the hand-off at another
+build and output folder, and the sessions keep their logs in ``build/handoff_work/``.
 
 Each level's sign-off run is recorded in the table of runs (eq_slice to GDS and sign-off, and
 eq_cluster to GDS and sign-off). Its main figures are:
@@ -199,6 +233,37 @@ clock slew at the registers, TT (ps, max 60)        29.4                  35.5
 wire length (mm)                                    87.4                  145.2
 DRC, LVS                                            clean, clean          open (below), clean
 =================================================== ===================== =====================
+
+Slice port budgets
+------------------
+
+All eight slices share one set of port budgets, so each budget is set by the position in the row
+that needs the most wire in the top (Luganville-EQ specification, section Port budgets). The
+budgets count from the mean clock arrival at the slice's registers. Every minimum delay is 0 ps, and
+in shift mode every port takes 3,000 ps, which is 30% of the 10 ns shift period.
+
+============================== ====== === ======= ====================================================
+Port                           Width  Dir Budget  Position that sets it
+============================== ====== === ======= ====================================================
+``window_in``                  72     in  600 ps  slices 2 to 7, whose oldest samples come from the
+                                                  alignment register under slice k - 2, about 115 um
+                                                  away (slices 0 and 1 use the nearer west register)
+``bcast_in``, ``ctl_in``       32, 18 in  500 ps  every position alike, one hop from the slice's
+                                                  station in the north strip
+``rst_n``                      1      in  500 ps  every position alike, from the reset register of
+                                                  the slice's station
+``scan_en``                    1      in  500 ps  slices 0 and 7, at the ends of the route from the
+                                                  top's ``scan_en`` pin at the north centre
+``scan_in``                    4      in  300 ps  every position alike, from the top's scan segments
+``slice_out``                  32     out 500 ps  every position alike, straight north to the top's
+                                                  output register above the slice
+``grad_out``, ``grad_valid``   32, 1  out 500 ps  every position alike, to the slice's station
+``scan_out``                   4      out 300 ps  every position alike, to the top's scan segments
+============================== ====== === ======= ====================================================
+
+The input budgets are the delay that the top may take before the slice's pin, and the output
+budgets the delay that it needs after the pin, both as ``set_input_delay`` and ``set_output_delay``
+in ``eq_slice.func.sdc``. The scan budgets are 30% of the 1 ns period in functional mode.
 
 Open items
 ----------
