@@ -242,48 +242,125 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 30 12 26
+   :widths: 10 12 22 10 18 7 7 7 7
 
    * - Bus
      - Width
      - Stations
      - Layers
      - Route
+     - Feedthroughs
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Slew SS (ps)
    * - windows
      - 8 x 72, from 240 register bits
-     - alignment or west register, slice window register
-     - M4 and M6 along, M5 into the slice
-     - south strip, at most two slices sideways
+     - 2 (alignment or west register, slice window register)
+     - M2, M3, M4, M6
+     - south strip, over the slices on M6, channels
+     - 0
+     - 374.9
+     - 20.9
+     - 91.7
    * - outputs
      - 8 x 32
-     - slice output register, top output register
-     - M3, M5
+     - 2 (slice output register, top output register)
+     - M2, M3, M4, M5, M6, M7
      - straight north into the north strip
+     - 0
+     - 293.0
+     - 19.1
+     - 88.8
    * - overlap in
      - 48
-     - west register
-     - M4, M6
-     - south strip, west end
+     - 1 (west register)
+     - M2, M3, M4, M6, M7
+     - west end, south strip, over the slices
+     - 0
+     - 4.6
+     - 4.9
+     - 52.5
    * - overlap out
      - 48
-     - overlap register
-     - M4, M6
-     - south strip, from the step 6 and 7 pins to the south-east corner
+     - 1 (overlap register)
+     - M2, M3, M4, M5, M6
+     - south strip from the step 6 and 7 pins, over the slices, east end
+     - 0
+     - -0.5
+     - 12.3
+     - 71.7
    * - gradient fan-in
      - 8 x 33
-     - slice port register, station above the slice, station at the adder, adder tree
-     - M4, M6, M7
-     - north strip, and over the slices on M6 and M7 where the strip is full
+     - 2 to 3 (slice port register, station above the slice, station at the adder for the 19 bits of the partial gradient)
+     - M2, M3, M4, M6, M7
+     - north strip, over the slices
+     - 0
+     - 216.8
+     - 19.5
+     - 128.2
    * - broadcast and control
      - 50 to every slice
-     - register at the centre, station above each slice
-     - M6, M7
+     - 3 (register at the centre, station above each slice, slice port register)
+     - M2, M3, M4, M6
      - north strip
+     - 0
+     - 164.7
+     - 19.3
+     - 161.9
    * - AXI and configuration
      - 106 pins, about 80 wires to the controller
-     - slave registers at the west end, request and answer registers at the controller
-     - M4, M6
-     - north strip, west end to the centre
+     - 0 to 1 (slave registers at the west end)
+     - M2, M3, M4, M5, M6, M7
+     - west end, north strip, over the slices, channels
+     - 0
+     - 66.7
+     - 8.1
+     - 122.6
+   * - samples
+     - 192
+     - 1 (sample register)
+     - M2, M3, M4, M5
+     - south strip
+     - 0
+     - 267.7
+     - 21.9
+     - 52.0
+   * - clock
+     - ``clk`` and ``axi_clk``
+     - 0
+     - M2, M3, M4, M5, M6, M7
+     - north strip, south strip, channels
+     - 0
+     - none
+     - none
+     - 65.2
+   * - reset
+     - ``rst_n`` and ``axi_rst_n``, one to every slice
+     - 6 (two synchronizer flops, two registered stages, the reset register below the slice, the slice's reset register)
+     - M2, M3, M4, M6, M7
+     - channels, south strip, north strip, over the slices
+     - 0
+     - 175.0
+     - 20.8
+     - 76.7
+   * - scan enable
+     - 1 to every slice
+     - 0
+     - M2, M3, M4, M6, M7
+     - north strip, south strip, channels
+     - 0
+     - 8.0
+     - 27.5
+     - 90.6
+   * - scan chains
+     - 4 through the slices, 1 in the top
+     - 1 to 2 (a slice's first or last scan flop at each end)
+     - M2, M3, M4, M5, M6
+     - north strip, over the slices, channels
+     - 0
+     - 6652.7
+     - 16.9
+     - 89.6
 
 The north strip is the crowded one. West of the centre about 130 gradient wires from four slices,
 the 50 broadcast and control wires and about 80 wires between the AXI slave and the controller run
@@ -305,9 +382,20 @@ overlap register at the south-east corner, at most about 110 um, well inside the
 pin. ``scan_en`` and the top's scan segments run in the north strip.
 
 The top is routed on M2 to M7 with no overflow and no router marker, on 145.2 mm of wire (runs,
-eq_cluster to GDS and sign-off). M6 carries 36.6 mm of it and M7 4.1 mm, and over the slices only
-these two layers carry the top's wires. The worst slack and slew of each bus have not yet been read from the flat
-timing, which so far reports its worst paths by path group only.
+eq_cluster to GDS and sign-off). M6 carries 36.6 mm of it and M7 4.1 mm. Over a slice the top's
+wires use only M6 and M7, apart from the vias that land on the slice's M5 pins, and no slice copy
+carries a top-level net.
+
+The table was written from the output of ``make check-buses`` on the routed top of that run, and
+the check compares it with every new layout. A net belongs to a bus by the top ports, slice pins
+and bus registers on it, together with the buffers and inverters between them. Layers and route
+regions name every layer or region that carries more than 5% of the bus's wire, and the strips
+hold the local wiring to the registers, so M2 and M3 appear beside the layers of the long runs.
+Stations count the registers along the bus from each of its ports and slice pins, with the
+slice's own port register. Slack and slew are the worst over the bus's nets in flat timing of
+both extracted levels, setup at SS and hold at FF in functional mode, and for the scan chains in
+shift mode. The clock carries no data path, so it has no slack, and the ``overlap_out`` miss of
+0.5 ps is the port miss of section Port budgets.
 
 Port budgets
 ------------

@@ -23,6 +23,7 @@ check_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECK_KIT)/lib/NLDM/asap7sc
 CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CHECK_KIT)/lef/fakeram7_128x64.lef
 CHECK_SLICE_ABSTRACT ?= $(CHECK_ROOT)/build/eq_slice/abstract
+CHECK_SIGNOFF_DIR ?= $(CHECK_ROOT)/build/signoff
 
 # Inputs. The routed ones are the sign-off's netlists and extracted parasitics and each level's
 # final DEF. The placed ones are stand-ins written from each level's placed database, with
@@ -35,7 +36,7 @@ CHECK_CLOCKS := ideal
 CHECK_SLICE_LAYOUT ?= $(CHECK_SLICE_RESULTS)/3_place.odb
 CHECK_TOP_LAYOUT ?= $(CHECK_TOP_RESULTS)/3_place.odb
 else ifeq ($(CHECK_FROM),routed)
-CHECK_VIEWS := $(CHECK_ROOT)/build/signoff
+CHECK_VIEWS := $(CHECK_SIGNOFF_DIR)
 CHECK_CLOCKS := propagated
 CHECK_SLICE_LAYOUT ?= $(CHECK_ROOT)/build/eq_slice/final/eq_slice.def
 CHECK_TOP_LAYOUT ?= $(CHECK_ROOT)/build/eq_cluster/final/eq_cluster.def
@@ -48,13 +49,13 @@ check_spef = $(CHECK_VIEWS)/$(1)/parasitics/$(2).spef
 CHECK_SLICE_FLOORPLAN ?= $(CHECK_SLICE_RESULTS)/2_floorplan.odb
 CHECK_SLICE_SYNTH ?= $(CHECK_ROOT)/build/eq_slice/synth/eq_slice.v
 CHECK_TOP_SYNTH ?= $(CHECK_ROOT)/build/eq_cluster/synth/eq_cluster.v
-CHECK_SLICE_SIGNOFF ?= $(CHECK_ROOT)/build/signoff/eq_slice/report.json
-CHECK_TOP_SIGNOFF ?= $(CHECK_ROOT)/build/signoff/eq_cluster/report.json
+CHECK_SLICE_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)/eq_slice/report.json
+CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)/eq_cluster/report.json
 CHECK_SDCS := $(wildcard $(CHECK_ROOT)/constraints/*.sdc)
 
 .PHONY: check-flat check-scan check-xprop check-targets check-selftests checks-standins checks-flat-runs \
   checks-target-runs checks-cell-models check-flat-selftest check-scan-selftest check-xprop-selftest \
-  check-targets-selftest
+  check-targets-selftest check-buses checks-bus-runs check-buses-selftest
 
 # A session writes STEM.txt and its log, and its exit status to STEM.status; a report that ends
 # early or not at all fails in the verdict that reads it.
@@ -73,13 +74,14 @@ ifeq ($(CHECK_FROM),placed)
 	@$(call check_view_session,eq_cluster,$(CHECK_TOP_LAYOUT))
 endif
 
-# Flat timing, one session for each mode and corner. $(1) stem, $(2) corner, $(3) SDC.
+# Flat timing, one session for each mode and corner. $(1) stem, $(2) corner, $(3) SDC, $(4) further
+# settings.
 CHECK_FLAT := $(CHECK_DIR)/flat
 check_flat_session = mkdir -p $(dir $(1)) && cd $(CHECK_ROOT) && $(call check_session,$(1),FLAT_REPORT=$(1).txt \
   FLAT_PATHS=$(1).paths FLAT_LIBS="$(call check_libs,$(2))" FLAT_TOP=eq_cluster FLAT_SLICE=eq_slice \
   FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   FLAT_SLICE_SPEF=$(call check_spef,eq_slice,$(2)) FLAT_TOP_SPEF=$(call check_spef,eq_cluster,$(2)) \
-  FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_SDC=$(strip $(3)) $(call check_layout_session,flow/checks/flat.tcl))
+  FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_SDC=$(strip $(3)) $(4) $(call check_layout_session,flow/checks/flat.tcl))
 
 checks-flat-runs: checks-standins
 	@rm -rf $(CHECK_FLAT)
@@ -137,6 +139,27 @@ check-xprop: checks-cell-models
 	@$(call check_xprop_run,netlist,--keep rtl/eq_pkg.sv --netlist $(CHECK_SLICE_SYNTH) --netlist $(CHECK_TOP_SYNTH))
 	@python3 $(CHECK_ROOT)/scripts/check_xprop.py --dir $(CHECK_XPROP) --run rtl --run netlist --srams $(CHECK_SRAMS)
 
+# Top-level buses: classes, wire by layer and region, stations, landings and feedthroughs from the
+# routed top, then flat timing over the nets of each bus in every mode and corner, against the
+# table of the specification's bus plan
+CHECK_BUSES := $(CHECK_DIR)/buses
+CHECK_PLAN ?= $(CHECK_ROOT)/doc/plan.rst
+check_buses_judge = python3 $(CHECK_ROOT)/scripts/check_bus_table.py --dir $(CHECK_BUSES) --modes $(CHECK_MODES) \
+  --corners $(CHECK_CORNERS) --slices $(CHECK_SLICES) --plan $(1)
+
+checks-bus-runs:
+	@[ "$(CHECK_FROM)" = routed ] || { echo "the bus check reads the routed top, not CHECK_FROM=$(CHECK_FROM)"; exit 1; }
+	@rm -rf $(CHECK_BUSES) && mkdir -p $(CHECK_BUSES)
+	@$(call check_session,$(CHECK_BUSES)/layout,BUSES_REPORT=$(CHECK_BUSES)/layout.txt BUSES_NETS=$(CHECK_BUSES)/nets.txt \
+	  BUSES_LAYOUT=$(CHECK_TOP_LAYOUT) BUSES_SLICE=eq_slice BUSES_LEFS="$(CHECK_LEFS) $(CHECK_SLICE_ABSTRACT)/eq_slice.lef" \
+	  $(call check_layout_session,$(CHECK_ROOT)/flow/checks/buses.tcl))
+	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
+	  $(call check_flat_session,$(CHECK_BUSES)/$(mode)_$(corner),$(corner),$(CHECK_ROOT)/constraints/eq_cluster.$(mode).sdc, \
+	  FLAT_BUS_NETS=$(CHECK_BUSES)/nets.txt FLAT_BUSES=$(CHECK_BUSES)/$(mode)_$(corner).buses);))
+
+check-buses: checks-bus-runs
+	@$(call check_buses_judge,$(CHECK_PLAN))
+
 # Targets: cell counts, outline and slice row of each layout, the slice at its floorplan, and
 # each level's drop at the typical corner. The top counts each slice at the power that the
 # slice's own analysis found.
@@ -177,7 +200,8 @@ check_expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: $(str
   || { echo "selftest: no line '$(subst +, ,$(line))'"; exit 1; };) \
   echo "selftest: $(strip $(3)) failed its bad input, as it must"
 
-check-selftests: check-flat-selftest check-scan-selftest check-xprop-selftest check-targets-selftest
+check-selftests: check-flat-selftest check-scan-selftest check-xprop-selftest check-targets-selftest \
+  check-buses-selftest
 
 # Flat timing with 700 ps more setup uncertainty on clk than the design has
 check-flat-selftest: checks-standins
@@ -203,6 +227,12 @@ check-xprop-selftest: checks-cell-models
 	@$(call check_xprop_run,rtl,--replace rtl/eq_sram_128x64.sv=tests/cases/eq_sram_128x64.unreset.sv)
 	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_xprop.py --dir $(CHECK_XPROP) --run rtl \
 	  --srams $(CHECK_SRAMS),$(CHECK_XPROP)/verdict.txt,four-state reset,PASS+run+rtl FAIL+SRAM+enables+rtl)
+
+# The bus plan's table with M2 left out of the windows' layers and M8 put in
+check-buses-selftest: checks-bus-runs
+	@mkdir -p $(CHECK_SELFTEST)/buses
+	@$(call check_expect_failure,$(call check_buses_judge,$(CHECK_ROOT)/tests/cases/plan_bus_table_bad.rst), \
+	  $(CHECK_SELFTEST)/buses/verdict.txt,bus table,FAIL+layers+windows)
 
 # Sign-off reports whose drops add up to more than 2%, and an SDC that limits clock-path slew
 check-targets-selftest: checks-flat-runs checks-target-runs

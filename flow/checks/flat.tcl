@@ -190,5 +190,78 @@ if {$propagated} {
   record clock_slew_max_ps [ps $slew] $worst
 }
 
+# Worst slack and slew of each bus, over the top-level pins of the nets that the bus check
+# assigned to it, a slice's pins included. Slack is read at the loads only, so that a path inside
+# a slice from the register behind a slice output pin does not count, and never at a pin that a
+# clock reaches. The data columns leave out scan inputs, because a scan segment can share the
+# driver of a data bus.
+if {[info exists ::env(FLAT_BUS_NETS)]} {
+  proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e9}
+  }
+  proc worst {values side} {
+    if {![llength $values]} {
+      return none
+    }
+    ps [tcl::mathfunc::$side {*}$values]
+  }
+  set bus_pins [dict create]
+  set missing [dict create]
+  set source [open $::env(FLAT_BUS_NETS)]
+  foreach line [split [read $source] "\n"] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line bus name
+    dict incr missing $bus 0
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $net] != 1} {
+      dict incr missing $bus
+      continue
+    }
+    dict lappend bus_pins $bus {*}[get_pins -quiet -of_objects $net]
+  }
+  close $source
+
+  set buses [open $::env(FLAT_BUSES) w]
+  dict for {bus lost} $missing {
+    set slacks [dict create setup {} hold {} scan_setup {} scan_hold {}]
+    set slews {}
+    set slew_pin none
+    set slew_max 0.0
+    set pins [expr {[dict exists $bus_pins $bus] ? [lsort -unique [dict get $bus_pins $bus]] : {}}]
+    foreach pin $pins {
+      foreach side {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $side]
+        if {[finite $value]} {
+          lappend slews $value
+          if {$value > $slew_max} {
+            set slew_max $value
+            set slew_pin [get_full_name $pin]
+          }
+        }
+      }
+      if {[get_property $pin direction] ne "input" || [llength [get_property $pin clocks]]} {
+        continue
+      }
+      set scan [expr {[get_property $pin lib_pin_name] in {SI SE}}]
+      foreach {side key} {slack_max setup slack_min hold} {
+        set value [get_property $pin $side]
+        if {[finite $value]} {
+          dict lappend slacks scan_$key $value
+          if {!$scan} {
+            dict lappend slacks $key $value
+          }
+        }
+      }
+    }
+    puts $buses [join [list bus $bus [llength $pins] $lost [worst [dict get $slacks setup] min] \
+      [worst [dict get $slacks hold] min] [worst [dict get $slacks scan_setup] min] \
+      [worst [dict get $slacks scan_hold] min] [worst $slews max] $slew_pin] " "]
+  }
+  puts $buses complete
+  close $buses
+}
+
 record complete
 close $out
