@@ -174,6 +174,14 @@ check-place: $(RESULTS)/3_3_place_gp.odb $(CI_DEF)
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/check.tcl RUN_LOG_NAME_STEM=check_shift \
 	  CHECK_DB=$< CHECK_MODE=shift CHECK_SDC=$(SDC_SHIFT)
 
+# DEF of any stage, for analyses that read neither database (make export-stage STAGE=2_floorplan)
+
+.PHONY: export-stage
+
+export-stage:
+	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/export.tcl RUN_LOG_NAME_STEM=export_$(STAGE) \
+	  EXPORT_DB=$(RESULTS)/$(STAGE).odb EXPORT_DIR=$(BUILD)/export
+
 # Placement report, run times and a picture
 
 PLACE_DIR := $(BUILD)/place

@@ -53,6 +53,7 @@ reason = "the top's own scan segments are stitched in the layout, between slices
 [power]
 # Bumps of 16 um stand on a 45 um grid from (22, 22) um, VDD and VSS alternating. Each feeds the
 # net's M9 straps under it, at four points a strap.
+# bump sources, written by scripts/bump_sources.py from the M9 straps of pdn.tcl
 sources.VDD = [
   ["M9", 18.08, 16.00], ["M9", 18.08, 20.00], ["M9", 18.08, 24.00], ["M9", 18.08, 28.00],
   ["M9", 24.48, 16.00], ["M9", 24.48, 20.00], ["M9", 24.48, 24.00], ["M9", 24.48, 28.00],
@@ -92,16 +93,12 @@ sources.VDD = [
   ["M9", 382.88, 106.00], ["M9", 382.88, 110.00], ["M9", 382.88, 114.00], ["M9", 382.88, 118.00],
   ["M9", 421.28, 61.00], ["M9", 421.28, 65.00], ["M9", 421.28, 69.00], ["M9", 421.28, 73.00],
   ["M9", 427.68, 61.00], ["M9", 427.68, 65.00], ["M9", 427.68, 69.00], ["M9", 427.68, 73.00],
-  ["M9", 434.08, 61.00], ["M9", 434.08, 65.00], ["M9", 434.08, 69.00], ["M9", 434.08, 73.00],
   ["M9", 421.28, 151.00], ["M9", 421.28, 155.00], ["M9", 421.28, 159.00], ["M9", 421.28, 163.00],
-  ["M9", 427.68, 151.00], ["M9", 427.68, 155.00], ["M9", 427.68, 159.00], ["M9", 427.68, 163.00],
-  ["M9", 434.08, 151.00], ["M9", 434.08, 155.00], ["M9", 434.08, 159.00], ["M9", 434.08, 163.00]
+  ["M9", 427.68, 151.00], ["M9", 427.68, 155.00], ["M9", 427.68, 159.00], ["M9", 427.68, 163.00]
 ]
 sources.VSS = [
-  ["M9", 14.88, 61.00], ["M9", 14.88, 65.00], ["M9", 14.88, 69.00], ["M9", 14.88, 73.00],
   ["M9", 21.28, 61.00], ["M9", 21.28, 65.00], ["M9", 21.28, 69.00], ["M9", 21.28, 73.00],
   ["M9", 27.68, 61.00], ["M9", 27.68, 65.00], ["M9", 27.68, 69.00], ["M9", 27.68, 73.00],
-  ["M9", 14.88, 151.00], ["M9", 14.88, 155.00], ["M9", 14.88, 159.00], ["M9", 14.88, 163.00],
   ["M9", 21.28, 151.00], ["M9", 21.28, 155.00], ["M9", 21.28, 159.00], ["M9", 21.28, 163.00],
   ["M9", 27.68, 151.00], ["M9", 27.68, 155.00], ["M9", 27.68, 159.00], ["M9", 27.68, 163.00],
   ["M9", 66.08, 16.00], ["M9", 66.08, 20.00], ["M9", 66.08, 24.00], ["M9", 66.08, 28.00],
@@ -141,3 +138,4 @@ sources.VSS = [
   ["M9", 424.48, 106.00], ["M9", 424.48, 110.00], ["M9", 424.48, 114.00], ["M9", 424.48, 118.00],
   ["M9", 430.88, 106.00], ["M9", 430.88, 110.00], ["M9", 430.88, 114.00], ["M9", 430.88, 118.00]
 ]
+# end of bump sources

@@ -11,10 +11,15 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+
+# Each pair of M6 straps straddles the slices' centre row (y = 88.56 um) every 10.8 um. The drop
+# analysis sinks a slice's current at its centre height on every supply pin, so a strap there
+# feeds each pin without a run along the pin's M5. M6 and M7 take their widest width, M8 and M9
+# the widest that the kit allows (2 um), and the M8 pair straddles the centre row too.
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.072 -pitch 10.8 -offset 0.772
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.68
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
 
 # vias
 # pdngen's own via arrays from V6 up break the kit's cut spacing, so those connections get a cut
