@@ -14,6 +14,10 @@ SYNTHESIZE = $(GATESYN) $(SYNTH_SCRIPT)
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(NUM_CORES)
 
+# Versions for the stages' stamps, so that another build of a tool redoes the stages it runs
+SYNTH_VERSION = $(shell $(GATESYN) --version)
+LAYOUT_VERSION = $(shell $(LAYPNR) --version)
+
 # Synthesis of the top with the slices as macros. The stock flow's synthesis target runs the
 # script, so that it reads the flow's variables and writes the flow's 1_2_yosys.v.
 TOP_SYNTH_SCRIPT := $(TOOLS_DIR)/cluster_synth.tcl
