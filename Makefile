@@ -46,6 +46,34 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF* ICG*
 LAYOUT_DONT_USE := $(DONT_USE_CELLS) SDFL* DFF*_L DFF*_SL SDF*_L SDF*_SL ICG*_L ICG*_SL
 
+# Stamps. A stage's outputs depend on its stamp, which holds the digest of the stage's input files
+# and settings and is rewritten only when that changes, so that a new checkout redoes nothing. A
+# stamp takes the stamp of the stage before in place of its database. The recipe runs under make -n
+# too (the +), so that -n shows what a run would redo.
+
+STAMPS := $(BUILD)/stamps
+# the key as one shell word
+quote = '$(subst ','\'',$(1))'
+
+# Synthesis gave the same netlist at 2 and 4 threads, so its key leaves NUM_CORES out. The layout
+# repeats exactly only at one thread count, so NUM_CORES is part of its key. The kit and the stock
+# flow are keyed by their path alone.
+FLOW_KEY = FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS=$(LAYOUT_DONT_USE) $(FLOW_OVERRIDES)
+LAYOUT_KEY = $(LAYOUT_VERSION) NUM_CORES=$(NUM_CORES) $(FLOW_KEY)
+STAGE_KEY = $(LAYOUT_KEY)
+
+# Flow variables given on the command line (make place PLACE_DENSITY=0.4) reach every stage. The
+# Makefile's own knobs below change no result, so they stay out of the key.
+KNOBS := DESIGN NUM_CORES BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S
+FLOW_OVERRIDES = $(foreach name,$(sort $(filter-out $(KNOBS),$(.VARIABLES))), \
+  $(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
+
+$(STAMPS)/%.sha256: FORCE
+	+@bash scripts/stamp.sh $@ $(call quote,$(strip $(STAGE_KEY))) $(filter-out FORCE,$^)
+
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
 
 SYNTH_DIR := $(BUILD)/synth
@@ -58,14 +86,23 @@ ifeq ($(DESIGN),eq_cluster)
 # The top takes the slices as macros, with the slice's timing view once it exists and as black
 # boxes until then. The stock flow's variables name the libraries, and the netlist lands as the
 # flow's synthesis result.
-SLICE_VIEW := $(wildcard $(ROOT)/build/eq_slice/abstract/eq_slice_slow.lib)
+SLICE_ABSTRACT := $(ROOT)/build/eq_slice/abstract
+SLICE_VIEW := $(wildcard $(SLICE_ABSTRACT)/eq_slice_slow.lib)
+MACRO_VIEWS := $(addprefix $(SLICE_ABSTRACT)/eq_slice,.lef _slow.lib _fast.lib)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(TOP_SYNTH_SCRIPT) $(DESIGN_DIR)/config.mk $(SLICE_VIEW)
+$(STAMPS)/synth.sha256: $(RTL_FILES) $(SDC_FUNC) $(TOP_SYNTH_SCRIPT) $(DESIGN_DIR)/config.mk $(SLICE_VIEW)
+$(STAMPS)/synth.sha256: private STAGE_KEY = $(SYNTH_VERSION) $(FLOW_KEY)
+
+$(NETLIST): $(STAMPS)/synth.sha256
 	mkdir -p $(SYNTH_DIR) $(foreach kind,results reports logs,$(BUILD)/$(kind)/asap7/$(DESIGN)/base)
 	$(SYNTHESIZE_IN_FLOW) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cp $(RESULTS)/1_2_yosys.v $@
 else
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT)
+$(STAMPS)/synth.sha256: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT)
+$(STAMPS)/synth.sha256: private STAGE_KEY = $(SYNTH_VERSION) DONT_USE_CELLS=$(SYNTH_DONT_USE) \
+  LIB_FILES=$(SYNTH_LIBS)
+
+$(NETLIST): $(STAMPS)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(SDC_FUNC) \
 	LIB_FILES="$(SYNTH_LIBS)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_DIR=$(SYNTH_DIR) \
@@ -77,10 +114,18 @@ endif
 RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
 FLOW_ARGS = DESIGN_CONFIG=$(DESIGN_DIR)/config.mk WORK_HOME=$(BUILD) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
-LATE_SETTINGS := $(addprefix $(DESIGN_DIR)/,tree.mk route.mk)
+
+# Hooks by the stage that first reads them. The design's other files are read from the floorplan
+# on, but for the top's report scripts, which its place target runs each time anyway.
+TREE_HOOKS_eq_cluster := $(DESIGN_DIR)/cts_repair.tcl $(TOOLS_DIR)/cluster_tree.tcl
+ROUTE_HOOKS_eq_cluster := $(TOOLS_DIR)/cluster_route.tcl $(TOOLS_DIR)/cluster_droute.tcl
+FINAL_HOOKS_eq_cluster := $(DESIGN_DIR)/layer_rc.tcl
+LATE_SETTINGS := $(addprefix $(DESIGN_DIR)/,tree.mk route.mk) $(TREE_HOOKS_$(DESIGN)) $(FINAL_HOOKS_$(DESIGN))
 # eco.tcl runs on the routed database, so no floorplan waits on it
 LATE_SETTINGS += $(DESIGN_DIR)/eco.tcl
-FLOORPLAN_HOOKS := $(filter-out $(LATE_SETTINGS),$(wildcard $(DESIGN_DIR)/*)) $(COMMON_DIR)/scan.tcl
+REPORT_SCRIPTS := $(DESIGN_DIR)/report_%.tcl $(DESIGN_DIR)/picture.tcl
+FLOORPLAN_HOOKS := $(filter-out $(LATE_SETTINGS) $(REPORT_SCRIPTS),$(wildcard $(DESIGN_DIR)/*)) \
+  $(COMMON_DIR)/scan.tcl
 PLACE_HOOKS := $(COMMON_DIR)/scan.tcl $(COMMON_DIR)/stitch.tcl $(COMMON_DIR)/repair.tcl
 
 .PHONY: outline floorplan place check-place abstract
@@ -98,7 +143,9 @@ outline: $(NETLIST)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_HOOKS)
+$(STAMPS)/2_floorplan.sha256: $(STAMPS)/synth.sha256 $(SDC_FUNC) $(FLOORPLAN_HOOKS) $(MACRO_VIEWS)
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(STAMPS)/2_floorplan.sha256
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
@@ -113,17 +160,22 @@ else
 place: $(BUILD)/place/report.txt
 endif
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+$(STAMPS)/3_3_place_gp.sha256: $(STAMPS)/2_floorplan.sha256 $(PLACE_HOOKS)
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/3_3_place_gp.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(PLACE_HOOKS)
+$(STAMPS)/3_place.sha256: $(STAMPS)/3_3_place_gp.sha256 $(PLACE_HOOKS)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/3_place.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, routing and finish. Each stage starts from the database that the one before saved,
 # so a change restarts the flow at the stage that it touches.
 
-TREE_HOOKS := $(wildcard $(DESIGN_DIR)/tree.mk) $(COMMON_DIR)/tree_setup.tcl $(COMMON_DIR)/tree_repair.tcl
-ROUTE_HOOKS := $(wildcard $(DESIGN_DIR)/route.mk)
+TREE_HOOKS := $(wildcard $(DESIGN_DIR)/tree.mk) $(COMMON_DIR)/tree_setup.tcl $(COMMON_DIR)/tree_repair.tcl \
+  $(TREE_HOOKS_$(DESIGN))
+ROUTE_HOOKS := $(wildcard $(DESIGN_DIR)/route.mk) $(ROUTE_HOOKS_$(DESIGN))
 
 .PHONY: cts grt route final
 
@@ -139,22 +191,34 @@ STAGE_REPORT = $(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/stage_re
   RUN_LOG_NAME_STEM=$(1)_report STAGE_DB=$(RESULTS)/$(2).odb STAGE_SDC=$(RESULTS)/$(2).sdc \
   STAGE_DIR=$(BUILD)/$(1) STAGE_PARASITICS=$(3)
 
-$(BUILD)/cts/report.txt: $(RESULTS)/4_cts.odb $(COMMON_DIR)/stage_report.tcl
+$(STAMPS)/cts_report.sha256: $(STAMPS)/4_cts.sha256 $(COMMON_DIR)/stage_report.tcl
+
+$(BUILD)/cts/report.txt: $(RESULTS)/4_cts.odb $(STAMPS)/cts_report.sha256
 	$(call STAGE_REPORT,cts,4_cts,placement)
 
-$(BUILD)/route/report.txt: $(RESULTS)/5_route.odb $(COMMON_DIR)/stage_report.tcl
+$(STAMPS)/route_report.sha256: $(STAMPS)/5_route.sha256 $(COMMON_DIR)/stage_report.tcl
+
+$(BUILD)/route/report.txt: $(RESULTS)/5_route.odb $(STAMPS)/route_report.sha256
 	$(call STAGE_REPORT,route,5_route,extracted)
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SDC_FUNC) $(TREE_HOOKS)
+$(STAMPS)/4_cts.sha256: $(STAMPS)/3_place.sha256 $(SDC_FUNC) $(TREE_HOOKS)
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/4_cts.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-4_1_cts do-4_cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+$(STAMPS)/5_1_grt.sha256: $(STAMPS)/4_cts.sha256 $(ROUTE_HOOKS)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/5_1_grt.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(STAMPS)/5_route.sha256: $(STAMPS)/5_1_grt.sha256
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/5_route.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+$(STAMPS)/6_final.sha256: $(STAMPS)/5_route.sha256 $(FINAL_HOOKS_$(DESIGN))
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/6_final.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # CI checks of the global placement, one session for each mode, and its DEF and netlists for
@@ -163,8 +227,10 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 CI_DIR := $(BUILD)/ci
 CI_DEF := $(CI_DIR)/3_3_place_gp.def
 
+$(STAMPS)/ci_export.sha256: $(STAMPS)/3_3_place_gp.sha256 $(COMMON_DIR)/export.tcl
+
 $(CI_DEF) $(CI_DIR)/3_3_place_gp.v $(CI_DIR)/3_3_place_gp.equiv.v &: $(RESULTS)/3_3_place_gp.odb \
-    $(COMMON_DIR)/export.tcl
+    $(STAMPS)/ci_export.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/export.tcl RUN_LOG_NAME_STEM=export \
 	  EXPORT_DB=$< EXPORT_DIR=$(CI_DIR)
 
@@ -188,7 +254,9 @@ PLACE_DIR := $(BUILD)/place
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT)/lef/fakeram7_128x64.lef
 
-$(PLACE_DIR)/report.txt: $(RESULTS)/3_place.odb $(COMMON_DIR)/report.tcl $(COMMON_DIR)/ir.tcl
+$(STAMPS)/place_report.sha256: $(STAMPS)/3_place.sha256 $(addprefix $(COMMON_DIR)/,report.tcl ir.tcl picture.tcl)
+
+$(PLACE_DIR)/report.txt: $(RESULTS)/3_place.odb $(STAMPS)/place_report.sha256
 	mkdir -p $(PLACE_DIR)
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/report.tcl \
 	  RUN_LOG_NAME_STEM=place_report PLACE_DIR=$(PLACE_DIR)
@@ -202,7 +270,8 @@ $(PLACE_DIR)/report.txt: $(RESULTS)/3_place.odb $(COMMON_DIR)/report.tcl $(COMMO
 
 # Views of the block for the top, one corner a session; the typical one also writes the LEF. They
 # come from the final database, or from another stage's (ABSTRACT_SOURCE=3_place for the placed
-# block), under the same names, so that the top's flow reads whichever was made last.
+# block), under the same names, so that the top's flow reads whichever was made last. The source
+# must be a stage with a stamp of its own.
 
 ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_DB := $(RESULTS)/$(ABSTRACT_SOURCE).odb
@@ -216,7 +285,10 @@ ABSTRACT_VIEWS := $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(DESIGN)_$(cor
 abstract: $(ABSTRACT_VIEWS)
 views: abstract check-views
 
-$(ABSTRACT_DIR)/$(DESIGN)_%.lib: $(ABSTRACT_DB) $(COMMON_DIR)/abstract.tcl $(COMMON_DIR)/abstract_lef.tcl $(SDC_FUNC)
+$(STAMPS)/abstract.sha256: $(STAMPS)/$(ABSTRACT_SOURCE).sha256 $(COMMON_DIR)/abstract.tcl \
+  $(COMMON_DIR)/abstract_lef.tcl $(SDC_FUNC)
+
+$(ABSTRACT_DIR)/$(DESIGN)_%.lib: $(ABSTRACT_DB) $(STAMPS)/abstract.sha256
 	mkdir -p $(ABSTRACT_DIR)
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
 	  ABSTRACT_CORNER=$* ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_DB=$(ABSTRACT_DB) \
@@ -240,19 +312,30 @@ FINAL_DIR := $(BUILD)/final
 
 gds: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png
 
-$(FINAL_DIR)/report.txt: $(RESULTS)/6_final.odb $(COMMON_DIR)/stage_report.tcl
+$(STAMPS)/final_report.sha256: $(STAMPS)/6_final.sha256 $(COMMON_DIR)/stage_report.tcl
+
+$(FINAL_DIR)/report.txt: $(RESULTS)/6_final.odb $(STAMPS)/final_report.sha256
 	$(call STAGE_REPORT,final,6_final,extracted)
 
-$(FINAL_DIR)/ir.txt: $(RESULTS)/6_final.odb $(COMMON_DIR)/ir.tcl
+$(STAMPS)/final_ir.sha256: $(STAMPS)/6_final.sha256 $(COMMON_DIR)/ir.tcl
+
+$(FINAL_DIR)/ir.txt: $(RESULTS)/6_final.odb $(STAMPS)/final_ir.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/ir.tcl RUN_LOG_NAME_STEM=final_ir \
 	  IR_DIR=$(FINAL_DIR) IR_REPORT=$@ IR_DB=$< IR_PARASITICS=extracted
 	cat $@
 
-$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v &: $(RESULTS)/6_final.odb $(COMMON_DIR)/export.tcl
+$(STAMPS)/final_export.sha256: $(STAMPS)/6_final.sha256 $(COMMON_DIR)/export.tcl
+
+$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v &: $(RESULTS)/6_final.odb $(STAMPS)/final_export.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/export.tcl RUN_LOG_NAME_STEM=export_final \
 	  EXPORT_DB=$< EXPORT_DIR=$(FINAL_DIR) EXPORT_NAME=$(DESIGN)
 
-$(FINAL_DIR)/$(DESIGN).gds: $(RESULTS)/6_final.odb
+# the top's GDS takes in the slice's, where there is one
+SLICE_GDS_eq_cluster := $(wildcard $(ROOT)/build/eq_slice/final/eq_slice.gds)
+
+$(STAMPS)/final_gds.sha256: $(STAMPS)/6_final.sha256 $(SLICE_GDS_$(DESIGN))
+
+$(FINAL_DIR)/$(DESIGN).gds: $(RESULTS)/6_final.odb $(STAMPS)/final_gds.sha256
 	mkdir -p $(FINAL_DIR)
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-gds
 	cp $(RESULTS)/6_final.gds $@
@@ -260,10 +343,14 @@ $(FINAL_DIR)/$(DESIGN).gds: $(RESULTS)/6_final.odb
 # the top's picture also needs the slice's LEF
 PICTURE_LEFS_eq_cluster := $(ROOT)/build/eq_slice/abstract/eq_slice.lef
 
-$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def $(COMMON_DIR)/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(PICTURE_LEFS_$(DESIGN))" PICTURE_DEF=$< PICTURE_FILE=$@ \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(COMMON_DIR)/picture.tcl \
-	  > $(FINAL_DIR)/picture.log 2>&1
+FINAL_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(PICTURE_LEFS_$(DESIGN))" \
+  PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_FILE=$(FINAL_DIR)/$(DESIGN).png \
+  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(COMMON_DIR)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+$(STAMPS)/final_picture.sha256: $(STAMPS)/final_export.sha256 $(COMMON_DIR)/picture.tcl $(PICTURE_LEFS_$(DESIGN))
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def $(STAMPS)/final_picture.sha256
+	$(FINAL_PICTURE)
 
 # Hold ECO of the routed top, from 6_final.odb to 6_eco.odb, with its own stage report. eco-gds
 # then writes the sign-off's files under the same names as gds, from the ECO's database. Its GDS
@@ -274,23 +361,30 @@ ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 .PHONY: eco eco-gds
 
 eco: $(BUILD)/eco/report.txt
+eco-gds: $(ECO_RESULTS)/6_final.gds
 
-$(RESULTS)/6_eco.odb $(RESULTS)/6_eco.sdc $(RESULTS)/6_eco.def &: $(RESULTS)/6_final.odb $(SDC_FUNC) \
-    $(DESIGN_DIR)/eco.tcl $(TOOLS_DIR)/cluster_eco.tcl
+$(STAMPS)/6_eco.sha256: $(STAMPS)/6_final.sha256 $(SDC_FUNC) $(DESIGN_DIR)/eco.tcl $(TOOLS_DIR)/cluster_eco.tcl
+
+$(RESULTS)/6_eco.odb $(RESULTS)/6_eco.sdc $(RESULTS)/6_eco.def &: $(RESULTS)/6_final.odb $(STAMPS)/6_eco.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(DESIGN_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SDC=$(SDC_FUNC) POST_ECO_TCL=$(TOOLS_DIR)/cluster_eco.tcl
 
-$(BUILD)/eco/report.txt: $(RESULTS)/6_eco.odb $(COMMON_DIR)/stage_report.tcl
+$(STAMPS)/eco_report.sha256: $(STAMPS)/6_eco.sha256 $(COMMON_DIR)/stage_report.tcl
+
+$(BUILD)/eco/report.txt: $(RESULTS)/6_eco.odb $(STAMPS)/eco_report.sha256
 	$(call STAGE_REPORT,eco,6_eco,extracted)
 
-eco-gds: $(BUILD)/eco/report.txt
+$(STAMPS)/eco_gds.sha256: $(STAMPS)/6_eco.sha256 $(COMMON_DIR)/export.tcl $(COMMON_DIR)/picture.tcl \
+  $(PICTURE_LEFS_$(DESIGN)) $(SLICE_GDS_$(DESIGN))
+
+$(ECO_RESULTS)/6_final.gds: $(BUILD)/eco/report.txt $(STAMPS)/eco_gds.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/export.tcl RUN_LOG_NAME_STEM=export_eco \
 	  EXPORT_DB=$(RESULTS)/6_eco.odb EXPORT_DIR=$(FINAL_DIR) EXPORT_NAME=$(DESIGN)
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/$(DESIGN)/eco
 	cp $(RESULTS)/6_eco.def $(ECO_RESULTS)/6_final.def
 	$(LAYOUT_FLOW) $(FLOW_ARGS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
-	$(MAKE) --no-print-directory $(FINAL_DIR)/$(DESIGN).png
+	$(FINAL_PICTURE)
 
 # Equivalence of the placed netlist with the RTL
 

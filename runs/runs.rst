@@ -106,3 +106,12 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 2,370 inside the slices
      - 1,479.9
+   * - stages keyed on the content of their inputs (makefile.rst)
+     - eq_slice and eq_cluster
+     - make only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -10,6 +10,7 @@ shift 2
 trial=build/grid_trials/$name
 rm -rf "$trial"
 mkdir -p "$trial/build"
+cp -r build/eq_cluster/stamps "$trial/build/stamps"
 cp -r build/eq_cluster/synth "$trial/build/synth"
 make DESIGN=eq_cluster BUILD="$PWD/$trial/build" PDN_TCL="$pdn" NUM_CORES=2 floorplan > "$trial/floorplan.log" 2>&1
 make DESIGN=eq_cluster BUILD="$PWD/$trial/build" PDN_TCL="$pdn" NUM_CORES=2 export-stage STAGE=2_floorplan \
