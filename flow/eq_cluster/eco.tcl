@@ -1,4 +1,5 @@
-# Hold ECO of the routed eq_cluster: delay on the input paths that miss hold at the fast corner
+# Hold ECO of the routed eq_cluster: delay on the paths that miss hold at the fast corner, and
+# margins at the ports for flat timing
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -74,28 +75,64 @@ set hold_margin 3.0
 set setup_margin 3.0
 set delay_cell BUFx2_ASAP7_75t_L
 
+# Port margins
+# The chip times the cluster flat, and there the port budgets count from the mean clock arrival
+# over the registers of both levels, which lies after the mean of the top's own flops. Paths from
+# the inputs then lose setup at SS (9.5 ps on overlap_in) and paths to the outputs lose hold at FF
+# (5.6 ps on overlap_out) against the top's own timing, so these get margins of 12 and 8 ps.
+set input_setup_margin 12.0
+set output_hold_margin 8.0
+
+# A top-level port's name has no hierarchy separator
+proc is_port {object} {
+  expr {[string first "/" [get_full_name $object]] < 0}
+}
+proc from_input {pin} {
+  is_port [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] startpoint]
+}
+proc needed_hold {pin} {
+  upvar #0 hold_margin hold_margin output_hold_margin output_hold_margin
+  expr {[is_port $pin] ? $output_hold_margin : $hold_margin}
+}
+proc needed_setup {pin} {
+  upvar #0 setup_margin setup_margin input_setup_margin input_setup_margin
+  expr {![is_port $pin] && [from_input $pin] ? $input_setup_margin : $setup_margin}
+}
+
 # One round: delay cells in front of each endpoint until hold has its margin, then the path's own
 # buffers to LVT until setup has its margin again. A delay cell takes over the old net's load, so
 # that net is routed anew, as is the new one. The LVT twin has the same footprint and pins, so its
 # wires stay.
 proc repair_round {round ends} {
-  upvar #0 hold_margin hold_margin setup_margin setup_margin delay_cell delay_cell
+  upvar #0 delay_cell delay_cell
   set new_cells {}
   set changed_nets {}
   foreach pin $ends {
     set name [get_full_name $pin]
     set hold_before [hold_slack $pin]
     set setup_before [setup_slack $pin]
-    set buffers [own_rvt_buffers $pin]
+    set buffers [expr {[is_port $pin] ? {} : [own_rvt_buffers $pin]}]
     set added 0
     set swapped 0
+    set need_hold [needed_hold $pin]
+    set need_setup [needed_setup $pin]
     while {$added + $swapped < 12} {
       set hold [hold_slack $pin]
       set setup [setup_slack $pin]
-      if {$hold >= $hold_margin && $setup >= $setup_margin} {
+      if {$hold >= $need_hold && $setup >= $need_setup} {
         break
       }
-      if {$hold < $hold_margin} {
+      if {$hold < $need_hold && [is_port $pin]} {
+        # an output port takes its delay cell on the net of the port's driver
+        set port [get_ports [get_full_name $pin]]
+        set driver_net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+        set cell [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $delay_cell \
+          -buffer_name eco_hold -net_name eco_hold]
+        set inst [sta::sta_to_db_inst $cell]
+        lappend new_cells $inst
+        lappend changed_nets $driver_net [[$inst findITerm Y] getNet]
+        incr added
+      } elseif {$hold < $need_hold} {
         set driver_net [[sta::sta_to_db_pin $pin] getNet]
         set cell [insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name eco_hold -net_name eco_hold]
         set inst [sta::sta_to_db_inst $cell]
@@ -103,8 +140,14 @@ proc repair_round {round ends} {
         lappend changed_nets $driver_net [[$inst findITerm Y] getNet]
         incr added
       } elseif {[llength $buffers]} {
+        # A swap that breaks hold is taken back, and the endpoint keeps the setup it has.
         set buffers [lassign $buffers inst]
-        replace_cell [$inst getName] [regsub {_R$} [[$inst getMaster] getName] _L]
+        set master [[$inst getMaster] getName]
+        replace_cell [$inst getName] [regsub {_R$} $master _L]
+        if {[hold_slack $pin] < $need_hold} {
+          replace_cell [$inst getName] $master
+          break
+        }
         incr swapped
       } else {
         break
@@ -123,8 +166,19 @@ set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 file delete $drc_report
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    lappend ends [get_property $path endpoint]
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $input_setup_margin -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $path slack] < [needed_hold $pin]} {
+      lappend ends $pin
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $input_setup_margin -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {$pin ni $ends && [get_property $path slack] < [needed_setup $pin]} {
+      lappend ends $pin
+    }
   }
   foreach pin $touched {
     if {$pin ni $ends && ([hold_slack $pin] < 0 || [setup_slack $pin] < 0)} {
