@@ -352,6 +352,19 @@ $(STAMPS)/final_picture.sha256: $(STAMPS)/final_export.sha256 $(COMMON_DIR)/pict
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def $(STAMPS)/final_picture.sha256
 	$(FINAL_PICTURE)
 
+# Small pictures for the documents, from the routed levels and the top's sign-off drop analysis
+
+.PHONY: doc-images
+
+doc-images:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(ROOT)/build/eq_slice/final/eq_slice.def \
+	  PICTURE_FILE=$(ROOT)/doc/images/eq_slice.png PICTURE_WIDTH=160 \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(COMMON_DIR)/picture.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(PICTURE_LEFS_eq_cluster)" \
+	  PICTURE_DEF=$(ROOT)/build/eq_cluster/final/eq_cluster.def PICTURE_FILE=$(ROOT)/doc/images/eq_cluster.png \
+	  PICTURE_WIDTH=800 openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(COMMON_DIR)/picture.tcl > /dev/null
+	python3 scripts/drop_map.py $(ROOT)/build/signoff/eq_cluster $(ROOT)/doc/images/eq_cluster_drop.png
+
 # Hold ECO of the routed top, from 6_final.odb to 6_eco.odb, with its own stage report. eco-gds
 # then writes the sign-off's files under the same names as gds, from the ECO's database. Its GDS
 # is merged in a flow variant of its own, so that the stock 6_final.gds stays as it was.

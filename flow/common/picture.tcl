@@ -13,5 +13,9 @@ gui::show {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.05 $::env(PICTURE_FILE)
+  if {[info exists ::env(PICTURE_WIDTH)]} {
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+  } else {
+    save_image -resolution 0.05 $::env(PICTURE_FILE)
+  }
 } false
