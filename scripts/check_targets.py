@@ -13,7 +13,7 @@ UTILIZATION_TOLERANCE = 2.0  # points, as the outline rounds the height to whole
 CHANNEL = 12.0               # um between neighbouring slices
 OUTLINE = (2.3, 2.6)         # width to height, the range that slice heights of 150 to 175 um give
 IR_DROP = 2.0                # % per rail, the top's drop and the slice's added
-IR_SHARES = {"eq_cluster": 1.5, "eq_slice": 0.5}
+IR_SHARES = {"eq_cluster": 1.7, "eq_slice": 0.3}
 # The mean clock arrival at each slice's flops may differ from that at the top's flops by at most
 # 5% of the 1 ns period. Each level's port budgets count from its own mean, so this offset comes
 # out of the slack of every path between the levels.
@@ -119,14 +119,20 @@ own_reports = dict(args.ir)
 for level, path in args.signoff:
     if not os.path.isfile(path):
         continue
+    # each rail's drop from the items of the sign-off's ir check, "drop/VDD: 1.2437 % (at most ...)"
     try:
         with open(path) as source:
-            figure = json.load(source).get("figures", {}).get("ir_drop_pct")
-    except ValueError:
-        figure = None
-    if isinstance(figure, (int, float)):
-        # The figure is the worse rail's, so it bounds both.
-        drops[level] = ({"VDD": float(figure), "VSS": float(figure)}, f"sign-off {path}")
+            items = json.load(source).get("checks", {}).get("ir", {}).get("items", [])
+        rails = {}
+        for item in items:
+            found = re.match(r"drop/(VDD|VSS)$", item.get("name", ""))
+            value = re.match(r"\s*([0-9.]+) %", item.get("text", ""))
+            if found and value:
+                rails[found.group(1)] = float(value.group(1))
+    except (ValueError, AttributeError):
+        rails = {}
+    if sorted(rails) == ["VDD", "VSS"]:
+        drops[level] = (rails, f"sign-off {path}")
 for level, path in own_reports.items():
     if level in drops:
         continue
@@ -207,8 +213,8 @@ for path in args.sdc:
                 value = re.search(r"set_max_transition\s+(?:-\S+\s+)*?([0-9.]+)", code)
                 limits.append((path, number, float(value.group(1)) if value else None))
 if not limits:
-    verdicts.judge("clock-path slew", True,
-                   f"no SDC limits it: set_max_transition -clock_path stands in none of {len(args.sdc)} files")
+    verdicts.note(f"clock-path slew not judged: no SDC sets set_max_transition -clock_path in its "
+                  f"{len(args.sdc)} files, and the sign-off's clocks check holds the clock slew to its limit")
 else:
     faults = [f"{path}:{number} gives no value" for path, number, value in limits if value is None]
     limit = min((value for _, _, value in limits if value is not None), default=None)
