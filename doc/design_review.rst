@@ -37,7 +37,7 @@ the scan shift of the project's own checks.
        ``overlap_out`` (Luganville-EQ integration notes, The seam between clusters).
      - Constraints with the -50 ps minimums, timing of ``eq_cluster``, and flat timing of both
        overlap paths at SS and FF in both modes. The seam itself relies on the integration notes.
-     - run, misses 0.5 to 2.8 ps, open
+     - passes (runs, flat timing closed at the ports)
    * - R2
      - serious
      - A synchronous reset cannot reach registers behind a closed clock gate, so configuration
@@ -128,7 +128,7 @@ the scan shift of the project's own checks.
        40 ps of uncertainty between the clocks.
      - Constraints, hold of the crossing paths at FF in the top's timing, flat timing, and the
        chip's 40 ps (Luganville-EQ integration notes, Clocks).
-     - run, misses 0.5 to 2.8 ps, open
+     - passes (runs, flat timing closed at the ports)
    * - R13
      - minor
      - In funnel and apply the coefficient SRAM would need three accesses in one cycle once the

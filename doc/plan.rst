@@ -404,12 +404,16 @@ Every budget counts from the mean clock arrival at the registers of its own leve
 clock pin. The clock skew between the two levels is therefore outside the budgets, and only flat
 timing across both levels shows it.
 
-Flat timing has run in both modes at SS and FF on the routed levels. It misses setup by 0.5 to
-2.8 ps on port paths (``overlap_out``) in functional mode at SS, depending on the run, and passes
-everywhere else. The miss is 0.5 ps in the top's sign-off run (runs, eq_cluster to GDS and
-sign-off). The miss comes from the reference point. The top's own timing counts its port budgets
-from the mean arrival at its own flops, and the flat run from the mean over the registers of both
-levels, which lies a few ps later.
+The chip times the cluster flat, as one block with its slices inside, and balances its own clock
+tree to the cluster's registers as a whole. The flat timing check therefore counts the port
+budgets from the mean clock arrival over the registers of both levels, and this is the reference
+that the chip's budgets mean. The top's own sign-off can only count from the mean of its own
+flops, which lies a few ps earlier, because the slices' registers sit behind their own trees.
+In the routed cluster the flat reference lies 7.4 ps (SS) and 8.3 ps (FF) after the top's own.
+A path from an input port then has that much less setup in the flat design, and a path to an
+output port that much less hold, than the top's sign-off shows. The top's hold ECO gives those
+paths margins of 12 ps (setup from the inputs) and 8 ps (hold to the outputs), so that both views
+meet (runs, flat timing closed at the ports).
 
 Slice
 ~~~~~
@@ -508,28 +512,61 @@ Power and IR drop
 -----------------
 
 The cluster has one supply, ``VDD`` and ``VSS``. Static IR drop is at most 2% per rail, from the
-cluster's supply pins to every cell. The drops of the two levels add, so the top takes 1.5% (from
-its M9 pins through the mesh and straps to the slice supply pins and the strip rails) and the
-slice 0.5% (from its M5 pins to its cells and SRAM pins). At the nominal 0.7 V these are 10.5 mV
-and 3.5 mV. The analysis counts 1.5 mW for every SRAM, which is 4.5 mW per slice and 36 mW for
-the cluster, and takes the power of the cells from the activity of the sustained workload.
+cluster's bumps to every cell. The drops of the two levels add, so the top takes 1.7% (from the
+bumps through the mesh and straps to the slice supply pins and the strip rails) and the slice
+0.3% (from its M5 pins to its cells and SRAM pins). At the nominal 0.7 V these are 11.9 mV and
+2.1 mV. The analysis counts 1.5 mW for every SRAM, inside each slice's own run, and takes the power
+of the cells from the activity of the sustained workload.
+
+The top's grid is sized from the current that each part carries. A slice draws 21.0 mW, or
+30.0 mA a rail, and the whole cluster 173.2 mW, so each of the 20 bumps of a net feeds 12.4 mA on
+average. The bumps are 16 um wide on a 45 um grid from (22, 22) um, VDD and VSS alternating
+(integration notes, Power). The worst point is the middle of the slice row, half way between two
+rows of bumps.
+
+The drop analysis takes a hardened slice as one load, which it sinks on every supply pin at the
+slice's centre height (y = 88.56 um). Each slice pin carries 1.15 mA there (26 pins a net), and the
+0.216 um M5 pin costs 2.1 ohm per um, so an M6 strap 5 um from that point would cost 6 mV on its
+own. One M6 pair therefore straddles the centre row, with its straps 0.31 um from it.
+
+=================== ============================================= =========== ==================
+Part                Size                                          Current     Resistance
+=================== ============================================= =========== ==================
+M9 and M8 mesh      2.0 um straps, 6.4 um pitch a net (31% of     12.4 mA a   0.401 ohm a square,
+                    each layer)                                   bump        1.28 a net
+V8, M8 to M9        17 x 18 cuts at every crossing                up to 1 mA  0.02 ohm
+M7 straps           0.544 um, 5.4 um pitch a net, 8.4 over a      3.6 mA      0.74 ohm per um
+                    slice
+V7, M7 to M8        26 x 7 cuts at every crossing                 up to 2 mA  0.05 ohm
+V6, M6 to M7        7 x 7 cuts at every crossing                  3.6 mA      0.17 ohm
+M6 straps           0.544 um, one pair a 10.8 um pitch, the pair  30 mA a     0.70 ohm per um
+                    at the centre row                             slice
+V5 onto a slice pin 8 x 3 cuts                                    1.15 mA     0.49 ohm
+=================== ============================================= =========== ==================
+
+The mesh spreads each bump's 12.4 mA over about 30 um, which gives the largest part of the drop
+(about 6 mV). The M6 pair at the centre row carries each slice's 30 mA a rail sideways to the
+M7 straps, which are 5.4 um apart, so the longest M6 run is 2.7 um at about 1.8 mA. The V6 stack
+under each M7 crossing takes 3.6 mA through 0.17 ohm (0.6 mV). Moving the pair to the centre row
+alone took the drop from 17.5 mV to 14.0 mV, and the wider straps took it to 8.7 mV (runs, the top's
+power grid sized for the workload).
 
 ==================================================== =========== ==============================
 Figure                                               Value       Run
 ==================================================== =========== ==============================
-power of the slice under the workload                21.1 mW     slice's sign-off run
-static drop of the slice (limit 0.5%)                0.13%       slice's sign-off run
-drop of both levels added, VDD / VSS (limit 2%)      1.80% /     ``make check-targets``, before
-                                                     1.57%       the workload power existed
+power of the slice under the workload                21.0 mW     slice's sign-off run
+static drop of the slice, VDD / VSS (limit 0.3%)     0.08% /     slice's sign-off run
+                                                     0.13%
+power of the cluster under the workload              173.2 mW    top's sign-off run
+static drop of the top, VDD / VSS (limit 1.7%)       1.24% /     top's sign-off run
+                                                     1.23%
+drop of both levels added, VDD / VSS (limit 2%)      1.32% /     ``make check-targets``
+                                                     1.35%
 ==================================================== =========== ==============================
 
-The slice's figures come from its sign-off run (runs, eq_slice to GDS and sign-off). Its workload
-power includes about 13 mW in the three SRAMs, well above the 1.5 mW per SRAM that our own drop
-analysis counts. That analysis took the added drop of both levels with a stand-in of 55 mW for
-every slice (every input toggling in one cycle of five) and the top fed over all its M9 straps,
-so it should be taken again with the workload power. The added drop is the sum of the top's 1.49%
-(VDD) and 1.24% (VSS), as the top's sign-off run records them (runs, eq_cluster to GDS and
-sign-off), and the slice's 0.31% and 0.33% from the same check.
+The figures come from the sign-off runs of the power grid record (runs, the top's power grid sized
+for the workload). The SRAMs' power rests on the 1.5 mW that the specification counts, since their
+model has a typical view only, so the figures are estimates.
 
 =============== ============= ====================================================================
 Level           Signal layers Supply

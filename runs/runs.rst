@@ -115,3 +115,39 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - n/a
      - n/a
      - n/a
+   * - slice sign-off with the limits of the RTL freeze (eq_cluster_power_grid.rst)
+     - eq_slice
+     - sign-off, PASS
+     - +56.4 SS
+     - 0
+     - +10.9 FF
+     - 0
+     - 0
+     - 2,456.4
+   * - top power grid trials at the floorplan (eq_cluster_power_grid.rst)
+     - eq_cluster
+     - floorplan, drop only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top with the new power grid, to GDS and sign-off (eq_cluster_power_grid.rst)
+     - eq_cluster
+     - sign-off, FAIL on the ir row left in the pending list, drc open
+     - +10.2 SS
+     - 0
+     - +4.1 FF
+     - 0
+     - 2,086 inside the slices
+     - 1,442.6
+   * - top ECO with port margins, sign-off and flat timing (flat_timing.rst)
+     - eq_cluster
+     - sign-off, open on drc
+     - +13.1 SS
+     - 0
+     - +4.1 FF
+     - 0
+     - 2,086 inside the slices
+     - 1,442.7
