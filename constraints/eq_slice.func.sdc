@@ -29,7 +29,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # cross two slices and a channel sideways before it rises into this slice, which keeps 400 ps.
 # bcast_in and ctl_in get 500 ps. They come one short hop from the station above the slice in the
 # north strip, so the cycle is split evenly.
-# rst_n gets 500 ps. It leaves the top's reset register at the south centre, beside the clock pin.
+# rst_n gets 500 ps. It leaves the reset register of the slice's station for the pin beside the clock
+# pin at the south centre.
 # slice_out, grad_out and grad_valid get 500 ps. Each goes straight north to the top's output
 # register or to the station above the slice, and the slice keeps clock-to-output and its own wire.
 # scan_in and scan_out get 30% of the period, as test access has no position-dependent route.

@@ -5,161 +5,14 @@ Every optical lane of the chip runs its 32 samples per clock through four ``eq_c
 so the chip holds sixteen of them. The clusters of a lane stand in one row and abut without a
 channel. Cluster j (j = 0 to 3, from west to east) takes samples 8j to 8j + 7 of the lane's word
 on ``sample_in``, and the two samples before them arrive on ``overlap_in`` from its western
-neighbour. Each cluster is a hard block of 448.69 x 178.47 um with its own clock trees, power
-grid and scan chains. Its ports and their timing are given in Luganville-EQ interface, and its
-pins by edge in Luganville-EQ specification, section Floorplan.
+neighbour.
 
-Clocks
-------
-
-``clk`` runs at 1.0 GHz. ``axi_clk`` is ``clk`` divided by two in the chip's clock generator, and
-each of its rising edges must reach the cluster's ``axi_clk`` pin within 40 ps of the aligned
-``clk`` edge at the ``clk`` pin, at every corner. The cluster times the two clocks together and adds these
-40 ps as uncertainty on every path between them, so a larger skew is not covered by its timing.
-The divider may start in either phase, because the core finds out by itself which of its edges
-are aligned.
-
-The port budgets count from the mean clock arrival at the cluster's port registers. The chip uses
-the insertion delay from the ``clk`` pin to that mean when it balances the cluster against its
-neighbours, the converter front end and the FEC. In the top's sign-off run (runs, eq_cluster to
-GDS and sign-off) it is 324.7 ps at SS and 192.4 ps at FF. The cluster's own timing view, which
-will carry it, is not yet produced.
-
-The seam between clusters
--------------------------
-
-``overlap_out`` of one cluster meets ``overlap_in`` of its eastern neighbour at the shared edge,
-with no wire in between. Bit i of ``overlap_out`` stands at the same height and on the same layer
-as bit i of ``overlap_in``, so the two connect by abutment.
-
-The transfer takes one cycle of 1,000 ps. Each cluster keeps 350 ps of it for its own register and
-wiring, which is what the 650 ps budgets on ``overlap_out`` and ``overlap_in`` leave, and the
-other 300 ps are allowed for clock skew between the two clusters. That allowance serves setup
-only. The lane must run its clock against the overlap data, from east to west, so that the
-receiving cluster is clocked between 0 and 300 ps before the sender.
-
-================================================== ===============
-Condition at the seam                              Value
-================================================== ===============
-receiver clocked before the sender (required)      0 to 300 ps
-receiver clocked after the sender (tolerated)      at most 100 ps
-minimum output delay of ``overlap_out``            -50 ps
-minimum input delay of ``overlap_in``              -50 ps
-================================================== ===============
-
-The 100 ps of the other sign is a margin for the lane's clock error, not a budget to plan with. It
-is split evenly between the two sides, so each cluster holds its side for a -50 ps minimum delay.
-The skew counts between the mean clock arrivals at the two clusters' port registers.
-
-Splitting the seam as plus and minus 150 ps would not close in ASAP7. Its cells are about twice as
-slow at SS as at FF. On the receiving side, holding 150 ps at FF needs about 165 ps of delay
-between ``overlap_in`` and its register once the register's hold time is added, and the same cells
-take about 330 ps at SS. The side has only about 270 ps of setup room, which is what remains of
-its 350 ps after the 30 ps uncertainty, the register's setup and the derate. The sending side has
-even less, because the overlap register's own clock-to-output (about 110 ps at SS) comes out of
-its 350 ps. At 50 ps per side the padding is about 65 ps at FF and 130 ps at SS, which fits on
-both sides.
-
-Wrap-around of the overlap
---------------------------
-
-The first cluster of a lane takes its overlap from the last cluster's ``overlap_out``. The lane
-must add exactly one register on that path, clocked by ``clk``. The first cluster then sees, in
-cycle n, steps 6 and 7 of the word that the last cluster took in on ``sample_in`` in cycle n - 2,
-which is the word before its own. Without the register it would pair each word with the last two
-samples of the same word. A single cluster that stands alone closes its lane the same way, with
-one register from ``overlap_out`` back to ``overlap_in``.
-
-Each leg of the wrap has the 650 ps that the cluster's budget leaves at its port, less the lane's
-uncertainty and the register's own delays. That is about 590 ps of wire from the last cluster's
-east pins to the register and about 490 ps from the register to the first cluster's west pins, at
-SS. In a straight row of four clusters these pins are about 1.79 mm apart, so the wrap has to
-travel at about 0.6 ps per um. By our estimate that is at or beyond what buffered M6 and M7 wire
-reaches at SS. The lane must plan the placement of this register and the route of the wrap early.
-
-Resets
-------
-
-Both resets are active low and asynchronous at the pins. Either may be asserted at any time, in
-any cycle of a transfer, alone or with the other, and the cluster synchronizes the release to its
-own clocks. Both clocks must run while a reset is low, because the minimum lengths count clock
-cycles.
-
-=============== ====================== ==================================================
-Reset           Minimum length         After release
-=============== ====================== ==================================================
-``rst_n``       16 ``clk`` cycles      coefficient initialization, then the port accepts
-``axi_rst_n``   8 ``axi_clk`` cycles   the port accepts
-=============== ====================== ==================================================
-
-After ``rst_n`` the cluster writes the default coefficients into every slice, and the AXI port
-accepts no transfer until that has ended. The initialization ends between 4 x (12 + ``NUM_CROSS``)
-and 4 x (12 + ``NUM_CROSS``) + 16 cycles after the release, which is 72 to 88 cycles at
-``NUM_CROSS`` = 6. The testbench measured 78 cycles in the slice's sign-off run (runs, eq_slice to
-GDS and sign-off). The datapath itself is not reset, so ``eq_out`` is defined from the eighth
-cycle after the first defined word on ``sample_in``. Adaptation is off after either reset.
-Software sets ``STRIDE`` and ``MU``, writes any coefficients of its own and then sets
-``CTRL.ADAPT_EN``.
-
-During scan shift and capture both resets must be held high. The reset synchronizers are not on
-the chains, and a reset that is low would reset logic in the middle of a test pattern.
-
-Scan
-----
-
-The cluster has five chains. Chains 0 to 3 run on ``clk`` and chain 4 on ``axi_clk``, and no chain
-mixes the two. ``scan_en`` is 1 during shift and 0 in functional mode. Shift runs at 100 MHz, with
-both clocks at 10 ns, and the scan ports have input and output delays of 30% of that period.
-
-============ ========== ===============================================================
-Chain        Flops      Path
-============ ========== ===============================================================
-0 to 3       5,784 each chain i of all eight slices (667 flops each) and the top's segments
-4            75         the ``axi_clk`` flops of the top
-============ ========== ===============================================================
-
-One load of the core chains takes 5,784 shift cycles, about 58 us. A shift of a pattern through
-every chain of both levels passes in the project's scan check (``make check-scan``) on the
-routed netlists.
-
-In functional mode ``scan_en`` is timed like a data input on ``clk``, and its cycle is split
-between the chip, the top and the slices:
-
-============================================= ========
-Part of the ``scan_en`` path                  Budget
-============================================= ========
-chip, up to the cluster's ``scan_en`` pin     300 ps
-top, from the pin to the eight slices' pins   200 ps
-slice, its own enable tree                    500 ps
-============================================= ========
-
-The top's share is short because its route must reach all eight slices from the north centre.
-The chip must deliver ``scan_en`` within its 300 ps.
-
-Power
------
-
-The cluster has one supply, ``VDD`` and ``VSS``, with its supply pins on the M9 stripes of its own
-mesh. The chip connects its grid or bumps there. Inside the cluster the static IR drop stays
-within 2% per rail from those pins, 1.5% in the top and 0.5% in each slice. The chip's own drop up
-to the pins comes on top of that and is not part of the cluster's budget.
-
-The top's sign-off analyzes its drop with bumps assumed over the cluster. They are 16 um bumps
-on a 45 um grid from (22, 22) um, ``VDD`` and ``VSS`` alternating, and each feeds the M9 straps of
-its net beneath it. This grid is our assumption and not the chip's plan, so the chip's bump plan
-must confirm it before the top's drop can be taken as final.
-
-================================================ ================ ======================================
-Figure                                           Value            Source
-================================================ ================ ======================================
-power of one slice under the workload            21.1 mW          slice's sign-off run
-static drop of the slice (limit 0.5%)            0.13%            slice's sign-off run
-drop of both levels added, VDD / VSS (limit 2%)  1.80% / 1.57%    ``make check-targets``, with 55 mW
-                                                                  for every slice in place of the
-                                                                  workload power
-================================================ ================ ======================================
-
-The slice's sign-off run is the one recorded as eq_slice to GDS and sign-off in the table of runs.
+Each cluster is a hard block of 448.69 x 178.47 um with its own clock trees, power grid and scan
+chains. Its signals are routed on M1 to M7 and its supply mesh takes M8 and M9, so the cluster
+uses every metal layer of the kit and the chip cannot route signals across it. The ports and
+registers are given in Luganville-EQ interface, and the budgets at the ports in Luganville-EQ
+specification, section Port budgets. The top is not yet signed off, because its static drop and
+its DRC are open (section Open items).
 
 Hand-off views
 --------------
@@ -220,19 +73,27 @@ this is the commit checked out when ``make handoff`` runs, and the layout that i
 been built at an earlier one. ``HANDOFF_BUILD`` and ``HANDOFF_DIR`` point the hand-off at another
 build and output folder, and the sessions keep their logs in ``build/handoff_work/``.
 
-Each level's sign-off run is recorded in the table of runs (eq_slice to GDS and sign-off, and
-eq_cluster to GDS and sign-off). Its main figures are:
+The latest sign-off of both levels is the release run of both levels (runs). It built both from a
+clean clone, its layouts are those of commit a8792dd, and the top was signed off on its hold ECO.
+Its main figures are:
 
 =================================================== ===================== =====================
 Figure                                              ``eq_slice``          ``eq_cluster``
 =================================================== ===================== =====================
-setup WNS, SS (ps)                                  +54.8                 +7.9
-hold WNS, FF (ps)                                   +8.7                  +5.7
-farthest port register from the mean (ps, max 50)   11.0                  16.2
-clock slew at the registers, TT (ps, max 60)        29.4                  35.5
-wire length (mm)                                    87.4                  145.2
-DRC, LVS                                            clean, clean          open (below), clean
+verdict                                             SIGNOFF PASS          open on drop and DRC
+setup WNS, functional, SS (ps)                      +56.4                 +2.0
+hold WNS, functional, FF (ps)                       +10.9                 +0.4
+setup WNS, shift, SS (ps)                           +6,716                +689
+farthest port register from the mean (ps, max 50)   10.9                  14.0
+clock slew at the registers, TT (ps, max 60)        31.4                  37.8
+wire length (mm)                                    87.1                  150.5
+DRC, LVS                                            clean, clean          open (Open items),
+                                                                          clean
 =================================================== ===================== =====================
+
+The top's timing takes the slices from their abstract views, so its figures are estimates until
+flat timing of both levels meets (section Open items). The slice's timing takes its SRAMs from
+their typical view with 10% of derate at every corner, so its SRAM paths are estimates too.
 
 Slice port budgets
 ------------------
@@ -250,8 +111,8 @@ Port                           Width  Dir Budget  Position that sets it
                                                   away (slices 0 and 1 use the nearer west register)
 ``bcast_in``, ``ctl_in``       32, 18 in  500 ps  every position alike, one hop from the slice's
                                                   station in the north strip
-``rst_n``                      1      in  500 ps  every position alike, from the reset register of
-                                                  the slice's station
+``rst_n``                      1      in  500 ps  every position alike, from the reset register
+                                                  below the slice in the south strip
 ``scan_en``                    1      in  500 ps  slices 0 and 7, at the ends of the route from the
                                                   top's ``scan_en`` pin at the north centre
 ``scan_in``                    4      in  300 ps  every position alike, from the top's scan segments
@@ -265,18 +126,330 @@ The input budgets are the delay that the top may take before the slice's pin, an
 budgets the delay that it needs after the pin, both as ``set_input_delay`` and ``set_output_delay``
 in ``eq_slice.func.sdc``. The scan budgets are 30% of the 1 ns period in functional mode.
 
+Pins by edge
+------------
+
+The cluster has 665 signal pins. The south and north pins are on M5 and the west and east pins on
+M4. Each pin is 0.024 um wide, reaches 0.24 um into the die from its edge and stands on a track of
+its layer. Positions are given in um from the die's south-west corner, as the pins stand in the
+routed top of the release run of both levels. On the south and north edges bit 0 of each bus
+stands furthest west, and the overlap buses have bit 0 lowest. The AXI pins run down the edge from
+``axi_clk`` in the order of the interface's list, each bus with bit 0 uppermost.
+
+South edge (y = 0), 194 pins:
+
+================================= ====== ===== ==================================================
+Pins                              Count  Layer Position (x)
+================================= ====== ===== ==================================================
+``sample_in``, time step k        8 x 24 M5    under slice k, from 1 um inside its west edge to
+                                               1 um inside its east edge (step 0 from 9.18 to
+                                               52.52, step 7 from 399.28 to 442.62)
+``clk``                           1      M5    223.84, the centre
+``rst_n``                         1      M5    224.80, beside ``clk``
+================================= ====== ===== ==================================================
+
+North edge (y = 178.47), 267 pins:
+
+================================= ====== ===== ==================================================
+Pins                              Count  Layer Position (x)
+================================= ====== ===== ==================================================
+``scan_in[4:0]``, ``scan_out[4]`` 6      M5    west end, 1.50 to 6.68
+``eq_out``, time step k           8 x 32 M5    above slice k, over the same span as the samples
+                                               of step k
+``scan_en``                       1      M5    224.32, the centre
+``scan_out[3:0]``                 4      M5    east end, 444.64 to 447.18
+================================= ====== ===== ==================================================
+
+West edge (x = 0), 156 pins, listed from the south:
+
+================================= ====== ===== ==================================================
+Pins                              Count  Layer Position (y)
+================================= ====== ===== ==================================================
+``overlap_in``                    48     M4    1.98 to 22.28
+read data (``s_axi_r*``)          36     M4    130.24 to 145.36
+read address (``s_axi_ar*``)      14     M4    145.79 to 151.40
+write response (``s_axi_b*``)     4      M4    151.84 to 153.13
+write data (``s_axi_w*``)         38     M4    153.56 to 169.55
+write address (``s_axi_aw*``)     14     M4    169.98 to 175.60
+``axi_rst_n``                     1      M4    176.03
+``axi_clk``                       1      M4    176.46
+================================= ====== ===== ==================================================
+
+East edge (x = 448.69), 48 pins:
+
+================================= ====== ===== ==================================================
+Pins                              Count  Layer Position (y)
+================================= ====== ===== ==================================================
+``overlap_out``                   48     M4    1.98 to 22.28
+================================= ====== ===== ==================================================
+
+The ``overlap_in`` and ``overlap_out`` pins stand 0.432 um apart, and bit i of one stands at the
+height of bit i of the other.
+
+``VDD`` and ``VSS`` are pins on M9. Each net has 70 stripes of 1.6 um on a pitch of 6.4 um,
+running north to south from 1.07 to 177.40 um, and the two nets alternate 3.2 um apart. The first
+``VSS`` stripe is centred at x = 2.08 um and the last ``VDD`` stripe at x = 446.88 um.
+
+The seam between clusters
+-------------------------
+
+``overlap_out`` of one cluster meets ``overlap_in`` of its eastern neighbour at the shared edge,
+with no wire in between. Both buses stand on M4 at the same heights (section Pins by edge), so the
+pins of bit i touch across the seam and connect by abutment. The clusters of a lane must therefore
+stand at the same height and in the same orientation (R0), exactly 448.69 um apart.
+
+The transfer takes one cycle of 1,000 ps. Each cluster keeps 350 ps of it for its own register and
+wiring, which is what the 650 ps budgets on ``overlap_out`` and ``overlap_in`` leave, and the
+other 300 ps are allowed for clock skew between the two clusters. That allowance serves setup
+only. The lane must run its clock against the overlap data, from east to west, so that the
+receiving cluster is clocked between 0 and 300 ps before the sender.
+
+================================================== ===============
+Condition at the seam                              Value
+================================================== ===============
+receiver clocked before the sender (required)      0 to 300 ps
+receiver clocked after the sender (tolerated)      at most 100 ps
+minimum output delay of ``overlap_out``            -50 ps
+minimum input delay of ``overlap_in``              -50 ps
+================================================== ===============
+
+The 100 ps of the other sign is a margin for the lane's clock error, not a budget to plan with. It
+is split evenly between the two sides, so each cluster holds its side for a -50 ps minimum delay.
+The skew counts between the mean clock arrivals at the two clusters' port registers.
+
+Splitting the seam as plus and minus 150 ps would not close in ASAP7. Its cells are about twice as
+slow at SS as at FF. On the receiving side, holding 150 ps at FF needs about 165 ps of delay
+between ``overlap_in`` and its register once the register's hold time is added, and the same cells
+take about 330 ps at SS. The side has only about 270 ps of setup room, which is what remains of
+its 350 ps after the 30 ps uncertainty, the register's setup and the derate. The sending side has
+even less, because the overlap register's own clock-to-output (about 110 ps at SS) comes out of
+its 350 ps. At 50 ps per side the padding is about 65 ps at FF and 130 ps at SS, which fits on
+both sides.
+
+In the release run of both levels the routed top missed hold at FF by up to 8.4 ps on nine
+``overlap_in`` paths, and the hold ECO mended them with 13 delay cells and 17 buffers swapped to
+LVT. The top's hold slack is +0.4 ps after the ECO. Timed flat across both levels, the port paths
+still miss by 1.9 ps of setup and 4.3 ps of hold (section Open items).
+
+Wrap-around of the overlap
+--------------------------
+
+The first cluster of a lane takes its overlap from the last cluster's ``overlap_out``. The lane
+must add exactly one register on that path, clocked by ``clk``. The first cluster then sees, in
+cycle n, steps 6 and 7 of the word that the last cluster took in on ``sample_in`` in cycle n - 2,
+which is the word before its own. Without the register it would pair each word with the last two
+samples of the same word. A single cluster that stands alone closes its lane the same way, with
+one register from ``overlap_out`` back to ``overlap_in``.
+
+Each leg of the wrap has the 650 ps that the cluster's budget leaves at its port, less the lane's
+uncertainty and the register's own delays. That is about 590 ps of wire from the last cluster's
+east pins to the register and about 490 ps from the register to the first cluster's west pins, at
+SS. In a straight row of four clusters these pins are about 1.79 mm apart, so even a straight
+wrap would have to travel at about 0.6 ps per um. By our estimate that is at or beyond what
+buffered M6 and M7 wire reaches at SS, and the real route is longer, because it must go around
+the row. The lane must plan the placement of this register and the route of the wrap early.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz. ``axi_clk`` is ``clk`` divided by two in the chip's clock generator, and
+each of its rising edges must reach the cluster's ``axi_clk`` pin within 40 ps of the aligned
+rising edge of ``clk`` at the ``clk`` pin, at every corner. The cluster times the two clocks
+together and adds these 40 ps to its own uncertainty (30 ps for setup, 8 ps for hold) on every
+path between them, so a larger skew is not covered by its timing. The divider may start in either
+phase, that is with its rising edges on the even or on the odd ``clk`` edges, because the core
+finds out by itself which of its edges are aligned.
+
+The port budgets count from the mean clock arrival at the cluster's port registers. The chip uses
+the insertion delay from the ``clk`` pin to that mean when it balances the cluster against its
+neighbours, the converter front end and the FEC. The cluster's Liberty view carries it (section
+Hand-off views). The figures below come from the extracted top of the run eq_cluster to GDS and
+sign-off (runs), where the tree of ``axi_clk`` was brought to within 19 ps (SS) and 12 ps (FF) of
+the ``clk`` mean inside the cluster.
+
+======================================= ============== ==============
+Clock figure                            SS             FF
+======================================= ============== ==============
+``clk`` mean at the top's flops (ps)    324.7          192.4
+``clk`` spread at the top's flops (ps)  22.4           25.2
+``axi_clk`` mean (ps)                   343.1          180.4
+======================================= ============== ==============
+
+In the release run of both levels the slices' registers stand within 2.9 ps (SS) and 8.0 ps (FF)
+of the top's mean, and the farthest port register is 14.0 ps from it.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. ``rst_n`` enters at the south centre
+beside ``clk``, and ``axi_rst_n`` on the west edge beside ``axi_clk``. Either may be asserted at
+any time, in any cycle of a transfer, alone or with the other, and the cluster synchronizes the
+release to its own clocks. Both clocks must run while a reset is low, because the minimum lengths
+count clock cycles.
+
+=============== ====================== ==================================================
+Reset           Minimum length         After release
+=============== ====================== ==================================================
+``rst_n``       16 ``clk`` cycles      coefficient initialization, then the port accepts
+``axi_rst_n``   8 ``axi_clk`` cycles   the port accepts
+=============== ====================== ==================================================
+
+After ``rst_n`` the cluster writes the default coefficients into every slice, and the AXI port
+accepts no transfer until that has ended. The initialization ends between 4 x (12 + ``NUM_CROSS``)
+and 4 x (12 + ``NUM_CROSS``) + 16 cycles after the release, which is 72 to 88 cycles at
+``NUM_CROSS`` = 6. The testbench measured 78 cycles in the slice's sign-off run (runs, eq_slice to
+GDS and sign-off). The datapath itself is not reset, so ``eq_out`` is defined from the eighth
+cycle after the first defined word on ``sample_in``. Adaptation is off after either reset.
+Software sets ``STRIDE`` and ``MU``, writes any coefficients of its own and then sets
+``CTRL.ADAPT_EN``.
+
+During scan shift and capture both resets must be held high. The reset synchronizers are not on
+the chains, and a reset that is low would reset logic in the middle of a test pattern.
+
+Scan
+----
+
+The cluster has five chains. Chains 0 to 3 run on ``clk`` and chain 4 on ``axi_clk``, and no chain
+mixes the two. ``scan_en`` is 1 during shift and 0 in functional mode. Shift runs at 100 MHz, with
+both clocks at 10 ns and their rising edges aligned as in functional mode, and the scan ports have
+input and output delays of 30% of that period. How the chip's clock generator gives ``axi_clk``
+that test clock is the chip's decision (section Open items).
+
+========== =========== ====== ================================================================
+Chain      Clock       Flops  Order from ``scan_in`` to ``scan_out``
+========== =========== ====== ================================================================
+i = 0 to 3 ``clk``     5,784  chain i of slices 0 to 7 (667 flops each), from west to east, with
+                              the top's segment i (448 flops) between slices 2i + 1 and 2i + 2,
+                              and segment 3 after slice 7
+4          ``axi_clk`` 75     the ``axi_clk`` flops of the top, at the west end of the north
+                              strip
+========== =========== ====== ================================================================
+
+The chains enter at the west end of the north edge and leave at its east end, except chain 4,
+which enters and leaves at the west end (section Pins by edge). Every flop is a scan flop except
+the two of each reset synchronizer. The chains hold no lockup latches, since no chain crosses a
+clock, and each hop between a slice and the top's segments is timed in shift mode like any other
+(hold +8.3 ps in the run eq_cluster to GDS and sign-off). The kit's scan flop has only an inverted
+output, so every stage inverts. A bit therefore leaves chains 0 to 3, which hold an even number of
+flops, as it entered, and leaves chain 4 inverted.
+
+One load of the core chains takes 5,784 shift cycles, about 58 us. A shift of a pattern through
+every chain of both levels passes in the project's scan check (``make check-scan``) on the routed
+netlists of the release run of both levels.
+
+In functional mode ``scan_en`` is timed like a data input on ``clk``, and its cycle is split
+between the chip, the top and the slices:
+
+============================================= ========
+Part of the ``scan_en`` path                  Budget
+============================================= ========
+chip, up to the cluster's ``scan_en`` pin     300 ps
+top, from the pin to the eight slices' pins   200 ps
+slice, its own enable tree                    500 ps
+============================================= ========
+
+The top's share is short because its route must reach all eight slices from the north centre.
+The chip must deliver ``scan_en`` within its 300 ps.
+
+Power
+-----
+
+The cluster has one supply, ``VDD`` and ``VSS`` at a nominal 0.7 V, and the chip connects its
+bumps or grid to the M9 stripes (section Pins by edge). Inside the cluster the static IR drop stays
+within 2% per rail (14 mV) from those pins to every cell. The two levels' drops add, and the split
+was locked at the RTL freeze:
+
+=============== ============== ====================================================================
+Level           Drop limit     Path
+=============== ============== ====================================================================
+top             1.7%, 11.9 mV  from the M9 pins through the mesh and the M6 and M7 straps to the
+                               slices' M5 pins and the strip rails
+slice           0.3%, 2.1 mV   from its M5 pins to its cells and SRAM pins
+both added      2%, 14 mV
+=============== ============== ====================================================================
+
+The chip's own drop up to the pins comes on top of that and is not part of the cluster's budget.
+
+The top's sign-off feeds its drop analysis from bumps that we assumed over the cluster. They are
+16 um bumps on a 45 um grid from (22, 22) um, ten columns by four rows, with ``VDD`` and ``VSS``
+alternating in both directions, so each net has 20 bumps. Each bump feeds the two or three M9
+stripes of its net beneath it, at four points on each stripe. This grid is our assumption and not
+the chip's plan (section Open items).
+
+Every analysis counts 1.5 mW for each SRAM, which is 4.5 mW per slice and 36 mW per cluster. The
+SRAM has a typical view only, so this is the specification's figure and not a measurement, and
+every power and drop figure that includes it is an estimate.
+
+========================================= =========== ============================================
+Figure                                    Value       Run
+========================================= =========== ============================================
+power of one slice under the workload     21.0 mW,    release run of both levels, the slice's
+                                          estimate    sign-off
+power of the cluster under the workload   173.2 mW,   release run of both levels, the top's
+                                          estimate    sign-off with each slice at 21.0 mW
+mean current per bump of either net       12.4 mA,    from the cluster's 173.2 mW at 0.7 V, shared
+                                          estimate    evenly by 20 bumps
+========================================= =========== ============================================
+
+A lane of four clusters then draws about 0.69 W and the chip's sixteen clusters about 2.8 W. The
+worst current of a single bump was not measured.
+
+The drop figures come from the runs of the power grid record (runs, the top's power grid sized
+for the workload, and top ECO with port margins).
+
+============= ====== ================ ================ =============================================
+Level         Limit  VDD              VSS              Run
+============= ====== ================ ================ =============================================
+slice         0.3%   0.08%            0.13%            the slice's sign-off with the limits of the
+                                                       RTL freeze, estimate
+top           1.7%   1.24%, 8.7 mV    1.23%, 8.6 mV    top ECO with port margins, the top's sign-off
+                                                       on the assumed bumps with each slice at
+                                                       21.0 mW on its abstract, estimate
+both added    2%     1.32%            1.35%            ``make check-targets`` on those two runs
+============= ====== ================ ================ =============================================
+
+The top's worst drop lies at the slices' supply pins in the middle of the row, half way between
+two rows of bumps. The analysis sinks each slice's current at its centre height on every supply
+pin, so the top's grid runs an M6 pair along that height (Luganville-EQ specification, section
+Power and IR drop). A chip grid or bump plan that feeds the cluster differently should be checked
+with the top's drop analysis again.
+
+SLVT share
+----------
+
+The slice may use SLVT, LVT and RVT cells and the top only LVT and RVT, so every SLVT cell of the
+cluster stands in a slice. In the release run of both levels 2.1% of the 138,688 placed cells of
+both levels were SLVT (``make check-targets``), against a limit of 28% for each level and for the
+cluster. That is about 2.3% of each slice's cells. The slice's clock cells are all RVT (runs,
+eq_slice to GDS and sign-off), and the top's hold ECO used LVT cells.
+
 Open items
 ----------
 
-* The top's DRC reports M4.W.3 on the M4 landings of the slices' supply vias onto their SRAMs'
-  pins, 2,146 markers inside the slices in the top's sign-off run. The check draws the pins of a
-  black box only where the box is placed at the top level, and not inside a hardened block. The
-  slice's own DRC, which draws them, passes on the same GDS. We take this as a limit of the check,
-  but the item stays open until the top's DRC sees the SRAM pins inside the slices.
+These need the chip's decision or confirmation:
+
 * The AXI pins stand on the upper part of the west edge. When clusters abut, they face the east
   edge of the western neighbour, with no channel between, so the chip cannot reach them from the
-  side. Where the AXI port is reached from, or whether the clusters of a lane leave a channel for
-  it, needs the chip's decision.
-* The bump grid of the top's drop analysis is an assumption (section Power).
-* Flat timing across both levels misses setup by a few ps on ``overlap_out`` in functional mode
-  at SS (Luganville-EQ specification, Port budgets).
+  side, and it cannot reach them from above either. Where the AXI port is reached from, or whether
+  the clusters of a lane leave a channel for it, needs the chip's decision. Only the first cluster
+  of a lane has its west edge free.
+* The bump grid of the top's drop analysis is an assumption (section Power). The chip's bump plan
+  must confirm the pitch, the origin, the net of each bump and the current that a bump may carry
+  before the top's drop can be taken as final. At the cluster's pitch of 448.69 um the assumed
+  grid does not continue from one cluster into the next, whose first column stands 43.69 um from
+  the last column of its neighbour.
+* The lane's clock must reach each cluster 0 to 300 ps before its western neighbour (section The
+  seam between clusters), and the wrap-around register and its route must be planned at the lane
+  level (section Wrap-around of the overlap).
+* The shift timing takes ``axi_clk`` at 10 ns like ``clk``, with aligned edges. The chip must
+  decide how its clock generator gives ``axi_clk`` this test clock, for example by bypassing the
+  divider during test.
+* The chip must deliver ``scan_en`` within its 300 ps budget (section Scan).
+
+This is the cluster's own:
+
+* The top's DRC reports M4.W.3 on the M4 landings of the slices' supply vias onto their SRAMs'
+  pins, 2,086 markers inside the slices (top ECO with port margins). The check draws the pins of
+  a black box only where the box is placed at the top level, and not inside a hardened block. The
+  slice's own DRC, which draws them, passes on the same GDS. We take this as a limit of the check,
+  but the item stays open until the top's DRC sees the SRAM pins inside the slices.

@@ -259,72 +259,72 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
      - M2, M3, M4, M6
      - south strip, over the slices on M6, channels
      - 0
-     - 374.9
-     - 20.9
-     - 91.7
+     - 388.8
+     - 23.9
+     - 110.5
    * - outputs
      - 8 x 32
      - 2 (slice output register, top output register)
      - M2, M3, M4, M5, M6, M7
      - straight north into the north strip
      - 0
-     - 293.0
-     - 19.1
-     - 88.8
+     - 282.7
+     - 15.1
+     - 125.6
    * - overlap in
      - 48
      - 1 (west register)
      - M2, M3, M4, M6, M7
      - west end, south strip, over the slices
      - 0
-     - 4.6
-     - 4.9
-     - 52.5
+     - 2.7
+     - 11.9
+     - 57.4
    * - overlap out
      - 48
      - 1 (overlap register)
      - M2, M3, M4, M5, M6
      - south strip from the step 6 and 7 pins, over the slices, east end
      - 0
-     - -0.5
-     - 12.3
-     - 71.7
+     - 19.8
+     - 3.8
+     - 77.5
    * - gradient fan-in
      - 8 x 33
      - 2 to 3 (slice port register, station above the slice, station at the adder for the 19 bits of the partial gradient)
      - M2, M3, M4, M6, M7
      - north strip, over the slices
      - 0
-     - 216.8
-     - 19.5
-     - 128.2
+     - 186.9
+     - 14.6
+     - 145.0
    * - broadcast and control
      - 50 to every slice
      - 3 (register at the centre, station above each slice, slice port register)
      - M2, M3, M4, M6
      - north strip
      - 0
-     - 164.7
-     - 19.3
-     - 161.9
+     - 148.8
+     - 17.9
+     - 137.7
    * - AXI and configuration
      - 106 pins, about 80 wires to the controller
      - 0 to 1 (slave registers at the west end)
      - M2, M3, M4, M5, M6, M7
      - west end, north strip, over the slices, channels
      - 0
-     - 66.7
-     - 8.1
-     - 122.6
+     - 70.2
+     - 9.6
+     - 89.7
    * - samples
      - 192
      - 1 (sample register)
-     - M2, M3, M4, M5
+     - M2, M3, M4, M5, M6
      - south strip
      - 0
-     - 267.7
-     - 21.9
-     - 52.0
+     - 222.0
+     - 30.9
+     - 71.9
    * - clock
      - ``clk`` and ``axi_clk``
      - 0
@@ -333,34 +333,34 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
      - 0
      - none
      - none
-     - 65.2
+     - 81.1
    * - reset
      - ``rst_n`` and ``axi_rst_n``, one to every slice
      - 6 (two synchronizer flops, two registered stages, the reset register below the slice, the slice's reset register)
      - M2, M3, M4, M6, M7
      - channels, south strip, north strip, over the slices
      - 0
-     - 175.0
-     - 20.8
-     - 76.7
+     - 155.1
+     - 18.7
+     - 132.2
    * - scan enable
      - 1 to every slice
      - 0
      - M2, M3, M4, M6, M7
-     - north strip, south strip, channels
+     - north strip, south strip, channels, over the slices
      - 0
-     - 8.0
-     - 27.5
-     - 90.6
+     - 18.2
+     - 36.4
+     - 108.9
    * - scan chains
      - 4 through the slices, 1 in the top
      - 1 to 2 (a slice's first or last scan flop at each end)
      - M2, M3, M4, M5, M6
      - north strip, over the slices, channels
      - 0
-     - 6652.7
-     - 16.9
-     - 89.6
+     - 6592.9
+     - 12.1
+     - 180.0
 
 The north strip is the crowded one. West of the centre about 130 gradient wires from four slices,
 the 50 broadcast and control wires and about 80 wires between the AXI slave and the controller run
@@ -378,13 +378,18 @@ the same distance the other way. The outgoing overlap runs from the step 6 and 7
 overlap register at the south-east corner, at most about 110 um, well inside the 550 ps that the
 ``sample_in`` budget leaves.
 
-``rst_n`` reaches every slice from a reset register in the south strip beside the slice's clock
-pin. ``scan_en`` and the top's scan segments run in the north strip.
+``rst_n`` reaches every slice from the reset register of its station, which the placer puts in
+the strips, and enters at the slice's pin beside the clock pin on the south edge. ``scan_en`` and
+the top's scan segments run mostly in the north strip.
 
-The top is routed on M2 to M7 with no overflow and no router marker, on 145.2 mm of wire (runs,
-eq_cluster to GDS and sign-off). M6 carries 36.6 mm of it and M7 4.1 mm. Over a slice the top's
-wires use only M6 and M7, apart from the vias that land on the slice's M5 pins, and no slice copy
-carries a top-level net.
+The top is routed on M2 to M7 with no overflow and no router marker, on 149.4 mm of wire (runs,
+top ECO with port margins). M6 carries 36.1 mm of it and M7 4.7 mm. Over a slice the top's wires
+use only M6 and M7, apart from the vias that land on the slice's M5 pins, and no slice copy carries
+a top-level net. Besides the gradient lanes, parts of other buses cross the slices on M6: a
+quarter of the AXI wiring on its way from the west end to the controller, and about a tenth of the
+window, overlap and scan wiring where the router takes a shorter path over the row than along the
+strip. The gradient lanes show two or three stations, because their upper bits and ``grad_valid``
+reach the adder's multiplexer straight from the station above the slice.
 
 The table was written from the output of ``make check-buses`` on the routed top of that run, and
 the check compares it with every new layout. A net belongs to a bus by the top ports, slice pins
@@ -394,8 +399,27 @@ hold the local wiring to the registers, so M2 and M3 appear beside the layers of
 Stations count the registers along the bus from each of its ports and slice pins, with the
 slice's own port register. Slack and slew are the worst over the bus's nets in flat timing of
 both extracted levels, setup at SS and hold at FF in functional mode, and for the scan chains in
-shift mode. The clock carries no data path, so it has no slack, and the ``overlap_out`` miss of
-0.5 ps is the port miss of section Port budgets.
+shift mode. The clock carries no data path, so it has no slack. The ``overlap_in`` setup and the
+``overlap_out`` hold are the port paths of section Port budgets.
+
+Known risks
+~~~~~~~~~~~
+
+============================================ ========================================================
+Risk                                         Measured answer (runs, top ECO with port margins)
+============================================ ========================================================
+576 window bits fanned out across the row    28.0 mm of wire, 83% in the south strip and 13% over
+                                             the slices on M6; worst setup +388.8 ps at SS, worst
+                                             slew 110.5 ps
+bare-wire overlap path from the south pins   ``overlap_out``: 4.5 mm, one register, setup +19.8 ps
+to the east edge                             and hold +3.8 ps in flat timing, slew 77.5 ps
+432 tap flops feeding the product array      inside the slice: the slice's sign-off meets setup by
+(``NUM_CROSS`` = 6)                          56.4 ps at SS, and flat timing between registers by
+                                             24.4 ps
+gradient funnel from eight slices into one   24.8 mm of wire, 95% in the north strip, two or three
+adder and back                               stations; setup +186.9 ps (gradient) and +148.8 ps
+                                             (broadcast) at SS, slew up to 145.0 ps
+============================================ ========================================================
 
 Port budgets
 ------------

@@ -16,48 +16,54 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 ## Status
 
-**Not signed off.** The slice gave SIGNOFF PASS. The top is open, and its items stand in
-`signoff/pending`. Figures come from the release run of commit a8792dd
-(`make signoff` on a clean clone), recorded in [runs/release.rst](runs/release.rst).
+**Not signed off.** The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN on one row alone, the
+DRC rule M4.W.3 inside the slices, whose reason starts with 'tool:' (below), and the slice's own
+DRC on the same GDS stands in for it. The own checks pass: flat timing in both modes at SS and FF,
+scan shift through every chain, the four-state reset run, the bus table and the targets. The
+figures below come from the closure runs of this commit's parents (runs/flat_timing.rst and
+runs/eq_cluster_power_grid.rst); the release run is recorded in runs/release-1.0.rst.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | slice +56.4 ps, top +2.0 ps setup slack | sign-off, slack |
-| Hold at FF | 0 ps | slice +10.9 ps, top +0.4 ps (after the hold ECO) | sign-off, slack |
-| Flat timing across both levels | met | registers met (+12.4 ps setup, +10.8 ps hold); ports miss by 1.9 ps setup and 4.3 ps hold | `make check-flat` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | slice +56.4 ps, top +13.1 ps setup slack | sign-off, slack |
+| Hold at FF | 0 ps | slice +10.9 ps, top +4.1 ps | sign-off, slack |
+| Flat timing across both levels | met | setup +2.7 ps (func SS), hold +3.9 ps (func FF), shift met | `make check-flat` |
 | Latency, `sample_in` to `eq_out` | at most 13 cycles | 8 | bench, workload |
 | `sample_in` to `overlap_out` | exactly 1 cycle | 1 | bench, workload |
 | Update interval (S = 1 / S = 64) | at most 12,000 cycles | 2,602 / 10,604 | bench, workload and stride64 |
 | Equalized samples per clock | at least 32 | 32 | bench, workload |
+| Workload power, slice / cluster | estimate | 21.0 mW / 173.1 mW | sign-off, power |
+| Static IR drop, slice / top | 0.3% / 1.7% per rail | 0.13% / 1.24% | sign-off, ir |
+| Static IR drop, both levels added | 2% per rail | 1.32% VDD, 1.35% VSS | `make check-targets` |
+| Die area, slice / top | 7,060 / 81,000 um2 | 7,054 / 80,077 um2 | sign-off, goals |
 | SLVT share of cells | at most 28% | 2.1% of both levels | `make check-targets` |
 | Slice starting utilization | 52% | 51.3% | `make check-targets` |
 | Channels between slices | at most 12 um | 10.37 um | `make check-targets` |
 | Outline | about 2.5 to 1 | 448.69 x 178.47 um, 2.51 to 1 | `make check-targets` |
-| Static IR drop, slice / top / both | 0.5% / 1.5% / 2% per rail | 0.13% / **2.51%** / **2.64%** | sign-off ir, `make check-targets` |
 | Signal layers | slice M1 to M5, top to M7 | met | sign-off routing |
 | Cells, slice / top | about 28,000 / 12,000 | 14,580 / 4,530 (NUM_CROSS = 6) | synthesis |
 
 The slice came out at about half of its cell estimate even with the largest allowed number of
-cross terms (`NUM_CROSS` = 6), so the cluster holds about 122,000 cells and 24 SRAMs. Nothing was
+cross terms (`NUM_CROSS` = 6), so the cluster holds about 121,000 cells and 24 SRAMs. Nothing was
 added to reach a size (runs, first synthesis).
 
 Closed: the specification, the reference model, the RTL of both levels, the testbench with its
-FIGURE lines, coverage (98% of lines and branches) and mutants, both levels routed to GDS with
-the top's hold ECO, the slice's sign-off, and at the top every check but the drop and DRC.
+FIGURE lines, coverage and mutants, both levels routed to GDS with the top's ECO, the slice's
+sign-off, the top's static drop (power grid resized from the current each part carries), flat
+timing at the ports (ECO margins), the bus table against the routed database, the hand-off views,
+and stages keyed on the content of their inputs.
 
 Open:
 
-- The top's static drop at its bumps is 2.51% against its 1.5% share, so both levels together
-  drop 2.64% against 2%. The straps that carry the M8 and M9 mesh down to the slices are not yet
-  sized for the 173 mW of the workload, and the bump grid is an assumption (45 um).
-- Flat timing across both levels misses at the ports by a few picoseconds, because its port
-  budgets count from the mean over both levels' registers.
-- The top's DRC flags the slices' supply-via landings on their SRAM pins (2,370 markers of
-  M4.W.3), which the sign-off command does not draw inside a hardened block. The row starts with
-  'tool:', and the slice's own DRC, which passes on the same GDS, stands in for it.
-- A stage is redone when its inputs' dates change, not their content.
-- The AXI pins on the west edge face the neighbouring cluster when clusters abut, which needs the
-  chip's decision (integration notes, Open items).
+- The top's DRC flags M4.W.3 on the slices' supply-via landings onto their SRAMs' M4 pins (2,086
+  markers), because the sign-off command draws a black box's pins only where it is placed at the
+  top level. The row in `signoff/pending` starts with 'tool:', and the slice's own DRC, which passes
+  on the same GDS, stands in for it.
+- The AXI pins on the west edge face the neighbouring cluster when clusters abut, and the bump grid
+  of the drop analysis is our assumption; both need the chip's decision (integration notes, Open
+  items).
+- Power and drop rest on the SRAM model's typical view and the 1.5 mW per SRAM of the
+  specification, so they are estimates.
 
 ## RTL freeze
 
@@ -75,15 +81,18 @@ tools for synthesis, place and route, simulation and equivalence named in
 | Command | What it does |
 |---|---|
 | `bash scripts/ci.sh` (also `make ci`) | the test command: model checks, sign-off of the RTL and bench with coverage and mutants at both levels, the slice's flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan rules and their negative test |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own checks (flat timing, scan shift, four-state reset, targets) and their negative tests |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own checks (flat timing, scan shift, four-state reset, targets, bus table) and their negative tests |
+| `make handoff` | the hand-off views of both levels, with a manifest and their checks |
+| `make doc-images` | the small pictures under `doc/images/` from the routed levels and the top's drop |
 | `make DESIGN=eq_slice synth place cts route final views gds` | the slice's stages, each saving its database |
-| `make DESIGN=eq_cluster synth place cts route final gds` | the top's stages, on the slice's views |
+| `make DESIGN=eq_cluster synth place cts route final gds eco eco-gds` | the top's stages on the slice's views, and its ECO on the routed database |
 | `python3 model/gen_vectors.py` | rewrites the test vectors in `tests/cases/` |
 
-Hand-off views after `make signoff`: `build/eq_slice/abstract/` (LEF, Liberty at slow, typical and
-fast), `build/*/final/` (DEF, netlist, GDS), the sign-off's netlists and extracted SPEF under
-`build/signoff/NAME/`, and the SDCs in `constraints/`. `build/` is a link to a folder outside the
-checkout, made by hand.
+`make handoff` gathers the hand-off views of both levels into `build/handoff/` from the kept
+databases, with a manifest and a check of each view against its database (integration notes,
+Hand-off views). `build/` is a link to a folder outside the checkout, made by hand. Each stage is
+keyed on the content of its inputs and settings (stamps under `build/`), so a new checkout with a
+kept `build/` redoes only what changed.
 
 ## Layout of the repository
 
