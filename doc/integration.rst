@@ -11,8 +11,8 @@ Each cluster is a hard block of 448.69 x 178.47 um with its own clock trees, pow
 chains. Its signals are routed on M1 to M7 and its supply mesh takes M8 and M9, so the cluster
 uses every metal layer of the kit and the chip cannot route signals across it. The ports and
 registers are given in Luganville-EQ interface, and the budgets at the ports in Luganville-EQ
-specification, section Port budgets. The top is not yet signed off, because its static drop and
-its DRC are open (section Open items).
+specification, section Port budgets. The slice is signed off. The top is open on one DRC item
+alone, which lies inside the slices and which the slice's own DRC covers (section Open items).
 
 Hand-off views
 --------------
@@ -73,26 +73,27 @@ this is the commit checked out when ``make handoff`` runs, and the layout that i
 been built at an earlier one. ``HANDOFF_BUILD`` and ``HANDOFF_DIR`` point the hand-off at another
 build and output folder, and the sessions keep their logs in ``build/handoff_work/``.
 
-The latest sign-off of both levels is the release run of both levels (runs). It built both from a
-clean clone, its layouts are those of commit a8792dd, and the top was signed off on its hold ECO.
-Its main figures are:
+The latest sign-off of both levels is the release 1.0 run (runs). It built both from a clean clone
+of the release commit, and the top was signed off on its ECO. Its main figures are:
 
 =================================================== ===================== =====================
 Figure                                              ``eq_slice``          ``eq_cluster``
 =================================================== ===================== =====================
-verdict                                             SIGNOFF PASS          open on drop and DRC
-setup WNS, functional, SS (ps)                      +56.4                 +2.0
-hold WNS, functional, FF (ps)                       +10.9                 +0.4
-setup WNS, shift, SS (ps)                           +6,716                +689
-farthest port register from the mean (ps, max 50)   10.9                  14.0
-clock slew at the registers, TT (ps, max 60)        31.4                  37.8
-wire length (mm)                                    87.1                  150.5
+verdict                                             SIGNOFF PASS          SIGNOFF OPEN on the
+                                                                          DRC tool row
+setup WNS, functional, SS (ps)                      +56.4                 +13.1
+hold WNS, functional, FF (ps)                       +10.9                 +4.1
+setup WNS, shift, SS (ps)                           +6,716                +6,536
+farthest port register from the mean (ps, max 50)   10.9                  19.6
+clock slew at the registers, TT (ps, max 60)        31.4                  29.9
+wire length (mm)                                    87.1                  149.4
 DRC, LVS                                            clean, clean          open (Open items),
                                                                           clean
 =================================================== ===================== =====================
 
-The top's timing takes the slices from their abstract views, so its figures are estimates until
-flat timing of both levels meets (section Open items). The slice's timing takes its SRAMs from
+The top's timing takes the slices from their abstract views. Flat timing of both extracted
+levels meets in both modes at SS and FF (``make check-flat``), with +2.7 ps of setup and +3.9 ps
+of hold at the ports. The slice's timing takes its SRAMs from
 their typical view with 10% of derate at every corner, so its SRAM paths are estimates too.
 
 Slice port budgets
@@ -132,7 +133,7 @@ Pins by edge
 The cluster has 665 signal pins. The south and north pins are on M5 and the west and east pins on
 M4. Each pin is 0.024 um wide, reaches 0.24 um into the die from its edge and stands on a track of
 its layer. Positions are given in um from the die's south-west corner, as the pins stand in the
-routed top of the release run of both levels. On the south and north edges bit 0 of each bus
+routed top of the release 1.0 run. On the south and north edges bit 0 of each bus
 stands furthest west, and the overlap buses have bit 0 lowest. The AXI pins run down the edge from
 ``axi_clk`` in the order of the interface's list, each bus with bit 0 uppermost.
 
@@ -226,10 +227,10 @@ even less, because the overlap register's own clock-to-output (about 110 ps at S
 its 350 ps. At 50 ps per side the padding is about 65 ps at FF and 130 ps at SS, which fits on
 both sides.
 
-In the release run of both levels the routed top missed hold at FF by up to 8.4 ps on nine
-``overlap_in`` paths, and the hold ECO mended them with 13 delay cells and 17 buffers swapped to
-LVT. The top's hold slack is +0.4 ps after the ECO. Timed flat across both levels, the port paths
-still miss by 1.9 ps of setup and 4.3 ps of hold (section Open items).
+In the release 1.0 run the top's ECO gave the ports the margins that flat timing needs: twelve
+``overlap_in`` paths took one LVT buffer each for 12 ps of setup, and two ``overlap_out`` pins a
+delay cell each for 8 ps of hold. Timed flat across both levels, the worst port paths then have
++2.7 ps of setup (``overlap_in``, SS) and +3.9 ps of hold (``overlap_out``, FF).
 
 Wrap-around of the overlap
 --------------------------
@@ -263,20 +264,20 @@ finds out by itself which of its edges are aligned.
 The port budgets count from the mean clock arrival at the cluster's port registers. The chip uses
 the insertion delay from the ``clk`` pin to that mean when it balances the cluster against its
 neighbours, the converter front end and the FEC. The cluster's Liberty view carries it (section
-Hand-off views). The figures below come from the extracted top of the run eq_cluster to GDS and
-sign-off (runs), where the tree of ``axi_clk`` was brought to within 19 ps (SS) and 12 ps (FF) of
-the ``clk`` mean inside the cluster.
+Hand-off views). The figures below come from the release 1.0 run, the means from the top's
+sign-off and the spread from flat timing of both levels. The tree of ``axi_clk`` is brought to
+within 11.3 ps (SS) and 8.3 ps (FF) of the ``clk`` mean inside the cluster.
 
-======================================= ============== ==============
-Clock figure                            SS             FF
-======================================= ============== ==============
-``clk`` mean at the top's flops (ps)    324.7          192.4
-``clk`` spread at the top's flops (ps)  22.4           25.2
-``axi_clk`` mean (ps)                   343.1          180.4
-======================================= ============== ==============
+=============================================== ============== ==============
+Clock figure                                    SS             FF
+=============================================== ============== ==============
+``clk`` mean at the top's port registers (ps)   374.0          207.1
+``clk`` spread over both levels' registers (ps) 36.7           41.1
+``axi_clk`` mean (ps)                           385.3          198.8
+=============================================== ============== ==============
 
-In the release run of both levels the slices' registers stand within 2.9 ps (SS) and 8.0 ps (FF)
-of the top's mean, and the farthest port register is 14.0 ps from it.
+In the release 1.0 run the slices' registers stand within 16.3 ps (SS) and 16.6 ps (FF) of the
+top's mean, and the farthest port register is 19.6 ps from it.
 
 Resets
 ------
@@ -329,13 +330,13 @@ The chains enter at the west end of the north edge and leave at its east end, ex
 which enters and leaves at the west end (section Pins by edge). Every flop is a scan flop except
 the two of each reset synchronizer. The chains hold no lockup latches, since no chain crosses a
 clock, and each hop between a slice and the top's segments is timed in shift mode like any other
-(hold +8.3 ps in the run eq_cluster to GDS and sign-off). The kit's scan flop has only an inverted
+(hold +9.6 ps at FF in flat timing of the release 1.0 run). The kit's scan flop has only an inverted
 output, so every stage inverts. A bit therefore leaves chains 0 to 3, which hold an even number of
 flops, as it entered, and leaves chain 4 inverted.
 
 One load of the core chains takes 5,784 shift cycles, about 58 us. A shift of a pattern through
 every chain of both levels passes in the project's scan check (``make check-scan``) on the routed
-netlists of the release run of both levels.
+netlists of the release 1.0 run.
 
 In functional mode ``scan_en`` is timed like a data input on ``clk``, and its cycle is split
 between the chip, the top and the slices:
@@ -383,28 +384,27 @@ every power and drop figure that includes it is an estimate.
 ========================================= =========== ============================================
 Figure                                    Value       Run
 ========================================= =========== ============================================
-power of one slice under the workload     21.0 mW,    release run of both levels, the slice's
-                                          estimate    sign-off
-power of the cluster under the workload   173.2 mW,   release run of both levels, the top's
-                                          estimate    sign-off with each slice at 21.0 mW
-mean current per bump of either net       12.4 mA,    from the cluster's 173.2 mW at 0.7 V, shared
+power of one slice under the workload     21.0 mW,    release 1.0 run, the slice's sign-off
+                                          estimate
+power of the cluster under the workload   173.1 mW,   release 1.0 run, the top's sign-off with
+                                          estimate    each slice at 21.0 mW
+mean current per bump of either net       12.4 mA,    from the cluster's 173.1 mW at 0.7 V, shared
                                           estimate    evenly by 20 bumps
 ========================================= =========== ============================================
 
 A lane of four clusters then draws about 0.69 W and the chip's sixteen clusters about 2.8 W. The
 worst current of a single bump was not measured.
 
-The drop figures come from the runs of the power grid record (runs, the top's power grid sized
-for the workload, and top ECO with port margins).
+The drop figures come from the release 1.0 run. The power grid record (runs, the top's power grid
+sized for the workload) derives the grid and gives the trials.
 
 ============= ====== ================ ================ =============================================
 Level         Limit  VDD              VSS              Run
 ============= ====== ================ ================ =============================================
-slice         0.3%   0.08%            0.13%            the slice's sign-off with the limits of the
-                                                       RTL freeze, estimate
-top           1.7%   1.24%, 8.7 mV    1.23%, 8.6 mV    top ECO with port margins, the top's sign-off
-                                                       on the assumed bumps with each slice at
-                                                       21.0 mW on its abstract, estimate
+slice         0.3%   0.08%            0.13%            the slice's sign-off, estimate
+top           1.7%   1.24%, 8.7 mV    1.23%, 8.6 mV    the top's sign-off on the assumed bumps with
+                                                       each slice at 21.0 mW on its abstract,
+                                                       estimate
 both added    2%     1.32%            1.35%            ``make check-targets`` on those two runs
 ============= ====== ================ ================ =============================================
 
@@ -418,7 +418,7 @@ SLVT share
 ----------
 
 The slice may use SLVT, LVT and RVT cells and the top only LVT and RVT, so every SLVT cell of the
-cluster stands in a slice. In the release run of both levels 2.1% of the 138,688 placed cells of
+cluster stands in a slice. In the release 1.0 run 2.1% of the 138,192 placed cells of
 both levels were SLVT (``make check-targets``), against a limit of 28% for each level and for the
 cluster. That is about 2.3% of each slice's cells. The slice's clock cells are all RVT (runs,
 eq_slice to GDS and sign-off), and the top's hold ECO used LVT cells.
@@ -449,7 +449,7 @@ These need the chip's decision or confirmation:
 This is the cluster's own:
 
 * The top's DRC reports M4.W.3 on the M4 landings of the slices' supply vias onto their SRAMs'
-  pins, 2,086 markers inside the slices (top ECO with port margins). The check draws the pins of
+  pins, 2,086 markers inside the slices (release 1.0 run). The check draws the pins of
   a black box only where the box is placed at the top level, and not inside a hardened block. The
   slice's own DRC, which draws them, passes on the same GDS. We take this as a limit of the check,
   but the item stays open until the top's DRC sees the SRAM pins inside the slices.

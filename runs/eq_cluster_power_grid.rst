@@ -96,7 +96,24 @@ M5 of the slice pins          0.00         0.02
 total                         8.68         8.56
 ============================= ============ ============
 
-Over a slice the grid now takes 1.16 um of M6 in every 10.8 um (11%, 5% before) and 1.09 um of
-M7 in every 5.4 um (20%, 10% before). The top routed with no overflow at global routing and no
-router marker, and its slack moved from +0.9 to +7.0 ps (setup, SS) and from -8.8 to +5.0 ps
-(hold, FF) at the route stage.
+Over a slice the grid now takes 1.16 um of M6 in every 10.8 um and 1.09 um of M7 in every 5.4 um.
+With the spacing to the straps, that leaves about 149 of the 168 M6 tracks (0.064 um pitch) in
+every 10.8 um, against 159 before, and about 65 of the 84 M7 tracks in every 5.4 um, against 75.
+By the bus table's shares the top's wires over the slices add up to about 9 mm, or about 1.2 mm
+of M6 and M7 per slice, against roughly 90 mm of free M6 track over each slice, so the grid leaves
+ample room. Grid A was the only one taken through global routing. It routed with no overflow and, at
+detailed routing, no router marker, and the top's slack moved from +0.9 to +7.0 ps (setup, SS) and
+from -8.8 to +5.0 ps (hold, FF) at the route stage, against the release grid. The worst port paths
+stayed the ``overlap_in`` paths. A2 and C were judged on their drop alone.
+
+=============================== ============= ============= ========== ============ ==========
+Grid, run                       VDD drop      VSS drop      overflow   markers      setup SS
+=============================== ============= ============= ========== ============ ==========
+release grid, release run       2.51%         2.07%         0          0            +2.0 ps
+A, sign-off of the new layout   1.24%         1.23%         0          0            +10.2 ps
+A with the ECO, release 1.0     1.24%         1.23%         0          0            +13.1 ps
+=============================== ============= ============= ========== ============ ==========
+
+The drop map of the release 1.0 run (doc/images/eq_cluster_drop.png, ``make doc-images``) shows
+VDD above VSS, from blue (no drop) to red at 11.9 mV, with each slice drawn at the drop of its
+supply pins.

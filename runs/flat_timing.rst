@@ -63,7 +63,17 @@ setup between registers, after +24.4   +505.0  +8,977.1 +9,495.5
 hold between registers, after  +34.2   +10.8   +34.2    +10.8
 ============================== ======= ======= ======== ========
 
-The worst setup path after the ECO is
-``overlap_in[27]`` into ``u_samples.west_word[27]`` (+2.7 ps), which had 12.1 ps in the top and so
-needed no repair. The worst hold path is ``overlap_out[28]`` (+3.9 ps). Shift mode does not change,
-because its scan paths have tens of picoseconds in both views.
+The worst paths after the ECO, the same in the release 1.0 run:
+
+======== ========= ========= ====================================================================
+Mode     Check     Slack     Worst endpoint
+======== ========= ========= ====================================================================
+func     setup SS  +2.7 ps   ``u_samples.west_word[27]`` from ``overlap_in[27]``, which had 12.1 ps
+                             in the top and so needed no repair
+func     hold FF   +3.9 ps   ``overlap_out[28]`` from the overlap register
+shift    setup SS  +682.0 ps the ``rst_n`` synchronizer's reset pin, under its 1,000 ps maximum
+                             delay
+shift    hold FF   +9.6 ps   ``u_axi.data[29]`` from ``s_axi_wdata[29]``
+======== ========= ========= ====================================================================
+
+Shift mode does not change, because its paths have tens of picoseconds in both views.

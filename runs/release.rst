@@ -45,7 +45,8 @@ The cluster holds 120,828 cells over both levels. The top's verdict was FAIL on 
 its pending row was written after the run, and open on ``drc``. The DRC markers all lie inside
 the slices, on the M4 landings of the slices' supply vias onto their SRAMs' pins, which the top's
 check does not draw, while the slice's own DRC passes on the same GDS. That row starts with
-'tool:'.
+'tool:'. The latest run, release 1.0, counts 2,086 such markers on the resized grid (runs,
+release 1.0).
 
 The drop is the main open item. With each slice at the 21.0 mW of its own run, the top drops
 17.6 mV (2.51%) on VDD and 14.5 mV (2.07%) on VSS, worst at the slices' supply pins half way up

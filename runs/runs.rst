@@ -151,3 +151,21 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 2,086 inside the slices
      - 1,442.7
+   * - release 1.0, commit db545a7 (release-1.0.rst)
+     - eq_slice
+     - sign-off and release, PASS
+     - +56.4 SS
+     - 0
+     - +10.9 FF
+     - 0
+     - 0
+     - 2,456.4
+   * - release 1.0, commit db545a7 (release-1.0.rst)
+     - eq_cluster
+     - sign-off, open on drc (tool row)
+     - +13.1 SS
+     - 0
+     - +4.1 FF
+     - 0
+     - 2,086 inside the slices
+     - 1,442.7

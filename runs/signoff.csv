@@ -4,19 +4,19 @@ eq_cluster,bench_overlap_cycles,1
 eq_cluster,bench_samples_per_cycle,32
 eq_cluster,bench_update_cycles,2602
 eq_cluster,bench_update_cycles_s64,10604
-eq_cluster,cell_area_um2,1479.86
+eq_cluster,cell_area_um2,1442.73
 eq_cluster,core_area_um2,78727
 eq_cluster,die_area_um2,80077
 eq_cluster,excepted_endpoints,16
 eq_cluster,exceptions,9
-eq_cluster,hold_slack_ns,0.000353
+eq_cluster,hold_slack_ns,0.004052
 eq_cluster,max_delays_ns,3
 eq_cluster,period_ns,1
-eq_cluster,power_mw,173.178
-eq_cluster,setup_slack_ns,0.00196
+eq_cluster,power_mw,173.095
+eq_cluster,setup_slack_ns,0.013145
 eq_cluster,synth_cells,4530
 eq_cluster,timed_endpoints,12128
-eq_cluster,wire_length_um,150533
+eq_cluster,wire_length_um,149393
 eq_slice,bench_latency_cycles,8
 eq_slice,bench_overlap_cycles,1
 eq_slice,bench_samples_per_cycle,32

@@ -16,12 +16,13 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 ## Status
 
-**Not signed off.** The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN on one row alone, the
-DRC rule M4.W.3 inside the slices, whose reason starts with 'tool:' (below), and the slice's own
-DRC on the same GDS stands in for it. The own checks pass: flat timing in both modes at SS and FF,
-scan shift through every chain, the four-state reset run, the bus table and the targets. The
-figures below come from the closure runs of this commit's parents (runs/flat_timing.rst and
-runs/eq_cluster_power_grid.rst); the release run is recorded in runs/release-1.0.rst.
+**Not signed off.** Release 1.0 is commit db545a7. In its release run (make signoff from a clean
+clone, recorded in [runs/release-1.0.rst](runs/release-1.0.rst)) the slice gives SIGNOFF PASS, and
+the top gives SIGNOFF OPEN on one row alone: the DRC rule M4.W.3 inside the slices, whose reason
+starts with 'tool:' (below), with the slice's own DRC on the same GDS standing in for it. Only
+SIGNOFF PASS is signed off. The own checks pass: flat timing in both modes at SS and FF, scan shift
+through every chain, the four-state reset run, the bus table and the targets. Every figure below
+comes from that run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
