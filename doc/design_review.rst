@@ -155,9 +155,10 @@ the scan shift of the project's own checks.
      - minor
      - The gradient stations differed between the bus table and the list of hazards.
      - The bus plan lists the station at the adder (Luganville-EQ specification, Bus plan).
-     - Bus plan against the routed database. The top is routed, and the buses have not yet been
-       checked one by one.
-     - routed, bus check open
+     - ``make check-buses`` against the routed database. The gradient lanes measure two or three
+       stations, since their upper bits and ``grad_valid`` reach the adder's multiplexer straight
+       from the station above the slice, and the table says so.
+     - passes (runs, release 1.0)
    * - R17
      - minor
      - The lane's wrap-around overlap, from its last cluster to its first, arrives one word off.
