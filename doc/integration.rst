@@ -113,7 +113,7 @@ Port                           Width  Dir Budget  Position that sets it
 ``bcast_in``, ``ctl_in``       32, 18 in  500 ps  every position alike, one hop from the slice's
                                                   station in the north strip
 ``rst_n``                      1      in  500 ps  every position alike, from the reset register
-                                                  below the slice in the south strip
+                                                  of the slice's station to the pin beside ``clk``
 ``scan_en``                    1      in  500 ps  slices 0 and 7, at the ends of the route from the
                                                   top's ``scan_en`` pin at the north centre
 ``scan_in``                    4      in  300 ps  every position alike, from the top's scan segments
