@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Cluster testbench in Poppy, four states: every run of design.json plus +test=xcheck
+# Cluster testbench in Poppy, four states: every run of design.json (or $DESIGN_JSON) plus +test=xcheck
 set -uo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
@@ -21,7 +21,7 @@ import os
 import sys
 
 work = sys.argv[1]
-design = json.load(open("design.json"))
+design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))
 bench = design["bench"]
 models = [path for path in ("sim/fakeram7_128x64.sv",) if os.path.exists(path)]
 with open(os.path.join(work, "files.f"), "w") as out:
