@@ -127,13 +127,29 @@ Offset      Name           Access Reset    Fields
 ``0x00C``   ``MU``         RW     8        ``[3:0]`` step shift: step = sat32(G << MU)
 ``0x010``   ``READ_SLICE`` RW     0        ``[2:0]`` slice whose coefficients ``COEF`` reads return
 ``0x014``   ``BLOCKS``     RO     0        ``[15:0]`` update blocks completed since ``rst_n``, wrapping
+``0x018``   ``GRAD_PEAK``  RO     0        ``[21:0]`` largest \|G\| over the steps of the last completed block
 ``0x400``   ``COEF[c]``    RW     default  coefficient c at ``0x400 + 4c``, c = 0 to 4 x (12 + ``NUM_CROSS``) - 1
 =========== ============== ====== ======== ===========================================================
 
-``CTRL``, ``STRIDE``, ``MU`` and ``READ_SLICE`` live in the ``axi_clk`` domain. ``STATUS`` and
-``BLOCKS`` are read from the core. ``CTRL`` is reset by ``axi_rst_n`` and also by ``rst_n`` alone,
+``CTRL``, ``STRIDE``, ``MU`` and ``READ_SLICE`` live in the ``axi_clk`` domain. ``STATUS``,
+``BLOCKS`` and ``GRAD_PEAK`` are read from the core. ``CTRL`` is reset by ``axi_rst_n`` and also by ``rst_n`` alone,
 so a core reset always leaves adaptation disabled. The other writable registers are reset by
 ``axi_rst_n`` only.
+
+Gradient peak
+~~~~~~~~~~~~~
+
+``GRAD_PEAK`` lets software choose MU. It holds the largest magnitude of the gradient sum G over
+the 4 x (12 + ``NUM_CROSS``) coefficient steps applied in the last completed update block, so
+G = -2^21 reads as 2^21 and G = 0 for every step reads as 0. The largest MU that keeps every step
+of such a block below 2^31 is the largest MU with ``GRAD_PEAK`` x 2^MU < 2^31. A block is complete
+when its last step is applied, and ``BLOCKS`` counts it in the same cycle. A coefficient read
+that passes the adder between blocks is not a step and never changes ``GRAD_PEAK``.
+``GRAD_PEAK`` reads 0 from ``rst_n`` until the first block completes. ``axi_rst_n`` alone leaves
+it unchanged, and a write to it ends with SLVERR like a write to any read-only register.
+
+``GRAD_PEAK`` is part of release 1.1, which adds it to release 1.0 as a change of the top alone
+(the ECO's record in runs/). In release 1.0 the offset ``0x018`` is unlisted.
 
 Coefficient access
 ~~~~~~~~~~~~~~~~~~
@@ -160,8 +176,8 @@ Ordering
   accepted together with a write of the same address returns the old value.
 * A coefficient write and an update never meet on one coefficient, because the write is refused
   unless the controller is idle with adaptation disabled.
-* ``BLOCKS`` and ``STATUS`` are read from the core without waiting. A read in the cycle in which a
-  block ends may return either the old or the new value.
+* ``BLOCKS``, ``GRAD_PEAK`` and ``STATUS`` are read from the core without waiting. A read in the
+  cycle in which a block ends may return either the old or the new value.
 * Writes to ``STRIDE`` and ``MU`` take effect at the start of the next block and never within one.
 
 Resets

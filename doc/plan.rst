@@ -81,7 +81,8 @@ cycle.
    e_i[a] x feature_f[a] on 19 bits, and writes it beside coefficient 4f + i. The phase takes
    ``GRADIENT_CYCLES`` = 128 x (12 + ``NUM_CROSS``) + 16 cycles.
 3. Funnel. For each coefficient in index order, the slices send g on ``grad_out``; the top adds
-   the eight values (G, 22 bits) and forms step = sat32(G << MU).
+   the eight values (G, 22 bits) and forms step = sat32(G << MU). From release 1.1 the top also
+   keeps the largest \|G\| of the block's steps, which ``GRAD_PEAK`` shows once the block completes.
 4. Apply. Each slice writes C' = sat32(C - step) and refreshes the tap. Funnel reads and apply
    writes alternate on a two-cycle beat.
 
@@ -346,7 +347,7 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
    * - scan enable
      - 1 to every slice
      - 0
-     - M2, M3, M4, M6, M7
+     - M2, M3, M4, M5, M6, M7
      - north strip, south strip, channels, over the slices
      - 0
      - 18.2
