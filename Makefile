@@ -64,7 +64,7 @@ STAGE_KEY = $(LAYOUT_KEY)
 
 # Flow variables given on the command line (make place PLACE_DENSITY=0.4) reach every stage. The
 # Makefile's own knobs below change no result, so they stay out of the key.
-KNOBS := DESIGN NUM_CORES BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S
+KNOBS := DESIGN NUM_CORES BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S ECO1_%
 FLOW_OVERRIDES = $(foreach name,$(sort $(filter-out $(KNOBS),$(.VARIABLES))), \
   $(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 
@@ -447,3 +447,4 @@ signoff:
 
 include signoff/checks.mk
 -include flow/handoff.mk
+include flow/eq_cluster_eco1/eco.mk

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Checks of every landing: model, bench, slice placement, equivalence, early sign-off, floorplan rules
+# Checks of every landing: model, benches of release 1.0 and of ECO 1, slice placement, equivalence,
+# early sign-off, floorplan rules
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -45,6 +46,8 @@ step tools flow check-tools
 step model python3 model/test_model.py
 step bench-slice signoff_step bench-slice run signoff/eq_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/eq_slice
 step bench-cluster signoff_step bench-cluster run signoff/eq_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/eq_cluster
+step eco1-source flow eco1-source
+step bench-eco1 signoff_step bench-eco1 run signoff/eq_cluster_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/eq_cluster_eco1
 step place-slice flow DESIGN=eq_slice check-place
 step equiv-slice flow DESIGN=eq_slice equiv
 step early-slice signoff_step early-slice run signoff/eq_slice.toml --early build/eq_slice/ci/3_3_place_gp.def --out build/ci/signoff/eq_slice.early

@@ -25,6 +25,12 @@ CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
 CHECK_SLICE_ABSTRACT ?= $(CHECK_ROOT)/build/eq_slice/abstract
 CHECK_SIGNOFF_DIR ?= $(CHECK_ROOT)/build/signoff
 
+# The top: release 1.0's by default, or an ECO's with its sign-off configuration and sources
+CHECK_TOP_NAME ?= eq_cluster
+CHECK_TOP_CONFIG ?= signoff/eq_cluster.toml
+CHECK_DESIGN_JSON ?= design.json
+CHECK_PACKAGE ?= rtl/eq_pkg.sv
+
 # Inputs. The routed ones are the sign-off's netlists and extracted parasitics and each level's
 # final DEF. The placed ones are stand-ins written from each level's placed database, with
 # parasitics estimated from the placement and ideal clocks.
@@ -44,13 +50,13 @@ else
 $(error CHECK_FROM is placed or routed, not $(CHECK_FROM))
 endif
 CHECK_SLICE_NETLIST ?= $(CHECK_VIEWS)/eq_slice/layout/final.v
-CHECK_TOP_NETLIST ?= $(CHECK_VIEWS)/eq_cluster/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_VIEWS)/$(CHECK_TOP_NAME)/layout/final.v
 check_spef = $(CHECK_VIEWS)/$(1)/parasitics/$(2).spef
 CHECK_SLICE_FLOORPLAN ?= $(CHECK_SLICE_RESULTS)/2_floorplan.odb
 CHECK_SLICE_SYNTH ?= $(CHECK_ROOT)/build/eq_slice/synth/eq_slice.v
 CHECK_TOP_SYNTH ?= $(CHECK_ROOT)/build/eq_cluster/synth/eq_cluster.v
 CHECK_SLICE_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)/eq_slice/report.json
-CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)/eq_cluster/report.json
+CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)/$(CHECK_TOP_NAME)/report.json
 CHECK_SDCS := $(wildcard $(CHECK_ROOT)/constraints/*.sdc)
 
 .PHONY: check-flat check-scan check-xprop check-targets check-selftests checks-standins checks-flat-runs \
@@ -80,7 +86,7 @@ CHECK_FLAT := $(CHECK_DIR)/flat
 check_flat_session = mkdir -p $(dir $(1)) && cd $(CHECK_ROOT) && $(call check_session,$(1),FLAT_REPORT=$(1).txt \
   FLAT_PATHS=$(1).paths FLAT_LIBS="$(call check_libs,$(2))" FLAT_TOP=eq_cluster FLAT_SLICE=eq_slice \
   FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-  FLAT_SLICE_SPEF=$(call check_spef,eq_slice,$(2)) FLAT_TOP_SPEF=$(call check_spef,eq_cluster,$(2)) \
+  FLAT_SLICE_SPEF=$(call check_spef,eq_slice,$(2)) FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP_NAME),$(2)) \
   FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_SDC=$(strip $(3)) $(4) $(call check_layout_session,flow/checks/flat.tcl))
 
 checks-flat-runs: checks-standins
@@ -127,7 +133,7 @@ check-scan: checks-standins checks-cell-models
 CHECK_XPROP := $(CHECK_DIR)/xprop
 define check_xprop_run
 @mkdir -p $(CHECK_XPROP) && rm -f $(CHECK_XPROP)/$(1).*
-@cd $(CHECK_ROOT) && python3 scripts/check_filelist.py --design design.json --config signoff/eq_cluster.toml \
+@cd $(CHECK_ROOT) && python3 scripts/check_filelist.py --design $(CHECK_DESIGN_JSON) --config $(CHECK_TOP_CONFIG) \
   --cells $(CHECK_MODELS) --extra scripts/check_xprop_bind.sv --out $(CHECK_XPROP)/$(1).f $(2) \
   > $(CHECK_XPROP)/$(1).log 2>&1 || echo 1 > $(CHECK_XPROP)/$(1).status
 @[ -f $(CHECK_XPROP)/$(1).status ] || { cd $(CHECK_ROOT) && $(call check_session,$(CHECK_XPROP)/$(1), \
@@ -136,7 +142,8 @@ endef
 
 check-xprop: checks-cell-models
 	@$(call check_xprop_run,rtl)
-	@$(call check_xprop_run,netlist,--keep rtl/eq_pkg.sv --netlist $(CHECK_SLICE_SYNTH) --netlist $(CHECK_TOP_SYNTH))
+	@$(call check_xprop_run,netlist,--keep $(CHECK_PACKAGE) --netlist $(CHECK_SLICE_SYNTH) \
+	  --netlist $(CHECK_TOP_SYNTH))
 	@python3 $(CHECK_ROOT)/scripts/check_xprop.py --dir $(CHECK_XPROP) --run rtl --run netlist --srams $(CHECK_SRAMS)
 
 # Top-level buses: classes, wire by layer and region, stations, landings and feedthroughs from the
