@@ -224,6 +224,15 @@ def block_update(coefficients, snapshot_features, mu):
     return saturate(coefficients - step, COEF_BITS), gradient
 
 
+def grad_peak(gradient):
+    """GRAD_PEAK after a block with these gradient sums: the largest |G| over its steps.
+
+    G is taken on 22 bits, so -2^21 reads as 2^21. Before the first block the register reads 0.
+    """
+    gradient = wrap(gradient, GRADIENT_BITS)
+    return int(np.abs(gradient).max(initial=0))
+
+
 def snapshot_words(first_word, stride):
     return first_word + stride * np.arange(SNAPSHOTS)
 
@@ -238,16 +247,28 @@ def block_cycles(stride, num_cross=NUM_CROSS):
     return SNAPSHOTS * stride + SNAPSHOTS * num_features(num_cross) + 8 * num_features(num_cross) + 60
 
 
-def adapt(stream, coefficients, stride, mu, first_word, blocks, frozen=None):
-    """Coefficients after each of several back-to-back blocks (list of blocks + 1 arrays)."""
+def adapt_with_peaks(stream, coefficients, stride, mu, first_word, blocks, frozen=None, period=None):
+    """Coefficients and GRAD_PEAK before the first of several back-to-back blocks and after each.
+
+    The blocks start period words apart, by default the estimate of block_cycles.
+    """
     history = [np.asarray(coefficients, dtype=np.int64)]
-    period = block_cycles(stride, stream.num_cross)
+    peaks = [0]
+    if period is None:
+        period = block_cycles(stride, stream.num_cross)
     for block in range(blocks):
-        updated = first_block(stream, history[-1], stride, mu, first_word + block * period)
+        snapshot_features = stream.word_features(snapshot_words(first_word + block * period, stride))
+        updated, gradient = block_update(history[-1], snapshot_features, mu)
         if frozen is not None:
             updated[frozen] = history[-1][frozen]
         history.append(updated)
-    return history
+        peaks.append(grad_peak(gradient))
+    return history, peaks
+
+
+def adapt(stream, coefficients, stride, mu, first_word, blocks, frozen=None):
+    """Coefficients after each of several back-to-back blocks (list of blocks + 1 arrays)."""
+    return adapt_with_peaks(stream, coefficients, stride, mu, first_word, blocks, frozen)[0]
 
 
 # Figures of merit

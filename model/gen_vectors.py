@@ -59,6 +59,10 @@ def table_text(rows, note):
     return header(note) + "".join(lines)
 
 
+def peak_text(peaks, note):
+    return header(note) + hex_lines(peaks, 8)
+
+
 # Coefficient sets
 
 def random_coefficients(num_cross):
@@ -160,6 +164,101 @@ def saturation_rows(num_cross):
     return start, rows
 
 
+# GRAD_PEAK cases
+
+PEAK_MU = 8
+RUN_MU = 9
+RUN_BLOCKS = 12
+PEAK_READ_STRIDE = 16
+
+
+def first_block_with_peak(stream, start, stride, mu, first_word):
+    history, peaks = model.adapt_with_peaks(stream, start, stride, mu, first_word, 1)
+    return history[1], peaks[1]
+
+
+def constant_stream(samples, num_cross):
+    """One word in every cycle, from four channel values for every step or from (8, 4) samples."""
+    word = np.zeros((1, model.STEPS, model.CHANNELS), dtype=np.int64)
+    word[0, :, :] = samples
+    return word, model.Stream(word, num_cross)
+
+
+def peak_cases(num_cross):
+    """Blocks on one word driven in every cycle, so that the result depends neither on w0 nor on S.
+
+    Each case is a word, a start set and the GRAD_PEAK expected after it.
+    Gradients reach at most 2^20 in magnitude (e = -32 against a feature of -32 or 32 in all 128
+    snapshots of all eight slices), so -2^21 never comes from a step.
+    """
+    count = model.num_coef(num_cross)
+    zero = np.zeros(count, dtype=np.int64)
+
+    # output i at +31 from x_0 = -32 through the middle tap, so every error is +31
+    rail = zero.copy()
+    rail[16:20] = -16 * UNIT
+
+    # Taps zero, low 19 bits at both ends of a partial gradient's range. A read that the adder took
+    # for a step would show as a peak of up to 2^21.
+    marked = np.where(np.arange(count) % 2 == 0, 0x40000, 0x3FFFF).astype(np.int64)
+
+    # The peak from the first step alone: y_0 = 2 x_0 puts e_0 at 0 on step 6 and -32 on step 7.
+    first = np.zeros((model.STEPS, model.CHANNELS), dtype=np.int64)
+    first[6, 0], first[7, 0] = 16, -32
+    first_start = zero.copy()
+    first_start[0] = 8 * UNIT
+
+    # The peak from the last step alone: the last pair's channels alternate between 16 and -16, so
+    # their own terms cancel and only the cross feature of 8 remains. Taps of 16 on it put the
+    # errors of outputs 0 to 2 at 0.
+    a, b = model.PAIRS[num_cross - 1]
+    last = np.zeros((model.STEPS, model.CHANNELS), dtype=np.int64)
+    last[:, a] = last[:, b] = 16 * (1 - 2 * (np.arange(model.STEPS) % 2))
+    last_start = zero.copy()
+    last_start[count - 4:count - 1] = 16 * UNIT
+
+    cases = [
+        ((-32, 0, 0, 0), zero),          # G of +2^20 alone
+        ((-32, 0, 0, 0), rail),          # G of -31 x 2^15 alone, below the block before
+        ((-32, -32, -32, -32), zero),    # G of +2^20 and -2^20, the most negative a step reaches
+        ((3, -2, 0, 0), marked),         # small G, read through the adder during capture
+        ((0, 0, 0, 0), zero),            # every G zero
+        (first, first_start),            # peak at coefficient 0 alone
+        (last, last_start),              # peak at the last coefficient alone
+    ]
+    words = []
+    starts = []
+    peaks = []
+    tops = []
+    for samples, start in cases:
+        word, stream = constant_stream(samples, num_cross)
+        result, peak = first_block_with_peak(stream, start, 1, PEAK_MU, FIRST_W0)
+        gradient = model.block_update(start, stream.word_features(model.snapshot_words(FIRST_W0, 1)), PEAK_MU)[1]
+        tops.append(list(np.flatnonzero(np.abs(gradient) == peak)))
+        for stride, first_word in ((PEAK_READ_STRIDE, 1), (64, 37)):
+            assert np.array_equal(first_block_with_peak(stream, start, stride, PEAK_MU, first_word)[0], result)
+        words.append(word[0])
+        starts.append(start)
+        peaks.append(peak)
+
+    assert peaks[0] == 1 << 20 and peaks[2] == 1 << 20 and peaks[4] == 0
+    assert peaks[1] < peaks[0] and peaks[3] < peaks[2]
+    assert tops[5] == [0] and tops[6] == [count - 1], "a step other than the first or last peaks as high"
+    return words, starts, peaks
+
+
+def peak_run(num_cross):
+    """GRAD_PEAK after each of RUN_BLOCKS back-to-back blocks from case 0 at MU = 9.
+
+    The steps overshoot, so the peak changes at every block end.
+    """
+    word, stream = constant_stream((-32, 0, 0, 0), num_cross)
+    start = np.zeros(model.num_coef(num_cross), dtype=np.int64)
+    peaks = model.adapt_with_peaks(stream, start, 1, RUN_MU, FIRST_W0, RUN_BLOCKS)[1][1:]
+    assert all(before != after for before, after in zip(peaks, peaks[1:])), "two blocks in a row peak alike"
+    return peaks
+
+
 # All cases
 
 def build(num_cross=model.NUM_CROSS):
@@ -190,23 +289,38 @@ def build(num_cross=model.NUM_CROSS):
     files["eq_out_full.hex"] = output_text(full_outputs, note)
 
     for stride in ADAPT_STRIDES:
-        rows = [model.first_block(stream, default, stride, ADAPT_MU, first_word)
-                for first_word in range(FIRST_W0, LAST_W0)]
+        rows, peaks = zip(*(first_block_with_peak(stream, default, stride, ADAPT_MU, first_word)
+                            for first_word in range(FIRST_W0, LAST_W0)))
         assert len({tuple(row) for row in rows}) == len(rows), "two snapshot positions give one result"
         files[f"adapt_s{stride}_mu{ADAPT_MU}.hex"] = table_text(
             rows, f"{note}, S = {stride}, MU = {ADAPT_MU}, rows w0 = {FIRST_W0} to {LAST_W0 - 1}")
+        files[f"peak_s{stride}_mu{ADAPT_MU}.hex"] = peak_text(
+            peaks, f"{note}, GRAD_PEAK after the rows of adapt_s{stride}_mu{ADAPT_MU}.hex")
 
     # From the defaults every error is a multiple of 4, so only a block from the random set brings
     # the low error bits into the gradients
-    rows = [model.first_block(stream, chosen, 1, ADAPT_MU, first_word) for first_word in range(FIRST_W0, LAST_W0)]
+    rows, peaks = zip(*(first_block_with_peak(stream, chosen, 1, ADAPT_MU, first_word)
+                        for first_word in range(FIRST_W0, LAST_W0)))
     assert len({tuple(row) for row in rows}) == len(rows), "two snapshot positions give one result"
     files[f"adapt_random_s1_mu{ADAPT_MU}.hex"] = table_text(
         rows, f"{note}, from coef_random.hex, S = 1, MU = {ADAPT_MU}, rows w0 = {FIRST_W0} to {LAST_W0 - 1}")
+    files[f"peak_random_s1_mu{ADAPT_MU}.hex"] = peak_text(
+        peaks, f"{note}, GRAD_PEAK after the rows of adapt_random_s1_mu{ADAPT_MU}.hex")
 
     start, rows = saturation_rows(num_cross)
     files["stream_sat.hex"] = stream_text(SATURATION_WORD[None])
     files["coef_sat.hex"] = coefficient_text(start, note)
     files["adapt_sat.hex"] = table_text(rows, f"{note}, rows MU = {SATURATION_MU[0]} and {SATURATION_MU[1]}")
+    saturation = model.Stream(SATURATION_WORD[None], num_cross)
+    peaks = [first_block_with_peak(saturation, start, 1, mu, FIRST_W0)[1] for mu in SATURATION_MU]
+    files["peak_sat.hex"] = peak_text(peaks, f"{note}, GRAD_PEAK after the rows of adapt_sat.hex")
+
+    words, starts, peaks = peak_cases(num_cross)
+    files["stream_peak.hex"] = stream_text(np.array(words), ", one word per GRAD_PEAK case")
+    files["coef_peak.hex"] = table_text(starts, f"{note}, start of each GRAD_PEAK case")
+    files["peak_cases.hex"] = peak_text(peaks, f"{note}, GRAD_PEAK after each case, MU = {PEAK_MU}")
+    files["peak_run.hex"] = peak_text(
+        peak_run(num_cross), f"{note}, GRAD_PEAK after each back-to-back block from case 0, MU = {RUN_MU}")
     return files
 
 

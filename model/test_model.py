@@ -50,7 +50,7 @@ def reference_outputs(window, coefficients, num_cross):
     return values, outputs
 
 
-def reference_first_block(flat, coefficients, stride, mu, first_word, num_cross):
+def reference_gradient(flat, coefficients, stride, first_word, num_cross):
     def sample(step, c):
         return 0 if step < 0 else int(flat[step % len(flat)][c])
 
@@ -65,6 +65,11 @@ def reference_first_block(flat, coefficients, stride, mu, first_word, num_cross)
                 for i in range(4):
                     level = -96 if outputs[i] < -64 else -32 if outputs[i] < 0 else 32 if outputs[i] < 64 else 96
                     gradient[4 * f + i] += (outputs[i] - level) * value
+    return gradient
+
+
+def reference_first_block(flat, coefficients, stride, mu, first_word, num_cross):
+    gradient = reference_gradient(flat, coefficients, stride, first_word, num_cross)
     result = []
     for c, coefficient in enumerate(coefficients):
         step = min(2 ** 31 - 1, max(-2 ** 31, gradient[c] * 2 ** mu))
@@ -352,6 +357,54 @@ def scalar_reference_update():
         start = model.saturate(start, 32)
         expected = reference_first_block(flat, start, stride, mu, first_word, model.NUM_CROSS)
         assert list(model.first_block(stream, start, stride, mu, first_word)) == expected
+
+
+def constant_block(channels, coefficients, mu=8):
+    words = zero_words(1)
+    words[0, :, :] = channels
+    stream = model.Stream(words)
+    return model.block_update(coefficients, stream.word_features(model.snapshot_words(16, 1)), mu)
+
+
+@check
+def grad_peak_register():
+    assert model.grad_peak(np.zeros(model.num_coef(), dtype=np.int64)) == 0
+    assert model.grad_peak([-(1 << 21)]) == 1 << 21
+    assert model.grad_peak([(1 << 21) - 1, -(1 << 21) + 1, 5]) == (1 << 21) - 1
+    assert model.grad_peak([3, -7, 6]) == 7
+    assert model.grad_peak([1 << 21]) == 1 << 21                 # wraps to -2^21
+    assert model.grad_peak([(1 << 22) + 3, -(1 << 22) - 2]) == 3
+
+
+@check
+def grad_peak_extremes():
+    zero = np.zeros(model.num_coef(), dtype=np.int64)
+    gradient = constant_block((-32, 0, 0, 0), zero)[1]
+    assert gradient.max() == 1 << 20 and gradient.min() == 0 and model.grad_peak(gradient) == 1 << 20
+
+    gradient = constant_block((-32, -32, -32, -32), zero)[1]
+    assert gradient.max() == 1 << 20 and gradient.min() == -(1 << 20) and model.grad_peak(gradient) == 1 << 20
+
+    rail = zero.copy()
+    rail[16:20] = -16 * UNIT                                    # y = 127, e = 31 on every output
+    gradient = constant_block((-32, 0, 0, 0), rail)[1]
+    assert gradient.max() == 0 and gradient.min() == -31 * 32 * 1024
+    assert model.grad_peak(gradient) == 31 * 32 * 1024
+
+
+@check
+def grad_peak_blocks():
+    samples, _ = channel.generate(channel.STREAM_CHANNEL, 60)
+    flat = samples.reshape(-1, 4)
+    stream = model.Stream(samples)
+    start = model.default_coefficients()
+    history, peaks = model.adapt_with_peaks(stream, start, 3, 10, 5, 3, period=97)
+    assert peaks[0] == 0 and len(peaks) == 4
+    for block in range(3):
+        gradient = reference_gradient(flat, history[block], 3, 5 + 97 * block, model.NUM_CROSS)
+        assert peaks[block + 1] == max(abs(value) for value in gradient), block
+    assert len({tuple(row) for row in history}) == 4 and len(set(peaks[1:])) == 3
+    assert all(np.array_equal(a, b) for a, b in zip(history[:2], model.adapt(stream, start, 3, 10, 5, 1)))
 
 
 @check

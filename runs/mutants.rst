@@ -33,9 +33,62 @@ No port differed. They stay listed because no test at the ports can catch them.
   and extra SRAM reads never replace data when it is sampled.
 * Slice, default seed, 16: a one-cycle ``grad_valid`` 3 cycles after reset, during the
   initialization, which the slice's port shows and the cluster ignores. Only a bench of the slice
-  alone could see it.
+  alone could see it, and the slice's own bench below now catches it.
 * Slice, default seed, 92: ``issue_feature`` still counts exactly the 18 features.
 
 Coverage at the same commit is 99.3% of lines and 99.0% of branches at the top and 100% of both
 at the slice. The two lines left are the ``default`` arms of the AXI slave's and the update
 controller's state case statements, whose spare state codes no port input reaches after reset.
+
+Slice bench and release 1.1
+---------------------------
+
+Survivor 16 is a ``fetch_pipe`` that leaves reset holding a funnel or read, so ``grad_valid``
+pulses once during the initialization. The interface page allows ``grad_valid`` only a fixed
+number of cycles after a funnel or read on ``ctl_in``. ``eq_slice_checker`` learns that number
+from the first operation (5 cycles) and then requires ``grad_valid`` in exactly those cycles,
+allowing a missing answer only where ``rst_n`` fell in between. A checker bound into the slices
+of the cluster's bench would see every operation the top sends, but the sign-off counts a
+``bind`` as reaching inside the design and fails its design check on it. The checker therefore
+watches the slice in a bench of its own, ``eq_slice_tb``, an extra bench of the slice's
+configuration. It sends the initialization after ``rst_n``, reads, writes, funnels with their
+applies 7 and 11 cycles behind and resets with reads in flight, and compares ``grad_out`` with
+its copy of the coefficients. ``tests/cases/eq_slice_grad_valid_reset.patch`` plants survivor 16,
+and the bench then stops at the first pulse::
+
+  BENCH FAIL cycle 25: eq_slice_tb.u_checker: grad_valid high with no funnel or read operation before it
+
+Release 1.1 adds ``GRAD_PEAK`` to the top. Its bench is this one with the ECO's patch. Every run
+that completes blocks reads the register after each block and compares it with the model, and
+the run ``grad_peak`` adds the extremes of G, a peak below the one before, the peak at the first
+and at the last step alone, reads during a block, reads at block ends and both resets.
+
+The runs were made from the project's root, the last two after ``make eco1-source``::
+
+  signoff run signoff/eq_slice.toml --only coverage,mutants
+  signoff run signoff/eq_cluster.toml --only coverage,mutants
+  signoff run signoff/eq_cluster_eco1.toml --only coverage,mutants
+  signoff run signoff/eq_cluster_eco1.toml --only coverage,mutants --seed 2
+
+=============== ======= ===== ======= ======================== ====== ========
+Configuration   Seed    All   Control Survivors                Lines  Branches
+=============== ======= ===== ======= ======================== ====== ========
+eq_slice        default 30/30 19/20   92                       100%   100%
+eq_cluster      default 29/30 18/20   28, 102, 105             99.3%  99.0%
+eq_cluster_eco1 default 29/30 18/20   28, 102, 105             99.3%  99.1%
+eq_cluster_eco1 2       28/30 16/20   5, 26, 93, 97, 98, 102   99.3%  99.1%
+=============== ======= ===== ======= ======================== ====== ========
+
+The slice went from 29/30 (survivors 16 and 92) to 30/30. An extra bench does not count at a
+release, and with the cluster's bench alone the slice stays at 29/30 and 19/20, with 16 among
+the survivors. The cluster's figures and survivors are those of the earlier run, and the ECO's
+configuration keeps the same survivors under the same numbers for both seeds. Neither draw of
+the ECO's configuration places a mutant in the ``GRAD_PEAK`` logic, so that logic was also
+checked with faults planted by hand in the patched copy: the register tied to zero, the block's
+peak not cleared at the end of a block, a read counted as a step, the first or the last step
+left out, and a negative G compared without its sign. The first fails ``workload``,
+``stride64``, ``full_scale``, ``adapt`` and ``grad_peak`` (the other runs' blocks peak at 0), and
+``grad_peak`` fails on each of the others. The lines left uncovered at the top are still the two
+``default`` arms, at other line numbers in the patched copy.
+
+No new survivor remains.

@@ -85,6 +85,11 @@ max = 0
 figure = "rerouted_nets"
 value = "nets_rerouted"
 
+# GRAD_PEAK tied to zero in the patched copy (review row E3) must fail the bench
+[[fault]]
+patch = "eco/grad_peak_zero.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eq_cluster.func.sdc"]

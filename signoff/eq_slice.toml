@@ -20,6 +20,13 @@ sdc = ["constraints/eq_slice.shift.sdc"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# A bench of the slice alone, which checks grad_valid and grad_out at its ports, where the
+# cluster's bench cannot look
+[[extra_bench]]
+top = "eq_slice_tb"
+files = ["tb/eq_tb_pkg.sv", "tb/eq_slice_checker.sv", "tb/eq_slice_tb.sv"]
+plusargs = ["+test=ports"]
+
 # Port budgets, one set for all eight positions (specification, Port budgets)
 [[timing.port]]
 name = "window_in*"
