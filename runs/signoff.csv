@@ -17,6 +17,25 @@ eq_cluster,setup_slack_ns,0.013145
 eq_cluster,synth_cells,4530
 eq_cluster,timed_endpoints,12128
 eq_cluster,wire_length_um,149393
+eq_cluster_eco1,bench_latency_cycles,8
+eq_cluster_eco1,bench_overlap_cycles,1
+eq_cluster_eco1,bench_samples_per_cycle,32
+eq_cluster_eco1,bench_update_cycles,2602
+eq_cluster_eco1,bench_update_cycles_s64,10604
+eq_cluster_eco1,cell_area_um2,1488.22
+eq_cluster_eco1,core_area_um2,78727
+eq_cluster_eco1,die_area_um2,80077
+eq_cluster_eco1,excepted_endpoints,16
+eq_cluster_eco1,exceptions,9
+eq_cluster_eco1,hold_slack_ns,0.005569
+eq_cluster_eco1,max_delays_ns,3
+eq_cluster_eco1,period_ns,1
+eq_cluster_eco1,power_mw,173.171
+eq_cluster_eco1,rerouted_nets,1189
+eq_cluster_eco1,setup_slack_ns,0.010565
+eq_cluster_eco1,synth_cells,4793
+eq_cluster_eco1,timed_endpoints,12348
+eq_cluster_eco1,wire_length_um,155442
 eq_slice,bench_latency_cycles,8
 eq_slice,bench_overlap_cycles,1
 eq_slice,bench_samples_per_cycle,32

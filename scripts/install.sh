@@ -6,6 +6,7 @@ packages=()
 command -v make >/dev/null || packages+=(make)
 command -v git >/dev/null || packages+=(git)
 command -v rsync >/dev/null || packages+=(rsync)
+command -v patch >/dev/null || packages+=(patch)
 command -v python3 >/dev/null || packages+=(python3 python3-pip)
 
 if [ ${#packages[@]} -gt 0 ]; then
