@@ -21,9 +21,11 @@ Hand-off views
 for each level, a check of the views against their databases (``check.txt``) and a manifest. It
 takes the databases and files that the layout kept, so it can run after ``make signoff`` or on its
 own, and it never reruns a layout stage. If an input is missing, or is older than the database it
-was written from, it stops and names the file and the make target that writes it. The top is handed
-off from its hold ECO (``6_eco.odb`` and the GDS that ``make DESIGN=eq_cluster eco-gds`` merges)
-where that has run, and from ``6_final.odb`` otherwise.
+was written from, it stops and names the file and the make target that writes it. In release 1.1
+the top is ECO 1's (``build/eq_cluster_eco1/db/6_final.odb`` and the files of ``make
+eco1-final``), beside the slice's views, which are release 1.0's. ``HANDOFF_TOP=base`` hands off
+release 1.0's top instead, from its hold ECO (``6_eco.odb`` and the GDS of ``make DESIGN=eq_cluster
+eco-gds``).
 
 ================== ================================== ======================================
 View               ``eq_slice/``                      ``eq_cluster/``
@@ -34,8 +36,9 @@ DEF                ``eq_slice.def``                   ``eq_cluster.def``
 netlist with scan  ``eq_slice.v``                     ``eq_cluster.v``
 netlist for LVS    ``eq_slice.pg.v``                  ``eq_cluster.pg.v``
 SPEF               ``eq_slice.rcx_patterns.spef``     ``eq_cluster.rcx_patterns.spef``
-SDC                ``eq_slice.func.sdc``,             ``eq_cluster.func.sdc``,
-                   ``eq_slice.shift.sdc``             ``eq_cluster.shift.sdc``
+SDC                ``eq_slice_slow.func.sdc``,        ``eq_cluster_slow.func.sdc``,
+                   ``eq_slice_fast.func.sdc``,        ``eq_cluster_fast.func.sdc``,
+                   and the same for ``shift``         and the same for ``shift``
 LEF                ``eq_slice.lef``                   ``eq_cluster.lef``
 Liberty            ``eq_slice_slow.lib``,             ``eq_cluster_slow.lib``,
                    ``eq_slice_typ.lib``,              ``eq_cluster_fast.lib``
@@ -60,15 +63,30 @@ view would get the slow clock-to-output and hide hold. The session reads the fun
 without its ``set_driving_cell`` line, because the timing model would otherwise add the clock
 port's driving cell to every arc.
 
+The SDC files hold only OpenSTA's own commands, so the chip can read them without the sign-off
+tool. Our constraints count the port budgets from the mean clock arrival at each level's
+registers, through a helper of the sign-off tool. The hand-off files write that reference out as
+numbers: the early and late clock arrival, on the hand-off SPEF, at the register nearest the
+mean, one file for each corner, since the arrival at SS is nearly twice that at FF. The timer
+credits the clock path that a port shares with that register, which numbers cannot carry, so the
+output budgets come out 4 to 21 ps tighter than in our own timing, and the input budgets equal.
+Each file is read in a fresh OpenSTA session on the hand-off netlist and the Liberty of its
+corner, and the hand-off fails on a name that matches nothing, an input or output without a
+budget (the two resets have a maximum delay), a register without a clock and an unconstrained
+endpoint. In shift mode the kit's clock gates pass no edge in OpenSTA with their test enable held,
+so about 1,700 endpoints of each level have no path there, and the check counts them.
+
 Each view is checked against its database before the manifest is written. A LEF must have the same
 pins, with the same directions, and the same size as the DEF's die, and a Liberty must have the
 ports of both netlists with the same directions and bus ranges. ``make handoff-selftest`` shows the
 check failing on a slice LEF without its ``scan_en`` pin, on a slice Liberty where ``grad_valid``
-is an input and ``window_in`` is one bit short, on a LEF that is not there and on a Liberty that is
-cut short.
+is an input and ``window_in`` is one bit short, on a LEF that is not there, on a Liberty that is
+cut short, and on a slice SDC that names a port that does not exist and leaves ``scan_out``
+without an output delay.
 
-``MANIFEST`` gives every file with its stage (the database and the target that wrote it), the
-commit of the checkout at hand-off and whether the work tree had changes, and its sha256. Note that
+``MANIFEST`` gives every file with its stage (the target that wrote it), the database it came from,
+the commit of the checkout at hand-off and whether the work tree had changes, and its sha256, and
+it lists the sha256 of each database. Note that
 this is the commit checked out when ``make handoff`` runs, and the layout that it gathers may have
 been built at an earlier one. ``HANDOFF_BUILD`` and ``HANDOFF_DIR`` point the hand-off at another
 build and output folder, and the sessions keep their logs in ``build/handoff_work/``.
@@ -447,6 +465,15 @@ These need the chip's decision or confirmation:
 * The chip must deliver ``scan_en`` within its 300 ps budget (section Scan).
 
 This is the cluster's own:
+
+* The tightest path of the design is ``overlap_in`` into the west registers of the south strip
+  (``u_samples.west_word``). Timed flat across both levels it has +2.7 ps of setup at SS (release
+  1.0 run). The registers' clock arrives 57 ps before the port budgets' reference, and the path
+  carries an input buffer and five hold buffers, about 230 ps, that the route's hold repair added
+  for the -50 ps minimum input delay (runs, flat timing). An ECO must not move the clock tree, so
+  release 1.1 leaves this as it is. A next full layout would give these 48 registers a later
+  clock leaf, within the 50 ps that the sign-off allows at port registers, so that the same
+  buffers meet hold with less delay and setup gains what the clock gives up.
 
 * The top's DRC reports M4.W.3 on the M4 landings of the slices' supply vias onto their SRAMs'
   pins, 2,086 markers inside the slices (release 1.0 run). The check draws the pins of

@@ -6,9 +6,9 @@ ifndef HANDOFF_RULES
 
 # The views are made in a make of their own, which knows no rule of the layout. A missing or stale
 # input then stops the hand-off with its name, where the layout's rules would rerun a stage.
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest handoff-sdc-selftest
 
-handoff handoff-selftest:
+handoff handoff-selftest handoff-sdc-selftest:
 	$(MAKE) --no-print-directory -f $(ROOT)/flow/handoff.mk HANDOFF_RULES=1 \
 	  $(if $(NUM_CORES),NUM_CORES=$(NUM_CORES)) $@
 
@@ -33,45 +33,76 @@ SLICE := $(HANDOFF_BUILD)/eq_slice
 SLICE_DB := $(SLICE)/results/asap7/eq_slice/base/6_final.odb
 SLICE_OUT := $(HANDOFF_DIR)/eq_slice
 
-# The top is handed off after its hold ECO where that has run, and eco-gds then writes its final
-# files from the ECO's database.
+# The top of release 1.1 is ECO 1's, where its final database exists (HANDOFF_TOP = eco1), and
+# release 1.0's otherwise (base). ECO 1 leaves its final database and the files written from it in
+# a folder of its own (make eco1-final), and the constraints are the release's.
+HANDOFF_ECO1 ?= $(HANDOFF_BUILD)/eq_cluster_eco1
+HANDOFF_ECO1_DB ?= $(HANDOFF_ECO1)/db/6_final.odb
+HANDOFF_TOP ?= $(if $(wildcard $(HANDOFF_ECO1_DB)),eco1,base)
+ifeq ($(filter eco1 base,$(HANDOFF_TOP)),)
+$(error HANDOFF_TOP is $(HANDOFF_TOP); eco1 or base)
+endif
+
+# The base top is handed off after its hold ECO where that has run, and eco-gds then writes its
+# final files from the ECO's database.
+ifeq ($(HANDOFF_TOP),eco1)
+CLUSTER_FINAL_DIR := $(HANDOFF_ECO1)/final
+CLUSTER_DB := $(HANDOFF_ECO1_DB)
+CLUSTER_STAGE := eq_cluster_eco1 $(basename $(notdir $(CLUSTER_DB)))
+CLUSTER_DB_MAKER := make eco1-final writes it
+CLUSTER_FINAL_MAKER := make eco1-final writes it
+else
 CLUSTER := $(HANDOFF_BUILD)/eq_cluster
+CLUSTER_FINAL_DIR := $(CLUSTER)/final
 CLUSTER_BASE := $(CLUSTER)/results/asap7/eq_cluster/base
 CLUSTER_DB := $(firstword $(wildcard $(CLUSTER_BASE)/6_eco.odb) $(CLUSTER_BASE)/6_final.odb)
-CLUSTER_STAGE := $(basename $(notdir $(CLUSTER_DB)))
-CLUSTER_FINAL := $(if $(filter 6_eco,$(CLUSTER_STAGE)),eco-gds,gds)
+CLUSTER_TARGET := $(if $(filter 6_eco.odb,$(notdir $(CLUSTER_DB))),eco-gds,gds)
+CLUSTER_STAGE := eq_cluster $(basename $(notdir $(CLUSTER_DB)))
+CLUSTER_DB_MAKER := make DESIGN=eq_cluster $(if $(filter eco-gds,$(CLUSTER_TARGET)),eco,final) writes it
+CLUSTER_FINAL_MAKER := make DESIGN=eq_cluster $(CLUSTER_TARGET) writes it
+endif
 CLUSTER_OUT := $(HANDOFF_DIR)/eq_cluster
 
-# An input that is missing names the target that builds it
-missing = @echo "handoff: $@ is missing; make $(1) builds it" >&2; exit 1
+# An input that is missing says what writes it
+missing = @echo "handoff: $@ is missing; $(1)" >&2; exit 1
 
 $(SLICE_DB):
-	$(call missing,DESIGN=eq_slice final)
+	$(call missing,make DESIGN=eq_slice final writes it)
 
 $(addprefix $(SLICE)/final/eq_slice.,gds def v):
-	$(call missing,DESIGN=eq_slice gds)
+	$(call missing,make DESIGN=eq_slice gds writes it)
 
 $(SLICE)/abstract/eq_slice.lef $(foreach corner,slow typ fast,$(SLICE)/abstract/eq_slice_$(corner).lib):
-	$(call missing,DESIGN=eq_slice views)
+	$(call missing,make DESIGN=eq_slice views writes it)
 
 $(CLUSTER_DB):
-	$(call missing,DESIGN=eq_cluster $(if $(filter 6_eco,$(CLUSTER_STAGE)),eco,final))
+	$(call missing,$(CLUSTER_DB_MAKER))
 
-$(addprefix $(CLUSTER)/final/eq_cluster.,gds def v):
-	$(call missing,DESIGN=eq_cluster $(CLUSTER_FINAL))
+$(addprefix $(CLUSTER_FINAL_DIR)/eq_cluster.,gds def v):
+	$(call missing,$(CLUSTER_FINAL_MAKER))
 
 # A view older than its database was written from an earlier layout
 stale = @if [ $(1) -ot $(2) ]; then \
-	  echo "handoff: $(1) is older than $(2); make $(3) writes it again" >&2; exit 1; fi
+	  echo "handoff: $(1) is older than $(2); $(3)" >&2; exit 1; fi
+
+# Kit Liberty of one corner (SS or FF) for the SDC check, the files that the layout read
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_LIB := $(KIT_LIBS)/fakeram7_128x64.lib
+kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIBS)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+corner_tag = $(if $(filter slow,$(1)),SS,FF)
+
+# Self-contained SDC of each mode at each corner, from the constraints and the routed database
+# with the hand-off's own extraction
+MODES := func shift
+SDC_CORNERS := slow fast
+SDC_GENERATOR := $(COMMON_DIR)/handoff_sdc.tcl
 
 # Slice: layout, netlist and constraints
 
 $(addprefix $(SLICE_OUT)/eq_slice.,gds def v): $(SLICE_OUT)/eq_slice.%: $(SLICE)/final/eq_slice.% $(SLICE_DB)
-	$(call stale,$<,$(SLICE_DB),DESIGN=eq_slice gds)
-	mkdir -p $(@D)
-	cp $< $@
-
-$(SLICE_OUT)/%.sdc: $(ROOT)/constraints/%.sdc
+	$(call stale,$<,$(SLICE_DB),make DESIGN=eq_slice gds writes it again)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -83,40 +114,44 @@ $(SLICE_OUT)/eq_slice.pg.v $(SLICE_OUT)/eq_slice.rcx_patterns.spef &: $(SLICE_DB
 	  HANDOFF_DB=$(SLICE_DB) HANDOFF_NETLIST=$(SLICE_OUT)/eq_slice.pg.v \
 	  HANDOFF_SPEF=$(SLICE_OUT)/eq_slice.rcx_patterns.spef
 
+$(foreach corner,$(SDC_CORNERS),$(SLICE_OUT)/eq_slice_$(corner).%.sdc): $(ROOT)/constraints/eq_slice.%.sdc \
+    $(SLICE_DB) $(SLICE_OUT)/eq_slice.rcx_patterns.spef $(SDC_GENERATOR)
+	$(LAYOUT_FLOW) $(SLICE_ARGS) run RUN_SCRIPT=$(SDC_GENERATOR) RUN_LOG_NAME_STEM=handoff_sdc_$* \
+	  HANDOFF_DB=$(SLICE_DB) HANDOFF_SPEF=$(SLICE_OUT)/eq_slice.rcx_patterns.spef HANDOFF_SDC_SOURCE=$< \
+	  HANDOFF_SDC_MODE=$* HANDOFF_SDC_DIR=$(SLICE_OUT)
+
 # Slice: its abstract, as the top read it
 
 $(SLICE_OUT)/eq_slice.lef $(foreach corner,slow typ fast,$(SLICE_OUT)/eq_slice_$(corner).lib): $(SLICE_OUT)/%: \
     $(SLICE)/abstract/% $(SLICE_DB)
-	$(call stale,$<,$(SLICE_DB),DESIGN=eq_slice views)
+	$(call stale,$<,$(SLICE_DB),make DESIGN=eq_slice views writes it again)
 	mkdir -p $(@D)
 	cp $< $@
 
 # Top: layout, netlist and constraints
 
-$(addprefix $(CLUSTER_OUT)/eq_cluster.,def v): $(CLUSTER_OUT)/eq_cluster.%: $(CLUSTER)/final/eq_cluster.% $(CLUSTER_DB)
-	$(call stale,$<,$(CLUSTER_DB),DESIGN=eq_cluster $(CLUSTER_FINAL))
+$(addprefix $(CLUSTER_OUT)/eq_cluster.,def v): $(CLUSTER_OUT)/eq_cluster.%: $(CLUSTER_FINAL_DIR)/eq_cluster.% $(CLUSTER_DB)
+	$(call stale,$<,$(CLUSTER_DB),$(CLUSTER_FINAL_MAKER) again)
 	mkdir -p $(@D)
 	cp $< $@
 
-# After the ECO, a later make gds would put the stock merge back in place of the ECO's, so the
-# final GDS must be the ECO's merge itself.
+# After the hold ECO of the base top, a later make gds would put the stock merge back in place of
+# the ECO's, so the final GDS must be the ECO's merge itself.
 ECO_GDS := $(CLUSTER)/results/asap7/eq_cluster/eco/6_final.gds
+CHECK_ECO_GDS := $(if $(filter eco-gds,$(CLUSTER_TARGET)),$(ECO_GDS))
 
-$(CLUSTER_OUT)/eq_cluster.gds: $(CLUSTER)/final/eq_cluster.gds $(CLUSTER_DB) \
-    $(if $(filter 6_eco,$(CLUSTER_STAGE)),$(ECO_GDS))
-	$(call stale,$<,$(CLUSTER_DB),DESIGN=eq_cluster $(CLUSTER_FINAL))
-ifeq ($(CLUSTER_STAGE),6_eco)
+$(CLUSTER_OUT)/eq_cluster.gds: $(CLUSTER_FINAL_DIR)/eq_cluster.gds $(CLUSTER_DB) $(CHECK_ECO_GDS)
+	$(call stale,$<,$(CLUSTER_DB),$(CLUSTER_FINAL_MAKER) again)
+ifneq ($(CHECK_ECO_GDS),)
 	@cmp -s $< $(ECO_GDS) || { echo "handoff: $< is not the ECO's GDS; make DESIGN=eq_cluster eco-gds writes it" >&2; exit 1; }
 endif
 	mkdir -p $(@D)
 	cp $< $@
 
+ifneq ($(CHECK_ECO_GDS),)
 $(ECO_GDS):
-	$(call missing,DESIGN=eq_cluster eco-gds)
-
-$(CLUSTER_OUT)/%.sdc: $(ROOT)/constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+	$(call missing,make DESIGN=eq_cluster eco-gds writes it)
+endif
 
 # The top's sessions read the slice's views from the hand-off, so that the chip gets the top's
 # timing from the same slice as its own.
@@ -130,6 +165,12 @@ $(CLUSTER_OUT)/eq_cluster.pg.v $(CLUSTER_OUT)/eq_cluster.rcx_patterns.spef &: $(
 	$(LAYOUT_FLOW) $(CLUSTER_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views \
 	  HANDOFF_DB=$(CLUSTER_DB) HANDOFF_NETLIST=$(CLUSTER_OUT)/eq_cluster.pg.v \
 	  HANDOFF_SPEF=$(CLUSTER_OUT)/eq_cluster.rcx_patterns.spef
+
+$(foreach corner,$(SDC_CORNERS),$(CLUSTER_OUT)/eq_cluster_$(corner).%.sdc): $(ROOT)/constraints/eq_cluster.%.sdc \
+    $(CLUSTER_DB) $(CLUSTER_OUT)/eq_cluster.rcx_patterns.spef $(SDC_GENERATOR) $(CLUSTER_SLICE_VIEWS)
+	$(LAYOUT_FLOW) $(CLUSTER_ARGS) run RUN_SCRIPT=$(SDC_GENERATOR) RUN_LOG_NAME_STEM=handoff_sdc_$* \
+	  HANDOFF_DB=$(CLUSTER_DB) HANDOFF_SPEF=$(CLUSTER_OUT)/eq_cluster.rcx_patterns.spef HANDOFF_SDC_SOURCE=$< \
+	  HANDOFF_SDC_MODE=$* HANDOFF_SDC_DIR=$(CLUSTER_OUT)
 
 # Top: its own abstract for the chip. Each corner's timing view comes from a session with that
 # corner alone loaded and the driving cells left out, as for the slice.
@@ -153,13 +194,22 @@ $(CLUSTER_OUT)/eq_cluster.lef: $(CLUSTER_DB) $(CLUSTER_SLICE_VIEWS) $(COMMON_DIR
 
 # Every view held to its database, then the manifest
 
-SLICE_VIEWS := $(addprefix $(SLICE_OUT)/eq_slice.,gds def v pg.v rcx_patterns.spef func.sdc shift.sdc lef) \
-  $(foreach corner,slow typ fast,$(SLICE_OUT)/eq_slice_$(corner).lib)
-CLUSTER_VIEWS := $(addprefix $(CLUSTER_OUT)/eq_cluster.,gds def v pg.v rcx_patterns.spef func.sdc shift.sdc lef) \
-  $(foreach corner,slow fast,$(CLUSTER_OUT)/eq_cluster_$(corner).lib)
+sdc_views = $(foreach corner,$(SDC_CORNERS),$(foreach mode,$(MODES),$(1)/$(2)_$(corner).$(mode).sdc))
+SLICE_VIEWS := $(addprefix $(SLICE_OUT)/eq_slice.,gds def v pg.v rcx_patterns.spef lef) \
+  $(call sdc_views,$(SLICE_OUT),eq_slice) $(foreach corner,slow typ fast,$(SLICE_OUT)/eq_slice_$(corner).lib)
+CLUSTER_VIEWS := $(addprefix $(CLUSTER_OUT)/eq_cluster.,gds def v pg.v rcx_patterns.spef lef) \
+  $(call sdc_views,$(CLUSTER_OUT),eq_cluster) $(foreach corner,slow fast,$(CLUSTER_OUT)/eq_cluster_$(corner).lib)
 HANDOFF_CHECK := python3 $(ROOT)/scripts/handoff_check.py
 
-$(HANDOFF_DIR)/check.txt: $(SLICE_VIEWS) $(CLUSTER_VIEWS) $(ROOT)/scripts/handoff_check.py
+# Each SDC is read in sta on the netlist with scan and the Liberty of its corner, the slice's own
+# view for the top
+slice_sdc_check = --sdc $(1) $(SLICE_OUT)/eq_slice.v '$(call kit_libs,$(call corner_tag,$(2))) $(SRAM_LIB)'
+cluster_sdc_check = --sdc $(1) $(CLUSTER_OUT)/eq_cluster.v \
+  '$(call kit_libs,$(call corner_tag,$(2))) $(SLICE_OUT)/eq_slice_$(2).lib'
+sdc_corner = $(lastword $(subst _, ,$(basename $(basename $(notdir $(1))))))
+
+$(HANDOFF_DIR)/check.txt: $(SLICE_VIEWS) $(CLUSTER_VIEWS) $(ROOT)/scripts/handoff_check.py \
+    $(COMMON_DIR)/handoff_sdc_check.tcl
 	$(HANDOFF_CHECK) \
 	  --lef-def $(SLICE_OUT)/eq_slice.lef $(SLICE_OUT)/eq_slice.def \
 	  --lef-def $(CLUSTER_OUT)/eq_cluster.lef $(CLUSTER_OUT)/eq_cluster.def \
@@ -167,26 +217,35 @@ $(HANDOFF_DIR)/check.txt: $(SLICE_VIEWS) $(CLUSTER_VIEWS) $(ROOT)/scripts/handof
 	    --liberty-netlist $(lib) $(SLICE_OUT)/eq_slice.$(netlist))) \
 	  $(foreach lib,$(filter %.lib,$(CLUSTER_VIEWS)),$(foreach netlist,v pg.v, \
 	    --liberty-netlist $(lib) $(CLUSTER_OUT)/eq_cluster.$(netlist))) \
+	  $(foreach sdc,$(filter %.sdc,$(SLICE_VIEWS)),$(call slice_sdc_check,$(sdc),$(call sdc_corner,$(sdc)))) \
+	  $(foreach sdc,$(filter %.sdc,$(CLUSTER_VIEWS)),$(call cluster_sdc_check,$(sdc),$(call sdc_corner,$(sdc)))) \
 	  | tee $@.part
 	mv $@.part $@
 
-# Stage of each view: the database it came from and the target that wrote it
+# Stage of each view: the level's database and the target or session that wrote the view
 in_slice = $(findstring /eq_slice/,$(1))
-maker_of = $(if $(filter %.pg.v %.spef,$(1)),handoff, \
+maker_of = $(if $(filter %.sdc,$(1)),handoff_sdc from constraints/$(notdir $(subst _slow.,.,$(subst _fast.,.,$(1)))), \
+  $(if $(filter %.pg.v %.spef,$(1)),handoff, \
   $(if $(filter %.lef %.lib,$(1)),$(if $(call in_slice,$(1)),views,handoff), \
-  $(if $(call in_slice,$(1)),gds,$(CLUSTER_FINAL))))
-stage_of = $(if $(filter %.sdc,$(1)),constraints, \
-  $(if $(call in_slice,$(1)),eq_slice 6_final,eq_cluster $(CLUSTER_STAGE)) ($(strip $(call maker_of,$(1)))))
+  $(if $(call in_slice,$(1)),gds,$(if $(filter eco1,$(HANDOFF_TOP)),eco1-final,$(CLUSTER_TARGET))))))
+stage_of = $(if $(call in_slice,$(1)),eq_slice 6_final,$(CLUSTER_STAGE)) ($(strip $(call maker_of,$(1))))
+database_of = $(if $(call in_slice,$(1)),$(SLICE_DB),$(CLUSTER_DB))
+
+TOP_NOTE_eco1 := top: ECO 1 (HANDOFF_TOP = eco1), from its final database
+TOP_NOTE_base := top: release 1.0 (HANDOFF_TOP = base), from the layout of eq_cluster
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_DIR)/check.txt $(ROOT)/scripts/handoff_manifest.py $(ROOT)/flow/handoff.mk
-	python3 $(ROOT)/scripts/handoff_manifest.py --repository $(ROOT) --folder $(HANDOFF_DIR) --output $@ \
+	python3 $(ROOT)/scripts/handoff_manifest.py --repository $(ROOT) --folder $(HANDOFF_DIR) --build $(HANDOFF_BUILD) \
+	  --output $@ \
+	  --note "$(TOP_NOTE_$(HANDOFF_TOP))" \
 	  --note "SPEF: the kit has one set of extraction rules (rcx_patterns.rules, one density model), so each level has one SPEF, read at SS, TT and FF alike" \
 	  --note "netlists: NAME.v is the final netlist with scan, NAME.pg.v the same with supply pins, both without taps, decaps and fill, for LVS at the chip" \
-	  $(foreach view,$(SLICE_VIEWS) $(CLUSTER_VIEWS),'$(view)=$(strip $(call stage_of,$(view)))') \
-	  '$(HANDOFF_DIR)/check.txt=check of the views against their databases'
+	  --note "SDC: NAME_CORNER.MODE.sdc holds the constraints of MODE with the port budgets' reference (the clock arrival at the register nearest the mean) written out for CORNER on the SPEF beside it" \
+	  $(foreach view,$(SLICE_VIEWS) $(CLUSTER_VIEWS),'$(view)=$(strip $(call stage_of,$(view)))=$(call database_of,$(view))') \
+	  '$(HANDOFF_DIR)/check.txt=check of the views against their databases='
 	cat $@
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest handoff-sdc-selftest
 
 handoff: $(HANDOFF_DIR)/MANIFEST
 
@@ -196,7 +255,7 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 SELFTEST_DIR := $(HANDOFF_WORK)/selftest
 
 handoff-selftest: $(addprefix $(SLICE_OUT)/eq_slice.,lef def v) $(SLICE_OUT)/eq_slice_slow.lib \
-    $(ROOT)/scripts/handoff_check.py
+    $(ROOT)/scripts/handoff_check.py handoff-sdc-selftest
 	mkdir -p $(SELFTEST_DIR)
 	awk '/^  PIN scan_en$$/ { skip = 1 } !skip { print } /^  END scan_en$$/ { skip = 0 }' \
 	  $(SLICE_OUT)/eq_slice.lef > $(SELFTEST_DIR)/bad.lef
@@ -219,5 +278,26 @@ handoff-selftest: $(addprefix $(SLICE_OUT)/eq_slice.,lef def v) $(SLICE_OUT)/eq_
 	grep -q '^FAIL .*absent.lef' $(SELFTEST_DIR)/unread.log
 	grep -q '^FAIL .*cut.lib' $(SELFTEST_DIR)/unread.log
 	@echo "selftest: the hand-off check failed the bad views as expected"
+
+# The SDC check must fail on slice constraints that name a port the slice lacks and leave scan_out
+# without an output delay, and on a slice netlist whose SRAMs have no Liberty.
+BAD_SDC := $(ROOT)/tests/cases/eq_slice.func_unmatched.sdc
+
+handoff-sdc-selftest: $(SLICE_OUT)/eq_slice.v $(BAD_SDC) $(ROOT)/scripts/handoff_check.py \
+    $(COMMON_DIR)/handoff_sdc_check.tcl
+	mkdir -p $(SELFTEST_DIR)
+	if $(HANDOFF_CHECK) $(call slice_sdc_check,$(BAD_SDC),slow) > $(SELFTEST_DIR)/sdc.log 2>&1; then \
+	  echo "selftest: the check passed an SDC with an unknown port and unconstrained outputs"; exit 1; fi
+	cat $(SELFTEST_DIR)/sdc.log
+	grep -q "^FAIL .*eq_slice.func_unmatched.sdc" $(SELFTEST_DIR)/sdc.log
+	grep -q "read_sdc printed (2): .*port 'window_input\*' not found" $(SELFTEST_DIR)/sdc.log
+	grep -q 'output without set_output_delay (4): scan_out\[0\]' $(SELFTEST_DIR)/sdc.log
+	grep -q 'unconstrained endpoint (.*): scan_out\[0\]' $(SELFTEST_DIR)/sdc.log
+	if $(HANDOFF_CHECK) --sdc $(BAD_SDC) $(SLICE_OUT)/eq_slice.v '$(call kit_libs,SS)' \
+	    > $(SELFTEST_DIR)/sdc_sram.log 2>&1; then \
+	  echo "selftest: the check passed a netlist whose SRAMs have no Liberty"; exit 1; fi
+	cat $(SELFTEST_DIR)/sdc_sram.log
+	grep -q 'instance without a Liberty cell (3): .*(fakeram7_128x64)' $(SELFTEST_DIR)/sdc_sram.log
+	@echo "selftest: the SDC check failed the bad constraints as expected"
 
 endif

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
-"""Hold hand-off views to their database: LEF against DEF, Liberty against netlist."""
+"""Hold hand-off views to their database: LEF against DEF, Liberty against netlist, SDC against
+netlist and Liberty."""
 
 import argparse
+import os
 import re
+import subprocess
 import sys
 
 
@@ -280,29 +283,107 @@ def check_liberty(liberty_path, netlist_path):
     return summary, faults
 
 
+# SDC
+
+SDC_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common",
+                          "handoff_sdc_check.tcl")
+SDC_TIMEOUT = 900
+PREFIX = "sdc check: "
+
+
+def check_sdc(sdc, netlist, libraries, sta):
+    libraries = libraries.split()
+    for path in [sdc, netlist, *libraries]:
+        if not os.path.isfile(path):
+            raise ViewError(f"{path} is missing")
+    if not libraries:
+        raise ViewError("no Liberty given")
+    design = os.path.basename(netlist).split(".")[0]
+    environment = dict(os.environ, SDC_CHECK_SDC=sdc, SDC_CHECK_NETLIST=netlist, SDC_CHECK_DESIGN=design,
+                       SDC_CHECK_LIBERTY=" ".join(libraries))
+    try:
+        run = subprocess.run([sta, "-no_init", "-no_splash", "-exit", SDC_SCRIPT], env=environment,
+                             stdin=subprocess.DEVNULL, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                             timeout=SDC_TIMEOUT)
+    except FileNotFoundError:
+        raise ViewError(f"{sta} is not on PATH")
+    except subprocess.TimeoutExpired:
+        raise ViewError(f"{sta} took more than {SDC_TIMEOUT} s")
+    lines = run.stdout.splitlines()
+    start = next((index for index, line in enumerate(lines) if line == PREFIX + "linked"), None)
+    if start is None:
+        raise ViewError(f"{sta} stopped before it linked the netlist (exit {run.returncode}): " +
+                        " | ".join(lines[-3:]))
+
+    findings = {}
+    notes = []
+    idle = None
+    state = "checks"
+    for line in lines[start + 1:]:
+        if state == "read":
+            if line == PREFIX + "read":
+                state = "checks"
+            elif line.strip():
+                findings.setdefault("read_sdc printed", []).append(line.strip())
+        elif state == "done":
+            if line.strip():
+                findings.setdefault("output after the end", []).append(line)
+        elif line.startswith(PREFIX + "reading "):
+            state = "read"
+        elif line == PREFIX + "done":
+            state = "done"
+        elif line.startswith(PREFIX + "input bounded by set_max_delay alone: "):
+            notes.append(line.rsplit(": ", 1)[1])
+        elif re.match(re.escape(PREFIX) + r"endpoints that no path reaches in this mode: \d+$", line):
+            idle = int(line.rsplit(" ", 1)[1])
+        elif line.startswith(PREFIX) and ": " in line[len(PREFIX):]:
+            kind, name = line[len(PREFIX):].split(": ", 1)
+            findings.setdefault(kind, []).append(name)
+        elif line.strip():
+            findings.setdefault("unread output", []).append(line)
+    faults = []
+    for kind, names in findings.items():
+        shown = ", ".join(names[:6]) + (f" and {len(names) - 6} more" if len(names) > 6 else "")
+        faults.append(f"{kind} ({len(names)}): {shown}")
+    if state != "done" or idle is None:
+        faults.append(f"{sta} ended before its checks were done (exit {run.returncode})")
+    elif run.returncode != 0:
+        faults.append(f"{sta} exited {run.returncode}")
+    summary = f"design {design}, {len(libraries)} Liberty files"
+    if notes:
+        summary += "; inputs bounded by set_max_delay alone: " + " ".join(sorted(notes))
+    if idle:
+        summary += f"; {idle} endpoints that no path reaches in this mode"
+    return summary, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef-def", nargs=2, action="append", default=[], metavar=("LEF", "DEF"))
     parser.add_argument("--liberty-netlist", nargs=2, action="append", default=[], metavar=("LIB", "NETLIST"))
+    parser.add_argument("--sdc", nargs=3, action="append", default=[], metavar=("SDC", "NETLIST", "LIBS"),
+                        help="LIBS is one argument, the Liberty files separated by spaces")
+    parser.add_argument("--sta", default="sta")
     arguments = parser.parse_args()
-    pairs = [(check_lef, pair) for pair in arguments.lef_def] + \
-        [(check_liberty, pair) for pair in arguments.liberty_netlist]
-    if not pairs:
+    checks = [(check_lef, view, (database,)) for view, database in arguments.lef_def] + \
+        [(check_liberty, view, (database,)) for view, database in arguments.liberty_netlist] + \
+        [(check_sdc, sdc, (netlist, libraries, arguments.sta)) for sdc, netlist, libraries in arguments.sdc]
+    if not checks:
         parser.error("nothing to check")
     failed = 0
-    for check, (view, database) in pairs:
+    for check, view, inputs in checks:
         try:
-            summary, faults = check(view, database)
+            summary, faults = check(view, *inputs)
         except ViewError as error:
             summary, faults = "not checked", [str(error)]
         verdict = "FAIL" if faults else "PASS"
-        print(f"{verdict} {view} against {database}: {summary}")
+        print(f"{verdict} {view} against {inputs[0]}: {summary}")
         for fault in faults[:20]:
             print(f"     {fault}")
         if len(faults) > 20:
             print(f"     and {len(faults) - 20} more")
         failed += bool(faults)
-    print(f"hand-off check: {len(pairs) - failed} of {len(pairs)} pairs agree")
+    print(f"hand-off check: {len(checks) - failed} of {len(checks)} pairs agree")
     return 1 if failed else 0
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off folder: each view with its stage, commit and sha256."""
+"""Manifest of the hand-off folder: each view with its stage, database, commit and sha256."""
 
 import argparse
 import hashlib
@@ -26,8 +26,9 @@ def main():
     parser.add_argument("--repository", required=True)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--build", required=True, help="database paths are given relative to this folder")
     parser.add_argument("--note", action="append", default=[])
-    parser.add_argument("views", nargs="+", metavar="FILE=STAGE")
+    parser.add_argument("views", nargs="+", metavar="FILE=STAGE=DATABASE", help="DATABASE may be empty")
     arguments = parser.parse_args()
 
     commit = git(arguments.repository, "rev-parse", "HEAD").strip()
@@ -35,21 +36,34 @@ def main():
     tree = "clean" if not changes else f"modified ({len(changes)} paths differ from the commit)"
 
     rows = []
+    databases = {}
     for view in arguments.views:
-        path, separator, stage = view.partition("=")
-        if not separator or not stage:
-            parser.error(f"{view}: FILE=STAGE expected")
-        if not os.path.isfile(path):
-            sys.exit(f"handoff manifest: {path} is missing")
-        rows.append((os.path.relpath(path, arguments.folder), stage, sha256(path)))
+        fields = view.split("=")
+        if len(fields) != 3 or not fields[1]:
+            parser.error(f"{view}: FILE=STAGE=DATABASE expected")
+        path, stage, database = fields
+        for name in [path, database] if database else [path]:
+            if not os.path.isfile(name):
+                sys.exit(f"handoff manifest: {name} is missing")
+        if "," in stage:
+            parser.error(f"{view}: a stage holds no comma")
+        if database:
+            inside = os.path.commonpath([os.path.abspath(database), os.path.abspath(arguments.build)])
+            name = os.path.relpath(database, arguments.build) if inside == os.path.abspath(arguments.build) \
+                else os.path.abspath(database)
+            if name not in databases:
+                databases[name] = sha256(database)
+            database = name
+        rows.append((os.path.relpath(path, arguments.folder), stage, database, sha256(path)))
 
     lines = ["Luganville-EQ hand-off views",
              f"commit {commit}, work tree {tree}",
              *arguments.note,
+             *[f"database {name}, sha256 {digest}" for name, digest in databases.items()],
              "",
-             "file,stage,commit,tree,sha256"]
+             "file,stage,database,commit,tree,sha256"]
     state = "clean" if not changes else "modified"
-    lines += [f"{name},{stage},{commit},{state},{digest}" for name, stage, digest in rows]
+    lines += [f"{name},{stage},{database},{commit},{state},{digest}" for name, stage, database, digest in rows]
     with open(arguments.output + ".part", "w") as manifest:
         manifest.write("\n".join(lines) + "\n")
     os.replace(arguments.output + ".part", arguments.output)
