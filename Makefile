@@ -352,18 +352,23 @@ $(STAMPS)/final_picture.sha256: $(STAMPS)/final_export.sha256 $(COMMON_DIR)/pict
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def $(STAMPS)/final_picture.sha256
 	$(FINAL_PICTURE)
 
-# Small pictures for the documents, from the routed levels and the top's sign-off drop analysis
+# Small pictures for the documents, from the routed levels and the top's sign-off drop analysis.
+# The top is ECO 1's where it has been laid out and signed off, else release 1.0's.
 
 .PHONY: doc-images
+
+DOC_TOP_DEF := $(firstword $(wildcard $(ROOT)/build/eq_cluster_eco1/final/eq_cluster.def) \
+  $(ROOT)/build/eq_cluster/final/eq_cluster.def)
+DOC_TOP_SIGNOFF := $(firstword $(wildcard $(ROOT)/build/signoff/eq_cluster_eco1) $(ROOT)/build/signoff/eq_cluster)
 
 doc-images:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(ROOT)/build/eq_slice/final/eq_slice.def \
 	  PICTURE_FILE=$(ROOT)/doc/images/eq_slice.png PICTURE_WIDTH=160 \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(COMMON_DIR)/picture.tcl > /dev/null
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(PICTURE_LEFS_eq_cluster)" \
-	  PICTURE_DEF=$(ROOT)/build/eq_cluster/final/eq_cluster.def PICTURE_FILE=$(ROOT)/doc/images/eq_cluster.png \
+	  PICTURE_DEF=$(DOC_TOP_DEF) PICTURE_FILE=$(ROOT)/doc/images/eq_cluster.png \
 	  PICTURE_WIDTH=800 openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(COMMON_DIR)/picture.tcl > /dev/null
-	python3 scripts/drop_map.py $(ROOT)/build/signoff/eq_cluster $(ROOT)/doc/images/eq_cluster_drop.png
+	python3 scripts/drop_map.py $(DOC_TOP_SIGNOFF) $(ROOT)/doc/images/eq_cluster_drop.png
 
 # Hold ECO of the routed top, from 6_final.odb to 6_eco.odb, with its own stage report. eco-gds
 # then writes the sign-off's files under the same names as gds, from the ECO's database. Its GDS

@@ -4,6 +4,7 @@ Luganville-EQ design review
 The plan of the cluster was worked through case by case before design work began, and every row
 below is a fault that was shown with a concrete failing case. The specification carries each fix.
 Rows R1 to R17 come from the first reading of the plan and rows S1 to S5 from a second one.
+Rows E1 to E5 come from the review of ECO 1 (``GRAD_PEAK``, release 1.1), before its layout.
 
 The last two columns name what covers each row in this repository and whether it has run. The
 testbench runs are those of the top-level testbench (``tb/eq_cluster_tb.sv``), and the model checks
@@ -216,4 +217,44 @@ the scan shift of the project's own checks.
      - ``CTRL`` is also reset by ``rst_n`` alone (Luganville-EQ interface, Registers).
      - core_reset (ADAPT_EN set, then ``rst_n`` alone: ``CTRL`` reads 0, no block starts, and a
        coefficient write after the initialization ends with OKAY).
+     - passes
+   * - E1
+     - serious
+     - The cones are copied from synthesis before scan, so the new flops would hang on the clock
+       root, about 380 ps before the leaves at SS, and on no scan chain.
+     - Each new flop takes its clock from the leaf net of the tree with the nearest sink, and the
+       new flops join one core chain ahead of the old flop nearest to them (runs, ECO 1).
+     - ECO 1 run: clock arrival at the new flops against the port registers' mean; sign-off clocks
+       (port skew); scan shift through every chain of the ECO'd netlist with the chain lengths.
+     - passes
+   * - E2
+     - serious
+     - Release 1.0's ECO stage repairs endpoints anywhere and rewrites its own database. Reused, it
+       would move cells outside the patch and overwrite the frozen start.
+     - The ECO has its own flow variant, build folder and steps, and its repair touches only new
+       cells and the nets that they drive (runs, ECO 1).
+     - Sign-off frozen of ``eq_cluster_eco1`` (placement, logic, netlist, clock tree against the
+       release's routed top).
+     - passes
+   * - E3
+     - moderate
+     - A count of saturated steps stays zero for every ``MU`` up to 10, so it could be neither
+       tested nor used.
+     - ``GRAD_PEAK`` reports the largest \|G\| of the last block, non-zero at any ``MU``.
+     - The bench's check after every block and its run grad_peak; a planted fault that ties
+       ``GRAD_PEAK`` to zero must fail the bench.
+     - passes
+   * - E4
+     - moderate
+     - The slice's GDS carries the time of writing, so a checksum cannot show it unchanged.
+     - The slice is shown unchanged by its inputs since release 1.0, by checksums of its DEF, LEF
+       and Liberty, and by a layout XOR of its GDS (``make check-slice-unchanged``).
+     - Release 1.1 run.
+     - open until the release 1.1 run
+   * - E5
+     - moderate
+     - The top's pending row for the DRC tool row names ``eq_cluster``, so it does not cover a
+       configuration of another name, and the ECO's sign-off would fail on it.
+     - A row of its own for ``eq_cluster_eco1`` with the marker count of the ECO run.
+     - Sign-off of ``eq_cluster_eco1``: OPEN on that row alone.
      - passes

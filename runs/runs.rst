@@ -169,3 +169,21 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 2,086 inside the slices
      - 1,442.7
+   * - ECO 1, first sign-off on the release 1.0 rebuild (eco1.rst)
+     - eq_cluster_eco1
+     - sign-off, failed on parasitics, power, frozen, clocks, drc
+     - passed (figure not kept)
+     - 0
+     - passed (figure not kept)
+     - 0
+     - 2,064 inside the slices
+     - 1,489.6
+   * - ECO 1, peak registers on the free clock (eco1.rst)
+     - eq_cluster_eco1
+     - sign-off, open on drc (tool row)
+     - +10.6 SS
+     - 0
+     - +5.6 FF
+     - 0
+     - 2,086 inside the slices
+     - 1,488.2

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/ci
 THREADS=6
-SIGNOFF_JOBS=12
+SIGNOFF_JOBS=15
 mkdir -p "$LOGS"
 export OMP_NUM_THREADS=$THREADS OPENBLAS_NUM_THREADS=$THREADS
 passed=0
@@ -44,10 +44,32 @@ flow() {
 
 step tools flow check-tools
 step model python3 model/test_model.py
-step bench-slice signoff_step bench-slice run signoff/eq_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/eq_slice
-step bench-cluster signoff_step bench-cluster run signoff/eq_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/eq_cluster
+# The benches of the slice, the top and the ECO's patched top, with coverage and mutants, side by
+# side on a third of the jobs each. Each keeps its own log and verdict.
+benches() {
+  local names=(bench-slice bench-cluster bench-eco1)
+  local configs=(eq_slice eq_cluster eq_cluster_eco1)
+  local pids=()
+  local status=0
+  for index in 0 1 2; do
+    SIGNOFF_JOBS=$((SIGNOFF_JOBS / 3)) signoff_step "${names[$index]}" run "signoff/${configs[$index]}.toml" \
+      --only lock,design,bench,coverage,mutants --out "build/ci/signoff/${configs[$index]}" \
+      > "$LOGS/${names[$index]}.log" 2>&1 &
+    pids+=($!)
+  done
+  for index in 0 1 2; do
+    if wait "${pids[$index]}"; then
+      echo "${names[$index]}: $(tail -n 1 "$LOGS/${names[$index]}.verdict")"
+    else
+      echo "${names[$index]}: failed, see $LOGS/${names[$index]}.log"
+      status=1
+    fi
+  done
+  return $status
+}
+
 step eco1-source flow eco1-source
-step bench-eco1 signoff_step bench-eco1 run signoff/eq_cluster_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/eq_cluster_eco1
+step benches benches
 step place-slice flow DESIGN=eq_slice check-place
 step equiv-slice flow DESIGN=eq_slice equiv
 step early-slice signoff_step early-slice run signoff/eq_slice.toml --early build/eq_slice/ci/3_3_place_gp.def --out build/ci/signoff/eq_slice.early

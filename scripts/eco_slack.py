@@ -32,7 +32,7 @@ before = read("slack_start.txt")
 after = read("slack_final.txt")
 start = {line.strip().replace("\\", "") for line in open(f"{db_dir}/start_cells.txt")}
 changed = {line.split()[1] for line in open(f"{db_dir}/cones_netlist.txt") if line.startswith("changed ")}
-next_flop = [line.split()[1] for line in open(f"{db_dir}/place.txt") if line.startswith("next ")]
+next_flop = [line.split()[1].replace("\\", "") for line in open(f"{db_dir}/place.txt") if line.startswith("next ")]
 
 
 def in_patch(pin):
@@ -58,8 +58,16 @@ for key, (value, startpoint) in after.items():
         worse.append((value, before[key][0], key, startpoint))
 worse.sort()
 lines.append(f"endpoints outside the patch whose slack fell by more than {worse_ps:g} ps: {len(worse)}")
+kinds = {}
+for value, old, (kind, pin), startpoint in worse:
+    path = "from an input" if "/" not in startpoint else "to an output" if "/" not in pin else "between registers"
+    check = "setup" if kind == "max" else "hold"
+    kinds.setdefault((check, path), []).append(value)
+for (check, path), values in sorted(kinds.items()):
+    lines.append(f"  of them {check} {path}: {len(values)}, lowest slack after {min(values):.1f} ps")
+lines.append("by endpoint:")
 for value, old, (kind, pin), startpoint in worse:
     lines.append(f"  {'setup' if kind == 'max' else 'hold'} {pin}: {old:.1f} to {value:.1f} ps, from {startpoint}")
 with open(f"{db_dir}/slack_compare.txt", "w") as out:
     out.write("\n".join(lines) + "\n")
-print("\n".join(lines[:5]))
+print("\n".join(line for line in lines if not line.startswith("  ") or line.startswith("  of them")))

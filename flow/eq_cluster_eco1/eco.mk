@@ -170,7 +170,11 @@ $(ECO1_FINAL)/eq_cluster.gds: $(ECO1_DB)/6_final.odb $(ECO1_STAMPS)/final_files.
 	  PICTURE_DEF=$(ECO1_FINAL)/eq_cluster.def PICTURE_FILE=$(ECO1_FINAL)/eq_cluster.png \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(COMMON_DIR)/picture.tcl > $(ECO1_FINAL)/picture.log 2>&1
 
-eco1: $(ECO1_FINAL)/eq_cluster.gds $(ECO1_DB)/slack_start.txt $(ECO1_DB)/slack_final.txt
+eco1: $(ECO1_FINAL)/eq_cluster.gds $(ECO1_DB)/slack_compare.txt
+
+# Endpoints outside the patch whose slack fell, by name
+$(ECO1_DB)/slack_compare.txt: $(ECO1_DB)/slack_start.txt $(ECO1_DB)/slack_final.txt scripts/eco_slack.py
+	python3 scripts/eco_slack.py $(ECO1_DB)
 
 $(ECO1_STAMPS)/slack_final.sha256: $(ECO1_STAMPS)/6_final.sha256 $(ECO1_FLOW)/slack.tcl
 $(ECO1_STAMPS)/slack_final.sha256: private ECO1_KEY = $(ECO1_LAYOUT_KEY)

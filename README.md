@@ -16,33 +16,35 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 ## Status
 
-**Not signed off.** Release 1.0 is commit db545a7. In its release run (make signoff from a clean
-clone, recorded in [runs/release-1.0.rst](runs/release-1.0.rst)) the slice gives SIGNOFF PASS, and
-the top gives SIGNOFF OPEN on one row alone: the DRC rule M4.W.3 inside the slices, whose reason
-starts with 'tool:' (below), with the slice's own DRC on the same GDS standing in for it. Only
-SIGNOFF PASS is signed off. The own checks pass: flat timing in both modes at SS and FF, scan shift
-through every chain, the four-state reset run, the bus table and the targets. Every figure below
-comes from that run.
+**Not signed off.** Release 1.1 is release 1.0 (commit db545a7) with ECO 1, which adds the
+register `GRAD_PEAK` (offset `0x018`, the largest |G| of the last update block) to the top alone,
+as a scripted ECO on the routed top ([runs/eco1.rst](runs/eco1.rst)). The slice is release 1.0's,
+unchanged. Its run from a clean clone is recorded in [runs/release-1.1.rst](runs/release-1.1.rst).
+The slice gives SIGNOFF PASS. Release 1.0's top and the ECO'd top each give SIGNOFF OPEN on one row
+alone: the DRC rule M4.W.3 inside the slices, whose reason starts with 'tool:' (below), with the
+slice's own DRC on the same GDS standing in for it. Only SIGNOFF PASS is signed off. The own checks
+pass on both tops: flat timing in both modes at SS and FF, scan shift through every chain, the
+four-state reset run, the bus table and the targets. The figures below come from the ECO run of
+commit 640d438 on the rebuild of release 1.0 (runs, ECO 1), and the release record gives those of
+the release run.
 
-| Target | Limit | Measured | Where |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | slice +56.4 ps, top +13.1 ps setup slack | sign-off, slack |
-| Hold at FF | 0 ps | slice +10.9 ps, top +4.1 ps | sign-off, slack |
-| Flat timing across both levels | met | setup +2.7 ps (func SS), hold +3.9 ps (func FF), shift met | `make check-flat` |
-| Latency, `sample_in` to `eq_out` | at most 13 cycles | 8 | bench, workload |
-| `sample_in` to `overlap_out` | exactly 1 cycle | 1 | bench, workload |
-| Update interval (S = 1 / S = 64) | at most 12,000 cycles | 2,602 / 10,604 | bench, workload and stride64 |
-| Equalized samples per clock | at least 32 | 32 | bench, workload |
-| Workload power, slice / cluster | estimate | 21.0 mW / 173.1 mW | sign-off, power |
-| Static IR drop, slice / top | 0.3% / 1.7% per rail | 0.13% / 1.24% | sign-off, ir |
-| Static IR drop, both levels added | 2% per rail | 1.32% VDD, 1.35% VSS | `make check-targets` |
-| Die area, slice / top | 7,060 / 81,000 um2 | 7,054 / 80,077 um2 | sign-off, goals |
-| SLVT share of cells | at most 28% | 2.1% of both levels | `make check-targets` |
-| Slice starting utilization | 52% | 51.3% | `make check-targets` |
-| Channels between slices | at most 12 um | 10.37 um | `make check-targets` |
-| Outline | about 2.5 to 1 | 448.69 x 178.47 um, 2.51 to 1 | `make check-targets` |
-| Signal layers | slice M1 to M5, top to M7 | met | sign-off routing |
-| Cells, slice / top | about 28,000 / 12,000 | 14,580 / 4,530 (NUM_CROSS = 6) | synthesis |
+| Target | Limit | Release 1.1 | Release 1.0 | Where |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | slice +56.4 ps, top +10.6 ps setup slack | +56.4 / +13.1 ps | sign-off, slack |
+| Hold at FF | 0 ps | slice +10.9 ps, top +5.6 ps | +10.9 / +4.1 ps | sign-off, slack |
+| Flat timing across both levels | met | setup +1.8 ps (func SS), hold +3.5 ps (func FF), shift met | +2.7 / +3.9 ps | `make eco1-checks` |
+| Latency, `sample_in` to `eq_out` | at most 13 cycles | 8 | 8 | bench, workload |
+| `sample_in` to `overlap_out` | exactly 1 cycle | 1 | 1 | bench, workload |
+| Update interval (S = 1 / S = 64) | at most 12,000 cycles | 2,602 / 10,604 | same | bench, workload and stride64 |
+| Equalized samples per clock | at least 32 | 32 | 32 | bench, workload |
+| Workload power, slice / cluster | estimate | 21.0 mW / 173.2 mW | 21.0 / 173.1 mW | sign-off, power |
+| Static IR drop, slice / top | 0.3% / 1.7% per rail | 0.13% / 1.24% | 0.13% / 1.24% | sign-off, ir |
+| Die area, slice / top | 7,060 / 81,000 um2 | 7,054 / 80,077 um2 | same | sign-off, goals |
+| SLVT share of cells | at most 28% | 2.1% of both levels | 2.1% | `make eco1-checks` |
+| Outline | about 2.5 to 1 | 448.69 x 178.47 um, 2.51 to 1 | same | `make eco1-checks` |
+| Signal layers | slice M1 to M5, top to M7 | met | met | sign-off routing |
+| ECO: cells added, removed, resized | from the patch's 461 cells | 620, 238, 0 | | sign-off, frozen |
+| Cells, slice / top | about 28,000 / 12,000 | 14,580 / 4,793 (NUM_CROSS = 6) | 14,580 / 4,530 | synthesis |
 
 The slice came out at about half of its cell estimate even with the largest allowed number of
 cross terms (`NUM_CROSS` = 6), so the cluster holds about 121,000 cells and 24 SRAMs. Nothing was
@@ -51,10 +53,24 @@ added to reach a size (runs, first synthesis).
 Closed: the specification, the reference model, the RTL of both levels, the testbench with its
 FIGURE lines, coverage and mutants, both levels routed to GDS with the top's ECO, the slice's
 sign-off, the top's static drop (power grid resized from the current each part carries), flat
-timing at the ports (ECO margins), the bus table against the routed database, the hand-off views,
-and stages keyed on the content of their inputs.
+timing at the ports (ECO margins), the bus table against the routed database, the hand-off views
+with self-contained SDC, stages keyed on the content of their inputs, and ECO 1 (`GRAD_PEAK`)
+specified, modelled, tested and laid out on the released top, with its own sign-off
+configuration and [frozen] table.
+
+Release 1.0 is still built by the same files: `make signoff` rebuilds its levels first, and ECO 1
+starts from that top. `git checkout db545a7` and `make signoff` build release 1.0 alone.
 
 Open:
+
+- The tightest path is `overlap_in` into the west registers of the south strip: flat setup +1.8
+  ps in release 1.1 (+2.7 ps in 1.0). Their clock arrives 57 ps before the port budgets'
+  reference, and the path carries about 230 ps of input and hold buffers. An ECO may not move the
+  clock tree, so this stays until a next full layout gives these registers a later leaf
+  (integration notes, Open items).
+- A bench of the slice alone catches the slice's mutant 16 (a `grad_valid` pulse during the
+  initialization), since the sign-off takes no `bind` in the cluster's bench. Extra benches do not
+  count at a release, so the slice's release figure keeps 16 among its survivors (runs, mutants).
 
 - The top's DRC flags M4.W.3 on the slices' supply-via landings onto their SRAMs' M4 pins (2,086
   markers), because the sign-off command draws a black box's pins only where it is placed at the
@@ -82,8 +98,11 @@ tools for synthesis, place and route, simulation and equivalence named in
 | Command | What it does |
 |---|---|
 | `bash scripts/ci.sh` (also `make ci`) | the test command: model checks, sign-off of the RTL and bench with coverage and mutants at both levels, the slice's flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan rules and their negative test |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own checks (flat timing, scan shift, four-state reset, targets, bus table) and their negative tests |
-| `make handoff` | the hand-off views of both levels, with a manifest and their checks |
+| `make signoff` | release 1.0's levels from RTL to GDS, then ECO 1 on its top, the sign-off command on each of the three, then the own checks (flat timing, scan shift, four-state reset, targets, bus table) on both tops and their negative tests |
+| `make handoff` | the hand-off views of the slice and of ECO 1's top (`HANDOFF_TOP=base` for release 1.0's), with a manifest and their checks |
+| `make eco1` | ECO 1 alone, step by step (`eco1-source`, `eco1-synth`, `eco1-cones`, `eco1-place`, `eco1-grt`, `eco1-route`, `eco1-repair`, `eco1-final`), on release 1.0's routed top |
+| `make eco1-checks` | the own checks on the ECO'd top |
+| `make check-slice-unchanged SLICE_REFERENCE=DIR` | the slice's inputs as at db545a7, its DEF, LEF and Liberty equal to a release 1.0 build's in DIR, and its GDS equal by layout XOR |
 | `make doc-images` | the small pictures under `doc/images/` from the routed levels and the top's drop |
 | `make DESIGN=eq_slice synth place cts route final views gds` | the slice's stages, each saving its database |
 | `make DESIGN=eq_cluster synth place cts route final gds eco eco-gds` | the top's stages on the slice's views, and its ECO on the routed database |
@@ -100,7 +119,8 @@ kept `build/` redoes only what changed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `sim/` holds the SRAM's simulation model |
-| `tb/` | the top-level testbench; `model/` the Python reference model; `tests/cases/` generated vectors and negative inputs |
+| `tb/` | the top-level testbench and the slice's own bench; `model/` the Python reference model; `tests/cases/` generated vectors and negative inputs |
+| `eco/` | ECO 1's RTL and bench patch, its list of changed registers and its planted fault |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | layout hooks per level, shared scripts in `flow/common/`, own checks in `flow/checks/` |
 | `tools/` | everything that names the four tools |
