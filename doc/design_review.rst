@@ -249,8 +249,8 @@ the scan shift of the project's own checks.
      - The slice's GDS carries the time of writing, so a checksum cannot show it unchanged.
      - The slice is shown unchanged by its inputs since release 1.0, by checksums of its DEF, LEF
        and Liberty, and by a layout XOR of its GDS (``make check-slice-unchanged``).
-     - Release 1.1 run.
-     - open until the release 1.1 run
+     - Release 1.1 run: inputs as at db545a7, DEF, LEF and Liberty equal, GDS equal by XOR.
+     - passes
    * - E5
      - moderate
      - The top's pending row for the DRC tool row names ``eq_cluster``, so it does not cover a

@@ -91,28 +91,30 @@ this is the commit checked out when ``make handoff`` runs, and the layout that i
 been built at an earlier one. ``HANDOFF_BUILD`` and ``HANDOFF_DIR`` point the hand-off at another
 build and output folder, and the sessions keep their logs in ``build/handoff_work/``.
 
-The latest sign-off of both levels is the release 1.0 run (runs). It built both from a clean clone
-of the release commit, and the top was signed off on its ECO. Its main figures are:
+The latest sign-off is the release 1.1 run (runs). It built release 1.0's levels and ECO 1 on its
+top from a clean clone of the release commit. Its main figures are:
 
-=================================================== ===================== =====================
-Figure                                              ``eq_slice``          ``eq_cluster``
-=================================================== ===================== =====================
-verdict                                             SIGNOFF PASS          SIGNOFF OPEN on the
-                                                                          DRC tool row
-setup WNS, functional, SS (ps)                      +56.4                 +13.1
-hold WNS, functional, FF (ps)                       +10.9                 +4.1
-setup WNS, shift, SS (ps)                           +6,716                +6,536
-farthest port register from the mean (ps, max 50)   10.9                  19.6
-clock slew at the registers, TT (ps, max 60)        31.4                  29.9
-wire length (mm)                                    87.1                  149.4
-DRC, LVS                                            clean, clean          open (Open items),
-                                                                          clean
-=================================================== ===================== =====================
+=================================================== ============== ============== ==============
+Figure                                              ``eq_slice``   ``eq_cluster`` ``eq_cluster``
+                                                                   release 1.0    ECO 1
+=================================================== ============== ============== ==============
+verdict                                             SIGNOFF PASS   SIGNOFF OPEN   SIGNOFF OPEN
+                                                                   on the DRC     on the DRC
+                                                                   tool row       tool row
+setup WNS, functional, SS (ps)                      +56.4          +13.1          +10.6
+hold WNS, functional, FF (ps)                       +10.9          +4.1           +5.6
+setup WNS, shift, SS (ps)                           +6,716         +682           +682
+farthest port register from the mean (ps, max 50)   10.9           19.6           21.7
+clock slew at the registers, TT (ps, max 60)        31.4           29.9           49.3
+wire length (mm)                                    87.1           149.4          155.4
+DRC, LVS                                            clean, clean   open, clean    open, clean
+=================================================== ============== ============== ==============
 
 The top's timing takes the slices from their abstract views. Flat timing of both extracted
-levels meets in both modes at SS and FF (``make check-flat``), with +2.7 ps of setup and +3.9 ps
-of hold at the ports. The slice's timing takes its SRAMs from
-their typical view with 10% of derate at every corner, so its SRAM paths are estimates too.
+levels meets in both modes at SS and FF (``make check-flat``, ``make eco1-checks``), with +1.8 ps
+of setup and +3.5 ps of hold at the ports for ECO 1's top (+2.7 and +3.9 ps for release 1.0's).
+The slice's timing takes its SRAMs from their typical view with 10% of derate at every corner, so
+its SRAM paths are estimates too.
 
 Slice port budgets
 ------------------

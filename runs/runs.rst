@@ -187,3 +187,30 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 2,086 inside the slices
      - 1,488.2
+   * - release 1.1, commit d046e45 (release-1.1.rst)
+     - eq_slice
+     - sign-off, PASS
+     - +56.4 SS
+     - 0
+     - +10.9 FF
+     - 0
+     - 0
+     - 2,456.4
+   * - release 1.1, commit d046e45 (release-1.1.rst)
+     - eq_cluster
+     - sign-off, open on drc (tool row)
+     - +13.1 SS
+     - 0
+     - +4.1 FF
+     - 0
+     - 2,086 inside the slices
+     - 1,442.7
+   * - release 1.1, commit d046e45 (release-1.1.rst)
+     - eq_cluster_eco1
+     - sign-off, open on drc (tool row)
+     - +10.6 SS
+     - 0
+     - +5.6 FF
+     - 0
+     - 2,086 inside the slices
+     - 1,488.2

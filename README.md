@@ -19,14 +19,14 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 **Not signed off.** Release 1.1 is release 1.0 (commit db545a7) with ECO 1, which adds the
 register `GRAD_PEAK` (offset `0x018`, the largest |G| of the last update block) to the top alone,
 as a scripted ECO on the routed top ([runs/eco1.rst](runs/eco1.rst)). The slice is release 1.0's,
-unchanged. Its run from a clean clone is recorded in [runs/release-1.1.rst](runs/release-1.1.rst).
-The slice gives SIGNOFF PASS. Release 1.0's top and the ECO'd top each give SIGNOFF OPEN on one row
+unchanged. Release 1.1 is commit d046e45, and its run from a clean clone is recorded in
+[runs/release-1.1.rst](runs/release-1.1.rst). The slice gives SIGNOFF PASS. Release 1.0's top and the ECO'd top each give SIGNOFF OPEN on one row
 alone: the DRC rule M4.W.3 inside the slices, whose reason starts with 'tool:' (below), with the
 slice's own DRC on the same GDS standing in for it. Only SIGNOFF PASS is signed off. The own checks
 pass on both tops: flat timing in both modes at SS and FF, scan shift through every chain, the
-four-state reset run, the bus table and the targets. The figures below come from the ECO run of
-commit 640d438 on the rebuild of release 1.0 (runs, ECO 1), and the release record gives those of
-the release run.
+four-state reset run, the bus table and the targets. Every figure below comes from the release
+1.1 run, which repeated the ECO run before it exactly, and the column of release 1.0 from that
+release's run.
 
 | Target | Limit | Release 1.1 | Release 1.0 | Where |
 |---|---|---|---|---|
@@ -71,11 +71,11 @@ Open:
 - A bench of the slice alone catches the slice's mutant 16 (a `grad_valid` pulse during the
   initialization), since the sign-off takes no `bind` in the cluster's bench. Extra benches do not
   count at a release, so the slice's release figure keeps 16 among its survivors (runs, mutants).
-
-- The top's DRC flags M4.W.3 on the slices' supply-via landings onto their SRAMs' M4 pins (2,086
-  markers), because the sign-off command draws a black box's pins only where it is placed at the
-  top level. The row in `signoff/pending` starts with 'tool:', and the slice's own DRC, which passes
-  on the same GDS, stands in for it.
+- Both tops' DRC flags M4.W.3 on the slices' supply-via landings onto their SRAMs' M4 pins (2,086
+  markers), because the sign-off command (1.6d in the release 1.1 run) draws a black box's pins
+  only where it is placed at the top level. The rows in `signoff/pending` start with 'tool:', one
+  for each top's configuration, and the slice's own DRC, which passes on the same GDS, stands in
+  for them.
 - The AXI pins on the west edge face the neighbouring cluster when clusters abut, and the bump grid
   of the drop analysis is our assumption; both need the chip's decision (integration notes, Open
   items).
