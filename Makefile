@@ -64,7 +64,7 @@ STAGE_KEY = $(LAYOUT_KEY)
 
 # Flow variables given on the command line (make place PLACE_DENSITY=0.4) reach every stage. The
 # Makefile's own knobs below change no result, so they stay out of the key.
-KNOBS := DESIGN NUM_CORES BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S ECO1_%
+KNOBS := DESIGN NUM_CORES BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S
 FLOW_OVERRIDES = $(foreach name,$(sort $(filter-out $(KNOBS),$(.VARIABLES))), \
   $(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 
@@ -352,14 +352,12 @@ $(STAMPS)/final_picture.sha256: $(STAMPS)/final_export.sha256 $(COMMON_DIR)/pict
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def $(STAMPS)/final_picture.sha256
 	$(FINAL_PICTURE)
 
-# Small pictures for the documents, from the routed levels and the top's sign-off drop analysis.
-# The top is ECO 1's where it has been laid out and signed off, else release 1.0's.
+# Small pictures for the documents, from the routed levels and the top's sign-off drop analysis
 
 .PHONY: doc-images
 
-DOC_TOP_DEF := $(firstword $(wildcard $(ROOT)/build/eq_cluster_eco1/final/eq_cluster.def) \
-  $(ROOT)/build/eq_cluster/final/eq_cluster.def)
-DOC_TOP_SIGNOFF := $(firstword $(wildcard $(ROOT)/build/signoff/eq_cluster_eco1) $(ROOT)/build/signoff/eq_cluster)
+DOC_TOP_DEF := $(ROOT)/build/eq_cluster/final/eq_cluster.def
+DOC_TOP_SIGNOFF := $(ROOT)/build/signoff/eq_cluster
 
 doc-images:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(ROOT)/build/eq_slice/final/eq_slice.def \
@@ -452,4 +450,3 @@ signoff:
 
 include signoff/checks.mk
 -include flow/handoff.mk
-include flow/eq_cluster_eco1/eco.mk

@@ -71,6 +71,7 @@
       "+test=phases",
       "+test=full_scale",
       "+test=adapt",
+      "+test=grad_peak",
       "+test=xcheck"
     ]
   },

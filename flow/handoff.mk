@@ -33,25 +33,8 @@ SLICE := $(HANDOFF_BUILD)/eq_slice
 SLICE_DB := $(SLICE)/results/asap7/eq_slice/base/6_final.odb
 SLICE_OUT := $(HANDOFF_DIR)/eq_slice
 
-# The top of release 1.1 is ECO 1's, where its final database exists (HANDOFF_TOP = eco1), and
-# release 1.0's otherwise (base). ECO 1 leaves its final database and the files written from it in
-# a folder of its own (make eco1-final), and the constraints are the release's.
-HANDOFF_ECO1 ?= $(HANDOFF_BUILD)/eq_cluster_eco1
-HANDOFF_ECO1_DB ?= $(HANDOFF_ECO1)/db/6_final.odb
-HANDOFF_TOP ?= $(if $(wildcard $(HANDOFF_ECO1_DB)),eco1,base)
-ifeq ($(filter eco1 base,$(HANDOFF_TOP)),)
-$(error HANDOFF_TOP is $(HANDOFF_TOP); eco1 or base)
-endif
-
-# The base top is handed off after its hold ECO where that has run, and eco-gds then writes its
-# final files from the ECO's database.
-ifeq ($(HANDOFF_TOP),eco1)
-CLUSTER_FINAL_DIR := $(HANDOFF_ECO1)/final
-CLUSTER_DB := $(HANDOFF_ECO1_DB)
-CLUSTER_STAGE := eq_cluster_eco1 $(basename $(notdir $(CLUSTER_DB)))
-CLUSTER_DB_MAKER := make eco1-final writes it
-CLUSTER_FINAL_MAKER := make eco1-final writes it
-else
+# The top is handed off after its hold ECO where that has run, and eco-gds then writes its final
+# files from the ECO's database.
 CLUSTER := $(HANDOFF_BUILD)/eq_cluster
 CLUSTER_FINAL_DIR := $(CLUSTER)/final
 CLUSTER_BASE := $(CLUSTER)/results/asap7/eq_cluster/base
@@ -60,7 +43,6 @@ CLUSTER_TARGET := $(if $(filter 6_eco.odb,$(notdir $(CLUSTER_DB))),eco-gds,gds)
 CLUSTER_STAGE := eq_cluster $(basename $(notdir $(CLUSTER_DB)))
 CLUSTER_DB_MAKER := make DESIGN=eq_cluster $(if $(filter eco-gds,$(CLUSTER_TARGET)),eco,final) writes it
 CLUSTER_FINAL_MAKER := make DESIGN=eq_cluster $(CLUSTER_TARGET) writes it
-endif
 CLUSTER_OUT := $(HANDOFF_DIR)/eq_cluster
 
 # An input that is missing says what writes it
@@ -227,17 +209,15 @@ in_slice = $(findstring /eq_slice/,$(1))
 maker_of = $(if $(filter %.sdc,$(1)),handoff_sdc from constraints/$(notdir $(subst _slow.,.,$(subst _fast.,.,$(1)))), \
   $(if $(filter %.pg.v %.spef,$(1)),handoff, \
   $(if $(filter %.lef %.lib,$(1)),$(if $(call in_slice,$(1)),views,handoff), \
-  $(if $(call in_slice,$(1)),gds,$(if $(filter eco1,$(HANDOFF_TOP)),eco1-final,$(CLUSTER_TARGET))))))
+  $(if $(call in_slice,$(1)),gds,$(CLUSTER_TARGET)))))
 stage_of = $(if $(call in_slice,$(1)),eq_slice 6_final,$(CLUSTER_STAGE)) ($(strip $(call maker_of,$(1))))
 database_of = $(if $(call in_slice,$(1)),$(SLICE_DB),$(CLUSTER_DB))
 
-TOP_NOTE_eco1 := top: ECO 1 (HANDOFF_TOP = eco1), from its final database
-TOP_NOTE_base := top: release 1.0 (HANDOFF_TOP = base), from the layout of eq_cluster
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_DIR)/check.txt $(ROOT)/scripts/handoff_manifest.py $(ROOT)/flow/handoff.mk
 	python3 $(ROOT)/scripts/handoff_manifest.py --repository $(ROOT) --folder $(HANDOFF_DIR) --build $(HANDOFF_BUILD) \
 	  --output $@ \
-	  --note "$(TOP_NOTE_$(HANDOFF_TOP))" \
+	  --note "top: from the layout of eq_cluster, after its hold ECO where that has run" \
 	  --note "SPEF: the kit has one set of extraction rules (rcx_patterns.rules, one density model), so each level has one SPEF, read at SS, TT and FF alike" \
 	  --note "netlists: NAME.v is the final netlist with scan, NAME.pg.v the same with supply pins, both without taps, decaps and fill, for LVS at the chip" \
 	  --note "SDC: NAME_CORNER.MODE.sdc holds the constraints of MODE with the port budgets' reference (the clock arrival at the register nearest the mean) written out for CORNER on the SPEF beside it" \

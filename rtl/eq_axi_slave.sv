@@ -36,6 +36,7 @@ module eq_axi_slave
   input  logic                 init_done,
   input  logic                 status_idle,
   input  logic [15:0]          blocks,
+  input  logic [GRADIENT_BITS-1:0] grad_peak,
 
   // configuration
   output logic                 adapt_en,
@@ -96,8 +97,8 @@ module eq_axi_slave
 
   // decode
   assign coef_hit = (word[11:10] == 2'b01) && (word[9:2] < 8'(NUM_COEF));
-  assign register_hit = (word[11:5] == '0) && (word[4:2] <= 3'd5);
-  assign writable = (word[4:2] != 3'd1) && (word[4:2] != 3'd5);
+  assign register_hit = (word[11:5] == '0) && (word[4:2] <= 3'd6);
+  assign writable = (word[4:2] != 3'd1) && (word[4:2] != 3'd5) && (word[4:2] != 3'd6);
   assign access_error = misaligned || !(coef_hit || register_hit) || (write && (!strobe_full || (register_hit && !writable)));
   assign launch = (state == DECODE) && coef_hit && !access_error && core_reset_n;
   assign answer_taken = answer_valid && (answer_tag == request_tag);
@@ -110,6 +111,7 @@ module eq_axi_slave
       3'd3: register_value = {28'd0, mu};
       3'd4: register_value = {29'd0, read_slice};
       3'd5: register_value = {16'd0, blocks};
+      3'd6: register_value = {(32 - GRADIENT_BITS)'(0), grad_peak};
       default: register_value = '0;
     endcase
   end

@@ -72,6 +72,8 @@ module eq_cluster
   logic                              init_done;
   logic                              status_idle;
   logic [15:0]                       blocks;
+  logic [GRADIENT_BITS-1:0]          gradient;
+  logic [GRADIENT_BITS-1:0]          grad_peak;
 
   // crossing
   logic                              phase;
@@ -176,7 +178,8 @@ module eq_cluster
     .result_valid (result_valid),
     .result       (result),
     .step_valid   (step_valid),
-    .step         (step)
+    .step         (step),
+    .gradient     (gradient)
   );
 
   eq_update_ctrl u_update (
@@ -196,12 +199,14 @@ module eq_cluster
     .result_valid  (result_valid),
     .step_valid    (step_valid),
     .step          (step),
+    .gradient      (gradient),
     .block_mu      (block_mu),
     .ctl           (ctl),
     .bcast         (bcast),
     .init_done     (init_done),
     .idle          (status_idle),
-    .blocks        (blocks)
+    .blocks        (blocks),
+    .grad_peak     (grad_peak)
   );
 
   eq_axi_crossing u_crossing (
@@ -249,6 +254,7 @@ module eq_cluster
     .init_done        (init_done),
     .status_idle      (status_idle),
     .blocks           (blocks),
+    .grad_peak        (grad_peak),
     .adapt_en         (adapt_en),
     .stride           (stride),
     .mu               (mu),

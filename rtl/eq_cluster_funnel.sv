@@ -18,7 +18,8 @@ module eq_cluster_funnel
   output logic                   result_valid,
   output logic [COEF_BITS-1:0]   result,
   output logic                   step_valid,
-  output logic [COEF_BITS-1:0]   step
+  output logic [COEF_BITS-1:0]   step,
+  output logic signed [GRADIENT_BITS-1:0] gradient
 );
 
   localparam int HALF_BITS = PARTIAL_BITS + 2;
@@ -33,7 +34,6 @@ module eq_cluster_funnel
   logic signed [HALF_BITS-1:0]             low_half;
   logic signed [HALF_BITS-1:0]             high_half;
   logic                                    half_valid;
-  logic signed [GRADIENT_BITS-1:0]         gradient;
   logic signed [SHIFT_BITS-1:0]            shifted;
   logic                                    overflow;
   logic                                    funnel_enable;

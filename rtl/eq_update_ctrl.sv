@@ -30,6 +30,7 @@ module eq_update_ctrl
   input  logic                 result_valid,
   input  logic                 step_valid,
   input  logic [COEF_BITS-1:0] step,
+  input  logic [GRADIENT_BITS-1:0] gradient,
   output logic [3:0]           block_mu,
 
   // centre register
@@ -39,7 +40,8 @@ module eq_update_ctrl
   // status
   output logic                 init_done,
   output logic                 idle,
-  output logic [15:0]          blocks
+  output logic [15:0]          blocks,
+  output logic [GRADIENT_BITS-1:0] grad_peak
 );
 
   // Cycles from a funnel or read at the slice's ctl_in to grad_valid at its grad_out
@@ -89,6 +91,13 @@ module eq_update_ctrl
   logic                   block_clk;
   logic                   bcast_enable;
   logic                   bcast_clk;
+  logic                   step_applied;
+  logic [GRADIENT_BITS-1:0] magnitude;
+  logic [GRADIENT_BITS-1:0] peak_next;
+  logic signed [GRADIENT_BITS:0] gradient_wide;
+  logic signed [GRADIENT_BITS:0] peak_wide;
+  logic                   larger;
+  logic [GRADIENT_BITS-1:0] block_peak;
 
   // step on the odd beat
   if ((SLICE_LATENCY + RETURN_STAGES) % 2 == 1) begin : g_step
@@ -247,6 +256,30 @@ module eq_update_ctrl
     end
     timer <= timer_next;
     apply_count <= apply_count_next;
+  end
+
+  // Largest |G| of the block. A read result also passes the adder, so only an apply in the funnel
+  // phase counts. The negation of -2^21 is 2^21 in 22 unsigned bits. |G| > peak is taken as
+  // G > peak or G < -peak, so that the comparison need not wait for |G|.
+  assign step_applied = apply_valid && (state == FUNNEL);
+  assign magnitude = gradient[GRADIENT_BITS-1] ? -gradient : gradient;
+  assign gradient_wide = {gradient[GRADIENT_BITS-1], gradient};
+  assign peak_wide = {1'b0, block_peak};
+  assign larger = (gradient_wide > peak_wide) || (gradient_wide < -peak_wide);
+  assign peak_next = larger ? magnitude : block_peak;
+
+  // The peak registers run on the free clock, so that their flops join leaves of the clock tree.
+  // A gate of their own would clock them an ICG's delay after the other registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_peak <= '0;
+      grad_peak <= '0;
+    end else if (block_end) begin
+      block_peak <= '0;
+      grad_peak <= peak_next;
+    end else if (step_applied) begin
+      block_peak <= peak_next;
+    end
   end
 
   // block parameters and count

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Checks of every landing: model, benches of release 1.0 and of ECO 1, slice placement, equivalence,
-# early sign-off, floorplan rules
+# Checks of every landing: model, benches of both levels, slice placement, equivalence, early
+# sign-off, floorplan rules
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,20 +44,20 @@ flow() {
 
 step tools flow check-tools
 step model python3 model/test_model.py
-# The benches of the slice, the top and the ECO's patched top, with coverage and mutants, side by
-# side on a third of the jobs each. Each keeps its own log and verdict.
+# The benches of the slice and the top, with coverage and mutants, side by side on part of the jobs
+# each. Each keeps its own log and verdict.
 benches() {
-  local names=(bench-slice bench-cluster bench-eco1)
-  local configs=(eq_slice eq_cluster eq_cluster_eco1)
+  local names=(bench-slice bench-cluster)
+  local configs=(eq_slice eq_cluster)
   local pids=()
   local status=0
-  for index in 0 1 2; do
-    SIGNOFF_JOBS=$((SIGNOFF_JOBS / 3)) signoff_step "${names[$index]}" run "signoff/${configs[$index]}.toml" \
+  for index in 0 1; do
+    SIGNOFF_JOBS=$((index == 0 ? 6 : 9)) signoff_step "${names[$index]}" run "signoff/${configs[$index]}.toml" \
       --only lock,design,bench,coverage,mutants --out "build/ci/signoff/${configs[$index]}" \
       > "$LOGS/${names[$index]}.log" 2>&1 &
     pids+=($!)
   done
-  for index in 0 1 2; do
+  for index in 0 1; do
     if wait "${pids[$index]}"; then
       echo "${names[$index]}: $(tail -n 1 "$LOGS/${names[$index]}.verdict")"
     else
@@ -68,7 +68,6 @@ benches() {
   return $status
 }
 
-step eco1-source flow eco1-source
 step benches benches
 step place-slice flow DESIGN=eq_slice check-place
 step equiv-slice flow DESIGN=eq_slice equiv

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# make signoff: both levels of release 1.0 and the top of ECO 1 from RTL to GDS, the sign-off
-# command on each, then the own checks
+# make signoff: both levels from RTL to GDS, the sign-off command on each, then the own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,15 +37,12 @@ flow() {
 step slice-layout flow DESIGN=eq_slice synth place cts route final views gds
 step slice-signoff verdict signoff/eq_slice.toml slice-signoff
 step cluster-layout flow DESIGN=eq_cluster synth place cts route final gds eco eco-gds
-step eco1-layout flow eco1
 step cluster-signoff verdict signoff/eq_cluster.toml cluster-signoff
-step eco1-signoff verdict signoff/eq_cluster_eco1.toml eco1-signoff
 step own-checks flow -k check-flat check-scan check-xprop check-targets check-buses
-step eco1-own-checks flow eco1-checks
 step own-selftests flow -k check-selftests check-floorplan-selftest
 
 echo "verdicts:"
-grep -h '^SIGNOFF' "$LOGS"/slice-signoff.log "$LOGS"/cluster-signoff.log "$LOGS"/eco1-signoff.log
+grep -h '^SIGNOFF' "$LOGS"/slice-signoff.log "$LOGS"/cluster-signoff.log
 if [ ${#failures[@]} -ne 0 ]; then
   echo "make signoff: not signed off; failed or open: ${failures[*]}"
   exit 1

@@ -9,6 +9,11 @@ synth = "build/eq_cluster/synth/eq_cluster.v"
 def = "build/eq_cluster/final/eq_cluster.def"
 gds = "build/eq_cluster/final/eq_cluster.gds"
 
+# GRAD_PEAK tied to zero (review row E3) must fail the bench
+[[fault]]
+patch = "tests/cases/eq_cluster_grad_peak_zero.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eq_cluster.func.sdc"]

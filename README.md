@@ -16,23 +16,26 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 ## Status
 
-**Not signed off.** Release 1.1 is release 1.0 (commit db545a7) with ECO 1, which adds the
-register `GRAD_PEAK` (offset `0x018`, the largest |G| of the last update block) to the top alone,
-as a scripted ECO on the routed top ([runs/eco1.rst](runs/eco1.rst)). The slice is release 1.0's,
-unchanged. Release 1.1 is commit d046e45, and its run from a clean clone is recorded in
-[runs/release-1.1.rst](runs/release-1.1.rst). The slice gives SIGNOFF PASS. Release 1.0's top and the ECO'd top each give SIGNOFF OPEN on one row
-alone: the DRC rule M4.W.3 inside the slices, whose reason starts with 'tool:' (below), with the
-slice's own DRC on the same GDS standing in for it. Only SIGNOFF PASS is signed off. The own checks
-pass on both tops: flat timing in both modes at SS and FF, scan shift through every chain, the
-four-state reset run, the bus table and the targets. Every figure below comes from the release
-1.1 run, which repeated the ECO run before it exactly, and the column of release 1.0 from that
-release's run.
+**Not signed off.** Release 1.1 (commit d046e45) is the shipped design: release 1.0 (commit
+db545a7) with ECO 1, which added the register `GRAD_PEAK` (offset `0x018`, the largest |G| of the
+last update block) to the routed top as a scripted ECO ([runs/eco1.rst](runs/eco1.rst)). Main now
+carries `GRAD_PEAK` in the RTL of the top and the bench that tests it, and builds release 2.0: a
+new layout of both levels with the logic power recovered. Until release 2.0 is recorded, the
+figures below are release 1.1's, from its run from a clean clone
+([runs/release-1.1.rst](runs/release-1.1.rst)). In that run the slice gave SIGNOFF PASS, and
+release 1.0's top and the ECO'd top each gave SIGNOFF OPEN on one row alone: the DRC rule M4.W.3
+inside the slices, whose reason starts with 'tool:' (below), with the slice's own DRC on the same
+GDS standing in for it. Only SIGNOFF PASS is signed off.
+
+`git checkout d046e45` and `make signoff` build release 1.1: release 1.0's levels, then ECO 1 on
+its top (`make handoff` then hands off ECO 1's top). `git checkout db545a7` and `make signoff`
+build release 1.0 alone.
 
 | Target | Limit | Release 1.1 | Release 1.0 | Where |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | slice +56.4 ps, top +10.6 ps setup slack | +56.4 / +13.1 ps | sign-off, slack |
 | Hold at FF | 0 ps | slice +10.9 ps, top +5.6 ps | +10.9 / +4.1 ps | sign-off, slack |
-| Flat timing across both levels | met | setup +1.8 ps (func SS), hold +3.5 ps (func FF), shift met | +2.7 / +3.9 ps | `make eco1-checks` |
+| Flat timing across both levels | met | setup +1.8 ps (func SS), hold +3.5 ps (func FF), shift met | +2.7 / +3.9 ps | own checks at d046e45 |
 | Latency, `sample_in` to `eq_out` | at most 13 cycles | 8 | 8 | bench, workload |
 | `sample_in` to `overlap_out` | exactly 1 cycle | 1 | 1 | bench, workload |
 | Update interval (S = 1 / S = 64) | at most 12,000 cycles | 2,602 / 10,604 | same | bench, workload and stride64 |
@@ -40,8 +43,8 @@ release's run.
 | Workload power, slice / cluster | estimate | 21.0 mW / 173.2 mW | 21.0 / 173.1 mW | sign-off, power |
 | Static IR drop, slice / top | 0.3% / 1.7% per rail | 0.13% / 1.24% | 0.13% / 1.24% | sign-off, ir |
 | Die area, slice / top | 7,060 / 81,000 um2 | 7,054 / 80,077 um2 | same | sign-off, goals |
-| SLVT share of cells | at most 28% | 2.1% of both levels | 2.1% | `make eco1-checks` |
-| Outline | about 2.5 to 1 | 448.69 x 178.47 um, 2.51 to 1 | same | `make eco1-checks` |
+| SLVT share of cells | at most 28% | 2.1% of both levels | 2.1% | own checks at d046e45 |
+| Outline | about 2.5 to 1 | 448.69 x 178.47 um, 2.51 to 1 | same | own checks at d046e45 |
 | Signal layers | slice M1 to M5, top to M7 | met | met | sign-off routing |
 | ECO: cells added, removed, resized | from the patch's 461 cells | 620, 238, 0 | | sign-off, frozen |
 | Cells, slice / top | about 28,000 / 12,000 | 14,580 / 4,793 (NUM_CROSS = 6) | 14,580 / 4,530 | synthesis |
@@ -57,9 +60,6 @@ timing at the ports (ECO margins), the bus table against the routed database, th
 with self-contained SDC, stages keyed on the content of their inputs, and ECO 1 (`GRAD_PEAK`)
 specified, modelled, tested and laid out on the released top, with its own sign-off
 configuration and [frozen] table.
-
-Release 1.0 is still built by the same files: `make signoff` rebuilds its levels first, and ECO 1
-starts from that top. `git checkout db545a7` and `make signoff` build release 1.0 alone.
 
 Open:
 
@@ -98,11 +98,9 @@ tools for synthesis, place and route, simulation and equivalence named in
 | Command | What it does |
 |---|---|
 | `bash scripts/ci.sh` (also `make ci`) | the test command: model checks, sign-off of the RTL and bench with coverage and mutants at both levels, the slice's flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan rules and their negative test |
-| `make signoff` | release 1.0's levels from RTL to GDS, then ECO 1 on its top, the sign-off command on each of the three, then the own checks (flat timing, scan shift, four-state reset, targets, bus table) on both tops and their negative tests |
-| `make handoff` | the hand-off views of the slice and of ECO 1's top (`HANDOFF_TOP=base` for release 1.0's), with a manifest and their checks |
-| `make eco1` | ECO 1 alone, step by step (`eco1-source`, `eco1-synth`, `eco1-cones`, `eco1-place`, `eco1-grt`, `eco1-route`, `eco1-repair`, `eco1-final`), on release 1.0's routed top |
-| `make eco1-checks` | the own checks on the ECO'd top |
-| `make check-slice-unchanged SLICE_REFERENCE=DIR` | the slice's inputs as at db545a7, its DEF, LEF and Liberty equal to a release 1.0 build's in DIR, and its GDS equal by layout XOR |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own checks (flat timing, scan shift, four-state reset, targets, bus table) and their negative tests |
+| `make handoff` | the hand-off views of both levels, with a manifest and their checks |
+| own checks at d046e45 | the own checks on the ECO'd top |
 | `make doc-images` | the small pictures under `doc/images/` from the routed levels and the top's drop |
 | `make DESIGN=eq_slice synth place cts route final views gds` | the slice's stages, each saving its database |
 | `make DESIGN=eq_cluster synth place cts route final gds eco eco-gds` | the top's stages on the slice's views, and its ECO on the routed database |
@@ -120,7 +118,6 @@ kept `build/` redoes only what changed.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `sim/` holds the SRAM's simulation model |
 | `tb/` | the top-level testbench and the slice's own bench; `model/` the Python reference model; `tests/cases/` generated vectors and negative inputs |
-| `eco/` | ECO 1's RTL and bench patch, its list of changed registers and its planted fault |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | layout hooks per level, shared scripts in `flow/common/`, own checks in `flow/checks/` |
 | `tools/` | everything that names the four tools |
