@@ -64,7 +64,7 @@ STAGE_KEY = $(LAYOUT_KEY)
 
 # Flow variables given on the command line (make place PLACE_DENSITY=0.4) reach every stage. The
 # Makefile's own knobs below change no result, so they stay out of the key.
-KNOBS := DESIGN NUM_CORES BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S
+KNOBS := DESIGN NUM_CORES BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S POWER_% STAGE
 FLOW_OVERRIDES = $(foreach name,$(sort $(filter-out $(KNOBS),$(.VARIABLES))), \
   $(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 
@@ -247,6 +247,32 @@ check-place: $(RESULTS)/3_3_place_gp.odb $(CI_DEF)
 export-stage:
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/export.tcl RUN_LOG_NAME_STEM=export_$(STAGE) \
 	  EXPORT_DB=$(RESULTS)/$(STAGE).odb EXPORT_DIR=$(BUILD)/export
+
+# Power estimate of a stage at the typical corner, with the workload's activity from a sign-off
+# run of the same level on its ports and registers (make power-estimate STAGE=4_cts). It follows
+# the sign-off's groups within 6% from the clock tree on (runs, power recovery).
+POWER_ACTIVITY ?= $(ROOT)/build/signoff/$(DESIGN)/activity/activity.tcl
+POWER_PARASITICS ?= placement
+POWER_DIR := $(BUILD)/power
+POWER_MACRO_LIBS_eq_slice := $(SRAM_LIB)
+POWER_MACRO_LIBS_eq_cluster := $(ROOT)/build/eq_slice/abstract/eq_slice_typ.lib
+power_estimate = $(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(ROOT)/flow/checks/power_estimate.tcl \
+  RUN_LOG_NAME_STEM=power_$(1) POWER_DB=$(RESULTS)/$(1).odb POWER_SDC=$(RESULTS)/$(or $(4),$(1)).sdc POWER_ACTIVITY=$(2) \
+  POWER_PARASITICS=$(POWER_PARASITICS) POWER_MACRO_LIBS=$(POWER_MACRO_LIBS_$(DESIGN)) POWER_REPORT=$(3)
+
+.PHONY: power-estimate power-estimate-selftest
+
+power-estimate:
+	$(call power_estimate,$(STAGE),$(POWER_ACTIVITY),$(POWER_DIR)/$(STAGE).txt)
+	cat $(POWER_DIR)/$(STAGE).txt
+
+# An activity file that names no register of the design must stop the estimate
+power-estimate-selftest:
+	mkdir -p $(SELFTEST_DIR)
+	if $(call power_estimate,3_3_place_gp,$(ROOT)/tests/cases/power_activity_bad.tcl,$(SELFTEST_DIR)/power.txt,2_floorplan) \
+	    > $(SELFTEST_DIR)/power.log 2>&1; then echo "selftest: the power estimate passed a bad activity file"; exit 1; fi
+	grep -q 'power_estimate: no register of .* is named in' $(SELFTEST_DIR)/power.log
+	@echo "selftest: the power estimate failed the bad activity file as expected"
 
 # Placement report, run times and a picture
 

@@ -71,6 +71,7 @@ benches() {
 step benches benches
 step place-slice flow DESIGN=eq_slice check-place
 step equiv-slice flow DESIGN=eq_slice equiv
+step power-estimate-selftest flow DESIGN=eq_slice power-estimate-selftest
 step early-slice signoff_step early-slice run signoff/eq_slice.toml --early build/eq_slice/ci/3_3_place_gp.def --out build/ci/signoff/eq_slice.early
 step synth-cluster flow DESIGN=eq_cluster synth
 step early-cluster signoff_step early-cluster run signoff/eq_cluster.toml --early build/eq_cluster/synth/eq_cluster.v --out build/ci/signoff/eq_cluster.early

@@ -61,7 +61,8 @@ CHECK_SDCS := $(wildcard $(CHECK_ROOT)/constraints/*.sdc)
 
 .PHONY: check-flat check-scan check-xprop check-targets check-selftests checks-standins checks-flat-runs \
   checks-target-runs checks-cell-models check-flat-selftest check-scan-selftest check-xprop-selftest \
-  check-targets-selftest check-buses checks-bus-runs check-buses-selftest
+  check-targets-selftest check-buses checks-bus-runs check-buses-selftest power-breakdown \
+  power-breakdown-selftest
 
 # A session writes STEM.txt and its log, and its exit status to STEM.status; a report that ends
 # early or not at all fails in the verdict that reads it.
@@ -199,6 +200,25 @@ check_targets_judge = python3 $(CHECK_ROOT)/scripts/check_targets.py --slice-lay
 check-targets: checks-flat-runs checks-target-runs
 	@$(call check_targets_judge,$(CHECK_SLICE_SIGNOFF),$(CHECK_TOP_SIGNOFF),$(CHECK_SDCS))
 
+# Power of each level's sign-off run by unit, from its instance table and final netlist. An SRAM
+# counts at the specification's 1.5 mW beside its model, as in the sign-off, and a slice at its
+# own run's power.
+CHECK_POWER := $(CHECK_DIR)/power
+CHECK_CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(CHECK_LEFS))
+power_breakdown_slice = python3 $(CHECK_ROOT)/scripts/power_breakdown.py \
+  --table $(CHECK_SIGNOFF_DIR)/eq_slice/power/instances.tsv --report $(CHECK_SLICE_SIGNOFF) \
+  --netlist $(CHECK_SIGNOFF_DIR)/eq_slice/layout/final.v --lef $(CHECK_CELL_LEFS) --units $(1) \
+  --macro-mw fakeram7_128x64=1.5 --output $(2)
+power_breakdown_top = python3 $(CHECK_ROOT)/scripts/power_breakdown.py \
+  --table $(CHECK_SIGNOFF_DIR)/$(CHECK_TOP_NAME)/power/instances.tsv --report $(CHECK_TOP_SIGNOFF) \
+  --netlist $(CHECK_TOP_NETLIST) --lef $(CHECK_CELL_LEFS) $(CHECK_SLICE_ABSTRACT)/eq_slice.lef \
+  --units $(1) --clock clk --clock axi_clk --macro-mw eq_slice=$(CHECK_SLICE_SIGNOFF) --output $(2)
+
+power-breakdown:
+	@mkdir -p $(CHECK_POWER)
+	@$(call power_breakdown_slice,$(CHECK_ROOT)/flow/eq_slice/power_units.tsv,$(CHECK_POWER)/eq_slice.txt)
+	@$(call power_breakdown_top,$(CHECK_ROOT)/flow/eq_cluster/power_units.tsv,$(CHECK_POWER)/eq_cluster.txt)
+
 # Negative cases: each check must fail on its bad input from tests/cases and name the fault. In
 # the lines expected, + stands for a space.
 CHECK_SELFTEST := $(CHECK_DIR)/selftest
@@ -208,7 +228,7 @@ check_expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: $(str
   echo "selftest: $(strip $(3)) failed its bad input, as it must"
 
 check-selftests: check-flat-selftest check-scan-selftest check-xprop-selftest check-targets-selftest \
-  check-buses-selftest
+  check-buses-selftest power-breakdown-selftest
 
 # Flat timing with 700 ps more setup uncertainty on clk than the design has
 check-flat-selftest: checks-standins
@@ -247,3 +267,10 @@ check-targets-selftest: checks-flat-runs checks-target-runs
 	@$(call check_expect_failure,$(call check_targets_judge,$(CHECK_ROOT)/tests/cases/signoff_ir_eq_slice.json, \
 	  $(CHECK_ROOT)/tests/cases/signoff_ir_eq_cluster.json,$(CHECK_SDCS) $(CHECK_ROOT)/tests/cases/clock_slew_limit.sdc), \
 	  $(CHECK_SELFTEST)/targets/verdict.txt,targets,FAIL+IR+drop+VDD FAIL+IR+drop+VSS FAIL+clock-path+slew)
+
+# The slice's breakdown with a unit map that leaves out the update engine
+power-breakdown-selftest:
+	@mkdir -p $(CHECK_SELFTEST)/power
+	@$(call check_expect_failure,$(call power_breakdown_slice,$(CHECK_ROOT)/tests/cases/power_units_bad.tsv, \
+	  $(CHECK_SELFTEST)/power/eq_slice.txt),$(CHECK_SELFTEST)/power/verdict.txt,power breakdown, \
+	  power_breakdown:+.*no+pattern+matches+the+register+u_update.)

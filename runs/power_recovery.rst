@@ -1,0 +1,120 @@
+Power recovery (release 2.0)
+============================
+
+Release 2.0 lays out both levels again, and the logic power of release 1.1 is recovered there.
+The goals are on logic power, ``power_mw - macro_power_mw`` under the workload: at most 7.2 mW for
+the slice and at most 4.7 mW for the top's own cells, each 10% under release 1.1. The SRAMs and
+the slices are macros and count apart.
+
+Where the power went in release 1.1
+-----------------------------------
+
+We broke down the sign-off power runs of release 1.1 (commit d046e45, mode func, corner TT,
+workload run) by unit with ``make power-breakdown``, which runs ``scripts/power_breakdown.py`` on
+each level's per-instance table. A register counts to the unit that ``power_units.tsv`` of its level
+names. A combinational or repair cell counts to the units of the registers, macros and ports that
+its outputs reach, shared equally where it reaches several. Clock-net cells and clock gates form
+the clock rows, as in the sign-off's clock group. The sums reproduce every group of the sign-off's
+report to rounding. A unit map with a hole fails the script (``make power-breakdown-selftest``).
+
+Slice, 8.02 mW of logic beside 12.97 mW of SRAMs:
+
+======================= ===== ========= ======== ======
+Unit                    Cells Registers mW       Logic
+======================= ===== ========= ======== ======
+FIR products            4,777 576       2.302    28.7%
+clock tree buffers      110             1.353    16.9%
+cross terms             3,091 306       1.312    16.4%
+window delay            620   288       0.728    9.1%
+partial and output sums 1,833 172       0.720    9.0%
+gradient lanes          1,475 164       0.509    6.3%
+window                  314   72        0.281    3.5%
+slicer and error        261   56        0.182    2.3%
+SRAM inputs             524             0.175    2.2%
+update engine           1,844 462       0.170    2.1%
+gradient snapshot reads 106   96        0.160    2.0%
+other                                   0.129    1.6%
+======================= ===== ========= ======== ======
+
+The clock tree is 94 BUFx12f (1.227 mW), 12 BUFx6f, 3 BUFx4 and one BUFx8. Repair cells sit
+inside the rows above: 816 hold buffers (0.177 mW, half of it at the SRAMs' inputs and most of the
+rest on ``window_in``), 426 setup buffers (0.205 mW) and 472 other repair cells (0.142 mW). The
+flops' clock pins take 1.63 mW of the registers' power, by the placed-database estimate below with
+every data pin held quiet.
+
+Top, 5.23 mW of its own cells beside eight slices at 20.99 mW each:
+
+==================== ===== ========= ======== ======
+Unit                 Cells Registers mW       Logic
+==================== ===== ========= ======== ======
+sample strips        2,059 480       1.730    33.1%
+clock tree buffers   155             0.973    18.6%
+paths into slices    1,318           0.835    16.0%
+output strip         608   256       0.669    12.8%
+ports                928             0.363    6.9%
+stations             1,875 672       0.350    6.7%
+update control       1,252 151       0.137    2.6%
+funnel, AXI, resets, clock gates     0.173    3.3%
+==================== ===== ========= ======== ======
+
+Of the top's logic, 2,178 hold buffers take 0.624 mW (0.429 mW in the sample strips), and 2,695
+setup buffers 0.801 mW (0.639 mW on the windows into the slices). The hold buffers on the strip's
+inputs are 526 on ``sample_in`` to ``sample_word``, 254 on ``overlap_in`` to ``west_word`` and 170
+on ``sample_in`` to ``overlap_word``, all BUFx2 and BUFx4. The clock tree has cells of eleven
+sizes, led by 50 BUFx6f (0.412 mW).
+
+Power with and without function
+-------------------------------
+
+Most of the power serves the function. Every FIR product, cross term and partial sum is read by
+the next stage in the next cycle, the gradient lanes run only in the gradient phase behind their
+own clock gate, and the taps and the update engine are gated already. The repair buffers on the
+windows into the slices carry the windows' timing. Three consumers do not serve the function, or
+spend more than the function needs:
+
+* The window delay (288 registers, 0.728 mW with its logic) shifts in every cycle, but only a
+  capture reads it, and no capture falls in the gradient phase. That phase takes 2,320 of the
+  block's 2,602 cycles at S = 1, the workload's stride (22% of the 10,603 cycles at S = 64), so
+  for 89% of the workload the delay line toggles into an SRAM input that nothing writes.
+* The stations' copies of the command word (``slice_ctl``, 144 registers) take 0.201 mW of clock
+  power with 0.003 mW of switching, because the word changes only with a capture or an
+  operation. Each is a register clocked with an unchanged value.
+* Hold delay is built from BUFx2 and BUFx4, whose drive nothing needs: 0.18 mW in the slice and
+  0.62 mW at the top. The kit's hold cells HB1xp67 to HB4xp67 give the same delay in one cell.
+
+The clock trees serve the function, but the slice's tree holds its clock pins at 31 ps (TT) and 44
+ps (SS) against a limit of 60 ps, with 94 BUFx12f where fewer cells of the same size would drive
+larger clusters. The timing repair leaves slack at SS on most paths of the slice (its worst is
++56.4 ps), and the cells on those paths are larger or faster than the timing needs.
+
+The ``overlap_in`` paths are left out of the hold-cell change at first, because their hold
+padding trades against setup at SS (below).
+
+Placed-database estimate
+------------------------
+
+Ideas are judged at the clock tree with ``make power-estimate STAGE=4_cts``
+(``flow/checks/power_estimate.tcl``). It reads a stage's database at TT, annotates the ports and
+register outputs with the workload's activity from a sign-off run of the same level, and lets the
+timer carry it through the logic. The timer adds up the toggles of every input of a gate, which
+gave adder and XOR trees several toggles a cycle and the slice twice its logic power. Each
+propagated net is therefore held to the toggle rate of random data at its own duty, 2p(1 - p) a
+cycle of the fastest clock. On release 1.1's databases, with release 1.1's activity:
+
+=========================== ============ ===== ========== ============= ===== ==========
+Level and stage             Parasitics   Clock Sequential Combinational Logic Sign-off
+=========================== ============ ===== ========== ============= ===== ==========
+slice, placed               placement    0.060 2.950      4.087         7.097 8.021 (-12%)
+slice, clock tree           placement    1.343 2.873      4.223         8.439 8.021 (+5%)
+slice, routed               placement    1.343 2.873      4.269         8.485 8.021 (+6%)
+slice, routed               extracted    1.313 2.859      4.226         8.398 8.021 (+5%)
+top (release 1.0), tree     placement    1.022 2.040      1.871         4.933 5.156 (-4%)
+top (release 1.0), routed   extracted    0.961 2.007      2.041         5.008 5.156 (-3%)
+top (ECO 1), routed         placement    1.033 2.070      2.012         5.114 5.232 (-2%)
+=========================== ============ ===== ========== ============= ===== ==========
+
+The sign-off's own groups for the slice are 1.381, 3.031 and 3.610 mW. The estimate tracks the
+sign-off within 6% on logic power from the clock tree on, so ideas are compared at the tree. At
+placement it misses the tree and the hold buffers. The registers' clock pins, with every data pin
+held quiet, take 1.63 mW in the slice and 1.06 mW at the top. An activity file that names no
+register of the design stops the estimate (``make power-estimate-selftest``, run in CI).
