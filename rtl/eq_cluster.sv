@@ -55,6 +55,7 @@ module eq_cluster
 
   // update buses
   logic [CTL_BITS-1:0]               ctl;
+  logic                              ctl_changed;
   logic [COEF_BITS-1:0]              bcast;
   logic [8*COEF_BITS-1:0]            lanes;
   logic [7:0]                        lane_valid;
@@ -144,6 +145,7 @@ module eq_cluster
       .rst_n       (core_reset_n),
       .scan_en     (scan_en),
       .ctl         (ctl),
+      .ctl_changed (ctl_changed),
       .bcast       (bcast),
       .slice_rst_n (slice_rst_n),
       .slice_ctl   (slice_ctl),
@@ -202,6 +204,7 @@ module eq_cluster
     .gradient      (gradient),
     .block_mu      (block_mu),
     .ctl           (ctl),
+    .ctl_changed   (ctl_changed),
     .bcast         (bcast),
     .init_done     (init_done),
     .idle          (status_idle),

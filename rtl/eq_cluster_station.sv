@@ -8,6 +8,7 @@ module eq_cluster_station
 
   // from the centre register
   input  logic [CTL_BITS-1:0]  ctl,
+  input  logic                 ctl_changed,
   input  logic [COEF_BITS-1:0] bcast,
 
   // slice side
@@ -26,10 +27,25 @@ module eq_cluster_station
   logic       bcast_load;
   logic       data_enable;
   logic       data_clk;
+  logic       ctl_enable;
+  logic       ctl_clk;
 
   // down
   always_ff @(posedge clk) begin
     slice_rst_n <= rst_n;
+  end
+
+  // The command word holds for most of a block, so it is clocked only when the centre changes it.
+  assign ctl_enable = ctl_changed || !rst_n;
+
+  eq_clock_gate u_ctl_gate (
+    .clk       (clk),
+    .enable    (ctl_enable),
+    .scan_en   (scan_en),
+    .gated_clk (ctl_clk)
+  );
+
+  always_ff @(posedge ctl_clk) begin
     slice_ctl <= ctl;
   end
 

@@ -27,6 +27,8 @@ module eq_slice
   logic capture;
   logic [6:0] capture_address;
   logic gradient_start;
+  logic gradient_busy;
+  logic delay_enable;
   logic rmw_busy;
   logic rmw_read;
   logic rmw_write;
@@ -40,8 +42,14 @@ module eq_slice
     reset <= !rst_n;
   end
 
+  // No capture falls in the gradient phase, and the phase after it is far longer than the four
+  // cycles that the window delay takes to fill again.
+  assign delay_enable = reset || !gradient_busy;
+
   eq_slice_datapath u_datapath (
     .clk             (clk),
+    .scan_en         (scan_en),
+    .delay_enable    (delay_enable),
     .window_in       (window_in),
     .taps            (taps),
     .slice_out       (slice_out),
@@ -89,6 +97,7 @@ module eq_slice
     .snapshot_window (snapshot_window),
     .snapshot_errors (snapshot_errors),
     .start           (gradient_start),
+    .busy            (gradient_busy),
     .rmw_busy        (rmw_busy),
     .rmw_read        (rmw_read),
     .rmw_write       (rmw_write),

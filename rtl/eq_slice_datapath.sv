@@ -2,11 +2,14 @@
 // Each of the 48 FIR taps and the cross weights feeds one multiplier of its own, and
 // the products are summed over two stages before rounding, saturation and the PAM4
 // slicer. A copy of the window runs four registers behind so that it leaves beside
-// the errors that it produced, ready for a snapshot.
+// the errors that it produced, ready for a snapshot. That copy is read only by captures,
+// so its clock stops while delay_enable is low.
 module eq_slice_datapath
   import eq_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         scan_en,
+  input  logic                         delay_enable,
   input  logic [71:0]                  window_in,
   input  logic [NUM_COEF*TAP_BITS-1:0] taps,
   output logic [31:0]                  slice_out,
@@ -24,6 +27,7 @@ module eq_slice_datapath
 
   logic [71:0] window;
   logic [71:0] window_delay [4];
+  logic        delay_clk;
 
   logic signed [SAMPLE_BITS-1:0] sample [12];
   logic signed [TAP_BITS-1:0] tap [NUM_COEF];
@@ -146,7 +150,14 @@ module eq_slice_datapath
   end
 
   // window delay to meet the errors
-  always_ff @(posedge clk) begin
+  eq_clock_gate u_delay_gate (
+    .clk       (clk),
+    .enable    (delay_enable),
+    .scan_en   (scan_en),
+    .gated_clk (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     window_delay[0] <= window;
     for (int k = 1; k < 4; k++) begin
       window_delay[k] <= window_delay[k-1];

@@ -15,6 +15,7 @@ module eq_slice_gradient
   input  logic [71:0]             snapshot_window,
   input  logic [31:0]             snapshot_errors,
   input  logic                    start,
+  output logic                    busy,
   output logic                    rmw_busy,
   output logic                    rmw_read,
   output logic                    rmw_write,
@@ -25,7 +26,6 @@ module eq_slice_gradient
   localparam int INDEX_BITS = $clog2(NUM_FEATURES);
   localparam int ERROR_BITS = 6;
 
-  logic busy;
   logic enable;
   logic gated_clk;
 

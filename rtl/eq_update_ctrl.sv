@@ -35,6 +35,7 @@ module eq_update_ctrl
 
   // centre register
   output logic [CTL_BITS-1:0]  ctl,
+  output logic                 ctl_changed,
   output logic [COEF_BITS-1:0] bcast,
 
   // status
@@ -84,6 +85,7 @@ module eq_update_ctrl
   logic                   block_end;
   logic [2:0]             op;
   logic [6:0]             index;
+  logic [CTL_BITS-1:0]    ctl_next;
   logic                   capture;
   logic                   engine_enable;
   logic                   engine_clk;
@@ -305,16 +307,22 @@ module eq_update_ctrl
   end
 
   // centre register
-  always_ff @(posedge clk) begin
+  always_comb begin
+    ctl_next[14:8] = index;
+    ctl_next[6:0] = count;
     if (!rst_n) begin
-      ctl[17:15] <= OP_NONE;
-      ctl[7] <= 1'b0;
+      ctl_next[17:15] = OP_NONE;
+      ctl_next[7] = 1'b0;
     end else begin
-      ctl[17:15] <= op;
-      ctl[7] <= capture;
+      ctl_next[17:15] = op;
+      ctl_next[7] = capture;
     end
-    ctl[14:8] <= index;
-    ctl[6:0] <= count;
+  end
+
+  // The stations clock their copy of the command only in the cycle after it changes.
+  always_ff @(posedge clk) begin
+    ctl <= ctl_next;
+    ctl_changed <= ctl_next != ctl || !rst_n;
   end
 
   assign bcast_enable = write_issue || (apply_valid && (state == FUNNEL)) || !rst_n;
