@@ -23,6 +23,10 @@ RTL_eq_cluster := rtl/eq_pkg.sv rtl/eq_slice.sv \
   $(filter-out rtl/eq_pkg.sv rtl/eq_slice% rtl/eq_sram%,$(sort $(wildcard rtl/*.sv)))
 
 RTL_FILES = $(RTL_$(DESIGN))
+
+# Levels whose clock tree stage ends with a power recovery (runs, power recovery)
+POWER_RECOVERY_eq_slice := 1
+
 SDC_FUNC := $(ROOT)/constraints/$(DESIGN).func.sdc
 SDC_SHIFT := $(ROOT)/constraints/$(DESIGN).shift.sdc
 
@@ -41,10 +45,13 @@ SYNTH_LIBS := $(KIT_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 
 # Cells barred everywhere: the platform's own list, the one flop without a scan twin, and falling-edge
 # flops. Synthesis also leaves scan flops and clock gates to the layout, and the layout keeps flops
-# and clock gates on RVT.
+# and clock gates on RVT. ICGx1, the clock gate that the RTL instantiates, is barred from the
+# layout's choices, so that the tree sizes the gates up by their loads: gates left at ICGx1 put
+# their registers' clock pins over the slew limit (runs, power recovery). The hold repair frees
+# the hold cells among the platform's *xp* for itself.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF* ICG*
-LAYOUT_DONT_USE := $(DONT_USE_CELLS) SDFL* DFF*_L DFF*_SL SDF*_L SDF*_SL ICG*_L ICG*_SL
+LAYOUT_DONT_USE := $(DONT_USE_CELLS) SDFL* DFF*_L DFF*_SL SDF*_L SDF*_SL ICG*_L ICG*_SL ICGx1_*
 
 # Stamps. A stage's outputs depend on its stamp, which holds the digest of the stage's input files
 # and settings and is rewritten only when that changes, so that a new checkout redoes nothing. A
@@ -174,6 +181,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/3_place.sha256
 # so a change restarts the flow at the stage that it touches.
 
 TREE_HOOKS := $(wildcard $(DESIGN_DIR)/tree.mk) $(COMMON_DIR)/tree_setup.tcl $(COMMON_DIR)/tree_repair.tcl \
+  $(COMMON_DIR)/hold_cells.tcl $(if $(POWER_RECOVERY_$(DESIGN)),$(COMMON_DIR)/power_recovery.tcl) \
   $(TREE_HOOKS_$(DESIGN))
 ROUTE_HOOKS := $(wildcard $(DESIGN_DIR)/route.mk) $(ROUTE_HOOKS_$(DESIGN))
 
@@ -203,8 +211,12 @@ $(BUILD)/route/report.txt: $(RESULTS)/5_route.odb $(STAMPS)/route_report.sha256
 
 $(STAMPS)/4_cts.sha256: $(STAMPS)/3_place.sha256 $(SDC_FUNC) $(TREE_HOOKS)
 
+# The slice's power recovery runs between the tree step and the copy that ends the stage.
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/4_cts.sha256
-	$(LAYOUT_FLOW) $(FLOW_ARGS) do-4_1_cts do-4_cts
+	$(LAYOUT_FLOW) $(FLOW_ARGS) do-4_1_cts
+	$(if $(POWER_RECOVERY_$(DESIGN)),$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/power_recovery.tcl \
+	  RUN_LOG_NAME_STEM=4_2_power_recovery)
+	$(LAYOUT_FLOW) $(FLOW_ARGS) do-4_cts
 
 $(STAMPS)/5_1_grt.sha256: $(STAMPS)/4_cts.sha256 $(ROUTE_HOOKS)
 

@@ -119,7 +119,10 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+repair_timing_helper -setup
+source [file join [file dirname [info script]] hold_cells.tcl]
+repair_hold_with_hold_cells $::env(HOLD_SLACK_MARGIN)
+
 detailed_placement
 check_placement -verbose
 
