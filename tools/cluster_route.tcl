@@ -15,3 +15,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_route
 estimate_parasitics -global_routing
 repair_clock_tree
+
+# Hold on the global routes with the hold cells, ahead of the flow's own repair, which then pads
+# only what its design repair leaves with ordinary buffers. The overlap lane's paths are short of
+# setup at SS and keep ordinary buffers.
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] ../flow/common/hold_cells.tcl]
+repair_hold_with_hold_cells $::env(HOLD_SLACK_MARGIN) \
+  [concat [get_pins {u_samples.west_word*/D}] [get_ports overlap_out*]]
+detailed_placement
