@@ -86,6 +86,10 @@ module eq_update_ctrl
   logic [2:0]             op;
   logic [6:0]             index;
   logic [CTL_BITS-1:0]    ctl_next;
+  logic                   ctl_differs;
+  logic                   ctl_clk;
+  logic                   peak_enable;
+  logic                   peak_clk;
   logic                   capture;
   logic                   engine_enable;
   logic                   engine_clk;
@@ -270,9 +274,16 @@ module eq_update_ctrl
   assign larger = (gradient_wide > peak_wide) || (gradient_wide < -peak_wide);
   assign peak_next = larger ? magnitude : block_peak;
 
-  // The peak registers run on the free clock, so that their flops join leaves of the clock tree.
-  // A gate of their own would clock them an ICG's delay after the other registers.
-  always_ff @(posedge clk) begin
+  assign peak_enable = step_applied || block_end || !rst_n;
+
+  eq_clock_gate u_peak_gate (
+    .clk       (clk),
+    .enable    (peak_enable),
+    .scan_en   (scan_en),
+    .gated_clk (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
     if (!rst_n) begin
       block_peak <= '0;
       grad_peak <= '0;
@@ -319,10 +330,23 @@ module eq_update_ctrl
     end
   end
 
-  // The stations clock their copy of the command only in the cycle after it changes.
-  always_ff @(posedge clk) begin
+  // The command holds for most of a block, so the centre register is clocked only when it
+  // changes, and the stations clock their copies only in the cycle after.
+  assign ctl_differs = ctl_next != ctl || !rst_n;
+
+  eq_clock_gate u_ctl_gate (
+    .clk       (clk),
+    .enable    (ctl_differs),
+    .scan_en   (scan_en),
+    .gated_clk (ctl_clk)
+  );
+
+  always_ff @(posedge ctl_clk) begin
     ctl <= ctl_next;
-    ctl_changed <= ctl_next != ctl || !rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    ctl_changed <= ctl_differs;
   end
 
   assign bcast_enable = write_issue || (apply_valid && (state == FUNNEL)) || !rst_n;
