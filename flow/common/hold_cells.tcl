@@ -16,15 +16,17 @@ proc repair_hold_with_hold_cells {margin {ends {}}} {
     puts "hold cells kept off [llength $kept] nets to [llength $ends] ends"
     set_dont_touch $kept
   }
-  unset_dont_use $cells
-  repair_timing -hold -hold_margin $margin
-  set_dont_use $cells
+  # A hold cell put in front of several loads can exceed the slew limit at SS. Design repair sizes
+  # those cells up, which leaves their ends short of hold again. A second round of hold cells pads
+  # most of those, and what the second design repair leaves gets ordinary buffers.
+  foreach round {1 2} {
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+    repair_design
+  }
   if {[llength $kept]} {
     unset_dont_touch $kept
   }
-
-  # A hold cell put in front of several loads can exceed the slew limit at SS. Design repair sizes
-  # those cells up, and what then misses hold again gets ordinary buffers.
-  repair_design
   repair_timing -hold -hold_margin $margin
 }

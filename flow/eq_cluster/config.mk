@@ -28,10 +28,10 @@ export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB)
 
 # The platform's list, less the scan flops and clock gates that the layout places; every flop
 # but DFFHQN, which has a scan twin, and the asynchronous one of the reset synchronizers; and LVT
-# flops and clock gates, so that the clock sees one threshold. The platform assigns the list
-# after this file, hence the override.
+# flops and clock gates, so that the clock sees one threshold; and ICGx1, which the RTL's gates are
+# sized up from. The platform assigns the list after this file, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* \
-  DHLx*_ASAP7* DLLx*_ASAP7* SDFL*_ASAP7* DFF*_L SDF*_L ICG*_L
+  DHLx*_ASAP7* DLLx*_ASAP7* SDFL*_ASAP7* DFF*_L SDF*_L ICG*_L ICGx1_*
 
 # floorplan (um): the row of slices and the strips around it
 export SLICE_CHANNEL = 10
@@ -61,8 +61,11 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/stitch.tcl
 export PRE_RESIZE_TCL = $(CLUSTER_FLOW)/scan_enable.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/repair.tcl
 export PLACE_DENSITY = 0.50
-export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+
+# Hold is padded to 8 ps, the margin that the final ECO keeps at the outputs for flat timing. With
+# 5 ps the ECO's coarser delay cells left overlap_out short of setup at SS.
+export HOLD_SLACK_MARGIN = 8
 
 # clock tree, routing and finish
 include $(CLUSTER_FLOW)/tree.mk $(CLUSTER_FLOW)/route.mk

@@ -39,8 +39,12 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup and hold at both corners
-repair_timing_helper
+# setup and hold at both corners, hold with the hold cells but on the overlap lane, whose input
+# and output paths are short of setup at SS
+repair_timing_helper -setup
+source [file join [file dirname [info script]] ../common/hold_cells.tcl]
+repair_hold_with_hold_cells $::env(HOLD_SLACK_MARGIN) \
+  [concat [get_pins {u_samples.west_word*/D}] [get_ports overlap_out*]]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
