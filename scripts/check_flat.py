@@ -73,6 +73,13 @@ for mode in args.modes:
                 offset = mean - arrivals[(clock, "top")][1]
                 verdicts.note(f"{run}: {clock} port budgets count from {mean:.1f} ps here, {offset:+.1f} ps "
                               f"from the top's own flops")
+        lane = {key: report.one(key)[0] for key in ("overlap_in_setup_ps", "overlap_in_hold_ps")}
+        scan = {key: report.all(key)[0][0] for key in ("west_scan_setup_ps", "west_scan_hold_ps") if report.all(key)}
+        west = report.all("west_arrival")
+        verdicts.note(f"{run}: overlap_in setup {lane['overlap_in_setup_ps']} ps, hold {lane['overlap_in_hold_ps']} ps; "
+                      f"west registers' scan inputs setup {scan.get('west_scan_setup_ps', 'none')} ps, "
+                      f"hold {scan.get('west_scan_hold_ps', 'none')} ps"
+                      + "".join(f"; their {fields[0]} at {fields[2]} ps" for fields in west))
         if clocks == "ideal":
             verdicts.note(f"{run}: clocks are ideal, since the inputs have no clock tree")
 

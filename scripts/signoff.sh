@@ -38,7 +38,7 @@ step slice-layout flow DESIGN=eq_slice synth place cts route final views gds
 step slice-signoff verdict signoff/eq_slice.toml slice-signoff
 step cluster-layout flow DESIGN=eq_cluster synth place cts route final gds eco eco-gds
 step cluster-signoff verdict signoff/eq_cluster.toml cluster-signoff
-step own-checks flow -k check-flat check-scan check-xprop check-targets check-buses
+step own-checks flow -k check-flat check-scan check-xprop check-targets check-buses power-breakdown
 step own-selftests flow -k check-selftests check-floorplan-selftest
 
 echo "verdicts:"

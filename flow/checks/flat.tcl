@@ -134,6 +134,21 @@ foreach {side name} {max setup min hold} {
   }
 }
 
+# The overlap lane's input into the west registers of the south strip, and the scan inputs of
+# those registers, whose leaf time and hold padding are set together (runs, power recovery)
+proc lane_slack {side args} {
+  set path [lindex [find_timing_paths -path_delay $side {*}$args -group_path_count 1] 0]
+  expr {$path eq "" ? "none" : [ps [get_property $path slack]]}
+}
+set west_scan [get_pins -quiet {u_samples.west_word*/SI}]
+record overlap_in_setup_ps [lane_slack max -from [get_ports overlap_in*]]
+record overlap_in_hold_ps [lane_slack min -from [get_ports overlap_in*]]
+record west_scan_inputs [llength $west_scan]
+if {[llength $west_scan]} {
+  record west_scan_setup_ps [lane_slack max -to $west_scan]
+  record west_scan_hold_ps [lane_slack min -to $west_scan]
+}
+
 set registers [all_registers -clock_pins -edge_triggered]
 set unclocked 0
 foreach pin $registers {
@@ -169,6 +184,13 @@ if {$propagated} {
         }
       }
       dict lappend groups $group [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      if {[string match {u_samples.west_word*} $name]} {
+        lappend west [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      }
+    }
+    if {[info exists west]} {
+      record west_arrival $clock [llength $west] [ps [expr {[tcl::mathop::+ {*}$west] / [llength $west]}]]
+      unset west
     }
     dict for {group arrivals} $groups {
       set sorted [lsort -real $arrivals]
