@@ -65,6 +65,37 @@ proc own_rvt_buffers {pin} {
   return $buffers
 }
 
+# Buffers that drive an output port and nothing else, the port's own buffer first
+proc own_port_buffers {port} {
+  set buffers {}
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  while {[llength [$net getBTerms]] == ([llength $buffers] ? 0 : 1)} {
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $drivers] != 1 || [llength [$net getITerms]] != ([llength $buffers] ? 2 : 1)} {
+      break
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      break
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $buffers
+}
+
+# A slower twin of a buffer: LVT to RVT, which keeps the footprint and the wires, or a larger RVT
+# buffer down to BUFx2, whose pins move
+proc slower_twin {master} {
+  if {[string match *_L $master]} {
+    return [regsub {_L$} $master _R]
+  }
+  if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_R$} $master -> size] && $size > 2} {
+    return BUFx2_ASAP7_75t_R
+  }
+  return ""
+}
+
 # Margins and the delay cell
 # The failing overlap inputs miss hold by up to 9 ps with only 17 to 28 ps of setup in hand, and a
 # cell takes over twice as long at the slow corner as at the fast one. The delay cell and the
@@ -78,10 +109,15 @@ set delay_cell BUFx2_ASAP7_75t_L
 # Port margins
 # The chip times the cluster flat, and there the port budgets count from the mean clock arrival
 # over the registers of both levels, which lies after the mean of the top's own flops. Paths from
-# the inputs then lose setup at SS (9.5 ps on overlap_in) and paths to the outputs lose hold at FF
-# (5.6 ps on overlap_out) against the top's own timing, so these get margins of 12 and 8 ps.
-set input_setup_margin 12.0
-set output_hold_margin 8.0
+# the inputs then lose setup at SS and paths to the outputs lose hold at FF against the top's own
+# timing. With the slices of release 2.0 the mean lies 5.2 ps (SS) and 7.7 ps (FF) after the
+# top's flops, and the register nearest it is a slice's, whose deeper tree takes more of the late
+# derate. overlap_out[46] had 18.4 ps of hold here and -3.2 ps flat at FF, so the outputs get
+# 25 ps; its setup at SS was 37 ps here and 17 ps flat. The inputs get 20 ps of setup: with 12 ps
+# here, overlap_in kept 0.4 ps of setup and 11.3 ps of hold flat, and each further LVT buffer
+# trades about 2 ps of hold at FF for 9 ps of setup at SS.
+set input_setup_margin 20.0
+set output_hold_margin 25.0
 
 # A top-level port's name has no hierarchy separator
 proc is_port {object} {
@@ -122,6 +158,38 @@ proc repair_round {round ends} {
       if {$hold >= $need_hold && $setup >= $need_setup} {
         break
       }
+      set slower ""
+      if {$hold < $need_hold && [is_port $pin]} {
+        foreach inst [own_port_buffers [get_ports [get_full_name $pin]]] {
+          if {[slower_twin [[$inst getMaster] getName]] ne ""} {
+            set slower $inst
+            break
+          }
+        }
+      }
+      if {$slower ne ""} {
+        # A delay cell adds about 13 ps at FF and 26 at SS, more than a short output has. A slower
+        # twin of one of its own buffers adds a few ps; one that breaks setup is taken back, and
+        # the output then keeps the hold it has.
+        set master [[$slower getMaster] getName]
+        set twin [slower_twin $master]
+        replace_cell [$slower getName] $twin
+        if {[setup_slack $pin] < $need_setup} {
+          replace_cell [$slower getName] $master
+          break
+        } else {
+          if {[regsub {_[LR]$} $master ""] ne [regsub {_[LR]$} $twin ""]} {
+            lappend new_cells $slower
+            foreach iterm [$slower getITerms] {
+              if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend changed_nets [$iterm getNet]
+              }
+            }
+          }
+          incr swapped
+          continue
+        }
+      }
       if {$hold < $need_hold && [is_port $pin]} {
         # an output port takes its delay cell on the net of the port's driver
         set port [get_ports [get_full_name $pin]]
@@ -159,21 +227,23 @@ proc repair_round {round ends} {
   return [list $new_cells $changed_nets]
 }
 
-# Rounds: repair on the extraction, legalize and route the change, extract again
+# Rounds: repair on the extraction, legalize and route the change, extract again. The search
+# takes every endpoint within the largest margin.
+set search_margin [expr {max($input_setup_margin, $output_hold_margin)}]
 set touched {}
 set placement_ok 1
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 file delete $drc_report
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $input_setup_margin -group_path_count 100000 \
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $search_margin -group_path_count 100000 \
       -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[get_property $path slack] < [needed_hold $pin]} {
       lappend ends $pin
     }
   }
-  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $input_setup_margin -group_path_count 100000 \
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $search_margin -group_path_count 100000 \
       -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {$pin ni $ends && [get_property $path slack] < [needed_setup $pin]} {
