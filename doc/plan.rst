@@ -338,7 +338,7 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
    * - reset
      - ``rst_n`` and ``axi_rst_n``, one to every slice
      - 6 (two synchronizer flops, two registered stages, the reset register below the slice, the slice's reset register)
-     - M2, M3, M4, M6, M7
+     - M2, M3, M4, M5, M6, M7
      - channels, south strip, north strip, over the slices
      - 0
      - 155.1

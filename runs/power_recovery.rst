@@ -118,3 +118,110 @@ sign-off within 6% on logic power from the clock tree on, so ideas are compared 
 placement it misses the tree and the hold buffers. The registers' clock pins, with every data pin
 held quiet, take 1.63 mW in the slice and 1.06 mW at the top. An activity file that names no
 register of the design stops the estimate (``make power-estimate-selftest``, run in CI).
+
+Changes to the slice
+--------------------
+
+RTL
+  The window delay's clock stops while the gradient engine is busy (a clock gate enabled by the
+  slice's reset register or by the engine being idle). The delay refills in four cycles, and the
+  funnel and apply phases that follow the gradient phase are over 150 cycles long.
+
+Clock tree
+  The tree is built of BUFx12f alone, with BUFx12f leaves and a slew aim of 54 ps, and the clock
+  gates that the RTL instantiates as ICGx1 are sized up. The registers stand about 49 to 100 um2
+  in the free rows, and the stock tree gave them 93 leaves of 26 registers (median) within 18 um
+  (half-perimeter). The chosen tree gives 65 leaves of 43 within 24 um, and its upper levels
+  shrink with the leaf count. We built the tree on one placement of the new RTL with each setting
+  below and read the clock group by ``report_power`` at TT and the clock pins' slew at SS:
+
+  ================================================== =========== ============== =========
+  Setting                                            Clock (mW)  Slew SS, mean  Slew max
+  ================================================== =========== ============== =========
+  stock: BUFx4, BUFx6f, BUFx8 and BUFx12f, no aim    1.85        36 ps          44 ps
+  the same, slew aim 50 ps                           1.80        36 ps          50 ps
+  BUFx6f leaves, BUFx12f left out                    1.87        ..             38 ps TT
+  BUFx4 leaves                                       1.91        ..             36 ps TT
+  load ratio 1.5                                     1.59        56 ps          82 ps
+  slew aim 56 ps, clusters of 40                     1.61        47 ps          69 ps
+  BUFx12f leaves, slew aim 54 ps                     1.61        45 ps          77 ps
+  BUFx12f alone, slew aim 54 ps, no ICGx1            1.77        44 ps          53 ps
+  ================================================== =========== ============== =========
+
+  Smaller leaf cells need more of them for the same load and saved nothing. Every setting that
+  saved more than the one chosen left BUFx6f leaves of about 30 registers or ICGx1 gates of six
+  registers over 60 ps at SS. The chosen tree holds the limit at SS with 10% to spare.
+
+Hold cells
+  The hold repair behind the tree takes the kit's hold cells HB1xp67 to HB4xp67, which the
+  platform's list bars with the other weak cells (``flow/common/hold_cells.tcl``). They stay barred
+  for every other step, which took them as slow buffers and even as clock cells when they were
+  free in a trial. A hold cell in front of several loads can exceed the 320 ps slew limit at SS,
+  so design repair sizes those up, a second round of hold cells pads what that leaves, and the
+  last misses get ordinary buffers.
+
+Power recovery
+  After the tree's timing repair, paths with setup slack at SS beyond the worst path's give it up
+  for smaller cells and higher thresholds (``repair_timing -recover_power``, logic and pin order
+  unchanged). The repair aims 10 to 15 ps beyond its margin on a placement, so its margin is set
+  15 ps under the worst slack, which stays where it was. In the session of the tree's repair the
+  recovery changed nothing, and in a session of its own it resized 6,184 cells (2,031 smaller,
+  3,185 to a higher threshold). It is therefore a step of its own between the tree and the end
+  of the stage.
+
+Estimates at the clock tree of the new RTL, with release 1.1's activity (mW):
+
+============================================ ===== ========== ============= =====
+Step                                         Clock Sequential Combinational Logic
+============================================ ===== ========== ============= =====
+release 1.1                                  1.343 2.873      4.223         8.439
+new RTL, stock tree                          1.178 2.662      4.237         8.076
+new RTL, stock tree with aim 50 ps, hold     1.180 2.659      4.046         7.886
+cells
+chosen tree, hold cells                      1.134 2.667      4.068         7.869
+chosen tree, hold cells, power recovery      1.133 2.661      3.667         7.461
+============================================ ===== ========== ============= =====
+
+The estimate carries release 1.1's activity on the window delay's outputs, so the gated delay
+line saves more at sign-off than here.
+
+Changes to the top
+------------------
+
+RTL
+  The stations clock their copy of the command word only in the cycle after the centre register
+  changes it (``ctl_changed``). In a second step the centre register itself, and the two
+  registers of ``GRAD_PEAK``, are clocked only when they change. The peak registers had run on the
+  free clock only so that ECO 1 could hang them on leaves of the released tree.
+
+Hold cells
+  The hold repair behind the tree and on the global routes takes the hold cells, as in the slice,
+  but keeps them off the nets to the west registers' D pins and to ``overlap_out``. Those paths
+  are short of setup at SS (below), and a hold cell's delay grows more from FF to SS than a
+  buffer's. Hold is padded to 8 ps, the margin that the final ECO keeps at the outputs for flat
+  timing. With 5 ps the ECO's coarser delay cells left ``overlap_out`` up to 3 ps short of setup.
+
+Trials on the top, each laid out to the final ECO; the estimate reads the routed database with
+release 1.1's activity, and the sign-off rows are full sign-off runs:
+
+======================================================= ========== ===============================
+Trial                                                   Logic (mW) Result
+======================================================= ========== ===============================
+release 1.1, sign-off                                   5.23
+command copies gated, hold cells behind the tree, 8 ps  4.76 est.  ECO passes
+the same with hold cells on the global routes           4.65 est.  ECO passes; sign-off 4.78 mW
+power recovery behind the tree, as in the slice         ..         the tree leaves setup below 0
+                                                                   at SS, so the recovery repairs
+                                                                   setup instead; stopped
+tree of BUFx12f with a 54 ps aim, as in the slice       4.73 est.  clock 1.11 mW against 1.01;
+                                                                   ECO fails on overlap_in
+west registers' leaf 33 ps later (two BUFx4f)           ..         hold at FF 8 ps worse before
+                                                                   the ECO, which then leaves
+                                                                   overlap_in 10 ps short of setup
+centre and peak registers gated, two rounds of hold     4.56 est.  ECO passes
+cells
+======================================================= ========== ===============================
+
+The stock tree of the top already uses cells of many sizes by load, and a tree of one size cost
+clock power there. The power recovery needs setup slack at the worst path, and the top's tree
+stage ends below 0 at SS before the routes' repair brings it up.

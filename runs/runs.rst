@@ -214,3 +214,30 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 2,086 inside the slices
      - 1,488.2
+   * - power recovery, slice: BUFx12f tree, two rounds of hold cells, recovery (power_recovery.rst)
+     - eq_slice
+     - sign-off, failed only on the record (figures not yet recorded); logic power 6.83 mW
+     - +49.0 SS
+     - 0
+     - +6.7 FF
+     - 0
+     - 0
+     - 2,366.3
+   * - power recovery, top: all gates, hold cells, ECO margins of release 1.1 (power_recovery.rst)
+     - eq_cluster
+     - sign-off, open on drc (tool row); logic power 4.66 mW; flat hold -3.2 ps at overlap_out
+     - passed (figure not kept)
+     - 0
+     - passed (figure not kept)
+     - 0
+     - 1,978 inside the slices
+     - not kept
+   * - the same with the ECO's port margins for release 2.0 (power_recovery.rst)
+     - eq_cluster
+     - sign-off of slack alone; flat timing passes
+     - +9.0 SS
+     - 0
+     - +4.4 FF
+     - 0
+     - not run
+     - not kept

@@ -16,18 +16,19 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 ## Status
 
-**Not signed off.** Release 1.1 (commit d046e45) is the shipped design: release 1.0 (commit
-db545a7) with ECO 1, which added the register `GRAD_PEAK` (offset `0x018`, the largest |G| of the
-last update block) to the routed top as a scripted ECO ([runs/eco1.rst](runs/eco1.rst)). Main now
-carries `GRAD_PEAK` in the RTL of the top and the bench that tests it, and builds release 2.0: a
-new layout of both levels with the logic power recovered. Until release 2.0 is recorded, the
-figures below are release 1.1's, from its run from a clean clone
-([runs/release-1.1.rst](runs/release-1.1.rst)). In that run the slice gave SIGNOFF PASS, and
-release 1.0's top and the ECO'd top each gave SIGNOFF OPEN on one row alone: the DRC rule M4.W.3
-inside the slices, whose reason starts with 'tool:' (below), with the slice's own DRC on the same
-GDS standing in for it. Only SIGNOFF PASS is signed off.
+**Not signed off.** Release 2.0 is a new layout of both levels that carries `GRAD_PEAK` (offset
+`0x018`, the largest |G| of the last update block) in the RTL and recovers logic power: in trial
+sign-offs before the release run, 6.83 mW in the slice (goal 7.2 mW, release 1.1 8.02 mW) and 4.66
+mW in the top's own cells (goal 4.7 mW, release 1.1 5.23 mW), with the slice's SRAMs and the
+slices counted apart ([runs/power_recovery.rst](runs/power_recovery.rst)). The release run from a
+clean clone of the release commit is recorded in `runs/release-2.0.rst` once it has run, and the
+figures below stay release 1.1's until then ([runs/release-1.1.rst](runs/release-1.1.rst)). In
+that run the slice gave SIGNOFF PASS, and the tops gave SIGNOFF OPEN on one row alone: the DRC
+rule M4.W.3 inside the slices, whose reason starts with 'tool:' (below), with the slice's own DRC
+on the same GDS standing in for it. Only SIGNOFF PASS is signed off.
 
-`git checkout d046e45` and `make signoff` build release 1.1: release 1.0's levels, then ECO 1 on
+Release 1.1 (commit d046e45) was release 1.0 (commit db545a7) with ECO 1, which added `GRAD_PEAK`
+to the routed top as a scripted ECO ([runs/eco1.rst](runs/eco1.rst)). `git checkout d046e45` and `make signoff` build release 1.1: release 1.0's levels, then ECO 1 on
 its top (`make handoff` then hands off ECO 1's top). `git checkout db545a7` and `make signoff`
 build release 1.0 alone.
 
