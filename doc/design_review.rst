@@ -4,9 +4,9 @@ Luganville-EQ design review
 The plan of the cluster was worked through case by case before design work began, and every row
 below is a fault that was shown with a concrete failing case. The specification carries each fix.
 Rows R1 to R17 come from the first reading of the plan and rows S1 to S5 from a second one.
-Rows E1 to E5 come from the review of ECO 1 (``GRAD_PEAK``, release 1.1), before its layout. Rows
-E1 to E5 were covered at release 1.1 (commit d046e45), whose ECO flow and slice check have since
-left main. Rows P1 to P3 come from the review of the power recovery of release 2.0.
+Rows E1 to E5 come from the review of ECO 1 (``GRAD_PEAK``, release 1.1), before its layout. They
+were covered at release 1.1 (commit d046e45), whose ECO flow and slice check have since left
+main. Rows P1 to P3 come from the review of the power recovery of release 2.0.
 
 The last two columns name what covers each row in this repository and whether it has run. The
 testbench runs are those of the top-level testbench (``tb/eq_cluster_tb.sv``), and the model checks
@@ -268,14 +268,14 @@ the scan shift of the project's own checks.
      - The goals are on ``power_mw - macro_power_mw``, and a saving in the SRAMs' clock is
        recorded apart as a model figure (runs, power recovery).
      - The goal ``logic_power_mw`` in both sign-offs; the breakdown by unit of release 1.1.
-     - to be shown by the release 2.0 run
+     - passes (release 2.0 run: 6.83 mW in the slice, goal 7.2 mW; SRAMs apart at 12.97 mW)
    * - P2
      - serious
      - A cluster goal on the total counts each slice eight times: 8 x 19.3 + 5.24 = 159.6 mW would
        have missed 159.5 mW with every slice on its goal.
      - The top's goal is on its own cells, with the slices counted apart.
      - The top's goal ``logic_power_mw``.
-     - to be shown by the release 2.0 run
+     - passes (release 2.0 run: 4.66 mW, goal 4.7 mW, the slices apart)
    * - P3
      - moderate
      - A later clock leaf at the west registers of the south strip worsens hold at FF by about half
@@ -284,4 +284,5 @@ the scan shift of the project's own checks.
      - The leaf time, the hold padding at FF for that leaf and the input buffer are chosen together
        (runs, power recovery; integration notes).
      - Flat timing of ``overlap_in`` at SS and FF in both modes; the sign-off's electrical check.
-     - to be shown by the release 2.0 run
+     - passes (release 2.0 run: flat +0.4 ps setup at SS and +11.0 ps hold at FF on ``overlap_in``
+       in func; the electrical check passes)

@@ -21,11 +21,8 @@ Hand-off views
 for each level, a check of the views against their databases (``check.txt``) and a manifest. It
 takes the databases and files that the layout kept, so it can run after ``make signoff`` or on its
 own, and it never reruns a layout stage. If an input is missing, or is older than the database it
-was written from, it stops and names the file and the make target that writes it. In release 1.1
-the top is ECO 1's (``build/eq_cluster_eco1/db/6_final.odb`` and the files of ``make
-eco1-final``), beside the slice's views, which are release 1.0's. ``HANDOFF_TOP=base`` hands off
-release 1.0's top instead, from its hold ECO (``6_eco.odb`` and the GDS of ``make DESIGN=eq_cluster
-eco-gds``).
+was written from, it stops and names the file and the make target that writes it. The top is
+handed off from its final ECO (``6_eco.odb`` and the GDS of ``make DESIGN=eq_cluster eco-gds``).
 
 ================== ================================== ======================================
 View               ``eq_slice/``                      ``eq_cluster/``
@@ -91,28 +88,27 @@ this is the commit checked out when ``make handoff`` runs, and the layout that i
 been built at an earlier one. ``HANDOFF_BUILD`` and ``HANDOFF_DIR`` point the hand-off at another
 build and output folder, and the sessions keep their logs in ``build/handoff_work/``.
 
-The latest sign-off is the release 1.1 run (runs). It built release 1.0's levels and ECO 1 on its
-top from a clean clone of the release commit. Its main figures are:
+The latest sign-off is the release 2.0 run (runs). It built both levels from a clean clone of the
+release commit. Its main figures are:
 
-=================================================== ============== ============== ==============
-Figure                                              ``eq_slice``   ``eq_cluster`` ``eq_cluster``
-                                                                   release 1.0    ECO 1
-=================================================== ============== ============== ==============
-verdict                                             SIGNOFF PASS   SIGNOFF OPEN   SIGNOFF OPEN
-                                                                   on the DRC     on the DRC
-                                                                   tool row       tool row
-setup WNS, functional, SS (ps)                      +56.4          +13.1          +10.6
-hold WNS, functional, FF (ps)                       +10.9          +4.1           +5.6
-setup WNS, shift, SS (ps)                           +6,716         +682           +682
-farthest port register from the mean (ps, max 50)   10.9           19.6           21.7
-clock slew at the registers, TT (ps, max 60)        31.4           29.9           49.3
-wire length (mm)                                    87.1           149.4          155.4
-DRC, LVS                                            clean, clean   open, clean    open, clean
-=================================================== ============== ============== ==============
+=================================================== ============== ==============
+Figure                                              ``eq_slice``   ``eq_cluster``
+=================================================== ============== ==============
+verdict                                             SIGNOFF PASS   SIGNOFF OPEN
+                                                                   on the DRC
+                                                                   tool row
+setup WNS, functional, SS (ps)                      +49.0          +9.0
+hold WNS, functional, FF (ps)                       +6.7           +4.4
+setup WNS, shift, SS (ps)                           +6,674.8       +795.9
+farthest port register from the mean (ps, max 50)   8.7            18.7
+clock slew at the registers, TT (ps, max 60)        37.0           39.3
+wire length (mm)                                    89.8           149.8
+DRC, LVS                                            clean, clean   open, clean
+=================================================== ============== ==============
 
 The top's timing takes the slices from their abstract views. Flat timing of both extracted
-levels meets in both modes at SS and FF (``make check-flat``, ``make eco1-checks``), with +1.8 ps
-of setup and +3.5 ps of hold at the ports for ECO 1's top (+2.7 and +3.9 ps for release 1.0's).
+levels meets in both modes at SS and FF (``make check-flat``), with +0.5 ps of setup and +5.0 ps
+of hold at the ports (release 2.0 run).
 The slice's timing takes its SRAMs from their typical view with 10% of derate at every corner, so
 its SRAM paths are estimates too.
 
@@ -247,10 +243,14 @@ even less, because the overlap register's own clock-to-output (about 110 ps at S
 its 350 ps. At 50 ps per side the padding is about 65 ps at FF and 130 ps at SS, which fits on
 both sides.
 
-In the release 1.0 run the top's ECO gave the ports the margins that flat timing needs: twelve
-``overlap_in`` paths took one LVT buffer each for 12 ps of setup, and two ``overlap_out`` pins a
-delay cell each for 8 ps of hold. Timed flat across both levels, the worst port paths then have
-+2.7 ps of setup (``overlap_in``, SS) and +3.9 ps of hold (``overlap_out``, FF).
+Flat timing counts the port budgets from the mean clock arrival over the registers of both
+levels, which in the release 2.0 run lies 5.2 ps (SS) and 7.7 ps (FF) after the mean of the top's
+own flops, and the register nearest it sits in a slice, whose deeper tree takes more of the late
+derate. The top's final ECO therefore gives the outputs 25 ps of hold and the inputs 20 ps of
+setup in the top's own timing. It pads ``overlap_out`` with slower twins of its own buffers
+before delay cells, and trades the hold padding of ``overlap_in`` for setup by LVT buffers until
+the top's own hold has 3 ps. Timed flat, the worst port paths then have +0.4 ps of setup
+(``overlap_in``, SS) and +5.0 ps of hold (``overlap_out``, FF).
 
 Wrap-around of the overlap
 --------------------------
@@ -404,15 +404,15 @@ every power and drop figure that includes it is an estimate.
 ========================================= =========== ============================================
 Figure                                    Value       Run
 ========================================= =========== ============================================
-power of one slice under the workload     21.0 mW,    release 1.0 run, the slice's sign-off
+power of one slice under the workload     19.8 mW,    release 2.0 run, the slice's sign-off
                                           estimate
-power of the cluster under the workload   173.1 mW,   release 1.0 run, the top's sign-off with
-                                          estimate    each slice at 21.0 mW
-mean current per bump of either net       12.4 mA,    from the cluster's 173.1 mW at 0.7 V, shared
+power of the cluster under the workload   163.0 mW,   release 2.0 run, the top's sign-off with
+                                          estimate    each slice at 19.8 mW
+mean current per bump of either net       11.6 mA,    from the cluster's 163.0 mW at 0.7 V, shared
                                           estimate    evenly by 20 bumps
 ========================================= =========== ============================================
 
-A lane of four clusters then draws about 0.69 W and the chip's sixteen clusters about 2.8 W. The
+A lane of four clusters then draws about 0.65 W and the chip's sixteen clusters about 2.6 W. The
 worst current of a single bump was not measured.
 
 The drop figures come from the release 1.0 run. The power grid record (runs, the top's power grid
@@ -469,16 +469,18 @@ These need the chip's decision or confirmation:
 This is the cluster's own:
 
 * The tightest path of the design is ``overlap_in`` into the west registers of the south strip
-  (``u_samples.west_word``). Timed flat across both levels it has +2.7 ps of setup at SS (release
-  1.0 run). The registers' clock arrives 57 ps before the port budgets' reference, and the path
-  carries an input buffer and five hold buffers, about 230 ps, that the route's hold repair added
-  for the -50 ps minimum input delay (runs, flat timing). An ECO must not move the clock tree, so
-  release 1.1 leaves this as it is. A next full layout would give these 48 registers a later
-  clock leaf, within the 50 ps that the sign-off allows at port registers, so that the same
-  buffers meet hold with less delay and setup gains what the clock gives up.
+  (``u_samples.west_word``). Timed flat across both levels it has +0.4 ps of setup at SS and
+  +11.0 ps of hold at FF (release 2.0 run). The path carries an input buffer and hold padding
+  for the -50 ps minimum input delay, and the final ECO trades that padding for setup, by LVT
+  buffers, until the top's own hold at FF is down to its margin. A later clock leaf for these
+  registers would not help: it gives setup at SS what it delays there, but takes about half of
+  that from hold at FF, and padding that buys hold back costs about twice as much at SS. A trial
+  with the leaf 33 ps later left the path 10 ps short of setup (runs, power recovery). The flat
+  hold of about 11 ps is there because flat timing counts from a reference 5 to 8 ps later than
+  the top's own, and the top's own sign-off does not let it be spent.
 
 * The top's DRC reports M4.W.3 on the M4 landings of the slices' supply vias onto their SRAMs'
-  pins, 2,086 markers inside the slices (release 1.0 run). The check draws the pins of
+  pins, 1,978 markers inside the slices (release 2.0 run). The check draws the pins of
   a black box only where the box is placed at the top level, and not inside a hardened block. The
   slice's own DRC, which draws them, passes on the same GDS. We take this as a limit of the check,
   but the item stays open until the top's DRC sees the SRAM pins inside the slices.

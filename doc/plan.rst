@@ -260,72 +260,72 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
      - M2, M3, M4, M6
      - south strip, over the slices on M6, channels
      - 0
-     - 388.8
-     - 23.9
-     - 110.5
+     - 326.7
+     - 39.5
+     - 141.3
    * - outputs
      - 8 x 32
      - 2 (slice output register, top output register)
      - M2, M3, M4, M5, M6, M7
      - straight north into the north strip
      - 0
-     - 282.7
-     - 15.1
-     - 125.6
+     - 271.2
+     - 16.6
+     - 185.5
    * - overlap in
      - 48
      - 1 (west register)
      - M2, M3, M4, M6, M7
      - west end, south strip, over the slices
      - 0
-     - 2.7
-     - 11.9
-     - 57.4
+     - 0.4
+     - 11.0
+     - 45.5
    * - overlap out
      - 48
      - 1 (overlap register)
      - M2, M3, M4, M5, M6
      - south strip from the step 6 and 7 pins, over the slices, east end
      - 0
-     - 19.8
-     - 3.8
-     - 77.5
+     - 5.0
+     - 5.0
+     - 161.9
    * - gradient fan-in
      - 8 x 33
      - 2 to 3 (slice port register, station above the slice, station at the adder for the 19 bits of the partial gradient)
      - M2, M3, M4, M6, M7
      - north strip, over the slices
      - 0
-     - 186.9
-     - 14.6
-     - 145.0
+     - 147.5
+     - 17.1
+     - 163.0
    * - broadcast and control
      - 50 to every slice
      - 3 (register at the centre, station above each slice, slice port register)
      - M2, M3, M4, M6
      - north strip
      - 0
-     - 148.8
-     - 17.9
-     - 137.7
+     - 134.9
+     - 17.2
+     - 144.2
    * - AXI and configuration
      - 106 pins, about 80 wires to the controller
      - 0 to 1 (slave registers at the west end)
      - M2, M3, M4, M5, M6, M7
      - west end, north strip, over the slices, channels
      - 0
-     - 70.2
-     - 9.6
-     - 89.7
+     - 67.8
+     - 9.8
+     - 151.2
    * - samples
      - 192
      - 1 (sample register)
      - M2, M3, M4, M5, M6
      - south strip
      - 0
-     - 222.0
-     - 30.9
-     - 71.9
+     - 181.2
+     - 24.8
+     - 161.9
    * - clock
      - ``clk`` and ``axi_clk``
      - 0
@@ -334,34 +334,37 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
      - 0
      - none
      - none
-     - 81.1
+     - 75.4
    * - reset
      - ``rst_n`` and ``axi_rst_n``, one to every slice
      - 6 (two synchronizer flops, two registered stages, the reset register below the slice, the slice's reset register)
      - M2, M3, M4, M5, M6, M7
      - channels, south strip, north strip, over the slices
      - 0
-     - 155.1
-     - 18.7
-     - 132.2
+     - 190.9
+     - 19.5
+     - 106.7
    * - scan enable
      - 1 to every slice
      - 0
      - M2, M3, M4, M5, M6, M7
      - north strip, south strip, channels, over the slices
      - 0
-     - 18.2
-     - 36.4
-     - 108.9
+     - 19.6
+     - 42.7
+     - 111.9
    * - scan chains
      - 4 through the slices, 1 in the top
      - 1 to 2 (a slice's first or last scan flop at each end)
      - M2, M3, M4, M5, M6
      - north strip, over the slices, channels
      - 0
-     - 6592.9
-     - 12.1
-     - 180.0
+     - 6625.1
+     - 11.5
+     - 118.2
+
+The slack and slew columns are the worst of each bus in flat timing of the release 2.0 run
+(``make check-buses``). They change with every layout and are compared with the run, not judged.
 
 The north strip is the crowded one. West of the centre about 130 gradient wires from four slices,
 the 50 broadcast and control wires and about 80 wires between the AXI slave and the controller run
@@ -513,8 +516,8 @@ One update block takes
 
 The first term is the capture of 128 snapshots S cycles apart. The second is the gradient phase
 without its 16-cycle tail, and F collects that tail, the funnel and apply beats and the pipeline
-fill. The testbench runs blocks back to back, times them by the rises of ``BLOCKS`` to within
-about two cycles, and reports the interval as ``update_cycles`` (S = 1, workload run) and
+fill. The testbench runs blocks back to back, times them by the rises of ``BLOCKS``, which it
+reads once every 8 cycles, and reports the interval as ``update_cycles`` (S = 1, workload run) and
 ``update_cycles_s64`` (S = 64, stride64 run).
 
 At ``NUM_CROSS`` = 6 the measurements give F = 171 - S. F falls with S because the capture spans
@@ -523,14 +526,15 @@ At ``NUM_CROSS`` = 6 the measurements give F = 171 - S. F falls with S because t
 pipeline and hand-over. ``NUM_CROSS`` = 6 with S = 64 is the worst case.
 
 ===== ============= ======= ========================== ===== ============ ================
-S     ``NUM_CROSS`` 128 S   128 (12 + ``NUM_CROSS``)   F     T, formula   T, measured
+S     ``NUM_CROSS`` 128 S   128 (12 + ``NUM_CROSS``)   F     T, formula   T, polled
 ===== ============= ======= ========================== ===== ============ ================
 1     6             128     2,304                      170   2,602        2,602
 64    6             8,192   2,304                      107   10,603       10,604
 ===== ============= ======= ========================== ===== ============ ================
 
-The measured values come from the testbench in the slice's sign-off run (runs, eq_slice to GDS
-and sign-off). The limit is 12,000 cycles, so the worst case leaves about 1,400 cycles.
+The polled values come from the testbench in the release 2.0 run. A polled value is the midpoint
+of the bounds that the reads give, good to about 4 cycles. The block period itself is 10,603 at
+S = 64, which the testbench also finds from the data (runs, release 2.0). The limit is 12,000 cycles, so the worst case leaves about 1,400 cycles.
 ``STRIDE`` holds S - 1 in six bits, so no larger stride can be programmed.
 
 Power and IR drop

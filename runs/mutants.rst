@@ -92,3 +92,33 @@ left out, and a negative G compared without its sign. The first fails ``workload
 ``default`` arms, at other line numbers in the patched copy.
 
 No new survivor remains.
+
+Release 2.0
+-----------
+
+Release 2.0 adds clock gates on the slice's window delay, the stations' command copies, the
+centre command register and the ``GRAD_PEAK`` registers, and the bench is the one of release 1.1.
+The release 2.0 run (``make signoff``, default seed) gave:
+
+=============== ======= ===== ======= ======================== ====== ========
+Configuration   Seed    All   Control Survivors                Lines  Branches
+=============== ======= ===== ======= ======================== ====== ========
+eq_slice        default 30/30 18/20   92, 102                  100%   100%
+eq_cluster      default 30/30 18/20   102, 105                 99.3%  98.6%
+=============== ======= ===== ======= ======================== ====== ========
+
+With ``--release`` the slice's own bench does not count, and survivor 16 (``grad_valid`` pulsing
+once during the initialization) stays as in release 1.1, so the slice is at 29/30 there. The
+slice's survivor 102 is new. It holds the window delay's clock gate open (``gradient_busy``
+stuck at 0 in its enable), which clocks the delay line in every cycle as release 1.1 did. The
+delay line is read only by captures, and with the gate working it has shifted in each of the four
+cycles before every capture, because no capture falls in the gradient phase and the phase after it
+is over 150 cycles long. Both versions therefore write the same snapshots, and no port can tell
+them apart. We did not run this mutant beside the unmutated design in a scratch bench, as for the
+survivors above; the equivalence rests on this reasoning. The cluster's 102 and 105 are survivors
+of the list above under the same numbers.
+
+The top's new uncovered branch is the hold branch of the ``GRAD_PEAK`` registers
+(``eq_update_ctrl.sv`` 293): their clock gate passes an edge only in reset, at a block's end or
+with an apply, so the branch that keeps their value never runs. The other uncovered lines are the
+two ``default`` arms, as before.

@@ -225,3 +225,95 @@ cells
 The stock tree of the top already uses cells of many sizes by load, and a tree of one size cost
 clock power there. The power recovery needs setup slack at the worst path, and the top's tree
 stage ends below 0 at SS before the routes' repair brings it up.
+
+The overlap lane at the top
+---------------------------
+
+``overlap_in`` reaches the 48 west registers of the south strip (``u_samples.west_word``) through
+its input buffer and hold padding, which the -50 ps minimum input delay asks for at FF. A later
+clock leaf for these registers gives setup at SS what it delays there, but it delays them by
+about half as much at FF, which hold must buy back with padding that costs about twice as much at
+SS again. So a later leaf gains little at best. In a trial, two BUFx4f in front of the registers'
+clock pins made their leaf 33 ps later against the top's flops. Hold at FF then missed by 14.0
+ps before the final ECO, against 5.9 ps without them, and the ECO, which buys hold back with LVT
+delay cells and gives setup back by swapping the path's own buffers to LVT, left ``overlap_in``
+up to 10 ps short of setup. The leaf therefore stays where the tree puts it.
+
+What sets the balance is the padding. The hold repair keeps the hold cells off this lane, whose
+delay grows more from FF to SS than a buffer's, and the final ECO swaps each path's own buffers to
+LVT, each swap giving about 9 ps of setup at SS for 2 ps of hold at FF, until hold in the top's
+own timing is down to its 3 ps margin (or setup has its 20 ps). The input buffer stays, since the
+sign-off wants a buffer between a switching port and logic. The top's own hold at FF binds: flat
+timing counts from a reference 5 to 8 ps later than the top's flops, so there the lane keeps about
+11 ps of hold at FF that the top's own sign-off does not allow to be spent.
+
+Flat timing of both levels, ``make check-flat`` (ps; the leaf is the west registers' mean clock
+arrival against the port budgets' reference, both midway between early and late):
+
+========================================== ============== ==============
+Figure                                     release 1.1    release 2.0
+========================================== ============== ==============
+``overlap_in`` setup, func SS              +1.8           +0.4
+``overlap_in`` hold, func FF               +11.7          +11.0
+``overlap_in`` setup, shift SS             +6,651.8       +6,650.4
+``overlap_in`` hold, shift FF              +61.7          +61.0
+scan inputs of the west registers, setup   +787.3 (SS)    +581.3 (SS)
+scan inputs of the west registers, hold    +22.5 (FF)     +17.8 (FF)
+west registers' leaf against the reference -8.3 SS,       -6.0 SS,
+                                           -16.4 FF       -14.1 FF
+========================================== ============== ==============
+
+The release 1.1 column is release 1.1's top and slice run again through the same flat sessions
+(its own sign-off files). Shift mode runs the 10 ns test clock, so its setup is wide. The setup gain of about 10 ps that a later leaf
+was expected to bring did not appear in the trial, and the release keeps +0.4 ps of setup at SS
+on ``overlap_in``.
+
+Result
+------
+
+The release 2.0 run (commit de40412, runs, release 2.0) gives, by ``make power-breakdown``:
+
+==================================== ============ ============ =========
+Slice unit                           Release 1.1  Release 2.0  Change
+==================================== ============ ============ =========
+FIR products                         2.302        2.131        -0.171
+clock tree buffers                   1.353        1.163        -0.190
+cross terms                          1.312        1.221        -0.091
+window delay                         0.728        0.255        -0.473
+partial and output sums              0.720        0.675        -0.045
+gradient lanes                       0.509        0.451        -0.058
+window                               0.281        0.232        -0.049
+SRAM inputs                          0.175        0.063        -0.112
+other                                0.641        0.634        -0.007
+logic (goal at most 7.2)             8.021        6.825        -1.196
+SRAMs (macro)                        12.971       12.972
+==================================== ============ ============ =========
+
+==================================== ============ ============ =========
+Top unit                             Release 1.1  Release 2.0  Change
+==================================== ============ ============ =========
+sample strips                        1.730        1.438        -0.292
+clock tree buffers                   0.973        0.941        -0.032
+paths into slices                    0.835        0.833        -0.002
+output strip                         0.669        0.671        +0.002
+ports                                0.363        0.349        -0.014
+stations                             0.350        0.167        -0.183
+update control                       0.137        0.071        -0.066
+funnel, AXI, resets, clock gates     0.173        0.190        +0.017
+logic (goal at most 4.7)             5.232        4.659        -0.573
+==================================== ============ ============ =========
+
+Both goals are met: the slice's logic is 14.9% under release 1.1 and the top's own cells 11.0%.
+The slice's hold buffers fell from 816 cells and 0.177 mW to 781 and 0.082 mW, and the top's from
+2,178 and 0.624 mW to 1,856 and 0.324 mW. The slice's whole power is 19.80 mW and the cluster's
+163.04 mW, eight slices at 19.80 mW and the top's 4.66 mW (release 1.1: 20.99 and 173.17 mW).
+No SRAM clock was gated, so there is no model figure of that kind to record apart.
+
+Left as they were, with their reasons:
+
+* The FIR products, cross terms and sums serve the function in every cycle. Their power fell only
+  by the power recovery's smaller cells.
+* The top's setup buffers on the windows into the slices (0.64 mW) carry the windows' timing.
+* The top's registers of the strips (``sample_word``, ``aligned_word``, ``eq_out``) are loaded
+  with new data in every cycle.
+* The top's tree kept its stock cells, which cost less than a tree of one size there.

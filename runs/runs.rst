@@ -241,3 +241,21 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - not run
      - not kept
+   * - release 2.0, commit de40412 (release-2.0.rst)
+     - eq_slice
+     - sign-off, PASS; logic power 6.83 mW
+     - +49.0 SS
+     - 0
+     - +6.7 FF
+     - 0
+     - 0
+     - 2,366.3
+   * - release 2.0, commit de40412 (release-2.0.rst)
+     - eq_cluster
+     - sign-off, open on drc (tool row); logic power 4.66 mW
+     - +9.0 SS
+     - 0
+     - +4.4 FF
+     - 0
+     - 1,978 inside the slices
+     - 1,447.4

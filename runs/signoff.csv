@@ -4,19 +4,20 @@ eq_cluster,bench_overlap_cycles,1
 eq_cluster,bench_samples_per_cycle,32
 eq_cluster,bench_update_cycles,2602
 eq_cluster,bench_update_cycles_s64,10604
-eq_cluster,cell_area_um2,1442.73
+eq_cluster,cell_area_um2,1447.4
 eq_cluster,core_area_um2,78727
 eq_cluster,die_area_um2,80077
 eq_cluster,excepted_endpoints,16
 eq_cluster,exceptions,9
-eq_cluster,hold_slack_ns,0.004052
+eq_cluster,hold_slack_ns,0.004449
+eq_cluster,logic_power_mw,4.65867
 eq_cluster,max_delays_ns,3
 eq_cluster,period_ns,1
-eq_cluster,power_mw,173.095
-eq_cluster,setup_slack_ns,0.013145
-eq_cluster,synth_cells,4530
-eq_cluster,timed_endpoints,12128
-eq_cluster,wire_length_um,149393
+eq_cluster,power_mw,163.036
+eq_cluster,setup_slack_ns,0.00901
+eq_cluster,synth_cells,4825
+eq_cluster,timed_endpoints,12383
+eq_cluster,wire_length_um,149797
 eq_cluster_eco1,bench_latency_cycles,8
 eq_cluster_eco1,bench_overlap_cycles,1
 eq_cluster_eco1,bench_samples_per_cycle,32
@@ -41,15 +42,16 @@ eq_slice,bench_overlap_cycles,1
 eq_slice,bench_samples_per_cycle,32
 eq_slice,bench_update_cycles,2602
 eq_slice,bench_update_cycles_s64,10604
-eq_slice,cell_area_um2,2456.42
+eq_slice,cell_area_um2,2366.33
 eq_slice,core_area_um2,6625.15
 eq_slice,die_area_um2,7054.39
 eq_slice,excepted_endpoints,0
 eq_slice,exceptions,1
-eq_slice,hold_slack_ns,0.010898
+eq_slice,hold_slack_ns,0.006693
+eq_slice,logic_power_mw,6.82525
 eq_slice,period_ns,1
-eq_slice,power_mw,20.9924
-eq_slice,setup_slack_ns,0.056382
-eq_slice,synth_cells,14580
-eq_slice,timed_endpoints,14090
-eq_slice,wire_length_um,87144.6
+eq_slice,power_mw,19.7972
+eq_slice,setup_slack_ns,0.049031
+eq_slice,synth_cells,14645
+eq_slice,timed_endpoints,14093
+eq_slice,wire_length_um,89760

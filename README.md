@@ -16,67 +16,63 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 ## Status
 
-**Not signed off.** Release 2.0 is a new layout of both levels that carries `GRAD_PEAK` (offset
-`0x018`, the largest |G| of the last update block) in the RTL and recovers logic power: in trial
-sign-offs before the release run, 6.83 mW in the slice (goal 7.2 mW, release 1.1 8.02 mW) and 4.66
-mW in the top's own cells (goal 4.7 mW, release 1.1 5.23 mW), with the slice's SRAMs and the
-slices counted apart ([runs/power_recovery.rst](runs/power_recovery.rst)). The release run from a
-clean clone of the release commit is recorded in `runs/release-2.0.rst` once it has run, and the
-figures below stay release 1.1's until then ([runs/release-1.1.rst](runs/release-1.1.rst)). In
-that run the slice gave SIGNOFF PASS, and the tops gave SIGNOFF OPEN on one row alone: the DRC
-rule M4.W.3 inside the slices, whose reason starts with 'tool:' (below), with the slice's own DRC
-on the same GDS standing in for it. Only SIGNOFF PASS is signed off.
+**Not signed off.** Release 2.0 (commit de40412) is a new layout of both levels that carries
+`GRAD_PEAK` (offset `0x018`, the largest |G| of the last update block) in the RTL and recovers
+logic power ([runs/power_recovery.rst](runs/power_recovery.rst)). Its run from a clean clone of
+that commit is recorded in [runs/release-2.0.rst](runs/release-2.0.rst), and every figure of the
+release 2.0 column below comes from it. The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN on
+one row alone: the DRC rule M4.W.3 inside the slices, whose reason starts with 'tool:' (below),
+with the slice's own DRC on the same GDS standing in for it. Only SIGNOFF PASS is signed off.
 
 Release 1.1 (commit d046e45) was release 1.0 (commit db545a7) with ECO 1, which added `GRAD_PEAK`
-to the routed top as a scripted ECO ([runs/eco1.rst](runs/eco1.rst)). `git checkout d046e45` and `make signoff` build release 1.1: release 1.0's levels, then ECO 1 on
-its top (`make handoff` then hands off ECO 1's top). `git checkout db545a7` and `make signoff`
-build release 1.0 alone.
+to the routed top as a scripted ECO ([runs/eco1.rst](runs/eco1.rst)). `git checkout d046e45` and
+`make signoff` build release 1.1: release 1.0's levels, then ECO 1 on its top (`make handoff` then
+hands off ECO 1's top). `git checkout db545a7` and `make signoff` build release 1.0 alone.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Where |
+| Target | Limit | Release 2.0 | Release 1.1 | Where |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | slice +56.4 ps, top +10.6 ps setup slack | +56.4 / +13.1 ps | sign-off, slack |
-| Hold at FF | 0 ps | slice +10.9 ps, top +5.6 ps | +10.9 / +4.1 ps | sign-off, slack |
-| Flat timing across both levels | met | setup +1.8 ps (func SS), hold +3.5 ps (func FF), shift met | +2.7 / +3.9 ps | own checks at d046e45 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | slice +49.0 ps, top +9.0 ps setup slack | +56.4 / +10.6 ps | sign-off, slack |
+| Hold at FF | 0 ps | slice +6.7 ps, top +4.4 ps | +10.9 / +5.6 ps | sign-off, slack |
+| Flat timing across both levels | met | setup +0.5 ps (func SS), hold +5.0 ps (func FF), shift met | +1.8 / +3.5 ps | `make check-flat` |
+| Logic power under the workload, slice | at most 7.2 mW | 6.83 mW | 8.02 mW | sign-off, goals |
+| Logic power under the workload, top's own cells | at most 4.7 mW | 4.66 mW | 5.23 mW | sign-off, goals |
+| Workload power, slice / cluster | estimate | 19.8 mW / 163.0 mW | 21.0 / 173.2 mW | sign-off, power |
 | Latency, `sample_in` to `eq_out` | at most 13 cycles | 8 | 8 | bench, workload |
 | `sample_in` to `overlap_out` | exactly 1 cycle | 1 | 1 | bench, workload |
-| Update interval (S = 1 / S = 64) | at most 12,000 cycles | 2,602 / 10,604 | same | bench, workload and stride64 |
+| Update interval (S = 1 / S = 64) | at most 12,000 cycles | 2,602 / 10,604 (block period 10,603) | same | bench, workload and stride64 |
 | Equalized samples per clock | at least 32 | 32 | 32 | bench, workload |
-| Workload power, slice / cluster | estimate | 21.0 mW / 173.2 mW | 21.0 / 173.1 mW | sign-off, power |
-| Static IR drop, slice / top | 0.3% / 1.7% per rail | 0.13% / 1.24% | 0.13% / 1.24% | sign-off, ir |
+| Static IR drop, slice / top | 0.3% / 1.7% per rail | 0.12% / 1.17% | 0.13% / 1.24% | sign-off, ir |
+| Clock slew at the registers, TT | at most 60 ps | slice 37.0 ps, top 39.3 ps | 31.4 / 49.3 ps | sign-off, clocks |
 | Die area, slice / top | 7,060 / 81,000 um2 | 7,054 / 80,077 um2 | same | sign-off, goals |
-| SLVT share of cells | at most 28% | 2.1% of both levels | 2.1% | own checks at d046e45 |
-| Outline | about 2.5 to 1 | 448.69 x 178.47 um, 2.51 to 1 | same | own checks at d046e45 |
+| SLVT share of cells | at most 28% | 2.2% of both levels | 2.1% | `make check-targets` |
+| Outline | about 2.5 to 1 | 448.69 x 178.47 um, 2.51 to 1 | same | `make check-targets` |
 | Signal layers | slice M1 to M5, top to M7 | met | met | sign-off routing |
-| ECO: cells added, removed, resized | from the patch's 461 cells | 620, 238, 0 | | sign-off, frozen |
-| Cells, slice / top | about 28,000 / 12,000 | 14,580 / 4,793 (NUM_CROSS = 6) | 14,580 / 4,530 | synthesis |
+| Cells, slice / top | about 28,000 / 12,000 | 14,645 / 4,825 (NUM_CROSS = 6) | 14,580 / 4,793 | synthesis |
 
 The slice came out at about half of its cell estimate even with the largest allowed number of
 cross terms (`NUM_CROSS` = 6), so the cluster holds about 121,000 cells and 24 SRAMs. Nothing was
 added to reach a size (runs, first synthesis).
 
-Closed: the specification, the reference model, the RTL of both levels, the testbench with its
-FIGURE lines, coverage and mutants, both levels routed to GDS with the top's ECO, the slice's
-sign-off, the top's static drop (power grid resized from the current each part carries), flat
-timing at the ports (ECO margins), the bus table against the routed database, the hand-off views
-with self-contained SDC, stages keyed on the content of their inputs, and ECO 1 (`GRAD_PEAK`)
-specified, modelled, tested and laid out on the released top, with its own sign-off
-configuration and [frozen] table.
+Closed: the specification, the reference model, the RTL of both levels with `GRAD_PEAK`, the
+testbench with its FIGURE lines, coverage and mutants, both levels routed to GDS with the top's
+final ECO, the slice's sign-off, the logic power goals of both levels, the top's static drop, flat
+timing at the ports, the bus table against the routed database, the hand-off views with
+self-contained SDC, and stages keyed on the content of their inputs.
 
 Open:
 
-- The tightest path is `overlap_in` into the west registers of the south strip: flat setup +1.8
-  ps in release 1.1 (+2.7 ps in 1.0). Their clock arrives 57 ps before the port budgets'
-  reference, and the path carries about 230 ps of input and hold buffers. An ECO may not move the
-  clock tree, so this stays until a next full layout gives these registers a later leaf
-  (integration notes, Open items).
-- A bench of the slice alone catches the slice's mutant 16 (a `grad_valid` pulse during the
-  initialization), since the sign-off takes no `bind` in the cluster's bench. Extra benches do not
-  count at a release, so the slice's release figure keeps 16 among its survivors (runs, mutants).
-- Both tops' DRC flags M4.W.3 on the slices' supply-via landings onto their SRAMs' M4 pins (2,086
-  markers), because the sign-off command (1.6d in the release 1.1 run) draws a black box's pins
-  only where it is placed at the top level. The rows in `signoff/pending` start with 'tool:', one
-  for each top's configuration, and the slice's own DRC, which passes on the same GDS, stands in
-  for them.
+- The tightest path is `overlap_in` into the west registers of the south strip: flat setup +0.4
+  ps at SS and hold +11.0 ps at FF (+1.8 and +11.7 ps in release 1.1). The final ECO trades the
+  path's hold padding for setup until the top's own hold has its margin, and a later clock leaf
+  for these registers lost setup in a trial (runs, power recovery; integration notes, Open items).
+- The slice's control mutants keep two survivors that no test at the ports can catch: 92
+  (`issue_feature` still counts the 18 features) and 102, the window delay's clock gate held open,
+  which changes power and not function. The peak registers' hold branch behind their clock gate
+  is unreachable, so the top's branch coverage is 98.6% (runs, mutants).
+- The top's DRC flags M4.W.3 on the slices' supply-via landings onto their SRAMs' M4 pins (1,978
+  markers in the release 2.0 run), because the sign-off command (1.6d) draws a black box's pins
+  only where it is placed at the top level. The row in `signoff/pending` starts with 'tool:', and
+  the slice's own DRC, which passes on the same GDS, stands in for it.
 - The AXI pins on the west edge face the neighbouring cluster when clusters abut, and the bump grid
   of the drop analysis is our assumption; both need the chip's decision (integration notes, Open
   items).
@@ -85,9 +81,11 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit a8792dd. The die is 448.69 x 178.47 um (80,077 um2), which the slice's
-52% starting utilization (a 45.36 x 155.52 um slice) and the 2.5 to 1 outline give. A later RTL
-change needs its reason from a report, a review or a failing test.
+The RTL was frozen at commit a8792dd. Since then it has taken `GRAD_PEAK` (ECO 1's patch) and, for
+release 2.0, clock gates on registers that were clocked without function (runs, power recovery).
+The die is 448.69 x 178.47 um (80,077 um2), which the slice's 52% starting utilization (a 45.36 x
+155.52 um slice) and the 2.5 to 1 outline give. A later RTL change needs its reason from a
+report, a review or a failing test.
 
 ## Use
 
@@ -99,9 +97,11 @@ tools for synthesis, place and route, simulation and equivalence named in
 | Command | What it does |
 |---|---|
 | `bash scripts/ci.sh` (also `make ci`) | the test command: model checks, sign-off of the RTL and bench with coverage and mutants at both levels, the slice's flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan rules and their negative test |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own checks (flat timing, scan shift, four-state reset, targets, bus table) and their negative tests |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own checks (flat timing, scan shift, four-state reset, targets, bus table, power breakdown) and their negative tests |
 | `make handoff` | the hand-off views of both levels, with a manifest and their checks |
 | own checks at d046e45 | the own checks on the ECO'd top |
+| `make power-breakdown` | each level's sign-off power by unit, with the repair cells and the clock tree apart |
+| `make DESIGN=eq_slice power-estimate STAGE=4_cts` | a stage's power at TT with a sign-off run's workload activity, to judge a layout idea before routing |
 | `make doc-images` | the small pictures under `doc/images/` from the routed levels and the top's drop |
 | `make DESIGN=eq_slice synth place cts route final views gds` | the slice's stages, each saving its database |
 | `make DESIGN=eq_cluster synth place cts route final gds eco eco-gds` | the top's stages on the slice's views, and its ECO on the routed database |
