@@ -71,7 +71,7 @@ STAGE_KEY = $(LAYOUT_KEY)
 
 # Flow variables given on the command line (make place PLACE_DENSITY=0.4) reach every stage. The
 # Makefile's own knobs below change no result, so they stay out of the key.
-KNOBS := DESIGN NUM_CORES BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S POWER_% STAGE
+KNOBS := DESIGN NUM_CORES BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S POWER_% STAGE LANDINGS_DB
 FLOW_OVERRIDES = $(foreach name,$(sort $(filter-out $(KNOBS),$(.VARIABLES))), \
   $(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 
@@ -232,6 +232,15 @@ $(STAMPS)/6_final.sha256: $(STAMPS)/5_route.sha256 $(FINAL_HOOKS_$(DESIGN))
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/6_final.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Supply landings on the slice's SRAM pins, by size and SRAM, from the final database or another
+# (make DESIGN=eq_slice landings LANDINGS_DB=...)
+LANDINGS_DB ?= $(RESULTS)/6_final.odb
+
+.PHONY: landings
+landings:
+	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(DESIGN_DIR)/report_landings.tcl RUN_LOG_NAME_STEM=report_landings \
+	  LANDINGS_DB=$(LANDINGS_DB)
 
 # CI checks of the global placement, one session for each mode, and its DEF and netlists for
 # the early sign-off, the equivalence check and the floorplan rules

@@ -34,7 +34,7 @@ export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
-export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl
+export POST_PDN_TCL = $(SLICE_DIR)/post_pdn.tcl
 
 # placement; cells spread evenly over the free rows, at about the least density the placer
 # accepts, which lowers the power density of the product array and so its static drop
