@@ -274,3 +274,56 @@ power-breakdown-selftest:
 	@$(call check_expect_failure,$(call power_breakdown_slice,$(CHECK_ROOT)/tests/cases/power_units_bad.tsv, \
 	  $(CHECK_SELFTEST)/power/eq_slice.txt),$(CHECK_SELFTEST)/power/verdict.txt,power breakdown, \
 	  power_breakdown:+.*no+pattern+matches+the+register+u_update.)
+
+# Metal only: this commit's layouts against those of release 2.0, both levels rebuilt from its
+# commit in a folder of their own. The sign-off's [frozen] check (signoff/eq_slice_metal.toml)
+# holds the slice's netlist, placement, tree, pins, outline and every layer but M4 and V4, a
+# per-layer XOR of the two slices' GDS allows M4 inside the SRAMs alone, and the views that the top
+# reads and the top's DEF and netlist must be byte-equal. The slice's DEF may differ in its via
+# definitions alone.
+METAL_REFERENCE ?= de40412
+METAL_DIR := $(CHECK_ROOT)/build/reference
+METAL_SOURCE := $(METAL_DIR)/source
+METAL_PYTHON := $${PYTHON_EXE:-python3}
+METAL_SLICE_FILES := final/eq_slice.def final/eq_slice.gds final/eq_slice.v abstract/eq_slice.lef \
+  abstract/eq_slice_slow.lib abstract/eq_slice_typ.lib abstract/eq_slice_fast.lib
+METAL_TOP_FILES := final/eq_cluster.def final/eq_cluster.v
+
+.PHONY: check-metal-only check-metal-only-selftest
+
+$(METAL_DIR)/$(METAL_REFERENCE).built:
+	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	git -C $(CHECK_ROOT) archive $(METAL_REFERENCE) | tar -x -C $(METAL_SOURCE)
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(METAL_SOURCE) --no-print-directory NUM_CORES=8 DESIGN=eq_slice \
+	  synth place cts route final views gds > $(METAL_DIR)/eq_slice.log 2>&1
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(METAL_SOURCE) --no-print-directory NUM_CORES=8 DESIGN=eq_cluster \
+	  synth place cts route final gds eco eco-gds > $(METAL_DIR)/eq_cluster.log 2>&1
+	touch $@
+
+# $(1) level, $(2) files under its build folder
+metal_compare = for file in $(2); do \
+	  reference=$(METAL_SOURCE)/build/$(1)/$$file; current=$(CHECK_ROOT)/build/$(1)/$$file; \
+	  if cmp -s $$reference $$current; then echo "same     $(1)/$$file"; \
+	  else echo "DIFFERS  $(1)/$$file"; status=1; fi; \
+	done
+
+check-metal-only: $(METAL_DIR)/$(METAL_REFERENCE).built check-metal-only-selftest
+	cp $(METAL_SOURCE)/build/eq_slice/final/eq_slice.def $(METAL_DIR)/eq_slice.def
+	signoff run signoff/eq_slice_metal.toml --only frozen --out $(METAL_DIR)/frozen -v \
+	  | tee $(METAL_DIR)/frozen.txt
+	grep -q '^PASS  frozen' $(METAL_DIR)/frozen.txt
+	$(METAL_PYTHON) scripts/gds_xor.py $(METAL_SOURCE)/build/eq_slice/final/eq_slice.gds \
+	  build/eq_slice/final/eq_slice.gds --top eq_slice --allow 40/0 --inside fakeram7_128x64 \
+	  --lef $(CHECK_KIT)/lef/fakeram7_128x64.lef | tee $(METAL_DIR)/xor.txt
+	@status=0; \
+	$(call metal_compare,eq_slice,$(filter-out %.def %.gds,$(METAL_SLICE_FILES))); \
+	$(call metal_compare,eq_cluster,$(METAL_TOP_FILES)); \
+	diff $(METAL_SOURCE)/build/eq_slice/final/eq_slice.def build/eq_slice/final/eq_slice.def \
+	  | tee $(METAL_DIR)/def.diff; \
+	echo "slice DEF: $$(grep -c '^[<>]' $(METAL_DIR)/def.diff) lines differ"; \
+	if grep '^[<>]' $(METAL_DIR)/def.diff | grep -qv '^[<>]     - via'; then \
+	  echo "DIFFERS  eq_slice/final/eq_slice.def outside its via definitions"; status=1; fi; \
+	exit $$status
+
+check-metal-only-selftest:
+	$(METAL_PYTHON) scripts/gds_xor_selftest.py
