@@ -14,6 +14,14 @@ gds = "build/eq_cluster/final/eq_cluster.gds"
 patch = "tests/cases/eq_cluster_grad_peak_zero.patch"
 fails = "bench"
 
+# scan_en raised while idle, so that GRAD_PEAK and BLOCKS hold behind their open clock gates. It
+# counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "eq_cluster_scan_tb"
+files = ["tb/eq_tb_pkg.sv", "tb/eq_stream.sv", "tb/eq_axi_master.sv", "tb/eq_axi_monitor.sv",
+  "tb/eq_cluster_scan_tb.sv"]
+plusargs = ["+test=scan_hold"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eq_cluster.func.sdc"]
