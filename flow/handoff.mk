@@ -73,12 +73,15 @@ SRAM_LIB := $(KIT_LIBS)/fakeram7_128x64.lib
 kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIBS)/asap7sc7p5t_, \
   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
-corner_tag = $(if $(filter slow,$(1)),SS,FF)
+corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typ,$(1)),TT,FF))
 
 # Self-contained SDC of each mode at each corner, from the constraints and the routed database
 # with the hand-off's own extraction
 MODES := func shift
 SDC_CORNERS := slow fast
+
+# The slice also has a typical view, for power at the chip, so it gets a typical SDC beside it.
+SLICE_SDC_CORNERS := slow typ fast
 SDC_GENERATOR := $(COMMON_DIR)/handoff_sdc.tcl
 
 # Slice: layout, netlist and constraints
@@ -96,9 +99,10 @@ $(SLICE_OUT)/eq_slice.pg.v $(SLICE_OUT)/eq_slice.rcx_patterns.spef &: $(SLICE_DB
 	  HANDOFF_DB=$(SLICE_DB) HANDOFF_NETLIST=$(SLICE_OUT)/eq_slice.pg.v \
 	  HANDOFF_SPEF=$(SLICE_OUT)/eq_slice.rcx_patterns.spef
 
-$(foreach corner,$(SDC_CORNERS),$(SLICE_OUT)/eq_slice_$(corner).%.sdc): $(ROOT)/constraints/eq_slice.%.sdc \
+$(foreach corner,$(SLICE_SDC_CORNERS),$(SLICE_OUT)/eq_slice_$(corner).%.sdc): $(ROOT)/constraints/eq_slice.%.sdc \
     $(SLICE_DB) $(SLICE_OUT)/eq_slice.rcx_patterns.spef $(SDC_GENERATOR)
 	$(LAYOUT_FLOW) $(SLICE_ARGS) run RUN_SCRIPT=$(SDC_GENERATOR) RUN_LOG_NAME_STEM=handoff_sdc_$* \
+	  CORNERS='$(SLICE_SDC_CORNERS)' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  HANDOFF_DB=$(SLICE_DB) HANDOFF_SPEF=$(SLICE_OUT)/eq_slice.rcx_patterns.spef HANDOFF_SDC_SOURCE=$< \
 	  HANDOFF_SDC_MODE=$* HANDOFF_SDC_DIR=$(SLICE_OUT)
 
@@ -176,11 +180,11 @@ $(CLUSTER_OUT)/eq_cluster.lef: $(CLUSTER_DB) $(CLUSTER_SLICE_VIEWS) $(COMMON_DIR
 
 # Every view held to its database, then the manifest
 
-sdc_views = $(foreach corner,$(SDC_CORNERS),$(foreach mode,$(MODES),$(1)/$(2)_$(corner).$(mode).sdc))
+sdc_views = $(foreach corner,$(3),$(foreach mode,$(MODES),$(1)/$(2)_$(corner).$(mode).sdc))
 SLICE_VIEWS := $(addprefix $(SLICE_OUT)/eq_slice.,gds def v pg.v rcx_patterns.spef lef) \
-  $(call sdc_views,$(SLICE_OUT),eq_slice) $(foreach corner,slow typ fast,$(SLICE_OUT)/eq_slice_$(corner).lib)
+  $(call sdc_views,$(SLICE_OUT),eq_slice,$(SLICE_SDC_CORNERS)) $(foreach corner,slow typ fast,$(SLICE_OUT)/eq_slice_$(corner).lib)
 CLUSTER_VIEWS := $(addprefix $(CLUSTER_OUT)/eq_cluster.,gds def v pg.v rcx_patterns.spef lef) \
-  $(call sdc_views,$(CLUSTER_OUT),eq_cluster) $(foreach corner,slow fast,$(CLUSTER_OUT)/eq_cluster_$(corner).lib)
+  $(call sdc_views,$(CLUSTER_OUT),eq_cluster,$(SDC_CORNERS)) $(foreach corner,slow fast,$(CLUSTER_OUT)/eq_cluster_$(corner).lib)
 HANDOFF_CHECK := python3 $(ROOT)/scripts/handoff_check.py
 
 # Each SDC is read in sta on the netlist with scan and the Liberty of its corner, the slice's own
@@ -206,7 +210,7 @@ $(HANDOFF_DIR)/check.txt: $(SLICE_VIEWS) $(CLUSTER_VIEWS) $(ROOT)/scripts/handof
 
 # Stage of each view: the level's database and the target or session that wrote the view
 in_slice = $(findstring /eq_slice/,$(1))
-maker_of = $(if $(filter %.sdc,$(1)),handoff_sdc from constraints/$(notdir $(subst _slow.,.,$(subst _fast.,.,$(1)))), \
+maker_of = $(if $(filter %.sdc,$(1)),handoff_sdc from constraints/$(notdir $(subst _slow.,.,$(subst _typ.,.,$(subst _fast.,.,$(1))))), \
   $(if $(filter %.pg.v %.spef,$(1)),handoff, \
   $(if $(filter %.lef %.lib,$(1)),$(if $(call in_slice,$(1)),views,handoff), \
   $(if $(call in_slice,$(1)),gds,$(CLUSTER_TARGET)))))
