@@ -19,6 +19,11 @@ fi
 python3 -c 'import numpy' 2>/dev/null || python3 -m pip install -q numpy || \
   python3 -m pip install -q --break-system-packages numpy
 
+# KLayout's module for the GDS comparison, in the interpreter that runs it
+python="${PYTHON_EXE:-python3}"
+"$python" -c 'import klayout.db' 2>/dev/null || "$python" -m pip install -q klayout || \
+  "$python" -m pip install -q --break-system-packages klayout
+
 # The design tools and the kit come with the machine, and no package gives them. The first CI
 # step (make check-tools) fails on any that is missing, so the run still reports every step.
 if [ -z "${FLOW_HOME:-}" ]; then
