@@ -11,8 +11,9 @@ Each cluster is a hard block of 448.69 x 178.47 um with its own clock trees, pow
 chains. Its signals are routed on M1 to M7 and its supply mesh takes M8 and M9, so the cluster
 uses every metal layer of the kit and the chip cannot route signals across it. The ports and
 registers are given in Luganville-EQ interface, and the budgets at the ports in Luganville-EQ
-specification, section Port budgets. The slice is signed off. The top is open on one DRC item
-alone, which lies inside the slices and which the slice's own DRC covers (section Open items).
+specification, section Port budgets. Release 2.1 draws the slices' supply landings on their SRAMs
+legal on their own, so the top's DRC no longer depends on SRAM pins that it does not draw
+(section Power).
 
 Hand-off views
 --------------
@@ -34,8 +35,9 @@ netlist with scan  ``eq_slice.v``                     ``eq_cluster.v``
 netlist for LVS    ``eq_slice.pg.v``                  ``eq_cluster.pg.v``
 SPEF               ``eq_slice.rcx_patterns.spef``     ``eq_cluster.rcx_patterns.spef``
 SDC                ``eq_slice_slow.func.sdc``,        ``eq_cluster_slow.func.sdc``,
-                   ``eq_slice_fast.func.sdc``,        ``eq_cluster_fast.func.sdc``,
-                   and the same for ``shift``         and the same for ``shift``
+                   ``eq_slice_typ.func.sdc``,         ``eq_cluster_fast.func.sdc``,
+                   ``eq_slice_fast.func.sdc``,        and the same for ``shift``
+                   and the same for ``shift``
 LEF                ``eq_slice.lef``                   ``eq_cluster.lef``
 Liberty            ``eq_slice_slow.lib``,             ``eq_cluster_slow.lib``,
                    ``eq_slice_typ.lib``,              ``eq_cluster_fast.lib``
@@ -434,6 +436,15 @@ pin, so the top's grid runs an M6 pair along that height (Luganville-EQ specific
 Power and IR drop). A chip grid or bump plan that feeds the cluster differently should be checked
 with the top's drop analysis again.
 
+Inside each slice the M5 straps land on the SRAMs' M4 supply pins with two cuts each, 1,680
+landings per slice. The grid generator draws each landing as tall as the pin (0.096 um), and the
+DRC deck forbids an M4 shape that tall on its own (M4.W.3). Where the SRAM's pins are drawn the pin
+covers it, but a DRC of the chip sees a hardened slice without its SRAMs' pins. The slice therefore
+trims each landing to 0.216 x 0.094 um, 1 nm inside the pin's edges, right after its grid is built
+(``flow/eq_slice/landings.tcl``), with the same cuts and straps. No landing on the 24 nm grid fits
+two cuts inside the pin, so these landings are the one place where the slice's M4 leaves that grid,
+which the deck does not check.
+
 SLVT share
 ----------
 
@@ -478,9 +489,3 @@ This is the cluster's own:
   with the leaf 33 ps later left the path 10 ps short of setup (runs, power recovery). The flat
   hold of about 11 ps is there because flat timing counts from a reference 5 to 8 ps later than
   the top's own, and the top's own sign-off does not let it be spent.
-
-* The top's DRC reports M4.W.3 on the M4 landings of the slices' supply vias onto their SRAMs'
-  pins, 1,978 markers inside the slices (release 2.0 run). The check draws the pins of
-  a black box only where the box is placed at the top level, and not inside a hardened block. The
-  slice's own DRC, which draws them, passes on the same GDS. We take this as a limit of the check,
-  but the item stays open until the top's DRC sees the SRAM pins inside the slices.
