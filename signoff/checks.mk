@@ -327,3 +327,8 @@ check-metal-only: $(METAL_DIR)/$(METAL_REFERENCE).built check-metal-only-selftes
 
 check-metal-only-selftest:
 	$(METAL_PYTHON) scripts/gds_xor_selftest.py
+
+# The kit's deck on candidate landings, each alone and on an SRAM pin (runs, SRAM landings)
+.PHONY: landing-trial
+landing-trial:
+	$(METAL_PYTHON) scripts/landing_trial.py
