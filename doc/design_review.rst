@@ -6,14 +6,14 @@ below is a fault that was shown with a concrete failing case. The specification 
 Rows R1 to R17 come from the first reading of the plan and rows S1 to S5 from a second one.
 Rows E1 to E5 come from the review of ECO 1 (``GRAD_PEAK``, release 1.1), before its layout. They
 were covered at release 1.1 (commit d046e45), whose ECO flow and slice check have since left
-main. Rows P1 to P3 come from the review of the power recovery of release 2.0.
+main. Rows P1 to P3 come from the review of the power recovery of release 2.0, and rows L1 to L5
+from the review of release 2.1, which draws the slice's SRAM supply landings legal on their own.
 
 The last two columns name what covers each row in this repository and whether it has run. The
 testbench runs are those of the top-level testbench (``tb/eq_cluster_tb.sv``), and the model checks
 are in ``model/test_model.py``. Timing means the sign-off timing of each level on its routed
 layout, which passes at both levels (runs, eq_slice to GDS and sign-off, and eq_cluster to GDS and
-sign-off). Flat timing across both levels has run and misses setup by 0.5 to 2.8 ps on port
-paths, so the rows that depend on it stay open.
+sign-off). Flat timing across both levels meets in both modes at SS and FF (release 2.1 run).
 
 A row passes when every run that covers it has run and passed. The testbench runs (workload,
 stride64, core_reset, axi_reset, both_resets, reset_sweep, phases, full_scale, adapt and xcheck)
@@ -286,3 +286,54 @@ the scan shift of the project's own checks.
      - Flat timing of ``overlap_in`` at SS and FF in both modes; the sign-off's electrical check.
      - passes (release 2.0 run: flat +0.4 ps setup at SS and +11.0 ps hold at FF on ``overlap_in``
        in func; the electrical check passes)
+   * - L1
+     - minor
+     - A check of our own that fails on an even landing height would write the deck's M4.W.3
+       again, a copy of a sign-off check.
+     - The sign-off's DRC at the top judges the landings, and the run record gives their sizes
+       from the database as figures (``make DESIGN=eq_slice landings``).
+     - The top's drc in the release run.
+     - passes (release 2.1 run: drc 3 of 3, no M4.W.3 marker; landings 0.216 x 0.094 um, 560 per
+       SRAM, two cuts each)
+   * - L2
+     - moderate
+     - A test of the window delay's clock-gate enable cannot be written: a bench cannot reach
+       inside the design (a ``bind`` fails the design check), no port differs, and a
+       register-by-register proof must fail because the mutant's delay registers load in the
+       gradient phase.
+     - Survivor 102 of the slice runs beside the unmutated design in the side-by-side bench and
+       stays listed with that run (runs, mutants).
+     - ``tools/beside.sh tests/beside/eq_slice_102.toml``.
+     - passes (all 11 runs and two reset probes, 12.4 million cycles, no port differed; mutants
+       19 and 103 differ)
+   * - L3
+     - serious
+     - A ``[frozen]`` check with only netlist, placement, pins and outline would not see signal
+       routing or the other supply layers, and a GDS checksum cannot show the slice unchanged
+       because of stream timestamps.
+     - ``signoff/eq_slice_metal.toml`` keeps the clock tree and base layers too and names every
+       routing and cut layer but M4 and V4, and a per-layer XOR of the two slices' GDS must differ
+       on M4 inside the SRAMs alone (``make check-metal-only``).
+     - The frozen check and the XOR against release 2.0 rebuilt from de40412.
+     - passes (frozen 24 of 24; XOR on M4 alone, 3,360 strips of 0.216 x 0.001 um inside the
+       SRAMs; the slice's netlist, LEF and Liberty and the top's DEF byte-equal)
+   * - L4
+     - minor
+     - The ``GRAD_PEAK`` hold branch is reached with ``scan_en`` = 1, so an exclusion calling it
+       unreachable would be false.
+     - An extra bench of the top raises ``scan_en`` for 16 idle cycles and reads the registers
+       back unchanged (``tb/eq_cluster_scan_tb.sv``).
+     - The top's coverage in ``make signoff``.
+     - passes (release 2.1 run: 212 of 214 branches, 99.1%; 98.6% at a release, where the locked
+       bench counts alone)
+   * - L5
+     - minor
+     - The legality of a 0.072 um landing was argued from the LEF's width table and the grid rule
+       M4.AUX.1, but 0.072 um is not in the table either and the deck's grid section does not
+       run.
+     - The landing is chosen by the rules that the deck runs (``make landing-trial``), and the 24
+       nm grid is our convention, which the chosen 0.094 um landing leaves.
+     - The top's drc in the release run.
+     - passes (release 2.1 run: no marker of M4.W.1 to M4.W.5, M4.S.1, M4.S.2, M4.AUX.3,
+       V4.M4.EN.1 or V4.AUX.1; the markers of M4.S.3 to M4.S.5 and V4.M5.AUX.2, rules that stock
+       blocks break too and the sign-off does not judge, are release 2.0's, place for place)

@@ -36,8 +36,8 @@ Clock figure (extracted)                SS             FF
 ``clk`` mean at the top's flops (ps)    324.7          192.4
 ``clk`` spread at the top's flops (ps)  22.4           25.2
 ``axi_clk`` mean (ps)                   343.1          180.4
-farthest port register from mean (ps)   16.2 (limit 50)
-clock slew at the registers, TT (ps)    35.5 (limit 60)
+farthest port register from mean (ps)   16.2 (max 50)
+clock slew at the registers, TT (ps)    35.5 (max 60)
 ======================================= ============== ==============
 
 Routing, fill and GDS

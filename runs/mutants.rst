@@ -122,3 +122,61 @@ The top's new uncovered branch is the hold branch of the ``GRAD_PEAK`` registers
 (``eq_update_ctrl.sv`` 293): their clock gate passes an edge only in reset, at a block's end or
 with an apply, so the branch that keeps their value never runs. The other uncovered lines are the
 two ``default`` arms, as before.
+
+Release 2.1
+-----------
+
+Release 2.1 changes no RTL. Its run (``make signoff``, default seed) gave the same draws and
+survivors as release 2.0: the slice 30/30 and 18/20 (92 and 102), the top 30/30 and 18/20 (102 and
+105).
+
+The slice's survivor 102 has now been run beside the unmutated cluster in the side-by-side bench
+of ``tests/beside/`` (``tools/beside.sh tests/beside/eq_slice_102.toml``). The mutant is written
+from ``rtl/`` at run time: ``!gradient_busy`` becomes ``!1'b0`` in ``rtl/eq_slice.sv`` line 47,
+the operand that the sign-off's ``mutated.v`` ties to 0, so the window delay's clock gate passes
+every edge. Every output port of the two clusters was compared in every cycle:
+
+======================================== =============== ===================
+Run                                      Cycles compared Result
+======================================== =============== ===================
+workload                                 15,074          no port differed
+stride64                                 41,275          no port differed
+core_reset                               25,257          no port differed
+axi_reset                                6,997           no port differed
+both_resets                              5,348           no port differed
+reset_sweep                              20,751          no port differed
+phases                                   57,947          no port differed
+full_scale                               65,963          no port differed
+adapt                                    73,073          no port differed
+xcheck                                   2,939           no port differed
+grad_peak                                69,641          no port differed
+reset probe, S = 1, 843 resets           6,180,523       no port differed
+reset probe, S = 64, 270 resets          5,783,789       no port differed
+======================================== =============== ===================
+
+The probes assert ``rst_n``, ``axi_rst_n`` or both for 16 cycles at chosen cycles of every update
+phase, with register reads going on, and read the registers and one slice's coefficients back
+after each release. The runs do reach the mutation: the delayed window that the snapshots take
+differs between the two copies in many cycles (23,180 samples in ``workload``), while the snapshot
+data that the gradient reads back never differs. Mutant 102 therefore stays a survivor, now with
+this run behind it. The bench was seen to catch differences: mutant 19 (the slicer's upper
+saturation test inverted) differs in all 13 runs, and mutant 103 (``rmw_write`` without
+``rmw_busy``) in ``core_reset`` and both probes.
+
+The simulation is four-state from unknowns, so a difference hidden behind X on both copies would
+not show, and the probes aim at chosen cycles with one reset length. The bench reads the reference
+copy's update state to time its resets, which is a reach inside the design that the sign-off's own
+benches may not make, so it is a tool of ours beside the sign-off and not an extra bench.
+
+The hold branch of the ``GRAD_PEAK`` registers (``eq_update_ctrl.sv`` 293) is not unreachable, as
+the release 2.0 section said: the registers' clock gate passes every edge while ``scan_en`` is 1.
+``tb/eq_cluster_scan_tb.sv``, an extra bench of the top's configuration, runs one short block,
+holds ``scan_en`` at 1 for 16 idle cycles and reads ``GRAD_PEAK``, ``BLOCKS`` and the settings
+back unchanged. It failed on scratch copies of the RTL whose hold branch clears the register or
+adds to it and on one whose ``BLOCKS`` clears. With it the top's branch coverage is 212 of 214
+(99.1%) in ``make signoff``. At a release only the locked bench counts, so the figure there stays
+98.6%. The two arms left are the ``default`` arms of the AXI slave's and the update controller's
+state case statements. The bench holds only for the RTL: on the netlist with scan flops the same
+pulse shifts the chains and overwrites the registers. In the RTL a ``scan_en`` pulse also reloads
+the coefficient registers through their open gates, so the bench keeps the input at zero and
+checks only that ``eq_out`` stays at 0.

@@ -259,3 +259,30 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 1,978 inside the slices
      - 1,447.4
+   * - trimmed SRAM landings, trial layout of both levels (landings.rst)
+     - eq_cluster
+     - drc of the top alone, default seed and seed 2
+     - same as release 2.0
+     - 0
+     - same as release 2.0
+     - 0
+     - 0 (1,978 before)
+     - 1,447.4
+   * - release 2.1, commit 68f0cb1 (release-2.1.rst)
+     - eq_slice
+     - sign-off, PASS; logic power 6.83 mW
+     - +49.0 SS
+     - 0
+     - +6.7 FF
+     - 0
+     - 0
+     - 2,366.3
+   * - release 2.1, commit 68f0cb1 (release-2.1.rst)
+     - eq_cluster
+     - sign-off, PASS; logic power 4.66 mW
+     - +9.0 SS
+     - 0
+     - +4.4 FF
+     - 0
+     - 0
+     - 1,447.4

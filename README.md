@@ -16,38 +16,43 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 ## Status
 
-**Not signed off.** Release 2.0 (commit de40412) is a new layout of both levels that carries
-`GRAD_PEAK` (offset `0x018`, the largest |G| of the last update block) in the RTL and recovers
-logic power ([runs/power_recovery.rst](runs/power_recovery.rst)). Its run from a clean clone of
-that commit is recorded in [runs/release-2.0.rst](runs/release-2.0.rst), and every figure of the
-release 2.0 column below comes from it. The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN on
-one row alone: the DRC rule M4.W.3 inside the slices, whose reason starts with 'tool:' (below),
-with the slice's own DRC on the same GDS standing in for it. Only SIGNOFF PASS is signed off.
+**Signed off.** Release 2.1 (commit 68f0cb1) gives SIGNOFF PASS at both levels, in `make signoff`
+and in `signoff run --release`, and every own check passes. Its run from a clean clone of that
+commit is recorded in [runs/release-2.1.rst](runs/release-2.1.rst), and every figure of the
+release 2.1 column below comes from it. Release 2.1 is release 2.0 with the slice's supply landings
+on its SRAMs trimmed from 0.216 x 0.096 um to 0.216 x 0.094 um, so that the top's DRC, which does
+not draw the SRAMs' pins inside a hardened slice, finds them legal ([runs/landings.rst](runs/landings.rst)).
+Nothing else of the layout changed: the slice's netlist, LEF and Liberty and the top's DEF are
+byte-equal to release 2.0's (`make check-metal-only`).
 
-Release 1.1 (commit d046e45) was release 1.0 (commit db545a7) with ECO 1, which added `GRAD_PEAK`
-to the routed top as a scripted ECO ([runs/eco1.rst](runs/eco1.rst)). `git checkout d046e45` and
-`make signoff` build release 1.1: release 1.0's levels, then ECO 1 on its top (`make handoff` then
-hands off ECO 1's top). `git checkout db545a7` and `make signoff` build release 1.0 alone.
+Release 2.0 (commit de40412) laid out both levels anew with `GRAD_PEAK` (offset `0x018`, the
+largest |G| of the last update block) in the RTL and the logic power recovered
+([runs/power_recovery.rst](runs/power_recovery.rst), [runs/release-2.0.rst](runs/release-2.0.rst)).
+Its top was open on the DRC rule M4.W.3 alone (1,978 markers at those landings). Release 1.1
+(commit d046e45) was release 1.0 (commit db545a7) with ECO 1, which added `GRAD_PEAK` to the routed
+top as a scripted ECO ([runs/eco1.rst](runs/eco1.rst)). `git checkout d046e45` and `make signoff`
+build release 1.1; `git checkout db545a7` and `make signoff` build release 1.0 alone.
 
-| Target | Limit | Release 2.0 | Release 1.1 | Where |
+| Target | Limit | Release 2.1 | Release 2.0 | Where |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | slice +49.0 ps, top +9.0 ps setup slack | +56.4 / +10.6 ps | sign-off, slack |
-| Hold at FF | 0 ps | slice +6.7 ps, top +4.4 ps | +10.9 / +5.6 ps | sign-off, slack |
-| Flat timing across both levels | met | setup +0.5 ps (func SS), hold +5.0 ps (func FF), shift met | +1.8 / +3.5 ps | `make check-flat` |
-| Logic power under the workload, slice | at most 7.2 mW | 6.83 mW | 8.02 mW | sign-off, goals |
-| Logic power under the workload, top's own cells | at most 4.7 mW | 4.66 mW | 5.23 mW | sign-off, goals |
-| Workload power, slice / cluster | estimate | 19.8 mW / 163.0 mW | 21.0 / 173.2 mW | sign-off, power |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | slice +49.0 ps, top +9.0 ps setup slack | same | sign-off, slack |
+| Hold at FF | 0 ps | slice +6.7 ps, top +4.4 ps | same | sign-off, slack |
+| Flat timing across both levels | met | setup +0.5 ps (func SS), hold +5.0 ps (func FF), shift met | same | `make check-flat` |
+| Logic power under the workload, slice | at most 7.2 mW | 6.83 mW | same | sign-off, goals |
+| Logic power under the workload, top's own cells | at most 4.7 mW | 4.66 mW | same | sign-off, goals |
+| Workload power, slice / cluster | estimate | 19.8 mW / 163.0 mW | same | sign-off, power |
 | Latency, `sample_in` to `eq_out` | at most 13 cycles | 8 | 8 | bench, workload |
 | `sample_in` to `overlap_out` | exactly 1 cycle | 1 | 1 | bench, workload |
 | Update interval (S = 1 / S = 64) | at most 12,000 cycles | 2,602 / 10,604 (block period 10,603) | same | bench, workload and stride64 |
 | Equalized samples per clock | at least 32 | 32 | 32 | bench, workload |
-| Static IR drop, slice / top | 0.3% / 1.7% per rail | 0.12% / 1.17% | 0.13% / 1.24% | sign-off, ir |
-| Clock slew at the registers, TT | at most 60 ps | slice 37.0 ps, top 39.3 ps | 31.4 / 49.3 ps | sign-off, clocks |
+| Static IR drop, slice / top | 0.3% / 1.7% per rail | 0.12% / 1.17% | same | sign-off, ir |
+| Clock slew at the registers, TT | at most 60 ps | slice 37.0 ps, top 39.3 ps | same | sign-off, clocks |
 | Die area, slice / top | 7,060 / 81,000 um2 | 7,054 / 80,077 um2 | same | sign-off, goals |
-| SLVT share of cells | at most 28% | 2.2% of both levels | 2.1% | `make check-targets` |
+| SLVT share of cells | at most 28% | 2.2% of both levels | same | `make check-targets` |
 | Outline | about 2.5 to 1 | 448.69 x 178.47 um, 2.51 to 1 | same | `make check-targets` |
 | Signal layers | slice M1 to M5, top to M7 | met | met | sign-off routing |
-| Cells, slice / top | about 28,000 / 12,000 | 14,645 / 4,825 (NUM_CROSS = 6) | 14,580 / 4,793 | synthesis |
+| Cells, slice / top | about 28,000 / 12,000 | 14,645 / 4,825 (NUM_CROSS = 6) | same | synthesis |
+| DRC at the top | no marker of a judged rule | 0 | 1,978 (M4.W.3) | sign-off, drc |
 
 The slice came out at about half of its cell estimate even with the largest allowed number of
 cross terms (`NUM_CROSS` = 6), so the cluster holds about 121,000 cells and 24 SRAMs. Nothing was
@@ -55,24 +60,30 @@ added to reach a size (runs, first synthesis).
 
 Closed: the specification, the reference model, the RTL of both levels with `GRAD_PEAK`, the
 testbench with its FIGURE lines, coverage and mutants, both levels routed to GDS with the top's
-final ECO, the slice's sign-off, the logic power goals of both levels, the top's static drop, flat
-timing at the ports, the bus table against the routed database, the hand-off views with
-self-contained SDC, and stages keyed on the content of their inputs.
+final ECO, the sign-off of both levels with DRC at the top, the logic power goals of both levels,
+the top's static drop, flat timing at the ports, the bus table against the routed database, the
+hand-off views with self-contained SDC (the slice's at SS, TT and FF), and stages keyed on the
+content of their inputs.
 
 Open:
 
 - The tightest path is `overlap_in` into the west registers of the south strip: flat setup +0.4
-  ps at SS and hold +11.0 ps at FF (+1.8 and +11.7 ps in release 1.1). The final ECO trades the
-  path's hold padding for setup until the top's own hold has its margin, and a later clock leaf
-  for these registers lost setup in a trial (runs, power recovery; integration notes, Open items).
+  ps at SS and hold +11.0 ps at FF. The final ECO trades the path's hold padding for setup until
+  the top's own hold has its margin, and a later clock leaf for these registers lost setup in a
+  trial (runs, power recovery; integration notes, Open items).
 - The slice's control mutants keep two survivors that no test at the ports can catch: 92
   (`issue_feature` still counts the 18 features) and 102, the window delay's clock gate held open,
-  which changes power and not function. The peak registers' hold branch behind their clock gate
-  is unreachable, so the top's branch coverage is 98.6% (runs, mutants).
-- The top's DRC flags M4.W.3 on the slices' supply-via landings onto their SRAMs' M4 pins (1,978
-  markers in the release 2.0 run), because the sign-off command (1.6d) draws a black box's pins
-  only where it is placed at the top level. The row in `signoff/pending` starts with 'tool:', and
-  the slice's own DRC, which passes on the same GDS, stands in for it.
+  which the side-by-side bench ran beside the unmutated design over every run and two reset
+  probes with no port differing. Survivor 16 counts at a release, where the slice's own bench does
+  not (runs, mutants).
+- The top's branch coverage is 99.1% with the scan-enable bench and 98.6% at a release, which
+  counts the locked bench alone. The two `default` arms of the state case statements stay
+  uncovered.
+- The slice's SRAM landings are 0.094 um tall, off the 24 nm grid that the slice keeps elsewhere,
+  because no landing on that grid holds two cuts inside the pin and the deck does not check the
+  grid (runs, SRAM landings).
+- The top's DRC runs on 162 of its 810 windows, which the sign-off draws; a second draw
+  (`--seed 2`) on the trial layout passed as well.
 - The AXI pins on the west edge face the neighbouring cluster when clusters abut, and the bump grid
   of the drop analysis is our assumption; both need the chip's decision (integration notes, Open
   items).
@@ -83,6 +94,7 @@ Open:
 
 The RTL was frozen at commit a8792dd. Since then it has taken `GRAD_PEAK` (ECO 1's patch) and, for
 release 2.0, clock gates on registers that were clocked without function (runs, power recovery).
+Release 2.1 changed no RTL.
 The die is 448.69 x 178.47 um (80,077 um2), which the slice's 52% starting utilization (a 45.36 x
 155.52 um slice) and the 2.5 to 1 outline give. A later RTL change needs its reason from a
 report, a review or a failing test.
@@ -96,7 +108,7 @@ tools for synthesis, place and route, simulation and equivalence named in
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` (also `make ci`) | the test command: model checks, sign-off of the RTL and bench with coverage and mutants at both levels, the slice's flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan rules and their negative test |
+| `bash scripts/ci.sh` (also `make ci`) | the test command: model checks, sign-off of the RTL and bench with coverage and mutants at both levels, the slice's flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan rules and their negative test, and the GDS comparison's self-test |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own checks (flat timing, scan shift, four-state reset, targets, bus table, power breakdown) and their negative tests |
 | `make handoff` | the hand-off views of both levels, with a manifest and their checks |
 | own checks at d046e45 | the own checks on the ECO'd top |
@@ -105,6 +117,10 @@ tools for synthesis, place and route, simulation and equivalence named in
 | `make doc-images` | the small pictures under `doc/images/` from the routed levels and the top's drop |
 | `make DESIGN=eq_slice synth place cts route final views gds` | the slice's stages, each saving its database |
 | `make DESIGN=eq_cluster synth place cts route final gds eco eco-gds` | the top's stages on the slice's views, and its ECO on the routed database |
+| `make check-metal-only` | rebuilds release 2.0 (commit de40412) in `build/reference/` and shows that this build differs from it in the slice's SRAM landings alone: the sign-off's frozen check (`signoff/eq_slice_metal.toml`), a per-layer GDS XOR, and byte comparisons of the slice's views and the top's DEF |
+| `make DESIGN=eq_slice landings` | the supply landings on the slice's SRAM pins, by size and SRAM, from a database (`LANDINGS_DB=...`) |
+| `make landing-trial` | the kit's DRC deck on candidate landings, alone and on an SRAM pin |
+| `tools/beside.sh tests/beside/eq_slice_102.toml` | a mutant beside the unmutated cluster over every testbench run and two reset probes (tests/beside) |
 | `python3 model/gen_vectors.py` | rewrites the test vectors in `tests/cases/` |
 
 `make handoff` gathers the hand-off views of both levels into `build/handoff/` from the kept
@@ -118,10 +134,10 @@ kept `build/` redoes only what changed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `sim/` holds the SRAM's simulation model |
-| `tb/` | the top-level testbench and the slice's own bench; `model/` the Python reference model; `tests/cases/` generated vectors and negative inputs |
+| `tb/` | the top-level testbench and the slice's own bench; `model/` the Python reference model; `tests/cases/` generated vectors and negative inputs; `tests/beside/` the side-by-side mutant bench |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | layout hooks per level, shared scripts in `flow/common/`, own checks in `flow/checks/` |
 | `tools/` | everything that names the four tools |
-| `signoff/` | sign-off configurations, locked limits, `pending`, `checks.mk` |
+| `signoff/` | sign-off configurations, locked limits, `checks.mk` (and `pending`, which lists open sign-off items when there are any) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes, review table |
