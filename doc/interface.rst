@@ -128,10 +128,12 @@ Offset      Name           Access Reset    Fields
 ``0x010``   ``READ_SLICE`` RW     0        ``[2:0]`` slice whose coefficients ``COEF`` reads return
 ``0x014``   ``BLOCKS``     RO     0        ``[15:0]`` update blocks completed since ``rst_n``, wrapping
 ``0x018``   ``GRAD_PEAK``  RO     0        ``[21:0]`` largest \|G\| over the steps of the last completed block
+``0x01C``   ``EVENTS``     RW1C   0        ``[0]`` BLOCK_DONE: an update block has completed since the bit was
+                                               last cleared; writing 1 clears it
 ``0x400``   ``COEF[c]``    RW     default  coefficient c at ``0x400 + 4c``, c = 0 to 4 x (12 + ``NUM_CROSS``) - 1
 =========== ============== ====== ======== ===========================================================
 
-``CTRL``, ``STRIDE``, ``MU`` and ``READ_SLICE`` live in the ``axi_clk`` domain. ``STATUS``,
+``CTRL``, ``STRIDE``, ``MU``, ``READ_SLICE`` and ``EVENTS`` live in the ``axi_clk`` domain. ``STATUS``,
 ``BLOCKS`` and ``GRAD_PEAK`` are read from the core. ``CTRL`` is reset by ``axi_rst_n`` and also by ``rst_n`` alone,
 so a core reset always leaves adaptation disabled. The other writable registers are reset by
 ``axi_rst_n`` only.
@@ -150,6 +152,33 @@ it unchanged, and a write to it ends with SLVERR like a write to any read-only r
 
 ``GRAD_PEAK`` is part of release 1.1, which adds it to release 1.0 as a change of the top alone
 (the ECO's record in runs/). In release 1.0 the offset ``0x018`` is unlisted.
+
+Block done
+~~~~~~~~~~
+
+``EVENTS.BLOCK_DONE`` tells software, in one read, whether the cluster has completed an update
+block since it last looked, which ``BLOCKS`` (a wrapping count) and ``STATUS.IDLE`` (0 while blocks
+run back to back) cannot.
+
+* Set: in the ``axi_clk`` cycle in which ``BLOCKS``, as the AXI domain sees it, counts a completed
+  block. A read of ``BLOCKS`` in the following cycle returns the new count.
+* Clear: a write to ``0x01C`` with ``wstrb`` = ``4'b1111`` and ``wdata[0]`` = 1 clears the bit and
+  ends with OKAY. A write with ``wdata[0]`` = 0 ends with OKAY and leaves the bit. Bits 31 to 1
+  read as zero and ignore writes. An unaligned address or a partial ``wstrb`` ends with SLVERR and
+  changes nothing, as for every register.
+* A block that completes in the cycle in which a clear takes effect leaves the bit set: no
+  completed block is lost. A read in the cycle in which a block ends may return the old or the new
+  value, as a read of ``BLOCKS`` may.
+* ``axi_rst_n`` clears the bit, alone or with ``rst_n``, and a block that completes while
+  ``axi_rst_n`` is low does not set it. ``rst_n`` alone leaves the bit as it is.
+* No reset sets the bit, alone or together, in any cycle. In particular the core reset's return
+  of ``BLOCKS`` to 0 is no completed block, whatever the count was and whichever ``clk`` edge,
+  aligned with ``axi_clk`` or not, the reset reaches first. The count and the end of the
+  coefficient initialization change on the same core edge, so the AXI domain sees both together.
+
+``EVENTS`` is part of release 3.1, which adds it to release 3.0 as a change of the top made in
+metal and vias alone from the top's spare cells (ECO 2, its record in runs/). In release 3.0 and
+before, the offset ``0x01C`` is unlisted.
 
 Coefficient access
 ~~~~~~~~~~~~~~~~~~

@@ -233,6 +233,51 @@ def grad_peak(gradient):
     return int(np.abs(gradient).max(initial=0))
 
 
+class Events:
+    """EVENTS.BLOCK_DONE (offset 0x01C), one step per axi_clk cycle (interface, Block done).
+
+    step() takes what the cycle holds, as the AXI domain sees it, and returns the bit after the
+    cycle's edge:
+      block: BLOCKS counts a completed block in this cycle
+      clear: a write of 0x01C with a full wstrb and wdata[0] = 1 takes effect in this cycle
+      axi_reset: axi_rst_n is low (as the slave sees it)
+    A core reset alone is no event: the count's return to 0 is not a completed block, and the bit
+    keeps its value. read() is the value that a read returns; in the cycle of a block it may be
+    the old or the new one (readable()).
+    """
+
+    def __init__(self, value=0):
+        self.value = int(value) & 1
+
+    def step(self, block=False, clear=False, axi_reset=False):
+        if axi_reset:
+            self.value = 0
+        elif block:
+            self.value = 1
+        elif clear:
+            self.value = 0
+        return self.value
+
+    def read(self):
+        return self.value
+
+    def readable(self, block=False):
+        """The values that a read in this cycle may return."""
+        return {self.value, 1} if block else {self.value}
+
+    @staticmethod
+    def write_response(aligned, full_strobe):
+        """OKAY or SLVERR for a write of 0x01C, and whether it may clear the bit."""
+        ok = aligned and full_strobe
+        return ("OKAY" if ok else "SLVERR"), ok
+
+
+def events_trace(cycles):
+    """BLOCK_DONE after each cycle of a list of (block, clear, axi_reset) tuples, from 0."""
+    events = Events()
+    return [events.step(*cycle) for cycle in cycles]
+
+
 def snapshot_words(first_word, stride):
     return first_word + stride * np.arange(SNAPSHOTS)
 

@@ -408,6 +408,51 @@ def grad_peak_blocks():
 
 
 @check
+def events_register():
+    """EVENTS.BLOCK_DONE: a block sets it, a write of 1 clears it, a block meeting a clear wins."""
+    trace = model.events_trace([
+        (False, False, False),  # nothing
+        (True, False, False),   # a block sets it
+        (False, False, False),  # sticky
+        (False, True, False),   # a clear
+        (False, True, False),   # a clear with no block between
+        (True, True, False),    # a block in the cycle of a clear leaves it set
+        (False, False, True),   # axi_rst_n clears it
+        (True, False, True),    # a block during axi_rst_n does not set it
+        (False, False, False),  # and is not reported later
+    ])
+    assert trace == [0, 1, 1, 0, 0, 1, 0, 0, 0], trace
+    events = model.Events()
+    assert events.readable(block=True) == {0, 1}
+    assert events.readable(block=False) == {0}
+
+
+@check
+def events_writes():
+    """A write of 0 leaves the bit; unaligned and partial-strobe writes end with SLVERR."""
+    assert model.Events.write_response(True, True) == ("OKAY", True)
+    assert model.Events.write_response(True, False) == ("SLVERR", False)
+    assert model.Events.write_response(False, True) == ("SLVERR", False)
+    events = model.Events(1)
+    # a write of 0 is no clear: step() then sees no clear
+    assert events.step(clear=False) == 1
+    assert events.step(clear=True) == 0
+
+
+@check
+def events_resets():
+    """No reset sets the bit; a core reset alone leaves it; axi_rst_n clears it."""
+    for start in (0, 1):
+        events = model.Events(start)
+        # a core reset is no event for the AXI domain: the cycle holds neither block nor clear
+        assert events.step() == start
+        events = model.Events(start)
+        assert events.step(axi_reset=True) == 0
+        assert events.step(block=True, axi_reset=True) == 0
+        assert events.step() == 0
+
+
+@check
 def convergence():
     passed, results = model.check_convergence(verbose=False)
     assert passed, {name: [round(row["mse"]) for row in rows] for name, rows in results.items()}
