@@ -169,8 +169,11 @@ run back to back) cannot.
 * A block that completes in the cycle in which a clear takes effect leaves the bit set: no
   completed block is lost. A read in the cycle in which a block ends may return the old or the new
   value, as a read of ``BLOCKS`` may.
-* ``axi_rst_n`` clears the bit, alone or with ``rst_n``, and a block that completes while
-  ``axi_rst_n`` is low does not set it. ``rst_n`` alone leaves the bit as it is.
+* ``axi_rst_n`` clears the bit, alone or with ``rst_n``, and a block that completes while the
+  slave is in reset does not set it. The slave leaves its reset on the fourth ``axi_clk`` edge
+  after ``axi_rst_n`` rises, because the release passes its synchronizer and one more register
+  pair, so a block that the AXI domain counts in those first cycles is not reported either.
+  ``rst_n`` alone leaves the bit as it is.
 * No reset sets the bit, alone or together, in any cycle. In particular the core reset's return
   of ``BLOCKS`` to 0 is no completed block, whatever the count was and whichever ``clk`` edge,
   aligned with ``axi_clk`` or not, the reset reaches first. The count and the end of the
