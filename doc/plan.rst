@@ -731,6 +731,112 @@ touches it and each input has a free M2 track over its pin. The tie nets are rou
 the database in which every other wire is held, and only their routes are taken back, so no other
 net moves. Sites that the router could not reach clean are given up for the next round.
 
+ECO 2: block-done flag
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 adds ``EVENTS.BLOCK_DONE`` (interface, Block done) to release 3.0's top in metal and
+vias alone, from the spare cells of the groups at the AXI slave. It is the first use of the
+spares, and a smaller case than the 8-bit field that they were sized for: two flops and 20 gates.
+
+The delta is written on release 3.0's own nets rather than from a resynthesized slave. The slave
+already receives every input that the flag needs, so nothing comes from the update controller
+at the centre of the north strip: the count's low bit (``_03789_``, an inverter of
+``u_update.blocks[0]`` beside the slave's read multiplexer), the end of initialization
+(``_03236_``), the decoded DECODE state (``_03300_``), the latched word address, ``misaligned``,
+``write`` and ``strobe_full`` flops and ``axi_reset_n`` (``net1877``). The slave's own address
+decode gives ``word[4:2] != 7`` (``_03302_``) and ``word[11:8] == 0`` (``_03303_``), and three
+gates add ``word[7:5] == 0``. The new terms join the D nets of the response error flop (an AND
+that clears the error for a good access of ``0x01C``) and of read data bit 0 (an OR with the flag
+on a read), between the existing hold buffers and the flops. A resynthesized cone of those two
+registers would bring the whole decode with AO21, AO32 and OA cells that the groups do not hold,
+so the resynthesized patched netlist serves only as the equivalence check's reference.
+
+The flag flop stores the inverted next value, so its QN is the flag. A second flop samples the
+count's low bit in every cycle with no reset. The flag is set when that bit changes while
+initialization is done, cleared by a good write of 1 to ``0x01C`` unless a block ends in the
+same cycle, and reset by ``axi_reset_n``. Because the count and ``init_done`` fall on one core
+edge at a core reset, the change that the reset makes is masked in both phases of ``clk``.
+
+The table maps each gate of the delta (``eco/eco2_delta.tsv``) onto a spare by kit name. The
+distance is the longest new wire of the cell, from an input to the nearest pin already on its
+net or from the output to its farthest load, from the cells' origins. Every pin was routed in a
+copy of the database with all other wiring held (step ``eco2-route``), and no pin went without an
+access point, the outputs included, which the spare stage had not screened.
+
+================ ===================== ============= ===== ======== =====================================
+Gate             Function              Spare         Group Distance Pins reached past the held wiring
+================ ===================== ============= ===== ======== =====================================
+word_5_6         NAND2 of word[5], [6] ``nand2_1``   g01   0.8 um   A, B, Y
+word_7_high      NAND2 of word[7],     ``nand2_2``   g01   2.7 um   A, B, Y
+                 [11:8] zero
+word_high_zero   NOR2: word[11:5] zero ``nor2_1``    g01   35.5 um  A, B, Y
+word_low_aligned NOR2: word[4:2] = 7,  ``nor2_1``    g03   13.3 um  A, B, Y
+                 aligned
+events_word      AO22 as AND           ``ao22_1``    g03   35.5 um  A1, A2, B1, B2, Y
+events_decode    AO22 as AND, DECODE   ``ao22_2``    g03   9.4 um   A1, A2, B1, B2, Y
+strobe_ok        NAND2: no write with  ``nand2_1``   g03   4.4 um   A, B, Y
+                 a partial strobe
+events_ok_n      NAND2: good access    ``nand2_2``   g03   2.6 um   A, B, Y
+error_d          AO22 as AND into the  ``ao22_3``    g03   3.3 um   A1, A2, B1, B2, Y
+                 error flop's D
+events_read      AO22 as AND, read     ``ao22_4``    g03   30.1 um  A1, A2, B1, B2, Y
+write_events     AO22 as AND, write    ``ao22_4``    g07   6.9 um   A1, A2, B1, B2, Y (``ao22_1`` was
+                                                                    given up, below)
+write_ok_n       NAND2 with a full     ``nand2_1``   g07   28.1 um  A, B, Y
+                 strobe
+data_0_d         AO22 as OR into read  ``ao22_3``    g02   30.1 um  A1, A2, B1, B2, Y
+                 data bit 0's D
+kept_n           OAI21: flag kept      ``oai21_1``   g02   28.1 um  A1, A2, B, Y
+                 unless cleared
+block_done_d_n   NAND2 with            ``nand2_2``   g02   12.4 um  A, B, Y
+                 ``axi_reset_n``
+blocks_changed   XNOR2 of the count    ``xnor2_1``   g05   3.6 um   A, B, Y
+                 bit and its sample
+block_end_n      NAND2 with init_done  ``nand2_1``   g05   3.8 um   A, B, Y
+set_or_kept      NAND2                 ``nand2_2``   g05   11.2 um  A, B, Y
+blocks_hold_1    BUFx2, hold delay     ``buf_1``     g05   1.8 um   A, Y
+blocks_hold_2    BUFx2, hold delay     ``buf_2``     g05   27.3 um  A, Y
+block_done       SDFHx1, the flag      ``dff_3``     g04   14.9 um  CLK, D, SE, SI, QN
+blocks_seen      SDFHx1, count bit     ``dff_1``     g04   27.3 um  CLK, D, SE, SI, QN
+                 sample
+================ ===================== ============= ===== ======== =====================================
+
+Spare names are ``spare_gNN_`` and the name in the table. Three layout runs settled the table.
+The first had the flops in g02 and g05, and its hold at FF was -13.2 ps on the sample flop's D,
+since the count bit comes from a gated branch of the core clock: two spare buffers went in. The
+flops then moved to g04, which shortened the wire that they add to their clock leaf (below), and
+the write-and-data term moved from a NAND2 in g02 on the slave's buffered ``write`` net to two
+cells of g07, because the 30 um branch that it hung on that net cost the update controller's
+control paths 48 ps of setup slack. In the third run g07's ``ao22_1`` left an end-of-line spacing
+error between its A1 and A2 routes on M2, so ``ao22_4`` took its place. The distance is the
+longest new wire of the cell, from an input to the nearest pin already on its net or from the
+output to its farthest load, from the cells' origins, all within R (68.8 um).
+
+Both flops take their clock from an ungated leaf of the ``axi_clk`` tree. 46 of the 75 ``axi_clk``
+flops sit behind the slave's data and configuration clock gates, which are open only for an
+access, so a flag there would miss every block that ends between accesses. Three ungated leaves
+lie within reach of g04. Their arrivals, each the mean of its registers' on release 3.0's
+extraction (spare stage report), are:
+
+========================= ============== ============== ============== =================================
+Leaf                      Driver from    Arrival SS     Arrival FF     Registers
+                          g04            (mean 395.0)   (mean 202.9)
+========================= ============== ============== ============== =================================
+``clknet_leaf_4_axi_clk`` 9 um           396.4 ps       202.5 ps       request, phase and reset stages
+``clknet_leaf_3_axi_clk`` 26 um          397.3 ps       203.4 ps       AXI response and state flops
+``clknet_leaf_2_axi_clk`` 57 um          396.1 ps       203.3 ps       AXI address and strobe flops
+========================= ============== ============== ============== =================================
+
+The three lie within 2.3 ps of the mean. ``clknet_leaf_4_axi_clk`` is nearest at FF and needs the
+shortest wire, and it holds none of the AXI port registers from which the port budgets count, so
+the flops take it. They join chain 4 between ``u_axi.data[0]`` and ``u_axi.read_slice[1]``, whose
+link runs 12 to 21 um from them, on the scan enable of their neighbours (``net3062``). Chain 4
+grows from 75 to 77 flops, so a bit still leaves it inverted.
+
+The groups used lose exactly the cells taken, and stay complete at their lowered counts: g01
+16 spares (3 used), g02 16 (3 used), g03 12 (7 used), g04 17 (2 used), g05 14 (5 used), g07 17
+(2 used). The top keeps 282 unused spares of its 304.
+
 Sizes
 -----
 
