@@ -29,7 +29,9 @@ def main():
     parser.add_argument("--build", required=True, help="database paths are given relative to this folder")
     parser.add_argument("--note", action="append", default=[])
     parser.add_argument("--before", action="append", default=[], metavar="DATABASE",
-                        help="a database that a later stage of the views started from")
+                        help="a database that a spare stage of the views started from")
+    parser.add_argument("--eco-before", action="append", default=[], metavar="DATABASE",
+                        help="a database that a metal-only ECO of the views started from")
     parser.add_argument("views", nargs="+", metavar="FILE=STAGE=DATABASE", help="DATABASE may be empty")
     arguments = parser.parse_args()
 
@@ -63,6 +65,11 @@ def main():
         if not os.path.isfile(database):
             sys.exit(f"handoff manifest: {database} is missing")
         before.append(f"database before the spare stage {os.path.relpath(database, arguments.build)}, "
+                      f"sha256 {sha256(database)}")
+    for database in arguments.eco_before:
+        if not os.path.isfile(database):
+            sys.exit(f"handoff manifest: {database} is missing")
+        before.append(f"database before the metal-only ECO {os.path.relpath(database, arguments.build)}, "
                       f"sha256 {sha256(database)}")
 
     lines = ["Luganville-EQ hand-off views",

@@ -1,13 +1,8 @@
-# Luganville-EQ cluster, top level: the sign-off settings of every release of its layout
+# Luganville-EQ cluster, top level: the sign-off settings of every release of its layout, with the
+# RTL of release 3.0 or of a patched copy named by the configuration that includes them
 include = "signoff/eq_cluster.limits.toml"
-design = "design.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
-
-# GRAD_PEAK tied to zero (review row E3) must fail the bench
-[[fault]]
-patch = "tests/cases/eq_cluster_grad_peak_zero.patch"
-fails = "bench"
 
 # scan_en raised while idle, so that GRAD_PEAK and BLOCKS hold behind their open clock gates. It
 # counts for coverage and mutants, not at a release.

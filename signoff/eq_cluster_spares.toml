@@ -1,5 +1,11 @@
 # Luganville-EQ cluster, top level with its spare cells: sign-off configuration
 include = "signoff/eq_cluster.common.toml"
+design = "design.json"
+
+# GRAD_PEAK tied to zero (review row E3) must fail the bench
+[[fault]]
+patch = "tests/cases/eq_cluster_grad_peak_zero.patch"
+fails = "bench"
 
 [files]
 synth = "build/eq_cluster/synth/eq_cluster.v"
