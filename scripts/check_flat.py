@@ -29,6 +29,8 @@ for mode in args.modes:
             unclocked = report.number("unclocked_registers")
             spares = report.number("tied_spares")
             untied = report.all("untied_spare")
+            used = report.number("used_spares") if report.all("used_spares") else 0
+            absent = report.all("missing_used_spare")
             sides = {}
             for side in ("setup", "hold"):
                 sides[side] = [report.number(f"{side}_{key}") for key in ("wns_ps", "tns_ps", "failing")]
@@ -57,10 +59,14 @@ for mode in args.modes:
         if untied:
             faults.append(f"{len(untied)} spare flops are not tied, such as "
                           + ", ".join(f"{fields[0]} ({', '.join(fields[1:])})" for fields in untied[:3]))
+        if absent:
+            faults.append(f"{len(absent)} cells of the tables of spares in use are not in the design, such as "
+                          + ", ".join(f"{name} ({level})" for level, name in absent[:3]))
         verdicts.judge(f"load {run}", not faults,
                        "; ".join(faults) if faults else
                        f"{cells:.0f} cells, {slices:.0f} slices with their own parasitics, "
-                       f"every loaded net annotated, clocks {clocks}; {spares:.0f} tied spare flops without a clock")
+                       f"every loaded net annotated, clocks {clocks}; {spares:.0f} tied spare flops without a clock"
+                       + (f", {used:.0f} spare flops in use, clocked like the others" if used else ""))
 
         for side, (wns, tns, count, internal, port) in sides.items():
             parts = ", ".join(f"{label} {'none' if value is None else f'{value:.1f} ps'}"

@@ -35,8 +35,10 @@ for name, count in args.level:
         faults.append(f"{len(untied)} spare flops are not tied, such as "
                       + ", ".join(f"{flop} ({', '.join(pins)})" for flop, pins in untied[:3]))
     lengths = ", ".join(f"{chain['length']}{' inverted' if chain['inversion'] else ''}" for chain in chains)
+    used = traced["spares"].get("used", [])
     verdicts.judge(f"chains {name}", not faults, "; ".join(faults) if faults else
-                   f"flops by chain {lengths}; {traced['spares']['tied']} tied spare flops off the chains")
+                   f"flops by chain {lengths}; {traced['spares']['tied']} tied spare flops off the chains"
+                   + (f"; {len(used)} spare flops in use on them ({', '.join(used)})" if used else ""))
     if "fault" in traced:
         verdicts.note(f"fault put in for this run: {traced['fault']}")
 

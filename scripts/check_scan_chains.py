@@ -189,6 +189,18 @@ def untied_pins(level, flop):
     return untied
 
 
+def read_used(path):
+    """Spare cells that an ECO took into use, with their masters, from a table of gate, cell, master and pins."""
+    try:
+        with open(path) as source:
+            rows = [line.rstrip("\n").split("\t") for line in source if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        raise NetlistError(f"cannot read {path}: {error}")
+    if not rows or rows[0] != ["gate", "cell", "master", "pins"] or any(len(row) != 4 for row in rows[1:]):
+        raise NetlistError(f"{path} is not a table of gate, cell, master and pins")
+    return {cell: master for gate, cell, master, _ in rows[1:] if gate != "-"}
+
+
 def passes(cell):
     """Buffers and inverters that a chain may run through, with their inversion."""
     if re.match(r"^(BUF|HB)", cell):
@@ -262,8 +274,12 @@ def trace(level, start, chain, blocks, block_chains):
             return stages, inversion, f"stops at {stages[-1][1]}, whose output is open"
 
 
-def chains_of(module, blocks, block_chains):
+def chains_of(module, blocks, block_chains, used):
     level = Level(module)
+    for name, master in sorted(used.items()):
+        if module.instances.get(name, (None,))[0] != master:
+            raise NetlistError(f"the table of spares in use has {name} as a {master}, module {module.name} "
+                               + (f"as a {module.instances[name][0]}" if name in module.instances else "lacks it"))
     found = []
     index = 0
     while f"scan_in[{index}]" in level.module.vectors.get("scan_in", []):
@@ -273,14 +289,15 @@ def chains_of(module, blocks, block_chains):
                       "flops": [stage[1] for stage in stages if stage[0] == "flop"],
                       "blocks": [stage[1] for stage in stages if stage[0] == "block"]})
         index += 1
-    # Spare flops stand off the chains once tied, and must be tied wherever they stand.
+    # Spare flops stand off the chains once tied, and must be tied wherever they stand. One that an
+    # ECO took into use is a functional flop.
     on_chain = {flop for chain in found for flop in chain["flops"]}
     off_chain = []
-    spares = {"tied": 0, "untied": []}
+    spares = {"tied": 0, "untied": [], "used": sorted(name for name in used if is_scan_flop(used[name]))}
     for name, (cell, pins) in module.instances.items():
         if not is_scan_flop(cell):
             continue
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             untied = untied_pins(level, name)
             if untied:
                 spares["untied"].append([name, untied])
@@ -299,6 +316,8 @@ parser.add_argument("--json", required=True, help="chains of every level, writte
 parser.add_argument("--plusargs", required=True, help="lengths and inversions for the testbench")
 parser.add_argument("--fault", help="file naming one flop whose scan enable is tied low, by chain and place")
 parser.add_argument("--faulty-netlist", help="copy of the top's netlist with that fault")
+parser.add_argument("--used", nargs=2, action="append", default=[], metavar=("MODULE", "TABLE"),
+                    help="table of the spare cells that an ECO took into use in a module")
 args = parser.parse_args()
 
 try:
@@ -307,12 +326,13 @@ try:
         modules.update(parse(path))
     if args.top not in modules:
         raise NetlistError(f"no module {args.top} in {', '.join(args.netlist)}")
+    used = {module: read_used(table) for module, table in args.used}
     block_chains = {}
     report = {}
     for name in args.block + [args.top]:
         if name not in modules:
             raise NetlistError(f"no module {name} in {', '.join(args.netlist)}")
-        chains, off_chain, spares = chains_of(modules[name], set(args.block), block_chains)
+        chains, off_chain, spares = chains_of(modules[name], set(args.block), block_chains, used.get(name, {}))
         block_chains[name] = chains
         report[name] = {"chains": chains, "off_chain": off_chain, "spares": spares}
 except (NetlistError, KeyError, ValueError, IndexError) as error:

@@ -14,6 +14,7 @@ PHYSICAL = re.compile(r"(FILLER|DECAP|TAPCELL)")
 CLOCK_NAME = re.compile(r"(clkbuf_|clkload)")
 TIE = re.compile(r"TIE(HI|LO)x1_ASAP7_75t_")
 SPARE_UNIT = "spare cells"
+USED_UNIT = "spare cells in use"
 REPAIR = [("hold buffers (hold, eco_hold)", re.compile(r"(eco_)?hold\d")),
           ("setup repair (rebuffer, split)", re.compile(r"(rebuffer|split)\d")),
           ("port buffers (input, output)", re.compile(r"(input|output)\d")),
@@ -31,6 +32,7 @@ parser.add_argument("--clock", action="append", help="clock input port, default 
 parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW|REPORT",
                     help="power the sign-off adds to each instance of a macro, in mW or a report.json's power_mw")
 parser.add_argument("--output", help="also write the breakdown here")
+parser.add_argument("--used", help="table of the spare cells that an ECO took into use (gate, cell, master, pins)")
 args = parser.parse_args()
 
 
@@ -128,8 +130,21 @@ for port, direction in ports.items():
     if direction == "output":
         sinks[net_of(port)].append((None, port))
 
+# spare cells that an ECO took into use, each in the netlist as the table has it
+used = {}
+if args.used:
+    rows = [line.split("\t") for line in read(args.used).splitlines() if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != ["gate", "cell", "master", "pins"] or any(len(row) != 4 for row in rows[1:]):
+        fail(f"{args.used} is not a table of gate, cell, master and pins")
+    used = {cell: master for gate, cell, master, _ in rows[1:] if gate != "-"}
+    for name, master in sorted(used.items()):
+        if instances.get(name, (None,))[0] != master:
+            fail(f"{args.used} has {name} as a {master}, {args.netlist} "
+                 + (f"as a {instances[name][0]}" if name in instances else "lacks it"))
+
 # Spare flops (spare_*) must be tied: CLK, D, SE and SI each on a net that a tie cell alone drives.
-# They then count under a unit of their own, with no clock.
+# They then count under a unit of their own, with no clock. A spare flop that an ECO took into use is
+# a register like any other.
 drivers = collections.defaultdict(list)
 for name, nets in outputs.items():
     for net in nets:
@@ -139,7 +154,7 @@ for port, direction in ports.items():
         drivers[net_of(port)].append(f"port {port}")
 spares, untied = set(), []
 for name, (cell, pins) in instances.items():
-    if kinds[name] == "register" and name.startswith("spare_"):
+    if kinds[name] == "register" and name.startswith("spare_") and name not in used:
         nets = {pin: net_of(net) for pin, _, net in pins}
         loose = [pin for pin in ("CLK", "D", "SE", "SI") if pin not in nets
                  or len(drivers[nets[pin]]) != 1 or not TIE.match(drivers[nets[pin]][0])]
@@ -189,7 +204,8 @@ for name, kind in kinds.items():
     if name in spares:
         unit_of[name] = SPARE_UNIT
     elif kind != "logic":
-        unit_of[name] = next((unit for pattern, unit in patterns if fnmatch.fnmatchcase(name, pattern)), None)
+        unit_of[name] = next((unit for pattern, unit in patterns if fnmatch.fnmatchcase(name, pattern)),
+                             USED_UNIT if name in used else None)
         if unit_of[name] is None:
             fail(f"{args.units}: no pattern matches the {kind} {name} ({instances[name][0]})")
 
@@ -278,7 +294,7 @@ for name, values in power.items():
         group = "sequential"
         add(flop_groups, re.sub(r"\[\d+\]", "[]", name.split("$")[0]), 1, values[3], unit_of[name])
     else:
-        idle = SPARE_UNIT if name.startswith("spare_") else "unconnected"
+        idle = SPARE_UNIT if name.startswith("spare_") and name not in used else "unconnected"
         units, group = sorted(reach[name]) or [idle], "combinational"
         shares = [(unit, 1 / len(units)) for unit in units]
         split[0] += len(units) > 1
@@ -322,6 +338,10 @@ out += ["", f"A logic cell is shared equally among the units that its outputs re
         f"({split[1]:.3f} mW) reach more than one, so cell counts are fractional.",
         f"{len(spares)} tied spare flops, reached from no clock, count under {SPARE_UNIT}, as do the spare_ cells "
         f"that reach nothing."]
+if used:
+    flops = sum(1 for name in used if kinds[name] == "register")
+    out.append(f"{len(used)} spare cells are in use ({args.used}): {flops} flops, clocked, under their unit or "
+               f"{USED_UNIT}, and {len(used) - flops} logic cells, shared by the units they reach.")
 if allowance:
     out.append("Macro totals include what the sign-off adds to each: "
                + ", ".join(f"{mw:.4f} mW per {cell}" for cell, mw in allowance.items()) + ".")

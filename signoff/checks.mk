@@ -62,6 +62,19 @@ CHECK_SLICE_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)/$(CHECK_SLICE_NAME)/report.json
 CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)/$(CHECK_TOP_NAME)/report.json
 CHECK_SDCS := $(wildcard $(CHECK_ROOT)/constraints/*.sdc)
 
+# Spare cells that a metal-only ECO took into use, as a table by level (gate, cell, master, pins;
+# eco/eco2_delta.tsv for ECO 2 of the top), absolute or from the repository root. A spare flop of
+# the table is a functional flop, and every other spare must stay tied. The names of the spares
+# repeat in both levels, so each level takes its own table.
+SPARE_USED_eq_slice ?=
+SPARE_USED_eq_cluster ?=
+check_spare_table = $(if $(filter /%,$(SPARE_USED_$(1))),,$(CHECK_ROOT)/)$(SPARE_USED_$(1))
+check_spare_used = $(if $(SPARE_USED_$(1)),--used $(call check_spare_table,$(1)))
+check_spare_env = $(foreach level,eq_slice eq_cluster,$(if $(SPARE_USED_$(level)), \
+  SPARE_USED_$(level)=$(call check_spare_table,$(level))))
+check_scan_used = $(foreach level,eq_slice eq_cluster,$(if $(SPARE_USED_$(level)), \
+  --used $(level) $(call check_spare_table,$(level))))
+
 .PHONY: check-flat check-scan check-xprop check-targets check-selftests checks-standins checks-flat-runs \
   checks-target-runs checks-cell-models check-flat-selftest check-scan-selftest check-xprop-selftest \
   check-targets-selftest check-buses checks-bus-runs check-buses-selftest power-breakdown \
@@ -91,7 +104,8 @@ check_flat_session = mkdir -p $(dir $(1)) && cd $(CHECK_ROOT) && $(call check_se
   FLAT_PATHS=$(1).paths FLAT_LIBS="$(call check_libs,$(2))" FLAT_TOP=eq_cluster FLAT_SLICE=eq_slice \
   FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   FLAT_SLICE_SPEF=$(call check_spef,$(CHECK_SLICE_NAME),$(2)) FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP_NAME),$(2)) \
-  FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_SDC=$(strip $(3)) $(4) $(call check_layout_session,flow/checks/flat.tcl))
+  FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_SDC=$(strip $(3)) $(check_spare_env) $(4) \
+  $(call check_layout_session,flow/checks/flat.tcl))
 
 checks-flat-runs: checks-standins
 	@rm -rf $(CHECK_FLAT)
@@ -127,9 +141,9 @@ define check_scan_level
 endef
 
 check-scan: checks-standins checks-cell-models
-	@$(call check_scan_level,eq_slice,check_scan_slice,$(CHECK_SLICE_NETLIST),,$(CHECK_SLICE_NETLIST))
-	@$(call check_scan_level,eq_cluster,check_scan_cluster,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST),, \
-	  $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST))
+	@$(call check_scan_level,eq_slice,check_scan_slice,$(CHECK_SLICE_NETLIST),$(check_scan_used),$(CHECK_SLICE_NETLIST))
+	@$(call check_scan_level,eq_cluster,check_scan_cluster,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST), \
+	  $(check_scan_used),$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST))
 	@python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) --level eq_slice 4 --level eq_cluster 5
 
 # Four-state runs of the testbench's xcheck test with monitors bound into the design, on the RTL
@@ -212,11 +226,12 @@ CHECK_POWER_NETLIST := $(CHECK_SIGNOFF_DIR)/$(CHECK_SLICE_NAME)/layout/final.v
 power_breakdown_slice = python3 $(CHECK_ROOT)/scripts/power_breakdown.py \
   --table $(CHECK_SIGNOFF_DIR)/$(CHECK_SLICE_NAME)/power/instances.tsv --report $(CHECK_SLICE_SIGNOFF) \
   --netlist $(or $(3),$(CHECK_POWER_NETLIST)) --lef $(CHECK_CELL_LEFS) --units $(1) \
-  --macro-mw fakeram7_128x64=1.5 --output $(2)
+  --macro-mw fakeram7_128x64=1.5 --output $(2) $(call check_spare_used,eq_slice)
 power_breakdown_top = python3 $(CHECK_ROOT)/scripts/power_breakdown.py \
   --table $(CHECK_SIGNOFF_DIR)/$(CHECK_TOP_NAME)/power/instances.tsv --report $(CHECK_TOP_SIGNOFF) \
   --netlist $(CHECK_TOP_NETLIST) --lef $(CHECK_CELL_LEFS) $(CHECK_SLICE_ABSTRACT)/eq_slice.lef \
-  --units $(1) --clock clk --clock axi_clk --macro-mw eq_slice=$(CHECK_SLICE_SIGNOFF) --output $(2)
+  --units $(1) --clock clk --clock axi_clk --macro-mw eq_slice=$(CHECK_SLICE_SIGNOFF) --output $(2) \
+  $(call check_spare_used,eq_cluster)
 
 power-breakdown:
 	@mkdir -p $(CHECK_POWER)
@@ -233,7 +248,7 @@ check_expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: $(str
 
 check-selftests: check-flat-selftest check-scan-selftest check-xprop-selftest check-targets-selftest \
   check-buses-selftest power-breakdown-selftest check-flat-spare-selftest check-scan-spare-selftest \
-  power-breakdown-spare-selftest
+  power-breakdown-spare-selftest $(if $(SPARE_USED_eq_cluster),check-spare-used-selftest)
 
 # A copy of netlist $(1) at $(2) with the untied spare flop of tests/cases put in before its last
 # endmodule. The checks accept spare flops tied, so each must fail on this one and name its CLK.
@@ -265,8 +280,8 @@ check-flat-spare-selftest: checks-standins
 check-scan-selftest: CHECK_SCAN := $(CHECK_SELFTEST)/scan
 check-scan-selftest: checks-standins checks-cell-models
 	@$(call check_scan_level,eq_slice,check_scan_slice,$(CHECK_SLICE_NETLIST), \
-	  --fault $(CHECK_ROOT)/tests/cases/scan_fault.txt --faulty-netlist $(CHECK_SCAN)/eq_slice/faulty.v, \
-	  $(CHECK_SCAN)/eq_slice/faulty.v)
+	  --fault $(CHECK_ROOT)/tests/cases/scan_fault.txt --faulty-netlist $(CHECK_SCAN)/eq_slice/faulty.v \
+	  $(check_scan_used),$(CHECK_SCAN)/eq_slice/faulty.v)
 	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) \
 	  --level eq_slice 4,$(CHECK_SCAN)/verdict.txt,scan shift, \
 	  FAIL+shift+eq_slice+chain+1)
@@ -275,7 +290,8 @@ check-scan-selftest: checks-standins checks-cell-models
 check-scan-spare-selftest: CHECK_SCAN := $(CHECK_SELFTEST)/scan_spare
 check-scan-spare-selftest: checks-standins checks-cell-models
 	@$(call check_spare_netlist,$(CHECK_SLICE_NETLIST),$(CHECK_SCAN)/eq_slice.v)
-	@$(call check_scan_level,eq_slice,check_scan_slice,$(CHECK_SCAN)/eq_slice.v,,$(CHECK_SCAN)/eq_slice.v)
+	@$(call check_scan_level,eq_slice,check_scan_slice,$(CHECK_SCAN)/eq_slice.v,$(check_scan_used), \
+	  $(CHECK_SCAN)/eq_slice.v)
 	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) \
 	  --level eq_slice 4,$(CHECK_SCAN)/verdict.txt,scan shift, \
 	  FAIL+chains+eq_slice:+$(CHECK_SPARE_FAULT) $(foreach chain,0 1 2 3,PASS+shift+eq_slice+chain+$(chain)))
@@ -314,8 +330,45 @@ power-breakdown-spare-selftest:
 	  $(CHECK_SELFTEST)/power/eq_slice_spare.txt,$(CHECK_SELFTEST)/power/eq_slice_spare.v), \
 	  $(CHECK_SELFTEST)/power/spare_verdict.txt,power breakdown,power_breakdown:+$(CHECK_SPARE_FAULT))
 
-# Metal only: this build's layouts against those rebuilt from commit METAL_REFERENCE in
-# build/reference/source with the commit's Makefile, both levels through their spare stages. Each
+# The top's table of spares in use (SPARE_USED_eq_cluster) with a spare flop in use left out of it
+# (unlisted) and with a tied spare flop put into it (listed), as tests/cases/spare_used_fault.txt
+# writes them from the top's layout. The scan chains, flat timing in func at SS and the power
+# breakdown must each fail on both. An ECO's sign-off views come in through CHECK_TOP_NAME and its
+# layout through CHECK_TOP_LAYOUT.
+CHECK_USED_SELFTEST := $(CHECK_SELFTEST)/spares_used_checks
+CHECK_USED_TABLE := $(if $(SPARE_USED_eq_cluster),$(call check_spare_table,eq_cluster))
+CHECK_USED_unlisted := FAIL+chains+eq_cluster:+1+spare+flops+are+not+tied \
+  FAIL+load+func+SS:+.*1+spare+flops+are+not+tied power_breakdown:+1+spare+flops+are+not+tied
+CHECK_USED_listed := FAIL+chains+eq_cluster:+1+scan+flops+on+no+chain \
+  FAIL+load+func+SS:+.*1+register+clock+pins+see+no+clock power_breakdown:+the+clock+pin+of+spare_g
+
+.PHONY: check-spare-used-selftest checks-used-faults
+check-spare-used-selftest: check-spare-used-unlisted check-spare-used-listed
+
+checks-used-faults:
+	@[ -n "$(CHECK_USED_TABLE)" ] || { echo "selftest: the spares in use need SPARE_USED_eq_cluster"; exit 1; }
+	@rm -rf $(CHECK_USED_SELFTEST) && mkdir -p $(CHECK_USED_SELFTEST)
+	@python3 $(CHECK_ROOT)/scripts/spare_fault.py $(CHECK_ROOT)/tests/cases/spare_used_fault.txt $(CHECK_TOP_LAYOUT) \
+	  $(CHECK_USED_SELFTEST) $(CHECK_USED_TABLE)
+
+# The case's table stands in for the one given, which a command line would otherwise keep.
+check-spare-used-%: override SPARE_USED_eq_cluster = $(CHECK_USED_SELFTEST)/$*.tsv
+check-spare-used-%: CHECK_SCAN = $(CHECK_USED_SELFTEST)/$*/scan
+check-spare-used-%: checks-used-faults checks-standins checks-cell-models
+	@$(call check_scan_level,eq_cluster,check_scan_cluster,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST), \
+	  $(check_scan_used),$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST))
+	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) --level eq_cluster 5, \
+	  $(CHECK_SCAN)/verdict.txt,scan shift,$(word 1,$(CHECK_USED_$*)))
+	@$(call check_flat_session,$(CHECK_USED_SELFTEST)/$*/flat/func_SS,SS,$(CHECK_ROOT)/constraints/eq_cluster.func.sdc)
+	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_flat.py --dir $(CHECK_USED_SELFTEST)/$*/flat \
+	  --modes func --corners SS --slices $(CHECK_SLICES) --clocks $(CHECK_CLOCKS), \
+	  $(CHECK_USED_SELFTEST)/$*/flat/verdict.txt,flat timing,$(word 2,$(CHECK_USED_$*)))
+	@$(call check_expect_failure,$(call power_breakdown_top,$(CHECK_ROOT)/flow/eq_cluster/power_units.tsv, \
+	  $(CHECK_USED_SELFTEST)/$*/power.txt),$(CHECK_USED_SELFTEST)/$*/power_verdict.txt,power breakdown, \
+	  $(word 3,$(CHECK_USED_$*)))
+
+# Metal only: this build's layouts, or an ECO's, against those rebuilt from commit METAL_REFERENCE
+# in build/reference/source with the commit's Makefile, both levels through their spare stages. Each
 # level must pass two comparisons:
 #   - the sign-off's frozen check (signoff/LEVEL_metal.toml) from the reference's final DEF, which
 #     holds every cell in its place (base layers and fill included), the pins and the outline, and
@@ -335,6 +388,14 @@ METAL_BUILD := $(METAL_DIR)/source
 METAL_SOURCE ?= $(METAL_BUILD)
 METAL_PYTHON := $${PYTHON_EXE:-python3}
 METAL_LEVELS := eq_slice eq_cluster
+
+# The current side of each level, the build's own final DEF and GDS unless an ECO's are named, such
+# as METAL_CURRENT_DEF_eq_cluster=build/eq_cluster_eco2/final/eq_cluster.def (absolute or from the
+# repository root)
+METAL_CURRENT_DEF_eq_slice ?= $(CHECK_ROOT)/build/eq_slice/final/eq_slice.def
+METAL_CURRENT_GDS_eq_slice ?= $(CHECK_ROOT)/build/eq_slice/final/eq_slice.gds
+METAL_CURRENT_DEF_eq_cluster ?= $(CHECK_ROOT)/build/eq_cluster/final/eq_cluster.def
+METAL_CURRENT_GDS_eq_cluster ?= $(CHECK_ROOT)/build/eq_cluster/final/eq_cluster.gds
 
 # Metal and via layers as the kit's GDS map (KLayout/asap7.lyt) writes them: M1 to M9 drawn, label
 # and pin, V1 to V9 drawn. M1 may change because the power rails and the V1 vias on cell pins draw
@@ -361,19 +422,22 @@ $(METAL_DIR)/%.built:
 	  synth place cts route final gds eco eco-gds spare spare-gds > $(METAL_DIR)/eq_cluster.log 2>&1
 	touch $@
 
-# $(1) level
-metal_frozen = reference=$(METAL_SOURCE)/build/$(1)/final/$(1).def; current=$(CHECK_ROOT)/build/$(1)/final/$(1).def; \
+# $(1) level. Each prints the two files that it compares.
+metal_frozen = reference=$(METAL_SOURCE)/build/$(1)/final/$(1).def; current=$(METAL_CURRENT_DEF_$(1)); \
+  echo "frozen $(1): reference $$reference, current $$current"; \
   if [ "$$(realpath $$reference)" = "$$(realpath $$current)" ]; then \
     echo "FAIL  $(1): the reference is this build itself"; status=1; \
   elif cmp -s $$reference $$current; then \
-    echo "same  $(1)/final/$(1).def is byte-equal to the reference's, so every kept item holds"; \
+    echo "same  $$current is byte-equal to the reference's, so every kept item holds"; \
   else \
-    signoff run signoff/$(1)_metal.toml -D reference=$(METAL_SOURCE)/build --only frozen \
+    signoff run signoff/$(1)_metal.toml -D reference=$(METAL_SOURCE)/build -D current_def=$$current \
+      -D current_gds=$(METAL_CURRENT_GDS_$(1)) --only frozen \
       --out $(METAL_DIR)/frozen/$(1) -j $(CHECK_THREADS) -v > $(METAL_DIR)/$(1).frozen.txt 2>&1; \
     cat $(METAL_DIR)/$(1).frozen.txt; grep -q '^PASS  frozen' $(METAL_DIR)/$(1).frozen.txt || status=1; \
   fi
-metal_xor = $(METAL_PYTHON) scripts/gds_xor.py $(METAL_SOURCE)/build/$(1)/final/$(1).gds \
-  $(CHECK_ROOT)/build/$(1)/final/$(1).gds --top $(1) $(addprefix --allow ,$(METAL_LAYERS)) \
+metal_xor = echo "xor $(1): reference $(METAL_SOURCE)/build/$(1)/final/$(1).gds, current $(METAL_CURRENT_GDS_$(1))"; \
+  $(METAL_PYTHON) scripts/gds_xor.py $(METAL_SOURCE)/build/$(1)/final/$(1).gds \
+  $(METAL_CURRENT_GDS_$(1)) --top $(1) $(addprefix --allow ,$(METAL_LAYERS)) \
   > $(METAL_DIR)/$(1).xor.txt 2>&1 || status=1; cat $(METAL_DIR)/$(1).xor.txt
 
 check-metal-only: $(METAL_BUILT) check-metal-only-selftest
@@ -391,6 +455,23 @@ metal_move_spare = mkdir -p $(dir $(2)) && awk 'FNR == NR { if (!/^\#/ && NF == 
   { print } \
   END { if (moved != 1) { print "spare_moved: " cell " found " moved + 0 " times" > "/dev/stderr"; exit 1 } }' \
   $(CHECK_ROOT)/tests/cases/spare_moved.txt $(1) > $(2)
+
+# The current top (METAL_CURRENT_DEF_eq_cluster, ECO 2's in release 3.1) with the cell of
+# tests/cases/eco2_moved.txt shifted as it says: against the rebuilt reference, the frozen check
+# must fail and name that cell under placement
+METAL_MOVED_CASE := $(CHECK_ROOT)/tests/cases/eco2_moved.txt
+METAL_MOVED_TOP = $(shell awk '!/^\#/ && NF == 3 { print $$1 }' $(METAL_MOVED_CASE))
+METAL_MOVED_DIR := $(METAL_DIR)/moved
+
+.PHONY: check-metal-only-moved
+check-metal-only-moved: $(METAL_BUILT)
+	@rm -rf $(METAL_MOVED_DIR) && mkdir -p $(METAL_MOVED_DIR)
+	@$(subst $(CHECK_ROOT)/tests/cases/spare_moved.txt,$(METAL_MOVED_CASE),$(call metal_move_spare,$(METAL_CURRENT_DEF_eq_cluster),$(METAL_MOVED_DIR)/eq_cluster.def))
+	@echo "frozen eq_cluster: reference $(METAL_SOURCE)/build/eq_cluster/final/eq_cluster.def, current $(METAL_MOVED_DIR)/eq_cluster.def"
+	@$(call check_expect_failure,cd $(CHECK_ROOT) && signoff run signoff/eq_cluster_metal.toml -D reference=$(METAL_SOURCE)/build \
+	  -D current_def=$(METAL_MOVED_DIR)/eq_cluster.def -D current_gds=$(METAL_CURRENT_GDS_eq_cluster) --only frozen \
+	  --out $(METAL_MOVED_DIR)/frozen -j $(CHECK_THREADS) -v,$(METAL_MOVED_DIR)/verdict.txt,frozen check, \
+	  FAIL++frozen +*fail+placement:+1+changes:+$(METAL_MOVED_TOP)+)
 
 check-gds-xor-selftest:
 	$(METAL_PYTHON) $(CHECK_ROOT)/scripts/gds_xor_selftest.py

@@ -80,6 +80,15 @@ if {$propagated} {
 }
 record clocks $::env(FLAT_CLOCKS)
 
+# the register whose arrival the port budgets count from, for each clock
+if {$propagated} {
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set found [at_mean_arrival $clock]
+    set at [lsearch -exact $found -reference_pin]
+    record reference $clock [expr {$at < 0 ? "none" : [get_full_name [lindex $found [expr {$at + 1}]]]}]
+  }
+}
+
 # Slack of all paths, and apart for the paths from or to the ports. The SDC's port budgets count
 # from the mean clock arrival at every flop of the flat design, where the top's own sign-off takes
 # the top's flops alone, so a port path's slack here can differ from the top's by that offset.
@@ -151,13 +160,30 @@ if {[llength $west_scan]} {
 
 # Registers that no clock reaches. A spare flop (spare_*) is the exception once tied: its CLK, D, SE
 # and SI each on a net that a tie cell alone drives. One that is not tied is named with its pins,
-# whether a clock reaches it or not.
+# whether a clock reaches it or not. A spare flop that an ECO took into use is a register like any
+# other. Cells inside a slice take the slice's table, the others the top's.
 source [file join [file dirname [file normalize [info script]]] .. common tied_spare.tcl]
+set used [dict create top [used_spares $::env(FLAT_TOP)] slice [used_spares $::env(FLAT_SLICE)]]
+set present [dict create top {} slice {}]
+foreach cell [get_cells -hierarchical spare_*] {
+  dict lappend present [expr {[string first / [get_full_name $cell]] < 0 ? "top" : "slice"}] [get_name $cell]
+}
+dict for {level names} $used {
+  foreach name $names {
+    if {$name ni [dict get $present $level]} {
+      record missing_used_spare $level $name
+    }
+  }
+}
 set unclocked 0
 set spares 0
+set in_use 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
-  if {[string match "spare_*" [get_property $cell name]]} {
+  set level [expr {[string first / [get_full_name $cell]] < 0 ? "top" : "slice"}]
+  if {[get_name $cell] in [dict get $used $level]} {
+    incr in_use
+  } elseif {[string match "spare_*" [get_property $cell name]]} {
     set untied [untied_pins $cell]
     if {![llength $untied]} {
       incr spares
@@ -171,6 +197,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 record unclocked_registers $unclocked
 record tied_spares $spares
+record used_spares $in_use
 
 set paths $::env(FLAT_PATHS)
 report_checks -path_delay max -group_path_count 20 -format end > $paths

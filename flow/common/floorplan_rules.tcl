@@ -353,6 +353,10 @@ judge "routing layers" $faults "signals up to $top_layer"
 
 # Scan chains
 
+# tied_spare.tcl is read for used_spares. Its untied_pins, written for the timer, gives way to the
+# one below, which reads the database.
+source [file join [file dirname [file normalize [info script]]] tied_spare.tcl]
+
 proc is_flop {master} {
   expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && ![string match "ICG*" [$master getName]]}
 }
@@ -570,7 +574,14 @@ foreach index [lsort -integer [dict keys $clock_of_chain]] {
   lappend lengths "$index: $length[expr {$blocks ? " + $blocks slices" : ""}]"
 }
 
-# Spare flops (spare_*) stand off the chains once tied, and must be tied wherever they stand.
+# Spare flops (spare_*) stand off the chains once tied, and must be tied wherever they stand. One
+# that a metal-only ECO took into use is a functional flop.
+set used [used_spares $design]
+foreach name $used {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend faults "the table of spares in use names $name, which the block lacks"
+  }
+}
 set unchained {}
 set plain {}
 set excepted 0
@@ -581,7 +592,7 @@ foreach inst [$block getInsts] {
   if {![is_flop $master]} {
     continue
   }
-  if {[string match "spare_*" [$inst getName]]} {
+  if {[string match "spare_*" [$inst getName]] && [$inst getName] ni $used} {
     set pins [untied_pins $inst]
     if {[llength $pins]} {
       lappend untied "[$inst getName] ([join $pins ", "])"
@@ -615,8 +626,16 @@ if {[llength $untied]} {
 if {$ports != [dict size $clock_of_chain]} {
   lappend faults "$ports scan_in ports for [dict size $clock_of_chain] chains"
 }
-judge "scan chains" $faults "[dict size $clock_of_chain] chains, flops [join $lengths ", "];\
+set summary "[dict size $clock_of_chain] chains, flops [join $lengths ", "];\
  $excepted synchronizer flops and $spares tied spare flops off the chains"
+set in_use 0
+foreach name $used {
+  incr in_use [dict exists $on_chain $name]
+}
+if {$in_use} {
+  append summary "; $in_use spare flops in use on them"
+}
+judge "scan chains" $faults $summary
 
 puts "floorplan rules of $design: $passed passed, $failed failed"
 if {$failed} {

@@ -70,12 +70,22 @@ foreach name [findings -no_input_delay] {
 foreach name [findings -no_output_delay] {
   puts "sdc check: output without set_output_delay: $name"
 }
-# Spare flops have no clock once tied; one that is not tied is named with its pins.
+# Spare flops have no clock once tied; one that is not tied is named with its pins. A spare flop that
+# an ECO took into use must have a clock like any other register.
 source [file join [file dirname [file normalize [info script]]] tied_spare.tcl]
+if {[catch {used_spares $::env(SDC_CHECK_DESIGN)} used]} {
+  puts "sdc check: table of spares in use not read: $used"
+  exit 1
+}
+foreach name $used {
+  if {![llength [get_cells -quiet $name]]} {
+    puts "sdc check: spare in use not in the netlist: $name"
+  }
+}
 set tied 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
-  if {[string match "spare_*" [get_property $cell name]]} {
+  if {[string match "spare_*" [get_property $cell name]] && [get_full_name $cell] ni $used} {
     set untied [untied_pins $cell]
     if {[llength $untied]} {
       puts "sdc check: spare flop not tied: [get_full_name $cell] ([join $untied ", "])"
