@@ -46,8 +46,25 @@ step own-checks flow -k "${CHECKS[@]}" check-flat check-scan check-xprop check-t
   spare-report check-floorplan-final
 step own-selftests flow -k "${CHECKS[@]}" check-selftests check-floorplan-selftest spare-report-selftest
 
+# Release 3.1: ECO 2 on the top's spare database, its sign-off, the own checks on the ECO'd top
+# beside the unchanged slice, and the slice held to release 3.0
+ECO2_CHECKS=(CHECK_DIR=build/checks_eco2 CHECK_SLICE_NAME=eq_slice_spares CHECK_SLICE_ABSTRACT=build/eq_slice/spare_abstract
+  CHECK_TOP_NAME=eq_cluster_eco2 CHECK_TOP_CONFIG=signoff/eq_cluster_eco2.toml
+  CHECK_TOP_LAYOUT=build/eq_cluster_eco2/final/eq_cluster.def CHECK_TOP_SYNTH=build/eq_cluster_eco2/synth/eq_cluster.v
+  CHECK_DESIGN_JSON=build/eq_cluster_eco2/src/design.json CHECK_PACKAGE=build/eq_cluster_eco2/src/rtl/eq_pkg.sv
+  SPARE_USED_eq_cluster=eco/eco2_delta.tsv SPARE_TOP_DEF=build/eq_cluster_eco2/final/eq_cluster.def
+  SPARE_DIR=build/checks_eco2/spares RULES_FINAL=build/eco2_levels)
+# the floorplan rules read each level's final DEF from one folder: the slice's and the ECO's top
+mkdir -p build/eco2_levels && ln -sfn ../eq_slice build/eco2_levels/eq_slice && ln -sfn ../eq_cluster_eco2 build/eco2_levels/eq_cluster
+step eco2-layout flow eco2-source eco2-synth eco2
+step eco2-signoff verdict signoff/eq_cluster_eco2.toml eco2-signoff
+step eco2-checks flow -k "${ECO2_CHECKS[@]}" check-flat check-scan check-xprop check-targets check-buses power-breakdown \
+  spare-report check-floorplan-final
+step eco2-selftests flow -k "${ECO2_CHECKS[@]}" check-spare-used-selftest spare-report-used-selftest eco2-wiring-selftest
+step slice-unchanged flow check-slice-unchanged check-slice-unchanged-selftest
+
 echo "verdicts:"
-grep -h '^SIGNOFF' "$LOGS"/slice-signoff.log "$LOGS"/cluster-signoff.log
+grep -h '^SIGNOFF' "$LOGS"/slice-signoff.log "$LOGS"/cluster-signoff.log "$LOGS"/eco2-signoff.log
 if [ ${#failures[@]} -ne 0 ]; then
   echo "make signoff: not signed off; failed or open: ${failures[*]}"
   exit 1
