@@ -193,3 +193,13 @@ eco2-wiring-selftest: $(ECO2_DB)/wiring.txt
 	  echo "selftest: the wiring check passed a list short of $$(head -n 1 $(ECO2_DB)/touched.txt)"; exit 1; fi
 	@grep -q "^  outside $$(head -n 1 $(ECO2_DB)/touched.txt) " $(ECO2_DIR)/selftest/wiring.log
 	@echo "selftest: the wiring check named $$(head -n 1 $(ECO2_DB)/touched.txt), left off its list, as expected"
+
+# The picture of the ECO for the documents (doc/images/eq_cluster_eco2.png): the west end of the
+# north strip with the spares in use and the changed nets
+.PHONY: eco2-picture
+
+eco2-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(PICTURE_LEFS_eq_cluster)" \
+	  PICTURE_DEF=$(ECO2_FINAL)/eq_cluster.def PICTURE_DELTA=$(ECO2_DELTA) PICTURE_NETS=$(ECO2_DB)/touched.txt \
+	  PICTURE_AREA="0 150 90 178.47" PICTURE_WIDTH=900 PICTURE_FILE=$(ROOT)/doc/images/eq_cluster_eco2.png \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(ECO2_FLOW)/picture.tcl > $(ECO2_DIR)/picture.log 2>&1
