@@ -8,8 +8,9 @@ Rows E1 to E5 come from the review of ECO 1 (``GRAD_PEAK``, release 1.1), before
 were covered at release 1.1 (commit d046e45), whose ECO flow and slice check have since left
 main. Rows P1 to P3 come from the review of the power recovery of release 2.0, rows L1 to L5
 from the review of release 2.1, which draws the slice's SRAM supply landings legal on their own,
-and rows SP1 to SP5 from the review of release 3.0, which adds spare cells to both routed levels
-(that review numbered them S1 to S5).
+rows SP1 to SP5 from the review of release 3.0, which adds spare cells to both routed levels
+(that review numbered them S1 to S5), and rows B1 to B7 from the review of release 3.1, which
+adds ``EVENTS.BLOCK_DONE`` to the top as ECO 2 from its spare cells.
 
 The last two columns name what covers each row in this repository and whether it has run. The
 testbench runs are those of the top-level testbench (``tb/eq_cluster_tb.sv``), and the model checks
@@ -398,3 +399,79 @@ the scan shift of the project's own checks.
        spare moved by a site.
      - passes (release 3.0 run: a rebuild of de7d1f6 gave byte-equal final DEFs and a GDS XOR with
        no layer different; the self-test's frozen check failed on one spare moved by a site)
+   * - B1
+     - serious
+     - A ``[frozen]`` table that keeps only base layers, pins and outline sees no connection, so
+       its ``except`` entries match no change and fail a correct ECO, or, emptied, pass a wrong
+       chain link that equivalence in functional mode cannot see either.
+     - ``netlist`` and ``clock_tree`` kept too, ``except`` naming exactly the cells whose inputs
+       change (written from the delta), goals of 0 cells added, removed, moved and resized, and a
+       fault that must fail frozen.
+     - The frozen check of ``signoff/eq_cluster_eco2.toml`` and its fault
+       ``chain_link_outside_mapping``.
+     - passes (release 3.1 run: frozen 6 of 6, 25 cells excepted, cells added, removed, moved and
+       resized 0, 52 nets rerouted; the fault moving ``u_axi.word[2]``'s scan input fails it;
+       naming a tie cell and the leaf buffer too failed ``listed``)
+   * - B2
+     - serious
+     - ``make check-metal-only`` read the current side from ``build/LEVEL/final``, where ``make``
+       rebuilds release 3.0, so pointed at the ECO it compared release 3.0 with itself.
+     - The current DEF and GDS of each level are settings beside the reference, the top's taken
+       from the ECO's folder, and a run with one cell moved must fail.
+     - ``make check-metal-only`` with the ECO's top against release 3.0 (de7d1f6) and ``make
+       check-metal-only-moved``.
+     - passes (release 3.1 run: the top's frozen check passes with 52 nets rerouted and no cell
+       moved, its GDS XOR differs in 12 metal and via layers alone, the slice's DEF is byte-equal
+       and no layer of its GDS differs; with ``spare_g01_buf_1`` moved by a site the frozen check
+       fails under placement and base_layers)
+   * - B3
+     - serious
+     - A core reset that falls before an unaligned ``clk`` edge with ``BLOCKS`` odd sets the flag
+       falsely if the change of ``BLOCKS`` is qualified by the slave's view of the core reset,
+       which lags by up to two ``axi_clk`` cycles; the usual reset tests start with ``BLOCKS`` at 0.
+     - The flag is qualified by ``init_done``, which falls on the same core edge as ``BLOCKS``; the
+       specification says so (interface, Block done).
+     - The bench's run ``events`` (``rst_n`` with ``BLOCKS`` odd before an aligned and an unaligned
+       edge, ``axi_rst_n`` alone released with ``BLOCKS`` odd) and the fault
+       ``eq_cluster_eco2_events_core_reset``.
+     - passes (release 3.1 run: the bench passes on the patched copy and fails with the fault, on
+       the unaligned edge)
+   * - B4
+     - moderate
+     - Resynthesized fan-in cones of the slave's error and read-data registers bring its whole
+       decode and AO32, AO21 and OA cells that the spare mix lacks.
+     - A hand delta on release 3.0's nets (``eco/eco2_delta.tsv``), the resynthesized netlist
+       serving only as the equivalence reference.
+     - The mapping table (specification, ECO 2: block-done flag), the frozen figures and
+       equivalence.
+     - passes (release 3.1 run: 20 gates and 2 flops, all of the spare mix, equivalence with the
+       patched netlist 6 of 6)
+   * - B5
+     - moderate
+     - The nearest ``axi_clk`` leaf can stand behind the slave's data or configuration clock gate,
+       where the flag would miss every block that ends between configuration writes.
+     - The flops take the ungated leaf ``clknet_leaf_4_axi_clk``, named with its arrival in the
+       mapping.
+     - The bench (blocks end between accesses in every run that completes blocks) and equivalence.
+     - passes (release 3.1 run)
+   * - B6
+     - moderate
+     - The new sinks join the ``axi_clk`` registers whose mean the AXI port budgets count from,
+       and the top's hold at FF is +4.4 ps.
+     - The ungated leaf nearest the mean with the shortest wire, the means and reference
+       registers before and after, the moved AXI paths named, the clock table and the hand-off
+       Liberty updated.
+     - The ECO's sign-off, flat timing and the slack comparison (runs, ECO 2).
+     - passes (release 3.1 run: the ``axi_clk`` mean moved +2.7 ps at SS and +1.2 ps at FF, the
+       top's hold at FF stays +4.4 ps, flat hold at FF +1.2 ps; 71 AXI port paths named in
+       ``slack_compare.txt``)
+   * - B7
+     - moderate
+     - The spare stage screened input access alone, and at the top gave up 67 of 74 places in the
+       north strip for want of access, so a mapped spare whose output cannot be reached stops the
+       route of held wiring.
+     - Every pin of the mapping, outputs included, is screened by routing against the held
+       wiring, and another cell taken where one fails.
+     - The mapping table and the ECO's route step.
+     - passes (release 3.1 run: every pin reached; g07's ``ao22_1`` left an end-of-line spacing
+       error on M2 in an earlier run and ``ao22_4`` took its place)

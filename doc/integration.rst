@@ -14,7 +14,10 @@ registers are given in Luganville-EQ interface, and the budgets at the ports in 
 specification, section Port budgets. Release 2.1 draws the slices' supply landings on their SRAMs
 legal on their own, so the top's DRC no longer depends on SRAM pins that it does not draw
 (section Power). Release 3.0 adds groups of tied spare cells to both levels, so that a later fix
-can be made in metal alone (section Spare cells).
+can be made in metal alone (section Spare cells). Release 3.1 is the first such fix: ECO 2 adds
+the register ``EVENTS`` (``0x01C``, the block-done flag of Luganville-EQ interface, section Block
+done) to release 3.0's top from 22 of its spare cells, in metal and vias alone, and leaves the
+slice as it was (section Spare cells).
 
 Hand-off views
 --------------
@@ -26,7 +29,11 @@ own, and it never reruns a layout stage. If an input is missing, or is older tha
 was written from, it stops and names the file and the make target that writes it. Each level is
 handed off from its spare stage (``7_spare.odb``, the files of ``make spare-gds`` and the slice's
 views of ``make DESIGN=eq_slice spare-views``), and the manifest also gives the checksum of the
-database that the stage started from, the slice's final database and the top's final ECO.
+database that the stage started from, the slice's final database and the top's final ECO. Where
+ECO 2 has run (``make eco2``), the top is handed off from its database
+(``build/eq_cluster_eco2/db/3_finish.odb`` with the files under ``build/eq_cluster_eco2/final``),
+and the manifest gives the checksum of the top's spare database that the ECO started from. The
+slice's views are release 3.0's.
 
 ================== ================================== ======================================
 View               ``eq_slice/``                      ``eq_cluster/``
@@ -291,20 +298,27 @@ finds out by itself which of its edges are aligned.
 The port budgets count from the mean clock arrival at the cluster's port registers. The chip uses
 the insertion delay from the ``clk`` pin to that mean when it balances the cluster against its
 neighbours, the converter front end and the FEC. The cluster's Liberty view carries it (section
-Hand-off views). The figures below come from the release 3.0 run, the means from the top's
-sign-off and the spread from flat timing of both levels. The mean of ``axi_clk`` lies 25.9 ps
-after the ``clk`` mean at SS and 0.8 ps before it at FF.
+Hand-off views). The figures below come from the release 3.1 run beside those of release 3.0,
+the means and the spread from flat timing of both levels. ECO 2 hangs two flops on the ``axi_clk``
+leaf ``clknet_leaf_4_axi_clk``, whose eight registers then arrive 7.0 ps later at SS and 3.2 ps
+later at FF, and the ECO's new wires beside the ``axi_clk`` trunk add coupling that delays the
+other leaves by 1 to 3 ps. The ``axi_clk`` mean therefore moves by +2.7 ps at SS and +1.2 ps at
+FF, and every AXI port budget moves with it. The ``clk`` tree is unchanged.
 
-=============================================== ============== ==============
-Clock figure                                    SS             FF
-=============================================== ============== ==============
-``clk`` mean at the top's port registers (ps)   365.6          202.3
-``clk`` spread over both levels' registers (ps) 33.4           32.7
-``axi_clk`` mean (ps)                           391.5          201.5
-=============================================== ============== ==============
+=============================================== ============== ============== ============== ==============
+Clock figure                                    SS, 3.1        FF, 3.1        SS, 3.0        FF, 3.0
+=============================================== ============== ============== ============== ==============
+``clk`` mean at the top's port registers (ps)   365.6          202.4          365.6          202.3
+``clk`` spread over both levels' registers (ps) 33.4           32.7           33.4           32.7
+``axi_clk`` mean (ps)                           394.2          202.7          391.5          201.5
+``axi_clk`` registers                           79             79             77             77
+=============================================== ============== ============== ============== ==============
 
-The mean of each slice's registers lies within 11.8 ps (SS) and 13.9 ps (FF) of the top's mean,
-and the top's farthest port register is 18.7 ps (SS) and 17.8 ps (FF) from it.
+The mean of each slice's registers lies within 11.8 ps (SS) and 13.8 ps (FF) of the top's mean,
+and the top's farthest port register is 19.6 ps (SS, 18.7 ps in release 3.0) and 17.8 ps (FF) from
+it. The hand-off SDC
+names the register nearest each mean, from which the budgets count, with its arrival (section
+Hand-off views), and the top's Liberty carries the insertion delays of release 3.1.
 
 Resets
 ------
@@ -350,22 +364,24 @@ i = 0 to 3 ``clk``     5,795  chain i of slices 0 to 7 (667 flops each), from we
                               the top's segment i (459 flops, 460 in chain 3, which therefore
                               holds 5,796) between slices 2i + 1 and 2i + 2, and segment 3 after
                               slice 7
-4          ``axi_clk`` 75     the ``axi_clk`` flops of the top, at the west end of the north
-                              strip
+4          ``axi_clk`` 77     the ``axi_clk`` flops of the top, at the west end of the north
+                              strip, with ECO 2's two flops between ``u_axi.data[0]`` and
+                              ``u_axi.read_slice[1]`` (75 flops in release 3.0)
 ========== =========== ====== ================================================================
 
 The chains enter at the west end of the north edge and leave at its east end, except chain 4,
 which enters and leaves at the west end (section Pins by edge). Every flop is a scan flop except
-the two of each reset synchronizer and the spare flops, which are on no chain (section Spare
-cells). The chains hold no lockup latches, since no chain crosses a
+the two of each reset synchronizer and the spare flops that stand unused, which are on no chain
+(section Spare cells); ECO 2's two spare flops are on chain 4. The chains hold no lockup latches, since no chain crosses a
 clock, and each hop between a slice and the top's segments is timed in shift mode like any other
-(hold +9.2 ps at FF in flat timing of the release 3.0 run). The kit's scan flop has only an inverted
+(hold +9.3 ps at FF in flat timing of the release 3.1 run). The kit's scan flop has only an inverted
 output, so every stage inverts. A bit therefore leaves chains 0 to 2 and 4, which hold an odd
 number of flops, inverted, and chain 3, which holds an even number, as it entered.
 
-One load of the core chains takes 5,796 shift cycles, about 58 us (release 3.0 run). A shift of a
-pattern through every chain of both levels passes in the project's scan check (``make check-scan``) on the routed
-netlists of the release 3.0 run, with the spare flops off the chains.
+One load of the core chains takes 5,796 shift cycles, about 58 us (release 3.1 run). A shift of a
+pattern through every chain of both levels passes in the project's scan check (``make check-scan``)
+on the routed netlists of the release 3.1 run, chain 4 at 77 flops, with the unused spare flops off
+the chains.
 
 In functional mode ``scan_en`` is timed like a data input on ``clk``, and its cycle is split
 between the chip, the top and the slices:
@@ -485,29 +501,57 @@ spare-report`` gives each group's place and the registers' distances.
 .. image:: images/eq_cluster_spares.png
    :alt: The top with its spare groups marked
 
-A spare is taken into use as follows:
+A spare is taken into use as ECO 2 took them:
 
 * Its inputs are taken off the tie net (the tie cell stays, with the group's other spares on it)
-  and wired to the nets of the fix, and its output to the loads. The spare is renamed out of the
-  ``spare_`` prefix, for example to ``eco1_*``, so that the project's checks treat it as a
-  functional cell. The spare report then finds its group incomplete, and the spare plan's counts
-  are lowered by the cells taken.
-* A flop takes its clock from the nearest leaf net of the clock tree, one more sink on a net that
-  the tree builder sized, and loads or holds its value through an AO22 on D, since there is no
-  spare clock gate and no flop with an enable. It is stitched into the nearest chain in metal: SI
-  from the QN of the flop before it on the chain, its QN to the SI of the flop after it, and SE on
-  the chain's scan enable net. The chain grows by one flop and its inversion from ``scan_in`` to
-  ``scan_out`` flips. The chain lengths in section Scan and in the scan check change with it.
+  and wired to the nets of the fix, and its output to the loads. The spare keeps its name, since
+  a metal-only change adds, removes and renames no cell. The ECO's table of spares in use
+  (``eco/eco2_delta.tsv``, given to the checks as ``SPARE_USED_eq_cluster``) tells the project's
+  checks that these are functional cells, and the spare report judges each group against the mix
+  less the cells taken from it.
+* A flop takes its clock from an ungated leaf net of its clock's tree within reach, one more sink
+  on a net that the tree builder sized, and loads or holds its value through gates on D, since
+  there is no spare clock gate and no flop with an enable. It is stitched into the chain of its
+  clock in metal: SI from the QN of the flop before it on the chain, its QN to the SI of the flop
+  after it, and SE on its neighbours' scan enable net. The chain grows by one flop, and its
+  inversion from ``scan_in`` to ``scan_out`` flips with each flop added.
 * The changed nets are routed with every other wire held, as the spare stage routes its tie nets,
   so that the change stays in the nets that it names.
+
+ECO 2 (release 3.1) took 20 gates and 2 flops at the west end of the north strip for
+``EVENTS.BLOCK_DONE``; Luganville-EQ specification, section ECO 2: block-done flag, maps each onto
+its spare. The top keeps 282 unused spares of its 304:
+
+===== ============================================= ======== =========
+Group Spares taken                                  Left     Complete
+===== ============================================= ======== =========
+g01   2 NAND2x1, NOR2x1                             16 of 19 yes
+g02   AO22x1, NAND2x1, OAI21x1                      16 of 19 yes
+g03   4 AO22x1, 2 NAND2x1, NOR2x1                   12 of 19 yes
+g04   2 SDFHx1                                      17 of 19 yes
+g05   2 BUFx2, 2 NAND2x1, XNOR2x2                   14 of 19 yes
+g07   AO22x1, NAND2x1                               17 of 19 yes
+===== ============================================= ======== =========
+
+.. image:: images/eq_cluster_eco2.png
+   :alt: The west end of the north strip after ECO 2, with the spares in use and the changed nets highlighted
+
+Chain 4 now holds 77 flops. The flops' leaf moved the ``axi_clk`` mean (section Clocks). The
+slice's spares are all unused. Release 3.0 itself is rebuilt from the same files by ``make``
+(``make DESIGN=eq_cluster ... spare spare-gds``, as in the README), and ECO 2 is a script on its
+database, so both stand side by side in one build.
 
 A metal-only change of the slice may alter M1 to M5 and the vias V1 to V4 between them, and of
 the top M1 to M7 and V1 to V6. V0 and every layer below it belong to the cells, and the top's M8
 and M9 (with V7 and V8) hold its supply mesh. ``make check-metal-only METAL_REFERENCE=COMMIT``
-compares a build with the layouts of a reference commit, the release 3.0 commit for the next
-ECO: the sign-off's frozen check keeps every cell of each level in its place with its base layers,
-and the pins and outline, and a GDS XOR of each level must find every layer but M1 to M9 and V1 to
-V9 equal. The changed logic is left to the equivalence check of the ECO's own sign-off.
+compares a build with the layouts of a reference commit, release 3.0 (de7d1f6) by default: the
+sign-off's frozen check keeps every cell of each level in its place with its base layers, and the
+pins and outline, and a GDS XOR of each level must find every layer but M1 to M9 and V1 to V9
+equal. The current side of each level is a setting (``METAL_CURRENT_DEF_eq_cluster`` and
+``METAL_CURRENT_GDS_eq_cluster``, the same for ``eq_slice``), so that the check reads ECO 2's top
+from ``build/eq_cluster_eco2/final`` and the slice from its final stage. The changed logic is left
+to the ECO's own sign-off, whose frozen check keeps the netlist and the clock tree apart from the
+cells of the delta, and to its equivalence check.
 
 SLVT share
 ----------

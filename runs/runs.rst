@@ -313,3 +313,39 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 0
      - 1,492.9
+   * - ECO 2 layout run 1, flops in g02 and g05 (eco2.rst)
+     - eq_cluster
+     - ECO routed clean, 47 nets touched; stage report
+     - +7.9 SS
+     - 0
+     - -13.2 FF (the count bit's sample)
+     - 0
+     - 0 router markers
+     - 1,492.9
+   * - ECO 2 layout run 2, flops in g04, write term in g02 (eco2.rst)
+     - eq_cluster
+     - ECO routed clean; control paths of the update controller lost up to 48 ps
+     - +7.9 SS
+     - 0
+     - +3.2 FF
+     - 0
+     - 0 router markers
+     - 1,492.9
+   * - ECO 2 layout run 3, write term in g07 (eco2.rst)
+     - eq_cluster
+     - ECO route stopped: 3 end-of-line spacing markers at g07's ao22_1; ao22_4 taken
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3 router markers
+     - 1,492.9
+   * - ECO 2 layout run 4, the mapping of the plan (eco2.rst)
+     - eq_cluster
+     - sign-off, PASS; 22 spares in use, 52 nets rerouted, no cell added, moved or resized; logic power 4.66 mW
+     - +8.9 SS
+     - 0
+     - +4.4 FF
+     - 0
+     - 0
+     - 1,492.9

@@ -37,6 +37,26 @@ eq_cluster_eco1,setup_slack_ns,0.010565
 eq_cluster_eco1,synth_cells,4793
 eq_cluster_eco1,timed_endpoints,12348
 eq_cluster_eco1,wire_length_um,155442
+eq_cluster_eco2,bench_latency_cycles,8
+eq_cluster_eco2,bench_overlap_cycles,1
+eq_cluster_eco2,bench_samples_per_cycle,32
+eq_cluster_eco2,bench_update_cycles,2602
+eq_cluster_eco2,bench_update_cycles_s64,10604
+eq_cluster_eco2,cell_area_um2,1492.89
+eq_cluster_eco2,core_area_um2,78727
+eq_cluster_eco2,die_area_um2,80077
+eq_cluster_eco2,excepted_endpoints,16
+eq_cluster_eco2,exceptions,9
+eq_cluster_eco2,hold_slack_ns,0.004437
+eq_cluster_eco2,logic_power_mw,4.66066
+eq_cluster_eco2,max_delays_ns,3
+eq_cluster_eco2,period_ns,1
+eq_cluster_eco2,power_mw,163.041
+eq_cluster_eco2,rerouted_nets,52
+eq_cluster_eco2,setup_slack_ns,0.008898
+eq_cluster_eco2,synth_cells,4810
+eq_cluster_eco2,timed_endpoints,12393
+eq_cluster_eco2,wire_length_um,150346
 eq_cluster_spares,bench_latency_cycles,8
 eq_cluster_spares,bench_overlap_cycles,1
 eq_cluster_spares,bench_samples_per_cycle,32

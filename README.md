@@ -26,6 +26,14 @@ release 2.1's), with every other cell and wire kept, and the sign-off's frozen c
 only the spare and tie cells and their 32 tie nets a level were added
 ([doc/plan.rst](doc/plan.rst), section Spare cells; [runs/spares.rst](runs/spares.rst)).
 
+Release 3.1 is release 3.0 with ECO 2, which adds the register `EVENTS` (offset `0x01C`,
+`BLOCK_DONE`: an update block has completed since software last cleared it by writing 1) to the
+top in metal and vias alone, from 22 of its spare cells, and leaves the slice as it is
+([doc/interface.rst](doc/interface.rst), section Block done; [doc/plan.rst](doc/plan.rst), section
+ECO 2: block-done flag; [runs/eco2.rst](runs/eco2.rst)). `make` still rebuilds release 3.0 from
+the same files, and `make signoff` then builds the ECO on the top's spare database and signs it
+off (`signoff/eq_cluster_eco2.toml`). The release 3.1 run is recorded in runs/release-3.1.rst.
+
 | Level | Groups | Spare cells | Tie cells | Placed cells without / with them | Largest distance to a group | Reach R |
 |---|---|---|---|---|---|---|
 | `eq_slice` | 16 | 256 | 32 | 16,073 / 16,361 | 21.9 um | 64.5 um |
@@ -131,16 +139,16 @@ tools for synthesis, place and route, simulation and equivalence named in
 | Command | What it does |
 |---|---|
 | `bash scripts/ci.sh` (also `make ci`) | the test command: model checks, sign-off of the RTL and bench with coverage and mutants at both levels, the slice's flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan rules and their negative test, and the GDS comparison's self-test |
-| `make signoff` | both levels from RTL to GDS with their spare stages, the sign-off command on each (`signoff/eq_slice_spares.toml`, `signoff/eq_cluster_spares.toml`), then the own checks (flat timing, scan shift, four-state reset, targets, bus table, power breakdown, spare report, floorplan rules on the final DEFs) and their negative tests |
-| `make handoff` | the hand-off views of both levels, with a manifest and their checks |
-| own checks at d046e45 | the own checks on the ECO'd top |
+| `make signoff` | both levels of release 3.0 from RTL to GDS with their spare stages, the sign-off command on each (`signoff/eq_slice_spares.toml`, `signoff/eq_cluster_spares.toml`), the own checks (flat timing, scan shift, four-state reset, targets, bus table, power breakdown, spare report, floorplan rules on the final DEFs) and their negative tests; then ECO 2 on the top (`make eco2-source eco2-synth eco2`), its sign-off (`signoff/eq_cluster_eco2.toml`), the own checks on the ECO'd top beside the unchanged slice with the top's table of spares in use, their negative tests, and the slice held to release 3.0 (`make check-slice-unchanged`) |
+| `make handoff` | the hand-off views of both levels, with a manifest and their checks; the top from ECO 2 where it has run |
+| `make eco2-source eco2-synth eco2` | ECO 2 (release 3.1): the patched copy of the RTL and bench (`eco/eco2_rtl.patch`, `eco/eco2_bench.patch`), its synthesis (the equivalence reference), and the hand delta `eco/eco2_delta.tsv` on a copy of the top's spare database, routed with every other wire held, in `build/eq_cluster_eco2/` ([runs/eco2.rst](runs/eco2.rst)) |
 | `make power-breakdown` | each level's sign-off power by unit, with the repair cells and the clock tree apart |
 | `make DESIGN=eq_slice power-estimate STAGE=4_cts` | a stage's power at TT with a sign-off run's workload activity, to judge a layout idea before routing |
 | `make doc-images` | the small pictures under `doc/images/` from the routed levels, the top's drop, and each level with its spares marked |
 | `make DESIGN=eq_slice synth place cts route final views gds spare spare-gds spare-views` | the slice's stages, each saving its database, then its spare stage with the sign-off's files and views from it |
 | `make DESIGN=eq_cluster synth place cts route final gds eco eco-gds spare spare-gds` | the top's stages on the slice's views, its ECO on the routed database, then its spare stage |
-| `make spare-report` | each level's spares by kit cell and group, every register's distance to a complete group against the reach R, and their ties |
-| `make check-metal-only METAL_REFERENCE=<commit>` | rebuilds that commit's layouts of both levels, through their spare stages, in `build/reference/` and shows that this build differs from them in wires and vias alone: on each level the sign-off's frozen check keeps every cell in its place (base layers and fill), the pins and the outline, and a GDS XOR over the whole hierarchy finds every layer but M1 to M9 and V1 to V9 equal; `METAL_REFERENCE` is release 3.0 (de7d1f6) by default, the reference of the next metal-only ECO; the release 3.0 run compared an unchanged rebuild of its own commit and passed; the earlier comparison of release 2.1 with release 2.0 is retired, and its result stays in runs/release-2.1.rst |
+| `make spare-report` | each level's spares by kit cell and group, every register's distance to a complete group against the reach R, and their ties; with `SPARE_USED_eq_cluster=eco/eco2_delta.tsv SPARE_TOP_DEF=build/eq_cluster_eco2/final/eq_cluster.def` the ECO's spares in use and the groups at their lowered counts |
+| `make check-metal-only METAL_CURRENT_DEF_eq_cluster=build/eq_cluster_eco2/final/eq_cluster.def METAL_CURRENT_GDS_eq_cluster=build/eq_cluster_eco2/final/eq_cluster.gds` | rebuilds the layouts of commit `METAL_REFERENCE` (release 3.0, de7d1f6, by default) through their spare stages in `build/reference/` and shows that the current layouts differ from them in wires and vias alone: on each level the sign-off's frozen check keeps every cell in its place (base layers and fill), the pins and the outline, and a GDS XOR over the whole hierarchy finds every layer but M1 to M9 and V1 to V9 equal; the current DEF and GDS of each level are settings (`METAL_CURRENT_DEF_<level>`, `METAL_CURRENT_GDS_<level>`, by default `build/<level>/final`), and the check prints both compared paths; `make check-metal-only-moved` with the same settings must fail with one cell of the current top moved by a site |
 | `make DESIGN=eq_slice landings` | the supply landings on the slice's SRAM pins, by size and SRAM, from a database (`LANDINGS_DB=...`) |
 | `make landing-trial` | the kit's DRC deck on candidate landings, alone and on an SRAM pin |
 | `tools/beside.sh tests/beside/eq_slice_102.toml` | a mutant beside the unmutated cluster over every testbench run and two reset probes (tests/beside) |
@@ -159,7 +167,8 @@ kept `build/` redoes only what changed.
 | `rtl/` | SystemVerilog, one module per file; `sim/` holds the SRAM's simulation model |
 | `tb/` | the top-level testbench and the slice's own bench; `model/` the Python reference model; `tests/cases/` generated vectors and negative inputs; `tests/beside/` the side-by-side mutant bench |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | layout hooks per level, shared scripts in `flow/common/`, own checks in `flow/checks/` |
+| `flow/` | layout hooks per level, shared scripts in `flow/common/`, own checks in `flow/checks/`, ECO 2's steps in `flow/eq_cluster_eco2/` |
+| `eco/` | ECO 2's RTL and bench patches for the copy that `make eco2-source` makes, its delta on the top's nets, and release 3.0's slice checksums |
 | `tools/` | everything that names the four tools |
 | `signoff/` | sign-off configurations, locked limits, `checks.mk` (and `pending`, which lists open sign-off items when there are any) |
 | `runs/` | table of runs and a record of each run that decided something |
