@@ -64,6 +64,8 @@ CLUSTER_TARGET := eco2
 CLUSTER_STAGE := eq_cluster_eco2 3_finish
 CLUSTER_DB_MAKER := make eco2 writes it
 CLUSTER_FINAL_MAKER := make eco2 writes it
+# its spares in use are functional flops for the SDC check
+export SPARE_USED_eq_cluster := $(ROOT)/eco/eco2_delta.tsv
 endif
 CLUSTER_OUT := $(HANDOFF_DIR)/eq_cluster
 
@@ -251,7 +253,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_DIR)/check.txt $(ROOT)/scripts/handoff_manife
 	  --note "top: from the layout of eq_cluster, after its hold ECO where that has run" \
 	  --note "spares: each level from its spare stage where that has run, which adds tied spare cells to the database of the stage before (listed as before the spare stage)" \
 	  $(foreach database,$(SPARE_BEFORE),--before $(database)) \
-	  $(if $(ECO2_BEFORE),--note "top: ECO 2 (release 3.1), made in metal alone on the top's spare database" --eco-before $(ECO2_BEFORE)) \
+	  $(if $(ECO2_BEFORE),--note "top: ECO 2 of release 3.1 made in metal alone on the spare database of the top" --eco-before $(ECO2_BEFORE)) \
 	  --note "SPEF: the kit has one set of extraction rules (rcx_patterns.rules, one density model), so each level has one SPEF, read at SS, TT and FF alike" \
 	  --note "netlists: NAME.v is the final netlist with scan, NAME.pg.v the same with supply pins, both without taps, decaps and fill, for LVS at the chip" \
 	  --note "SDC: NAME_CORNER.MODE.sdc holds the constraints of MODE with the port budgets' reference (the clock arrival at the register nearest the mean) written out for CORNER on the SPEF beside it" \
