@@ -93,6 +93,12 @@ hold, the patch's endpoints  +19.3 ps                   +20.4 ps
 hold, the rest               +3.2 ps                    +3.2 ps
 ============================ ========================== ==========================
 
+The same comparison with the shift constraints (a scratch run of ``flow/eq_cluster_eco2/slack.tcl``
+on the ECO's database) gives the patch's endpoints at least +20.4 ps of hold at FF
+(``u_axi.data[0]``'s SI; the new flops' D and SI +30.6 ps and more, ``u_axi.read_slice[1]``'s new
+scan input +50.0 ps) and over 6.5 ns of setup. Every new path therefore keeps more than the
+release's margins (+8.9 ps of setup and +4.4 ps of hold at the top) in both modes.
+
 Outside the patch 1,720 of 14,306 endpoints moved by more than 0.1 ps, and ``slack_compare.txt``
 names each with its start point. Their causes:
 

@@ -349,3 +349,21 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 0
      - 1,492.9
+   * - release 3.1, commit ced4ee4 (release-3.1.rst)
+     - eq_slice
+     - sign-off, PASS (and --release); release 3.0's slice, unchanged
+     - +48.0 SS
+     - 0
+     - +6.7 FF
+     - 0
+     - 0
+     - 2,397.6
+   * - release 3.1, commit ced4ee4 (release-3.1.rst)
+     - eq_cluster
+     - sign-off of ECO 2, PASS (and --release); 22 spares in use, 52 nets rerouted; logic power 4.66 mW
+     - +8.9 SS
+     - 0
+     - +4.4 FF
+     - 0
+     - 0 (two draws)
+     - 1,492.9

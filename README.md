@@ -16,23 +16,29 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 ## Status
 
-**Signed off.** Release 3.0 (commit de7d1f6) gives SIGNOFF PASS at both levels, in `make signoff`
-and in `signoff run --release`, and every own check passes. Its run from a clean clone of that
-commit is recorded in [runs/release-3.0.rst](runs/release-3.0.rst), and every figure of the
-release 3.0 column below comes from it. Release 3.0 is release 2.1 with groups of tied spare cells
-in both levels for a later fix in metal alone: a stage of each level's flow adds them to the routed
-database of release 2.1 (the slice's final database and the top's final ECO, checksums equal to
-release 2.1's), with every other cell and wire kept, and the sign-off's frozen check shows that
-only the spare and tie cells and their 32 tie nets a level were added
-([doc/plan.rst](doc/plan.rst), section Spare cells; [runs/spares.rst](runs/spares.rst)).
+**Signed off.** Release 3.1 (commit ced4ee4) gives SIGNOFF PASS on the ECO'd top and the slice,
+in `make signoff` and in `signoff run --release`, and every own check passes. Its run from a clean
+clone of that commit is recorded in [runs/release-3.1.rst](runs/release-3.1.rst), and every figure
+of the release 3.1 column below comes from it. Release 3.1 is release 3.0 with ECO 2, which adds
+the register `EVENTS` (offset `0x01C`, `BLOCK_DONE`: an update block has completed since software
+last cleared it by writing 1) to the top in metal and vias alone, from 22 of its spare cells, and
+leaves the slice as it is ([doc/interface.rst](doc/interface.rst), section Block done;
+[doc/plan.rst](doc/plan.rst), section ECO 2: block-done flag; [runs/eco2.rst](runs/eco2.rst)). The
+sign-off's frozen check from release 3.0's final top finds base layers, pins and outline unchanged,
+no cell added, removed, moved or resized, and the netlist and clock tree changed in the 25 cells
+of the delta alone, with 52 nets rerouted, all of them the ECO's. `make check-metal-only` against
+release 3.0 (de7d1f6) finds only M2 to M7 and V1 to V6 different at the top and no layer different
+in the slice. `make` still rebuilds release 3.0 from the same files: `make signoff` rebuilds both
+levels of release 3.0 and signs them off (`signoff/eq_slice_spares.toml`,
+`signoff/eq_cluster_spares.toml`, SIGNOFF PASS in the same run), then builds ECO 2 on the top's
+spare database and signs it off (`signoff/eq_cluster_eco2.toml`); `git checkout de7d1f6` and `make
+signoff` build release 3.0 alone.
 
-Release 3.1 is release 3.0 with ECO 2, which adds the register `EVENTS` (offset `0x01C`,
-`BLOCK_DONE`: an update block has completed since software last cleared it by writing 1) to the
-top in metal and vias alone, from 22 of its spare cells, and leaves the slice as it is
-([doc/interface.rst](doc/interface.rst), section Block done; [doc/plan.rst](doc/plan.rst), section
-ECO 2: block-done flag; [runs/eco2.rst](runs/eco2.rst)). `make` still rebuilds release 3.0 from
-the same files, and `make signoff` then builds the ECO on the top's spare database and signs it
-off (`signoff/eq_cluster_eco2.toml`). The release 3.1 run is recorded in runs/release-3.1.rst.
+Release 3.0 (commit de7d1f6, record [runs/release-3.0.rst](runs/release-3.0.rst)) added groups of
+tied spare cells to both levels for a later fix in metal alone: a stage of each level's flow adds
+them to the routed database of release 2.1, with every other cell and wire kept
+([doc/plan.rst](doc/plan.rst), section Spare cells; [runs/spares.rst](runs/spares.rst)). After
+ECO 2 the top keeps 282 of its 304 spares, every group complete at its lowered count.
 
 | Level | Groups | Spare cells | Tie cells | Placed cells without / with them | Largest distance to a group | Reach R |
 |---|---|---|---|---|---|---|
@@ -50,13 +56,13 @@ to the routed top as a scripted ECO ([runs/eco1.rst](runs/eco1.rst)). `git check
 `make signoff` build release 1.1; `git checkout db545a7` and `make signoff` build release 1.0
 alone.
 
-| Target | Limit | Release 3.0 | Release 2.1 | Where |
+| Target | Limit | Release 3.1 | Release 3.0 | Where |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | slice +48.0 ps, top +9.1 ps setup slack | slice +49.0 ps, top +9.0 ps | sign-off, slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | slice +48.0 ps, top +8.9 ps setup slack | slice +48.0 ps, top +9.1 ps | sign-off, slack |
 | Hold at FF | 0 ps | slice +6.7 ps, top +4.4 ps | same | sign-off, slack |
-| Flat timing across both levels | met | setup +2.2 ps (func SS), hold +1.3 ps (func FF), shift met | +0.5 ps, +5.0 ps | `make check-flat` |
+| Flat timing across both levels | met | setup +1.0 ps (func SS), hold +1.2 ps (func FF), shift met | +2.2 ps, +1.3 ps | `make check-flat` |
 | Logic power under the workload, slice | at most 7.2 mW | 6.83 mW | same | sign-off, goals |
-| Logic power under the workload, top's own cells | at most 4.7 mW | 4.66 mW | same | sign-off, goals |
+| Logic power under the workload, top's own cells | at most 4.7 mW | 4.66 mW (4.6607) | 4.66 mW (4.6591) | sign-off, goals |
 | Workload power, slice / cluster | estimate | 19.8 mW / 163.0 mW | same | sign-off, power |
 | Latency, `sample_in` to `eq_out` | at most 13 cycles | 8 | 8 | bench, workload |
 | `sample_in` to `overlap_out` | exactly 1 cycle | 1 | 1 | bench, workload |
@@ -65,12 +71,13 @@ alone.
 | Static IR drop, slice / top | 0.3% / 1.7% per rail | 0.12% / 1.17% | same | sign-off, ir |
 | Clock slew at the registers, TT | at most 60 ps | slice 37.0 ps, top 39.3 ps | same | sign-off, clocks |
 | Die area, slice / top | 7,060 / 81,000 um2 | 7,054 / 80,077 um2 | same | sign-off, goals |
-| SLVT share of cells | at most 28% | 2.1% of both levels, spares included | 2.2% | `make check-targets` |
+| SLVT share of cells | at most 28% | 2.1% of both levels, spares included | same | `make check-targets` |
 | Outline | about 2.5 to 1 | 448.69 x 178.47 um, 2.51 to 1 | same | `make check-targets` |
 | Signal layers | slice M1 to M5, top to M7 | met | met | sign-off routing |
-| Cells, slice / top | about 28,000 / 12,000 | 14,645 / 4,825 (NUM_CROSS = 6) | same | synthesis |
-| DRC at the top | no marker of a judged rule | 0 | 0 | sign-off, drc |
-| Spares within reach of every register | at most R | slice 21.9 of 64.5 um, top 62.4 of 68.8 um | none | `make spare-report` |
+| Cells, slice / top | about 28,000 / 12,000 | 14,645 / 4,825 synthesized (NUM_CROSS = 6); 10,918 placed at the top, 22 spares in use | same | synthesis |
+| DRC at the top | no marker of a judged rule | 0, in two draws of windows (default and `--seed 2`) | 0, one draw | sign-off, drc |
+| Spares within reach of every register | at most R | slice 21.9 of 64.5 um, top 62.4 of 68.8 um with the used spares taken out | same | `make spare-report` |
+| ECO in metal alone | base layers, pins and outline kept | 0 cells added, removed, moved or resized; 52 nets rerouted; GDS differs in M2 to M7 and V1 to V6 | none | sign-off, frozen; `make check-metal-only` |
 
 The slice came out at about half of its cell estimate even with the largest allowed number of
 cross terms (`NUM_CROSS` = 6), so the cluster holds about 121,000 cells and 24 SRAMs. Nothing was
@@ -81,39 +88,49 @@ testbench with its FIGURE lines, coverage and mutants, both levels routed to GDS
 final ECO, the sign-off of both levels with DRC at the top, the logic power goals of both levels,
 the top's static drop, flat timing at the ports, the bus table against the routed database, the
 hand-off views with self-contained SDC (the slice's at SS, TT and FF), stages keyed on the
-content of their inputs, and spare cells in both levels with the frozen checks of their stage,
-the spare report and a metal-only comparison against a reference commit for the next ECO.
+content of their inputs, spare cells in both levels with the frozen checks of their stage, and
+ECO 2 (`EVENTS.BLOCK_DONE`) in metal alone: specified, modelled, tested by a bench written from
+the specification with two planted faults, mapped onto 22 spares, routed with every other wire
+held, signed off with a frozen check that keeps the netlist and clock tree, and compared with
+release 3.0 by `make check-metal-only`.
 
 Open:
 
-- The tightest paths are at the overlap ports, timed flat: `overlap_out` has +1.3 ps of hold at
-  FF, and `overlap_in` into the west registers of the south strip +2.2 ps of setup at SS and
-  +10.6 ps of hold at FF. In release 2.1 these were +5.0, +0.4 and +11.0 ps. The paths are the
-  same; the port budgets count from the register nearest the flat mean clock arrival, and the
-  spares' tie wires moved that mean by 0.01 ps, enough to make another register the nearest (runs,
-  release 3.0). The final ECO trades `overlap_in`'s hold padding for setup until the top's own hold
-  has its margin, and a later clock leaf for these registers lost setup in a trial (runs, power
-  recovery; integration notes, Open items).
+- The tightest paths are at the overlap ports, timed flat: `overlap_out` has +1.2 ps of hold at
+  FF, and `overlap_in` into the west registers of the south strip +1.0 ps of setup at SS and
+  +10.5 ps of hold at FF (release 3.0: +1.3, +2.2 and +10.6 ps). The paths are the same; the port
+  budgets count from the register nearest the flat mean clock arrival, and the ECO's wires moved
+  the `clk` mean by less than 0.1 ps through coupling, enough to make another register the
+  nearest, as the spares' tie wires did in release 3.0 (runs, ECO 2). The final ECO trades
+  `overlap_in`'s hold padding for setup until the top's own hold has its margin, and a later clock
+  leaf for these registers lost setup in a trial (runs, power recovery; integration notes, Open
+  items).
+- ECO 2 moved the `axi_clk` mean by +2.7 ps at SS and +1.2 ps at FF: its flops' leaf gained load
+  (its 8 registers 7.0 ps later at SS) and its wires beside the `axi_clk` trunk add coupling (the
+  other leaves 1.5 to 3.0 ps later). 1,720 endpoints outside the patch moved by more than 0.1 ps,
+  each named with its start point in the ECO's slack comparison; the largest loss, 30.1 ps on the
+  update controller's control registers from the slave's rerouted `write` net, leaves 55.3 ps
+  (runs, ECO 2).
 - The top's farthest register from a complete spare group, `u_samples.sample_word[87]` in the
-  south strip, is 62.4 um away against a reach of 68.8 um. A spare that an ECO takes leaves its
-  group incomplete, which the spare report then names until the plan's counts are lowered
-  (integration notes, Spare cells).
-- `make check-metal-only` keeps the placement, base layers, pins and outline of both levels but
-  leaves the netlist and the clock tree free, since a metal-only ECO rewires and clocks spares;
-  the ECO's own sign-off and equivalence must judge those.
+  south strip, is 62.4 um away against a reach of 68.8 um. A hand delta on spares needs more
+  gates than the synthesized logic (20 gates and 2 flops for one flag bit), since the mix holds no
+  AO21, OA or wide gates; AO22 served as AND2 and OR2 with both pairs tied together.
+- The frozen check describes a cell by what drives its inputs, so tie cells that lose their loads
+  and drivers that gain loads (the clock leaf buffer) are no changes to it and cannot be listed.
+  `make check-metal-only` leaves the netlist and the clock tree to the ECO's own sign-off.
 - The slice's control mutants keep two survivors that no test at the ports can catch: 92
   (`issue_feature` still counts the 18 features) and 102, the window delay's clock gate held open,
   which the side-by-side bench ran beside the unmutated design over every run and two reset
   probes with no port differing. Survivor 16 counts at a release, where the slice's own bench does
-  not (runs, mutants).
+  not. The top's survivors 102 and 105 stay on the patched copy too (runs, mutants).
 - The top's branch coverage is 99.1% with the scan-enable bench and 98.6% at a release, which
   counts the locked bench alone. The two `default` arms of the state case statements stay
-  uncovered.
+  uncovered; the patched slave's `default` arm now reads `EVENTS`.
 - The slice's SRAM landings are 0.094 um tall, off the 24 nm grid that the slice keeps elsewhere,
   because no landing on that grid holds two cuts inside the pin and the deck does not check the
   grid (runs, SRAM landings).
-- The top's DRC runs on 162 of its 810 windows, which the sign-off draws; in release 2.1 a second
-  draw (`--seed 2`) passed as well, and none was run for release 3.0.
+- The top's DRC runs on 162 of its 810 windows in each draw; release 3.1 ran the default draw and
+  `--seed 2`.
 - The AXI pins on the west edge face the neighbouring cluster when clusters abut, and the bump grid
   of the drop analysis is our assumption; both need the chip's decision (integration notes, Open
   items).
@@ -124,7 +141,8 @@ Open:
 
 The RTL was frozen at commit a8792dd. Since then it has taken `GRAD_PEAK` (ECO 1's patch) and, for
 release 2.0, clock gates on registers that were clocked without function (runs, power recovery).
-Releases 2.1 and 3.0 changed no RTL.
+Releases 2.1 and 3.0 changed no RTL. Release 3.1's RTL change (`EVENTS`) is ECO 2's patch,
+`eco/eco2_rtl.patch`, which `make eco2-source` applies to a copy; `rtl/` stays release 3.0's.
 The die is 448.69 x 178.47 um (80,077 um2), which the slice's 52% starting utilization (a 45.36 x
 155.52 um slice) and the 2.5 to 1 outline give. A later RTL change needs its reason from a
 report, a review or a failing test.
