@@ -72,6 +72,7 @@
       "+test=full_scale",
       "+test=adapt",
       "+test=grad_peak",
+      "+test=events",
       "+test=xcheck"
     ]
   },
