@@ -71,7 +71,7 @@ STAGE_KEY = $(LAYOUT_KEY)
 
 # Flow variables given on the command line (make place PLACE_DENSITY=0.4) reach every stage. The
 # Makefile's own knobs below change no result, so they stay out of the key.
-KNOBS := DESIGN NUM_CORES THREADS BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S POWER_% STAGE LANDINGS_DB RULES_FINAL ECO2_%
+KNOBS := DESIGN NUM_CORES THREADS BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S POWER_% STAGE LANDINGS_DB RULES_FINAL
 FLOW_OVERRIDES = $(foreach name,$(sort $(filter-out $(KNOBS),$(.VARIABLES))), \
   $(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 
@@ -603,5 +603,4 @@ signoff:
 
 include signoff/checks.mk
 include signoff/spares.mk
-include flow/eq_cluster_eco2/eco.mk
 -include flow/handoff.mk

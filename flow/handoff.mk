@@ -54,19 +54,6 @@ CLUSTER_DB_MAKER := make DESIGN=eq_cluster $(if $(filter spare-gds,$(CLUSTER_TAR
   $(if $(filter eco-gds,$(CLUSTER_TARGET)),eco,final)) writes it
 CLUSTER_FINAL_MAKER := make DESIGN=eq_cluster $(CLUSTER_TARGET) writes it
 
-# Release 3.1's top is ECO 2 on that database, in a folder of its own, where the ECO has run.
-ECO2 := $(HANDOFF_BUILD)/eq_cluster_eco2
-ifneq ($(wildcard $(ECO2)/db/3_finish.odb),)
-ECO2_BEFORE := $(CLUSTER_DB)
-CLUSTER_DB := $(ECO2)/db/3_finish.odb
-CLUSTER_FINAL_DIR := $(ECO2)/final
-CLUSTER_TARGET := eco2
-CLUSTER_STAGE := eq_cluster_eco2 3_finish
-CLUSTER_DB_MAKER := make eco2 writes it
-CLUSTER_FINAL_MAKER := make eco2 writes it
-# its spares in use are functional flops for the SDC check
-export SPARE_USED_eq_cluster := $(ROOT)/eco/eco2_delta.tsv
-endif
 CLUSTER_OUT := $(HANDOFF_DIR)/eq_cluster
 
 # An input that is missing says what writes it
@@ -147,9 +134,8 @@ $(addprefix $(CLUSTER_OUT)/eq_cluster.,def v): $(CLUSTER_OUT)/eq_cluster.%: $(CL
 
 # After the hold ECO or the spare stage of the base top, a later make gds would put the stock merge
 # back in place of theirs, so the final GDS must be the last stage's merge itself.
-ECO_GDS := $(if $(filter eco2,$(CLUSTER_TARGET)),$(ECO2)/results/asap7/eq_cluster/eco2/6_final.gds, \
-  $(CLUSTER)/results/asap7/eq_cluster/$(if $(filter spare-gds,$(CLUSTER_TARGET)),spare,eco)/6_final.gds)
-CHECK_ECO_GDS := $(if $(filter eco-gds spare-gds eco2,$(CLUSTER_TARGET)),$(strip $(ECO_GDS)))
+ECO_GDS := $(CLUSTER)/results/asap7/eq_cluster/$(if $(filter spare-gds,$(CLUSTER_TARGET)),spare,eco)/6_final.gds
+CHECK_ECO_GDS := $(if $(filter eco-gds spare-gds,$(CLUSTER_TARGET)),$(strip $(ECO_GDS)))
 
 $(CLUSTER_OUT)/eq_cluster.gds: $(CLUSTER_FINAL_DIR)/eq_cluster.gds $(CLUSTER_DB) $(CHECK_ECO_GDS)
 	$(call stale,$<,$(CLUSTER_DB),$(CLUSTER_FINAL_MAKER) again)
@@ -253,7 +239,6 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_DIR)/check.txt $(ROOT)/scripts/handoff_manife
 	  --note "top: from the layout of eq_cluster, after its hold ECO where that has run" \
 	  --note "spares: each level from its spare stage where that has run, which adds tied spare cells to the database of the stage before (listed as before the spare stage)" \
 	  $(foreach database,$(SPARE_BEFORE),--before $(database)) \
-	  $(if $(ECO2_BEFORE),--note "top: ECO 2 of release 3.1 made in metal alone on the spare database of the top" --eco-before $(ECO2_BEFORE)) \
 	  --note "SPEF: the kit has one set of extraction rules (rcx_patterns.rules, one density model), so each level has one SPEF, read at SS, TT and FF alike" \
 	  --note "netlists: NAME.v is the final netlist with scan, NAME.pg.v the same with supply pins, both without taps, decaps and fill, for LVS at the chip" \
 	  --note "SDC: NAME_CORNER.MODE.sdc holds the constraints of MODE with the port budgets' reference (the clock arrival at the register nearest the mean) written out for CORNER on the SPEF beside it" \

@@ -44,21 +44,21 @@ flow() {
 
 step tools flow check-tools
 step model python3 model/test_model.py
-# The benches of the slice, the top and the top's ECO 2 (its patched copy), with coverage and
-# mutants, side by side on part of the jobs each. Each keeps its own log and verdict.
+# The benches of the slice and the top, with coverage and mutants, side by side on part of the
+# jobs each. Each keeps its own log and verdict.
 benches() {
-  local names=(bench-slice bench-cluster bench-eco2)
-  local configs=(eq_slice eq_cluster eq_cluster_eco2)
-  local jobs=(5 5 5)
+  local names=(bench-slice bench-cluster)
+  local configs=(eq_slice eq_cluster)
+  local jobs=(7 8)
   local pids=()
   local status=0
-  for index in 0 1 2; do
+  for index in 0 1; do
     SIGNOFF_JOBS=${jobs[$index]} signoff_step "${names[$index]}" run "signoff/${configs[$index]}.toml" \
       --only lock,design,bench,coverage,mutants --out "build/ci/signoff/${configs[$index]}" \
       > "$LOGS/${names[$index]}.log" 2>&1 &
     pids+=($!)
   done
-  for index in 0 1 2; do
+  for index in 0 1; do
     if wait "${pids[$index]}"; then
       echo "${names[$index]}: $(tail -n 1 "$LOGS/${names[$index]}.verdict")"
     else
@@ -69,7 +69,6 @@ benches() {
   return $status
 }
 
-step eco2-source flow eco2-source
 step benches benches
 step place-slice flow DESIGN=eq_slice check-place
 step equiv-slice flow DESIGN=eq_slice equiv

@@ -1,5 +1,4 @@
-# Luganville-EQ cluster, top level: the sign-off settings of every release of its layout, with the
-# RTL of release 3.0 or of a patched copy named by the configuration that includes them
+# Luganville-EQ cluster, top level: the sign-off settings shared by its configurations
 include = "signoff/eq_cluster.limits.toml"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]

@@ -7,6 +7,12 @@ design = "design.json"
 patch = "tests/cases/eq_cluster_grad_peak_zero.patch"
 fails = "bench"
 
+# BLOCK_DONE set by a change of the count qualified by the slave's view of the core reset in place
+# of init_done (review row B3) must fail the bench
+[[fault]]
+patch = "tests/cases/eq_cluster_events_core_reset.patch"
+fails = "bench"
+
 [files]
 synth = "build/eq_cluster/synth/eq_cluster.v"
 def = "build/eq_cluster/final/eq_cluster.def"
