@@ -26,13 +26,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.9,
+      "target_ns": 0.9
     },
     {
       "port": "axi_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
+      "period_ns": 1.8,
+      "target_ns": 1.8
     }
   ],
   "reset": {

@@ -1,14 +1,14 @@
-# eq_cluster functional mode (ps, fF)
+# eq_cluster functional mode (ps, fF), the 900 ps speed grade
 
 # core clock
-create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+create_clock -name clk -period 900 -waveform {0 450} [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # configuration clock
 # axi_clk is clk divided by two in the chip's clock generator. It is defined on its own port with
 # the same source phase, so that each rising edge lines up with every second rising edge of clk.
-create_clock -name axi_clk -period 2000 -waveform {0 1000} [get_ports axi_clk]
+create_clock -name axi_clk -period 1800 -waveform {0 900} [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
@@ -51,10 +51,11 @@ set_input_delay {*}$core -min 0 [get_ports sample_in*]
 set_output_delay {*}$core -max 400 [get_ports eq_out*]
 set_output_delay {*}$core -min 0 [get_ports eq_out*]
 
-# overlap with the abutted clusters, west and east edges
-set_input_delay {*}$core -max 650 [get_ports overlap_in*]
+# overlap with the abutted clusters, west and east edges: 350 ps inside each cluster, so the lane
+# holds the seam's skew to 200 ps of the 900 ps cycle; -50 ps minimum for the hold window
+set_input_delay {*}$core -max 550 [get_ports overlap_in*]
 set_input_delay {*}$core -min -50 [get_ports overlap_in*]
-set_output_delay {*}$core -max 650 [get_ports overlap_out*]
+set_output_delay {*}$core -max 550 [get_ports overlap_out*]
 set_output_delay {*}$core -min -50 [get_ports overlap_out*]
 
 # AXI4-Lite slave, west edge
@@ -68,13 +69,13 @@ set_output_delay {*}$config -min 0 $axi_outputs
 # test access, 30% of the period: chains 0 to 3 on clk, chain 4 on axi_clk
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$core -max 300 $core_scan_inputs
+set_input_delay {*}$core -max 270 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 300 $core_scan_outputs
+set_output_delay {*}$core -max 270 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$config -max 600 [get_ports {scan_in[4]}]
+set_input_delay {*}$config -max 540 [get_ports {scan_in[4]}]
 set_input_delay {*}$config -min 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$config -max 600 [get_ports {scan_out[4]}]
+set_output_delay {*}$config -max 540 [get_ports {scan_out[4]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[4]}]
 
 # resets
@@ -82,7 +83,7 @@ set_output_delay {*}$config -min 0 [get_ports {scan_out[4]}]
 # two-flop synchronizers, which assert at once and release on a clock edge. A max delay of one
 # period of the domain bounds the wire from the pin. Hold and removal are not checked, because the
 # pins carry no timing relative to either clock.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 900 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 2000 -from [get_ports axi_rst_n]
+set_max_delay -ignore_clock_latency 1800 -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -67,7 +67,7 @@ set_output_delay {*}$config -min 0 $config_outputs
 # two-flop synchronizers, which assert at once and release on a clock edge. A max delay of one
 # functional period of the domain bounds the wire from the pin. Hold and removal are not checked,
 # because the pins carry no timing relative to either clock.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 900 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 2000 -from [get_ports axi_rst_n]
+set_max_delay -ignore_clock_latency 1800 -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.9,
+      "target_ns": 0.9
     }
   ],
   "reset": {

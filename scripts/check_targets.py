@@ -15,9 +15,9 @@ OUTLINE = (2.3, 2.6)         # width to height, the range that slice heights of 
 IR_DROP = 2.0                # % per rail, the top's drop and the slice's added
 IR_SHARES = {"eq_cluster": 1.7, "eq_slice": 0.3}
 # The mean clock arrival at each slice's flops may differ from that at the top's flops by at most
-# 5% of the 1 ns period. Each level's port budgets count from its own mean, so this offset comes
+# 5% of the 900 ps period. Each level's port budgets count from its own mean, so this offset comes
 # out of the slack of every path between the levels.
-LEVEL_OFFSET = 50.0          # ps
+LEVEL_OFFSET = 45.0          # ps
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--slice-layout", required=True)

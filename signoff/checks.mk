@@ -203,9 +203,9 @@ checks-target-runs:
 	@$(call check_targets_session,slice,$(CHECK_SLICE_LAYOUT))
 	@$(call check_targets_session,top,$(CHECK_TOP_LAYOUT))
 	@$(call check_targets_session,floorplan,$(CHECK_SLICE_FLOORPLAN))
-	@$(call check_ir_session,eq_slice,$(CHECK_SLICE_LAYOUT),$(call check_libs,TT),fakeram7_128x64 1.5)
+	@$(call check_ir_session,eq_slice,$(CHECK_SLICE_LAYOUT),$(call check_libs,TT),fakeram7_128x64 1.67)
 	@$(call check_ir_session,eq_cluster,$(CHECK_TOP_LAYOUT),$(call check_libs,TT) \
-	  $(CHECK_SLICE_ABSTRACT)/eq_slice_typ.lib,fakeram7_128x64 1.5 eq_slice \
+	  $(CHECK_SLICE_ABSTRACT)/eq_slice_typ.lib,fakeram7_128x64 1.67 eq_slice \
 	  $$(awk '$$1 == "power_mw" { print $$2 }' $(CHECK_TARGETS)/ir_eq_slice.txt 2>/dev/null))
 
 check_targets_judge = python3 $(CHECK_ROOT)/scripts/check_targets.py --slice-layout $(CHECK_TARGETS)/slice.txt \
@@ -218,7 +218,7 @@ check-targets: checks-flat-runs checks-target-runs
 	@$(call check_targets_judge,$(CHECK_SLICE_SIGNOFF),$(CHECK_TOP_SIGNOFF),$(CHECK_SDCS))
 
 # Power of each level's sign-off run by unit, from its instance table and final netlist. An SRAM
-# counts at the specification's 1.5 mW beside its model, as in the sign-off, and a slice at its
+# counts at the specification's 1.67 mW beside its model, as in the sign-off, and a slice at its
 # own run's power. $(3) takes the place of the slice's netlist.
 CHECK_POWER := $(CHECK_DIR)/power
 CHECK_CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(CHECK_LEFS))
@@ -226,7 +226,7 @@ CHECK_POWER_NETLIST := $(CHECK_SIGNOFF_DIR)/$(CHECK_SLICE_NAME)/layout/final.v
 power_breakdown_slice = python3 $(CHECK_ROOT)/scripts/power_breakdown.py \
   --table $(CHECK_SIGNOFF_DIR)/$(CHECK_SLICE_NAME)/power/instances.tsv --report $(CHECK_SLICE_SIGNOFF) \
   --netlist $(or $(3),$(CHECK_POWER_NETLIST)) --lef $(CHECK_CELL_LEFS) --units $(1) \
-  --macro-mw fakeram7_128x64=1.5 --output $(2) $(call check_spare_used,eq_slice)
+  --macro-mw fakeram7_128x64=1.67 --output $(2) $(call check_spare_used,eq_slice)
 power_breakdown_top = python3 $(CHECK_ROOT)/scripts/power_breakdown.py \
   --table $(CHECK_SIGNOFF_DIR)/$(CHECK_TOP_NAME)/power/instances.tsv --report $(CHECK_TOP_SIGNOFF) \
   --netlist $(CHECK_TOP_NETLIST) --lef $(CHECK_CELL_LEFS) $(CHECK_SLICE_ABSTRACT)/eq_slice.lef \

@@ -34,6 +34,11 @@ modes = ["func"]
 input_ns = [0.0, 0.60]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func", "shift"]
 input_pct = [0, 30]
@@ -42,8 +47,8 @@ output_pct = [0, 30]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "*"
