@@ -42,7 +42,8 @@ proc setup_slack {pin} {
   get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack
 }
 
-# RVT buffers that drive the endpoint and nothing else, the nearest first
+# RVT buffers that drive the endpoint and nothing else, the nearest first. The walk passes hold
+# cells, which the tree's hold repair may leave right before a west register, and keeps them.
 proc own_rvt_buffers {pin} {
   set buffers {}
   set iterm [sta::sta_to_db_pin $pin]
@@ -54,10 +55,11 @@ proc own_rvt_buffers {pin} {
     set driver [lsearch -inline -not [$net getITerms] $iterm]
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![$driver isOutputSignal] || ![string match BUF* $master] || [$inst isDoNotTouch]} {
+    set passable [expr {[string match BUF* $master] || [string match HB* $master]}]
+    if {![$driver isOutputSignal] || !$passable || [$inst isDoNotTouch]} {
       break
     }
-    if {[string match *_R $master]} {
+    if {[string match BUF*_R $master]} {
       lappend buffers $inst
     }
     set iterm [$inst findITerm A]
