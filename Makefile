@@ -602,5 +602,7 @@ signoff:
 	bash scripts/signoff.sh
 
 include signoff/checks.mk
+include signoff/release31.mk
 include signoff/spares.mk
 -include flow/handoff.mk
+include flow/path_classes.mk

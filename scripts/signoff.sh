@@ -34,37 +34,39 @@ flow() {
   make --no-print-directory NUM_CORES="$THREADS" "$@"
 }
 
+# The spare stage's own frozen check (only spares and their ties added to the routed database), in
+# a configuration of its own, since the level's main configuration holds the drop-in check
+spare_stage() {
+  local out
+  out=$(signoff run "signoff/$1_spare_stage.toml" --only frozen --out "build/signoff/$1_spare_stage" -j "$THREADS" -v)
+  local status=$?
+  echo "$out"
+  [ $status -eq 0 ] && echo "$out" | tail -n 1 | grep -q '^SIGNOFF PARTIAL' && echo "$out" | grep -q '^PASS  frozen'
+}
+
 # Each level ends with its spare stage, whose database the sign-off and the checks read
 CHECKS=(CHECK_SLICE_NAME=eq_slice_spares CHECK_TOP_NAME=eq_cluster_spares CHECK_TOP_CONFIG=signoff/eq_cluster_spares.toml
   CHECK_SLICE_ABSTRACT=build/eq_slice/spare_abstract)
 
+# Release 3.1 rebuilt from its own commit: the start of each level's drop-in frozen check
+step release31 flow release31-reference
+step release31-checksums flow check-release31-rebuild check-release31-rebuild-selftest
+
 step slice-layout flow DESIGN=eq_slice synth place cts route final views gds spare spare-gds spare-views
 step slice-signoff verdict signoff/eq_slice_spares.toml slice-signoff
+step slice-spare-stage spare_stage eq_slice
 step cluster-layout flow DESIGN=eq_cluster synth place cts route final gds eco eco-gds spare spare-gds
 step cluster-signoff verdict signoff/eq_cluster_spares.toml cluster-signoff
+step cluster-spare-stage spare_stage eq_cluster
 step own-checks flow -k "${CHECKS[@]}" check-flat check-scan check-xprop check-targets check-buses power-breakdown \
   spare-report check-floorplan-final
 step own-selftests flow -k "${CHECKS[@]}" check-selftests check-floorplan-selftest spare-report-selftest
 
-# Release 3.1: ECO 2 on the top's spare database, its sign-off, the own checks on the ECO'd top
-# beside the unchanged slice, and the slice held to release 3.0
-ECO2_CHECKS=(CHECK_DIR=build/checks_eco2 CHECK_SLICE_NAME=eq_slice_spares CHECK_SLICE_ABSTRACT=build/eq_slice/spare_abstract
-  CHECK_TOP_NAME=eq_cluster_eco2 CHECK_TOP_CONFIG=signoff/eq_cluster_eco2.toml
-  CHECK_TOP_LAYOUT=build/eq_cluster_eco2/final/eq_cluster.def CHECK_TOP_SYNTH=build/eq_cluster_eco2/synth/eq_cluster.v
-  CHECK_DESIGN_JSON=build/eq_cluster_eco2/src/design.json CHECK_PACKAGE=build/eq_cluster_eco2/src/rtl/eq_pkg.sv
-  SPARE_USED_eq_cluster=eco/eco2_delta.tsv SPARE_TOP_DEF=build/eq_cluster_eco2/final/eq_cluster.def
-  SPARE_DIR=build/checks_eco2/spares RULES_FINAL=build/eco2_levels)
-# the floorplan rules read each level's final DEF from one folder: the slice's and the ECO's top
-mkdir -p build/eco2_levels && ln -sfn ../eq_slice build/eco2_levels/eq_slice && ln -sfn ../eq_cluster_eco2 build/eco2_levels/eq_cluster
-step eco2-layout flow eco2-source eco2-synth eco2
-step eco2-signoff verdict signoff/eq_cluster_eco2.toml eco2-signoff
-step eco2-checks flow -k "${ECO2_CHECKS[@]}" check-flat check-scan check-xprop check-targets check-buses power-breakdown \
-  spare-report check-floorplan-final
-step eco2-selftests flow -k "${ECO2_CHECKS[@]}" check-spare-used-selftest spare-report-used-selftest eco2-wiring-selftest
-step slice-unchanged flow check-slice-unchanged check-slice-unchanged-selftest
+# The RTL against release 3.1's, register by register, and the proof's negative test
+step rtl-release flow check-rtl-release check-rtl-release-selftest
 
 echo "verdicts:"
-grep -h '^SIGNOFF' "$LOGS"/slice-signoff.log "$LOGS"/cluster-signoff.log "$LOGS"/eco2-signoff.log
+grep -h '^SIGNOFF' "$LOGS"/slice-signoff.log "$LOGS"/cluster-signoff.log
 if [ ${#failures[@]} -ne 0 ]; then
   echo "make signoff: not signed off; failed or open: ${failures[*]}"
   exit 1

@@ -2,9 +2,19 @@
 include = "signoff/eq_cluster.common.toml"
 design = "design.json"
 
+# Release 3.1 as rebuilt by make release31-reference
+[vars]
+release31 = "build/release31/source/build"
+
 # GRAD_PEAK tied to zero (review row E3) must fail the bench
 [[fault]]
 patch = "tests/cases/eq_cluster_grad_peak_zero.patch"
+fails = "bench"
+
+# BLOCK_DONE set by a change of the count qualified by the slave's view of the core reset in place
+# of init_done (review row B3) must fail the bench
+[[fault]]
+patch = "tests/cases/eq_cluster_events_core_reset.patch"
 fails = "bench"
 
 [files]
@@ -19,8 +29,8 @@ lef = "build/eq_slice/spare_abstract/eq_slice.lef"
 gds = "build/eq_slice/final/eq_slice.gds"
 lib = { slow = "build/eq_slice/spare_abstract/eq_slice_slow.lib", typical = "build/eq_slice/spare_abstract/eq_slice_typ.lib", fast = "build/eq_slice/spare_abstract/eq_slice_fast.lib" }
 
+# The spare stage is checked against its own start in signoff/eq_cluster_spare_stage.toml.
 [frozen]
-start = "build/eq_cluster/spare_stage/start.def"
-keep = ["logic", "placement", "clock_tree", "pins", "outline"]
-except = ["spare_*"]
-reason = "the spare stage adds tied spare cells and their tie cells, all named spare_*, in free sites of the routed top after its ECO"
+start = "$release31/eq_cluster_eco2/final/eq_cluster.def"
+keep = ["ports", "pins", "outline"]
+reason = "release 4.0 lays the top out anew for 900 ps and must drop into the place of release 3.1's top, so its ports, pin shapes and outline are held to release 3.1's final top, which is ECO 2's"
