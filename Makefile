@@ -71,7 +71,7 @@ STAGE_KEY = $(LAYOUT_KEY)
 
 # Flow variables given on the command line (make place PLACE_DENSITY=0.4) reach every stage. The
 # Makefile's own knobs below change no result, so they stay out of the key.
-KNOBS := DESIGN NUM_CORES THREADS BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S POWER_% STAGE LANDINGS_DB RULES_FINAL
+KNOBS := DESIGN NUM_CORES THREADS BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S POWER_% STAGE LANDINGS_DB RULES_FINAL RELEASE31_%
 FLOW_OVERRIDES = $(foreach name,$(sort $(filter-out $(KNOBS),$(.VARIABLES))), \
   $(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 
@@ -123,14 +123,14 @@ FLOW_ARGS = DESIGN_CONFIG=$(DESIGN_DIR)/config.mk WORK_HOME=$(BUILD) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
 # Hooks by the stage that first reads them. The design's other files are read from the floorplan
-# on, but for the top's report scripts, which its place target runs each time anyway.
+# on, but for the report scripts and the class table of the path report, which no stage reads.
 TREE_HOOKS_eq_cluster := $(DESIGN_DIR)/cts_repair.tcl $(TOOLS_DIR)/cluster_tree.tcl
 ROUTE_HOOKS_eq_cluster := $(TOOLS_DIR)/cluster_route.tcl $(TOOLS_DIR)/cluster_droute.tcl
 FINAL_HOOKS_eq_cluster := $(DESIGN_DIR)/layer_rc.tcl
 LATE_SETTINGS := $(addprefix $(DESIGN_DIR)/,tree.mk route.mk) $(TREE_HOOKS_$(DESIGN)) $(FINAL_HOOKS_$(DESIGN))
 # eco.tcl and the spare mix serve stages on the routed database, so no floorplan waits on them
 LATE_SETTINGS += $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/spare_mix.tsv
-REPORT_SCRIPTS := $(DESIGN_DIR)/report_%.tcl $(DESIGN_DIR)/picture.tcl
+REPORT_SCRIPTS := $(DESIGN_DIR)/report_%.tcl $(DESIGN_DIR)/picture.tcl $(DESIGN_DIR)/path_classes.tsv
 FLOORPLAN_HOOKS := $(filter-out $(LATE_SETTINGS) $(REPORT_SCRIPTS),$(wildcard $(DESIGN_DIR)/*)) \
   $(COMMON_DIR)/scan.tcl
 PLACE_HOOKS := $(COMMON_DIR)/scan.tcl $(COMMON_DIR)/stitch.tcl $(COMMON_DIR)/repair.tcl
