@@ -71,7 +71,7 @@ STAGE_KEY = $(LAYOUT_KEY)
 
 # Flow variables given on the command line (make place PLACE_DENSITY=0.4) reach every stage. The
 # Makefile's own knobs below change no result, so they stay out of the key.
-KNOBS := DESIGN NUM_CORES THREADS BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S POWER_% STAGE LANDINGS_DB RULES_FINAL RELEASE31_%
+KNOBS := DESIGN NUM_CORES THREADS BUILD ABSTRACT_SOURCE CHECK_% RULES_DEF EQUIV_WALL_S POWER_% STAGE LANDINGS_DB RULES_FINAL RELEASE31_% RTL_RELEASE_% BUILD_ROOT
 FLOW_OVERRIDES = $(foreach name,$(sort $(filter-out $(KNOBS),$(.VARIABLES))), \
   $(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 
@@ -536,6 +536,7 @@ $(SPARE_RESULTS)/6_final.gds: $(BUILD)/spare/report.txt $(STAMPS)/spare_gds.sha2
 # Equivalence of the placed netlist with the RTL
 
 include $(TOOLS_DIR)/equiv.mk
+include $(TOOLS_DIR)/rtl_release.mk
 
 # Floorplan and scan rules of the specification on the placed DEF and the flow's settings
 
