@@ -3,7 +3,8 @@ Luganville-EQ specification
 
 Luganville-EQ is one equalizer cluster of a direct-detection optical receiver. Every clock it takes
 eight consecutive 6-bit samples on each of four Stokes channels and returns eight 8-bit equalized
-samples per channel, 32 samples per clock at 1.0 GHz. Each output is a three-tap 4x4 FIR of the
+samples per channel, 32 samples per clock. The clock runs at 900 ps (1.11 GHz), so a cluster
+handles 35.6 GS/s and each channel 8.89 GBd. Each output is a three-tap 4x4 FIR of the
 inputs plus weighted zero-lag cross-products between channels (second-order Volterra terms). A PAM4
 slicer forms the error, and block LMS adapts the coefficients in blocks of 128 snapshots. The top
 ``eq_cluster`` holds eight copies of the partition ``eq_slice``, one per time step. The kit is
@@ -109,15 +110,19 @@ Edge Stage                                                               Where
 8    output register                                                     top, north strip
 ==== =================================================================== =======================
 
-``eq_out`` follows ``sample_in`` by 8 cycles (limit 13) and ``overlap_out`` by exactly one.
+``eq_out`` follows ``sample_in`` by 8 cycles, 7.2 ns at 900 ps (limit 13 cycles), and
+``overlap_out`` by exactly one.
 
 Clocking and resets
 -------------------
 
-``axi_clk`` is ``clk`` divided by two in the chip's clock generator, and arrives within 40 ps of its
-aligned ``clk`` edge. Both clocks are timed together. The AXI domain holds a phase register that
-toggles on every ``axi_clk`` edge. The core samples it every cycle, and so knows which of its edges
-is aligned with the next ``axi_clk`` edge.
+``clk`` has a period of 900 ps (1.11 GHz). ``axi_clk`` is ``clk`` divided by two in the chip's
+clock generator, 1.8 ns (555.6 MHz), and arrives within 40 ps of its aligned ``clk`` edge. Scan
+shift runs both clocks at 100 MHz. Release 3.1 ran ``clk`` at 1.0 GHz and ``axi_clk`` at 2.0 ns.
+
+Both clocks are timed together. The AXI domain holds a phase register that toggles on every
+``axi_clk`` edge. The core samples it every cycle, and so knows which of its edges is aligned with
+the next ``axi_clk`` edge.
 
 * A request from the AXI domain is held for one ``axi_clk`` cycle, which spans two core cycles. The
   core takes it only in the first of the two, so exactly once.
@@ -365,6 +370,7 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
 
 The slack and slew columns are the worst of each bus in flat timing of the release 2.0 run
 (``make check-buses``). They change with every layout and are compared with the run, not judged.
+They are figures at 1.0 GHz until the routed top of release 4.0 replaces them.
 
 The north strip is the crowded one. West of the centre about 130 gradient wires from four slices,
 the 50 broadcast and control wires and about 80 wires between the AXI slave and the controller run
@@ -375,12 +381,12 @@ to their stations on M7. Over a slice M6 offers about 2,400 tracks less the top'
 The south strip carries at most about 100 wires past any channel (48 window wires and the overlap)
 on 225 M4 and 168 M6 tracks.
 
-The longest gradient lane runs about 195 um, from the station above slice 0 or 7 to the station
-at the adder. Buffered M6 costs about 1.7 ps per um at SS, so with 110 ps of clock-to-output and
-about 60 ps of setup and uncertainty the stage needs about 500 ps of its cycle. The broadcast runs
-the same distance the other way. The outgoing overlap runs from the step 6 and 7 pins to the
-overlap register at the south-east corner, at most about 110 um, well inside the 550 ps that the
-``sample_in`` budget leaves.
+The longest gradient lane runs about 195 um, from the station above slice 0 or 7 to the station at
+the adder. Buffered M6 costs about 1.7 ps per um at SS, so with 110 ps of clock-to-output and about
+60 ps of setup and uncertainty the stage needs about 500 ps of its 900 ps cycle. The broadcast runs
+the same distance the other way. The outgoing overlap runs from the step 6 and 7 pins to the overlap
+register at the south-east corner, at most about 110 um, well inside the 450 ps that the
+``sample_in`` budget leaves at 900 ps.
 
 ``rst_n`` reaches every slice from the reset register of its station, which the placer puts in
 the strips, and enters at the slice's pin beside the clock pin on the south edge. ``scan_en`` and
@@ -425,6 +431,8 @@ adder and back                               stations; setup +186.9 ps (gradient
                                              (broadcast) at SS, slew up to 145.0 ps
 ============================================ ========================================================
 
+The answers were measured at 1.0 GHz.
+
 Port budgets
 ------------
 
@@ -433,15 +441,18 @@ clock pin. The clock skew between the two levels is therefore outside the budget
 timing across both levels shows it.
 
 The chip times the cluster flat, as one block with its slices inside, and balances its own clock
-tree to the cluster's registers as a whole. The flat timing check therefore counts the port
-budgets from the mean clock arrival over the registers of both levels, and this is the reference
-that the chip's budgets mean. The top's own sign-off can only count from the mean of its own
-flops, which lies a few ps earlier, because the slices' registers sit behind their own trees.
-In the routed cluster the flat reference lies 7.4 ps (SS) and 8.3 ps (FF) after the top's own.
-A path from an input port then has that much less setup in the flat design, and a path to an
-output port that much less hold, than the top's sign-off shows. The top's hold ECO gives those
-paths margins of 12 ps (setup from the inputs) and 8 ps (hold to the outputs), so that both views
-meet (runs, flat timing closed at the ports).
+tree to the cluster's registers as a whole. The flat timing check therefore counts the port budgets
+from the mean clock arrival over the registers of both levels, and this is the reference that the
+chip's budgets mean. The top's own sign-off can only count from the mean of its own flops, which
+lies a few ps earlier, because the slices' registers sit behind their own trees. When flat timing
+was first closed at the ports, at 1.0 GHz, the flat reference lay 7.4 ps (SS) and 8.3 ps (FF) after
+the top's own. A path from an input port then has that much less setup in the flat design, and a
+path to an output port that much less hold, than the top's sign-off shows. The top's hold ECO gave
+those paths margins of 12 ps (setup from the inputs) and 8 ps (hold to the outputs), so that both
+views met (runs, flat timing closed at the ports).
+
+The tables give the budgets at 900 ps. The last column of each gives release 3.1's value at
+1.0 GHz.
 
 Slice
 ~~~~~
@@ -449,63 +460,119 @@ Slice
 One set of budgets holds in all eight positions. Every slice port is a register inside the slice,
 so the slice needs one short stage at each port and the wire belongs to the top.
 
-============================== ==== ================== ======= ==================================
-Port                           Dir  Maximum delay      Minimum Register in the top
-============================== ==== ================== ======= ==================================
-``window_in``                  in   600 ps             0 ps    alignment or west register
-``rst_n``                      in   500 ps             0 ps    reset register beside the slice
-``bcast_in``, ``ctl_in``       in   500 ps             0 ps    station above the slice
-``slice_out``                  out  500 ps             0 ps    output register above the slice
-``grad_out``, ``grad_valid``   out  500 ps             0 ps    station above the slice
-``scan_en``                    in   500 ps             0 ps    ``scan_en`` port of the top
-``scan_in``                    in   30% of the period  0 ps    scan segment of the top
-``scan_out``                   out  30% of the period  0 ps    scan segment of the top
-============================== ==== ================== ======= ==================================
+============================ === ================= ======= =============================== ===========
+Port                         Dir Maximum delay     Minimum Register in the top             Release 3.1
+============================ === ================= ======= =============================== ===========
+``window_in``                in  600 ps            0 ps    alignment or west register      600 ps
+``rst_n``                    in  450 ps            0 ps    reset register beside the slice 500 ps
+``bcast_in``, ``ctl_in``     in  450 ps            0 ps    station above the slice         500 ps
+``slice_out``                out 450 ps            0 ps    output register above the slice 500 ps
+``grad_out``, ``grad_valid`` out 450 ps            0 ps    station above the slice         500 ps
+``scan_en``                  in  500 ps            0 ps    ``scan_en`` port of the top     500 ps
+``scan_in``                  in  30% of the period 0 ps    scan segment of the top         30%
+``scan_out``                 out 30% of the period 0 ps    scan segment of the top         30%
+============================ === ================= ======= =============================== ===========
 
 The window budget is the one with wire in it. The longest window net runs from the alignment
 register under slice k - 2 to the south pins of slice k, across slice k - 1 and two channels. At a
 pitch of 55.73 um that is two pitches and the climb into the slice, about 115 um. Slices 0 and 1
 take their older samples from the west register at the west end, which is nearer. At SS the
 register's clock-to-output is about 110 ps, and 115 um of M4 buffered about every 40 um costs
-three stages of about 70 ps. The top needs about 320 ps, or 340 ps with the 5% derate, so the
-600 ps budget leaves it about 260 ps for detours and for the third branch of each sample net. The slice keeps 400 ps
-less the 30 ps uncertainty for an input buffer and the window register's setup.
+three stages of about 70 ps. The top needs about 320 ps, or 340 ps with the 5% derate. That time
+is wire and does not shrink with the clock, so the top keeps its 600 ps, which leave it about
+260 ps for detours and for the third branch of each sample net. The 100 ps that the cycle loses
+come out of the slice's share. Its window register stands at the south edge, and the slice keeps
+300 ps (400 ps at 1.0 GHz), less the 30 ps uncertainty, for an input buffer and the register's
+setup.
 
 The other inputs come from registers beside or above the slice, at most about 30 um away, and the
-top needs only its clock-to-output and one buffer, about 200 ps. The outputs are the same case
-seen from the slice. Its output registers stand at the north edge, so about 200 ps of
-clock-to-output and buffer fits well inside the 470 ps that a 500 ps output delay leaves after
-uncertainty.
+top needs only its clock-to-output and one buffer, about 200 ps. The cycle is split evenly between
+the two sides, as at 1.0 GHz, which gives 450 ps. The outputs are the same case seen from the
+slice. Its output registers stand at the north edge, so about 200 ps of clock-to-output and buffer
+fits well inside the 420 ps that a 450 ps output delay leaves after uncertainty.
 
-``scan_en`` has no register in the top. The top's ``scan_en`` port already takes 300 ps, and its
-route must reach all eight slices from the north centre, so the slice takes 500 ps for its own
-enable tree and leaves the top 200 ps for that route.
+``scan_en`` has no register in the top. The top's ``scan_en`` port takes 30% of the period, 270 ps,
+and its route must reach all eight slices from the north centre, for which the top keeps 230 ps.
+The slice's budget is the sum of the two, 500 ps, and the slice keeps the other 400 ps for its own
+enable tree. At 1.0 GHz the port took 300 ps, the route 200 ps and the slice 500 ps.
 
-All minimum delays are 0 ps, so each side must be hold-safe on its own. In shift mode every port of
-the slice takes 30% of the 10 ns period.
+All minimum delays are 0 ps, so each side must be hold-safe on its own. In functional mode
+``scan_in`` and ``scan_out`` take 30% of the 900 ps period (270 ps), and in shift mode every port
+of the slice takes 30% of the 10 ns period.
 
 Top
 ~~~
 
-The top's budgets are the specification's targets at its edges. The last column is the room that
-each leaves for the top's own register and wiring.
+The top's budgets are the specification's targets at its edges. The converter front end
+(``sample_in``, 450 ps), the FEC (``eq_out``, 400 ps) and the AXI interconnect (1,000 ps each way)
+keep their budgets in picoseconds at 900 ps. The time that the faster clock takes therefore comes
+out of the room that each budget leaves for the top's own register and wiring: 100 ps at the south
+and north edges and 200 ps at the AXI port, whose cycle is now 1.8 ns.
 
-============================ ========= ================== ======= ============
-Port                         Clock     Maximum delay      Minimum Room inside
-============================ ========= ================== ======= ============
-``sample_in``                clk       in 450 ps          0 ps    550 ps
-``eq_out``                   clk       out 400 ps         0 ps    600 ps
-``overlap_in``               clk       in 650 ps          -50 ps  350 ps
-``overlap_out``              clk       out 650 ps         -50 ps  350 ps
-``s_axi_*`` inputs           axi_clk   in 1,000 ps        0 ps    1,000 ps
-``s_axi_*`` outputs          axi_clk   out 1,000 ps       0 ps    1,000 ps
-``scan_*``                   both      30% of the period  0 ps
-============================ ========= ================== ======= ============
+============================ ========= ================== ======= ============ ====================
+Port                         Clock     Maximum delay      Minimum Room inside  Release 3.1, maximum
+                                                                               and room
+============================ ========= ================== ======= ============ ====================
+``sample_in``                clk       in 450 ps          0 ps    450 ps       450 ps, 550 ps
+``eq_out``                   clk       out 400 ps         0 ps    500 ps       400 ps, 600 ps
+``overlap_in``               clk       in 550 ps          -50 ps  350 ps       650 ps, 350 ps
+``overlap_out``              clk       out 550 ps         -50 ps  350 ps       650 ps, 350 ps
+``s_axi_*`` inputs           axi_clk   in 1,000 ps        0 ps    800 ps       1,000 ps, 1,000 ps
+``s_axi_*`` outputs          axi_clk   out 1,000 ps       0 ps    800 ps       1,000 ps, 1,000 ps
+``scan_*``                   both      30% of the period  0 ps                 30%
+============================ ========= ================== ======= ============ ====================
 
-The overlap budgets and their negative minimums come from the seam between abutted clusters, which
-the integration notes derive (Luganville-EQ integration notes, section The seam between clusters).
-``rst_n`` and ``axi_rst_n`` are asynchronous and reach only their synchronizers. In shift mode
-every port takes 30% of the 10 ns period.
+At the seam between two abutted clusters each cluster keeps its 350 ps, because the overlap paths
+have no time to give. Each carries a hold window for the -50 ps minimum delay, and holding a
+window at FF costs about 2.3 times its delay at SS. Release 3.1 closed both paths with about 1 ps
+to spare in flat timing: ``overlap_in`` had +1.0 ps of setup at SS behind five hold buffers of
+about 230 ps in all, and ``overlap_out`` +1.2 ps of hold at FF. The 100 ps therefore come out of
+the lane's allowance for clock skew at the seam, which is held to 200 ps of the 900 ps cycle
+(300 ps of 1,000 ps in release 3.1), with the 100 ps of the other sign still tolerated. Both
+overlap budgets are 550 ps with a minimum of -50 ps. The integration notes derive the lane's
+conditions (Luganville-EQ integration notes, section The seam between clusters).
+
+``rst_n`` and ``axi_rst_n`` are asynchronous and reach only their synchronizers. The scan ports take
+30% of the period of their clock in functional mode, 270 ps on ``clk`` and 540 ps for chain 4 on
+``axi_clk``, and 30% of the 10 ns period in shift mode.
+
+Release 4.0: the 900 ps grade
+-----------------------------
+
+Release 4.0 is the 900 ps speed grade of the cluster. Both levels are laid out anew for ``clk`` at
+900 ps, and the result is a drop-in for release 3.1. It keeps the outline of both levels (slice
+45.36 x 155.52 um, top 448.69 x 178.47 um), every port and pin, and the behaviour at every port in
+every cycle of functional mode. Its budgets are those of section Port budgets. Release 3.1 stays
+the 1.0 GHz part and is rebuilt from its own commit (ced4ee4).
+
+The RTL adds, removes and retimes no register of release 3.1. ECO 2's ``EVENTS`` register
+(``0x01C``, ``BLOCK_DONE``), which release 3.1 made in metal from spare cells, is part of the RTL
+and is laid out with the rest of the top, and the equivalence checker proves the RTL against
+release 3.1 register by register.
+
+The scan chains keep their count, clocks and lengths. Each slice has four chains of 667 flops, and
+the cluster's chains hold 5,795 flops (chains 0 to 2), 5,796 (chain 3) and 77 on ``axi_clk`` with
+the ``EVENTS`` flops (chain 4). Only the order of the flops along a chain may change, so the chip
+regenerates its test patterns for the new netlists.
+
+The goals for logic power become energies per clock, ``(power_mw - macro_power_mw) * period_ns``,
+with the SRAMs at the 1.67 mW of section Power and IR drop. The limits are release 3.1's energies
+plus 10%.
+
+=========================== ============== ========================
+Logic energy per clock      Limit          Release 3.1 at 1.0 GHz
+=========================== ============== ========================
+slice                       at most 7.5 pJ 6.83 pJ
+top's own cells             at most 5.1 pJ 4.66 pJ
+=========================== ============== ========================
+
+At most 28% of the cells may be SLVT, and the clock tree cells and clock gates all use one
+threshold. Every other target of release 3.1 holds.
+
+Closure plan
+~~~~~~~~~~~~
+
+(closure plan: written from the trial at 900 ps)
 
 Update interval
 ---------------
@@ -534,7 +601,9 @@ S     ``NUM_CROSS`` 128 S   128 (12 + ``NUM_CROSS``)   F     T, formula   T, pol
 
 The polled values come from the testbench in the release 2.0 run. A polled value is the midpoint
 of the bounds that the reads give, good to about 4 cycles. The block period itself is 10,603 at
-S = 64, which the testbench also finds from the data (runs, release 2.0). The limit is 12,000 cycles, so the worst case leaves about 1,400 cycles.
+S = 64, which the testbench also finds from the data (runs, release 2.0). At 900 ps the polled
+intervals of 2,602 and 10,604 cycles take 2.34 us and 9.54 us. The limit is 12,000 cycles
+(10.8 us), so the worst case leaves about 1,400 cycles.
 ``STRIDE`` holds S - 1 in six bits, so no larger stride can be programmed.
 
 Power and IR drop
@@ -544,14 +613,15 @@ The cluster has one supply, ``VDD`` and ``VSS``. Static IR drop is at most 2% pe
 cluster's bumps to every cell. The drops of the two levels add, so the top takes 1.7% (from the
 bumps through the mesh and straps to the slice supply pins and the strip rails) and the slice
 0.3% (from its M5 pins to its cells and SRAM pins). At the nominal 0.7 V these are 11.9 mV and
-2.1 mV. The analysis counts 1.5 mW for every SRAM, inside each slice's own run, and takes the power
-of the cells from the activity of the sustained workload.
+2.1 mV. The analysis counts 1.67 mW for every SRAM at 900 ps (1.5 mW at 1.0 GHz, scaled with the
+clock), inside each slice's own run, and takes the power of the cells from the activity of the
+sustained workload.
 
-The top's grid is sized from the current that each part carries. A slice draws 21.0 mW, or
-30.0 mA a rail, and the whole cluster 173.2 mW, so each of the 20 bumps of a net feeds 12.4 mA on
-average. The bumps are 16 um wide on a 45 um grid from (22, 22) um, VDD and VSS alternating
-(integration notes, Power). The worst point is the middle of the slice row, half way between two
-rows of bumps.
+The top's grid was sized at 1.0 GHz from the current that each part carries. A slice drew 21.0 mW,
+or 30.0 mA a rail, and the whole cluster 173.2 mW, so each of the 20 bumps of a net fed 12.4 mA on
+average. At 900 ps the currents are higher, and release 4.0's own runs check the drop again. The
+bumps are 16 um wide on a 45 um grid from (22, 22) um, VDD and VSS alternating (integration notes,
+Power). The worst point is the middle of the slice row, half way between two rows of bumps.
 
 The drop analysis takes a hardened slice as one load, which it sinks on every supply pin at the
 slice's centre height (y = 88.56 um). Each slice pin carries 1.15 mA there (26 pins a net), and the
@@ -593,9 +663,9 @@ drop of both levels added, VDD / VSS (limit 2%)      1.32% /     ``make check-ta
                                                      1.35%
 ==================================================== =========== ==============================
 
-The figures come from the sign-off runs of the power grid record (runs, the top's power grid sized
-for the workload). The SRAMs' power rests on the 1.5 mW that the specification counts, since their
-model has a typical view only, so the figures are estimates.
+The figures come from the sign-off runs of the power grid record at 1.0 GHz (runs, the top's power
+grid sized for the workload). The SRAMs' power rests on the 1.5 mW that the specification counted
+at that clock, since their model has a typical view only, so the figures are estimates.
 
 =============== ============= ====================================================================
 Level           Signal layers Supply
@@ -615,6 +685,28 @@ Spare cells), whose clock, data, scan input and scan enable are tied low. Chains
 slice has four chains on ``clk``. The top joins chain i of slices 0 to 7 with its own ``clk``
 segments into core chain i (``scan_in[i]`` to ``scan_out[i]``, i = 0 to 3), and the flops of the
 ``axi_clk`` domain form chain 4.
+
+The chains have these lengths, which the scan shift simulation checks in every sign-off run. A
+new layout restitches them by placement, so the order of the flops along a chain may change, but
+not their count, clock or length.
+
+=============== ===== ========= =======
+Level           Chain Clock     Flops
+=============== ===== ========= =======
+``eq_slice``    0     clk       667
+``eq_slice``    1     clk       667
+``eq_slice``    2     clk       667
+``eq_slice``    3     clk       667
+``eq_cluster``  0     clk       5,795
+``eq_cluster``  1     clk       5,795
+``eq_cluster``  2     clk       5,795
+``eq_cluster``  3     clk       5,796
+``eq_cluster``  4     axi_clk   77
+=============== ===== ========= =======
+
+Each core chain of the cluster holds chain i of all eight slices (5,336 flops) and the top's own
+``clk`` flops in between. Chain 4 holds the 77 flops of the ``axi_clk`` domain, among them the two
+of ``EVENTS`` (``blocks_seen`` and ``block_done``).
 
 Clock gates (``eq_clock_gate``, whose test enable is ``scan_en``) sit on the tap registers, the
 update engine, the gradient path and the configuration registers. The datapath pipeline has none.
@@ -686,14 +778,15 @@ clock tree and is on no scan chain, so every chain keeps its length. Every spare
 named ``spare_gNN_KIND_I`` or ``spare_gNN_tiehi`` and ``spare_gNN_tielo``, group NN, and the tie
 nets are ``spare_gNN_hi`` and ``spare_gNN_lo``.
 
-The reach R is the longest wire from a group to a register, or back, that one spare buffer drives
-at 1 GHz at SS within 50 ps, 5% of the period, so that a register-to-group-to-register detour adds
-at most 100 ps of wire. The buffer's own delay at no load (about 32 ps) is the logic's, not the
-wire's, and stays out of the 50 ps. Spare buffers are the only repeaters, and they stand in the groups, so one
-segment is the whole run. The wire is the mean of the level's routing layers from the kit's layer
-values, the driver is ``BUFx2`` (3.21 kOhm from the slope of its SS delay table), and the load is an
-SDFHx1 D pin (0.51 fF). The far end's slew, 115 ps at R, stays under the pin's 320 ps limit, so
-delay sets R (``scripts/spare_reach.py``).
+The reach R is the longest wire from a group to a register, or back, that one spare buffer drives at
+SS within 50 ps, so that a register-to-group-to-register detour adds at most 100 ps of wire. Release
+3.0 chose the 50 ps as 5% of the 1 ns period, and the 900 ps grade keeps both the 50 ps and R. The
+buffer's own delay at no load (about 32 ps) is the logic's, not the wire's, and stays out of the
+50 ps. Spare buffers are the only repeaters, and they stand in the groups, so one segment is the
+whole run. The wire is the mean of the level's routing layers from the kit's layer values, the
+driver is ``BUFx2`` (3.21 kOhm from the slope of its SS delay table), and the load is an SDFHx1 D
+pin (0.51 fF). The far end's slew, 115 ps at R, stays under the pin's 320 ps limit, so delay sets R
+(``scripts/spare_reach.py``).
 
 ============ ======== =========== =========== =======
 Level        Layers   r, mean     c, mean     R
@@ -733,6 +826,9 @@ net moves. Sites that the router could not reach clean are given up for the next
 
 ECO 2: block-done flag
 ~~~~~~~~~~~~~~~~~~~~~~
+
+In release 4.0 this register is part of the RTL and is laid out with the rest of the top, and the
+section records how release 3.1 made it in metal.
 
 Release 3.1 adds ``EVENTS.BLOCK_DONE`` (interface, Block done) to release 3.0's top in metal and
 vias alone, from the spare cells of the groups at the AXI slave. It is the first use of the

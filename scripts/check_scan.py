@@ -11,7 +11,20 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="folder with a folder for each level")
 parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("NAME", "CHAINS"),
                     help="a level and the number of chains it must have")
+parser.add_argument("--plan", required=True, help="the specification, whose chain table gives each length")
 args = parser.parse_args()
+
+# Chain table of the specification: level, chain, clock and flops on each row
+CHAIN_ROW = re.compile(r"^``(\w+)``\s+(\d+)\s+(\w+)\s+([\d,]+)\s*$")
+planned = {}
+try:
+    with open(args.plan) as source:
+        for line in source:
+            found = CHAIN_ROW.match(line)
+            if found:
+                planned[(found[1], int(found[2]))] = int(found[4].replace(",", ""))
+except OSError as error:
+    raise SystemExit(f"scan shift: {error}")
 
 verdicts = Verdicts("scan shift")
 for name, count in args.level:
@@ -28,6 +41,15 @@ for name, count in args.level:
     faults = [f"chain {chain['index']} {chain['fault']}" for chain in chains if chain["fault"]]
     if len(chains) != int(count):
         faults.append(f"{len(chains)} chains, not {count}")
+    rows = sum(1 for level, _ in planned if level == name)
+    if rows != int(count):
+        faults.append(f"the chain table of {args.plan} has {rows} rows for {name}, not {count}")
+    for chain in chains:
+        length = planned.get((name, chain["index"]))
+        if length is None:
+            faults.append(f"chain {chain['index']} has no row in the chain table of {args.plan}")
+        elif chain["length"] != length:
+            faults.append(f"chain {chain['index']} holds {chain['length']} flops, the plan {length}")
     if traced["off_chain"]:
         faults.append(f"{len(traced['off_chain'])} scan flops on no chain, such as {traced['off_chain'][0]}")
     untied = traced["spares"]["untied"]
@@ -37,7 +59,7 @@ for name, count in args.level:
     lengths = ", ".join(f"{chain['length']}{' inverted' if chain['inversion'] else ''}" for chain in chains)
     used = traced["spares"].get("used", [])
     verdicts.judge(f"chains {name}", not faults, "; ".join(faults) if faults else
-                   f"flops by chain {lengths}; {traced['spares']['tied']} tied spare flops off the chains"
+                   f"flops by chain {lengths}, as the plan's table; {traced['spares']['tied']} tied spare flops off the chains"
                    + (f"; {len(used)} spare flops in use on them ({', '.join(used)})" if used else ""))
     if "fault" in traced:
         verdicts.note(f"fault put in for this run: {traced['fault']}")

@@ -144,7 +144,8 @@ check-scan: checks-standins checks-cell-models
 	@$(call check_scan_level,eq_slice,check_scan_slice,$(CHECK_SLICE_NETLIST),$(check_scan_used),$(CHECK_SLICE_NETLIST))
 	@$(call check_scan_level,eq_cluster,check_scan_cluster,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST), \
 	  $(check_scan_used),$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST))
-	@python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) --level eq_slice 4 --level eq_cluster 5
+	@python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) --level eq_slice 4 --level eq_cluster 5 \
+	  --plan $(CHECK_PLAN)
 
 # Four-state runs of the testbench's xcheck test with monitors bound into the design, on the RTL
 # and on both levels' synthesized netlists. $(1) run, $(2) further arguments of the file list.
@@ -246,8 +247,8 @@ check_expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: $(str
   || { echo "selftest: no line '$(subst +, ,$(line))'"; exit 1; };) \
   echo "selftest: $(strip $(3)) failed its bad input, as it must"
 
-check-selftests: check-flat-selftest check-scan-selftest check-xprop-selftest check-targets-selftest \
-  check-buses-selftest power-breakdown-selftest check-flat-spare-selftest check-scan-spare-selftest \
+check-selftests: check-flat-selftest check-scan-selftest check-scan-plan-selftest check-xprop-selftest \
+  check-targets-selftest check-buses-selftest power-breakdown-selftest check-flat-spare-selftest check-scan-spare-selftest \
   power-breakdown-spare-selftest $(if $(SPARE_USED_eq_cluster),check-spare-used-selftest)
 
 # A copy of netlist $(1) at $(2) with the untied spare flop of tests/cases put in before its last
@@ -283,8 +284,17 @@ check-scan-selftest: checks-standins checks-cell-models
 	  --fault $(CHECK_ROOT)/tests/cases/scan_fault.txt --faulty-netlist $(CHECK_SCAN)/eq_slice/faulty.v \
 	  $(check_scan_used),$(CHECK_SCAN)/eq_slice/faulty.v)
 	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) \
-	  --level eq_slice 4,$(CHECK_SCAN)/verdict.txt,scan shift, \
+	  --level eq_slice 4 --plan $(CHECK_PLAN),$(CHECK_SCAN)/verdict.txt,scan shift, \
 	  FAIL+shift+eq_slice+chain+1)
+
+# The chains that check-scan traced against a chain table with chain 4 of the top one flop short
+.PHONY: check-scan-plan-selftest
+check-scan-plan-selftest:
+	@mkdir -p $(CHECK_SELFTEST)
+	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_DIR)/scan \
+	  --level eq_slice 4 --level eq_cluster 5 --plan $(CHECK_ROOT)/tests/cases/plan_scan_chains_bad.rst, \
+	  $(CHECK_SELFTEST)/scan_plan.txt,scan shift,FAIL+chains+eq_cluster:+chain+4+holds+77+flops$(comma)+the+plan+76 \
+	  PASS+chains+eq_slice:)
 
 # The slice with the untied spare flop, whose chains must still shift
 check-scan-spare-selftest: CHECK_SCAN := $(CHECK_SELFTEST)/scan_spare
@@ -293,7 +303,7 @@ check-scan-spare-selftest: checks-standins checks-cell-models
 	@$(call check_scan_level,eq_slice,check_scan_slice,$(CHECK_SCAN)/eq_slice.v,$(check_scan_used), \
 	  $(CHECK_SCAN)/eq_slice.v)
 	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) \
-	  --level eq_slice 4,$(CHECK_SCAN)/verdict.txt,scan shift, \
+	  --level eq_slice 4 --plan $(CHECK_PLAN),$(CHECK_SCAN)/verdict.txt,scan shift, \
 	  FAIL+chains+eq_slice:+$(CHECK_SPARE_FAULT) $(foreach chain,0 1 2 3,PASS+shift+eq_slice+chain+$(chain)))
 
 # The RTL with an SRAM enable that passes a register without reset
@@ -357,7 +367,7 @@ check-spare-used-%: CHECK_SCAN = $(CHECK_USED_SELFTEST)/$*/scan
 check-spare-used-%: checks-used-faults checks-standins checks-cell-models
 	@$(call check_scan_level,eq_cluster,check_scan_cluster,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST), \
 	  $(check_scan_used),$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST))
-	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) --level eq_cluster 5, \
+	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_SCAN) --level eq_cluster 5 --plan $(CHECK_PLAN), \
 	  $(CHECK_SCAN)/verdict.txt,scan shift,$(word 1,$(CHECK_USED_$*)))
 	@$(call check_flat_session,$(CHECK_USED_SELFTEST)/$*/flat/func_SS,SS,$(CHECK_ROOT)/constraints/eq_cluster.func.sdc)
 	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_flat.py --dir $(CHECK_USED_SELFTEST)/$*/flat \
