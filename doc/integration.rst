@@ -1,11 +1,11 @@
 Luganville-EQ integration notes
 ===============================
 
-Every optical lane of the chip runs its 32 samples per clock through four ``eq_cluster`` blocks,
-so the chip holds sixteen of them. The clusters of a lane stand in one row and abut without a
-channel. Cluster j (j = 0 to 3, from west to east) takes samples 8j to 8j + 7 of the lane's word
-on ``sample_in``, and the two samples before them arrive on ``overlap_in`` from its western
-neighbour.
+Every optical lane of the chip runs its 32 samples per clock through four ``eq_cluster`` blocks, so
+the chip holds sixteen of them. The clock runs at 900 ps (1.11 GHz). The clusters of a lane stand in
+one row and abut without a channel. Cluster j (j = 0 to 3, from west to east) takes samples 8j to 8j
++ 7 of the lane's word on ``sample_in``, and the two samples before them arrive on ``overlap_in``
+from its western neighbour.
 
 Each cluster is a hard block of 448.69 x 178.47 um with its own clock trees, power grid and scan
 chains. Its signals are routed on M1 to M7 and its supply mesh takes M8 and M9, so the cluster
@@ -18,6 +18,15 @@ can be made in metal alone (section Spare cells). Release 3.1 is the first such 
 the register ``EVENTS`` (``0x01C``, the block-done flag of Luganville-EQ interface, section Block
 done) to release 3.0's top from 22 of its spare cells, in metal and vias alone, and leaves the
 slice as it was (section Spare cells).
+
+Release 4.0 is the 900 ps speed grade, with both levels laid out anew as a drop-in for release 3.1
+(Luganville-EQ specification, section Release 4.0: the 900 ps grade). It keeps the outline, the
+ports and pins, and the behaviour at every port in every cycle of functional mode, and ``EVENTS`` is
+part of its RTL. What changes for the chip is the clock (section Clocks), the port budgets and the
+lane's clock at the seam (section The seam between clusters), the wrap-around (section Wrap-around
+of the overlap) and the test patterns (section Scan). Release 3.1 stays the 1.0 GHz part. The
+measured figures in these notes are release 3.1's or older, at 1.0 GHz, until release 4.0's run
+replaces them.
 
 Hand-off views
 --------------
@@ -128,7 +137,8 @@ Slice port budgets
 All eight slices share one set of port budgets, so each budget is set by the position in the row
 that needs the most wire in the top (Luganville-EQ specification, section Port budgets). The
 budgets count from the mean clock arrival at the slice's registers. Every minimum delay is 0 ps, and
-in shift mode every port takes 3,000 ps, which is 30% of the 10 ns shift period.
+in shift mode every port takes 3,000 ps, which is 30% of the 10 ns shift period. Release 3.1 had
+500 ps where the table has 450 ps, and 300 ps on the scan ports.
 
 ============================== ====== === ======= ====================================================
 Port                           Width  Dir Budget  Position that sets it
@@ -136,22 +146,22 @@ Port                           Width  Dir Budget  Position that sets it
 ``window_in``                  72     in  600 ps  slices 2 to 7, whose oldest samples come from the
                                                   alignment register under slice k - 2, about 115 um
                                                   away (slices 0 and 1 use the nearer west register)
-``bcast_in``, ``ctl_in``       32, 18 in  500 ps  every position alike, one hop from the slice's
+``bcast_in``, ``ctl_in``       32, 18 in  450 ps  every position alike, one hop from the slice's
                                                   station in the north strip
-``rst_n``                      1      in  500 ps  every position alike, from the reset register
+``rst_n``                      1      in  450 ps  every position alike, from the reset register
                                                   of the slice's station to the pin beside ``clk``
 ``scan_en``                    1      in  500 ps  slices 0 and 7, at the ends of the route from the
                                                   top's ``scan_en`` pin at the north centre
-``scan_in``                    4      in  300 ps  every position alike, from the top's scan segments
-``slice_out``                  32     out 500 ps  every position alike, straight north to the top's
+``scan_in``                    4      in  270 ps  every position alike, from the top's scan segments
+``slice_out``                  32     out 450 ps  every position alike, straight north to the top's
                                                   output register above the slice
-``grad_out``, ``grad_valid``   32, 1  out 500 ps  every position alike, to the slice's station
-``scan_out``                   4      out 300 ps  every position alike, to the top's scan segments
+``grad_out``, ``grad_valid``   32, 1  out 450 ps  every position alike, to the slice's station
+``scan_out``                   4      out 270 ps  every position alike, to the top's scan segments
 ============================== ====== === ======= ====================================================
 
 The input budgets are the delay that the top may take before the slice's pin, and the output
 budgets the delay that it needs after the pin, both as ``set_input_delay`` and ``set_output_delay``
-in ``eq_slice.func.sdc``. The scan budgets are 30% of the 1 ns period in functional mode.
+in ``eq_slice.func.sdc``. The scan budgets are 30% of the 900 ps period in functional mode.
 
 Pins by edge
 ------------
@@ -226,16 +236,16 @@ with no wire in between. Both buses stand on M4 at the same heights (section Pin
 pins of bit i touch across the seam and connect by abutment. The clusters of a lane must therefore
 stand at the same height and in the same orientation (R0), exactly 448.69 um apart.
 
-The transfer takes one cycle of 1,000 ps. Each cluster keeps 350 ps of it for its own register and
-wiring, which is what the 650 ps budgets on ``overlap_out`` and ``overlap_in`` leave, and the
-other 300 ps are allowed for clock skew between the two clusters. That allowance serves setup
-only. The lane must run its clock against the overlap data, from east to west, so that the
-receiving cluster is clocked between 0 and 300 ps before the sender.
+The transfer takes one cycle of 900 ps. Each cluster keeps 350 ps of it for its own register and
+wiring, which is what the 550 ps budgets on ``overlap_out`` and ``overlap_in`` leave, and the
+other 900 - 2 x 350 = 200 ps are allowed for clock skew between the two clusters. That allowance
+serves setup only. The lane must run its clock against the overlap data, from east to west, so
+that the receiving cluster is clocked between 0 and 200 ps before the sender.
 
 ================================================== ===============
 Condition at the seam                              Value
 ================================================== ===============
-receiver clocked before the sender (required)      0 to 300 ps
+receiver clocked before the sender (required)      0 to 200 ps
 receiver clocked after the sender (tolerated)      at most 100 ps
 minimum output delay of ``overlap_out``            -50 ps
 minimum input delay of ``overlap_in``              -50 ps
@@ -245,14 +255,20 @@ The 100 ps of the other sign is a margin for the lane's clock error, not a budge
 is split evenly between the two sides, so each cluster holds its side for a -50 ps minimum delay.
 The skew counts between the mean clock arrivals at the two clusters' port registers.
 
-Splitting the seam as plus and minus 150 ps would not close in ASAP7. Its cells are about twice as
-slow at SS as at FF. On the receiving side, holding 150 ps at FF needs about 165 ps of delay
-between ``overlap_in`` and its register once the register's hold time is added, and the same cells
-take about 330 ps at SS. The side has only about 270 ps of setup room, which is what remains of
-its 350 ps after the 30 ps uncertainty, the register's setup and the derate. The sending side has
-even less, because the overlap register's own clock-to-output (about 110 ps at SS) comes out of
-its 350 ps. At 50 ps per side the padding is about 65 ps at FF and 130 ps at SS, which fits on
-both sides.
+Splitting the 200 ps as plus and minus 100 ps would not close in ASAP7, where a hold window at FF
+costs about 2.3 times its delay at SS. On the receiving side, holding 100 ps at FF needs about
+115 ps of delay between ``overlap_in`` and its register once the register's hold time is added,
+and the same cells take about 265 ps at SS. The side has only about 270 ps of setup room, which is
+what remains of its 350 ps after the 30 ps uncertainty, the register's setup and the derate, and
+its input buffer and wire need part of that. The sending side has even less, because the overlap
+register's own clock-to-output (about 110 ps at SS) comes out of its 350 ps. At 50 ps per side the
+padding is about 65 ps at FF and 150 ps at SS, which fits on both sides.
+
+Release 3.1 kept the same 350 ps in each cluster of a 1,000 ps cycle. Its budgets were 650 ps, and
+the seam allowed 0 to 300 ps of skew and the same 100 ps of the other sign. The 900 ps grade takes
+the whole 100 ps from the skew, because neither side has time to give. Release 3.1 closed both paths
+with about 1 ps to spare in flat timing: ``overlap_in`` had +1.0 ps of setup at SS behind five hold
+buffers of about 230 ps in all, and ``overlap_out`` +1.2 ps of hold at FF.
 
 Flat timing counts the port budgets from the mean clock arrival over the registers of both
 levels, which in the release 3.0 run lies 5.2 ps (SS) and 7.7 ps (FF) after the mean of the top's
@@ -261,10 +277,11 @@ derate. The top's final ECO therefore gives the outputs 25 ps of hold and the in
 setup in the top's own timing. It pads ``overlap_out`` with slower twins of its own buffers
 before delay cells, and trades the hold padding of ``overlap_in`` for setup by LVT buffers until
 the top's own hold has 3 ps. Timed flat, the worst port paths then had +0.4 ps of setup
-(``overlap_in``, SS) and +5.0 ps of hold (``overlap_out``, FF) in release 2.1, and have +2.2 ps and
-+1.3 ps in release 3.0. The budgets count from the register nearest the flat mean, and with the
-spares' tie wires that is another register, whose arrivals give the inputs 1.7 ps more setup at SS
-and the outputs 3.7 ps less hold at FF (runs, release 3.0).
+(``overlap_in``, SS) and +5.0 ps of hold (``overlap_out``, FF) in release 2.1, +2.2 ps and
++1.3 ps in release 3.0, and +1.0 ps and +1.2 ps in release 3.1. The budgets count from the
+register nearest the flat mean, and with the spares' tie wires that is another register, whose
+arrivals give the inputs 1.7 ps more setup at SS and the outputs 3.7 ps less hold at FF (runs,
+release 3.0).
 
 Wrap-around of the overlap
 --------------------------
@@ -276,34 +293,58 @@ which is the word before its own. Without the register it would pair each word w
 samples of the same word. A single cluster that stands alone closes its lane the same way, with
 one register from ``overlap_out`` back to ``overlap_in``.
 
-Each leg of the wrap has the 650 ps that the cluster's budget leaves at its port, less the lane's
-uncertainty and the register's own delays. That is about 590 ps of wire from the last cluster's
-east pins to the register and about 490 ps from the register to the first cluster's west pins, at
-SS. In a straight row of four clusters these pins are about 1.79 mm apart, so even a straight
-wrap would have to travel at about 0.6 ps per um. By our estimate that is at or beyond what
-buffered M6 and M7 wire reaches at SS, and the real route is longer, because it must go around
-the row. The lane must plan the placement of this register and the route of the wrap early.
+When the register and the two end clusters are clocked together, each leg of the wrap has the
+550 ps that the cluster's budget leaves at its port, less the lane's uncertainty and the
+register's own delays. These take about 60 ps on the first leg (uncertainty and the register's
+setup) and about 160 ps on the second (uncertainty and the register's clock-to-output), as they
+did at 1.0 GHz. That leaves the chip's route, at SS:
+
+========================================= ============== ====================
+Part of the wrap                          900 ps         Release 3.1, 1.0 GHz
+========================================= ============== ====================
+budget at each cluster's port             550 ps         650 ps
+last cluster's east pins to the register  about 490 ps   about 590 ps
+register to the first cluster's west pins about 390 ps   about 490 ps
+both legs                                 about 880 ps   about 1,080 ps
+straight distance, 4 x 448.69 um          1.79 mm        1.79 mm
+wire delay allowed on a straight route    0.49 ps per um 0.6 ps per um
+========================================= ============== ====================
+
+Even a straight wrap therefore has to cover 1.79 mm at about 0.49 ps per um, or 2.0 mm per ns, which
+is about 23% faster than release 3.1 needed. By our estimate that is beyond what buffered M6 and M7
+wire reaches at SS, and the real route is longer, because it must go around the row. The register
+may stand anywhere along the route, as long as neither leg takes more than its share.
+
+The skew that the seams allow does not help by itself. Every seam may be at 0 ps, and then the
+first cluster is clocked together with the last. Where the lane's clock reaches the first cluster
+later than the last, which the seams allow by up to 3 x 200 = 600 ps in a lane of four, the wrap
+gains that time for setup and loses it for hold. The lane must then time its register against the
+two clusters' actual arrivals, with the -50 ps minimum delays of both ports. The lane must plan
+the placement of this register, the route of the wrap and its clock early.
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz. ``axi_clk`` is ``clk`` divided by two in the chip's clock generator, and
-each of its rising edges must reach the cluster's ``axi_clk`` pin within 40 ps of the aligned
-rising edge of ``clk`` at the ``clk`` pin, at every corner. The cluster times the two clocks
-together and adds these 40 ps to its own uncertainty (30 ps for setup, 8 ps for hold) on every
-path between them, so a larger skew is not covered by its timing. The divider may start in either
-phase, that is with its rising edges on the even or on the odd ``clk`` edges, because the core
-finds out by itself which of its edges are aligned.
+``clk`` runs at 900 ps (1.11 GHz, 8.89 GBd per channel). ``axi_clk`` is ``clk`` divided by two in
+the chip's clock generator, 1.8 ns (555.6 MHz), and each of its rising edges must reach the
+cluster's ``axi_clk`` pin within 40 ps of the aligned rising edge of ``clk`` at the ``clk`` pin, at
+every corner. The cluster times the two clocks together and adds these 40 ps to its own
+uncertainty (30 ps for setup, 8 ps for hold) on every path between them, so a larger skew is not
+covered by its timing. The divider may start in either phase, that is with its rising edges on the
+even or on the odd ``clk`` edges, because the core finds out by itself which of its edges are
+aligned. Scan shift runs both clocks at 100 MHz (section Scan). Release 3.1 ran ``clk`` at
+1.0 GHz and ``axi_clk`` at 2.0 ns.
 
 The port budgets count from the mean clock arrival at the cluster's port registers. The chip uses
 the insertion delay from the ``clk`` pin to that mean when it balances the cluster against its
 neighbours, the converter front end and the FEC. The cluster's Liberty view carries it (section
-Hand-off views). The figures below come from the release 3.1 run beside those of release 3.0,
-the means and the spread from flat timing of both levels. ECO 2 hangs two flops on the ``axi_clk``
-leaf ``clknet_leaf_4_axi_clk``, whose eight registers then arrive 7.0 ps later at SS and 3.2 ps
-later at FF, and the ECO's new wires beside the ``axi_clk`` trunk add coupling that delays the
-other leaves by 1 to 3 ps. The ``axi_clk`` mean therefore moves by +2.7 ps at SS and +1.2 ps at
-FF, and every AXI port budget moves with it. The ``clk`` tree is unchanged.
+Hand-off views). The figures below are release 3.1's at 1.0 GHz beside those of release 3.0, the
+means and the spread from flat timing of both levels. Release 4.0 has new clock trees at both
+levels, and its run will replace them. In release 3.1 ECO 2 hung two flops on the ``axi_clk`` leaf
+``clknet_leaf_4_axi_clk``, whose eight registers then arrived 7.0 ps later at SS and 3.2 ps later
+at FF, and the ECO's new wires beside the ``axi_clk`` trunk added coupling that delayed the other
+leaves by 1 to 3 ps. The ``axi_clk`` mean therefore moved by +2.7 ps at SS and +1.2 ps at FF, and
+every AXI port budget with it. The ``clk`` tree was unchanged.
 
 =============================================== ============== ============== ============== ==============
 Clock figure                                    SS, 3.1        FF, 3.1        SS, 3.0        FF, 3.0
@@ -314,11 +355,11 @@ Clock figure                                    SS, 3.1        FF, 3.1        SS
 ``axi_clk`` registers                           79             79             77             77
 =============================================== ============== ============== ============== ==============
 
-The mean of each slice's registers lies within 11.8 ps (SS) and 13.8 ps (FF) of the top's mean,
-and the top's farthest port register is 19.6 ps (SS, 18.7 ps in release 3.0) and 17.8 ps (FF) from
-it. The hand-off SDC
-names the register nearest each mean, from which the budgets count, with its arrival (section
-Hand-off views), and the top's Liberty carries the insertion delays of release 3.1.
+In release 3.1 the mean of each slice's registers lay within 11.8 ps (SS) and 13.8 ps (FF) of the
+top's mean, and the top's farthest port register was 19.6 ps (SS, 18.7 ps in release 3.0) and
+17.8 ps (FF) from it. The hand-off SDC names the register nearest each mean, from which the
+budgets count, with its arrival (section Hand-off views), and the top's Liberty carries the
+insertion delays of the release that it comes from.
 
 Resets
 ------
@@ -369,14 +410,21 @@ i = 0 to 3 ``clk``     5,795  chain i of slices 0 to 7 (667 flops each), from we
                               ``u_axi.read_slice[1]`` (75 flops in release 3.0)
 ========== =========== ====== ================================================================
 
-The chains enter at the west end of the north edge and leave at its east end, except chain 4,
-which enters and leaves at the west end (section Pins by edge). Every flop is a scan flop except
-the two of each reset synchronizer and the spare flops that stand unused, which are on no chain
-(section Spare cells); ECO 2's two spare flops are on chain 4. The chains hold no lockup latches, since no chain crosses a
-clock, and each hop between a slice and the top's segments is timed in shift mode like any other
-(hold +9.3 ps at FF in flat timing of the release 3.1 run). The kit's scan flop has only an inverted
-output, so every stage inverts. A bit therefore leaves chains 0 to 2 and 4, which hold an odd
-number of flops, inverted, and chain 3, which holds an even number, as it entered.
+Release 4.0 keeps the count, clock and length of every chain, at the top as in the table and in each
+slice four chains of 667 flops. The two ``EVENTS`` flops come from the RTL and stay on chain 4. Only
+the order of the flops along a chain may change, so the order in the table is release 3.1's. The
+chip must regenerate its test patterns for release 4.0's netlists, because release 3.1's patterns
+follow release 3.1's order.
+
+The chains enter at the west end of the north edge and leave at its east end, except chain 4, which
+enters and leaves at the west end (section Pins by edge). Every flop is a scan flop except the two
+of each reset synchronizer and the spare flops that stand unused, which are on no chain (section
+Spare cells). In release 3.1 ECO 2's two spare flops are on chain 4. The chains hold no lockup
+latches, since no chain crosses a clock, and each hop between a slice and the top's segments is
+timed in shift mode like any other (hold +9.3 ps at FF in flat timing of the release 3.1 run). The
+kit's scan flop has only an inverted output, so every stage inverts. A bit therefore leaves chains 0
+to 2 and 4, which hold an odd number of flops, inverted, and chain 3, which holds an even number, as
+it entered.
 
 One load of the core chains takes 5,796 shift cycles, about 58 us (release 3.1 run). A shift of a
 pattern through every chain of both levels passes in the project's scan check (``make check-scan``)
@@ -386,16 +434,19 @@ the chains.
 In functional mode ``scan_en`` is timed like a data input on ``clk``, and its cycle is split
 between the chip, the top and the slices:
 
-============================================= ========
-Part of the ``scan_en`` path                  Budget
-============================================= ========
-chip, up to the cluster's ``scan_en`` pin     300 ps
-top, from the pin to the eight slices' pins   200 ps
-slice, its own enable tree                    500 ps
-============================================= ========
+============================================= ======== =======================
+Part of the ``scan_en`` path                  Budget   Release 3.1, 1.0 GHz
+============================================= ======== =======================
+chip, up to the cluster's ``scan_en`` pin     270 ps   300 ps
+top, from the pin to the eight slices' pins   230 ps   200 ps
+slice, its own enable tree                    400 ps   500 ps
+============================================= ======== =======================
 
-The top's share is short because its route must reach all eight slices from the north centre.
-The chip must deliver ``scan_en`` within its 300 ps.
+The chip's share is 30% of the period, like every scan port's. The top's share is short because
+its route must reach all eight slices from the north centre. At 900 ps the chip's share shrinks to
+270 ps and the top's route takes the 30 ps that this frees, so the slice's budget on ``scan_en``
+stays 500 ps and the slice's own tree gives up the 100 ps that the cycle loses. The chip must
+deliver ``scan_en`` within its 270 ps.
 
 Power
 -----
@@ -422,9 +473,11 @@ alternating in both directions, so each net has 20 bumps. Each bump feeds the tw
 stripes of its net beneath it, at four points on each stripe. This grid is our assumption and not
 the chip's plan (section Open items).
 
-Every analysis counts 1.5 mW for each SRAM, which is 4.5 mW per slice and 36 mW per cluster. The
-SRAM has a typical view only, so this is the specification's figure and not a measurement, and
-every power and drop figure that includes it is an estimate.
+Every analysis counts 1.67 mW for each SRAM at 900 ps (1.5 mW at 1.0 GHz, scaled with the clock),
+which is 5.0 mW per slice and 40 mW per cluster. The SRAM has a typical view only, so this is the
+specification's figure and not a measurement, and every power and drop figure that includes it is
+an estimate. The figures below are release 3.0's at 1.0 GHz, with 1.5 mW for each SRAM. Release
+4.0 draws more at 900 ps, and its run will replace them.
 
 ========================================= =========== ============================================
 Figure                                    Value       Run
@@ -437,11 +490,11 @@ mean current per bump of either net       11.6 mA,    from the cluster's 163.0 m
                                           estimate    evenly by 20 bumps
 ========================================= =========== ============================================
 
-A lane of four clusters then draws about 0.65 W and the chip's sixteen clusters about 2.6 W. The
-worst current of a single bump was not measured.
+At 1.0 GHz a lane of four clusters then draws about 0.65 W and the chip's sixteen clusters about
+2.6 W. The worst current of a single bump was not measured.
 
-The drop figures come from the release 3.0 run. The power grid record (runs, the top's power grid
-sized for the workload) derives the grid and gives the trials.
+The drop figures come from the release 3.0 run at 1.0 GHz. The power grid record (runs, the top's
+power grid sized for the workload) derives the grid and gives the trials.
 
 ============= ====== ================ ================ =============================================
 Level         Limit  VDD              VSS              Run
@@ -559,8 +612,9 @@ SLVT share
 The slice may use SLVT, LVT and RVT cells and the top only LVT and RVT, so every SLVT cell of the
 cluster stands in a slice. In the release 3.0 run 2.1% of the 141,806 placed cells of
 both levels, spare cells included, were SLVT (``make check-targets``), against a limit of 28% for
-each level and for the cluster. That is 2.3% of each slice's cells. The slice's clock cells are all RVT (runs,
-eq_slice to GDS and sign-off), and the top's hold ECO used LVT cells.
+each level and for the cluster. That is 2.3% of each slice's cells. The slice's clock cells are
+all RVT (runs, eq_slice to GDS and sign-off), and the top's hold ECO used LVT cells. Release 4.0
+keeps the limit of 28%, and its clock tree cells and clock gates all use one threshold.
 
 Open items
 ----------
@@ -577,25 +631,31 @@ These need the chip's decision or confirmation:
   before the top's drop can be taken as final. At the cluster's pitch of 448.69 um the assumed
   grid does not continue from one cluster into the next, whose first column stands 43.69 um from
   the last column of its neighbour.
-* The lane's clock must reach each cluster 0 to 300 ps before its western neighbour (section The
-  seam between clusters), and the wrap-around register and its route must be planned at the lane
-  level (section Wrap-around of the overlap).
+* The lane's clock must reach each cluster 0 to 200 ps before its western neighbour (section The
+  seam between clusters). The wrap-around register, its route and its clock must be planned at the
+  lane level, and the route must cover at least 1.79 mm in about 880 ps at SS (section Wrap-around
+  of the overlap).
 * The shift timing takes ``axi_clk`` at 10 ns like ``clk``, with aligned edges. The chip must
   decide how its clock generator gives ``axi_clk`` this test clock, for example by bypassing the
   divider during test.
-* The chip must deliver ``scan_en`` within its 300 ps budget (section Scan).
+* The chip must deliver ``scan_en`` within its 270 ps budget (section Scan).
+* The chip must regenerate its scan patterns for release 4.0's netlists, whose chains keep their
+  count, clocks and lengths but not their order (section Scan).
 
 This is the cluster's own:
 
-* The tightest paths of the design are at the overlap ports. Timed flat across both levels,
-  ``overlap_out`` has +1.3 ps of hold at FF, and ``overlap_in`` into the west registers of the
-  south strip (``u_samples.west_word``) +2.2 ps of setup at SS and +10.6 ps of hold at FF
-  (release 3.0 run; +5.0, +0.4 and +11.0 ps in release 2.1, before the reference register of the
-  budgets changed, section The seam between clusters). The ``overlap_in`` path carries an input
-  buffer and hold padding for the -50 ps minimum input delay, and the final ECO trades that padding for setup, by LVT
-  buffers, until the top's own hold at FF is down to its margin. A later clock leaf for these
-  registers would not help: it gives setup at SS what it delays there, but takes about half of
-  that from hold at FF, and padding that buys hold back costs about twice as much at SS. A trial
-  with the leaf 33 ps later left the path 10 ps short of setup (runs, power recovery). The flat
-  hold of about 11 ps is there because flat timing counts from a reference 5 to 8 ps later than
-  the top's own, and the top's own sign-off does not let it be spent.
+* The tightest paths of the design are at the overlap ports, which is why each cluster keeps its
+  350 ps of the seam at 900 ps. Timed flat across both levels at 1.0 GHz, ``overlap_out`` had
+  +1.2 ps of hold at FF, and ``overlap_in`` into the west registers of the south strip
+  (``u_samples.west_word``) +1.0 ps of setup at SS and +10.5 ps of hold at FF (release 3.1 run;
+  +1.3, +2.2 and +10.6 ps in release 3.0, and +5.0, +0.4 and +11.0 ps in release 2.1, before the
+  reference register of the budgets changed, section The seam between clusters). The
+  ``overlap_in`` path carries an input buffer and hold padding for the -50 ps minimum input delay,
+  and the final ECO trades that padding for setup, by LVT buffers, until the top's own hold at FF
+  is down to its margin. Since release 2.0 the west registers' clock leaf arrives 6.0 ps (SS) and
+  14.1 ps (FF) before the reference. A later leaf would not help: it gives setup at SS what it
+  delays there, but takes about half of that from hold at FF, and padding that buys hold back
+  costs about 2.3 times as much at SS. A trial with the leaf 33 ps later left the path 10 ps short
+  of setup (runs, power recovery). The flat hold of about 11 ps is there because flat timing
+  counts from a reference 5 to 8 ps later than the top's own, and the top's own sign-off does not
+  let it be spent.
