@@ -124,7 +124,10 @@ FLOW_ARGS = DESIGN_CONFIG=$(DESIGN_DIR)/config.mk WORK_HOME=$(BUILD) \
 
 # Hooks by the stage that first reads them. The design's other files are read from the floorplan
 # on, but for the report scripts and the class table of the path report, which no stage reads.
-TREE_HOOKS_eq_cluster := $(DESIGN_DIR)/cts_repair.tcl $(TOOLS_DIR)/cluster_tree.tcl
+# The top's tree and ECO weigh the slices' registers by the slice's final stage report.
+SLICE_CLOCK_REPORT := $(ROOT)/build/eq_slice/final/report.txt
+TREE_HOOKS_eq_cluster := $(DESIGN_DIR)/cts_repair.tcl $(DESIGN_DIR)/flat_mean.tcl $(TOOLS_DIR)/cluster_tree.tcl \
+  $(SLICE_CLOCK_REPORT)
 ROUTE_HOOKS_eq_cluster := $(TOOLS_DIR)/cluster_route.tcl $(TOOLS_DIR)/cluster_droute.tcl
 FINAL_HOOKS_eq_cluster := $(DESIGN_DIR)/layer_rc.tcl
 LATE_SETTINGS := $(addprefix $(DESIGN_DIR)/,tree.mk route.mk) $(TREE_HOOKS_$(DESIGN)) $(FINAL_HOOKS_$(DESIGN))
@@ -435,7 +438,8 @@ ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 eco: $(BUILD)/eco/report.txt
 eco-gds: $(ECO_RESULTS)/6_final.gds
 
-$(STAMPS)/6_eco.sha256: $(STAMPS)/6_final.sha256 $(SDC_FUNC) $(DESIGN_DIR)/eco.tcl $(TOOLS_DIR)/cluster_eco.tcl
+$(STAMPS)/6_eco.sha256: $(STAMPS)/6_final.sha256 $(SDC_FUNC) $(DESIGN_DIR)/eco.tcl $(TOOLS_DIR)/cluster_eco.tcl \
+  $(DESIGN_DIR)/flat_mean.tcl $(SLICE_CLOCK_REPORT)
 
 $(RESULTS)/6_eco.odb $(RESULTS)/6_eco.sdc $(RESULTS)/6_eco.def &: $(RESULTS)/6_final.odb $(STAMPS)/6_eco.sha256
 	$(LAYOUT_FLOW) $(FLOW_ARGS) run RUN_SCRIPT=$(DESIGN_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
@@ -604,6 +608,7 @@ signoff:
 
 include signoff/checks.mk
 include signoff/release31.mk
+include flow/checks/port_windows.mk
 include signoff/spares.mk
 -include flow/handoff.mk
 include flow/path_classes.mk

@@ -67,5 +67,8 @@ export SETUP_SLACK_MARGIN = 0
 # 5 ps the ECO's coarser delay cells left overlap_out short of setup at SS.
 export HOLD_SLACK_MARGIN = 8
 
+# the slice's final stage report, whose clock means weigh the slices in the flat mean
+export SLICE_CLOCK_REPORT ?= $(PROJECT_ROOT)/build/eq_slice/final/report.txt
+
 # clock tree, routing and finish
 include $(CLUSTER_FLOW)/tree.mk $(CLUSTER_FLOW)/route.mk

@@ -34,6 +34,47 @@ foreach corner $::env(CORNERS) {
     $corner [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner] $stages]
 }
 
+# Slices against the top's own flops
+# The tree builder balances each slice by the insertion delay of its timing view, and at 900 ps it
+# clocked the top's own flops 10 ps (SS) and 13 ps (FF) after the slices' registers, which set the
+# flat mean. Flat timing of overlap_in then lost 13 ps of hold at FF against the top's own view,
+# more than its window holds. Each slice's clock pin takes a buffer stage at a time for as long as
+# that lowers the window that the overlap inputs need over both views: their setup at SS must
+# cover a flat mean later than the top's, and their hold at FF one earlier, at 2.3 times the cost.
+source [file join [file dirname [info script]] flat_mean.tcl]
+proc input_window_need {} {
+  set late [flat_offset slow]
+  set early [flat_offset fast]
+  expr {max(0.0, $late) + 2.3 * max(0.0, -$early)}
+}
+
+set slice_stages 0
+set need [input_window_need]
+while {$slice_stages < 4} {
+  set added {}
+  foreach pin [get_pins g_slice*/clk] {
+    set name "slice_clk_delay_[llength $added]_$slice_stages"
+    lappend added [get_full_name [insert_buffer -load_pins $pin -buffer_cell BUFx4f_ASAP7_75t_R \
+      -buffer_name $name -net_name $name]]
+  }
+  estimate_parasitics -placement
+  set next [input_window_need]
+  if {$next >= $need} {
+    remove_buffers {*}$added
+    estimate_parasitics -placement
+    break
+  }
+  foreach cell $added {
+    set_dont_touch [get_cells $cell]
+  }
+  set need $next
+  incr slice_stages
+}
+foreach corner $::env(CORNERS) {
+  puts [format "%s corner: flat mean %.1f ps after the top's own, with %d buffer stages at the slices' clock pins" \
+    $corner [flat_offset $corner] $slice_stages]
+}
+
 # The reference pins follow the balanced trees.
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]

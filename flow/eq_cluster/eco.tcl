@@ -42,8 +42,8 @@ proc setup_slack {pin} {
   get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack
 }
 
-# RVT buffers that drive the endpoint and nothing else, the nearest first. The walk passes hold
-# cells, which the tree's hold repair may leave right before a west register, and keeps them.
+# RVT buffers and hold cells that drive the endpoint and nothing else, the nearest first. The tree's
+# hold repair may leave a hold cell right before a west register.
 proc own_rvt_buffers {pin} {
   set buffers {}
   set iterm [sta::sta_to_db_pin $pin]
@@ -59,7 +59,7 @@ proc own_rvt_buffers {pin} {
     if {![$driver isOutputSignal] || !$passable || [$inst isDoNotTouch]} {
       break
     }
-    if {[string match BUF*_R $master]} {
+    if {[string match *_R $master]} {
       lappend buffers $inst
     }
     set iterm [$inst findITerm A]
@@ -67,7 +67,7 @@ proc own_rvt_buffers {pin} {
   return $buffers
 }
 
-# Buffers that drive an output port and nothing else, the port's own buffer first
+# Buffers and hold cells that drive an output port and nothing else, the port's own first
 proc own_port_buffers {port} {
   set buffers {}
   set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
@@ -77,7 +77,8 @@ proc own_port_buffers {port} {
       break
     }
     set inst [[lindex $drivers 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    set master [[$inst getMaster] getName]
+    if {!([string match BUF* $master] || [string match HB* $master]) || [$inst isDoNotTouch]} {
       break
     }
     lappend buffers $inst
@@ -99,27 +100,33 @@ proc slower_twin {master} {
 }
 
 # Margins and the delay cell
-# The failing overlap inputs miss hold by up to 9 ps with only 17 to 28 ps of setup in hand, and a
-# cell takes over twice as long at the slow corner as at the fast one. The delay cell and the
-# path's own buffers are therefore LVT, whose delay grows less from the fast to the slow corner
-# than RVT's, so that each ps of hold costs the least setup. The margins cover the difference
-# between this extraction and the sign-off's.
+# A cell's delay grows from the fast to the slow corner about 2.3 times, an LVT cell's less than an
+# RVT one's. The delay cell and the path's own buffers are therefore LVT, so that each ps of hold
+# costs the least setup. The margins cover the difference between this extraction and the
+# sign-off's, which read the overlap inputs' setup about 7 ps lower and their hold about 2 ps higher.
 set hold_margin 3.0
 set setup_margin 3.0
 set delay_cell BUFx2_ASAP7_75t_L
 
 # Port margins
 # The chip times the cluster flat, and there the port budgets count from the mean clock arrival
-# over the registers of both levels, which lies after the mean of the top's own flops. Paths from
-# the inputs then lose setup at SS and paths to the outputs lose hold at FF against the top's own
-# timing. With the slices of release 2.0 the mean lies 5.2 ps (SS) and 7.7 ps (FF) after the
-# top's flops, and the register nearest it is a slice's, whose deeper tree takes more of the late
-# derate. overlap_out[46] had 18.4 ps of hold here and -3.2 ps flat at FF, so the outputs get
-# 25 ps; its setup at SS was 37 ps here and 17 ps flat. The inputs get 20 ps of setup: with 12 ps
-# here, overlap_in kept 0.4 ps of setup and 11.3 ps of hold flat, and each further LVT buffer
-# trades about 2 ps of hold at FF for 9 ps of setup at SS.
-set input_setup_margin 20.0
-set output_hold_margin 25.0
+# over the registers of both levels (flat_mean.tcl), not the mean of the top's own flops. A flat
+# mean later than the top's costs the inputs setup at SS and the outputs hold at FF; one earlier
+# costs the inputs hold and the outputs setup. Each port path keeps its margin in both views. A
+# move of the mean by less than 0.1 ps can make another register the reference, which moved flat
+# slack by up to 3.7 ps in earlier releases, so the margins stand above that.
+source [file join [file dirname [info script]] flat_mean.tcl]
+set flat_late [flat_offset slow]
+set flat_early [flat_offset fast]
+set port_setup_margin 12.0
+set port_hold_margin 5.0
+set input_setup_margin [expr {$port_setup_margin + max(0.0, $flat_late)}]
+set input_hold_margin [expr {$port_hold_margin + max(0.0, -$flat_early)}]
+set output_setup_margin [expr {$port_setup_margin + max(0.0, -$flat_late)}]
+set output_hold_margin [expr {$port_hold_margin + max(0.0, $flat_early)}]
+puts [format "flat mean %.1f ps (SS) and %.1f ps (FF) after the top's own" $flat_late $flat_early]
+puts [format "port margins: inputs setup %.1f, hold %.1f ps; outputs setup %.1f, hold %.1f ps" \
+  $input_setup_margin $input_hold_margin $output_setup_margin $output_hold_margin]
 
 # A top-level port's name has no hierarchy separator
 proc is_port {object} {
@@ -129,12 +136,37 @@ proc from_input {pin} {
   is_port [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] startpoint]
 }
 proc needed_hold {pin} {
-  upvar #0 hold_margin hold_margin output_hold_margin output_hold_margin
-  expr {[is_port $pin] ? $output_hold_margin : $hold_margin}
+  upvar #0 hold_margin hold_margin input_hold_margin input_hold_margin output_hold_margin output_hold_margin
+  if {[is_port $pin]} {
+    return [expr {$output_hold_margin + [reference_credit $pin min fast]}]
+  }
+  expr {[from_input $pin] ? $input_hold_margin : $hold_margin}
 }
 proc needed_setup {pin} {
-  upvar #0 setup_margin setup_margin input_setup_margin input_setup_margin
-  expr {![is_port $pin] && [from_input $pin] ? $input_setup_margin : $setup_margin}
+  upvar #0 setup_margin setup_margin input_setup_margin input_setup_margin output_setup_margin output_setup_margin
+  if {[is_port $pin]} {
+    return [expr {$output_setup_margin + [reference_credit $pin max slow]}]
+  }
+  expr {[from_input $pin] ? $input_setup_margin : $setup_margin}
+}
+
+# Reconvergence credit of an output's path beyond what flat timing gives it. The top's budgets'
+# reference can stand on the same leaf as an overlap_out register (58 ps of credit at SS), where
+# flat timing counts from a slice's register, whose clock path shares only the trunk with it.
+proc reference_credit {pin side corner} {
+  set path [lindex [find_timing_paths -path_delay $side -scenes $corner -to $pin] 0]
+  with_output_to_variable text {
+    report_checks -path_delay $side -scenes $corner -to $pin -format full -digits 3
+  }
+  if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+    error "no reconvergence line in the $side path to [get_full_name $pin]"
+  }
+  expr {max(0.0, abs($credit) - [trunk_credit [get_property $path startpoint] $corner])}
+}
+
+# The larger of an endpoint's two shortfalls, hold counted at its cost in setup
+proc shortfall {hold setup need_hold need_setup} {
+  expr {max(0.0, 2.3 * ($need_hold - $hold), $need_setup - $setup)}
 }
 
 # One round: delay cells in front of each endpoint until hold has its margin, then the path's own
@@ -154,6 +186,18 @@ proc repair_round {round ends} {
     set swapped 0
     set need_hold [needed_hold $pin]
     set need_setup [needed_setup $pin]
+    # An input's own chain goes to LVT first, so that the delay cells then added buy hold at the
+    # least setup. A delay cell adds about 9 ps at FF and 20 at SS, so where both margins cannot be
+    # had, a cell stays only if it brings the larger shortfall down, hold counted at 2.3 times.
+    set lvt 0
+    set input [expr {![is_port $pin] && [from_input $pin]}]
+    if {$input} {
+      foreach inst $buffers {
+        replace_cell [$inst getName] [regsub {_R$} [[$inst getMaster] getName] _L]
+        incr lvt
+      }
+      set buffers {}
+    }
     while {$added + $swapped < 12} {
       set hold [hold_slack $pin]
       set setup [setup_slack $pin]
@@ -204,11 +248,36 @@ proc repair_round {round ends} {
         incr added
       } elseif {$hold < $need_hold} {
         set driver_net [[sta::sta_to_db_pin $pin] getNet]
+        set shortfall [shortfall $hold $setup $need_hold $need_setup]
         set cell [insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name eco_hold -net_name eco_hold]
+        if {$input && [shortfall [hold_slack $pin] [setup_slack $pin] $need_hold $need_setup] >= $shortfall} {
+          remove_buffers [get_full_name $cell]
+          break
+        }
         set inst [sta::sta_to_db_inst $cell]
         lappend new_cells $inst
         lappend changed_nets $driver_net [[$inst findITerm Y] getNet]
         incr added
+      } elseif {[is_port $pin] && $hold >= $need_hold} {
+        # An output short of setup takes its own buffers to LVT, the nearest to the port first,
+        # as long as it keeps its hold.
+        set faster ""
+        foreach inst [own_port_buffers [get_ports [get_full_name $pin]]] {
+          if {[string match *_R [[$inst getMaster] getName]]} {
+            set faster $inst
+            break
+          }
+        }
+        if {$faster eq ""} {
+          break
+        }
+        set master [[$faster getMaster] getName]
+        replace_cell [$faster getName] [regsub {_R$} $master _L]
+        if {[hold_slack $pin] < $need_hold} {
+          replace_cell [$faster getName] $master
+          break
+        }
+        incr swapped
       } elseif {[llength $buffers]} {
         # A swap that breaks hold is taken back, and the endpoint keeps the setup it has.
         set buffers [lassign $buffers inst]
@@ -224,14 +293,14 @@ proc repair_round {round ends} {
       }
     }
     puts [format "round %d, %s: hold %.1f to %.1f ps, setup %.1f to %.1f ps, %d delay cells, %d buffers to LVT" \
-      $round $name $hold_before [hold_slack $pin] $setup_before [setup_slack $pin] $added $swapped]
+      $round $name $hold_before [hold_slack $pin] $setup_before [setup_slack $pin] $added [expr {$swapped + $lvt}]]
   }
   return [list $new_cells $changed_nets]
 }
 
 # Rounds: repair on the extraction, legalize and route the change, extract again. The search
 # takes every endpoint within the largest margin.
-set search_margin [expr {max($input_setup_margin, $output_hold_margin)}]
+set search_margin [expr {max($input_setup_margin, $input_hold_margin, $output_setup_margin, $output_hold_margin)}]
 set touched {}
 set placement_ok 1
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
@@ -254,6 +323,11 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   foreach pin $touched {
     if {$pin ni $ends && ([hold_slack $pin] < 0 || [setup_slack $pin] < 0)} {
+      lappend ends $pin
+    }
+  }
+  foreach pin [get_ports overlap_out*] {
+    if {$pin ni $ends && ([hold_slack $pin] < [needed_hold $pin] || [setup_slack $pin] < [needed_setup $pin])} {
       lappend ends $pin
     }
   }
