@@ -10,7 +10,7 @@ Conventions
 -----------
 
 All buses are packed time step major, channel minor. Samples, taps, errors and coefficients are
-two's complement. ``clk`` is the core clock (1.0 ns) and ``axi_clk`` runs at half its rate,
+two's complement. ``clk`` is the core clock (900 ps) and ``axi_clk`` runs at half its rate,
 each rising edge aligned with every second rising edge of ``clk``. A "cycle" without a clock
 name is a ``clk`` cycle.
 
@@ -179,9 +179,9 @@ run back to back) cannot.
   aligned with ``axi_clk`` or not, the reset reaches first. The count and the end of the
   coefficient initialization change on the same core edge, so the AXI domain sees both together.
 
-``EVENTS`` is part of release 3.1, which adds it to release 3.0 as a change of the top made in
-metal and vias alone from the top's spare cells (ECO 2, its record in runs/). In release 3.0 and
-before, the offset ``0x01C`` is unlisted.
+``EVENTS`` came with release 3.1, which added it to release 3.0 in metal and vias alone from the
+top's spare cells (ECO 2, its record in runs/). From release 4.0 on it is part of the RTL. In
+release 3.0 and before, the offset ``0x01C`` is unlisted.
 
 Coefficient access
 ~~~~~~~~~~~~~~~~~~

@@ -21,6 +21,10 @@ REPAIR = [("hold buffers (hold, eco_hold)", re.compile(r"(eco_)?hold\d")),
           ("other repair (remap, load_slew, max_length)", re.compile(r"(remap|load_slew|max_length)\d")),
           ("ECO cells (eco1_*)", re.compile(r"eco\d"))]
 TOLERANCE = 0.005
+FLAVOUR = re.compile(r"_(R|L|SL)$")
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+BESIDE = ["power", "macro_power", "leakage_power", "clock_power", "sequential_power", "combinational_power",
+          "internal_power", "switching_power"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--table", required=True, help="power/instances.tsv of the sign-off run")
@@ -33,6 +37,8 @@ parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW|
                     help="power the sign-off adds to each instance of a macro, in mW or a report.json's power_mw")
 parser.add_argument("--output", help="also write the breakdown here")
 parser.add_argument("--used", help="table of the spare cells that an ECO took into use (gate, cell, master, pins)")
+parser.add_argument("--reference", nargs=2, metavar=("LABEL", "REPORT"),
+                    help="report.json of another run, whose power figures are set beside this run's")
 args = parser.parse_args()
 
 
@@ -61,6 +67,17 @@ def figure(path, key):
         fail(f"{path} has no figure {key}")
     return float(found)
 
+
+# power figures of both runs, read first so that a missing one stops the script before the netlist
+def summary(path):
+    values = {key: figure(path, f"{key}_mw") for key in BESIDE}
+    values["logic"] = values["power"] - values["macro_power"]
+    values["period"] = figure(path, "period_ns")
+    values["energy"] = values["logic"] * values["period"]
+    return values
+
+
+beside = (summary(args.report), summary(args.reference[1])) if args.reference else None
 
 # pin directions, and which cells are macros
 cells = {}
@@ -270,6 +287,8 @@ repair = collections.defaultdict(lambda: collections.defaultdict(lambda: [0.0, 0
 clock_types, clock_gates, flop_groups = (collections.defaultdict(lambda: [0, 0.0, ""]) for _ in range(3))
 groups = collections.Counter()
 split = [0, 0.0]
+flavours = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+types = collections.defaultdict(lambda: [0, 0.0])
 
 
 def add(table, key, count, watts, unit=""):
@@ -304,6 +323,14 @@ for name, values in power.items():
             for unit, share in shares:
                 add(repair[category], unit, share, share * values[3])
     groups[group] += values[3]
+    flavour = FLAVOUR.search(cell)
+    flavour = "macros" if kind == "macro" else FLAVOURS[flavour[1]] if flavour else "other"
+    flavours[flavour][0] += 1
+    for column, value in enumerate(values, 1):
+        flavours[flavour][column] += value
+    same_type = types[flavour, FLAVOUR.sub("", cell)]
+    same_type[0] += 1
+    same_type[1] += values[2]
     for row, share in shares:
         rows[row][0] += share
         rows[row][1] += kind == "register"
@@ -359,6 +386,40 @@ for title, table in (("clock tree buffers by cell", clock_types), ("clock gates 
 out += ["", f"{'register groups, top 10':<48}{'flops':>8}{'mW':>10}   unit"]
 out += [f"{key:<48}{count:>8}{watts:>10.3f}   {unit}" for key, (count, watts, unit) in by_power(flop_groups)[:10]]
 
+# threshold flavours, with leakage per cell against RVT's
+flavour_rows = ["RVT", "LVT", "SLVT"] + (["other"] if "other" in flavours else [])
+flavours["logic"] = [sum(flavours[key][column] for key in flavour_rows) for column in range(5)]
+leaks = {key: 1e6 * row[3] / row[0] for key, row in flavours.items() if row[0]}
+
+
+def flavour_line(label, row, share=True):
+    logic_row = flavours["logic"]
+    shares = (f"{100 * row[0] / logic_row[0]:>8.1f}{100 * row[4] / logic_total:>8.1f}{100 * row[3] / logic_row[3]:>9.1f}"
+              if share and logic_row[3] and logic_total else f"{'':>25}")
+    per_cell = f"{leaks[label]:>12.3f}" if label in leaks else ""
+    ratio = f"{leaks[label] / leaks['RVT']:>8.2f}" if share and label in leaks and leaks.get("RVT") else ""
+    return f"{label:<16}{row[0]:>8}{row[1]:>10.3f}{row[2]:>10.3f}{row[3]:>11.6f}{row[4]:>10.3f}{shares}{per_cell}{ratio}"
+
+
+out += ["", f"{'by threshold':<16}{'cells':>8}{'internal':>10}{'switching':>10}{'leakage':>11}{'total':>10}"
+        f"{'cells':>8}{'logic':>8}{'leakage':>9}{'leakage':>12}{'leakage':>8}",
+        f"{'':<16}{'':>8}{'mW':>10}{'mW':>10}{'mW':>11}{'mW':>10}{'%':>8}{'%':>8}{'%':>9}{'nW/cell':>12}{'x RVT':>8}"]
+out += [flavour_line(key, flavours[key]) for key in flavour_rows + ["logic"]]
+out += [flavour_line("macros", flavours["macros"], share=False)] if "macros" in flavours else []
+for key in ("LVT", "SLVT"):
+    if not (flavours[key][0] and flavours["RVT"][0]):
+        continue
+    matched = [(count, leakage, types["RVT", base]) for (flavour, base), (count, leakage) in types.items()
+               if flavour == key and ("RVT", base) in types]
+    cells_matched = sum(count for count, _, _ in matched)
+    leakage = sum(leakage for _, leakage, _ in matched)
+    as_rvt = sum(count * rvt[1] / rvt[0] for count, _, rvt in matched)
+    out += ["", f"An {key} cell leaks {leaks[key] / leaks['RVT']:.2f} times an RVT cell on average in this run."]
+    if cells_matched and as_rvt:
+        out.append(f"Type for type it leaks {leakage / as_rvt:.2f} times as much. The {cells_matched} {key} cells whose "
+                   f"type is also used in RVT leak {leakage:.6f} mW, and would leak {as_rvt:.6f} mW at the RVT mean of "
+                   f"each type, so their threshold costs {leakage - as_rvt:.6f} mW of leakage.")
+
 # sign-off figures; clock is every cell driving a clock net (ICGs too), sequential the flops and latches
 figures = {key: figure(args.report, f"{key}_mw") for key in ("power", "macro_power", "clock_power",
                                                               "sequential_power", "combinational_power")}
@@ -371,6 +432,21 @@ checks = [("power_mw, with the macro additions", sum(rows[row][5] for row in row
 out += ["", f"{'check against report.json':<48}{'table':>10}{'report':>10}{'diff %':>9}"]
 for label, table, reported in checks:
     out.append(f"{label:<48}{table:>10.4f}{reported:>10.4f}{100 * (table - reported) / reported if reported else 0:>9.3f}")
+
+# beside another run, from the two reports alone
+if beside:
+    label, width = args.reference[0], max(12, len(args.reference[0]) + 2)
+    out += ["", f"{'beside ' + label:<40}{'this run':>12}{label:>{width}}{'difference':>12}{'%':>8}"]
+    for text, key in [(f"{key}_mw", key) for key in BESIDE] + [("logic, power_mw - macro_power_mw", "logic"),
+                                                                ("period_ns", "period"),
+                                                                ("logic energy per clock, pJ", "energy")]:
+        ours, theirs = beside[0][key], beside[1][key]
+        digits = 6 if key == "leakage_power" else 4
+        percent = f"{100 * (ours - theirs) / theirs:>8.1f}" if theirs else ""
+        out.append(f"{text:<40}{ours:>12.{digits}f}{theirs:>{width}.{digits}f}{ours - theirs:>+12.{digits}f}{percent}")
+    out.append(f"{label} is {args.reference[1]}. Energy per clock is the logic power times each run's own period.")
+else:
+    out += ["", "No reference run is given (--reference LABEL REPORT), so no other run is set beside this one."]
 text = "\n".join(out) + "\n"
 print(text, end="")
 

@@ -78,7 +78,8 @@ check_scan_used = $(foreach level,eq_slice eq_cluster,$(if $(SPARE_USED_$(level)
 .PHONY: check-flat check-scan check-xprop check-targets check-selftests checks-standins checks-flat-runs \
   checks-target-runs checks-cell-models check-flat-selftest check-scan-selftest check-xprop-selftest \
   check-targets-selftest check-buses checks-bus-runs check-buses-selftest power-breakdown \
-  power-breakdown-selftest check-flat-spare-selftest check-scan-spare-selftest power-breakdown-spare-selftest
+  power-breakdown-selftest check-flat-spare-selftest check-scan-spare-selftest power-breakdown-spare-selftest \
+  power-breakdown-reference-selftest
 
 # A session writes STEM.txt and its log, and its exit status to STEM.status; a report that ends
 # early or not at all fails in the verdict that reads it.
@@ -224,15 +225,24 @@ check-targets: checks-flat-runs checks-target-runs
 CHECK_POWER := $(CHECK_DIR)/power
 CHECK_CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(CHECK_LEFS))
 CHECK_POWER_NETLIST := $(CHECK_SIGNOFF_DIR)/$(CHECK_SLICE_NAME)/layout/final.v
+
+# Another run's report.json by level, absolute or from the repository root, whose power figures
+# each breakdown sets beside this run's
+POWER_REFERENCE_eq_slice ?= runs/release-3.1.eq_slice.power.json
+POWER_REFERENCE_eq_cluster ?= runs/release-3.1.eq_cluster.power.json
+POWER_REFERENCE_LABEL ?= release 3.1
+power_reference = $(if $(POWER_REFERENCE_$(1)),--reference "$(POWER_REFERENCE_LABEL)" \
+  $(if $(filter /%,$(POWER_REFERENCE_$(1))),,$(CHECK_ROOT)/)$(POWER_REFERENCE_$(1)))
+
 power_breakdown_slice = python3 $(CHECK_ROOT)/scripts/power_breakdown.py \
   --table $(CHECK_SIGNOFF_DIR)/$(CHECK_SLICE_NAME)/power/instances.tsv --report $(CHECK_SLICE_SIGNOFF) \
   --netlist $(or $(3),$(CHECK_POWER_NETLIST)) --lef $(CHECK_CELL_LEFS) --units $(1) \
-  --macro-mw fakeram7_128x64=1.67 --output $(2) $(call check_spare_used,eq_slice)
+  --macro-mw fakeram7_128x64=1.67 --output $(2) $(call check_spare_used,eq_slice) $(call power_reference,eq_slice)
 power_breakdown_top = python3 $(CHECK_ROOT)/scripts/power_breakdown.py \
   --table $(CHECK_SIGNOFF_DIR)/$(CHECK_TOP_NAME)/power/instances.tsv --report $(CHECK_TOP_SIGNOFF) \
   --netlist $(CHECK_TOP_NETLIST) --lef $(CHECK_CELL_LEFS) $(CHECK_SLICE_ABSTRACT)/eq_slice.lef \
   --units $(1) --clock clk --clock axi_clk --macro-mw eq_slice=$(CHECK_SLICE_SIGNOFF) --output $(2) \
-  $(call check_spare_used,eq_cluster)
+  $(call check_spare_used,eq_cluster) $(call power_reference,eq_cluster)
 
 power-breakdown:
 	@mkdir -p $(CHECK_POWER)
@@ -249,7 +259,7 @@ check_expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: $(str
 
 check-selftests: check-flat-selftest check-scan-selftest check-scan-plan-selftest check-xprop-selftest \
   check-targets-selftest check-buses-selftest power-breakdown-selftest check-flat-spare-selftest check-scan-spare-selftest \
-  power-breakdown-spare-selftest $(if $(SPARE_USED_eq_cluster),check-spare-used-selftest)
+  power-breakdown-spare-selftest power-breakdown-reference-selftest $(if $(SPARE_USED_eq_cluster),check-spare-used-selftest)
 
 # A copy of netlist $(1) at $(2) with the untied spare flop of tests/cases put in before its last
 # endmodule. The checks accept spare flops tied, so each must fail on this one and name its CLK.
@@ -339,6 +349,14 @@ power-breakdown-spare-selftest:
 	@$(call check_expect_failure,$(call power_breakdown_slice,$(CHECK_ROOT)/flow/eq_slice/power_units.tsv, \
 	  $(CHECK_SELFTEST)/power/eq_slice_spare.txt,$(CHECK_SELFTEST)/power/eq_slice_spare.v), \
 	  $(CHECK_SELFTEST)/power/spare_verdict.txt,power breakdown,power_breakdown:+$(CHECK_SPARE_FAULT))
+
+# The slice's breakdown beside a reference report without leakage_power_mw
+power-breakdown-reference-selftest: override POWER_REFERENCE_eq_slice = tests/cases/power_reference_bad.json
+power-breakdown-reference-selftest:
+	@mkdir -p $(CHECK_SELFTEST)/power
+	@$(call check_expect_failure,$(call power_breakdown_slice,$(CHECK_ROOT)/flow/eq_slice/power_units.tsv, \
+	  $(CHECK_SELFTEST)/power/eq_slice_reference.txt),$(CHECK_SELFTEST)/power/reference_verdict.txt,power breakdown, \
+	  power_breakdown:+.*power_reference_bad.json+has+no+figure+leakage_power_mw)
 
 # The top's table of spares in use (SPARE_USED_eq_cluster) with a spare flop in use left out of it
 # (unlisted) and with a tied spare flop put into it (listed), as tests/cases/spare_used_fault.txt
