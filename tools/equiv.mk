@@ -5,6 +5,11 @@ EQUIV_NETLIST := $(CI_DIR)/3_3_place_gp.equiv.v
 EQUIV_WALL_S ?= 1200
 EQUIV_CLOCKS := clk
 
+# Synthesis maps flops to RVT alone, but the layout's timing repair may take a flop to another
+# threshold, so the proof reads every threshold's flops.
+EQUIV_LIBS := $(filter-out $(SRAM_LIB),$(SYNTH_LIBS)) \
+  $(foreach vt,LVT SLVT,$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(SRAM_LIB)
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -19,7 +24,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: $(DESIGN)
 verilog_design2_top: $(DESIGN)
-liberty_files: $(call equiv_list,$(SYNTH_LIBS))
+liberty_files: $(call equiv_list,$(EQUIV_LIBS))
 mode: replace
 golden_x: free
 coarse_cells: true
