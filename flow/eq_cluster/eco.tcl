@@ -119,7 +119,7 @@ source [file join [file dirname [info script]] flat_mean.tcl]
 set flat_late [flat_offset slow]
 set flat_early [flat_offset fast]
 set port_setup_margin 12.0
-set port_hold_margin 5.0
+set port_hold_margin 7.0
 set input_setup_margin [expr {$port_setup_margin + max(0.0, $flat_late)}]
 set input_hold_margin [expr {$port_hold_margin + max(0.0, -$flat_early)}]
 set output_setup_margin [expr {$port_setup_margin + max(0.0, -$flat_late)}]
@@ -187,16 +187,26 @@ proc repair_round {round ends} {
     set need_hold [needed_hold $pin]
     set need_setup [needed_setup $pin]
     # An input's own chain goes to LVT first, so that the delay cells then added buy hold at the
-    # least setup. A delay cell adds about 9 ps at FF and 20 at SS, so where both margins cannot be
-    # had, a cell stays only if it brings the larger shortfall down, hold counted at 2.3 times.
+    # least setup. A delay cell adds about 9 ps at FF and 20 at SS, so a cell stays only if it
+    # brings the larger shortfall down, hold counted at 2.3 times.
     set lvt 0
+    set lvt_cells {}
     set input [expr {![is_port $pin] && [from_input $pin]}]
     if {$input} {
       foreach inst $buffers {
         replace_cell [$inst getName] [regsub {_R$} [[$inst getMaster] getName] _L]
         incr lvt
       }
+      set lvt_cells $buffers
       set buffers {}
+      # The register's LVT twin keeps its footprint and pins, and its setup at SS plus 2.3 times
+      # its hold at FF is 4 to 6 ps less (SDFHx2, falling and rising data).
+      set register [[sta::sta_to_db_pin $pin] getInst]
+      set master [[$register getMaster] getName]
+      if {[string match SDFH*_R $master]} {
+        replace_cell [$register getName] [regsub {_R$} $master _L]
+        incr lvt
+      }
     }
     while {$added + $swapped < 12} {
       set hold [hold_slack $pin]
@@ -251,8 +261,17 @@ proc repair_round {round ends} {
         set shortfall [shortfall $hold $setup $need_hold $need_setup]
         set cell [insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name eco_hold -net_name eco_hold]
         if {$input && [shortfall [hold_slack $pin] [setup_slack $pin] $need_hold $need_setup] >= $shortfall} {
+          # Where a whole delay cell overshoots, a chain cell back to RVT adds about 2 ps at FF
+          # for 6 at SS.
           remove_buffers [get_full_name $cell]
-          break
+          if {![llength $lvt_cells]} {
+            break
+          }
+          set lvt_cells [lassign $lvt_cells inst]
+          replace_cell [$inst getName] [regsub {_L$} [[$inst getMaster] getName] _R]
+          incr lvt -1
+          incr swapped
+          continue
         }
         set inst [sta::sta_to_db_inst $cell]
         lappend new_cells $inst
