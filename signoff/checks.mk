@@ -484,10 +484,10 @@ metal_move_spare = mkdir -p $(dir $(2)) && awk 'FNR == NR { if (!/^\#/ && NF == 
   END { if (moved != 1) { print "spare_moved: " cell " found " moved + 0 " times" > "/dev/stderr"; exit 1 } }' \
   $(CHECK_ROOT)/tests/cases/spare_moved.txt $(1) > $(2)
 
-# The current top (METAL_CURRENT_DEF_eq_cluster, ECO 2's in release 3.1) with the cell of
-# tests/cases/eco2_moved.txt shifted as it says: against the rebuilt reference, the frozen check
+# The current top (METAL_CURRENT_DEF_eq_cluster, a later ECO's) with the cell of
+# tests/cases/top_moved.txt shifted as it says: against the rebuilt reference, the frozen check
 # must fail and name that cell under placement
-METAL_MOVED_CASE := $(CHECK_ROOT)/tests/cases/eco2_moved.txt
+METAL_MOVED_CASE := $(CHECK_ROOT)/tests/cases/top_moved.txt
 METAL_MOVED_TOP = $(shell awk '!/^\#/ && NF == 3 { print $$1 }' $(METAL_MOVED_CASE))
 METAL_MOVED_DIR := $(METAL_DIR)/moved
 
