@@ -9,8 +9,10 @@ were covered at release 1.1 (commit d046e45), whose ECO flow and slice check hav
 main. Rows P1 to P3 come from the review of the power recovery of release 2.0, rows L1 to L5
 from the review of release 2.1, which draws the slice's SRAM supply landings legal on their own,
 rows SP1 to SP5 from the review of release 3.0, which adds spare cells to both routed levels
-(that review numbered them S1 to S5), and rows B1 to B7 from the review of release 3.1, which
-adds ``EVENTS.BLOCK_DONE`` to the top as ECO 2 from its spare cells.
+(that review numbered them S1 to S5), rows B1 to B7 from the review of release 3.1, which
+adds ``EVENTS.BLOCK_DONE`` to the top as ECO 2 from its spare cells, and rows G1 to G6 from the
+review of the request for release 4.0, the 900 ps grade laid out anew as a drop-in for release
+3.1.
 
 The last two columns name what covers each row in this repository and whether it has run. The
 testbench runs are those of the top-level testbench (``tb/eq_cluster_tb.sv``), and the model checks
@@ -475,3 +477,65 @@ the scan shift of the project's own checks.
      - The mapping table and the ECO's route step.
      - passes (release 3.1 run: every pin reached; g07's ``ao22_1`` left an end-of-line spacing
        error on M2 in an earlier run and ``ao22_4`` took its place)
+   * - G1
+     - serious
+     - With 600 ps overlap budgets each cluster keeps 300 ps of the seam. Release 3.1 closed
+       ``overlap_in`` with +1.0 ps of flat setup at SS and ``overlap_out`` with +1.2 ps of flat
+       hold at FF at 350 ps, so 50 ps less gives about -49 ps, and no hold is left to trade,
+       since a hold delay at FF costs about 2.3 times as much at SS. The west leaf of 57 ps early
+       is a release 1.0 figure; since release 2.0 it is 6.0 ps (SS) and 14.1 ps (FF) early.
+     - Overlap budgets of 550 ps, so that each cluster keeps 350 ps and the lane holds 200 ps of
+       seam skew at 900 ps, with the -50 ps minimum; the integration notes state the lane's
+       condition.
+     - The sign-off's port timing, flat timing at the ports (``make check-flat``) and the port
+       windows (``make port-windows``).
+     - passes (release 4.0 run: flat ``overlap_in`` +3.3 ps setup and +4.6 ps hold,
+       ``overlap_out`` +12.1 and +8.9 ps; the first 900 ps layout had -9.6 ps of flat hold,
+       runs, the 900 ps grade)
+   * - G2
+     - serious
+     - A register added before ``grad_out``, with the controller's slice latency raised to match,
+       passes the locked benches, and the sign-off's equivalence compares the netlist with the
+       head's own RTL.
+     - No register added, removed or retimed; the RTL proved against release 3.1's register by
+       register in ``make signoff``, which fails once on a register moved by a cycle.
+     - ``make check-rtl-release`` and its self-test.
+     - passes (release 4.0 run: slice 5,852 points and 2,743 registers and clock gates paired,
+       top 5,301 and 1,943; the moved ``u_datapath.window_delay[0]`` fails at its 16 points)
+   * - G3
+     - moderate
+     - A new layout restitches the chains, so ``scan_out`` differs in every shift cycle and a claim
+       of every port in every cycle fails in scan mode.
+     - The claim is for functional mode; the chains keep count, clocks and lengths, which the scan
+       shift simulation checks against the specification's chain table; the chip regenerates its
+       patterns.
+     - The scan shift simulation (``make check-scan``) and its self-test on a table one flop
+       short.
+     - passes (release 4.0 run: slice 4 x 667, top 5,795 x 3, 5,796 and 77)
+   * - G4
+     - moderate
+     - ``git checkout ced4ee4`` and ``make signoff`` fail the lock check once the locked limits and
+       bench are the grade's.
+     - The README says so; the rebuilt release 3.1 databases are compared with release 3.1's
+       manifest.
+     - ``make check-release31-rebuild`` in the release run.
+     - passes (release 4.0 run: four databases and two final DEFs equal byte for byte; the GDS
+       files carry their write time and are left out)
+   * - G5
+     - moderate
+     - The lane's wrap-around from its last cluster to its first has less time at 900 ps, and the
+       notes put its two legs at the edge of what buffered M6 and M7 reach at SS.
+     - Derive the wrap again at 900 ps with the 550 ps budgets and the 200 ps seam, and state what
+       the chip's route must reach.
+     - The integration notes' derivation (section Wrap-around of the overlap).
+     - passes (about 490 and 390 ps for the two legs, 880 ps over at least 1.79 mm at SS)
+   * - G6
+     - moderate
+     - The slice's outline is fixed, and its 52% starting utilization leaves about 8% of cell-area
+       growth.
+     - The plan states the area budget, the speed comes first from threshold swaps and sizing,
+       and the trial reports the starting utilization.
+     - ``make check-targets`` on the trial and the release.
+     - passes (slice 51.2% at the start, 2,309 um2 of cells against a budget of about 2,360 um2;
+       SLVT 7.7% of the slice's cells; the top's cells take 4% of its free rows at the start)
+

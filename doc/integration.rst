@@ -38,11 +38,8 @@ own, and it never reruns a layout stage. If an input is missing, or is older tha
 was written from, it stops and names the file and the make target that writes it. Each level is
 handed off from its spare stage (``7_spare.odb``, the files of ``make spare-gds`` and the slice's
 views of ``make DESIGN=eq_slice spare-views``), and the manifest also gives the checksum of the
-database that the stage started from, the slice's final database and the top's final ECO. Where
-ECO 2 has run (``make eco2``), the top is handed off from its database
-(``build/eq_cluster_eco2/db/3_finish.odb`` with the files under ``build/eq_cluster_eco2/final``),
-and the manifest gives the checksum of the top's spare database that the ECO started from. The
-slice's views are release 3.0's.
+database that the stage started from, the slice's final database and the top's final ECO. The
+views of release 4.0 are at 900 ps; release 3.1's come from its own commit.
 
 ================== ================================== ======================================
 View               ``eq_slice/``                      ``eq_cluster/``
@@ -338,28 +335,29 @@ aligned. Scan shift runs both clocks at 100 MHz (section Scan). Release 3.1 ran 
 The port budgets count from the mean clock arrival at the cluster's port registers. The chip uses
 the insertion delay from the ``clk`` pin to that mean when it balances the cluster against its
 neighbours, the converter front end and the FEC. The cluster's Liberty view carries it (section
-Hand-off views). The figures below are release 3.1's at 1.0 GHz beside those of release 3.0, the
-means and the spread from flat timing of both levels. Release 4.0 has new clock trees at both
-levels, and its run will replace them. In release 3.1 ECO 2 hung two flops on the ``axi_clk`` leaf
-``clknet_leaf_4_axi_clk``, whose eight registers then arrived 7.0 ps later at SS and 3.2 ps later
-at FF, and the ECO's new wires beside the ``axi_clk`` trunk added coupling that delayed the other
-leaves by 1 to 3 ps. The ``axi_clk`` mean therefore moved by +2.7 ps at SS and +1.2 ps at FF, and
-every AXI port budget with it. The ``clk`` tree was unchanged.
+Hand-off views). The figures below are release 4.0's beside release 3.1's, the means from the top's
+sign-off and the spread from flat timing of both levels. Release 4.0 has new trees at both levels.
+The top's tree gives each slice's clock pin one buffer stage more than the tree builder chose, so
+that the slices' registers, which set the flat mean, are no longer clocked before the top's own
+(specification, Closure plan).
 
 =============================================== ============== ============== ============== ==============
-Clock figure                                    SS, 3.1        FF, 3.1        SS, 3.0        FF, 3.0
+Clock figure                                    SS, 4.0        FF, 4.0        SS, 3.1        FF, 3.1
 =============================================== ============== ============== ============== ==============
-``clk`` mean at the top's port registers (ps)   365.6          202.4          365.6          202.3
-``clk`` spread over both levels' registers (ps) 33.4           32.7           33.4           32.7
-``axi_clk`` mean (ps)                           394.2          202.7          391.5          201.5
-``axi_clk`` registers                           79             79             77             77
+``clk`` mean at the top's port registers (ps)   402.7          228.9          365.6          202.4
+``clk`` spread over both levels' registers (ps) 40.6           37.5           33.4           32.7
+``axi_clk`` mean (ps)                           430.8          221.9          394.2          202.7
+``axi_clk`` registers                           79             79             79             79
 =============================================== ============== ============== ============== ==============
 
-In release 3.1 the mean of each slice's registers lay within 11.8 ps (SS) and 13.8 ps (FF) of the
-top's mean, and the top's farthest port register was 19.6 ps (SS, 18.7 ps in release 3.0) and
-17.8 ps (FF) from it. The hand-off SDC names the register nearest each mean, from which the
-budgets count, with its arrival (section Hand-off views), and the top's Liberty carries the
-insertion delays of the release that it comes from.
+In release 4.0 the mean of each slice's registers lies within 7.2 ps (SS) and 11.8 ps (FF) of the
+top's mean (release 3.1: 11.8 and 13.8 ps), and the top's farthest port register is 10.9 ps (SS)
+and 22.2 ps (FF) from it (release 3.1: 19.6 and 17.8 ps). The flat mean lies at 403.9 ps (SS) and
+222.8 ps (FF). The hand-off SDC names the register nearest each mean, from which the budgets
+count, with its arrival (section Hand-off views), and the top's Liberty carries the insertion
+delays of release 4.0: ``clk`` 353.5 to 418.6 ps at SS and 194.3 to 237.5 ps at FF, ``axi_clk``
+413.0 to 436.3 ps at SS and 212.8 to 224.9 ps at FF (release 3.1: ``clk`` 323.5 to 377.0 ps and
+180.0 to 217.5 ps, ``axi_clk`` 376.6 to 402.4 ps and 195.1 to 205.5 ps).
 
 Resets
 ------
@@ -406,22 +404,22 @@ i = 0 to 3 ``clk``     5,795  chain i of slices 0 to 7 (667 flops each), from we
                               holds 5,796) between slices 2i + 1 and 2i + 2, and segment 3 after
                               slice 7
 4          ``axi_clk`` 77     the ``axi_clk`` flops of the top, at the west end of the north
-                              strip, with ECO 2's two flops between ``u_axi.data[0]`` and
-                              ``u_axi.read_slice[1]`` (75 flops in release 3.0)
+                              strip, with the two ``EVENTS`` flops (75 flops in release 3.0)
 ========== =========== ====== ================================================================
 
 Release 4.0 keeps the count, clock and length of every chain, at the top as in the table and in each
 slice four chains of 667 flops. The two ``EVENTS`` flops come from the RTL and stay on chain 4. Only
-the order of the flops along a chain may change, so the order in the table is release 3.1's. The
+the order of the flops along a chain may change, so the order within each segment is the
+layout's. The
 chip must regenerate its test patterns for release 4.0's netlists, because release 3.1's patterns
 follow release 3.1's order.
 
 The chains enter at the west end of the north edge and leave at its east end, except chain 4, which
 enters and leaves at the west end (section Pins by edge). Every flop is a scan flop except the two
 of each reset synchronizer and the spare flops that stand unused, which are on no chain (section
-Spare cells). In release 3.1 ECO 2's two spare flops are on chain 4. The chains hold no lockup
+Spare cells). The chains hold no lockup
 latches, since no chain crosses a clock, and each hop between a slice and the top's segments is
-timed in shift mode like any other (hold +9.3 ps at FF in flat timing of the release 3.1 run). The
+timed in shift mode like any other (hold between registers +10.3 ps at FF in flat timing of the release 4.0 run, +9.3 ps in release 3.1). The
 kit's scan flop has only an inverted output, so every stage inverts. A bit therefore leaves chains 0
 to 2 and 4, which hold an odd number of flops, inverted, and chain 3, which holds an even number, as
 it entered.
@@ -559,7 +557,7 @@ A spare is taken into use as ECO 2 took them:
 * Its inputs are taken off the tie net (the tie cell stays, with the group's other spares on it)
   and wired to the nets of the fix, and its output to the loads. The spare keeps its name, since
   a metal-only change adds, removes and renames no cell. The ECO's table of spares in use
-  (``eco/eco2_delta.tsv``, given to the checks as ``SPARE_USED_eq_cluster``) tells the project's
+  (release 3.1's ``eco/eco2_delta.tsv``, given to the checks as ``SPARE_USED_eq_cluster``) tells the project's
   checks that these are functional cells, and the spare report judges each group against the mix
   less the cells taken from it.
 * A flop takes its clock from an ungated leaf net of its clock's tree within reach, one more sink

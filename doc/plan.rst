@@ -265,112 +265,113 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
      - M2, M3, M4, M6
      - south strip, over the slices on M6, channels
      - 0
-     - 326.7
-     - 39.5
-     - 141.3
+     - 243.0
+     - 21.6
+     - 130.2
    * - outputs
      - 8 x 32
      - 2 (slice output register, top output register)
      - M2, M3, M4, M5, M6, M7
      - straight north into the north strip
      - 0
-     - 271.2
-     - 16.6
-     - 185.5
+     - 181.6
+     - 21.7
+     - 188.2
    * - overlap in
      - 48
      - 1 (west register)
      - M2, M3, M4, M6, M7
      - west end, south strip, over the slices
      - 0
-     - 0.4
-     - 11.0
-     - 45.5
+     - 3.3
+     - 4.6
+     - 34.4
    * - overlap out
      - 48
      - 1 (overlap register)
      - M2, M3, M4, M5, M6
      - south strip from the step 6 and 7 pins, over the slices, east end
      - 0
-     - 5.0
-     - 5.0
-     - 161.9
+     - 12.1
+     - 3.2
+     - 160.1
    * - gradient fan-in
      - 8 x 33
      - 2 to 3 (slice port register, station above the slice, station at the adder for the 19 bits of the partial gradient)
      - M2, M3, M4, M6, M7
      - north strip, over the slices
      - 0
-     - 147.5
-     - 17.1
-     - 163.0
+     - 133.7
+     - 16.0
+     - 179.9
    * - broadcast and control
      - 50 to every slice
      - 3 (register at the centre, station above each slice, slice port register)
      - M2, M3, M4, M6
      - north strip
      - 0
-     - 134.9
-     - 17.2
-     - 144.2
+     - 94.1
+     - 18.4
+     - 148.6
    * - AXI and configuration
      - 106 pins, about 80 wires to the controller
      - 0 to 1 (slave registers at the west end)
      - M2, M3, M4, M5, M6, M7
      - west end, north strip, over the slices, channels
      - 0
-     - 67.8
-     - 9.8
-     - 151.2
+     - 30.2
+     - 11.6
+     - 217.4
    * - samples
      - 192
      - 1 (sample register)
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5
      - south strip
      - 0
-     - 181.2
-     - 24.8
-     - 161.9
+     - 101.8
+     - 3.2
+     - 54.8
    * - clock
      - ``clk`` and ``axi_clk``
      - 0
      - M2, M3, M4, M5, M6, M7
-     - north strip, south strip, channels
+     - north strip, south strip, channels, over the slices
      - 0
      - none
      - none
-     - 75.4
+     - 87.4
    * - reset
      - ``rst_n`` and ``axi_rst_n``, one to every slice
      - 6 (two synchronizer flops, two registered stages, the reset register below the slice, the slice's reset register)
      - M2, M3, M4, M5, M6, M7
      - channels, south strip, north strip, over the slices
      - 0
-     - 190.9
-     - 19.5
-     - 106.7
+     - 103.4
+     - 20.0
+     - 95.2
    * - scan enable
      - 1 to every slice
      - 0
      - M2, M3, M4, M5, M6, M7
      - north strip, south strip, channels, over the slices
      - 0
-     - 19.6
-     - 42.7
-     - 111.9
+     - 40.7
+     - 29.3
+     - 113.4
    * - scan chains
      - 4 through the slices, 1 in the top
      - 1 to 2 (a slice's first or last scan flop at each end)
      - M2, M3, M4, M5, M6
      - north strip, over the slices, channels
      - 0
-     - 6625.1
-     - 11.5
-     - 118.2
+     - 6639.2
+     - 14.0
+     - 159.6
 
-The slack and slew columns are the worst of each bus in flat timing of the release 2.0 run
-(``make check-buses``). They change with every layout and are compared with the run, not judged.
-They are figures at 1.0 GHz until the routed top of release 4.0 replaces them.
+The slack and slew columns are the worst of each bus in flat timing of the release 4.0 run at
+900 ps (``make check-buses``). They change with every layout and are compared with the run, not
+judged. Against release 3.1 at 1.0 GHz the AXI bus lost about 37 ps, on the paths between the AXI
+slave and the update controller, which are timed in one ``clk`` period.
 
 The north strip is the crowded one. West of the centre about 130 gradient wires from four slices,
 the 50 broadcast and control wires and about 80 wires between the AXI slave and the controller run
@@ -392,8 +393,8 @@ register at the south-east corner, at most about 110 um, well inside the 450 ps 
 the strips, and enters at the slice's pin beside the clock pin on the south edge. ``scan_en`` and
 the top's scan segments run mostly in the north strip.
 
-The top is routed on M2 to M7 with no overflow and no router marker, on 149.4 mm of wire (runs,
-top ECO with port margins). M6 carries 36.1 mm of it and M7 4.7 mm. Over a slice the top's wires
+The top is routed on M2 to M7 with no overflow and no router marker, on 152.6 mm of wire
+(release 4.0 run; 149.4 mm in the layout of release 2.0). Over a slice the top's wires
 use only M6 and M7, apart from the vias that land on the slice's M5 pins, and no slice copy carries
 a top-level net. Besides the gradient lanes, parts of other buses cross the slices on M6: a
 quarter of the AXI wiring on its way from the west end to the controller, and about a tenth of the
@@ -401,8 +402,8 @@ window, overlap and scan wiring where the router takes a shorter path over the r
 strip. The gradient lanes show two or three stations, because their upper bits and ``grad_valid``
 reach the adder's multiplexer straight from the station above the slice.
 
-The table was written from the output of ``make check-buses`` on the routed top of that run, and
-the check compares it with every new layout. A net belongs to a bus by the top ports, slice pins
+The table was written again from the output of ``make check-buses`` on the routed top of release
+4.0, and the check compares it with every new layout. A net belongs to a bus by the top ports, slice pins
 and bus registers on it, together with the buffers and inverters between them. Layers and route
 regions name every layer or region that carries more than 5% of the bus's wire, and the strips
 hold the local wiring to the registers, so M2 and M3 appear beside the layers of the long runs.
@@ -572,7 +573,96 @@ threshold. Every other target of release 3.1 holds.
 Closure plan
 ~~~~~~~~~~~~
 
-(closure plan: written from the trial at 900 ps)
+The trial synthesized and placed both levels at 900 ps with scan flops, clock gates, 5% OCV and
+the clocks' uncertainty, and the worst path of each class was read at placement (``make
+DESIGN=LEVEL path-classes``, runs, the 900 ps grade). Every class had setup in hand before the
+tree, so no report asked for a change of the RTL, and none was made.
+
+========================== =========================== ===================================
+Class                      Setup at SS, placed         Worst path
+========================== =========================== ===================================
+slice: product array and   +34.1 ps                    ``fir_product`` to ``half_sum``
+adder trees
+slice: gradient lane       +41.1 ps                    ``feature`` to a lane's ``total``
+slice: taps                +64.8 ps                    tap to ``cross_term``
+slice: update              +122.8 ps                   ``pop_pointer`` to ``coef_value``
+slice: SRAM read and write +584.2 ps, +546.2 ps        coefficient SRAM out, into it
+top: window stations       +332.0 ps                   ``aligned_word`` to ``window_in``
+top: funnel and adder      +53.0 ps                    ``partial`` to ``low_half``
+top: broadcast             +386.4 ps                   station to ``bcast_in``
+top: AXI slave to update   +116.6 ps                   ``read_slice`` to ``answer_data``
+top: AXI ports             +359.2 ps in, +360.2 ps out ``s_axi_bready``, ``s_axi_rdata``
+top: overlap ports         +178.6 ps in, +112.7 ps out before the hold padding
+========================== =========================== ===================================
+
+The plan for each class follows from that table and from the routed trial.
+
+* Thresholds. The slice places RVT first, so that flops, clock cells, ties and fill are RVT, and
+  its repair takes LVT and SLVT where paths need them (4.5% SLVT at placement, 7.7% at sign-off).
+  The top keeps RVT and LVT alone. Clock gates and every clock tree cell stay on RVT by the
+  layout's list of barred cells. Flops are placed on RVT, and the repair's threshold swaps take a
+  few of the slice's to LVT (89 of 2,668 in the release; 28 in release 3.1). Both levels stay far
+  under the 28% SLVT limit.
+* Sizing and placement. The flow's own repair sizes the product array, the adder trees and the
+  funnel at placement and after the tree; the densities (slice 0.45, top 0.50), the macro
+  placement, the power grid and the bus plan stay, because no class asks for more room.
+* Clock tree. The slice's tree stays. At the top, the first routed trial clocked the top's own
+  flops 10 ps (SS) and 13 ps (FF) after the slices' registers, so that the flat mean, which the
+  slices set, came before the top's own by as much (release 3.1 had it after). The overlap inputs
+  lost 13 ps of hold at FF in flat timing against the top's own view. The tree stage therefore
+  puts buffer stages at the slices' clock pins for as long as they lower what the overlap inputs
+  need in both views, one stage in the release (section Port windows below).
+* The top's ECO. Its port margins hold in both views: the top's own, and flat with the slices'
+  registers weighed in. An overlap input's whole hold chain and its west register go to LVT
+  before delay cells are added, because an LVT cell's delay grows less from FF to SS than an RVT
+  cell's and the LVT register needs less setup and hold, and an output takes back the
+  reconvergence credit that the top's reference register gives it and flat timing does not.
+
+The slice's outline is fixed. Its core holds 6,625.2 um2, of which the three SRAMs take
+1,083.5 um2, so the 52% starting utilization leaves about 2,360 um2 for cells, about 60 um2 more
+than release 3.1's 2,302 um2 (51.1%), and the check's tolerance of 2 points ends at 2,494 um2. The
+speed therefore comes from thresholds and sizing, which keep the footprint, and not from added
+logic.
+
+Port windows
+~~~~~~~~~~~~
+
+Each overlap path has 350 ps inside the cluster. An ``overlap_in`` path runs from the west pins
+through an input buffer and hold padding into a west register of the south strip
+(``u_samples.west_word``, five leaves, ``clkbuf_leaf_23`` to ``27``). Its hold at FF must cover
+the -50 ps minimum input delay, the clock of its register against the reference, the register's
+hold time and 8 ps of uncertainty; its setup at SS allows 900 - 550 ps less the clocks, 30 ps of
+uncertainty and the setup time. Every ps of padding at FF costs about 2.2 ps at SS (LVT, measured
+on the paths), so the window is set by the clocks. ``overlap_out`` leaves ``u_samples.overlap_word``
+in the south strip for the east pins the same way, with the roles of setup and hold turned round.
+``make port-windows`` writes every path's window as the sum of these terms, on the slices' timing
+views and flat.
+
+The figures below are from the release run (runs, release 4.0). The move is the most that a shift
+of the mean by 0.1 ps can take away by making another register the reference, which cost 3.7 ps
+in release 3.0 and 1.2 ps in release 3.1, so each margin is kept above it.
+
+================= ===== ============================ ============================ =========== ============
+Group             Paths Setup at SS, flat            Hold at FF, flat             Move SS/FF  Top's own
+                                                                                              view
+================= ===== ============================ ============================ =========== ============
+``overlap_in``    48    +3.3 ps (``[16]``, 233.3 of  +4.6 ps (``[24]``, 99.6 of   -2.1/-0.9   +9.1/+12.0
+                        236.6 ps allowed)            95.0 ps needed)
+``overlap_out``   48    +12.1 ps (``[10]``)          +8.9 ps (``[17]``)           -2.1/-0.9   +56.6/+19.3
+west registers to 72    +434.2 ps                    +54.1 ps                                 +433.1/+55.6
+slices 0 and 1
+================= ===== ============================ ============================ =========== ============
+
+The flat reference is a slice register (``u_datapath.fir_product``) at the flat mean, 403.9 ps at
+SS and 222.8 ps at FF. The west registers stand in the south strip 19 to 49 um from the west edge,
+on five leaves whose arrival lies 4.8 to 7.6 ps (SS) and 1.5 to 3.5 ps (FF) before the reference
+in flat timing.
+The worst ``overlap_in`` hold at FF is made up of the 50 ps minimum, 23.5 ps of clock, 6.1 ps of
+hold time and 8 ps of uncertainty (87.6 ps in the top's own view, 95.0 ps flat), against
+99.6 ps built, 85.1 ps of it padding. Both overlap groups keep more than the reference's move on
+each side, with 1.2 ps (setup) and 3.7 ps (hold) to spare on ``overlap_in``. The top's own view
+gives the outputs their large setup because its reference register shares the outputs' leaf;
+flat timing, which the chip uses, does not.
 
 Update interval
 ---------------

@@ -367,3 +367,30 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 0 (two draws)
      - 1,492.9
+   * - 900 ps grade, first layout of both levels (grade_900ps.rst)
+     - eq_slice
+     - sign-off timing, pass; logic energy 7.16 pJ
+     - +34.7 SS
+     - 0
+     - +7.0 FF
+     - 0
+     - n/a
+     - 2,498.6
+   * - 900 ps grade, first layout of both levels (grade_900ps.rst)
+     - eq_cluster
+     - sign-off timing, fail (overlap_in[27], [5]); flat overlap_in hold -9.6 FF, overlap_out setup -7.7 SS
+     - -0.8 SS
+     - -1.6
+     - +6.9 FF
+     - 0
+     - n/a
+     - not recorded
+   * - 900 ps grade, slices' clock stage, flat-aware ECO, LVT west registers (grade_900ps.rst)
+     - eq_cluster
+     - sign-off, PASS; flat overlap_in +3.3 SS / +4.6 FF, overlap_out +12.1 / +8.9
+     - +8.2 SS
+     - 0
+     - +10.3 FF
+     - 0
+     - 0
+     - 1,546.6

@@ -62,20 +62,20 @@ eq_cluster_spares,bench_overlap_cycles,1
 eq_cluster_spares,bench_samples_per_cycle,32
 eq_cluster_spares,bench_update_cycles,2602
 eq_cluster_spares,bench_update_cycles_s64,10604
-eq_cluster_spares,cell_area_um2,1492.89
+eq_cluster_spares,cell_area_um2,1546.63
 eq_cluster_spares,core_area_um2,78727
 eq_cluster_spares,die_area_um2,80077
 eq_cluster_spares,excepted_endpoints,16
 eq_cluster_spares,exceptions,9
-eq_cluster_spares,hold_slack_ns,0.004438
-eq_cluster_spares,logic_power_mw,4.65911
-eq_cluster_spares,max_delays_ns,3
-eq_cluster_spares,period_ns,1
-eq_cluster_spares,power_mw,163.04
-eq_cluster_spares,setup_slack_ns,0.009055
-eq_cluster_spares,synth_cells,4825
-eq_cluster_spares,timed_endpoints,12383
-eq_cluster_spares,wire_length_um,150038
+eq_cluster_spares,hold_slack_ns,0.010327
+eq_cluster_spares,logic_energy_pj,4.76983
+eq_cluster_spares,max_delays_ns,2.7
+eq_cluster_spares,period_ns,0.9
+eq_cluster_spares,power_mw,183.988
+eq_cluster_spares,setup_slack_ns,0.008237
+eq_cluster_spares,synth_cells,4868
+eq_cluster_spares,timed_endpoints,12393
+eq_cluster_spares,wire_length_um,152577
 eq_slice,bench_latency_cycles,8
 eq_slice,bench_overlap_cycles,1
 eq_slice,bench_samples_per_cycle,32
@@ -99,16 +99,16 @@ eq_slice_spares,bench_overlap_cycles,1
 eq_slice_spares,bench_samples_per_cycle,32
 eq_slice_spares,bench_update_cycles,2602
 eq_slice_spares,bench_update_cycles_s64,10604
-eq_slice_spares,cell_area_um2,2397.59
+eq_slice_spares,cell_area_um2,2498.63
 eq_slice_spares,core_area_um2,6625.15
 eq_slice_spares,die_area_um2,7054.39
 eq_slice_spares,excepted_endpoints,0
 eq_slice_spares,exceptions,1
-eq_slice_spares,hold_slack_ns,0.006732
-eq_slice_spares,logic_power_mw,6.82569
-eq_slice_spares,period_ns,1
-eq_slice_spares,power_mw,19.7976
-eq_slice_spares,setup_slack_ns,0.04803
-eq_slice_spares,synth_cells,14645
+eq_slice_spares,hold_slack_ns,0.006998
+eq_slice_spares,logic_energy_pj,7.16081
+eq_slice_spares,period_ns,0.9
+eq_slice_spares,power_mw,22.336
+eq_slice_spares,setup_slack_ns,0.034717
+eq_slice_spares,synth_cells,14517
 eq_slice_spares,timed_endpoints,14093
-eq_slice_spares,wire_length_um,89936.9
+eq_slice_spares,wire_length_um,87313.9
