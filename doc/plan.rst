@@ -1041,13 +1041,13 @@ estimated.
 =================== ========= ====================================== ===============================
 Level               Estimate  First synthesis, ``NUM_CROSS`` = 6     Sign-off runs
 =================== ========= ====================================== ===============================
-``eq_slice``        28,000    14,664 cells, 2,123 um2, 2,675 flops   14,530 cells
-top of the cluster  12,000                                           4,521 cells
+``eq_slice``        28,000    14,664 cells, 2,123 um2, 2,675 flops   14,517 cells
+top of the cluster  12,000                                           4,868 cells
 cluster             236,000   about 122,000 cells                    about 121,000 cells
 =================== ========= ====================================== ===============================
 
-The sign-off runs (runs, eq_slice to GDS and sign-off, and eq_cluster to GDS and sign-off)
-synthesize the RTL as it stands after later changes to the slice.
+The sign-off runs synthesize the RTL as it stands after later changes, at 900 ps in release 4.0
+(runs, release 4.0), with ``EVENTS`` in the top.
 
 The SRAM words are wide enough for every choice of ``NUM_CROSS``:
 

@@ -394,3 +394,21 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 0
      - 1,546.6
+   * - release 4.0, commit d1275b7 (release-4.0.rst)
+     - eq_slice
+     - sign-off, PASS (and --release); logic energy 7.16 pJ
+     - +34.7 SS
+     - 0
+     - +7.0 FF
+     - 0
+     - 0
+     - 2,498.6
+   * - release 4.0, commit d1275b7 (release-4.0.rst)
+     - eq_cluster
+     - sign-off, PASS (and --release); flat +3.3 SS / +3.2 FF; logic energy 4.77 pJ
+     - +8.2 SS
+     - 0
+     - +10.3 FF
+     - 0
+     - 0 (two draws)
+     - 1,546.6

@@ -19,10 +19,11 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 **Release 4.0**, the 900 ps speed grade, lays both levels out anew as a drop-in for release 3.1:
 the same outline, ports and pins at both levels and the same behaviour in every cycle at every
 port in functional mode ([doc/plan.rst](doc/plan.rst), section Release 4.0: the 900 ps grade).
-Both levels give SIGNOFF PASS at 900 ps in `make signoff` (`signoff/eq_slice_spares.toml`,
-`signoff/eq_cluster_spares.toml`), and every own check passes; the release run from a clean clone
-is recorded in [runs/release-4.0.rst](runs/release-4.0.rst), which names the release commit and
-from which every figure of the release 4.0 column below comes. The sign-off's frozen check of each
+**Signed off.** Release 4.0 (commit d1275b7) gives SIGNOFF PASS at 900 ps at both levels in `make
+signoff` (`signoff/eq_slice_spares.toml`, `signoff/eq_cluster_spares.toml`) and in `signoff run
+--release`, every own check passes, and the top's DRC passes a second draw of windows. The run
+from a clean clone of that commit is recorded in [runs/release-4.0.rst](runs/release-4.0.rst),
+and every figure of the release 4.0 column below comes from it. The sign-off's frozen check of each
 level against release 3.1's final DEF, rebuilt from ced4ee4 by `make release31-reference`, finds
 ports, pins and outline unchanged, and the rebuilt databases and DEFs equal release 3.1's manifest
 byte for byte (`make check-release31-rebuild`). `make check-rtl-release` proves the RTL equal to
@@ -31,9 +32,10 @@ of release 3.1) is now part of the RTL. The trial and the changes that closed th
 [runs/grade_900ps.rst](runs/grade_900ps.rst).
 
 Release 3.1 (commit ced4ee4, record [runs/release-3.1.rst](runs/release-3.1.rst)) stays the
-1.0 GHz part. `git checkout ced4ee4` and `make signoff` rebuild its layouts and reproduce its
-figures, but its sign-off's lock check now fails, because the locked limits and testbench are the
-900 ps grade's. Release 3.0 (de7d1f6), 2.1 (68f0cb1), 2.0 (de40412), 1.1 (d046e45) and 1.0
+1.0 GHz part. `git checkout ced4ee4` and `make signoff` rebuild its layouts, whose databases and
+final DEFs equal release 3.1's manifest byte for byte, so its figures are release 3.1's; but its
+sign-off's lock check now fails (4 of 30 locked files differ: both limits files and two testbench
+files), because the locked limits and testbench are the 900 ps grade's. Release 3.0 (de7d1f6), 2.1 (68f0cb1), 2.0 (de40412), 1.1 (d046e45) and 1.0
 (db545a7) are rebuilt the same way from their commits, with the same lock failure.
 
 | Target | Limit | Release 4.0 (900 ps) | Release 3.1 (1.0 GHz) | Where |
@@ -57,7 +59,7 @@ figures, but its sign-off's lock check now fails, because the locked limits and 
 | Drop-in for release 3.1 | ports, pins, outline kept | frozen check: 0 changes at both levels | n/a | sign-off, frozen |
 | Signal layers | slice M1 to M5, top to M7 | met | met | sign-off routing |
 | Scan chains | count, clocks, lengths | slice 4 x 667; top 5,795 x 3, 5,796, 77 | same | `make check-scan` |
-| DRC at the top | no marker of a judged rule | 0 | 0, in two draws | sign-off, drc |
+| DRC at the top | no marker of a judged rule | 0, in two draws (default and `--seed 2`) | 0, in two draws | sign-off, drc |
 | Spares within reach of every register | at most R | slice 20.3 of 64.5 um, top 62.7 of 68.8 um | 21.9, 62.4 um | `make spare-report` |
 
 The slice came out at about half of its cell estimate even with the largest allowed number of
@@ -132,7 +134,7 @@ tools for synthesis, place and route, simulation and equivalence named in
 | `make DESIGN=eq_slice synth place cts route final views gds spare spare-gds spare-views` | the slice's stages, each saving its database, then its spare stage with the sign-off's files and views from it |
 | `make DESIGN=eq_cluster synth place cts route final gds eco eco-gds spare spare-gds` | the top's stages on the slice's views, its ECO on the routed database, then its spare stage |
 | `make spare-report` | each level's spares by kit cell and group, every register's distance to a complete group against the reach R, and their ties; with a table of spares in use (`SPARE_USED_eq_cluster=FILE`) and an ECO's DEF (`SPARE_TOP_DEF`) the spares in use and the groups at their lowered counts |
-| `make check-metal-only` | rebuilds the layouts of commit `METAL_REFERENCE` through their spare stages in `build/reference/` and shows that the current layouts (`METAL_CURRENT_DEF_<level>`, `METAL_CURRENT_GDS_<level>`, by default `build/<level>/final`) differ from them in wires and vias alone: the sign-off's frozen check keeps every cell in its place, the pins and the outline, and a GDS XOR finds every layer but M1 to M9 and V1 to V9 equal; `make check-metal-only-moved` must fail with one cell of the current top moved by a site. It serves a later metal-only ECO of release 4.0 |
+| `make check-metal-only` | rebuilds the layouts of commit `METAL_REFERENCE` (release 4.0, d1275b7, by default) through their spare stages in `build/reference/` and shows that the current layouts (`METAL_CURRENT_DEF_<level>`, `METAL_CURRENT_GDS_<level>`, by default `build/<level>/final`) differ from them in wires and vias alone: the sign-off's frozen check keeps every cell in its place, the pins and the outline, and a GDS XOR finds every layer but M1 to M9 and V1 to V9 equal; `make check-metal-only-moved` must fail with one cell of the current top moved by a site. It serves a later metal-only ECO of release 4.0 |
 | `make DESIGN=eq_slice landings` | the supply landings on the slice's SRAM pins, by size and SRAM, from a database (`LANDINGS_DB=...`) |
 | `make landing-trial` | the kit's DRC deck on candidate landings, alone and on an SRAM pin |
 | `tools/beside.sh tests/beside/eq_slice_102.toml` | a mutant beside the unmutated cluster over every testbench run and two reset probes (tests/beside) |
