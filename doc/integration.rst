@@ -569,9 +569,11 @@ A spare is taken into use as ECO 2 took them:
 * The changed nets are routed with every other wire held, as the spare stage routes its tie nets,
   so that the change stays in the nets that it names.
 
-ECO 2 (release 3.1) took 20 gates and 2 flops at the west end of the north strip for
-``EVENTS.BLOCK_DONE``; Luganville-EQ specification, section ECO 2: block-done flag, maps each onto
-its spare. The top keeps 282 unused spares of its 304:
+In release 4.0 every spare of both levels is unused: the top's 304 and the slice's 256 stand in
+16 complete groups each, and the farthest register is 62.7 um (top) and 20.3 um (slice) from a
+group. ECO 2 (release 3.1) took 20 gates and 2 flops of release 3.0's top at the west end of the
+north strip for ``EVENTS.BLOCK_DONE``; Luganville-EQ specification, section ECO 2: block-done
+flag, maps each onto its spare. That top kept 282 unused spares of its 304:
 
 ===== ============================================= ======== =========
 Group Spares taken                                  Left     Complete
@@ -587,15 +589,13 @@ g07   AO22x1, NAND2x1                               17 of 19 yes
 .. image:: images/eq_cluster_eco2.png
    :alt: The west end of the north strip after ECO 2, with the spares in use and the changed nets highlighted
 
-Chain 4 now holds 77 flops. The flops' leaf moved the ``axi_clk`` mean (section Clocks). The
-slice's spares are all unused. Release 3.0 itself is rebuilt from the same files by ``make``
-(``make DESIGN=eq_cluster ... spare spare-gds``, as in the README), and ECO 2 is a script on its
-database, so both stand side by side in one build.
+Chain 4 then held 77 flops, as it does in release 4.0 with the ``EVENTS`` flops from the RTL.
+Release 3.1 is rebuilt from its own commit (ced4ee4), ECO 2 included.
 
 A metal-only change of the slice may alter M1 to M5 and the vias V1 to V4 between them, and of
 the top M1 to M7 and V1 to V6. V0 and every layer below it belong to the cells, and the top's M8
 and M9 (with V7 and V8) hold its supply mesh. ``make check-metal-only METAL_REFERENCE=COMMIT``
-compares a build with the layouts of a reference commit, release 3.0 (de7d1f6) by default: the
+compares a build with the layouts of a reference commit, release 4.0 (d1275b7) by default: the
 sign-off's frozen check keeps every cell of each level in its place with its base layers, and the
 pins and outline, and a GDS XOR of each level must find every layer but M1 to M9 and V1 to V9
 equal. The current side of each level is a setting (``METAL_CURRENT_DEF_eq_cluster`` and
