@@ -197,9 +197,9 @@ Release 4.0 from this run beside release 3.1 from its release run (ced4ee4; the 
    * - SLVT / LVT / RVT, top
      - 0% / 13.0% / 87.0%
      - 0% / 4.0% / 96.0%
-   * - SLVT, cluster
-     - 7.1%
-     - 2.1%
+   * - SLVT / LVT / RVT, cluster (eight slices and the top)
+     - 7.1% / 14.9% / 78.0%
+     - 2.1% / 11.9% / 86.0%
    * - logic energy per clock, slice
      - 7.16 pJ (limit 7.5)
      - 6.83 pJ
