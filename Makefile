@@ -608,6 +608,7 @@ signoff:
 
 include signoff/checks.mk
 include signoff/release31.mk
+include signoff/release40.mk
 include flow/checks/port_windows.mk
 include signoff/spares.mk
 -include flow/handoff.mk

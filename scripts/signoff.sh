@@ -53,6 +53,7 @@ step release31 flow release31-reference
 step release31-checksums flow check-release31-rebuild check-release31-rebuild-selftest
 
 step slice-layout flow DESIGN=eq_slice synth place cts route final views gds spare spare-gds spare-views
+step slice-release40 flow check-slice-release40 check-slice-release40-selftest
 step slice-signoff verdict signoff/eq_slice_spares.toml slice-signoff
 step slice-spare-stage spare_stage eq_slice
 step cluster-layout flow DESIGN=eq_cluster synth place cts route final gds eco eco-gds spare spare-gds
