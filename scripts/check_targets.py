@@ -11,7 +11,9 @@ SLVT_SHARE = 28.0            # % of cells, at each level and over the cluster
 UTILIZATION = 52.0           # % starting utilization of the slice
 UTILIZATION_TOLERANCE = 2.0  # points, as the outline rounds the height to whole rows
 CHANNEL = 12.0               # um between neighbouring slices
-OUTLINE = (2.3, 2.6)         # width to height, the range that slice heights of 150 to 175 um give
+# The die is held near 2.5 to 1, so that a smaller top comes from narrower strips and not from
+# a change of ratio.
+OUTLINE = (2.45, 2.55)       # width to height
 IR_DROP = 2.0                # % per rail, the top's drop and the slice's added
 IR_SHARES = {"eq_cluster": 1.7, "eq_slice": 0.3}
 # The mean clock arrival at each slice's flops may differ from that at the top's flops by at most
@@ -108,7 +110,7 @@ if report is not None:
         width, height = report.number("die", 0), report.number("die", 1)
         ratio = width / height
         verdicts.judge("outline ratio", OUTLINE[0] <= ratio <= OUTLINE[1],
-                       f"die {width:.2f} x {height:.2f} um, {ratio:.2f} to 1, "
+                       f"die {width:.2f} x {height:.2f} um, {ratio:.3f} to 1, "
                        f"target about 2.5 to 1 ({OUTLINE[0]} to {OUTLINE[1]})")
     except (ReportError, ValueError, IndexError, ZeroDivisionError) as error:
         verdicts.judge("channels", False, f"{args.top_layout}: {error}")

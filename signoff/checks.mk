@@ -210,8 +210,9 @@ checks-target-runs:
 	  $(CHECK_SLICE_ABSTRACT)/eq_slice_typ.lib,fakeram7_128x64 1.67 eq_slice \
 	  $$(awk '$$1 == "power_mw" { print $$2 }' $(CHECK_TARGETS)/ir_eq_slice.txt 2>/dev/null))
 
+# $(1) and $(2) each level's sign-off report, $(3) SDC files, $(4) the top's report if not the session's
 check_targets_judge = python3 $(CHECK_ROOT)/scripts/check_targets.py --slice-layout $(CHECK_TARGETS)/slice.txt \
-  --top-layout $(CHECK_TARGETS)/top.txt --floorplan $(CHECK_TARGETS)/floorplan.txt \
+  --top-layout $(or $(strip $(4)),$(CHECK_TARGETS)/top.txt) --floorplan $(CHECK_TARGETS)/floorplan.txt \
   --signoff eq_slice $(strip $(1)) --signoff eq_cluster $(strip $(2)) \
   --ir eq_slice $(CHECK_TARGETS)/ir_eq_slice.txt --ir eq_cluster $(CHECK_TARGETS)/ir_eq_cluster.txt \
   --flat $(foreach corner,$(CHECK_CORNERS),$(CHECK_FLAT)/func_$(corner).txt) --sdc $(3) --slices $(CHECK_SLICES)
@@ -329,12 +330,21 @@ check-buses-selftest: checks-bus-runs
 	@$(call check_expect_failure,$(call check_buses_judge,$(CHECK_ROOT)/tests/cases/plan_bus_table_bad.rst), \
 	  $(CHECK_SELFTEST)/buses/verdict.txt,bus table,FAIL+layers+windows)
 
-# Sign-off reports whose drops add up to more than 2%, and an SDC that limits clock-path slew
+# Sign-off reports whose drops add up to more than 2%, and an SDC that limits clock-path slew. Then
+# the top's report with each die of tests/cases/targets_outline.txt in place of its own, one
+# narrower and one wider than the outline ratio allows.
+check_outline_top = awk -v side=$(1) 'FNR == NR { if ($$1 == side) die = "die " $$2 " " $$3; next } \
+  $$1 == "die" { $$0 = die } 1' $(CHECK_ROOT)/tests/cases/targets_outline.txt $(CHECK_TARGETS)/top.txt \
+  > $(CHECK_SELFTEST)/targets/top_$(1).txt
 check-targets-selftest: checks-flat-runs checks-target-runs
 	@mkdir -p $(CHECK_SELFTEST)/targets
 	@$(call check_expect_failure,$(call check_targets_judge,$(CHECK_ROOT)/tests/cases/signoff_ir_eq_slice.json, \
 	  $(CHECK_ROOT)/tests/cases/signoff_ir_eq_cluster.json,$(CHECK_SDCS) $(CHECK_ROOT)/tests/cases/clock_slew_limit.sdc), \
 	  $(CHECK_SELFTEST)/targets/verdict.txt,targets,FAIL+IR+drop+VDD FAIL+IR+drop+VSS FAIL+clock-path+slew)
+	@$(foreach side,narrow wide,$(call check_outline_top,$(side)) && \
+	  $(call check_expect_failure,$(call check_targets_judge,$(CHECK_SLICE_SIGNOFF),$(CHECK_TOP_SIGNOFF),$(CHECK_SDCS), \
+	  $(CHECK_SELFTEST)/targets/top_$(side).txt),$(CHECK_SELFTEST)/targets/outline_$(side).txt,outline $(side), \
+	  FAIL+outline+ratio);)
 
 # The slice's breakdown with a unit map that leaves out the update engine
 power-breakdown-selftest:

@@ -16,7 +16,8 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # Targets by design. A port belongs to the first edge with a pattern that matches it. The
-# cluster's outline ratio holds for every slice height between 150 and 175 um.
+# cluster's die stays near 2.5 to 1, so that a smaller top comes from narrower strips and not from
+# a change of ratio.
 set targets [dict create \
   eq_slice [dict create \
     utilization 0.52 \
@@ -35,7 +36,11 @@ set targets [dict create \
     unchained {u_resets.*_sync.*} \
     slices 8 \
     channel 12.0 \
-    aspect {2.3 2.6}]]
+    aspect {2.45 2.55} \
+    supply_pairs {M6 {gap 0.3 middle 0.01} M8 {}} \
+    slice_buses {sample_in 24 eq_out 32} \
+    overlap_bits 48 \
+    west_upper {s_axi_* axi_clk axi_rst_n}]]
 if {![dict exists $targets $design]} {
   puts "FAIL setup: no floorplan targets for $design"
   exit 1
@@ -279,9 +284,119 @@ if {[dict exists $target aspect]} {
   set ratio [expr {double([$die dx]) / [$die dy]}]
   set faults {}
   if {$ratio < $low || $ratio > $high} {
-    lappend faults [format "%.2f to 1 lies outside %.1f to %.1f" $ratio $low $high]
+    lappend faults [format "%.3f to 1 lies outside %.2f to %.2f" $ratio $low $high]
   }
-  judge "outline ratio" $faults [format "die %.2f x %.2f um, %.2f to 1" [um [$die dx]] [um [$die dy]] $ratio]
+  judge "outline ratio" $faults [format "die %.2f x %.2f um, %.3f to 1" [um [$die dx]] [um [$die dy]] $ratio]
+}
+
+# Supply pairs at the slices' centre row. The drop analysis sinks a slice's current at its centre
+# height on every supply pin, so a VSS and a VDD strap must straddle that row, closely on M6.
+if {[dict exists $target supply_pairs]} {
+  set pairs [dict get $target supply_pairs]
+  set faults {}
+  set centres {}
+  set row_west ""
+  set row_east ""
+  foreach inst $slices {
+    set box [$inst getBBox]
+    lappend centres [expr {[lindex [$inst getLocation] 1] + [[$inst getMaster] getHeight] / 2.0}]
+    set row_west [expr {$row_west eq "" ? [$box xMin] : min($row_west, [$box xMin])}]
+    set row_east [expr {$row_east eq "" ? [$box xMax] : max($row_east, [$box xMax])}]
+  }
+  set centres [lsort -real -unique $centres]
+  if {[llength $slices] != [dict get $target slices]} {
+    lappend faults "[llength $slices] slices, not [dict get $target slices]"
+  }
+  if {[llength $centres] != 1} {
+    lappend faults "the slices' centres stand at [llength $centres] heights:\
+ [join [lmap centre $centres { format %.3f [um $centre] }] ", "] um"
+  }
+  set centre [lindex $centres 0]
+  set summary [expr {[llength $centres] ? [format "centre row %.3f um" [um $centre]] : "no slices"}]
+
+  # horizontal straps of both nets on the layers of the pairs, over the row of slices
+  set straps {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend faults "the block has no net $name"
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getDX] <= [$box getDY]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {[dict exists $pairs $layer] && [$box xMax] > $row_west && [$box xMin] < $row_east} {
+          dict lappend straps $layer [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] $name]
+        }
+      }
+    }
+  }
+
+  foreach {layer limits} $pairs {
+    if {![llength $centres]} {
+      break
+    }
+    set below ""
+    set above ""
+    set shapes [expr {[dict exists $straps $layer] ? [dict get $straps $layer] : {}}]
+    foreach strap $shapes {
+      lassign $strap y0 y1 x0 x1 name
+      if {$y1 <= $centre} {
+        if {$below eq "" || $y1 > [lindex $below 1]} {
+          set below $strap
+        }
+      } elseif {$y0 >= $centre} {
+        if {$above eq "" || $y0 < [lindex $above 0]} {
+          set above $strap
+        }
+      } else {
+        lappend faults [format "%s: a %s strap at y %.3f to %.3f um crosses the centre row" $layer $name \
+          [um $y0] [um $y1]]
+      }
+    }
+    if {$below eq "" || $above eq ""} {
+      set sides [concat [expr {$below eq "" ? "below" : ""}] [expr {$above eq "" ? "above" : ""}]]
+      lappend faults "$layer: no supply strap [join $sides " or "] the centre row"
+      append summary "; $layer no pair"
+      continue
+    }
+    set ends {}
+    foreach strap [list $below $above] {
+      lassign $strap y0 y1 x0 x1 name
+      lappend ends [format "%s %.3f-%.3f" $name [um $y0] [um $y1]]
+
+      # A strap may come in pieces. Those of the same net and edges must cover the row together.
+      set reach $row_west
+      foreach piece [lsort -integer -index 2 $shapes] {
+        lassign $piece piece_y0 piece_y1 piece_x0 piece_x1 piece_name
+        if {$piece_y0 == $y0 && $piece_y1 == $y1 && $piece_name eq $name && $piece_x0 <= $reach} {
+          set reach [expr {max($reach, $piece_x1)}]
+        }
+      }
+      if {$reach < $row_east} {
+        lappend faults [format "%s: the %s strap at y %.3f to %.3f um stops at x %.3f um, short of the\
+ slices' east end at %.3f um" $layer $name [um $y0] [um $y1] [um $reach] [um $row_east]]
+      }
+    }
+    if {[lsort [list [lindex $below 4] [lindex $above 4]]] ne {VDD VSS}} {
+      lappend faults "$layer: both straps beside the centre row are [lindex $below 4]"
+    }
+    set gap [expr {[lindex $above 0] - [lindex $below 1]}]
+    set middle [expr {([lindex $above 0] + [lindex $below 1]) / 2.0}]
+    if {[dict exists $limits gap] && [um $gap] > [dict get $limits gap]} {
+      lappend faults [format "%s: the gap between the straps is %.3f um, limit %.3f um" $layer [um $gap] \
+        [dict get $limits gap]]
+    }
+    if {[dict exists $limits middle] && abs([um $middle] - [um $centre]) > [dict get $limits middle]} {
+      lappend faults [format "%s: the gap's middle at %.3f um is %.3f um from the centre row, limit %.3f um" \
+        $layer [um $middle] [expr {abs([um $middle] - [um $centre])}] [dict get $limits middle]]
+    }
+    append summary [format "; %s %s, %s um (gap %.3f um, middle %.3f um)" $layer {*}$ends [um $gap] [um $middle]]
+  }
+  judge "supply pairs" $faults $summary
 }
 
 # Pins by edge
@@ -327,6 +442,127 @@ foreach bterm [$block getBTerms] {
   }
 }
 judge "pins by edge" $faults [join [lmap {edge count} $counts { expr {"$count $edge"} }] ", "]
+
+# Pin places: each slice's samples under it and its outputs above it, overlap_out at the height of
+# overlap_in bit by bit, and overlap below the configuration pins on the west edge
+if {[dict exists $target slice_buses]} {
+  set faults {}
+  set spans {}
+  foreach inst $slices {
+    if {[regexp {(\d+)} [$inst getName] -> step]} {
+      dict set spans $step [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+
+  # pins by group and bit, and the layers of each group
+  set groups [dict create]
+  set group_layers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set group ""
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit] && $bus in [concat [dict keys [dict get $target slice_buses]] \
+        overlap_in overlap_out]} {
+      set group $bus
+    } elseif {[matches_any $name [dict get $target west_upper]]} {
+      set group west_upper
+      set bit $name
+    } else {
+      continue
+    }
+    if {![llength [$bterm getBPins]]} {
+      lappend faults "$name has no pin"
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend group_layers $group [[$box getTechLayer] getName]
+      }
+    }
+    set box [$bterm getBBox]
+    dict set groups $group $bit [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # samples and outputs within their slice's x span
+  set slice_count [dict get $target slices]
+  dict for {bus width} [dict get $target slice_buses] {
+    set pins [expr {[dict exists $groups $bus] ? [dict get $groups $bus] : {}}]
+    if {[dict size $pins] != $width * $slice_count} {
+      lappend faults "$bus has [dict size $pins] bits, not [expr {$width * $slice_count}]"
+    }
+    for {set step 0} {$step < $slice_count} {incr step} {
+      if {![dict exists $spans $step]} {
+        lappend faults "no slice $step for $bus\[[expr {$width * $step}]:[expr {$width * $step + $width - 1}]\]"
+        continue
+      }
+      lassign [dict get $spans $step] west east
+      for {set bit [expr {$width * $step}]} {$bit < $width * ($step + 1)} {incr bit} {
+        if {![dict exists $pins $bit]} {
+          lappend faults "$bus\[$bit\] is missing"
+          continue
+        }
+        lassign [dict get $pins $bit] x0 y0 x1 y1
+        if {$x0 < $west || $x1 > $east} {
+          lappend faults [format "%s\[%d\] at x %.3f to %.3f um lies outside slice %d (x %.3f to %.3f um)" \
+            $bus $bit [um $x0] [um $x1] $step [um $west] [um $east]]
+        }
+      }
+    }
+  }
+
+  # overlap_out level with overlap_in
+  set bits [dict get $target overlap_bits]
+  foreach bus {overlap_in overlap_out} {
+    set count [expr {[dict exists $groups $bus] ? [dict size [dict get $groups $bus]] : 0}]
+    if {$count != $bits} {
+      lappend faults "$bus has $count bits, not $bits"
+    }
+  }
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    if {![dict exists $groups overlap_in $bit] || ![dict exists $groups overlap_out $bit]} {
+      continue
+    }
+    lassign [dict get $groups overlap_in $bit] - in_y0 - in_y1
+    lassign [dict get $groups overlap_out $bit] - out_y0 - out_y1
+    if {$in_y0 + $in_y1 != $out_y0 + $out_y1} {
+      lappend faults [format "overlap_out\[%d\] stands at y %.3f um, overlap_in\[%d\] at %.3f um" $bit \
+        [um [expr {($out_y0 + $out_y1) / 2.0}]] $bit [um [expr {($in_y0 + $in_y1) / 2.0}]]]
+    }
+  }
+
+  # overlap_in below every configuration pin
+  set overlap_top ""
+  set config_bottom ""
+  if {[dict exists $groups overlap_in]} {
+    dict for {bit pin} [dict get $groups overlap_in] {
+      if {$overlap_top eq "" || [lindex $pin 3] > [lindex $overlap_top 1]} {
+        set overlap_top [list "overlap_in\[$bit\]" [lindex $pin 3]]
+      }
+    }
+  }
+  if {[dict exists $groups west_upper]} {
+    dict for {name pin} [dict get $groups west_upper] {
+      if {$config_bottom eq "" || [lindex $pin 1] < [lindex $config_bottom 1]} {
+        set config_bottom [list $name [lindex $pin 1]]
+      }
+    }
+  }
+  if {$config_bottom eq ""} {
+    lappend faults "no pin of [join [dict get $target west_upper] ", "]"
+  } elseif {$overlap_top ne "" && [lindex $overlap_top 1] >= [lindex $config_bottom 1]} {
+    lappend faults [format "%s reaches y %.3f um, above %s at %.3f um" [lindex $overlap_top 0] \
+      [um [lindex $overlap_top 1]] [lindex $config_bottom 0] [um [lindex $config_bottom 1]]]
+  }
+
+  set layers [lmap group [concat [dict keys [dict get $target slice_buses]] overlap_in overlap_out west_upper] {
+    set found [expr {[dict exists $group_layers $group] ? [lsort -unique [dict get $group_layers $group]] : "none"}]
+    expr {"[expr {$group eq "west_upper" ? "configuration" : $group}] [join $found " "]"}
+  }]
+  set summary [format "sample_in and eq_out by slice, overlap_out beside overlap_in on %d bits, overlap_in up to\
+ %s um and configuration from %s um; layers %s" $bits \
+    [expr {$overlap_top eq "" ? "none" : [format %.3f [um [lindex $overlap_top 1]]]}] \
+    [expr {$config_bottom eq "" ? "none" : [format %.3f [um [lindex $config_bottom 1]]]}] [join $layers ", "]]
+  judge "pin places" $faults $summary
+}
 
 # Routing layers: the flow's setting, and no pin above it
 set top_layer [dict get $target top_layer]
