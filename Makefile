@@ -128,11 +128,11 @@ FLOW_ARGS = DESIGN_CONFIG=$(DESIGN_DIR)/config.mk WORK_HOME=$(BUILD) \
 SLICE_CLOCK_REPORT := $(ROOT)/build/eq_slice/final/report.txt
 TREE_HOOKS_eq_cluster := $(DESIGN_DIR)/cts_repair.tcl $(DESIGN_DIR)/flat_mean.tcl $(TOOLS_DIR)/cluster_tree.tcl \
   $(SLICE_CLOCK_REPORT)
-ROUTE_HOOKS_eq_cluster := $(TOOLS_DIR)/cluster_route.tcl $(TOOLS_DIR)/cluster_droute.tcl
+ROUTE_HOOKS_eq_cluster := $(TOOLS_DIR)/cluster_route.tcl $(TOOLS_DIR)/cluster_droute.tcl $(DESIGN_DIR)/long_runs.tcl
 FINAL_HOOKS_eq_cluster := $(DESIGN_DIR)/layer_rc.tcl
 LATE_SETTINGS := $(addprefix $(DESIGN_DIR)/,tree.mk route.mk) $(TREE_HOOKS_$(DESIGN)) $(FINAL_HOOKS_$(DESIGN))
 # eco.tcl and the spare mix serve stages on the routed database, so no floorplan waits on them
-LATE_SETTINGS += $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/spare_mix.tsv
+LATE_SETTINGS += $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/spare_mix.tsv $(DESIGN_DIR)/long_runs.tcl
 REPORT_SCRIPTS := $(DESIGN_DIR)/report_%.tcl $(DESIGN_DIR)/picture.tcl $(DESIGN_DIR)/path_classes.tsv
 FLOORPLAN_HOOKS := $(filter-out $(LATE_SETTINGS) $(REPORT_SCRIPTS),$(wildcard $(DESIGN_DIR)/*)) \
   $(COMMON_DIR)/scan.tcl
@@ -595,6 +595,44 @@ check-floorplan-selftest: $(CI_DEF) tests/cases/eq_slice.floorplan_bad.mk script
 	grep -q '^floorplan rules of eq_slice: 5 passed, 1 failed' $(SELFTEST_DIR)/spare.log
 	grep -q '^     1 spare flops are not tied, such as spare_selftest_dff1 (CLK)$$' $(SELFTEST_DIR)/spare.log
 	@echo "selftest: the floorplan rules failed the bad slice and the untied spare flop as expected"
+
+# On the top's final DEF in RULES_FINAL, an M6 strap of the pair at the slices' centre row moved by
+# 1 um must fail the supply pair rule alone, and overlap_out[5] moved by 0.5 um the pin place rule
+# alone. It needs the routed top, so make signoff runs it and CI does not.
+.PHONY: check-floorplan-top-selftest
+TOP_SELFTEST_DIR := $(ROOT)/build/eq_cluster/selftest
+
+check-floorplan-top-selftest: tests/cases/supply_strap_moved.tcl tests/cases/overlap_pin_moved.tcl \
+    $(RULES_FINAL)/eq_cluster/final/eq_cluster.def $(COMMON_DIR)/floorplan_rules.tcl
+	mkdir -p $(TOP_SELFTEST_DIR)
+	for case in "supply_strap_moved supply pairs" "overlap_pin_moved pin places"; do \
+	  set -- $$case; fault=$$1; shift; rule="$$*"; \
+	  if $(call floorplan_rules,$(ROOT)/flow/eq_cluster/config.mk,$(TOP_SELFTEST_DIR),floorplan_rules_$$fault, \
+	      $(RULES_FINAL)/eq_cluster/final/eq_cluster.def,RULES_FAULT=$(ROOT)/tests/cases/$$fault.tcl) \
+	      > $(TOP_SELFTEST_DIR)/$$fault.log 2>&1; then \
+	    echo "selftest: the floorplan rules passed $$fault"; exit 1; fi; \
+	  grep -E '^(PASS|FAIL|     |floorplan rules)' $(TOP_SELFTEST_DIR)/$$fault.log; \
+	  grep -q "^FAIL $$rule: " $(TOP_SELFTEST_DIR)/$$fault.log \
+	    && grep -q '^floorplan rules of eq_cluster: [0-9]* passed, 1 failed$$' $(TOP_SELFTEST_DIR)/$$fault.log \
+	    || { echo "selftest: $$fault did not fail the $$rule rule alone"; exit 1; }; \
+	done
+	@echo "selftest: the floorplan rules failed the moved supply strap and the moved overlap pin of the top as expected"
+
+# The drop analysis's bump sources in the top's sign-off settings must be those of the final top's
+# die, and must not pass for a die 4.5 um narrower (tests/cases/bump_die_narrow.def).
+.PHONY: check-bump-sources check-bump-sources-selftest
+BUMP_DEF ?= $(RULES_FINAL)/eq_cluster/final/eq_cluster.def
+bump_check = python3 scripts/bump_sources.py --def $(1) --check signoff/eq_cluster.common.toml
+
+check-bump-sources: $(BUMP_DEF) scripts/bump_sources.py
+	$(call bump_check,$(BUMP_DEF))
+
+check-bump-sources-selftest: tests/cases/bump_die_narrow.def scripts/bump_sources.py
+	if $(call bump_check,$<) > $(TOP_SELFTEST_DIR).bump.log 2>&1; then \
+	  cat $(TOP_SELFTEST_DIR).bump.log; echo "selftest: the bump sources passed a narrower die"; exit 1; fi
+	cat $(TOP_SELFTEST_DIR).bump.log
+	grep -q '^FAIL bump sources: ' $(TOP_SELFTEST_DIR).bump.log
+	@echo "selftest: the bump sources failed the narrower die as expected"
 
 ci:
 	bash scripts/ci.sh

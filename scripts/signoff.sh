@@ -60,8 +60,8 @@ step cluster-layout flow DESIGN=eq_cluster synth place cts route final gds eco e
 step cluster-signoff verdict signoff/eq_cluster_spares.toml cluster-signoff
 step cluster-spare-stage spare_stage eq_cluster
 step own-checks flow -k "${CHECKS[@]}" check-flat check-scan check-xprop check-targets check-buses power-breakdown \
-  spare-report check-floorplan-final port-windows
-step own-selftests flow -k "${CHECKS[@]}" check-selftests check-floorplan-selftest spare-report-selftest \
+  spare-report check-floorplan-final port-windows check-bump-sources
+step own-selftests flow -k "${CHECKS[@]}" check-selftests check-floorplan-selftest check-floorplan-top-selftest check-bump-sources-selftest spare-report-selftest \
   port-windows-selftest
 
 # The RTL against release 3.1's, register by register, and the proof's negative test

@@ -229,9 +229,9 @@ CHECK_POWER_NETLIST := $(CHECK_SIGNOFF_DIR)/$(CHECK_SLICE_NAME)/layout/final.v
 
 # Another run's report.json by level, absolute or from the repository root, whose power figures
 # each breakdown sets beside this run's
-POWER_REFERENCE_eq_slice ?= runs/release-3.1.eq_slice.power.json
-POWER_REFERENCE_eq_cluster ?= runs/release-3.1.eq_cluster.power.json
-POWER_REFERENCE_LABEL ?= release 3.1
+POWER_REFERENCE_eq_slice ?= runs/release-4.0.eq_slice.power.json
+POWER_REFERENCE_eq_cluster ?= runs/release-4.0.eq_cluster.power.json
+POWER_REFERENCE_LABEL ?= release 4.0
 power_reference = $(if $(POWER_REFERENCE_$(1)),--reference "$(POWER_REFERENCE_LABEL)" \
   $(if $(filter /%,$(POWER_REFERENCE_$(1))),,$(CHECK_ROOT)/)$(POWER_REFERENCE_$(1)))
 

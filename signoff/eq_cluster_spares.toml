@@ -32,5 +32,5 @@ lib = { slow = "build/eq_slice/spare_abstract/eq_slice_slow.lib", typical = "bui
 # The spare stage is checked against its own start in signoff/eq_cluster_spare_stage.toml.
 [frozen]
 start = "$release31/eq_cluster_eco2/final/eq_cluster.def"
-keep = ["ports", "pins", "outline"]
-reason = "release 4.0 lays the top out anew for 900 ps and must drop into the place of release 3.1's top, so its ports, pin shapes and outline are held to release 3.1's final top, which is ECO 2's"
+keep = ["ports"]
+reason = "release 5.0 lays the top out anew in a smaller die, so its outline and pin shapes move, but its ports are those of release 3.1 and 4.0; they are held to release 3.1's final top (ECO 2's), which make signoff rebuilds, and the floorplan rules hold the pins' edges, order and heights"

@@ -33,10 +33,12 @@ export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* \
   DHLx*_ASAP7* DLLx*_ASAP7* SDFL*_ASAP7* DFF*_L SDF*_L ICG*_L ICGx1_*
 
-# floorplan (um): the row of slices and the strips around it
-export SLICE_CHANNEL = 10
-export SOUTH_STRIP = 10
-export NORTH_STRIP = 12
+# floorplan (um): the row of slices and the strips around it. The strips are the specification's
+# (Release 5.0: area recovery); the channels follow from the outline ratio.
+export SOUTH_STRIP = 4.32
+export NORTH_STRIP = 9.72
+export OUTLINE_RATIO = 2.5
+export CHANNEL_LIMIT = 12
 export WEST_END = 8
 export EAST_END = 5
 export PRE_FLOORPLAN_TCL = $(CLUSTER_FLOW)/floorplan.tcl

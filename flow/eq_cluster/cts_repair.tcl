@@ -48,9 +48,12 @@ proc input_window_need {} {
   expr {max(0.0, $late) + 2.3 * max(0.0, -$early)}
 }
 
+# SLICE_CLOCK_STAGES, where the design sets it, fixes the count instead: the estimates here put the
+# flat mean later than the routed layout does, by 5 to 12 ps at SS and 2 to 7 ps at FF.
+set fixed_stages [expr {[info exists ::env(SLICE_CLOCK_STAGES)] ? $::env(SLICE_CLOCK_STAGES) : ""}]
 set slice_stages 0
 set need [input_window_need]
-while {$slice_stages < 4} {
+while {$slice_stages < ($fixed_stages eq "" ? 4 : $fixed_stages)} {
   set added {}
   foreach pin [get_pins g_slice*/clk] {
     set name "slice_clk_delay_[llength $added]_$slice_stages"
@@ -59,7 +62,9 @@ while {$slice_stages < 4} {
   }
   estimate_parasitics -placement
   set next [input_window_need]
-  if {$next >= $need} {
+  puts [format "slices' clock stage %d: overlap inputs' window need %.1f ps, %.1f ps before it" \
+    [expr {$slice_stages + 1}] $next $need]
+  if {$fixed_stages eq "" && $next >= $need} {
     remove_buffers {*}$added
     estimate_parasitics -placement
     break

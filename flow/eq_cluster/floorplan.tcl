@@ -18,22 +18,30 @@ proc ::floorplan::snap_up {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}
 }
 
-# row of slices
-set ::floorplan::slice_pitch [::floorplan::snap_up \
-  [expr {$::floorplan::slice_width + $::env(SLICE_CHANNEL)}] 0.432]
+# Die height from the slice and the two strips; the width follows from the outline ratio, and the
+# slice pitch, hence the channel, from the width.
 set ::floorplan::row_x [::floorplan::snap $::env(WEST_END) 0.432]
 set ::floorplan::row_y [::floorplan::snap $::env(SOUTH_STRIP) 2.16]
-set row_width [expr {7 * $::floorplan::slice_pitch + $::floorplan::slice_width}]
-
-# die and core
-set die_width [::floorplan::snap_up [expr {$::floorplan::row_x + $row_width + $::env(EAST_END)}] 0.054]
 set die_height [::floorplan::snap_up \
   [expr {$::floorplan::row_y + $::floorplan::slice_height + $::env(NORTH_STRIP)}] 0.27]
+set width_goal [expr {$::env(OUTLINE_RATIO) * $die_height}]
+set ::floorplan::slice_pitch [::floorplan::snap [expr {($width_goal - $::floorplan::row_x \
+  - $::floorplan::slice_width - $::env(EAST_END)) / 7.0}] 0.432]
+set channel [expr {$::floorplan::slice_pitch - $::floorplan::slice_width}]
+if {$channel < 2 * $::env(MACRO_ROWS_HALO_X) || $channel > $::env(CHANNEL_LIMIT)} {
+  error [format "floorplan: a channel of %.3f um lies outside %.1f to %.1f um" $channel \
+    [expr {2 * $::env(MACRO_ROWS_HALO_X)}] $::env(CHANNEL_LIMIT)]
+}
+set row_width [expr {7 * $::floorplan::slice_pitch + $::floorplan::slice_width}]
+set die_width [::floorplan::snap_up [expr {$::floorplan::row_x + $row_width + $::env(EAST_END)}] 0.054]
+
 set core_margin 1.08
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $core_margin $core_margin \
   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 
-puts [format "floorplan: slice %.3f x %.3f um, pitch %.3f um (channel %.3f um), die %.3f x %.3f um" \
-  $::floorplan::slice_width $::floorplan::slice_height $::floorplan::slice_pitch \
-  [expr {$::floorplan::slice_pitch - $::floorplan::slice_width}] $die_width $die_height]
+puts [format "floorplan: slice %.3f x %.3f um, pitch %.3f um (channel %.3f um), die %.3f x %.3f um\
+ (%.0f um2, %.3f to 1), strips %.2f um south and %.2f um north" \
+  $::floorplan::slice_width $::floorplan::slice_height $::floorplan::slice_pitch $channel \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
+  $::floorplan::row_y [expr {$die_height - $::floorplan::row_y - $::floorplan::slice_height}]]

@@ -1,0 +1,113 @@
+# Long runs of the north strip, which the bus plan puts over the slices on M6 and M7: the gradient
+# lanes from the station above each slice to the adder, and the wires between the AXI slave (with
+# its crossing) and the update controller. A net counts from its register through the buffers and
+# inverters that repair puts in, to the registers that it feeds.
+
+namespace eval long_runs {}
+
+proc ::long_runs::passes {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc ::long_runs::ends {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  list $driver $loads
+}
+
+# the register or gate that drives a net, behind buffers and inverters
+proc ::long_runs::source {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set driver [lindex [::long_runs::ends $net] 0]
+    if {$driver eq "" || ![::long_runs::passes $driver]} {
+      return $driver
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return $driver
+    }
+    set net $input
+  }
+  error "long_runs: no source within 64 buffers of [$net getName]"
+}
+
+# the registers and gates that a net feeds, through buffers and inverters
+proc ::long_runs::sinks {net {depth 0}} {
+  if {$depth > 64} {
+    error "long_runs: no sink within 64 buffers of [$net getName]"
+  }
+  set found {}
+  foreach load [lindex [::long_runs::ends $net] 1] {
+    if {[::long_runs::passes $load]} {
+      foreach iterm [$load getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend found {*}[::long_runs::sinks [$iterm getNet] [expr {$depth + 1}]]
+        }
+      }
+    } else {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+proc ::long_runs::in {inst patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nets of the long runs, with a count by kind in ::long_runs::counts
+proc ::long_runs::nets {} {
+  set lanes {g_slice*.u_station.lane*}
+  set adder {u_funnel.*}
+  set axi {u_axi.* u_crossing.*}
+  set update {u_update.*}
+  set ::long_runs::counts [dict create lanes 0 axi 0]
+  set chosen {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set source [::long_runs::source $net]
+    if {$source eq ""} {
+      continue
+    }
+    set sinks [::long_runs::sinks $net]
+    set kind ""
+    if {[::long_runs::in $source $lanes]} {
+      foreach sink $sinks {
+        if {[::long_runs::in $sink $adder]} { set kind lanes }
+      }
+    } elseif {[::long_runs::in $source $axi]} {
+      foreach sink $sinks {
+        if {[::long_runs::in $sink $update]} { set kind axi }
+      }
+    } elseif {[::long_runs::in $source $update]} {
+      foreach sink $sinks {
+        if {[::long_runs::in $sink $axi]} { set kind axi }
+      }
+    }
+    if {$kind ne ""} {
+      lappend chosen $net
+      dict incr ::long_runs::counts $kind
+    }
+  }
+  return $chosen
+}
+

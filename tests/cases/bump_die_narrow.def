@@ -1,0 +1,6 @@
+# A die 4.5 um narrower than the top's, on which the committed bump sources must not pass
+VERSION 5.8 ;
+DESIGN eq_cluster ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 419994 169560 ) ;
+END DESIGN
