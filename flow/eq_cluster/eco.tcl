@@ -317,6 +317,59 @@ proc repair_round {round ends} {
   return [list $new_cells $changed_nets]
 }
 
+# A port whose net meets a cell other than a buffer, delay cell or tie cell gets a buffer beside its
+# pin: the sign-off wants a buffer between every signal port and its logic, and the repairs after
+# placement may take away the one that placement put there (s_axi_wvalid in the first layout of
+# release 5.0).
+proc bare_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare $bterm
+        break
+      }
+    }
+  }
+  return $bare
+}
+proc buffer_bare_ports {} {
+  set new_cells {}
+  set changed_nets {}
+  set core [[ord::get_db_block] getCoreArea]
+  foreach bterm [bare_ports] {
+    set port [get_ports [$bterm getName]]
+    set name "port_buffer_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+      set cell [insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name $name]
+    } else {
+      set cell [insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name $name -net_name $name]
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set box [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend changed_nets [$iterm getNet]
+      }
+    }
+    puts "port buffer [$inst getName] on [$bterm getName]"
+  }
+  return [list $new_cells $changed_nets]
+}
+set bare_count [llength [bare_ports]]
+puts "ports without a buffer before the ECO: $bare_count"
+
 # Rounds: repair on the extraction, legalize and route the change, extract again. The search
 # takes every endpoint within the largest margin.
 set search_margin [expr {max($input_setup_margin, $input_hold_margin, $output_setup_margin, $output_hold_margin)}]
@@ -350,7 +403,7 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend ends $pin
     }
   }
-  if {![llength $ends]} {
+  if {![llength $ends] && !($round == 1 && $bare_count)} {
     break
   }
   puts "round $round: [llength $ends] endpoints"
@@ -359,6 +412,11 @@ for {set round 1} {$round <= 3} {incr round} {
   remove_fillers
   global_route -start_incremental
   lassign [repair_round $round $ends] new_cells changed_nets
+  if {$round == 1} {
+    lassign [buffer_bare_ports] port_cells port_nets
+    lappend new_cells {*}$port_cells
+    lappend changed_nets {*}$port_nets
+  }
 
   # Only the new cells move: the others are locked around the legalization, then take back their
   # own status.
@@ -404,7 +462,8 @@ report_corners "after the ECO"
 foreach pin $touched {
   puts [format "after the ECO, %s: hold %.1f ps fast, setup %.1f ps slow" [get_full_name $pin] [hold_slack $pin] [setup_slack $pin]]
 }
-puts "after the ECO: [llength $touched] endpoints repaired, $drc_violations routing violations, $antenna_violations antenna violations"
+puts "after the ECO: [llength $touched] endpoints repaired, $bare_count ports buffered, [llength [bare_ports]] without a buffer,\
+ $drc_violations routing violations, $antenna_violations antenna violations"
 write_db $::env(RESULTS_DIR)/6_eco.odb
 write_sdc $::env(RESULTS_DIR)/6_eco.sdc
 
@@ -413,6 +472,9 @@ source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $::env(RESULTS_DIR)/6_eco.def
 
+if {[llength [bare_ports]]} {
+  error "ECO leaves ports without a buffer: [lmap bterm [bare_ports] { $bterm getName }]"
+}
 if {!$routed || !$placement_ok || $drc_violations || $antenna_violations} {
   error "ECO layout not clean: routed $routed, legal placement $placement_ok, $drc_violations routing and $antenna_violations antenna violations"
 }
