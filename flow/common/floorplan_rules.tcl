@@ -37,7 +37,7 @@ set targets [dict create \
     slices 8 \
     channel 12.0 \
     aspect {2.45 2.55} \
-    supply_pairs {M6 {gap 0.3 middle 0.01} M8 {}} \
+    supply_pairs {M6 {gap 0.3 middle 0.01} M8 {ends 6.4}} \
     slice_buses {sample_in 24 eq_out 32} \
     overlap_bits 48 \
     west_upper {s_axi_* axi_clk axi_rst_n}]]
@@ -368,17 +368,21 @@ if {[dict exists $target supply_pairs]} {
       lassign $strap y0 y1 x0 x1 name
       lappend ends [format "%s %.3f-%.3f" $name [um $y0] [um $y1]]
 
-      # A strap may come in pieces. Those of the same net and edges must cover the row together.
-      set reach $row_west
+      # A strap may come in pieces. Those of the same net and edges must cover the row together,
+      # on M8 to within the M9 pitch at each end, since a mesh strap ends at the last M9 stripe of
+      # its net.
+      set short [expr {[dict exists $limits ends] ? round([dict get $limits ends] * $dbu) : 0}]
+      set reach [expr {$row_west + $short}]
       foreach piece [lsort -integer -index 2 $shapes] {
         lassign $piece piece_y0 piece_y1 piece_x0 piece_x1 piece_name
         if {$piece_y0 == $y0 && $piece_y1 == $y1 && $piece_name eq $name && $piece_x0 <= $reach} {
           set reach [expr {max($reach, $piece_x1)}]
         }
       }
-      if {$reach < $row_east} {
+      if {$reach < $row_east - $short} {
         lappend faults [format "%s: the %s strap at y %.3f to %.3f um stops at x %.3f um, short of the\
- slices' east end at %.3f um" $layer $name [um $y0] [um $y1] [um $reach] [um $row_east]]
+ slices' east end at %.3f um by more than %.3f um" $layer $name [um $y0] [um $y1] [um $reach] [um $row_east] \
+          [um $short]]
       }
     }
     if {[lsort [list [lindex $below 4] [lindex $above 4]]] ne {VDD VSS}} {
