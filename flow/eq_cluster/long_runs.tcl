@@ -1,7 +1,8 @@
-# Long runs of the north strip, which the bus plan puts over the slices on M6 and M7: the gradient
-# lanes from the station above each slice to the adder, and the wires between the AXI slave (with
-# its crossing) and the update controller. A net counts from its register through the buffers and
-# inverters that repair puts in, to the registers that it feeds.
+# Long runs of the north strip, which the bus plan puts on M6 and M7: the gradient lanes from each
+# slice's grad_out pins through its station and the adder's station to the adder, and the wires
+# between the AXI slave (with its crossing) and the update controller. A net counts from its
+# register or slice pin through the buffers and inverters that repair puts in, to the registers
+# and gates that it feeds.
 
 namespace eval long_runs {}
 
@@ -22,10 +23,17 @@ proc ::long_runs::ends {net} {
   list $driver $loads
 }
 
-# the register or gate that drives a net, behind buffers and inverters
+# the register, gate or slice pin that drives a net, behind buffers and inverters
 proc ::long_runs::source {net} {
   for {set hops 0} {$hops < 64} {incr hops} {
     set driver [lindex [::long_runs::ends $net] 0]
+    if {$driver ne "" && [[$driver getMaster] isBlock]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $driver && [$iterm isOutputSignal]} {
+          return [list $driver [[$iterm getMTerm] getName]]
+        }
+      }
+    }
     if {$driver eq "" || ![::long_runs::passes $driver]} {
       return $driver
     }
@@ -74,8 +82,8 @@ proc ::long_runs::in {inst patterns} {
 
 # Nets of the long runs, with a count by kind in ::long_runs::counts
 proc ::long_runs::nets {} {
-  set lanes {g_slice*.u_station.lane*}
-  set adder {u_funnel.*}
+  set lanes {g_slice*.u_station.lane* u_funnel.partial*}
+  set adder {u_funnel.* g_slice*.u_station.lane*}
   set axi {u_axi.* u_crossing.*}
   set update {u_update.*}
   set ::long_runs::counts [dict create lanes 0 axi 0]
@@ -88,18 +96,25 @@ proc ::long_runs::nets {} {
     if {$source eq ""} {
       continue
     }
-    set sinks [::long_runs::sinks $net]
     set kind ""
-    if {[::long_runs::in $source $lanes]} {
-      foreach sink $sinks {
+    if {[llength $source] == 2} {
+      # a slice's partial gradient
+      if {[string match grad_* [lindex $source 1]]} {
+        set kind lanes
+      }
+    } elseif {[::long_runs::in $source {u_funnel.partial*}]} {
+      # the adder's station into the adder tree
+      set kind lanes
+    } elseif {[::long_runs::in $source $lanes]} {
+      foreach sink [::long_runs::sinks $net] {
         if {[::long_runs::in $sink $adder]} { set kind lanes }
       }
     } elseif {[::long_runs::in $source $axi]} {
-      foreach sink $sinks {
+      foreach sink [::long_runs::sinks $net] {
         if {[::long_runs::in $sink $update]} { set kind axi }
       }
     } elseif {[::long_runs::in $source $update]} {
-      foreach sink $sinks {
+      foreach sink [::long_runs::sinks $net] {
         if {[::long_runs::in $sink $axi]} { set kind axi }
       }
     }
