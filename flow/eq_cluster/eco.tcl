@@ -87,14 +87,19 @@ proc own_port_buffers {port} {
   return $buffers
 }
 
-# A slower twin of a buffer: LVT to RVT, which keeps the footprint and the wires, or a larger RVT
-# buffer down to BUFx2, whose pins move
+# A slower twin of a buffer: LVT to RVT, which keeps the footprint and the wires, a larger RVT
+# buffer down to BUFx2, or an RVT delay cell up to the next, whose pins move. The output buffer that
+# repair sized down to a delay cell had no twin, and overlap_out[2] kept 3.2 ps of flat hold in the
+# smaller top, less than a move of the budgets' reference takes.
 proc slower_twin {master} {
   if {[string match *_L $master]} {
     return [regsub {_L$} $master _R]
   }
   if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_R$} $master -> size] && $size > 2} {
     return BUFx2_ASAP7_75t_R
+  }
+  if {[regexp {^HB([1-3])xp67_ASAP7_75t_R$} $master -> size]} {
+    return HB[expr {$size + 1}]xp67_ASAP7_75t_R
   }
   return ""
 }
@@ -208,6 +213,7 @@ proc repair_round {round ends} {
         incr lvt
       }
     }
+    set refused {}
     while {$added + $swapped < 12} {
       set hold [hold_slack $pin]
       set setup [setup_slack $pin]
@@ -217,7 +223,7 @@ proc repair_round {round ends} {
       set slower ""
       if {$hold < $need_hold && [is_port $pin]} {
         foreach inst [own_port_buffers [get_ports [get_full_name $pin]]] {
-          if {[slower_twin [[$inst getMaster] getName]] ne ""} {
+          if {[slower_twin [[$inst getMaster] getName]] ne "" && $inst ni $refused} {
             set slower $inst
             break
           }
@@ -226,13 +232,15 @@ proc repair_round {round ends} {
       if {$slower ne ""} {
         # A delay cell adds about 13 ps at FF and 26 at SS, more than a short output has. A slower
         # twin of one of its own buffers adds a few ps; one that breaks setup is taken back, and
-        # the output then keeps the hold it has.
+        # the output then takes a delay cell, which setup may win back by LVT buffers.
         set master [[$slower getMaster] getName]
         set twin [slower_twin $master]
         replace_cell [$slower getName] $twin
         if {[setup_slack $pin] < $need_setup} {
+          # taken back; a delay cell may still fit
           replace_cell [$slower getName] $master
-          break
+          lappend refused $slower
+          continue
         } else {
           if {[regsub {_[LR]$} $master ""] ne [regsub {_[LR]$} $twin ""]} {
             lappend new_cells $slower
