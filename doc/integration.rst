@@ -7,8 +7,8 @@ one row and abut without a channel. Cluster j (j = 0 to 3, from west to east) ta
 + 7 of the lane's word on ``sample_in``, and the two samples before them arrive on ``overlap_in``
 from its western neighbour.
 
-Each cluster is a hard block of 448.69 x 178.47 um with its own clock trees, power grid and scan
-chains. Its signals are routed on M1 to M7 and its supply mesh takes M8 and M9, so the cluster
+Each cluster is a hard block of 424.49 x 169.56 um (release 5.0; 448.69 x 178.47 um in releases
+1.0 to 4.0) with its own clock trees, power grid and scan chains. Its signals are routed on M1 to M7 and its supply mesh takes M8 and M9, so the cluster
 uses every metal layer of the kit and the chip cannot route signals across it. The ports and
 registers are given in Luganville-EQ interface, and the budgets at the ports in Luganville-EQ
 specification, section Port budgets. Release 2.1 draws the slices' supply landings on their SRAMs
@@ -27,6 +27,16 @@ lane's clock at the seam (section The seam between clusters), the wrap-around (s
 of the overlap) and the test patterns (section Scan). Release 3.1 stays the 1.0 GHz part. The
 measured figures in these notes are release 3.1's or older, at 1.0 GHz, until release 4.0's run
 replaces them.
+
+Release 5.0 takes area out of the top (Luganville-EQ specification, section Release 5.0: area
+recovery at the top). The slice is release 4.0's, file for file, and the top is laid out anew at
+900 ps in a die of 424.49 x 169.56 um (71,977 um2, 10.1% less than release 4.0's 80,077 um2). The
+ports, their order, edges and layers, the clocks, the budgets, the seam and the behaviour at every
+port are release 4.0's. What changes for the chip is the outline and the pin positions (section
+Pins by edge), the length of a lane and its wrap-around (section Wrap-around of the overlap), and
+the bump plan that the top's drop analysis assumes (section Power). Release 5.0 is therefore no
+drop-in for release 4.0: a chip that has placed release 4.0's outline keeps release 4.0, and
+release 3.1 stays the 1.0 GHz part. Each is rebuilt from its own commit.
 
 Hand-off views
 --------------
@@ -166,8 +176,9 @@ Pins by edge
 The cluster has 665 signal pins. The south and north pins are on M5 and the west and east pins on
 M4. Each pin is 0.024 um wide, reaches 0.24 um into the die from its edge and stands on a track of
 its layer. Positions are given in um from the die's south-west corner, as the pins stand in the
-routed top of the release 3.0 run, where they stand as in every release since 1.0. On the south
-and north edges bit 0 of each bus
+routed top of release 5.0. Releases 1.0 to 4.0 had the same pins in the same order on a die of
+448.69 x 178.47 um, with the samples and outputs of each time step over its slice on a pitch of
+55.73 um and the AXI pins 8.91 um higher. On the south and north edges bit 0 of each bus
 stands furthest west, and the overlap buses have bit 0 lowest. The AXI pins run down the edge from
 ``axi_clk`` in the order of the interface's list, each bus with bit 0 uppermost.
 
@@ -178,12 +189,12 @@ Pins                              Count  Layer Position (x)
 ================================= ====== ===== ==================================================
 ``sample_in``, time step k        8 x 24 M5    under slice k, from 1 um inside its west edge to
                                                1 um inside its east edge (step 0 from 9.18 to
-                                               52.52, step 7 from 399.28 to 442.62)
-``clk``                           1      M5    223.84, the centre
-``rst_n``                         1      M5    224.80, beside ``clk``
+                                               52.52, step 7 from 375.08 to 418.43)
+``clk``                           1      M5    211.74, the centre
+``rst_n``                         1      M5    212.70, beside ``clk``
 ================================= ====== ===== ==================================================
 
-North edge (y = 178.47), 267 pins:
+North edge (y = 169.56), 267 pins:
 
 ================================= ====== ===== ==================================================
 Pins                              Count  Layer Position (x)
@@ -191,8 +202,8 @@ Pins                              Count  Layer Position (x)
 ``scan_in[4:0]``, ``scan_out[4]`` 6      M5    west end, 1.50 to 6.68
 ``eq_out``, time step k           8 x 32 M5    above slice k, over the same span as the samples
                                                of step k
-``scan_en``                       1      M5    224.32, the centre
-``scan_out[3:0]``                 4      M5    east end, 444.64 to 447.18
+``scan_en``                       1      M5    212.22, the centre
+``scan_out[3:0]``                 4      M5    east end, 420.44 to 422.99
 ================================= ====== ===== ==================================================
 
 West edge (x = 0), 156 pins, listed from the south:
@@ -201,16 +212,16 @@ West edge (x = 0), 156 pins, listed from the south:
 Pins                              Count  Layer Position (y)
 ================================= ====== ===== ==================================================
 ``overlap_in``                    48     M4    1.98 to 22.28
-read data (``s_axi_r*``)          36     M4    130.24 to 145.36
-read address (``s_axi_ar*``)      14     M4    145.79 to 151.40
-write response (``s_axi_b*``)     4      M4    151.84 to 153.13
-write data (``s_axi_w*``)         38     M4    153.56 to 169.55
-write address (``s_axi_aw*``)     14     M4    169.98 to 175.60
-``axi_rst_n``                     1      M4    176.03
-``axi_clk``                       1      M4    176.46
+read data (``s_axi_r*``)          36     M4    121.31 to 136.43
+read address (``s_axi_ar*``)      14     M4    136.86 to 142.48
+write response (``s_axi_b*``)     4      M4    142.91 to 144.20
+write data (``s_axi_w*``)         38     M4    144.64 to 160.62
+write address (``s_axi_aw*``)     14     M4    161.05 to 166.67
+``axi_rst_n``                     1      M4    167.10
+``axi_clk``                       1      M4    167.53
 ================================= ====== ===== ==================================================
 
-East edge (x = 448.69), 48 pins:
+East edge (x = 424.49), 48 pins:
 
 ================================= ====== ===== ==================================================
 Pins                              Count  Layer Position (y)
@@ -221,9 +232,9 @@ Pins                              Count  Layer Position (y)
 The ``overlap_in`` and ``overlap_out`` pins stand 0.432 um apart, and bit i of one stands at the
 height of bit i of the other.
 
-``VDD`` and ``VSS`` are pins on M9. Each net has 70 stripes of 1.6 um on a pitch of 6.4 um,
-running north to south from 1.07 to 177.40 um, and the two nets alternate 3.2 um apart. The first
-``VSS`` stripe is centred at x = 2.08 um and the last ``VDD`` stripe at x = 446.88 um.
+``VDD`` and ``VSS`` are pins on M9. Each net has 66 stripes of 2.0 um on a pitch of 6.4 um,
+running north to south from 1.07 to 168.49 um, and the two nets alternate 3.2 um apart. The first
+``VSS`` stripe is centred at x = 2.08 um and the last ``VDD`` stripe at x = 421.28 um.
 
 The seam between clusters
 -------------------------
@@ -231,7 +242,8 @@ The seam between clusters
 ``overlap_out`` of one cluster meets ``overlap_in`` of its eastern neighbour at the shared edge,
 with no wire in between. Both buses stand on M4 at the same heights (section Pins by edge), so the
 pins of bit i touch across the seam and connect by abutment. The clusters of a lane must therefore
-stand at the same height and in the same orientation (R0), exactly 448.69 um apart.
+stand at the same height and in the same orientation (R0), exactly 424.49 um apart (448.69 um
+for releases 1.0 to 4.0). The seam's condition is unchanged by release 5.0.
 
 The transfer takes one cycle of 900 ps. Each cluster keeps 350 ps of it for its own register and
 wiring, which is what the 550 ps budgets on ``overlap_out`` and ``overlap_in`` leave, and the
@@ -296,21 +308,27 @@ register's own delays. These take about 60 ps on the first leg (uncertainty and 
 setup) and about 160 ps on the second (uncertainty and the register's clock-to-output), as they
 did at 1.0 GHz. That leaves the chip's route, at SS:
 
-========================================= ============== ====================
-Part of the wrap                          900 ps         Release 3.1, 1.0 GHz
-========================================= ============== ====================
-budget at each cluster's port             550 ps         650 ps
-last cluster's east pins to the register  about 490 ps   about 590 ps
-register to the first cluster's west pins about 390 ps   about 490 ps
-both legs                                 about 880 ps   about 1,080 ps
-straight distance, 4 x 448.69 um          1.79 mm        1.79 mm
-wire delay allowed on a straight route    0.49 ps per um 0.6 ps per um
-========================================= ============== ====================
+================================= =============== ================ ====================
+Part of the wrap                  Release 5.0     Release 4.0      Release 3.1, 1.0 GHz
+================================= =============== ================ ====================
+budget at each cluster's port     550 ps          550 ps           650 ps
+last cluster's east pins to the   about 490 ps    about 490 ps     about 590 ps
+register
+register to the first cluster's   about 390 ps    about 390 ps     about 490 ps
+west pins
+both legs                         about 880 ps    about 880 ps     about 1,080 ps
+straight distance, four dies      4 x 424.49 um,  4 x 448.69 um,   4 x 448.69 um,
+                                  1.70 mm         1.79 mm          1.79 mm
+wire delay allowed on a straight  0.52 ps per um  0.49 ps per um   0.60 ps per um
+route
+================================= =============== ================ ====================
 
-Even a straight wrap therefore has to cover 1.79 mm at about 0.49 ps per um, or 2.0 mm per ns, which
-is about 23% faster than release 3.1 needed. By our estimate that is beyond what buffered M6 and M7
-wire reaches at SS, and the real route is longer, because it must go around the row. The register
-may stand anywhere along the route, as long as neither leg takes more than its share.
+A lane of four release 5.0 clusters is 1.70 mm long. Even a straight wrap therefore has to cover
+1.70 mm at about 0.52 ps per um, or 1.93 mm per ns, which is about 16% faster than release 3.1
+needed and about 5% slower than release 4.0's 2.04 mm per ns. By our estimate that is still beyond
+what buffered M6 and M7 wire reaches at SS, and the real route is longer, because it must go
+around the row. The register may stand anywhere along the route, as long as neither leg takes more
+than its share.
 
 The skew that the seams allow does not help by itself. Every seam may be at 0 ps, and then the
 first cluster is clocked together with the last. Where the lane's clock reaches the first cluster
@@ -466,10 +484,21 @@ both added      2%, 14 mV
 The chip's own drop up to the pins comes on top of that and is not part of the cluster's budget.
 
 The top's sign-off feeds its drop analysis from bumps that we assumed over the cluster. They are
-16 um bumps on a 45 um grid from (22, 22) um, ten columns by four rows, with ``VDD`` and ``VSS``
-alternating in both directions, so each net has 20 bumps. Each bump feeds the two or three M9
-stripes of its net beneath it, at four points on each stripe. This grid is our assumption and not
-the chip's plan (section Open items).
+16 um bumps on a 45 um grid of ten columns by four rows, with ``VDD`` and ``VSS`` alternating in
+both directions, so each net has 20 bumps. Each bump feeds the two or three M9 stripes of its net
+beneath it, at four points on each stripe. From release 5.0 the grid is centred on the die with
+equal margins at both ends, and only bumps that lie wholly on the die count: on the 424.49 x
+169.56 um die the columns stand from x = 9.75 um and the rows from y = 17.28 um, 1.75 um and
+9.28 um from the edges. Ten columns need a die at least 421 um wide. Releases 1.0 to 4.0 anchored
+the same grid at (22, 22) um on their 448.69 um die; anchored so on the smaller die it would keep
+nine columns, the last about 45 um from the east edge, and the drop at the east end would pass
+1.7% (Luganville-EQ specification, section Release 5.0: area recovery at the top).
+
+This bump plan is the part's condition: the top's drop figures hold for ten columns by four rows
+of 16 um bumps on a 45 um pitch, centred on the cluster as above. A chip whose bumps stand
+otherwise over the cluster, with another phase, pitch or count, must run the top's drop analysis
+again on its own bump sites (section Open items). The grid is our assumption and not the chip's
+plan.
 
 Every analysis counts 1.67 mW for each SRAM at 900 ps (1.5 mW at 1.0 GHz, scaled with the clock),
 which is 5.0 mW per slice and 40 mW per cluster. The SRAM has a typical view only, so this is the
@@ -626,12 +655,15 @@ These need the chip's decision or confirmation:
   of a lane has its west edge free.
 * The bump grid of the top's drop analysis is an assumption (section Power). The chip's bump plan
   must confirm the pitch, the origin, the net of each bump and the current that a bump may carry
-  before the top's drop can be taken as final. At the cluster's pitch of 448.69 um the assumed
-  grid does not continue from one cluster into the next, whose first column stands 43.69 um from
-  the last column of its neighbour.
+  before the top's drop can be taken as final. At the cluster's pitch of 424.49 um the assumed
+  grid does not continue from one cluster into the next: the last column of one cluster and the
+  first of its neighbour stand 19.49 um apart, which no real bump pitch allows. A chip grid that
+  runs on across the lane meets each cluster at another phase, and the drop must be checked at
+  the worst of them.
 * The lane's clock must reach each cluster 0 to 200 ps before its western neighbour (section The
   seam between clusters). The wrap-around register, its route and its clock must be planned at the
-  lane level, and the route must cover at least 1.79 mm in about 880 ps at SS (section Wrap-around
+  lane level, and the route must cover at least 1.70 mm in about 880 ps at SS (1.79 mm with
+  release 4.0; section Wrap-around
   of the overlap).
 * The shift timing takes ``axi_clk`` at 10 ns like ``clk``, with aligned edges. The chip must
   decide how its clock generator gives ``axi_clk`` this test clock, for example by bypassing the

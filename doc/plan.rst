@@ -179,31 +179,35 @@ the rest of the north half.
 Channels, strips and die
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slices stand on a pitch of 55.73 um, which is the slice's 45.36 um and a channel of 10 um
-rounded up to whole sites of 0.432 um. The channels are therefore 10.37 um wide (limit 12 um), as
-the project's targets check (``make check-targets``) measures them in the routed top. No bus feeds
-through a slice, so the channels hold the repeaters of the strip buses and of the routes over the
-slices, one site every 55.73 um, and the vertical clock and scan routes between the two strips.
+Release 5.0's die is 424.49 x 169.56 um (71,977 um2, 2.50 to 1), and section Release 5.0: area
+recovery at the top derives it. The slices stand on a pitch of 52.272 um, which is the slice's
+45.36 um and a channel of 6.91 um (limit 12 um) on whole sites of 0.432 um, as the project's
+targets check (``make check-targets``) measures them in the routed top. No bus feeds through a
+slice, so the channels hold repeaters of the strip buses and of the routes over the slices, the
+overflow of the strips' register rows at their ends, and the vertical clock and scan routes
+between the two strips.
 
-The south strip is 10.8 um tall (10 um rounded up to the slices' grid of 2.16 um). It holds the
-sample, alignment, west and overlap registers, about 480 flops, with the overlap register at the
-south-east corner beside the east pins. The north strip is 12 um tall because its buses are wider
-(see the bus plan). It holds the output registers, a station above each slice for the gradient,
-broadcast and control buses, the adder tree and update controller at the centre, and the AXI
-slave with the configuration registers at the west end.
+The south strip is 4.32 um tall. It holds the sample, alignment, west and overlap registers, about
+480 flops, with the overlap register at the south-east corner beside the east pins. The north
+strip is 9.72 um tall. It holds the output registers, a station above each slice for the
+gradient, broadcast and control buses, the adder tree and update controller at the centre, and
+the AXI slave with the configuration registers at the west end.
 
 ============== ==================================================== =============
 Dimension      Sum                                                  Value
 ============== ==================================================== =============
-die width      8.21 um + 7 x 55.73 um + 45.36 um + 5 um, rounded    448.69 um
+die width      8.21 um + 7 x 52.272 um + 45.36 um + 5 um, rounded   424.49 um
                up to 0.054 um
-die height     10.8 um + 155.52 um + 12 um, rounded up to whole     178.47 um
-               rows of 0.27 um
-aspect ratio   448.69 / 178.47                                      2.51 to 1
+die height     4.32 um + 155.52 um + 9.72 um, on whole rows of      169.56 um
+               0.27 um
+aspect ratio   424.49 / 169.56                                      2.50 to 1
 ============== ==================================================== =============
 
 The west end (8 um, placed on the site grid at 8.21 um) and the east end (5 um) hold the edge
-pins and their keep-out. The target is about 2.5 to 1, within 2.3 to 2.6.
+pins and their keep-out. The ratio stays within 2.45 to 2.55 to 1.
+
+Releases 1.0 to 4.0 had strips of 10.8 um (south) and 12 um (north), the first estimates, channels
+of 10.37 um on a pitch of 55.73 um, and a die of 448.69 x 178.47 um (80,077 um2, 2.51 to 1).
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -265,72 +269,72 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
      - M2, M3, M4, M6
      - south strip, over the slices on M6, channels
      - 0
-     - 243.0
-     - 21.6
-     - 130.2
+     - 229.7
+     - 21.1
+     - 141.4
    * - outputs
      - 8 x 32
      - 2 (slice output register, top output register)
      - M2, M3, M4, M5, M6, M7
      - straight north into the north strip
      - 0
-     - 181.6
-     - 21.7
-     - 188.2
+     - 190.2
+     - 8.4
+     - 135.3
    * - overlap in
      - 48
      - 1 (west register)
-     - M2, M3, M4, M6, M7
+     - M2, M3, M4, M5, M6, M7
      - west end, south strip, over the slices
      - 0
-     - 3.3
-     - 4.6
-     - 34.4
+     - 8.4
+     - 7.6
+     - 46.1
    * - overlap out
      - 48
      - 1 (overlap register)
-     - M2, M3, M4, M5, M6
-     - south strip from the step 6 and 7 pins, over the slices, east end
+     - M2, M3, M4, M5, M6, M7
+     - south strip from the step 6 and 7 pins, over the slices, channels, east end
      - 0
-     - 12.1
+     - 13.5
      - 3.2
-     - 160.1
+     - 127.7
    * - gradient fan-in
      - 8 x 33
      - 2 to 3 (slice port register, station above the slice, station at the adder for the 19 bits of the partial gradient)
-     - M2, M3, M4, M6, M7
-     - north strip, over the slices
+     - M2, M4, M6, M7
+     - north strip on M6 and M7, over the slices, channels
      - 0
-     - 133.7
+     - 121.2
      - 16.0
-     - 179.9
+     - 197.3
    * - broadcast and control
      - 50 to every slice
      - 3 (register at the centre, station above each slice, slice port register)
      - M2, M3, M4, M6
      - north strip
      - 0
-     - 94.1
-     - 18.4
-     - 148.6
+     - 136.3
+     - 16.1
+     - 202.5
    * - AXI and configuration
      - 106 pins, about 80 wires to the controller
      - 0 to 1 (slave registers at the west end)
      - M2, M3, M4, M5, M6, M7
-     - west end, north strip, over the slices, channels
+     - north strip, over the slices, west end, channels
      - 0
-     - 30.2
-     - 11.6
-     - 217.4
+     - 18.1
+     - 11.4
+     - 183.1
    * - samples
      - 192
      - 1 (sample register)
      - M2, M3, M4, M5
      - south strip
      - 0
-     - 101.8
-     - 3.2
-     - 54.8
+     - 75.8
+     - 25.5
+     - 127.7
    * - clock
      - ``clk`` and ``axi_clk``
      - 0
@@ -339,48 +343,47 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
      - 0
      - none
      - none
-     - 87.4
+     - 97.6
    * - reset
      - ``rst_n`` and ``axi_rst_n``, one to every slice
      - 6 (two synchronizer flops, two registered stages, the reset register below the slice, the slice's reset register)
      - M2, M3, M4, M5, M6, M7
-     - channels, south strip, north strip, over the slices
+     - north strip, south strip, channels
      - 0
-     - 103.4
-     - 20.0
-     - 95.2
+     - 128.9
+     - 20.7
+     - 170.7
    * - scan enable
      - 1 to every slice
      - 0
      - M2, M3, M4, M5, M6, M7
      - north strip, south strip, channels, over the slices
      - 0
-     - 40.7
-     - 29.3
-     - 113.4
+     - 9.8
+     - 37.0
+     - 135.8
    * - scan chains
      - 4 through the slices, 1 in the top
      - 1 to 2 (a slice's first or last scan flop at each end)
      - M2, M3, M4, M5, M6
      - north strip, over the slices, channels
      - 0
-     - 6639.2
-     - 14.0
-     - 159.6
+     - 6662.2
+     - 20.7
+     - 149.1
 
-The slack and slew columns are the worst of each bus in flat timing of the release 4.0 run at
+The slack and slew columns are the worst of each bus in flat timing of the release 5.0 run at
 900 ps (``make check-buses``). They change with every layout and are compared with the run, not
 judged. Against release 3.1 at 1.0 GHz the AXI bus lost about 37 ps, on the paths between the AXI
 slave and the update controller, which are timed in one ``clk`` period.
 
-The north strip is the crowded one. West of the centre about 130 gradient wires from four slices,
-the 50 broadcast and control wires and about 80 wires between the AXI slave and the controller run
-side by side, about 260 in all. Twelve microns give 250 M4 tracks and 187 M6 tracks, but the
-rails, the strip's own cells and the vertical routes of the outputs take a good share of them. The
-gradient lanes of the outer slices therefore leave the strip, run over the slices on M6 and drop
-to their stations on M7. Over a slice M6 offers about 2,400 tracks less the top's power straps.
-The south strip carries at most about 100 wires past any channel (48 window wires and the overlap)
-on 225 M4 and 168 M6 tracks.
+The north strip is the crowded one. In release 4.0's routed top 166 wires ran along it at its
+busiest cut, west of the centre, against 250 M4 and 187 M6 tracks in 12 um. Release 5.0 sizes it
+at 9.72 um from its register rows and local wiring (section Release 5.0: area recovery at the top)
+and gives the gradient lanes, the longest of its runs, the layers M6 and M7: they run on the strip's
+M6 and, where it fills, on M6 over the slices, which hold about 2,400 M6 tracks each less the top's
+power straps (23% of the gradient's wire in the release run). The south strip carries at most about
+62 wires past any channel (the window wires and the overlap) on 90 M4 and 67 M6 tracks in 4.32 um.
 
 The longest gradient lane runs about 195 um, from the station above slice 0 or 7 to the station at
 the adder. Buffered M6 costs about 1.7 ps per um at SS, so with 110 ps of clock-to-output and about
@@ -393,17 +396,17 @@ register at the south-east corner, at most about 110 um, well inside the 450 ps 
 the strips, and enters at the slice's pin beside the clock pin on the south edge. ``scan_en`` and
 the top's scan segments run mostly in the north strip.
 
-The top is routed on M2 to M7 with no overflow and no router marker, on 152.6 mm of wire
-(release 4.0 run; 149.4 mm in the layout of release 2.0). Over a slice the top's wires
+The top is routed on M2 to M7 with no router marker, on 150.6 mm of wire (release 5.0 run; 152.3
+mm in release 4.0's). Over a slice the top's wires
 use only M6 and M7, apart from the vias that land on the slice's M5 pins, and no slice copy carries
 a top-level net. Besides the gradient lanes, parts of other buses cross the slices on M6: a
-quarter of the AXI wiring on its way from the west end to the controller, and about a tenth of the
-window, overlap and scan wiring where the router takes a shorter path over the row than along the
-strip. The gradient lanes show two or three stations, because their upper bits and ``grad_valid``
+fifth of the AXI wiring on its way from the west end to the controller, a quarter of the overlap
+inputs' wiring, and about a tenth of the window, overlap output and scan wiring where the router
+takes a shorter path over the row than along the strip (release 5.0 run). The gradient lanes show two or three stations, because their upper bits and ``grad_valid``
 reach the adder's multiplexer straight from the station above the slice.
 
 The table was written again from the output of ``make check-buses`` on the routed top of release
-4.0, and the check compares it with every new layout. A net belongs to a bus by the top ports, slice pins
+5.0, and the check compares it with every new layout. A net belongs to a bus by the top ports, slice pins
 and bus registers on it, together with the buffers and inverters between them. Layers and route
 regions name every layer or region that carries more than 5% of the bus's wire, and the strips
 hold the local wiring to the registers, so M2 and M3 appear beside the layers of the long runs.
@@ -664,6 +667,178 @@ each side, with 1.2 ps (setup) and 3.7 ps (hold) to spare on ``overlap_in``. The
 gives the outputs their large setup because its reference register shares the outputs' leaf;
 flat timing, which the chip uses, does not.
 
+Release 5.0: area recovery at the top
+-------------------------------------
+
+Release 5.0 takes area out of the top. The slice of release 4.0 is reused as it stands, with its
+databases, netlist and views unchanged file for file, and only the top is laid out anew at 900 ps
+in a smaller die. The RTL, the testbench and every other target of release 4.0 stay, so the
+behaviour at every port in every functional cycle is release 4.0's. The ports keep their order,
+edges and layers, so the chip connects the same wires, but the outline and the pin positions are
+new: release 5.0 is no drop-in for release 4.0, which stays the part for a chip that has already
+placed its outline and is rebuilt from its own commit (d1275b7).
+
+The die's height is the slice's 155.52 um plus the two strips, and its width follows from the
+ratio, so its area is about 2.5 times the square of its height and every micron taken from the
+strips saves about 850 um2. The goal is a die of at most 73,000 um2 (release 4.0: 80,077 um2)
+within 2.45 to 2.55 to 1, which leaves the strips about 15 um together.
+
+Strips
+~~~~~~
+
+Release 4.0's strips, 10.8 um south and 12 um north, were the first plan's estimates. Each strip
+is now sized from the rows that its registers and repair cells fill and from the wires that run
+along it, both read from release 4.0's routed top (the release run's ECO database). A strip also
+keeps 1.08 um (four rows) between its outer edge and the first row, where its pins land, and the
+slices' halo of 1.08 um. Rows are 0.27 um tall, and the placer fills a region to a density of 0.5.
+
+===================================== ============================ ============================
+Release 4.0's routed top              South strip                  North strip
+===================================== ============================ ============================
+flops                                 488, 183.7 um2               1,426, 548.1 um2
+buffers, inverters, clock cells       1,681, 129.0 um2             3,779, 278.5 um2
+hold cells                            463, 35.9 um2                2,200, 134.4 um2
+other logic                           none                         1,114, 143.1 um2
+all cells, per um of strip            349 um2, 0.82 um2 per um     1,104 um2, 2.6 um2 per um
+as full rows, over the strip          3.0 rows                     9.6 rows
+densest stretches, as full rows       west end (overlap_in's west  west end (AXI slave, crossing
+                                      registers and hold chains)   and update controller) 18,
+                                      8.8, east end (overlap       centre (adder tree and funnel)
+                                      registers) 7.3, over 20 um   14, above a slice (stations
+                                                                   and output registers) 7,
+                                                                   over 40 to 80 um
+wires along the strip at its busiest  62 (at the overlap ends),    166 (x = 90 um, west of the
+cut                                   25 to 45 elsewhere           centre)
+===================================== ============================ ============================
+
+The rows at density 0.5 are twice the full rows. The south strip needs 6 rows over its length,
+and its two peaks stand beside the overlap pins, which lie on the west and east edges beside the
+slice row (y = 2 to 22 um). The placer may spread a peak along the strip, into the ends of the
+channels and into the end columns, whose rows held only 171 buffers (west) and 31 cells (east) in
+release 4.0. The north strip needs 19 rows over its length and 28 at the centre, and its west-end
+peak spreads the same way. With the margins:
+
+============== ========================================== ====== =======================================
+Strip          Rows                                       Height Margin
+============== ========================================== ====== =======================================
+south          8 rows of cells + 4 at the edge + 4 of     4.32   8 rows against 6 needed over the strip
+               halo, on the slices' 2.16 um grid                 (33%); the end peaks spread
+north          28 rows of cells + 4 at the edge + 4 of    9.72   28 rows against 19 over the strip
+               halo                                              (47%) and 28 at the centre
+============== ========================================== ====== =======================================
+
+The wiring fits in the same heights. At its busiest cut the south strip carried 62 wires, against
+90 M4 and 67 M6 tracks in 4.32 um, with no M6 supply pair in it. Of the north strip's 166 wires at
+x = 90 um, about 30 are the broadcast and control from the update controller to the stations,
+about 20 run from stations to their slices, at most 10 belong to the long runs below, and the rest
+are the local logic of the update controller, the AXI slave and the funnel; 9.72 um give 202 M4
+and 152 M6 tracks besides M2. The review estimated 260 wires crossing there and 60% of the tracks
+usable; the count in the routed top is 166.
+
+Long runs
+~~~~~~~~~
+
+The long runs of the north strip are the gradient lanes, from each slice's ``grad_out`` pins
+through its station and the adder's station into the adder tree, and the wires between the AXI
+slave (with its crossing) and the update controller. They are planned on M6 and M7, which also
+cross the slices, so that M2 to M5 in the strip stay for its local wiring. The layout gives them
+that layer range net by net (``flow/eq_cluster/long_runs.tcl``, called from the router's hook),
+following each from its slice pin or register through the buffers that repair adds: 1,447 nets
+at global routing, 1,427 of them in the lanes. The router takes the strip's M6 first and the
+slices' M6 where the strip fills; about a fifth of the lanes' guides on M6 and M7 lie over the
+slices. Closing the strip's M6 to them altogether sent them onto the first microns over the
+slices, where an M6 supply pair also runs, and left 350 gcell edges over capacity (runs, release
+5.0's trial), so they are not forced off the strip.
+
+The placer does not keep the outer stations over their slices: it draws their lane registers
+toward the adder, slice 0's 86 um east of the slice's centre and slice 7's 115 um west of it, so
+the longest stretch of those lanes is the wire from the slice's pins to its station, which the
+layer range covers too.
+
+Channels and die
+~~~~~~~~~~~~~~~~
+
+============== ==================================================== =============
+Dimension      Sum                                                  Value
+============== ==================================================== =============
+die height     4.32 um + 155.52 um + 9.72 um, on whole rows of      169.56 um
+               0.27 um
+die width goal 2.5 x 169.56 um                                      423.90 um
+slice pitch    (423.90 - 8.21 - 45.36 - 5) um / 7, to whole sites   52.272 um
+               of 0.432 um
+channel        52.272 - 45.36 um (limit 12 um)                      6.91 um
+die width      8.21 um + 7 x 52.272 um + 45.36 um + 5 um, on        424.49 um
+               0.054 um
+ratio, area    424.49 / 169.56; 424.49 x 169.56 um                  2.503 to 1, 71,977 um2
+============== ==================================================== =============
+
+The floorplan script derives these from the slice's LEF, the two strips and the ratio
+(``flow/eq_cluster/config.mk``: ``SOUTH_STRIP``, ``NORTH_STRIP``, ``OUTLINE_RATIO``), and stops on
+a channel outside 2 to 12 um. The area comes from the strips: release 4.0's 22.95 um of strips
+became 14.04 um, and the die is 10.1% smaller.
+
+Pins
+~~~~
+
+Pins keep their ports, order, edges and layers, and ``flow/eq_cluster/pins.tcl`` places them from
+the new die. The samples of time step k stay under slice k and its outputs above it, now on the
+pitch of 52.272 um; ``clk``, ``rst_n`` and ``scan_en`` stay at the centre. ``overlap_in`` and
+``overlap_out`` keep their heights (1.98 to 22.28 um), bit i of one at the height of bit i of the
+other. The AXI pins keep their order from 2 um below the north-west corner, so they move down with
+the shorter west edge (121.31 to 167.53 um, from 130.24 to 176.46 um). The floorplan rules
+(``make check-floorplan-final``) check the edges, the pins of each time step over their slice, the
+overlap heights and the AXI pins above the overlap pins.
+
+Bump plan and supply pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The assumed bump grid (16 um bumps on a 45 um pitch, integration notes, Power) was anchored at
+22 um from the south-west corner in release 4.0. On a die under 435 um wide it would keep only
+nine columns, the last about 45 um from the east edge and feeding slice 7 alone with about 55% more
+current a bump than release 4.0's average. The grid is therefore centred on the die: ten columns
+fit from a width of 421 um (nine below), and four rows. On the 424.49 x 169.56 um die the columns
+stand from x = 9.75 um and the rows from y = 17.28 um, 1.75 um and 9.28 um from the edges at both
+ends. ``scripts/bump_sources.py`` writes the bump sites and the drop analysis's feed points from
+the die's size as a DEF gives it, counting only bumps that lie wholly on the die, and
+``make check-bump-sources`` fails where the sign-off's sources are not those of the final die.
+
+The slices' centre row moves with the south strip, from y = 88.56 um to 82.08 um. The M6 pair
+that straddles it (section Power and IR drop) and the M8 pair are placed from the row as the
+database gives it, not from a fixed offset: the power grid script reads the slices' placement and
+sets the offsets of both layers' pitches from it. A pair 5 um off the row would cost about 6 mV.
+The floorplan rules hold each pair to the row.
+
+Clock tree and ECO
+~~~~~~~~~~~~~~~~~~
+
+The top's tree, final ECO and spare stage are release 4.0's, derived again on the new die. On
+placement estimates the tree stage would have put no buffer stage at the slices' clock pins, and
+the routed top then clocked its own flops 17.4 ps (SS) and 7.0 ps (FF) after the flat mean, which
+the final ECO could not take from the ``overlap_in`` window. The tree's estimates put the flat
+mean 5 to 12 ps (SS) and 2 to 7 ps (FF) later than the routed layout does, in release 4.0 and
+here, so the stage count is set to one (``SLICE_CLOCK_STAGES`` in ``flow/eq_cluster/tree.mk``),
+as release 4.0 took. The routed top then has the flat mean 6.5 ps (SS) and 5.0 ps (FF) after the
+top's own.
+
+The final ECO gained two steps. It puts a buffer beside the pin of any port whose net meets logic
+with no buffer, delay or tie cell between, since setup repair after placement had taken away
+``s_axi_wvalid``'s, which the sign-off's electrical check wants. And an output port whose buffer
+repair had sized down to a delay cell may take the next delay cell as its slower twin, or a
+delay cell of its own where the twin breaks setup: ``overlap_out[2]`` had kept 3.2 ps of flat
+hold at FF, less than the 4.0 ps that a move of the budgets' reference takes.
+
+=============== ================================== ================================= ===========
+Group           Setup at SS, flat                  Hold at FF, flat                  Move SS/FF
+=============== ================================== ================================= ===========
+``overlap_in``  +6.7 ps (``[17]``)                 +7.5 ps (``[16]``)                -1.6/-1.1
+``overlap_out`` +3.3 ps (``[12]``)                 +9.2 ps (``[18]``)                -1.6/-3.8
+west registers  +345.0 ps                          +42.0 ps
+to slices 0, 1
+=============== ================================== ================================= ===========
+
+These are the working run's port windows (``make port-windows``); runs, release 5.0 gives the
+release run's.
+
 Update interval
 ---------------
 
@@ -710,13 +885,16 @@ sustained workload.
 The top's grid was sized at 1.0 GHz from the current that each part carries. A slice drew 21.0 mW,
 or 30.0 mA a rail, and the whole cluster 173.2 mW, so each of the 20 bumps of a net fed 12.4 mA on
 average. At 900 ps the currents are higher, and release 4.0's own runs check the drop again. The
-bumps are 16 um wide on a 45 um grid from (22, 22) um, VDD and VSS alternating (integration notes,
-Power). The worst point is the middle of the slice row, half way between two rows of bumps.
+bumps are 16 um wide on a 45 um grid of ten columns by four rows, VDD and VSS alternating
+(integration notes, Power). Releases 1.0 to 4.0 anchored the grid at (22, 22) um; from release 5.0
+it is centred on the die (section Release 5.0: area recovery at the top). The worst point is the
+middle of the slice row, half way between two rows of bumps.
 
 The drop analysis takes a hardened slice as one load, which it sinks on every supply pin at the
-slice's centre height (y = 88.56 um). Each slice pin carries 1.15 mA there (26 pins a net), and the
+slice's centre height (y = 82.08 um in release 5.0, 88.56 um before). Each slice pin carries 1.15 mA there (26 pins a net), and the
 0.216 um M5 pin costs 2.1 ohm per um, so an M6 strap 5 um from that point would cost 6 mV on its
-own. One M6 pair therefore straddles the centre row, with its straps 0.31 um from it.
+own. One M6 pair therefore straddles the centre row, with its straps 0.31 um from it, placed from
+the row as the database gives it.
 
 =================== ============================================= =========== ==================
 Part                Size                                          Current     Resistance
@@ -1046,8 +1224,8 @@ top of the cluster  12,000                                           4,868 cells
 cluster             236,000   about 122,000 cells                    about 121,000 cells
 =================== ========= ====================================== ===============================
 
-The sign-off runs synthesize the RTL as it stands after later changes, at 900 ps in release 4.0
-(runs, release 4.0), with ``EVENTS`` in the top.
+The sign-off runs synthesize the RTL as it stands after later changes, at 900 ps in releases 4.0
+and 5.0 (runs, release 4.0 and release 5.0), with ``EVENTS`` in the top.
 
 The SRAM words are wide enough for every choice of ``NUM_CROSS``:
 
@@ -1066,7 +1244,8 @@ partial gradient of +2^17 needs 19 bits with its sign, and the sum of eight, at 
 RTL freeze
 ----------
 
-The RTL is frozen from the release run on (runs, release run of both levels). The die is
+The RTL is frozen from the release run on (runs, release run of both levels). The die was
 448.69 x 178.47 um, 80,077 um2, from the 45.36 x 155.52 um slice that 52% starting utilization
-gives and the row of eight slices at 2.5 to 1. Later RTL changes need a reason from a report, a
+gives and the row of eight slices at 2.5 to 1; release 5.0 keeps the slice and takes the die to
+424.49 x 169.56 um, 71,977 um2, with strips sized from their contents. Later RTL changes need a reason from a report, a
 review or a failing test.
