@@ -412,3 +412,39 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 0 (two draws)
      - 1,546.6
+   * - release 5.0 trial, strips 4.32 / 8.64 um, 421.47 x 168.48 um (area_recovery.rst)
+     - eq_cluster
+     - global route
+     - not timed
+     - n/a
+     - n/a
+     - 3 edges, one track each
+     - n/a
+     - 1,599 (placed)
+   * - release 5.0 trial, strips 4.32 / 9.72 um, 424.49 x 169.56 um (area_recovery.rst)
+     - eq_cluster
+     - global route; overlap_in -1.7 / -6.6, overlap_out -9.9 / -1.2 before the ECO
+     - -9.9 SS
+     - n/a
+     - -6.6 FF
+     - 4 edges, one track each
+     - n/a
+     - not recorded
+   * - release 5.0 trial, the north strip's M6 closed to global routing (area_recovery.rst)
+     - eq_cluster
+     - global route, dropped
+     - not timed
+     - n/a
+     - n/a
+     - 350 edges
+     - n/a
+     - not recorded
+   * - release 5.0 trial, no clock stage at the slices' pins (area_recovery.rst)
+     - eq_cluster
+     - final ECO, fail (overlap_in setup -4.3 SS after its hold padding); flat mean -17.4 SS / -7.0 FF
+     - -4.3 SS
+     - not recorded
+     - n/a
+     - 0
+     - n/a
+     - not recorded
