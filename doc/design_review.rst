@@ -10,9 +10,10 @@ main. Rows P1 to P3 come from the review of the power recovery of release 2.0, r
 from the review of release 2.1, which draws the slice's SRAM supply landings legal on their own,
 rows SP1 to SP5 from the review of release 3.0, which adds spare cells to both routed levels
 (that review numbered them S1 to S5), rows B1 to B7 from the review of release 3.1, which
-adds ``EVENTS.BLOCK_DONE`` to the top as ECO 2 from its spare cells, and rows G1 to G6 from the
+adds ``EVENTS.BLOCK_DONE`` to the top as ECO 2 from its spare cells, rows G1 to G6 from the
 review of the request for release 4.0, the 900 ps grade laid out anew as a drop-in for release
-3.1.
+3.1, and rows H1 to H3 from the review of the request for release 5.0, the top laid out anew in a
+smaller die around release 4.0's slice.
 
 The last two columns name what covers each row in this repository and whether it has run. The
 testbench runs are those of the top-level testbench (``tb/eq_cluster_tb.sv``), and the model checks
@@ -538,4 +539,44 @@ the scan shift of the project's own checks.
      - ``make check-targets`` on the trial and the release.
      - passes (slice 51.2% at the start, 2,309 um2 of cells against a budget of about 2,360 um2;
        SLVT 7.7% of the slice's cells; the top's cells take 4% of its free rows at the start)
-
+   * - H1
+     - serious
+     - On a narrower die the assumed bump grid, anchored at 22 um as in release 4.0, loses its
+       tenth column below 435 um of width. The ninth (x = 382 um) then feeds the row from
+       359.5 um to the east edge with slice 7 in it, each bump carries 20 to 21 mA against
+       13.1 mA on average in release 4.0, and the drop comes to about 12.7 mV (1.82%) against
+       11.9 mV (1.7%).
+     - The grid is centred on the die with equal margins at both ends (ten columns from 421 um of
+       width), four rows, its sites written from the die's size, and only bumps wholly on the die
+       counted; the integration notes state the bump plan as the part's condition.
+     - The top's sign-off ``ir`` on the new die; ``make check-bump-sources``, which fails where
+       the sign-off's sources are not those of the final die, and its self-test on a die 4.5 um
+       narrower (nine columns).
+     - passes (release 5.0 run: ten columns from x = 9.75 um and four rows from y = 17.28 um on
+       the 424.49 um die, 1.75 um from each end; the top's drop 1.35% (VDD) and 1.34% (VSS)
+       against 1.7%; the check fails on the narrower die, whose grid has nine columns)
+   * - H2
+     - moderate
+     - The M6 and M8 supply pairs straddle the slices' centre row only because the south strip
+       is 10.8 um: a 4.32 um strip moves the row 6.5 um, 4.3 um from the nearest pair, and a pair
+       5 um off the row costs about 6 mV.
+     - The pairs are placed from the row as the database gives it.
+     - The top's sign-off ``ir``; the floorplan rules' supply pair rule on the final top, and its
+       self-test with one M6 strap of the pair moved by 1 um.
+     - passes (release 5.0 run: centre row at 82.08 um, the M6 pair's gap 82.044 to 82.116 um
+       and the M8 pair's 81.48 to 82.68 um; the worst drop, 9.44 mV, lies on that row; the rule
+       fails the strap moved by 1 um)
+   * - H3
+     - moderate
+     - Strips sized from their crossing tracks still need about 16.6 um together (about 260 wires
+       west of the centre on under 60% of the tracks), so the goal of 73,000 um2 is met only at
+       the 2.45 end of the ratio range.
+     - The north strip's long runs planned on M6 and M7, the strips sized from their register
+       rows and local wiring with a stated margin, and their heights stated before the layout.
+     - The specification's derivation (section Release 5.0: area recovery at the top), the bus
+       table and the trial's overflow (runs, release 5.0's trial).
+     - passes (strips 4.32 and 9.72 um, 14.04 um together, and a die of 71,977 um2 at 2.50 to
+       1; release 4.0's north strip carried 166 wires at its busiest cut, not 260; the trial's
+       global route left 4 to 5 gcell edges one track over at slice 1's north pins, and detailed
+       routing was clean; the gradient lanes keep to M6 and M7, 23% of their wire over the
+       slices, since the router takes the strip's M6 first)
