@@ -24,9 +24,9 @@ Release 4.0 is the 900 ps speed grade, with both levels laid out anew as a drop-
 ports and pins, and the behaviour at every port in every cycle of functional mode, and ``EVENTS`` is
 part of its RTL. What changes for the chip is the clock (section Clocks), the port budgets and the
 lane's clock at the seam (section The seam between clusters), the wrap-around (section Wrap-around
-of the overlap) and the test patterns (section Scan). Release 3.1 stays the 1.0 GHz part. The
-measured figures in these notes are release 3.1's or older, at 1.0 GHz, until release 4.0's run
-replaces them.
+of the overlap) and the test patterns (section Scan). Release 3.1 stays the 1.0 GHz part. Each measured
+figure in these notes names its run: the pins, clocks, seam, wrap-around and bump plan are
+release 5.0's, and some sections keep release 3.0 or 3.1 figures at 1.0 GHz.
 
 Release 5.0 takes area out of the top (Luganville-EQ specification, section Release 5.0: area
 recovery at the top). The slice is release 4.0's, file for file, and the top is laid out anew at
@@ -353,29 +353,30 @@ aligned. Scan shift runs both clocks at 100 MHz (section Scan). Release 3.1 ran 
 The port budgets count from the mean clock arrival at the cluster's port registers. The chip uses
 the insertion delay from the ``clk`` pin to that mean when it balances the cluster against its
 neighbours, the converter front end and the FEC. The cluster's Liberty view carries it (section
-Hand-off views). The figures below are release 4.0's beside release 3.1's, the means from the top's
-sign-off and the spread from flat timing of both levels. Release 4.0 has new trees at both levels.
-The top's tree gives each slice's clock pin one buffer stage more than the tree builder chose, so
-that the slices' registers, which set the flat mean, are no longer clocked before the top's own
-(specification, Closure plan).
+Hand-off views). The figures below are release 5.0's beside release 4.0's, the means from the
+top's sign-off and the spread from flat timing of both levels. Release 5.0 has a new tree at the
+top and release 4.0's slices. As in release 4.0, the top's tree gives each slice's clock pin one
+buffer stage more than the tree builder chose, so that the slices' registers, which set the flat
+mean, are not clocked before the top's own (Luganville-EQ specification, section Release 5.0:
+area recovery at the top).
 
 =============================================== ============== ============== ============== ==============
-Clock figure                                    SS, 4.0        FF, 4.0        SS, 3.1        FF, 3.1
+Clock figure                                    SS, 5.0        FF, 5.0        SS, 4.0        FF, 4.0
 =============================================== ============== ============== ============== ==============
-``clk`` mean at the top's port registers (ps)   402.7          228.9          365.6          202.4
-``clk`` spread over both levels' registers (ps) 40.6           37.5           33.4           32.7
-``axi_clk`` mean (ps)                           430.8          221.9          394.2          202.7
+``clk`` mean at the top's port registers (ps)   417.2          226.8          402.7          228.9
+``clk`` spread over both levels' registers (ps) 37.3           39.1           40.6           37.5
+``axi_clk`` mean (ps)                           446.7          232.0          430.8          221.9
 ``axi_clk`` registers                           79             79             79             79
 =============================================== ============== ============== ============== ==============
 
-In release 4.0 the mean of each slice's registers lies within 7.2 ps (SS) and 11.8 ps (FF) of the
-top's mean (release 3.1: 11.8 and 13.8 ps), and the top's farthest port register is 10.9 ps (SS)
-and 22.2 ps (FF) from it (release 3.1: 19.6 and 17.8 ps). The flat mean lies at 403.9 ps (SS) and
-222.8 ps (FF). The hand-off SDC names the register nearest each mean, from which the budgets
+In release 5.0 the mean of each slice's registers lies within 8.1 ps (SS) and 7.2 ps (FF) of the
+top's mean (release 4.0: 7.2 and 11.8 ps), and the top's farthest port register is 16.8 ps (SS)
+and 23.8 ps (FF) from it (release 4.0: 10.9 and 22.2 ps). The flat mean lies at 420.6 ps (SS) and
+230.9 ps (FF). The hand-off SDC names the register nearest each mean, from which the budgets
 count, with its arrival (section Hand-off views), and the top's Liberty carries the insertion
-delays of release 4.0: ``clk`` 353.5 to 418.6 ps at SS and 194.3 to 237.5 ps at FF, ``axi_clk``
-413.0 to 436.3 ps at SS and 212.8 to 224.9 ps at FF (release 3.1: ``clk`` 323.5 to 377.0 ps and
-180.0 to 217.5 ps, ``axi_clk`` 376.6 to 402.4 ps and 195.1 to 205.5 ps).
+delays of release 5.0: ``clk`` 354.6 to 421.2 ps at SS and 196.6 to 243.6 ps at FF, ``axi_clk``
+427.0 to 447.5 ps at SS and 221.7 to 232.2 ps at FF (release 4.0: ``clk`` 353.5 to 418.6 ps and
+194.3 to 237.5 ps, ``axi_clk`` 413.0 to 436.3 ps and 212.8 to 224.9 ps).
 
 Resets
 ------

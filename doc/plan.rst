@@ -396,8 +396,8 @@ register at the south-east corner, at most about 110 um, well inside the 450 ps 
 the strips, and enters at the slice's pin beside the clock pin on the south edge. ``scan_en`` and
 the top's scan segments run mostly in the north strip.
 
-The top is routed on M2 to M7 with no router marker, on 150.6 mm of wire (release 5.0 run; 152.3
-mm in release 4.0's). Over a slice the top's wires
+The top is routed on M2 to M7 with no router marker, on 153.3 mm of wire (release 5.0 run; 152.6
+mm in release 4.0's), 29% of it on M6 (24% in release 4.0). Over a slice the top's wires
 use only M6 and M7, apart from the vias that land on the slice's M5 pins, and no slice copy carries
 a top-level net. Besides the gradient lanes, parts of other buses cross the slices on M6: a
 fifth of the AXI wiring on its way from the west end to the controller, a quarter of the overlap
@@ -836,8 +836,8 @@ west registers  +345.0 ps                          +42.0 ps
 to slices 0, 1
 =============== ================================== ================================= ===========
 
-These are the working run's port windows (``make port-windows``); runs, release 5.0 gives the
-release run's.
+These are the port windows of the release run (``make port-windows``; runs, release 5.0), which
+repeated the working layout byte for byte.
 
 Update interval
 ---------------

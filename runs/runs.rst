@@ -448,3 +448,39 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - n/a
      - not recorded
+   * - release 5.0 trial, first sign-off of the smaller top (area_recovery.rst, run 8)
+     - eq_cluster
+     - sign-off, fail (electrical, port buffer of s_axi_wvalid); slack passed, stopped before DRC
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+   * - release 5.0 trial, whole gradient lanes on M6 and M7 (area_recovery.rst, run 12)
+     - eq_cluster
+     - sign-off, PASS; flat overlap_out hold +3.2 FF, below the reference's 4.0 ps move
+     - +14.9 SS
+     - 0
+     - +5.1 FF
+     - 0
+     - 0
+     - 1,528.4
+   * - release 5.0, commit 83aa5ef (release-5.0.rst)
+     - eq_slice
+     - sign-off, PASS (and --release); release 4.0's slice, equal to its manifest
+     - +34.7 SS
+     - 0
+     - +7.0 FF
+     - 0
+     - 0
+     - 2,498.6
+   * - release 5.0, commit 83aa5ef (release-5.0.rst)
+     - eq_cluster
+     - sign-off, PASS (and --release); 424.49 x 169.56 um; flat +3.3 SS / +7.5 FF; logic energy 4.93 pJ
+     - +14.2 SS
+     - 0
+     - +5.1 FF
+     - 0
+     - 0 (two draws)
+     - 1,529.5

@@ -22,14 +22,15 @@ is laid out anew at 900 ps in a die of 424.49 x 169.56 um (71,977 um2, 2.50 to 1
 and local wiring ([doc/plan.rst](doc/plan.rst), section Release 5.0: area recovery at the top).
 The ports, their order, edges and layers, the RTL, the testbench and the behaviour at every port
 in every functional cycle are release 4.0's; the outline and the pin positions are new, so release
-5.0 is no drop-in for release 4.0. Both levels give SIGNOFF PASS at 900 ps in `make signoff`
-(`signoff/eq_slice_spares.toml`, `signoff/eq_cluster_spares.toml`), with the die-area goal of
-73,000 um2, and every own check passes. The slice's databases, final DEF, netlist, GDS (dates
+5.0 is no drop-in for release 4.0. **Signed off.** Release 5.0 (commit 83aa5ef) gives SIGNOFF
+PASS at 900 ps at both levels in `make signoff` (`signoff/eq_slice_spares.toml`,
+`signoff/eq_cluster_spares.toml`) and in `signoff run --release`, with the die-area goal of
+73,000 um2, every own check passes, and the top's DRC passes a second draw of windows. The slice's databases, final DEF, netlist, GDS (dates
 zeroed), LEF and Liberty equal release 4.0's manifest file for file (`make check-slice-release40`,
 `runs/release-4.0.sha256`), and `make check-rtl-release` proves the RTL equal to release 4.0's
 register by register (5,852 points in the slice, 5,301 at the top). The release run from a clean
-clone is recorded in [runs/release-5.0.rst](runs/release-5.0.rst), which names the release commit
-and from which every figure of the release 5.0 column below comes. The trial and what it changed
+clone of 83aa5ef is recorded in [runs/release-5.0.rst](runs/release-5.0.rst), and every figure of
+the release 5.0 column below comes from it. The trial and what it changed
 are in [runs/area_recovery.rst](runs/area_recovery.rst).
 
 Which release suits which chip:
