@@ -625,7 +625,7 @@ Release 3.1 is rebuilt from its own commit (ced4ee4), ECO 2 included.
 A metal-only change of the slice may alter M1 to M5 and the vias V1 to V4 between them, and of
 the top M1 to M7 and V1 to V6. V0 and every layer below it belong to the cells, and the top's M8
 and M9 (with V7 and V8) hold its supply mesh. ``make check-metal-only METAL_REFERENCE=COMMIT``
-compares a build with the layouts of a reference commit, release 4.0 (d1275b7) by default: the
+compares a build with the layouts of a reference commit, release 5.0 (83aa5ef) by default: the
 sign-off's frozen check keeps every cell of each level in its place with its base layers, and the
 pins and outline, and a GDS XOR of each level must find every layer but M1 to M9 and V1 to V9
 equal. The current side of each level is a setting (``METAL_CURRENT_DEF_eq_cluster`` and

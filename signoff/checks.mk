@@ -417,10 +417,10 @@ check-spare-used-%: checks-used-faults checks-standins checks-cell-models
 # The frozen check refuses a start that is byte-equal to the final DEF, so such a DEF counts as
 # kept without it. METAL_SOURCE can name another tree with build/LEVEL/final/LEVEL.def and .gds in
 # place of the rebuilt commit. The comparison of release 2.1 with release 2.0 (M4 inside the SRAMs
-# alone) is retired, and its result stands in the release 2.1 record. The reference is release 4.0,
-# the base of the next metal-only ECO; ECO 2's comparison with release 3.0 stands in the release
-# 3.1 record.
-METAL_REFERENCE ?= d1275b7
+# alone) is retired, and its result stands in the release 2.1 record. The reference is release 5.0,
+# the base of the next metal-only ECO (METAL_REFERENCE=d1275b7 for one of release 4.0); ECO 2's
+# comparison with release 3.0 stands in the release 3.1 record.
+METAL_REFERENCE ?= 83aa5ef
 METAL_COMMIT := $(shell git -C $(CHECK_ROOT) rev-parse -q --verify --short=7 '$(METAL_REFERENCE)^{commit}' 2>/dev/null)
 METAL_DIR := $(CHECK_ROOT)/build/reference
 METAL_BUILD := $(METAL_DIR)/source

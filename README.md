@@ -160,7 +160,7 @@ tools for synthesis, place and route, simulation and equivalence named in
 | `make DESIGN=eq_slice synth place cts route final views gds spare spare-gds spare-views` | the slice's stages, each saving its database, then its spare stage with the sign-off's files and views from it |
 | `make DESIGN=eq_cluster synth place cts route final gds eco eco-gds spare spare-gds` | the top's stages on the slice's views, its ECO on the routed database, then its spare stage |
 | `make spare-report` | each level's spares by kit cell and group, every register's distance to a complete group against the reach R, and their ties; with a table of spares in use (`SPARE_USED_eq_cluster=FILE`) and an ECO's DEF (`SPARE_TOP_DEF`) the spares in use and the groups at their lowered counts |
-| `make check-metal-only` | rebuilds the layouts of commit `METAL_REFERENCE` (release 4.0, d1275b7, by default) through their spare stages in `build/reference/` and shows that the current layouts (`METAL_CURRENT_DEF_<level>`, `METAL_CURRENT_GDS_<level>`, by default `build/<level>/final`) differ from them in wires and vias alone: the sign-off's frozen check keeps every cell in its place, the pins and the outline, and a GDS XOR finds every layer but M1 to M9 and V1 to V9 equal; `make check-metal-only-moved` must fail with one cell of the current top moved by a site. It serves a later metal-only ECO of release 4.0; for one of release 5.0, set `METAL_REFERENCE` to release 5.0's commit |
+| `make check-metal-only` | rebuilds the layouts of commit `METAL_REFERENCE` (release 5.0, 83aa5ef, by default) through their spare stages in `build/reference/` and shows that the current layouts (`METAL_CURRENT_DEF_<level>`, `METAL_CURRENT_GDS_<level>`, by default `build/<level>/final`) differ from them in wires and vias alone: the sign-off's frozen check keeps every cell in its place, the pins and the outline, and a GDS XOR finds every layer but M1 to M9 and V1 to V9 equal; `make check-metal-only-moved` must fail with one cell of the current top moved by a site. It serves a later metal-only ECO of release 5.0; for one of release 4.0, set `METAL_REFERENCE=d1275b7` |
 | `make DESIGN=eq_slice landings` | the supply landings on the slice's SRAM pins, by size and SRAM, from a database (`LANDINGS_DB=...`) |
 | `make landing-trial` | the kit's DRC deck on candidate landings, alone and on an SRAM pin |
 | `tools/beside.sh tests/beside/eq_slice_102.toml` | a mutant beside the unmutated cluster over every testbench run and two reset probes (tests/beside) |
