@@ -380,9 +380,10 @@ slave and the update controller, which are timed in one ``clk`` period.
 The north strip is the crowded one. In release 4.0's routed top 166 wires ran along it at its
 busiest cut, west of the centre, against 250 M4 and 187 M6 tracks in 12 um. Release 5.0 sizes it
 at 9.72 um from its register rows and local wiring (section Release 5.0: area recovery at the top)
-and gives the gradient lanes, the longest of its runs, the layers M6 and M7: they run on the strip's
-M6 and, where it fills, on M6 over the slices, which hold about 2,400 M6 tracks each less the top's
-power straps (23% of the gradient's wire in the release run). The south strip carries at most about
+and gives its long runs, the gradient lanes and the wires between the AXI slave and the update
+controller, the layers M6 and M7: they run on the strip's M6 and, where it fills, on M6 over the
+slices, which hold about 2,400 M6 tracks each less the top's power straps (23% of the gradient's
+wire and 21% of the AXI bus's in the release run). The south strip carries at most about
 62 wires past any channel (the window wires and the overlap) on 90 M4 and 67 M6 tracks in 4.32 um.
 
 The longest gradient lane runs about 195 um, from the station above slice 0 or 7 to the station at
