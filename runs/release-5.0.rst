@@ -23,7 +23,8 @@ tree stayed clean throughout: ``make signoff``'s ``--record`` wrote the figures 
 ``runs/signoff.csv`` already held from the working run, whose databases this run repeated byte for
 byte (the top's ``7_spare.odb``, ``6_eco.odb`` and final DEF have the same sha256, and the slice's
 files equal release 4.0's manifest). CI ran on a clean clone of 83aa5ef with an empty ``HOME``
-beside the start of this run and passed (12 steps, 11.5 minutes).
+beside the start of this run and passed (12 steps, 11.5 minutes), and again on 72e30ba, the
+record and the metal-only reference after it (10.1 minutes).
 
 The whole run took 95 minutes (11:43 to 13:18 UTC).
 
