@@ -840,6 +840,141 @@ to slices 0, 1
 These are the port windows of the release run (``make port-windows``; runs, release 5.0), which
 repeated the working layout byte for byte.
 
+Release 5.1: the cluster in its lane
+------------------------------------
+
+Release 5.1 checks the cluster as the chip uses it, abutted with its neighbours in a lane, and
+keeps release 5.0's layout. Both levels are held to release 5.0's files byte for byte
+(``runs/release-5.0.sha256``, each GDS with the dates of its headers zeroed), so the ports, pins,
+outline, netlists and timing views are release 5.0's and release 5.1 drops into its place. What
+changes is the bump plan of the top's drop analysis, which becomes a bump map that the cluster
+hands to the chip, and the project's own checks of the seam between two clusters.
+
+Lane
+~~~~
+
+The clusters of a lane stand side by side at the same height and in R0, at a pitch of the die's
+width (424.494 um). Bit i of ``overlap_out`` on the east edge of one cluster touches bit i of
+``overlap_in`` on the west edge of the next (M4, 0.24 x 0.024 um each, at the same heights), and
+no wire joins them. The AXI pins, ``axi_clk`` and ``axi_rst_n`` stand on the same west edge by the
+edge plan, so they face the neighbour's east edge (integration notes, Open items).
+
+Bump map
+~~~~~~~~
+
+Release 5.0 assumed ten columns of 16 um bumps on a 45 um pitch, centred on each die. In a lane
+that plan breaks at every seam, because 424.494 um is 9 x 45 um plus 19.494 um: the last column of
+one cluster and the first column of the next stand 19.49 um apart.
+
+A uniform 45 um grid across the lane is no answer either. It meets cluster k at an x phase of
+k x 19.494 um modulo 45 um. Ten whole columns fit on the die only where the first stands between
+8 and 11.5 um from the west edge, a window of 3.5 um in 45 um, and elsewhere nine do. With nine,
+one end of the slice row is fed from 30 um or more away through the M8 mesh, which already has the
+kit's widest straps. At a phase of 22.5 um, for example, nine whole columns reach x = 382.5 um and
+the tenth (427.5 um) has 4.99 um on the die, which covers the VDD stripe at 421.28 um but no VSS
+stripe, so VSS is fed no further east than 386.08 um, 33.4 um short of slice 7's east edge. That
+is about the geometry that was estimated at 1.8% before release 5.0 (section Release 5.0: area
+recovery at the top). The net of a column also alternates, so the grid's pattern over a cluster
+repeats only every 90 um.
+
+The cluster therefore brings its own bump map, as an abutted tile does:
+
+================== ======================================================= ===================
+Parameter          Release 5.1                                             Release 5.0
+================== ======================================================= ===================
+columns            10, at the die's width / 10 = 42.449 um, centred, so    10 at 45 um, from
+                   from x = 21.225 um to 403.269 um                        x = 9.75 um
+rows               4 at 45 um, y = 17.28, 62.28, 107.28, 152.28 um         the same
+bump               16 um, VDD where column + row is even, else VSS         the same
+feed               the net's M9 straps wholly under the bump (2 or 3), at  the same
+                   four points a strap, 176 points a net                   (184 and 160)
+================== ======================================================= ===================
+
+Abutted at the die's width, the maps of neighbouring clusters join into one uniform grid of
+42.449 um across the lane: column j of cluster k is the lane's column 10 k + j, and since ten is
+even the nets keep their checkerboard across every seam. The end columns move 11.5 um in from
+the edges, so slices 0 and 7 are fed from a little farther away and the middle of the row from a
+little closer.
+
+``scripts/bump_sources.py`` writes the map from the final DEF's die, as the hand-off view
+``eq_cluster/eq_cluster.bumps.csv`` (net, x, y and size of each bump in um from the die's
+south-west corner), and the drop analysis's feed points from it
+(``signoff/eq_cluster.bumps.toml``). ``make check-bump-sources`` fails where the sign-off's feed
+points are not those of the final die's map, and the hand-off check fails where the map view does
+not give the sign-off's feed points. The top's sign-off judges the drop at this map, at most 1.7%
+per rail.
+
+Uniform grid, for the chip's information
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's drop is also run under a uniform 45 um grid with the map's four rows, at 20 x phases
+from 0 to 85.5 um in steps of 4.5 um. At phase p the lane's column n stands at x = p + 45 n um from
+the die's west edge and is VDD where n + row is even, so the sweep covers both net patterns. Each
+phase is run twice. In the first run a bump that lies partly on the die feeds the M9 straps of its
+net that lie wholly under its part on the die. In the second only bumps wholly on the die count.
+Each run is ``signoff run --only ir`` with its own configuration and output folder, and
+``scripts/grid_sweep.py`` gathers the worst drop of each rail and where it lies. It fails where a
+run's report is missing, its drop items cannot be read, or its count of feed points is not the
+grid's. The figures are no target and list nothing as open; the integration notes give the worst
+phase of each rail as the reason for the map.
+
+The seam as drawn
+~~~~~~~~~~~~~~~~~
+
+Two clusters are placed side by side from the hand-off GDS, the east one at x = 424.494 um, both
+at y = 0 in R0, in one layout. The flow's KLayout deck for ASAP7, which the sign-off runs, checks
+three windows of the same size, 20 um wide (10 um either side of an edge) and as tall as the die:
+one across the seam, and one across each of a lone cluster's west and east edges. Several of the
+deck's rules fail in every stock block, so the lone edges are the baseline. The seam passes when it
+adds no rule that both lone edges keep clean and no rule's marker count there exceeds the sum of
+the two lone edges' counts.
+
+The same layout is checked for connectivity. Bit i of the west cluster's ``overlap_out`` must touch
+bit i of the east cluster's ``overlap_in``, for all 48 bits, and no shape of another net on the
+other die. Supply shapes that meet across the seam must be of one net, and the two dies' outlines
+must not overlap. The check lists the west edge's other pins (AXI, ``axi_clk``, ``axi_rst_n``),
+which touch nothing on the neighbour, beside the open item on AXI. It must fail on three bad
+inputs: the east cluster moved west by one M4 pitch (0.048 um), so that the outlines overlap; the
+east cluster moved east by a gap under the M4 spacing, so that a spacing rule breaks and the pins
+part; and two bits of a bus swapped.
+
+This is the project's check of the lane, which no level's sign-off covers, and it does not replace
+the DRC of each level's sign-off.
+
+The seam as timed
+~~~~~~~~~~~~~~~~~
+
+A netlist of two clusters joined at the seam is timed on the hand-off Liberty views at SS and FF at
+900 ps, with the constraints' clock uncertainties (30 ps setup, 8 ps hold). The views were written
+with the constraints' 5% derates in force, and the lane must count them exactly once. Each kind of
+overlap arc (setup and hold of ``overlap_in``, clock to ``overlap_out`` late and early) is
+therefore compared with the top's own timing of its hand-off netlist and parasitics, with the
+derates and without them, which shows whether the view holds them. The lane derates only the arcs
+that lack them, and every arc must then match the top's derated figure within 3 ps. The cases are:
+
+============ ====== ======================================== =================================
+Check        Corner Receiver's clock against the sender's    Pass
+============ ====== ======================================== =================================
+setup        SS     0 ps and 200 ps earlier                  every bit of the 48 meets setup
+hold         FF     0 ps and 100 ps later                    every bit of the 48 meets hold
+============ ====== ======================================== =================================
+
+The joined setup slack falls one for one with the receiver's lead and the hold slack with its lag.
+Each bad input takes its skew from the slack that the case at 0 ps measures, about 25 ps past the
+point where it fails, and must fail on setup alone or on hold alone.
+
+Frozen checks and rebuilds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 5.0's spare configurations held the top's ports and the slice's ports, pins and outline to
+release 3.1's final DEFs, which ``make signoff`` rebuilt from commit ced4ee4 for the purpose. In
+release 5.1 ``make check-release50`` holds both levels to release 5.0's databases, final DEFs,
+netlists and GDS, and the slice's LEF and Liberty, and ``make check-handoff-release50`` holds the
+top's LEF and Liberty as the hand-off writes them. A file-for-file match holds everything the
+frozen tables held, so they are gone and ``make signoff`` no longer rebuilds release 3.1. Each spare
+stage keeps its own frozen check against the database it started from. Releases 3.1, 4.0 and 5.0
+are rebuilt from their own commits (README).
+
 Update interval
 ---------------
 
