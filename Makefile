@@ -618,11 +618,11 @@ check-floorplan-top-selftest: tests/cases/supply_strap_moved.tcl tests/cases/ove
 	done
 	@echo "selftest: the floorplan rules failed the moved supply strap and the moved overlap pin of the top as expected"
 
-# The drop analysis's bump sources in the top's sign-off settings must be those of the final top's
-# die, and must not pass for a die 4.5 um narrower (tests/cases/bump_die_narrow.def).
+# The drop analysis's feed points in the top's sign-off settings must be those of the bump map of the
+# final top's die, and must not pass for a die 4.5 um narrower (tests/cases/bump_die_narrow.def).
 .PHONY: check-bump-sources check-bump-sources-selftest
 BUMP_DEF ?= $(RULES_FINAL)/eq_cluster/final/eq_cluster.def
-bump_check = python3 scripts/bump_sources.py --def $(1) --check signoff/eq_cluster.common.toml
+bump_check = python3 scripts/bump_sources.py --def $(1) --check signoff/eq_cluster.bumps.toml
 
 check-bump-sources: $(BUMP_DEF) scripts/bump_sources.py
 	$(call bump_check,$(BUMP_DEF))
@@ -646,7 +646,7 @@ signoff:
 
 include signoff/checks.mk
 include signoff/release31.mk
-include signoff/release40.mk
+include signoff/release50.mk
 include flow/checks/port_windows.mk
 include signoff/spares.mk
 -include flow/handoff.mk

@@ -48,15 +48,11 @@ spare_stage() {
 CHECKS=(CHECK_SLICE_NAME=eq_slice_spares CHECK_TOP_NAME=eq_cluster_spares CHECK_TOP_CONFIG=signoff/eq_cluster_spares.toml
   CHECK_SLICE_ABSTRACT=build/eq_slice/spare_abstract)
 
-# Release 3.1 rebuilt from its own commit: the start of each level's drop-in frozen check
-step release31 flow release31-reference
-step release31-checksums flow check-release31-rebuild check-release31-rebuild-selftest
-
 step slice-layout flow DESIGN=eq_slice synth place cts route final views gds spare spare-gds spare-views
-step slice-release40 flow check-slice-release40 check-slice-release40-selftest
 step slice-signoff verdict signoff/eq_slice_spares.toml slice-signoff
 step slice-spare-stage spare_stage eq_slice
 step cluster-layout flow DESIGN=eq_cluster synth place cts route final gds eco eco-gds spare spare-gds
+step release50 flow check-release50 check-release50-selftest
 step cluster-signoff verdict signoff/eq_cluster_spares.toml cluster-signoff
 step cluster-spare-stage spare_stage eq_cluster
 step own-checks flow -k "${CHECKS[@]}" check-flat check-scan check-xprop check-targets check-buses power-breakdown \
@@ -64,7 +60,7 @@ step own-checks flow -k "${CHECKS[@]}" check-flat check-scan check-xprop check-t
 step own-selftests flow -k "${CHECKS[@]}" check-selftests check-floorplan-selftest check-floorplan-top-selftest check-bump-sources-selftest spare-report-selftest \
   port-windows-selftest
 
-# The RTL against release 3.1's, register by register, and the proof's negative test
+# The RTL against the last release's, register by register, and the proof's negative test
 step rtl-release flow check-rtl-release check-rtl-release-selftest
 
 echo "verdicts:"

@@ -1,5 +1,5 @@
 # Luganville-EQ cluster, top level: sign-off configuration
-include = "signoff/eq_cluster.common.toml"
+include = "signoff/eq_cluster.bumps.toml"
 design = "design.json"
 
 # GRAD_PEAK tied to zero (review row E3) must fail the bench

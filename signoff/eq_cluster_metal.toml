@@ -1,8 +1,8 @@
 # The top against a reference build of itself, for a metal-only ECO (make check-metal-only)
 # The common settings with files of its own, because eq_cluster.toml names the build's own layout and
-# eq_cluster_spares.toml sets [frozen] already, and an included file cannot be overridden. The
-# layout under test is current_def, the build's own or an ECO's.
-include = "signoff/eq_cluster.common.toml"
+# an included file cannot be overridden. The layout under test is current_def, the build's own or an
+# ECO's.
+include = "signoff/eq_cluster.bumps.toml"
 name = "eq_cluster-metal"
 design = "design.json"
 

@@ -1,9 +1,8 @@
 # Luganville-EQ cluster, the top's spare stage against the routed database it started from
 # (make signoff runs it with --only frozen)
 # The common settings with files of its own, because eq_cluster.toml names the slice's views
-# without spares and eq_cluster_spares.toml sets [frozen] already, and an included file cannot be
-# overridden.
-include = "signoff/eq_cluster.common.toml"
+# without spares and an included file cannot be overridden.
+include = "signoff/eq_cluster.bumps.toml"
 design = "design.json"
 
 [files]

@@ -1,10 +1,7 @@
 # Luganville-EQ cluster, top level with its spare cells: sign-off configuration
-include = "signoff/eq_cluster.common.toml"
+include = "signoff/eq_cluster.bumps.toml"
 design = "design.json"
 
-# Release 3.1 as rebuilt by make release31-reference
-[vars]
-release31 = "build/release31/source/build"
 
 # GRAD_PEAK tied to zero (review row E3) must fail the bench
 [[fault]]
@@ -29,8 +26,5 @@ lef = "build/eq_slice/spare_abstract/eq_slice.lef"
 gds = "build/eq_slice/final/eq_slice.gds"
 lib = { slow = "build/eq_slice/spare_abstract/eq_slice_slow.lib", typical = "build/eq_slice/spare_abstract/eq_slice_typ.lib", fast = "build/eq_slice/spare_abstract/eq_slice_fast.lib" }
 
-# The spare stage is checked against its own start in signoff/eq_cluster_spare_stage.toml.
-[frozen]
-start = "$release31/eq_cluster_eco2/final/eq_cluster.def"
-keep = ["ports"]
-reason = "release 5.0 lays the top out anew in a smaller die, so its outline and pin shapes move, but its ports are those of release 3.1 and 4.0; they are held to release 3.1's final top (ECO 2's), which make signoff rebuilds, and the floorplan rules hold the pins' edges, order and heights"
+# The spare stage is checked against its own start in signoff/eq_cluster_spare_stage.toml. The level as a whole is
+# held to release 5.0's files by make check-release50 (runs/release-5.0.sha256).

@@ -1,7 +1,7 @@
 # The slice against a reference build of itself, for a metal-only ECO (make check-metal-only)
-# The limits with files of its own, because eq_slice.toml names the build's own layout and
-# eq_slice_spares.toml sets [frozen] already, and an included file cannot be overridden. The layout
-# under test is current_def, the build's own or an ECO's.
+# The limits with files of its own, because eq_slice.toml names the build's own layout and an
+# included file cannot be overridden. The layout under test is current_def, the build's own or an
+# ECO's.
 include = "signoff/eq_slice.limits.toml"
 name = "eq_slice-metal"
 design = "designs/eq_slice.json"
