@@ -647,6 +647,7 @@ signoff:
 include signoff/checks.mk
 include signoff/release31.mk
 include signoff/release50.mk
+include signoff/lane.mk
 include flow/checks/port_windows.mk
 include signoff/spares.mk
 -include flow/handoff.mk

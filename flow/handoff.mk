@@ -6,9 +6,9 @@ ifndef HANDOFF_RULES
 
 # The views are made in a make of their own, which knows no rule of the layout. A missing or stale
 # input then stops the hand-off with its name, where the layout's rules would rerun a stage.
-.PHONY: handoff handoff-selftest handoff-sdc-selftest
+.PHONY: handoff handoff-selftest handoff-sdc-selftest handoff-bumps-selftest
 
-handoff handoff-selftest handoff-sdc-selftest:
+handoff handoff-selftest handoff-sdc-selftest handoff-bumps-selftest:
 	$(MAKE) --no-print-directory -f $(ROOT)/flow/handoff.mk HANDOFF_RULES=1 \
 	  $(if $(NUM_CORES),NUM_CORES=$(NUM_CORES)) $@
 
@@ -198,7 +198,7 @@ SPARE_BEFORE := $(if $(SLICE_SPARES),$(SLICE_BASE)/6_final.odb) \
 sdc_views = $(foreach corner,$(3),$(foreach mode,$(MODES),$(1)/$(2)_$(corner).$(mode).sdc))
 SLICE_VIEWS := $(addprefix $(SLICE_OUT)/eq_slice.,gds def v pg.v rcx_patterns.spef lef) \
   $(call sdc_views,$(SLICE_OUT),eq_slice,$(SLICE_SDC_CORNERS)) $(foreach corner,slow typ fast,$(SLICE_OUT)/eq_slice_$(corner).lib)
-CLUSTER_VIEWS := $(addprefix $(CLUSTER_OUT)/eq_cluster.,gds def v pg.v rcx_patterns.spef lef) \
+CLUSTER_VIEWS := $(addprefix $(CLUSTER_OUT)/eq_cluster.,gds def v pg.v rcx_patterns.spef lef bumps.csv) \
   $(call sdc_views,$(CLUSTER_OUT),eq_cluster,$(SDC_CORNERS)) $(foreach corner,slow fast,$(CLUSTER_OUT)/eq_cluster_$(corner).lib)
 HANDOFF_CHECK := python3 $(ROOT)/scripts/handoff_check.py
 
@@ -209,9 +209,19 @@ cluster_sdc_check = --sdc $(1) $(CLUSTER_OUT)/eq_cluster.v \
   '$(call kit_libs,$(call corner_tag,$(2))) $(SLICE_OUT)/eq_slice_$(2).lib'
 sdc_corner = $(lastword $(subst _, ,$(basename $(basename $(notdir $(1))))))
 
+# The bump map of the top, from its final DEF, and the map against the sign-off's feed points
+BUMP_SOURCES = python3 $(ROOT)/scripts/bump_sources.py --pdn $(ROOT)/flow/eq_cluster/pdn.tcl \
+  --def $(CLUSTER_OUT)/eq_cluster.def
+BUMP_CONFIG := $(ROOT)/signoff/eq_cluster.bumps.toml
+bump_map_check = $(BUMP_SOURCES) --from-map $(1) --check $(BUMP_CONFIG)
+
+$(CLUSTER_OUT)/eq_cluster.bumps.csv: $(CLUSTER_OUT)/eq_cluster.def $(ROOT)/scripts/bump_sources.py \
+    $(ROOT)/flow/eq_cluster/pdn.tcl
+	$(BUMP_SOURCES) --map $@
+
 $(HANDOFF_DIR)/check.txt: $(SLICE_VIEWS) $(CLUSTER_VIEWS) $(ROOT)/scripts/handoff_check.py \
-    $(COMMON_DIR)/handoff_sdc_check.tcl
-	$(HANDOFF_CHECK) \
+    $(COMMON_DIR)/handoff_sdc_check.tcl $(BUMP_CONFIG)
+	{ $(call bump_map_check,$(CLUSTER_OUT)/eq_cluster.bumps.csv) 2>&1 && $(HANDOFF_CHECK) \
 	  --lef-def $(SLICE_OUT)/eq_slice.lef $(SLICE_OUT)/eq_slice.def \
 	  --lef-def $(CLUSTER_OUT)/eq_cluster.lef $(CLUSTER_OUT)/eq_cluster.def \
 	  $(foreach lib,$(filter %.lib,$(SLICE_VIEWS)),$(foreach netlist,v pg.v, \
@@ -219,14 +229,14 @@ $(HANDOFF_DIR)/check.txt: $(SLICE_VIEWS) $(CLUSTER_VIEWS) $(ROOT)/scripts/handof
 	  $(foreach lib,$(filter %.lib,$(CLUSTER_VIEWS)),$(foreach netlist,v pg.v, \
 	    --liberty-netlist $(lib) $(CLUSTER_OUT)/eq_cluster.$(netlist))) \
 	  $(foreach sdc,$(filter %.sdc,$(SLICE_VIEWS)),$(call slice_sdc_check,$(sdc),$(call sdc_corner,$(sdc)))) \
-	  $(foreach sdc,$(filter %.sdc,$(CLUSTER_VIEWS)),$(call cluster_sdc_check,$(sdc),$(call sdc_corner,$(sdc)))) \
+	  $(foreach sdc,$(filter %.sdc,$(CLUSTER_VIEWS)),$(call cluster_sdc_check,$(sdc),$(call sdc_corner,$(sdc)))); } \
 	  | tee $@.part
 	mv $@.part $@
 
 # Stage of each view: the level's database and the target or session that wrote the view
 in_slice = $(findstring /eq_slice/,$(1))
 maker_of = $(if $(filter %.sdc,$(1)),handoff_sdc from constraints/$(notdir $(subst _slow.,.,$(subst _typ.,.,$(subst _fast.,.,$(1))))), \
-  $(if $(filter %.pg.v %.spef,$(1)),handoff, \
+  $(if $(filter %.pg.v %.spef %.csv,$(1)),handoff, \
   $(if $(filter %.lef %.lib,$(1)),$(if $(call in_slice,$(1)),$(if $(SLICE_SPARES),spare-views,views),handoff), \
   $(if $(call in_slice,$(1)),$(if $(SLICE_SPARES),spare-gds,gds),$(CLUSTER_TARGET)))))
 stage_of = $(if $(call in_slice,$(1)),$(SLICE_STAGE),$(CLUSTER_STAGE)) ($(strip $(call maker_of,$(1))))
@@ -241,6 +251,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_DIR)/check.txt $(ROOT)/scripts/handoff_manife
 	  $(foreach database,$(SPARE_BEFORE),--before $(database)) \
 	  --note "SPEF: the kit has one set of extraction rules (rcx_patterns.rules, one density model), so each level has one SPEF, read at SS, TT and FF alike" \
 	  --note "netlists: NAME.v is the final netlist with scan, NAME.pg.v the same with supply pins, both without taps, decaps and fill, for LVS at the chip" \
+	  --note "bump map: eq_cluster.bumps.csv gives the net and centre of each 16 um bump from the die's south-west corner, ten columns at the die's width divided by ten and four rows, at which the top's drop analysis is fed" \
 	  --note "SDC: NAME_CORNER.MODE.sdc holds the constraints of MODE with the port budgets' reference (the clock arrival at the register nearest the mean) written out for CORNER on the SPEF beside it" \
 	  $(foreach view,$(SLICE_VIEWS) $(CLUSTER_VIEWS),'$(view)=$(strip $(call stage_of,$(view)))=$(call database_of,$(view))') \
 	  '$(HANDOFF_DIR)/check.txt=check of the views against their databases='
@@ -256,7 +267,7 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 SELFTEST_DIR := $(HANDOFF_WORK)/selftest
 
 handoff-selftest: $(addprefix $(SLICE_OUT)/eq_slice.,lef def v) $(SLICE_OUT)/eq_slice_slow.lib \
-    $(ROOT)/scripts/handoff_check.py handoff-sdc-selftest
+    $(ROOT)/scripts/handoff_check.py handoff-sdc-selftest handoff-bumps-selftest
 	mkdir -p $(SELFTEST_DIR)
 	awk '/^  PIN scan_en$$/ { skip = 1 } !skip { print } /^  END scan_en$$/ { skip = 0 }' \
 	  $(SLICE_OUT)/eq_slice.lef > $(SELFTEST_DIR)/bad.lef
@@ -279,6 +290,18 @@ handoff-selftest: $(addprefix $(SLICE_OUT)/eq_slice.,lef def v) $(SLICE_OUT)/eq_
 	grep -q '^FAIL .*absent.lef' $(SELFTEST_DIR)/unread.log
 	grep -q '^FAIL .*cut.lib' $(SELFTEST_DIR)/unread.log
 	@echo "selftest: the hand-off check failed the bad views as expected"
+
+# The map check must fail on a map whose first VSS bump has swapped nets with the VDD bump below it
+handoff-bumps-selftest: $(CLUSTER_OUT)/eq_cluster.bumps.csv $(ROOT)/scripts/bump_sources.py $(BUMP_CONFIG)
+	mkdir -p $(SELFTEST_DIR)
+	awk -F, '/^VDD,/ && !vdd { vdd = NR } /^VSS,/ && !vss { vss = NR } { line[NR] = $$0 } \
+	  END { for (n = 1; n <= NR; n++) { $$0 = line[n]; if (n == vdd) sub(/^VDD/, "VSS"); else if (n == vss) sub(/^VSS/, "VDD"); print } }' \
+	  $< > $(SELFTEST_DIR)/swapped.bumps.csv
+	if $(call bump_map_check,$(SELFTEST_DIR)/swapped.bumps.csv) > $(SELFTEST_DIR)/bumps.log 2>&1; then \
+	  cat $(SELFTEST_DIR)/bumps.log; echo "selftest: the map check passed a map with two nets swapped"; exit 1; fi
+	cat $(SELFTEST_DIR)/bumps.log
+	grep -q '^FAIL bump sources: .*swapped.bumps.csv' $(SELFTEST_DIR)/bumps.log
+	@echo "selftest: the map check failed the map with two nets swapped as expected"
 
 # The SDC check must fail on slice constraints that name a port the slice lacks and leave scan_out
 # without an output delay, and on a slice netlist whose SRAMs have no Liberty.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks of every landing: model, benches of both levels, slice placement, equivalence, early
-# sign-off, floorplan rules, the GDS comparison's self-test
+# sign-off, floorplan rules, the self-tests of the GDS comparison and of the bump grid sweep
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -79,6 +79,7 @@ step early-cluster signoff_step early-cluster run signoff/eq_cluster.toml --earl
 step floorplan-rules flow DESIGN=eq_slice check-floorplan
 step floorplan-selftest flow DESIGN=eq_slice check-floorplan-selftest
 step gds-xor-selftest flow check-gds-xor-selftest
+step grid-sweep-selftest flow grid-sweep-selftest
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
