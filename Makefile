@@ -648,6 +648,7 @@ include signoff/checks.mk
 include signoff/release31.mk
 include signoff/release50.mk
 include signoff/lane.mk
+include signoff/seam_timed.mk
 include flow/checks/port_windows.mk
 include signoff/spares.mk
 -include flow/handoff.mk
