@@ -649,6 +649,7 @@ include signoff/release31.mk
 include signoff/release50.mk
 include signoff/lane.mk
 include signoff/seam_timed.mk
+include signoff/seam_drawn.mk
 include flow/checks/port_windows.mk
 include signoff/spares.mk
 -include flow/handoff.mk

@@ -145,12 +145,15 @@ tools for synthesis, place and route, simulation and equivalence named in
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` (also `make ci`) | the test command: model checks, sign-off of the RTL and bench with coverage and mutants at both levels, the slice's flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan rules and their negative test, and the GDS comparison's self-test |
-| `make signoff` | release 3.1 rebuilt from ced4ee4 and its checksums compared with its manifest; both levels from RTL to GDS with their spare stages, the slice's files compared with release 4.0's manifest, the sign-off command on each (`signoff/eq_slice_spares.toml` with the drop-in frozen check against release 3.1's slice, `signoff/eq_cluster_spares.toml` with its ports held to release 3.1's top) and on each spare stage alone (`signoff/LEVEL_spare_stage.toml`, `--only frozen`), the own checks (flat timing, scan shift against the chain table, four-state reset, targets, bus table, power breakdown beside release 4.0, spare report, floorplan rules on the final DEFs, port windows, bump sources) and their negative tests, and the RTL's proof against release 4.0's |
-| `make handoff` | the hand-off views of both levels, with a manifest and their checks |
-| `make release31-reference`, `make check-release31-rebuild` | release 3.1 rebuilt from ced4ee4 in `build/release31/` (both levels through their spare stages, then ECO 2), the start of the drop-in frozen checks, and its databases and final DEFs compared with release 3.1's manifest (`runs/release-3.1.sha256`) |
-| `make check-slice-release40` | the slice's databases, final DEF, netlist, GDS (header dates zeroed), LEF and Liberty in `build/` against release 4.0's manifest (`runs/release-4.0.sha256`, written by `scripts/manifest_sha256.py` from release 4.0's hand-off); `make check-slice-release40-selftest` must fail on one changed value |
-| `make check-bump-sources` | the drop analysis's bump sites and feed points in `signoff/eq_cluster.common.toml` against the final top's die (`scripts/bump_sources.py --write` rewrites them); `make check-bump-sources-selftest` must fail on a die 4.5 um narrower |
+| `bash scripts/ci.sh` (also `make ci`) | the test command: model checks, sign-off of the RTL and bench with coverage and mutants at both levels, the slice's flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan rules and their negative test, and the self-tests of the GDS comparison and of the bump grid sweep |
+| `make signoff` | both levels from RTL to GDS with their spare stages, both levels' files compared with release 5.0's manifest, the sign-off command on each (`signoff/eq_slice_spares.toml`, `signoff/eq_cluster_spares.toml`, the top's drop fed at the bump map) and on each spare stage alone (`signoff/LEVEL_spare_stage.toml`, `--only frozen`), the own checks (flat timing, scan shift against the chain table, four-state reset, targets, bus table, power breakdown beside release 4.0, spare report, floorplan rules on the final DEFs, port windows, bump sources) and their negative tests, and the RTL's proof against release 4.0's |
+| `make handoff` | the hand-off views of both levels, the top's bump map among them, with a manifest and their checks |
+| `make release31-reference`, `make check-release31-rebuild` | release 3.1 rebuilt from ced4ee4 in `build/release31/` (both levels through their spare stages, then ECO 2), and its databases and final DEFs compared with release 3.1's manifest (`runs/release-3.1.sha256`); no longer part of `make signoff` |
+| `make check-release50` | both levels' databases, final DEFs, netlists and GDS (header dates zeroed) and the slice's LEF and Liberty in `build/` against release 5.0's manifest (`runs/release-5.0.sha256`, written by `scripts/manifest_sha256.py` from release 5.0's hand-off); `make check-handoff-release50` holds the top's hand-off LEF and Liberty to it after `make handoff`; `make check-release50-selftest` must fail on one changed value |
+| `make check-bump-sources` | the drop analysis's bump map and feed points in `signoff/eq_cluster.bumps.toml` against the final top's die (`scripts/bump_sources.py --write` rewrites them); `make check-bump-sources-selftest` must fail on a die 4.5 um narrower |
+| `make -j6 grid-sweep` | the top's drop check (`signoff run --only ir`, one configuration and output folder each, under `build/lane/grid/`) under a uniform 45 um bump grid at 20 phases over 90 um, with and without bumps that lie partly on the die, gathered by `scripts/grid_sweep.py` into `build/lane/grid/sweep.txt`; for the chip's information, no target; `make grid-sweep-selftest` must fail on a missing and an unread run |
+| `make check-seam-drawn` | two clusters abutted from the hand-off GDS: the flow's DRC deck on windows across the seam and across a lone cluster's west and east edges, and the connectivity at the seam; `make check-seam-drawn-selftest` must fail on an overlap, a gap and two swapped bits |
+| `make check-seam-timed` | two clusters joined at the seam on the top's hand-off Liberty views, setup at SS with the receiver 0 and 200 ps early and hold at FF with it 0 and 100 ps late, every overlap arc held to the top's own timing; `make check-seam-timed-selftest` must fail on setup and on hold alone |
 | `make check-rtl-release` | the RTL proved against release 4.0's (`RTL_RELEASE_COMMIT`, d1275b7) register by register at both levels; `make check-rtl-release-selftest` must fail on a register moved by a cycle |
 | `make port-windows` | each overlap and west path's window at SS and FF on the slices' timing views and flat: register, leaf, clock against the mean and the reference, the delay that hold needs and setup allows, the margins and what a move of the reference takes |
 | `make DESIGN=eq_slice path-classes STAGE=3_place` | the worst setup and hold path of each class of a level at a layout stage (class tables in `flow/LEVEL/path_classes.tsv`) |
