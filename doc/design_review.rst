@@ -12,8 +12,9 @@ rows SP1 to SP5 from the review of release 3.0, which adds spare cells to both r
 (that review numbered them S1 to S5), rows B1 to B7 from the review of release 3.1, which
 adds ``EVENTS.BLOCK_DONE`` to the top as ECO 2 from its spare cells, rows G1 to G6 from the
 review of the request for release 4.0, the 900 ps grade laid out anew as a drop-in for release
-3.1, and rows H1 to H3 from the review of the request for release 5.0, the top laid out anew in a
-smaller die around release 4.0's slice.
+3.1, rows H1 to H3 from the review of the request for release 5.0, the top laid out anew in a
+smaller die around release 4.0's slice, and rows I1 to I5 from the review of the request for
+release 5.1, the cluster checked in its lane with its own bump map.
 
 The last two columns name what covers each row in this repository and whether it has run. The
 testbench runs are those of the top-level testbench (``tb/eq_cluster_tb.sv``), and the model checks
@@ -580,3 +581,66 @@ the scan shift of the project's own checks.
        global route left 4 to 5 gcell edges one track over at slice 1's north pins, and detailed
        routing was clean; the gradient lanes keep to M6 and M7, 23% of their wire over the
        slices, since the router takes the strip's M6 first)
+   * - I1
+     - serious
+     - A uniform 45 um bump grid as the top's sign-off target would likely miss 1.7% at its worst
+       phase. At 22.5 um nine whole columns reach 382.5 um, and the tenth (427.5 um) has 4.99 um on
+       the die, which covers the VDD stripe at 421.28 um but no VSS stripe, so VSS is fed no further
+       east than 386.08 um, 33.4 um short of slice 7's east edge. M9 runs north to south and M8 is
+       already at the kit's widest, so a failed grid change would leave the release unsigned.
+     - The cluster's own bump map, ten columns at the die's width over ten and centred, which joins
+       into a uniform grid across the lane; the uniform 45 um grid runs for information only.
+     - The top's sign-off ``ir`` at the map; ``make check-bump-sources`` and its self-test; the
+       hand-off's map check and its self-test; ``make grid-sweep``.
+     - passes (release 5.1 run: the top's drop at the map 1.31% (VDD) and 1.30% (VSS) against
+       1.7%; the map check and its self-tests pass and fail as they must; the uniform grid's
+       worst phases give 1.53% and 1.58% with edge bumps joined and 1.82% (13.5 um) and 1.71%
+       (63.0 um) with whole bumps alone, all at slice 7; the finding's phase of 22.5 um gives
+       1.47% and 1.48% with whole bumps)
+   * - I2
+     - serious
+     - "No other signal shape touches the seam" fails on release 5.0 itself: the east cluster's 106
+       ``s_axi_*`` pins, ``axi_rst_n`` and ``axi_clk`` stand on M4 at x = 0 to 0.24 um on its west
+       edge by the edge plan. Read loosely, the rule would hide the AXI open item.
+     - A shape may touch no shape of another net on the other die, and the check lists the west
+       edge's other pins beside the AXI open item.
+     - ``make check-seam-drawn`` and its self-test (outlines overlapping, a gap under the M4
+       spacing, two bits swapped).
+     - passes (release 5.1 run: 48 of 48 overlap bits touch bit for bit, no shape touches another
+       net on the other die, and the 108 other pins of the west edge are listed beside the AXI
+       open item and touch nothing; the self-test fails the overlap of 0.048 um, the gap of
+       0.012 um (96 new M4.S.2 markers and no bit touching) and the swapped bits 3 and 4)
+   * - I3
+     - serious
+     - The seam's setup side would never be seen to fail. The joined setup slack is about
+       230 ps less the skew plus both ports' slacks, so a receiver 250 ps early still passes by
+       about 8 ps, and the views carry the 5% derates, so derating again adds about 36 ps at SS.
+     - Derates counted once, each overlap arc checked against the top's own timing, and bad skews
+       set about 25 ps past the measured failing point, setup and hold each failing on its own.
+     - ``make check-seam-timed`` and its self-test.
+     - passes (release 5.1 run: the views hold the derates in their setup and hold arcs and not
+       in their clock-to-output arcs, so the lane derates those alone and every arc matches the
+       top's own derated timing within 1 ps; setup +324.3 ps and +124.3 ps with the receiver 0
+       and 200 ps early, hold +154.6 ps and +54.6 ps with it 0 and 100 ps late; the self-test
+       fails setup alone at 349.3 ps early and hold alone at 179.6 ps late)
+   * - I4
+     - moderate
+     - Both spare configurations start ``[frozen]`` from release 3.1's rebuilt DEFs, so dropping
+       the rebuild alone fails both sign-offs.
+     - Both levels are held to release 5.0's manifest, which replaces the frozen tables.
+     - ``make signoff`` without the rebuild; ``make check-release50`` and its self-test.
+     - passes (release 5.1 run: ``make signoff`` without release 3.1's rebuild, both levels SIGNOFF
+       PASS with frozen not applicable; 14 of 14 files equal to release 5.0's manifest after the
+       layout and the top's LEF and Liberty after the hand-off; the self-test fails one changed
+       value)
+   * - I5
+     - moderate
+     - A uniform grid's nets repeat every 90 um, not 45 um: a bump's net follows its column on the
+       die, so cluster 3 of a lane from the grid's origin, whose first column is the chip's column
+       29 with VSS at the bottom, would get VDD there, and a sweep over 45 um sees half of the
+       patterns.
+     - The sweep covers 90 um, with each column's net from the chip's column.
+     - ``make grid-sweep``.
+     - passes (release 5.1 run: 20 phases over 90 um with each column's net from the chip's
+       column; the same geometry with the nets swapped differs by up to 0.1 points, for example
+       VSS 1.48% at 22.5 um and 1.58% at 67.5 um with edge bumps joined)

@@ -38,6 +38,12 @@ the bump plan that the top's drop analysis assumes (section Power). Release 5.0 
 drop-in for release 4.0: a chip that has placed release 4.0's outline keeps release 4.0, and
 release 3.1 stays the 1.0 GHz part. Each is rebuilt from its own commit.
 
+Release 5.1 is a drop-in for release 5.0 (Luganville-EQ specification, section Release 5.1: the
+cluster in its lane). Both levels are release 5.0's file for file, and what it adds is the
+cluster's bump map, a hand-off view at which the top's drop is now signed off (section Power), and
+the project's own checks of two abutted clusters at the seam, as drawn and as timed (section The
+seam between clusters).
+
 Hand-off views
 --------------
 
@@ -49,7 +55,10 @@ was written from, it stops and names the file and the make target that writes it
 handed off from its spare stage (``7_spare.odb``, the files of ``make spare-gds`` and the slice's
 views of ``make DESIGN=eq_slice spare-views``), and the manifest also gives the checksum of the
 database that the stage started from, the slice's final database and the top's final ECO. The
-views of release 4.0 are at 900 ps; release 3.1's come from its own commit.
+views of release 4.0 are at 900 ps; release 3.1's come from its own commit. Release 5.1's views are
+release 5.0's: ``make check-release50`` and ``make check-handoff-release50`` hold the databases,
+DEFs, netlists, GDS, LEFs and Liberty of both levels to release 5.0's manifest, and the bump map is
+the one new view.
 
 ================== ================================== ======================================
 View               ``eq_slice/``                      ``eq_cluster/``
@@ -68,6 +77,7 @@ LEF                ``eq_slice.lef``                   ``eq_cluster.lef``
 Liberty            ``eq_slice_slow.lib``,             ``eq_cluster_slow.lib``,
                    ``eq_slice_typ.lib``,              ``eq_cluster_fast.lib``
                    ``eq_slice_fast.lib``
+bump map                                              ``eq_cluster.bumps.csv`` (release 5.1)
 ================== ================================== ======================================
 
 The netlist with scan is the final netlist, written beside the DEF that the sign-off reads. The
@@ -86,7 +96,10 @@ delay of ``clk`` and ``axi_clk``. Each corner is written in a session that loads
 the cells together with the slice's view of the same corner. With both corners loaded, the fast
 view would get the slow clock-to-output and hide hold. The session reads the functional SDC
 without its ``set_driving_cell`` line, because the timing model would otherwise add the clock
-port's driving cell to every arc.
+port's driving cell to every arc. The SDC's 5% derates are in force in that session, and the model
+keeps them in its setup and hold arcs but not in its clock-to-output arcs (section Seam as timed):
+a chip that times the top on these views should derate the cluster's cell delays by 5% to count
+them once.
 
 The SDC files hold only OpenSTA's own commands, so the chip can read them without the sign-off
 tool. Our constraints count the port budgets from the mean clock arrival at each level's
@@ -103,8 +116,9 @@ so about 1,700 endpoints of each level have no path there, and the check counts 
 
 Each view is checked against its database before the manifest is written. A LEF must have the same
 pins, with the same directions, and the same size as the DEF's die, and a Liberty must have the
-ports of both netlists with the same directions and bus ranges. ``make handoff-selftest`` shows the
-check failing on a slice LEF without its ``scan_en`` pin, on a slice Liberty where ``grad_valid``
+ports of both netlists with the same directions and bus ranges. The bump map is checked against the feed points of the top's sign-off. ``make handoff-selftest``
+shows the check failing on a bump map with two bumps' nets swapped, on a slice LEF without its
+``scan_en`` pin, on a slice Liberty where ``grad_valid``
 is an input and ``window_in`` is one bit short, on a LEF that is not there, on a Liberty that is
 cut short, and on a slice SDC that names a port that does not exist and leaves ``scan_out``
 without an output delay.
@@ -116,25 +130,25 @@ this is the commit checked out when ``make handoff`` runs, and the layout that i
 been built at an earlier one. ``HANDOFF_BUILD`` and ``HANDOFF_DIR`` point the hand-off at another
 build and output folder, and the sessions keep their logs in ``build/handoff_work/``.
 
-The latest sign-off is the release 3.0 run (runs). It built both levels from a clean clone of the
-release commit, spare stages included, and both give SIGNOFF PASS. Its main figures are:
+The latest sign-off is the release 5.1 run (runs, release 5.1). It built both levels from a clean
+clone, spare stages included, and both give SIGNOFF PASS. Its main figures are:
 
 =================================================== ============== ==============
 Figure                                              ``eq_slice``   ``eq_cluster``
 =================================================== ============== ==============
 verdict                                             SIGNOFF PASS   SIGNOFF PASS
-setup WNS, functional, SS (ps)                      +48.0          +9.1
-hold WNS, functional, FF (ps)                       +6.7           +4.4
-setup WNS, shift, SS (ps)                           +6,673.8       +795.9
-farthest port register from the mean (ps, max 50)   8.7            18.7
-clock slew at the registers, TT (ps, max 60)        37.0           39.3
-wire length (mm)                                    89.9           150.0
+setup WNS, functional, SS (ps)                      +34.7          +14.2
+hold WNS, functional, FF (ps)                       +7.0           +5.1
+setup WNS, shift, SS (ps)                           +6,709.4       +734.1
+farthest port register from the mean (ps, max 45)   14.3           23.8
+clock slew at the registers, TT (ps, max 60)        36.0           35.4
+wire length (mm)                                    87.3           153.3
 DRC, LVS                                            clean, clean   clean, clean
 =================================================== ============== ==============
 
 The top's timing takes the slices from their abstract views. Flat timing of both extracted
-levels meets in both modes at SS and FF (``make check-flat``), with +2.2 ps of setup and +1.3 ps
-of hold at the ports (release 3.0 run).
+levels meets in both modes at SS and FF (``make check-flat``), with +3.3 ps of setup at SS and
++7.5 ps of hold at FF at the ports (release 5.1 run).
 The slice's timing takes its SRAMs from their typical view with 10% of derate at every corner, so
 its SRAM paths are estimates too.
 
@@ -243,7 +257,8 @@ The seam between clusters
 with no wire in between. Both buses stand on M4 at the same heights (section Pins by edge), so the
 pins of bit i touch across the seam and connect by abutment. The clusters of a lane must therefore
 stand at the same height and in the same orientation (R0), exactly 424.49 um apart (448.69 um
-for releases 1.0 to 4.0). The seam's condition is unchanged by release 5.0.
+for releases 1.0 to 4.0). The seam's condition is unchanged by releases 5.0 and 5.1, and release
+5.1 checks the seam as drawn and as timed, below.
 
 The transfer takes one cycle of 900 ps. Each cluster keeps 350 ps of it for its own register and
 wiring, which is what the 550 ps budgets on ``overlap_out`` and ``overlap_in`` leave, and the
@@ -291,6 +306,87 @@ the top's own hold has 3 ps. Timed flat, the worst port paths then had +0.4 ps o
 register nearest the flat mean, and with the spares' tie wires that is another register, whose
 arrivals give the inputs 1.7 ps more setup at SS and the outputs 3.7 ps less hold at FF (runs,
 release 3.0).
+
+Seam as drawn
+~~~~~~~~~~~~~
+
+``make check-seam-drawn`` places two clusters from the hand-off GDS side by side, the east one at
+x = 424.494 um, both at y = 0 in R0, and runs the flow's KLayout deck for ASAP7 on three windows
+20 um wide and as tall as the die: one across the seam and one across each of a lone cluster's
+west and east edges. Each window is clipped and flattened, and a marker counts only when it lies
+wholly inside the window less 1 um at each cut side, the same for all three, since the cut itself
+makes markers. Several rules of the deck fire in every stock block, so the lone edges are the
+baseline, and the seam passes when it adds no rule that both lone edges keep clean and no rule
+counts more markers there than the two lone edges together.
+
+======================= ========== ========== ========== ==========
+Rule (markers counted)  West edge  East edge  Sum        Seam
+======================= ========== ========== ========== ==========
+LIG.LISD.S.7            8          0          8          8
+LIG.S.4-5               4          252        256        256
+M1.S.2                  8          251        259        259
+M4.S.3                  0          12         12         12
+M4.S.5                  4          28         32         32
+V0.S.1                  2          0          2          2
+V2.M3.AUX.2             1,242      4,075      5,317      5,317
+V4.M5.AUX.2             2,488      1,334      3,822      3,822
+V5.M6.AUX.2             1,400      2,230      3,630      3,630
+V6.M7.AUX.2             2,352      2,499      4,851      4,851
+V7.M8.AUX.2             14,196     14,196     28,392     28,392
+======================= ========== ========== ========== ==========
+
+In the release 5.1 run every count at the seam equals the sum of the lone edges, and no rule is new
+there (runs, release 5.1). All eleven rules are among those that the top's sign-off takes as broken
+by stock blocks too, and 247 rules of the deck count no marker in any window.
+
+The same layout is checked for connectivity from the GDS's pin shapes and labels, on M1 to M9
+within 1 um of the seam. All 48 ``overlap_out`` bits of the west cluster touch the ``overlap_in``
+bit of the same number on the east cluster, on M4, and no shape touches a shape of another net.
+No supply shape reaches the seam, because the M9 stripes and the rails stop 1.08 um inside each
+edge, so the lane's supply joins the clusters through the bumps alone. The dies' outlines (LEF,
+DEF and the GDS's boundary) abut without overlap. The 108 other pins of the west edge (106
+``s_axi_*``, ``axi_clk`` and ``axi_rst_n``, from y = 121.30 to 167.54 um) touch nothing on the
+neighbour, and the check lists them beside the open item on AXI (section Open items). The check
+fails with the east cluster moved west by one M4 pitch (the outlines overlap by 0.048 um), moved
+east by 0.012 um (96 new M4.S.2 spacing markers at the seam, and no overlap bit touching), and
+with the labels of ``overlap_in[3]`` and ``overlap_in[4]`` swapped.
+
+This is our own check of the lane and not a sign-off: each level's DRC is the sign-off's, and the
+deck's rules that reach further than the windows' 1 um margin, such as the 30 um latch-up rule,
+are not judged at the seam.
+
+Seam as timed
+~~~~~~~~~~~~~
+
+``make check-seam-timed`` joins two clusters at the seam in one netlist and times the 48 overlap
+bits on the top's hand-off Liberty views, at SS for setup and FF for hold, at 900 ps with the
+constraints' uncertainties (30 ps setup, 8 ps hold). The receiving cluster's clock is moved against
+the sender's by a source latency.
+
+The views were written with the constraints' 5% derates in force, but they do not hold them in
+every arc. Timed against the top's own hand-off netlist and SPEF with the functional constraints,
+the setup and hold arcs of ``overlap_in`` equal the derated figures within 0.01 ps (about 28 ps at
+SS and 15 ps at FF away from the figures without derates), while the clock-to-``overlap_out`` arcs
+equal the figures without derates within 1 ps. The timing model keeps the derates in its check
+arcs and leaves them out of its delay arcs. A chip that times the cluster on these views must
+therefore derate the cluster's cell delays by 5% (1.05 late, 0.95 early), which moves the
+clock-to-output arcs alone, and the lane check does so. Only the overlap arcs were compared; the
+other ports' arcs are of the same two kinds.
+
+==================================== ============================== ============================
+Case                                 Worst slack (bit)              Limit
+==================================== ============================== ============================
+setup at SS, receiver 0 ps early     +324.3 ps (``overlap_in[24]``) every bit at least 0
+setup at SS, receiver 200 ps early   +124.3 ps (``overlap_in[24]``) every bit at least 0
+hold at FF, receiver 0 ps late       +154.6 ps (``overlap_in[16]``) every bit at least 0
+hold at FF, receiver 100 ps late     +54.6 ps (``overlap_in[16]``)  every bit at least 0
+==================================== ============================== ============================
+
+Every bit meets every case, and each slack moves one for one with the skew. The self-test derives
+its skews from these slacks, 25 ps past the point where each fails: with the receiver 349.3 ps
+early setup fails (41 of 48 bits) while hold passes, and with it 179.6 ps late hold fails (48 of 48
+bits) while setup passes. Without the derate on the output arcs the lane would read 32 ps more
+setup and 16 ps more hold than it has.
 
 Wrap-around of the overlap
 --------------------------
@@ -484,61 +580,98 @@ both added      2%, 14 mV
 
 The chip's own drop up to the pins comes on top of that and is not part of the cluster's budget.
 
-The top's sign-off feeds its drop analysis from bumps that we assumed over the cluster. They are
-16 um bumps on a 45 um grid of ten columns by four rows, with ``VDD`` and ``VSS`` alternating in
-both directions, so each net has 20 bumps. Each bump feeds the two or three M9 stripes of its net
-beneath it, at four points on each stripe. From release 5.0 the grid is centred on the die with
-equal margins at both ends, and only bumps that lie wholly on the die count: on the 424.49 x
-169.56 um die the columns stand from x = 9.75 um and the rows from y = 17.28 um, 1.75 um and
-9.28 um from the edges. Ten columns need a die at least 421 um wide. Releases 1.0 to 4.0 anchored
-the same grid at (22, 22) um on their 448.69 um die; anchored so on the smaller die it would keep
-nine columns, the last about 45 um from the east edge, and the drop at the east end would pass
-1.7% (Luganville-EQ specification, section Release 5.0: area recovery at the top).
+From release 5.1 the top's sign-off feeds its drop analysis at the cluster's bump map, the hand-off
+view ``eq_cluster/eq_cluster.bumps.csv``. The map has 16 um bumps in ten columns at the die's width
+divided by ten (42.449 um), centred, so from x = 21.225 um to 403.269 um, and four rows 45 um
+apart from y = 17.28 um, with ``VDD`` and ``VSS`` alternating in both directions, so each net has
+20 bumps. Each bump feeds the two or three M9 stripes of its net beneath it, at four points on each
+stripe (176 points a net).
 
-This bump plan is the part's condition: the top's drop figures hold for ten columns by four rows
-of 16 um bumps on a 45 um pitch, centred on the cluster as above. A chip whose bumps stand
-otherwise over the cluster, with another phase, pitch or count, must run the top's drop analysis
-again on its own bump sites (section Open items). The grid is our assumption and not the chip's
-plan.
+========================== ====================================================================
+Bump map                   Value
+========================== ====================================================================
+bump                       16 um, its centre given in the map from the die's south-west corner
+columns                    10, x = 21.225 + 42.449 j um (j = 0 to 9)
+rows                       4, y = 17.28 + 45 r um (r = 0 to 3)
+net                        ``VDD`` where j + r is even, ``VSS`` otherwise
+joined to                  every M9 stripe of the bump's net that lies under it (2 or 3)
+========================== ====================================================================
+
+Clusters abut at the die's width, so their maps join into one uniform grid of 42.449 um across
+the lane, and column j of cluster k is the lane's column 10 k + j. Ten is even, so the nets keep
+their checkerboard across every seam. The lane's bumps over the clusters are the clusters' maps
+side by side, and the map is the part's condition: the top's drop figures hold when each bump
+stands where the map puts it, carries the map's net and is joined to the M9 stripes of that net
+under it. A chip whose bumps stand otherwise over the cluster must run the top's drop analysis
+again on its own sites.
+
+Release 5.0 assumed ten columns on a 45 um pitch centred on the die, from x = 9.75 um. That plan
+cannot continue into the next cluster, whose first column would stand 19.49 um from the last one,
+and releases 1.0 to 4.0 anchored the same grid at (22, 22) um on their 448.69 um die. A uniform
+45 um grid across the lane is no substitute, because it meets cluster k at an x phase of
+k x 19.494 um modulo 45 um, and its nets repeat every 90 um. For the chip's information we ran the
+top's drop under such a grid with the map's rows at 20 phases 4.5 um apart over 90 um, once with a
+bump that lies partly on the die feeding the stripes under its part there, and once with whole
+bumps alone. The phase is the x of an even column of the chip's grid from the die's west edge
+(runs, release 5.1):
+
+=========================== ================ ================ ========================================
+Uniform 45 um grid          Worst ``VDD``    Worst ``VSS``    Where
+=========================== ================ ================ ========================================
+partial bumps feed          1.53% at phase   1.58% at phase   slice 7, x = 396.6 um (``VDD``) and
+                            27.0 um          67.5 um          397.0 um (``VSS``), on the centre row
+whole bumps only            1.82% at phase   1.71% at phase   the same
+                            13.5 um          63.0 um
+best phase, partial bumps   1.30% at 4.5 um  1.32% at 58.5 um
+the cluster's bump map      1.31%            1.30%            slice 0 (``VDD``) and slice 4 (``VSS``)
+                                                              on the centre row
+=========================== ================ ================ ========================================
+
+Every worst point of the grid lies at the east end of the slice row, in slice 7, at phases where
+the grid's last whole column stands well short of the east edge (at 13.5 um the ninth and last
+whole column is at 373.5 um). With the parts of edge bumps joined to the stripes under them the
+grid stays within 1.7% at every phase, and with whole bumps alone it passes 1.7% at three
+phases, on ``VDD`` at 13.5 and 58.5 um and on ``VSS`` at 63.0 um. The two net patterns differ by up to 0.1 points at the same
+geometry (for example 1.48% and 1.58% on ``VSS`` at 22.5 and 67.5 um), which is why the sweep
+covers 90 um. The bump map gives 1.31% and 1.30%, 0.2 to 0.5 points under the grid's worst, and
+is the reason the cluster brings its own map.
 
 Every analysis counts 1.67 mW for each SRAM at 900 ps (1.5 mW at 1.0 GHz, scaled with the clock),
 which is 5.0 mW per slice and 40 mW per cluster. The SRAM has a typical view only, so this is the
 specification's figure and not a measurement, and every power and drop figure that includes it is
-an estimate. The figures below are release 3.0's at 1.0 GHz, with 1.5 mW for each SRAM. Release
-4.0 draws more at 900 ps, and its run will replace them.
+an estimate. The figures below are release 5.1's (runs, release 5.1), whose layouts are release
+5.0's.
 
 ========================================= =========== ============================================
 Figure                                    Value       Run
 ========================================= =========== ============================================
-power of one slice under the workload     19.8 mW,    release 3.0 run, the slice's sign-off
+power of one slice under the workload     22.3 mW,    release 5.1 run, the slice's sign-off
                                           estimate
-power of the cluster under the workload   163.0 mW,   release 3.0 run, the top's sign-off with
-                                          estimate    each slice at 19.8 mW
-mean current per bump of either net       11.6 mA,    from the cluster's 163.0 mW at 0.7 V, shared
+power of the cluster under the workload   184.2 mW,   release 5.1 run, the top's sign-off with
+                                          estimate    each slice at 22.3 mW
+mean current per bump of either net       13.2 mA,    from the cluster's 184.2 mW at 0.7 V, shared
                                           estimate    evenly by 20 bumps
 ========================================= =========== ============================================
 
-At 1.0 GHz a lane of four clusters then draws about 0.65 W and the chip's sixteen clusters about
-2.6 W. The worst current of a single bump was not measured.
+A lane of four clusters then draws about 0.74 W and the chip's sixteen clusters about 2.9 W. The
+worst current of a single bump was not measured.
 
-The drop figures come from the release 3.0 run at 1.0 GHz. The power grid record (runs, the top's
-power grid sized for the workload) derives the grid and gives the trials.
+The power grid record (runs, the top's power grid sized for the workload) derives the grid and
+gives the trials.
 
 ============= ====== ================ ================ =============================================
 Level         Limit  VDD              VSS              Run
 ============= ====== ================ ================ =============================================
-slice         0.3%   0.09%, 0.6 mV    0.12%, 0.8 mV    the slice's sign-off, estimate
-top           1.7%   1.17%, 8.2 mV    1.16%, 8.1 mV    the top's sign-off on the assumed bumps with
-                                                       each slice at 19.8 mW on its abstract,
-                                                       estimate
-both added    2%     1.26%            1.28%            ``make check-targets`` on those two runs
+slice         0.3%   0.08%, 0.6 mV    0.14%, 1.0 mV    the slice's sign-off, estimate
+top           1.7%   1.31%, 9.2 mV    1.30%, 9.1 mV    the top's sign-off at the bump map, with each
+                                                       slice at 22.3 mW on its abstract, estimate
+both added    2%     1.40%            1.44%            ``make check-targets`` on those two runs
 ============= ====== ================ ================ =============================================
 
-The top's worst drop lies at the slices' supply pins in the middle of the row, half way between
-two rows of bumps. The analysis sinks each slice's current at its centre height on every supply
-pin, so the top's grid runs an M6 pair along that height (Luganville-EQ specification, section
-Power and IR drop). A chip grid or bump plan that feeds the cluster differently should be checked
-with the top's drop analysis again.
+The top's worst drop lies at the slices' supply pins on the centre row, at slice 0 for ``VDD``
+and slice 4 for ``VSS``, half way between two rows of bumps. The analysis sinks each slice's
+current at its centre height on every supply pin, so the top's grid runs an M6 pair along that
+height (Luganville-EQ specification, section Power and IR drop).
 
 Inside each slice the M5 straps land on the SRAMs' M4 supply pins with two cuts each, 1,680
 landings per slice. The grid generator draws each landing as tall as the pin (0.096 um), and the
@@ -653,19 +786,23 @@ These need the chip's decision or confirmation:
   edge of the western neighbour, with no channel between, so the chip cannot reach them from the
   side, and it cannot reach them from above either. Where the AXI port is reached from, or whether
   the clusters of a lane leave a channel for it, needs the chip's decision. Only the first cluster
-  of a lane has its west edge free.
-* The bump grid of the top's drop analysis is an assumption (section Power). The chip's bump plan
-  must confirm the pitch, the origin, the net of each bump and the current that a bump may carry
-  before the top's drop can be taken as final. At the cluster's pitch of 424.49 um the assumed
-  grid does not continue from one cluster into the next: the last column of one cluster and the
-  first of its neighbour stand 19.49 um apart, which no real bump pitch allows. A chip grid that
-  runs on across the lane meets each cluster at another phase, and the drop must be checked at
-  the worst of them.
+  of a lane has its west edge free. ``make check-seam-drawn`` lists these 108 pins and shows that
+  they touch nothing on the neighbour (section Seam as drawn).
+* The top's drop is signed off at the cluster's bump map (section Power), which the chip's bump
+  plan must keep over each cluster: ten columns at 42.449 um and four rows at 45 um, each bump
+  joined to the M9 stripes of its net under it, and the current that a bump may carry must be
+  confirmed. A uniform 45 um grid across the lane meets each cluster at another phase; at its worst
+  phase the top's drop is 1.53% (``VDD``) and 1.58% (``VSS``) with edge bumps joined to the
+  stripes under their part on the die, and 1.82% and 1.71% with whole bumps alone, against 1.7%
+  (runs, release 5.1). Such a grid needs the chip's own drop analysis.
 * The lane's clock must reach each cluster 0 to 200 ps before its western neighbour (section The
   seam between clusters). The wrap-around register, its route and its clock must be planned at the
   lane level, and the route must cover at least 1.70 mm in about 880 ps at SS (1.79 mm with
   release 4.0; section Wrap-around
   of the overlap).
+* The top's Liberty views hold the constraints' 5% derates in their setup and hold arcs but not in
+  their clock-to-output arcs (section Seam as timed). A chip that times the cluster on them must
+  derate the cluster's cell delays by 5% (1.05 late, 0.95 early) to count the derates once.
 * The shift timing takes ``axi_clk`` at 10 ns like ``clk``, with aligned edges. The chip must
   decide how its clock generator gives ``axi_clk`` this test clock, for example by bypassing the
   divider during test.

@@ -1022,9 +1022,11 @@ The top's grid was sized at 1.0 GHz from the current that each part carries. A s
 or 30.0 mA a rail, and the whole cluster 173.2 mW, so each of the 20 bumps of a net fed 12.4 mA on
 average. At 900 ps the currents are higher, and release 4.0's own runs check the drop again. The
 bumps are 16 um wide on a 45 um grid of ten columns by four rows, VDD and VSS alternating
-(integration notes, Power). Releases 1.0 to 4.0 anchored the grid at (22, 22) um; from release 5.0
-it is centred on the die (section Release 5.0: area recovery at the top). The worst point is the
-middle of the slice row, half way between two rows of bumps.
+(integration notes, Power). Releases 1.0 to 4.0 anchored the grid at (22, 22) um; release 5.0
+centred it on the die (section Release 5.0: area recovery at the top), and from release 5.1 the
+columns stand at the die's width over ten, 42.449 um, as the cluster's bump map (section Release
+5.1: the cluster in its lane). The worst point is the middle of the slice row, half way between
+two rows of bumps.
 
 The drop analysis takes a hardened slice as one load, which it sinks on every supply pin at the
 slice's centre height (y = 82.08 um in release 5.0, 88.56 um before). Each slice pin carries 1.15 mA there (26 pins a net), and the

@@ -484,3 +484,30 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 0 (two draws)
      - 1,529.5
+   * - release 5.1 trial, the top's drop at the bump map and under a uniform 45 um grid at 20 phases (release-5.1.rst)
+     - eq_cluster
+     - sign-off ``ir`` only, on release 5.0's layout; map 1.31% / 1.30%, grid's worst 1.53% / 1.58% (edge bumps joined), 1.82% / 1.71% (whole bumps)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 1,529.5
+   * - release 5.1, commit ba5f2c3 (release-5.1.rst)
+     - eq_slice
+     - sign-off, PASS (and --release); release 5.0's slice, equal to its manifest
+     - +34.7 SS
+     - 0
+     - +7.0 FF
+     - 0
+     - 0
+     - 2,498.6
+   * - release 5.1, commit ba5f2c3 (release-5.1.rst)
+     - eq_cluster
+     - sign-off, PASS (and --release); release 5.0's top, equal to its manifest; drop at the bump map 1.31% / 1.30%; seam drawn and timed checks pass
+     - +14.2 SS
+     - 0
+     - +5.1 FF
+     - 0
+     - 0
+     - 1,529.5

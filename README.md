@@ -3,7 +3,7 @@
 Luganville-EQ is one equalizer cluster of a direct-detection optical receiver: a 4x4 Stokes-vector
 MIMO equalizer with second-order Volterra cross terms, adapted by block LMS. Every clock it takes
 eight 6-bit samples on each of four channels and returns eight 8-bit equalized samples per channel,
-32 samples per clock at 1.11 GHz (a 900 ps clock, releases 4.0 and 5.0). The top `eq_cluster` holds eight hardened copies of the partition
+32 samples per clock at 1.11 GHz (a 900 ps clock, releases 4.0 to 5.1). The top `eq_cluster` holds eight hardened copies of the partition
 `eq_slice`, one per time step, with three 128x64 SRAMs each. It is built in ASAP7 with
 OpenROAD-flow-scripts and our own Tcl hooks, and the RTL is SystemVerilog.
 
@@ -16,80 +16,92 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 ## Status
 
-**Release 5.0** takes area out of the top: release 4.0's slice is reused file for file, and the top
-is laid out anew at 900 ps in a die of 424.49 x 169.56 um (71,977 um2, 2.50 to 1; release 4.0:
-448.69 x 178.47 um, 80,077 um2), with strips of 4.32 um and 9.72 um sized from their register rows
-and local wiring ([doc/plan.rst](doc/plan.rst), section Release 5.0: area recovery at the top).
-The ports, their order, edges and layers, the RTL, the testbench and the behaviour at every port
-in every functional cycle are release 4.0's; the outline and the pin positions are new, so release
-5.0 is no drop-in for release 4.0. **Signed off.** Release 5.0 (commit 83aa5ef) gives SIGNOFF
-PASS at 900 ps at both levels in `make signoff` (`signoff/eq_slice_spares.toml`,
-`signoff/eq_cluster_spares.toml`) and in `signoff run --release`, with the die-area goal of
-73,000 um2, every own check passes, and the top's DRC passes a second draw of windows. The slice's databases, final DEF, netlist, GDS (dates
-zeroed), LEF and Liberty equal release 4.0's manifest file for file (`make check-slice-release40`,
-`runs/release-4.0.sha256`), and `make check-rtl-release` proves the RTL equal to release 4.0's
-register by register (5,852 points in the slice, 5,301 at the top). The release run from a clean
-clone of 83aa5ef is recorded in [runs/release-5.0.rst](runs/release-5.0.rst), and every figure of
-the release 5.0 column below comes from it. The trial and what it changed
-are in [runs/area_recovery.rst](runs/area_recovery.rst).
+**Release 5.1** checks the cluster as the chip uses it, abutted with its neighbours in a lane, and
+keeps release 5.0's layout file for file, so it is a drop-in for release 5.0
+([doc/plan.rst](doc/plan.rst), section Release 5.1: the cluster in its lane). The top's drop is now
+signed off at the cluster's own bump map, ten columns at the die's width over ten (42.449 um) and
+four rows, which joins into one uniform grid across a lane and is handed off as
+`eq_cluster/eq_cluster.bumps.csv`. Two abutted clusters are checked at the seam as drawn (the
+flow's DRC deck across the seam against a lone cluster's edges, and the overlap pins' connectivity)
+and as timed (the top's hand-off views joined, with the lane's clock skews). **Signed off.**
+Release 5.1 (commit ba5f2c3) gives SIGNOFF PASS at 900 ps at both levels in `make signoff`
+(`signoff/eq_slice_spares.toml`, `signoff/eq_cluster_spares.toml`) and in `signoff run
+--release`, every own check passes, and both levels' databases, final DEFs, netlists, GDS (dates
+zeroed), LEFs and Liberty equal release 5.0's manifest (`make check-release50`, `make
+check-handoff-release50`, `runs/release-5.0.sha256`), which replaces the frozen checks against
+release 3.1, so `make signoff` no longer rebuilds release 3.1. The seam's drawn and timed checks
+pass and fail on each of their bad inputs. The release run from a clean clone is recorded in
+[runs/release-5.1.rst](runs/release-5.1.rst), and every figure of the release 5.1 column below
+comes from it.
 
 Which release suits which chip:
 
-- **5.0** is the smaller die, 424.49 x 169.56 um at 900 ps, with the bump plan
-  of the integration notes (ten columns by four rows centred on the die) as its condition.
+- **5.1** is the part for a new chip: release 5.0's 424.49 x 169.56 um die at 900 ps, with the bump
+  map of the hand-off as its condition, which the lane's bumps keep over every cluster.
+- **5.0** (commit 83aa5ef, record [runs/release-5.0.rst](runs/release-5.0.rst)) is the same layout,
+  signed off at a bump plan of ten 45 um columns centred on each die, which cannot continue from one
+  cluster into the next; 5.1 replaces it file for file.
 - **4.0** (commit d1275b7, record [runs/release-4.0.rst](runs/release-4.0.rst)) keeps release
   3.1's footprint, 448.69 x 178.47 um, at 900 ps: the part for a chip that has already placed that
   outline.
 - **3.1** (commit ced4ee4, record [runs/release-3.1.rst](runs/release-3.1.rst)) is the 1.0 GHz
   part.
 
-Each is rebuilt from its own commit: `git checkout COMMIT` and `make signoff` rebuild its layouts,
-whose databases and final DEFs equal that release's manifest (`runs/release-3.1.sha256`,
-`runs/release-4.0.sha256`). Their sign-off's lock check now fails, because the locked limits are
-release 5.0's, as a lock-only run of each commit against the current lock shows (`signoff lock`
-in a checkout of the commit): d1275b7 (4.0) fails on 1 of 30 locked files (the top's limits,
-with the die-area goal of 73,000 um2); ced4ee4 (3.1), de7d1f6 (3.0), 68f0cb1 (2.1), de40412 (2.0)
-and d046e45 (1.1) on 4 of 30 (both limits files and two testbench files); db545a7 (1.0) on 14 of
-30.
+Each is rebuilt from its own commit: `git checkout COMMIT` and `make signoff` rebuild its layouts.
+Releases 5.1 and 5.0 rebuild to `runs/release-5.0.sha256` (`make check-release50`), release 4.0's
+slice to `runs/release-4.0.sha256` and release 3.1 to `runs/release-3.1.sha256` (`make
+release31-reference check-release31-rebuild` in this checkout, too). The `make signoff` of
+releases 3.1 to 5.0 rebuilds release 3.1 first, for the frozen checks that release 5.1 dropped.
+Their sign-off's lock check shows which locked files each commit still meets (`signoff lock` in a
+checkout of the commit): 83aa5ef (5.0) passes, since the lock is unchanged since release 5.0;
+d1275b7 (4.0) fails on 1 of 30 locked files (the top's limits, with the die-area goal of 73,000
+um2); ced4ee4 (3.1), de7d1f6 (3.0), 68f0cb1 (2.1), de40412 (2.0) and d046e45 (1.1) on 4 of 30
+(both limits files and two testbench files); db545a7 (1.0) on 14 of 30.
 
-| Target | Limit | Release 5.0 (smaller top) | Release 4.0 (900 ps) | Where |
+| Target | Limit | Release 5.1 (in its lane) | Release 5.0 | Where |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 900 ps | slice +34.7 ps, top +14.2 ps setup slack | slice +34.7 ps, top +8.2 ps | sign-off, slack |
-| Hold at FF | 0 ps | slice +7.0 ps, top +5.1 ps | slice +7.0 ps, top +10.3 ps | sign-off, slack |
-| Flat timing across both levels | met | setup +3.3 ps (func SS, `overlap_out`), hold +7.5 ps (func FF, `overlap_in`), shift met | +3.3 ps, +3.2 ps | `make check-flat`, `make port-windows` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 900 ps | slice +34.7 ps, top +14.2 ps setup slack | same | sign-off, slack |
+| Hold at FF | 0 ps | slice +7.0 ps, top +5.1 ps | same | sign-off, slack |
+| Flat timing across both levels | met | setup +3.3 ps (func SS, `overlap_out`), hold +7.5 ps (func FF, `overlap_in`), shift met | same | `make check-flat`, `make port-windows` |
 | Logic energy per clock under the workload, slice | at most 7.5 pJ | 7.16 pJ | 7.16 pJ | sign-off, goals |
-| Logic energy per clock, top's own cells | at most 5.1 pJ | 4.93 pJ | 4.77 pJ | sign-off, goals |
-| Workload power, slice / cluster | estimate | 22.3 mW / 184.2 mW | 22.3 mW / 184.0 mW | sign-off, power |
+| Logic energy per clock, top's own cells | at most 5.1 pJ | 4.93 pJ | 4.93 pJ | sign-off, goals |
+| Workload power, slice / cluster | estimate | 22.3 mW / 184.2 mW | same | sign-off, power |
 | Latency, `sample_in` to `eq_out` | at most 13 cycles | 8 (7.2 ns) | 8 (7.2 ns) | bench, workload |
 | `sample_in` to `overlap_out` | exactly 1 cycle | 1 | 1 | bench, workload |
 | Update interval (S = 1 / S = 64) | at most 12,000 cycles | 2,602 / 10,604 | same | bench, workload and stride64 |
 | Equalized samples per clock | at least 32 | 32 (35.6 GS/s) | 32 (35.6 GS/s) | bench, workload |
-| Static IR drop, slice / top | 0.3% / 1.7% per rail | 0.14% / 1.35% | 0.14% / 1.32% | sign-off, ir |
-| Clock slew at the registers, TT | at most 60 ps | slice 36.0 ps, top 35.4 ps | slice 36.0 ps, top 32.9 ps | sign-off, clocks |
-| Die area, slice / top | 7,060 / 73,000 um2 (top 81,000 for 4.0) | 7,054 / 71,977 um2 | 7,054 / 80,077 um2 | sign-off, goals |
-| Outline and channels | 2.45 to 2.55 to 1, channels at most 12 um | 424.49 x 169.56 um, 2.50 to 1; channels 6.91 um; strips 4.32 and 9.72 um | 448.69 x 178.47 um, 2.51 to 1; 10.37 um; 10.8 and 12.15 um | `make check-targets` |
+| Static IR drop, slice / top | 0.3% / 1.7% per rail | 0.14% / 1.31% (`VDD`), 1.30% (`VSS`) at the bump map | 0.14% / 1.35%, 1.34% at the centred 45 um plan | sign-off, ir |
+| IR drop of both levels added | 2% per rail | 1.40% / 1.44% | 1.43% / 1.49% | `make check-targets` |
+| Top's drop under a uniform 45 um grid, worst of 20 phases | information | 1.53% / 1.58% with edge bumps joined, 1.82% / 1.71% with whole bumps alone | not run | `make grid-sweep` |
+| Clock slew at the registers, TT | at most 60 ps | slice 36.0 ps, top 35.4 ps | same | sign-off, clocks |
+| Die area, slice / top | 7,060 / 73,000 um2 | 7,054 / 71,977 um2 | same | sign-off, goals |
+| Outline and channels | 2.45 to 2.55 to 1, channels at most 12 um | 424.49 x 169.56 um, 2.50 to 1; channels 6.91 um; strips 4.32 and 9.72 um | same | `make check-targets` |
 | Slice starting utilization | 52%, within 2 points | 51.2% | 51.2% | `make check-targets` |
 | SLVT share of cells | at most 28% | slice 7.7%, top 0%, cluster 7.1% | same | `make check-targets` |
-| Slice equal to release 4.0's | file for file | 9 of 9 files (databases, DEF, netlist, GDS, LEF, Liberty) | n/a | `make check-slice-release40` |
-| Ports kept | names and directions | frozen check against release 3.1's top: 0 changes | ports, pins, outline: 0 changes | sign-off, frozen |
+| Both levels equal to release 5.0's | file for file | 14 of 14 files after `make signoff`, the top's LEF and Liberty (3 of 3) after `make handoff` | slice 9 of 9 against release 4.0 | `make check-release50`, `make check-handoff-release50` |
+| Seam as drawn, two clusters abutted | no rule or marker beyond the lone edges; bits touch; no other net | no rule or marker added (11 rules with markers, seam = west + east in each); 48 of 48 bits touch; no other net, no overlap | not run | `make check-seam-drawn` |
+| Seam as timed, receiver 0 to 200 ps early (SS) and 0 to 100 ps late (FF) | every bit meets | setup +124.3 ps at 200 ps (bit 24), hold +54.6 ps at 100 ps (bit 16) | not run | `make check-seam-timed` |
 | Signal layers | slice M1 to M5, top to M7 | met | met | sign-off routing |
 | Scan chains | count, clocks, lengths | slice 4 x 667; top 5,795 x 3, 5,796, 77 | same | `make check-scan` |
-| DRC at the top | no marker of a judged rule | 0, in two draws (default and `--seed 2`) | 0, in two draws | sign-off, drc |
-| Spares within reach of every register | at most R | slice 20.3 of 64.5 um, top 63.9 of 68.8 um | slice 20.3, top 62.7 um | `make spare-report` |
+| DRC at the top | no marker of a judged rule | 0 | 0, in two draws | sign-off, drc |
+| Spares within reach of every register | at most R | slice 20.3 of 64.5 um, top 63.9 of 68.8 um | same | `make spare-report` |
 
 The slice came out at about half of its cell estimate even with the largest allowed number of
 cross terms (`NUM_CROSS` = 6), so the cluster holds about 145,000 placed cells and 24 SRAMs.
 Nothing was added to reach a size (runs, first synthesis).
 
-Closed: the specification at 900 ps with the grade's clocks, budgets and figures in time and the
+Closed: the specification at 900 ps with the grade's clocks, budgets and figures in time, the
 release 5.0 section with its strips, channels, die, pins, bump plan and supply pairs derived before
-the layout, the reference model, the RTL of both levels with `GRAD_PEAK` and `EVENTS`, its proof
+the layout, and the release 5.1 section with the lane, the bump map and the lane checks written
+before the runs, the reference model, the RTL of both levels with `GRAD_PEAK` and `EVENTS`, its proof
 against release 4.0's register by register, the locked testbench with its FIGURE lines, coverage
 and mutants, the slice of release 4.0 reused file for file, the top routed to GDS at 900 ps in the
 smaller die with its final ECO and spare stage, the sign-off of both levels with DRC at the top,
 the die-area and energy goals, flat timing at the ports with each overlap and west path's window
 written out, the bus table rewritten from the routed top, the hand-off views with self-contained
-SDC, and stages keyed on the content of their inputs.
+SDC and the bump map, the top's drop signed off at that map, both levels held to release 5.0's
+manifest, the seam checked as drawn and as timed with failing self-tests, the uniform grid's drop
+for the chip, and stages keyed on the content of their inputs.
 
 Open:
 
@@ -107,9 +119,18 @@ Open:
   lane's last cluster to its first has about 880 ps for its two legs at SS over at least 1.70 mm
   (1.79 mm with release 4.0), which needs the chip's planning (integration notes, The seam between
   clusters and Wrap-around of the overlap).
-- The bump grid of the top's drop analysis is our assumption, now centred on the die: it is the
-  part's condition, and a chip grid that runs on across the lane meets each cluster at another
-  phase (integration notes, Power and Open items).
+- The bump map is the part's condition. A uniform 45 um grid across the lane meets each cluster
+  at another phase, and at its worst phase the top's drop reaches 1.82% (`VDD`) and 1.71% (`VSS`)
+  with whole bumps alone, 1.53% and 1.58% with edge bumps joined to the stripes under them, so a
+  chip with such a grid must run its own drop analysis (integration notes, Power and Open items).
+- The top's Liberty views carry the 5% derates in their setup and hold arcs but not in their
+  clock-to-output arcs, so the chip must derate the cluster's cell delays when it times them, as
+  `make check-seam-timed` does (integration notes, Seam as timed). The views were compared with a
+  session on the top's own netlist and SPEF; against the sign-off's own report, `overlap_in[17]`'s
+  setup arc at SS differs by about 7 ps, which was not traced.
+- The seam's DRC windows are 20 um wide and leave out markers within 1 um of their cut sides, alike
+  in all three windows, so rules that reach further than 1 um (the 30 um latch-up rule among them)
+  are not judged at the seam; each level's own DRC is the sign-off's.
 - The slice's control mutants keep two survivors that no test at the ports can catch: 92
   (`issue_feature` still counts the 18 features) and 102, the window delay's clock gate held open.
   The top's survivors 102 and 105 stay (runs, mutants).
@@ -118,9 +139,11 @@ Open:
 - Flops are placed on RVT, but the slice's timing repair takes 89 of its 2,668 to LVT, and the top's
   ECO takes the 48 west registers to LVT on purpose; clock gates and clock tree cells are RVT.
 - The slice's SRAM landings are 0.094 um tall, off the 24 nm grid (runs, SRAM landings).
-- The top's DRC runs on 147 of its 731 windows in each draw.
+- The top's DRC runs on 147 of its 731 windows; release 5.1's run made one draw, on layouts equal
+  to release 5.0's, which passed two.
 - The AXI pins on the west edge face the neighbouring cluster when clusters abut; this needs the
-  chip's decision (integration notes, Open items).
+  chip's decision (integration notes, Open items). `make check-seam-drawn` lists the 108 pins and
+  shows that they touch nothing on the neighbour.
 - Power and drop rest on the SRAM model's typical view and the specification's 1.67 mW per SRAM,
   so they are estimates.
 
@@ -128,8 +151,8 @@ Open:
 
 The RTL was frozen at commit a8792dd. Since then it has taken `GRAD_PEAK` (ECO 1's patch), clock
 gates on registers that were clocked without function (release 2.0, runs, power recovery), and
-`EVENTS` (ECO 2's patch of release 3.1, merged for release 4.0). Releases 2.1, 3.0, 4.0 and 5.0 changed
-no register: `make check-rtl-release` proves release 5.0's RTL against release 4.0's register by
+`EVENTS` (ECO 2's patch of release 3.1, merged for release 4.0). Releases 2.1, 3.0, 4.0, 5.0 and 5.1 changed
+no register: `make check-rtl-release` proves the RTL against release 4.0's register by
 register in every `make signoff`, and fails on a patch that moves one register by a cycle. The
 slice is 45.36 x 155.52 um from its 52% starting utilization; the top's die is 424.49 x 169.56 um
 (71,977 um2) from release 5.0's strips and the 2.5 to 1 outline (448.69 x 178.47 um, 80,077 um2,
