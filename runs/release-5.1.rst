@@ -32,7 +32,7 @@ The work tree stayed clean throughout, and ``make handoff``'s MANIFEST names ba5
 tree. The second DRC draw of release 5.0 was not repeated, since both levels equal release 5.0's
 files and release 5.0 passed two draws. The whole run took 99 minutes (16:05 to 17:44 UTC).
 CI passed on a clean clone of a388072 with an empty ``HOME`` before the run (13 steps, 11.3
-minutes).
+minutes), and on b48038a, the commit of this record, after it (13 steps, 10.7 minutes).
 
 ============================================ =========================================================
 Step                                         Time
