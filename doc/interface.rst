@@ -24,15 +24,21 @@ Port                Width Dir    Clock     Meaning
 ``rst_n``           1     in     async     core reset, active low
 ``axi_clk``         1     in               configuration clock, ``clk`` divided by two
 ``axi_rst_n``       1     in     async     configuration reset, active low
+``axi_rst_out_n``   1     out    async     configuration reset of the next cluster, from this cluster's synchronizer
 ``sample_in``       192   in     clk       ``sample_in[24k+6c +: 6]`` is channel c of time step k
 ``overlap_in``      48    in     clk       previous cluster's steps 6 and 7, one cycle behind ``sample_in``
 ``eq_out``          256   out    clk       ``eq_out[32k+8c +: 8]`` is the equalized sample y of channel c, step k
 ``overlap_out``     48    out    clk       steps 6 and 7 of ``sample_in``, registered once
-``s_axi_aw*``             in/out axi_clk   ``awvalid``, ``awready``, ``awaddr[11:0]``
+``s_axi_aw*``             in/out axi_clk   ``awvalid``, ``awready``, ``awaddr[13:0]``
 ``s_axi_w*``              in/out axi_clk   ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
 ``s_axi_b*``              in/out axi_clk   ``bvalid``, ``bready``, ``bresp[1:0]``
-``s_axi_ar*``             in/out axi_clk   ``arvalid``, ``arready``, ``araddr[11:0]``
+``s_axi_ar*``             in/out axi_clk   ``arvalid``, ``arready``, ``araddr[13:0]``
 ``s_axi_r*``              in/out axi_clk   ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+``m_axi_aw*``             out/in axi_clk   ``awvalid``, ``awready``, ``awaddr[13:0]``, to the next cluster's slave
+``m_axi_w*``              out/in axi_clk   ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
+``m_axi_b*``              in/out axi_clk   ``bvalid``, ``bready``, ``bresp[1:0]``
+``m_axi_ar*``             out/in axi_clk   ``arvalid``, ``arready``, ``araddr[13:0]``
+``m_axi_r*``              in/out axi_clk   ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
 ``scan_en``         1     in               scan shift enable, 0 in functional mode
 ``scan_in``         5     in               chains 0 to 3 on ``clk``, chain 4 on ``axi_clk``
 ``scan_out``        5     out              as ``scan_in``
@@ -40,7 +46,12 @@ Port                Width Dir    Clock     Meaning
 
 ``overlap_in[24s+6c +: 6]`` for s = 0, 1 is channel c of the previous cluster's step 6 + s, and
 ``overlap_out`` is packed the same way. The AXI ports carry the full names ``s_axi_awvalid`` and
-so on. The protection signals of AXI4-Lite are left out because the slave does not use them.
+so on. The protection signals of AXI4-Lite are left out because the slave does not use them. The
+master port ``m_axi_*`` has the slave's signals with the directions turned round (``m_axi_awvalid``
+is an output, ``m_axi_awready`` an input), so that it abuts the next cluster's slave in a lane.
+Every output of both AXI ports comes from a register and every input ends at one, so no path runs
+from one port to another. The master port and ``axi_rst_out_n`` came with release 6.0, which also
+widened the address from 12 to 14 bits.
 
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
@@ -113,7 +124,8 @@ for both, and the top relies on that number.
 Registers
 ---------
 
-The slave decodes ``awaddr[11:0]`` and ``araddr[11:0]``. An address whose two low bits are not
+The slave serves a request whose hop count (address bits 13 and 12, below) is 0 and decodes
+``awaddr[11:0]`` and ``araddr[11:0]``. An address whose two low bits are not
 zero, an address that is not listed, a write to a read-only register, or a write whose ``wstrb``
 is not ``4'b1111`` ends with SLVERR and changes nothing. A read of an unlisted address returns
 zero data with SLVERR. Unused bits read as zero and ignore writes.
@@ -212,6 +224,105 @@ Ordering
   cycle in which a block ends may return either the old or the new value.
 * Writes to ``STRIDE`` and ``MU`` take effect at the start of the next block and never within one.
 
+Configuration through the lane
+------------------------------
+
+Clusters abut in a lane, and only the first cluster's west edge can be reached by the chip. Each
+cluster therefore passes configuration east: its slave takes every request, serves those with a
+hop count of 0, and sends the others out of ``m_axi`` to the next cluster with the hop count less
+one. The response comes back unchanged through every cluster on the way.
+
+Address map
+~~~~~~~~~~~
+
+Bits [13:12] of ``awaddr`` and ``araddr`` are the hop count, and bits [11:0] pass unchanged. The
+chip's interconnect attaches to the first cluster, so the lane is one 16 KB window:
+
+=================== ============ ===================================================================
+Address             Hop count    Served by
+=================== ============ ===================================================================
+``0x0000-0x0FFF``   0            cluster 0, the first of the lane (at the chip's interconnect)
+``0x1000-0x1FFF``   1            cluster 1
+``0x2000-0x2FFF``   2            cluster 2
+``0x3000-0x3FFF``   3            cluster 3, the last
+=================== ============ ===================================================================
+
+Within each 4 KB window the registers are those of the table above, so ``0x2404`` is ``COEF[1]``
+of cluster 2. A cluster that forwards a request checks nothing of it: a misaligned address, an
+unlisted offset or a partial ``wstrb`` ends with SLVERR at the cluster that serves it, and the
+SLVERR comes back as it was given.
+
+Two bits reach the lane's four clusters, so the last cluster only ever sees a hop count of 0 and
+never drives a valid on ``m_axi``. The chip ties its ``m_axi`` inputs (``m_axi_awready``,
+``m_axi_wready``, ``m_axi_bvalid``, ``m_axi_bresp``, ``m_axi_arready``, ``m_axi_rvalid``,
+``m_axi_rdata`` and ``m_axi_rresp``) low and leaves its ``m_axi`` outputs and ``axi_rst_out_n``
+open. A chip with a shorter lane must not use hop counts past its last cluster, because such a
+request is forwarded into tied inputs and holds the lane until ``axi_rst_n``.
+
+Ordering and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Each cluster carries out one transaction at a time, as before. A forwarded transaction holds the
+cluster's slave until its response has passed back, so responses cannot pass each other and need
+no tag, and the lane's traffic is serialized at the first cluster.
+
+A register access to cluster n takes 2 + 5n ``axi_clk`` cycles from the edge that takes its address
+at the first cluster to the first edge at which the response is valid there, when every port on
+the way is idle and open: 2 cycles for cluster 0, 7, 12 and 17 for clusters 1 to 3. Each hop adds
+one cycle in the forwarding cluster's slave, one in its master port's registers, the next
+cluster's own accept and decode, and one cycle to carry the response back. A coefficient access
+adds its time in the target's core (Coefficient access, above).
+
+Longest wait
+~~~~~~~~~~~~
+
+A request for cluster n is accepted by the first cluster once the transaction ahead of it has
+ended there, and then waits at each cluster on its way until that cluster's port is open:
+
+* The transaction ahead may be a coefficient access to any cluster during an update's gradient,
+  funnel or apply phase. It ends at most ``GRADIENT_CYCLES`` + 200 = 2,520 ``clk`` cycles after it
+  reached that cluster's core, plus 2 + 5n ``axi_clk`` cycles for its way through the lane.
+* A cluster on the way that is in a core reset, or initializes its coefficients after one, accepts
+  nothing until the initialization has ended, at most 4 x (12 + ``NUM_CROSS``) + 16 = 88 ``clk``
+  cycles after ``rst_n`` rises at its pin, and two more ``axi_clk`` cycles for the AXI domain to see
+  it. The chip decides how long ``rst_n`` stays low.
+
+So, with no reset in the lane, a request waits at most about 2,520 ``clk`` cycles (1,260
+``axi_clk`` cycles) and 17 ``axi_clk`` cycles more for the lane, and then takes its own 2 + 5n cycles.
+
+Core reset of a cluster on the way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Forwarding lives in the AXI domain. ``rst_n`` and the coefficient initialization of a cluster stop
+its slave from accepting new requests, including those for clusters further east, but they never
+end or answer a request that the cluster has already forwarded: its response passes back when it
+comes. The SLVERR that a core reset gives an outstanding coefficient access covers the cluster's
+own coefficient accesses only. For example, cluster 1 may forward a read of ``COEF[c]`` to
+cluster 2, which holds it through its gradient phase. A core reset of cluster 1 then changes
+nothing for the read, which returns cluster 2's coefficient, and a later read of ``STATUS`` at
+``0x2004`` returns cluster 2's ``STATUS``.
+
+Reset chain
+~~~~~~~~~~~
+
+The lane's AXI domain is one reset domain. The chip drives ``axi_rst_n`` of the first cluster only,
+and each cluster drives ``axi_rst_out_n``, the output of its own AXI reset synchronizer, into the
+next cluster's ``axi_rst_n``.
+
+* Assertion reaches every cluster at once, without a clock edge, because each synchronizer clears
+  asynchronously and passes the low level straight on. The valid and ready outputs of both AXI
+  ports fall in every cluster.
+* Release moves east one synchronizer at a time. Cluster k's ``axi_rst_out_n`` rises on the
+  2(k + 1)-th ``axi_clk`` edge after ``axi_rst_n`` rises at the first cluster, and cluster k's slave
+  leaves its reset on the (2k + 4)-th edge: the 4th at cluster 0 and the 10th at cluster 3.
+* No cluster's AXI domain is reset while a cluster west of it still waits for its response, so
+  no response arrives for a request that a reset dropped.
+
+Every cluster sees the assertion for at least as long as the first one, so the minimum length of
+8 ``axi_clk`` cycles at the first cluster's pin clears the whole lane. A request presented at the
+first cluster right after the release is accepted there and waits at each cluster east of it until
+that cluster has left its reset.
+
 Resets
 ------
 
@@ -225,9 +336,9 @@ Reset           Minimum length What happens
                                4 x (12 + ``NUM_CROSS``) and at most 4 x (12 + ``NUM_CROSS``) + 16 cycles. The
                                datapath pipeline is not reset, so ``eq_out`` is defined 8 cycles after the first
                                defined input.
-``axi_rst_n``   8 axi_clk      The configuration registers take their reset values and the slave forgets any
-                cycles         transaction. AXI valid and ready outputs fall with the reset, without waiting for
-                               a clock edge.
+``axi_rst_n``   8 axi_clk      The configuration registers take their reset values and the slave and master
+                cycles         forget any transaction. AXI valid and ready outputs of both ports and
+                               ``axi_rst_out_n`` fall with the reset, without waiting for a clock edge.
 =============== ============== =================================================================================
 
 The port accepts no transfer while ``axi_rst_n`` is low, while the core is in reset (seen in the

@@ -218,17 +218,20 @@ Pins of ``eq_cluster``:
 Edge   Ports                                        Pins  Placement
 ====== ============================================ ===== ============================================
 south  ``sample_in``                                192   24 pins of time step k under slice k
-south  ``clk``, ``rst_n``                           2     centre
+south  ``axi_clk``, ``clk``, ``rst_n``              3     centre
 north  ``eq_out``                                   256   32 pins of time step k above slice k
 north  ``scan_en``, ``scan_in``, ``scan_out``       11    beside the centre
 west   ``overlap_in``                               48    lower part
-west   ``s_axi_*``                                  106   upper part
-west   ``axi_clk``, ``axi_rst_n``                   2     upper part, beside the AXI pins
+west   ``axi_rst_n``, ``s_axi_*``                   111   upper part
 east   ``overlap_out``                              48    lower part
+east   ``axi_rst_out_n``, ``m_axi_*``               111   upper part
 ====== ============================================ ===== ============================================
 
 Bit i of ``overlap_out`` stands at the same height and on the same layer as bit i of
-``overlap_in``, so that abutted clusters connect without a route.
+``overlap_in``, and each ``m_axi_*`` pin and ``axi_rst_out_n`` at those of its ``s_axi_*`` or
+``axi_rst_n`` partner, so that abutted clusters connect without a route. Release 5.1 and before had
+``axi_clk`` on the west edge and no east AXI pins (section Release 6.0: configuration through the
+lane).
 
 Pins of ``eq_slice``:
 
@@ -523,7 +526,9 @@ Port                         Clock     Maximum delay      Minimum Room inside  R
 ``overlap_in``               clk       in 550 ps          -50 ps  350 ps       650 ps, 350 ps
 ``overlap_out``              clk       out 550 ps         -50 ps  350 ps       650 ps, 350 ps
 ``s_axi_*`` inputs           axi_clk   in 1,000 ps        0 ps    800 ps       1,000 ps, 1,000 ps
-``s_axi_*`` outputs          axi_clk   out 1,000 ps       0 ps    800 ps       1,000 ps, 1,000 ps
+``s_axi_*`` outputs          axi_clk   out 1,000 ps       -100 ps 800 ps       1,000 ps, 1,000 ps
+``m_axi_*`` inputs           axi_clk   in 1,000 ps        -180 ps 800 ps       none
+``m_axi_*`` outputs          axi_clk   out 1,080 ps       -180 ps 720 ps       none
 ``scan_*``                   both      30% of the period  0 ps                 30%
 ============================ ========= ================== ======= ============ ====================
 
@@ -537,7 +542,11 @@ the lane's allowance for clock skew at the seam, which is held to 200 ps of the 
 overlap budgets are 550 ps with a minimum of -50 ps. The integration notes derive the lane's
 conditions (Luganville-EQ integration notes, section The seam between clusters).
 
-``rst_n`` and ``axi_rst_n`` are asynchronous and reach only their synchronizers. The scan ports take
+The AXI minima and the ``m_axi`` port come with release 6.0, which derives them from the lane's
+skew window (section Release 6.0: configuration through the lane).
+
+``rst_n`` and ``axi_rst_n`` are asynchronous and reach only their synchronizers, and
+``axi_rst_out_n`` is bounded by one ``axi_clk`` period from its synchronizer. The scan ports take
 30% of the period of their clock in functional mode, 270 ps on ``clk`` and 540 ps for chain 4 on
 ``axi_clk``, and 30% of the 10 ns period in shift mode.
 
@@ -974,6 +983,138 @@ top's LEF and Liberty as the hand-off writes them. A file-for-file match holds e
 frozen tables held, so they are gone and ``make signoff`` no longer rebuilds release 3.1. Each spare
 stage keeps its own frozen check against the database it started from. Releases 3.1, 4.0 and 5.0
 are rebuilt from their own commits (README).
+
+Release 6.0: configuration through the lane
+-------------------------------------------
+
+Release 5.1's drawn seam check lists 108 pins on the west edge that face the neighbour's east edge
+in a lane: the 106 pins of ``s_axi_*``, ``axi_clk`` and ``axi_rst_n``, from y = 121.296 to
+167.544 um. The clusters abut without a channel and M8 and M9 carry the supply, so the chip cannot
+reach them from the side or from above, and only the first cluster of each lane can be configured
+(four of the chip's sixteen). Release 6.0 passes configuration east through each cluster, as the
+overlap already passes. The slice stays release 5.0's file for file, and only the top is laid out
+anew, in release 5.0's die (424.49 x 169.56 um) with release 5.1's bump map. Release 6.0 is not a
+drop-in for release 5.1, because ports are added, the address widens and ``axi_clk`` moves.
+
+Ports and pins
+~~~~~~~~~~~~~~
+
+The slave keeps its signals with a 14-bit address, whose bits 13 and 12 are a hop count. A master
+port ``m_axi_*`` with the same signals, turned round, and ``axi_rst_out_n`` stand on the east edge
+(interface, section Configuration through the lane).
+
+====== =========================================== ===== ============================================
+Edge   Ports                                       Pins  Placement
+====== =========================================== ===== ============================================
+west   ``axi_rst_n``, then ``s_axi_*``             111   upper part, M4, from y = 167.544 um down in
+                                                         steps of 0.432 um
+east   ``axi_rst_out_n``, then ``m_axi_*``         111   upper part, M4, each at the height of its
+                                                         partner on the west edge
+south  ``axi_clk``                                 1     beside ``clk``, 1 um west of it
+====== =========================================== ===== ============================================
+
+Bit i of ``m_axi_X`` stands at the height of bit i of ``s_axi_X`` and ``axi_rst_out_n`` at that of
+``axi_rst_n``, so that abutted clusters connect without a route, as the overlap does. The AXI pins
+end at y = 119.6 um, 97 um above the top overlap pin. ``axi_clk`` leaves the west edge because the
+neighbour's east edge would face it, and it joins ``clk`` at the south centre, where the chip's
+clock tree already reaches.
+
+Budgets
+~~~~~~~
+
+The lane holds ``clk`` with each cluster 0 to 200 ps before its western neighbour and up to 100 ps
+after it (section Release 4.0: the 900 ps grade). The chip delivers ``axi_clk`` within 40 ps of its
+aligned ``clk`` edge at each cluster, so at the seam the east cluster's ``axi_clk`` can stand 80 ps
+further off than its ``clk``: from 280 ps early to 180 ps late. For example, the west cluster's
+``clk`` at 0 with its ``axi_clk`` 40 ps late, and the east cluster's ``clk`` 200 ps early with its
+``axi_clk`` 40 ps early, give 280 ps.
+
+Requests (``awvalid``, ``awaddr``, ``wvalid``, ``wdata``, ``wstrb``, ``bready``, ``arvalid``,
+``araddr`` and ``rready``) cross the seam from west to east, in the direction of the lane's skew.
+Responses and readies (``awready``, ``wready``, ``bvalid``, ``bresp``, ``arready``, ``rvalid``,
+``rdata`` and ``rresp``) cross it from east to west. A path across the seam starts at a register of
+one cluster and ends at a register of the other, so its maximum delays, one a cluster, must add to
+at most the period less the receiver's early skew measured from the sender, and its minimum
+delays to at least the receiver's late skew. The ``s_axi`` port keeps the requirements' 1.0 ns
+each way, and the ``m_axi`` port, which is ours, takes the extra 80 ps:
+
+============================ ================== ============== ================== ==================
+Direction                    Maximum delays     Must cover     Minimum delays     Must cover
+============================ ================== ============== ================== ==================
+requests, west to east       1,080 + 1,000 ps   1,800 + 280 ps -180 + 0 ps        180 ps late
+                             = 2,080 ps         = 2,080 ps     = -180 ps
+responses, east to west      1,000 + 1,000 ps   1,800 + 180 ps -100 + -180 ps     280 ps late
+                             = 2,000 ps         = 1,980 ps     = -280 ps
+============================ ================== ============== ================== ==================
+
+The first column is the sender's output budget plus the receiver's input budget. For responses the
+receiver is the west cluster, which is late when the east one is early, so a response's setup is
+tightest with the east cluster 180 ps late and its hold with it 280 ps early. The port budgets
+are therefore:
+
+============================ ========= ================== ======= ============
+Port                         Clock     Maximum delay      Minimum Room inside
+============================ ========= ================== ======= ============
+``s_axi_*`` inputs           axi_clk   in 1,000 ps        0 ps    800 ps
+``s_axi_*`` outputs          axi_clk   out 1,000 ps       -100 ps 800 ps
+``m_axi_*`` inputs           axi_clk   in 1,000 ps        -180 ps 800 ps
+``m_axi_*`` outputs          axi_clk   out 1,080 ps       -180 ps 720 ps
+============================ ========= ================== ======= ============
+
+A hold window of 180 ps at FF costs about 2.3 times as much at SS, about 420 ps, which fits in the
+720 to 800 ps that the budgets leave inside the cluster. The overlap could not take that, and its
+budgets are unchanged. The budgets count from the mean ``axi_clk`` arrival at the registers, as
+every port budget does. ``axi_rst_out_n`` is bounded like ``axi_rst_n``, by one ``axi_clk`` period
+from the synchronizer to the pin.
+
+The seam's timed check (section Release 5.1: the cluster in its lane) takes in the AXI paths at the
+four corners of this window, each judged alone:
+
+====================== ====== ================================================ =====
+Paths                  Corner East cluster's ``axi_clk`` against the west's    Check
+====================== ====== ================================================ =====
+requests               SS     280 ps early                                     setup
+requests               FF     180 ps late                                      hold
+responses and readies  SS     180 ps late                                      setup
+responses and readies  FF     280 ps early                                     hold
+====================== ====== ================================================ =====
+
+The overlap keeps release 5.1's cases on ``clk``. The drawn check takes in every ``m_axi`` bit,
+which must touch its ``s_axi`` partner and no other net, and ``axi_rst_out_n``, which must touch
+``axi_rst_n``, and it fails where a west edge pin has no partner.
+
+Forwarder and crossing of the die
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hop decode stays in the slave at the west end of the north strip, and the master port's
+registers stand in a module of their own (``eq_axi_forward``) beside the east edge. Every output of
+both ports comes from a register and every input ends at one, because a path from one port to the
+other would need 2.0 ns of the 1.8 ns period. About 90 wires cross the die between them, register
+to register at ``axi_clk``: the request (hop count, address, data and strobes, write and start)
+eastward, and the response (done, response code and read data) westward. They run on M6 and M7
+over the slices with the north strip's other long runs, and form a row of the bus table. At
+1.8 ns a 400 um run has most of the period to spare.
+
+The forwarder's registers load only on a transfer, behind clock gates, and so do the slave's new
+ones (hop count, byte offset, strobes and bit 0 of the response), because the top's own cells
+already use 4.93 pJ of their 5.1 pJ per clock. The longer ``axi_clk`` trunk to the east edge was
+estimated at about 0.05 pJ. The new flops join chain 4, whose clock stays and whose length grows
+(section Scan and clock gating).
+
+What stays
+~~~~~~~~~~
+
+The slice is release 5.0's, checked against release 5.0's manifest file for file. The top's RTL
+changes in its AXI slave and the new forwarder alone, and the equivalence checker proves every
+other register of the top against release 5.1 (commit ba5f2c3) register by register. The bump
+map, the strips, the channels, the die and the macro placement are release 5.0's. Since the top
+is laid out anew, the order of the top's segments in every chain changes and the chip regenerates
+its scan patterns for all five chains. Release 5.1's testbench leaves the lock for this release,
+because the port list changes. Its checks carry over with the wider address and the new ports, and
+a lane testbench of four clusters, joined as the lane joins them and run on the same clock edges,
+reaches every cluster through the chain. Skewed clocks in zero-delay RTL would race at the seam
+(a ready seen one edge early ends a handshake on one side only), so the seam's skew belongs to
+the timed check. The new testbench is locked after the release.
 
 Update interval
 ---------------
