@@ -20,6 +20,7 @@
     "rtl/eq_update_ctrl.sv",
     "rtl/eq_axi_crossing.sv",
     "rtl/eq_axi_slave.sv",
+    "rtl/eq_axi_forward.sv",
     "rtl/eq_cluster.sv"
   ],
   "inc": [],

@@ -2,8 +2,10 @@
 //
 // One transaction runs at a time. A waiting read or write is first granted a registered ready,
 // so that a read waiting at the same edge as a write goes first, and then decoded from the
-// latched address. Register accesses end in this domain. A coefficient access becomes a tagged
-// request to the core, and the slave waits for the answer with that tag or for a core reset.
+// latched address. A request whose hop count (address bits 13:12) is not zero goes to the
+// forwarder, and the slave holds the port until its response comes back, whatever the core does.
+// Register accesses end in this domain. A coefficient access becomes a tagged request to the
+// core, and the slave waits for the answer with that tag or for a core reset.
 // EVENTS.BLOCK_DONE (0x01C) is set when the count of blocks, as this domain sees it, changes
 // while the core's initialization is done, and cleared by a write of 1.
 module eq_axi_slave
@@ -18,7 +20,7 @@ module eq_axi_slave
   // AXI4-Lite
   input  logic                 s_axi_awvalid,
   output logic                 s_axi_awready,
-  input  logic [11:0]          s_axi_awaddr,
+  input  logic [13:0]          s_axi_awaddr,
   input  logic                 s_axi_wvalid,
   output logic                 s_axi_wready,
   input  logic [31:0]          s_axi_wdata,
@@ -28,7 +30,7 @@ module eq_axi_slave
   output logic [1:0]           s_axi_bresp,
   input  logic                 s_axi_arvalid,
   output logic                 s_axi_arready,
-  input  logic [11:0]          s_axi_araddr,
+  input  logic [13:0]          s_axi_araddr,
   output logic                 s_axi_rvalid,
   input  logic                 s_axi_rready,
   output logic [31:0]          s_axi_rdata,
@@ -45,6 +47,16 @@ module eq_axi_slave
   output logic [5:0]           stride,
   output logic [3:0]           mu,
   output logic [2:0]           read_slice,
+
+  // forwarder
+  output logic                 forward_start,
+  output logic                 forward_write,
+  output logic [13:0]          forward_address,
+  output logic [31:0]          forward_data,
+  output logic [3:0]           forward_strobe,
+  input  logic                 forward_done,
+  input  logic [1:0]           forward_response,
+  input  logic [31:0]          forward_read_data,
 
   // crossing
   output logic                 phase,
@@ -65,7 +77,8 @@ module eq_axi_slave
     WRITE_ACCEPT,
     DECODE,
     WAIT,
-    RESPOND
+    RESPOND,
+    FORWARD
   } state_t;
 
   state_t      state;
@@ -100,15 +113,25 @@ module eq_axi_slave
   logic        events_clear;
   logic        blocks_seen;
   logic        block_done;
+  logic [1:0]  hop;
+  logic [1:0]  byte_offset;
+  logic [3:0]  strobe;
+  logic        own;
+  logic        address_enable;
+  logic        address_clk;
+  logic        response_low;
+  logic        response_low_enable;
+  logic        response_low_clk;
 
   // decode
+  assign own = hop == 2'd0;
   assign coef_hit = (word[11:10] == 2'b01) && (word[9:2] < 8'(NUM_COEF));
   assign register_hit = (word[11:5] == '0) && (word[4:2] <= 3'd6);
   assign events_hit = (word[11:2] == 10'd7);
   assign writable = (word[4:2] != 3'd1) && (word[4:2] != 3'd5) && (word[4:2] != 3'd6);
   assign access_error = misaligned || !(coef_hit || register_hit || events_hit) ||
                         (write && (!strobe_full || (register_hit && !writable)));
-  assign launch = (state == DECODE) && coef_hit && !access_error && core_reset_n;
+  assign launch = (state == DECODE) && own && coef_hit && !access_error && core_reset_n;
   assign answer_taken = answer_valid && (answer_tag == request_tag);
 
   always_comb begin
@@ -172,7 +195,9 @@ module eq_axi_slave
         end
 
         DECODE: begin
-          if (launch) begin
+          if (!own) begin
+            state <= FORWARD;
+          end else if (launch) begin
             state <= WAIT;
             request_valid <= 1'b1;
             request_tag <= request_tag + 2'd1;
@@ -191,6 +216,15 @@ module eq_axi_slave
             bvalid <= write;
             rvalid <= !write;
             error <= !core_reset_n || answer_error;
+          end
+        end
+
+        FORWARD: begin
+          if (forward_done) begin
+            state <= RESPOND;
+            bvalid <= write;
+            rvalid <= !write;
+            error <= forward_response[1];
           end
         end
 
@@ -229,12 +263,15 @@ module eq_axi_slave
     data_next = s_axi_wdata;
     if (write_handshake) begin
       data_load = 1'b1;
-    end else if ((state == DECODE) && !launch && !write) begin
+    end else if ((state == DECODE) && own && !launch && !write) begin
       data_load = 1'b1;
       data_next = (access_error || coef_hit) ? '0 : register_value;
     end else if ((state == WAIT) && !write && (!core_reset_n || answer_taken)) begin
       data_load = 1'b1;
       data_next = core_reset_n ? answer_data : '0;
+    end else if ((state == FORWARD) && !write && forward_done) begin
+      data_load = 1'b1;
+      data_next = forward_read_data;
     end
   end
 
@@ -252,7 +289,7 @@ module eq_axi_slave
   end
 
   // configuration registers
-  assign config_load = (state == DECODE) && write && register_hit && !access_error;
+  assign config_load = (state == DECODE) && own && write && register_hit && !access_error;
   assign config_enable = config_load || !axi_reset_n || !core_reset_n;
 
   eq_clock_gate u_config_gate (
@@ -290,7 +327,7 @@ module eq_axi_slave
   // makes a change of it. The core reset returns the count to 0 on the same core edge on which
   // init_done falls, so init_done masks that return whichever clk edge the reset reaches first.
   // A block that meets a clear wins.
-  assign events_clear = (state == DECODE) && write && events_hit && !access_error && data[0];
+  assign events_clear = (state == DECODE) && own && write && events_hit && !access_error && data[0];
 
   always_ff @(posedge axi_clk) begin
     blocks_seen <= blocks[0];
@@ -315,6 +352,52 @@ module eq_axi_slave
     end
   end
 
+  // hop count, byte offset and strobes, kept for a forwarded request
+  assign address_enable = read_handshake || write_handshake;
+
+  eq_clock_gate u_address_gate (
+    .clk       (axi_clk),
+    .enable    (address_enable),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (read_handshake) begin
+      hop <= s_axi_araddr[13:12];
+      byte_offset <= s_axi_araddr[1:0];
+    end else begin
+      hop <= s_axi_awaddr[13:12];
+      byte_offset <= s_axi_awaddr[1:0];
+      strobe <= s_axi_wstrb;
+    end
+  end
+
+  assign forward_start = (state == DECODE) && !own;
+  assign forward_write = write;
+  assign forward_address = {hop - 2'd1, word, byte_offset};
+  assign forward_data = data;
+  assign forward_strobe = strobe;
+
+  // Bit 0 of a forwarded response comes back as it was given, and our own responses have it 0.
+  assign response_low_enable = ((state == DECODE) && own) || ((state == FORWARD) && forward_done) ||
+                               !axi_reset_n;
+
+  eq_clock_gate u_response_low_gate (
+    .clk       (axi_clk),
+    .enable    (response_low_enable),
+    .scan_en   (scan_en),
+    .gated_clk (response_low_clk)
+  );
+
+  always_ff @(posedge response_low_clk) begin
+    if (!axi_reset_n || (state == DECODE)) begin
+      response_low <= 1'b0;
+    end else begin
+      response_low <= forward_response[0];
+    end
+  end
+
   // request fields
   assign request_write = write;
   assign request_index = word[8:2];
@@ -326,8 +409,8 @@ module eq_axi_slave
   assign s_axi_arready = read_ready && core_reset_n && axi_reset_sync_n;
   assign s_axi_bvalid = bvalid && axi_reset_sync_n;
   assign s_axi_rvalid = rvalid && axi_reset_sync_n;
-  assign s_axi_bresp = {error, 1'b0};
-  assign s_axi_rresp = {error, 1'b0};
+  assign s_axi_bresp = {error, response_low};
+  assign s_axi_rresp = {error, response_low};
   assign s_axi_rdata = data;
 
 endmodule

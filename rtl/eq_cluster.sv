@@ -2,7 +2,9 @@
 //
 // Eight slices, one per time step, sit between the sample registers in the south strip and the
 // output registers in the north strip. The north strip also holds a station above each slice, the
-// gradient funnel and update controller at the centre, and the configuration port on axi_clk.
+// gradient funnel and update controller at the centre, and the configuration port on axi_clk. The
+// configuration port forwards requests for clusters further east out of its master port, whose
+// registers stand at the east edge, and passes the AXI reset on.
 module eq_cluster
   import eq_pkg::*;
 (
@@ -10,6 +12,7 @@ module eq_cluster
   input  logic                        rst_n,
   input  logic                        axi_clk,
   input  logic                        axi_rst_n,
+  output logic                        axi_rst_out_n,
 
   input  logic [191:0]                sample_in,
   input  logic [47:0]                 overlap_in,
@@ -18,7 +21,7 @@ module eq_cluster
 
   input  logic                        s_axi_awvalid,
   output logic                        s_axi_awready,
-  input  logic [11:0]                 s_axi_awaddr,
+  input  logic [13:0]                 s_axi_awaddr,
   input  logic                        s_axi_wvalid,
   output logic                        s_axi_wready,
   input  logic [31:0]                 s_axi_wdata,
@@ -28,11 +31,29 @@ module eq_cluster
   output logic [1:0]                  s_axi_bresp,
   input  logic                        s_axi_arvalid,
   output logic                        s_axi_arready,
-  input  logic [11:0]                 s_axi_araddr,
+  input  logic [13:0]                 s_axi_araddr,
   output logic                        s_axi_rvalid,
   input  logic                        s_axi_rready,
   output logic [31:0]                 s_axi_rdata,
   output logic [1:0]                  s_axi_rresp,
+
+  output logic                        m_axi_awvalid,
+  input  logic                        m_axi_awready,
+  output logic [13:0]                 m_axi_awaddr,
+  output logic                        m_axi_wvalid,
+  input  logic                        m_axi_wready,
+  output logic [31:0]                 m_axi_wdata,
+  output logic [3:0]                  m_axi_wstrb,
+  input  logic                        m_axi_bvalid,
+  output logic                        m_axi_bready,
+  input  logic [1:0]                  m_axi_bresp,
+  output logic                        m_axi_arvalid,
+  input  logic                        m_axi_arready,
+  output logic [13:0]                 m_axi_araddr,
+  input  logic                        m_axi_rvalid,
+  output logic                        m_axi_rready,
+  input  logic [31:0]                 m_axi_rdata,
+  input  logic [1:0]                  m_axi_rresp,
 
   input  logic                        scan_en,
   input  logic [CLUSTER_CHAINS-1:0]   scan_in,
@@ -76,6 +97,16 @@ module eq_cluster
   logic [GRADIENT_BITS-1:0]          gradient;
   logic [GRADIENT_BITS-1:0]          grad_peak;
 
+  // forwarder
+  logic                              forward_start;
+  logic                              forward_write;
+  logic [13:0]                       forward_address;
+  logic [31:0]                       forward_data;
+  logic [3:0]                        forward_strobe;
+  logic                              forward_done;
+  logic [1:0]                        forward_response;
+  logic [31:0]                       forward_read_data;
+
   // crossing
   logic                              phase;
   logic                              request_valid;
@@ -106,6 +137,9 @@ module eq_cluster
     .core_reset_in_axi_n (core_reset_in_axi_n),
     .axi_reset_sync_n    (axi_reset_sync_n)
   );
+
+  // The next cluster's AXI reset asserts with ours at once and is released one synchronizer later.
+  assign axi_rst_out_n = axi_reset_sync_n;
 
   // south strip
   eq_cluster_samples u_samples (
@@ -262,6 +296,14 @@ module eq_cluster
     .stride           (stride),
     .mu               (mu),
     .read_slice       (read_slice),
+    .forward_start    (forward_start),
+    .forward_write    (forward_write),
+    .forward_address  (forward_address),
+    .forward_data     (forward_data),
+    .forward_strobe   (forward_strobe),
+    .forward_done     (forward_done),
+    .forward_response (forward_response),
+    .forward_read_data (forward_read_data),
     .phase            (phase),
     .request_valid    (request_valid),
     .request_tag      (request_tag),
@@ -272,6 +314,39 @@ module eq_cluster
     .answer_tag       (answer_tag),
     .answer_error     (answer_error),
     .answer_data      (answer_data)
+  );
+
+  // master port at the east edge
+  eq_axi_forward u_forward (
+    .axi_clk          (axi_clk),
+    .axi_reset_n      (axi_reset_n),
+    .axi_reset_sync_n (axi_reset_sync_n),
+    .scan_en          (scan_en),
+    .start            (forward_start),
+    .write            (forward_write),
+    .address          (forward_address),
+    .data             (forward_data),
+    .strobe           (forward_strobe),
+    .done             (forward_done),
+    .response         (forward_response),
+    .read_data        (forward_read_data),
+    .m_axi_awvalid    (m_axi_awvalid),
+    .m_axi_awready    (m_axi_awready),
+    .m_axi_awaddr     (m_axi_awaddr),
+    .m_axi_wvalid     (m_axi_wvalid),
+    .m_axi_wready     (m_axi_wready),
+    .m_axi_wdata      (m_axi_wdata),
+    .m_axi_wstrb      (m_axi_wstrb),
+    .m_axi_bvalid     (m_axi_bvalid),
+    .m_axi_bready     (m_axi_bready),
+    .m_axi_bresp      (m_axi_bresp),
+    .m_axi_arvalid    (m_axi_arvalid),
+    .m_axi_arready    (m_axi_arready),
+    .m_axi_araddr     (m_axi_araddr),
+    .m_axi_rvalid     (m_axi_rvalid),
+    .m_axi_rready     (m_axi_rready),
+    .m_axi_rdata      (m_axi_rdata),
+    .m_axi_rresp      (m_axi_rresp)
   );
 
 endmodule

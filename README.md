@@ -159,6 +159,15 @@ slice is 45.36 x 155.52 um from its 52% starting utilization; the top's die is 4
 until release 4.0). A later RTL change needs its reason from a report, a review
 or a failing test.
 
+Release 6.0 changes the top's RTL in its AXI slave alone, for a reason from a report: release
+5.1's drawn seam check (`make check-seam-drawn`) lists 108 pins on the west edge (the 106 of
+`s_axi_*`, `axi_clk` and `axi_rst_n`) that face the neighbour's east edge in a lane and cannot be
+reached, so three clusters of every lane could not be configured. The slave gains a hop count in
+address bits 13 and 12 and a forwarder (`eq_axi_forward`) with the master port `m_axi_*` and
+`axi_rst_out_n` on the east edge, and `axi_clk` moves to the south edge. Every other register of
+the top and the whole slice stay; `make check-rtl-release` proves them against release 5.1
+(ba5f2c3) register by register.
+
 ## Use
 
 Tools needed: the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7
