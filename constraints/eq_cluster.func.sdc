@@ -58,13 +58,25 @@ set_input_delay {*}$core -min -50 [get_ports overlap_in*]
 set_output_delay {*}$core -max 550 [get_ports overlap_out*]
 set_output_delay {*}$core -min -50 [get_ports overlap_out*]
 
-# AXI4-Lite slave, west edge
-set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
-set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
-set_input_delay {*}$config -max 1000 $axi_inputs
-set_input_delay {*}$config -min 0 $axi_inputs
-set_output_delay {*}$config -max 1000 $axi_outputs
-set_output_delay {*}$config -min 0 $axi_outputs
+# AXI4-Lite slave, west edge, and master, east edge
+# In a lane, axi_clk at the seam can be 280 ps early or 180 ps late at the east cluster (the clk
+# window widened by 40 ps at each side). The slave keeps 1.0 ns each way and the master takes the
+# extra 80 ps, so the maxima of two abutted clusters cover the period plus the early skew. The
+# minima cover the late skew of the receiving side: 180 ps for requests at the master's outputs,
+# and 280 ps for responses and readies, split as -100 ps at the slave and -180 ps at the master.
+set slave_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set slave_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+set_input_delay {*}$config -max 1000 $slave_inputs
+set_input_delay {*}$config -min 0 $slave_inputs
+set_output_delay {*}$config -max 1000 $slave_outputs
+set_output_delay {*}$config -min -100 $slave_outputs
+
+set master_inputs [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp* m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp*}]
+set master_outputs [get_ports {m_axi_awvalid m_axi_awaddr* m_axi_wvalid m_axi_wdata* m_axi_wstrb* m_axi_bready m_axi_arvalid m_axi_araddr* m_axi_rready}]
+set_input_delay {*}$config -max 1000 $master_inputs
+set_input_delay {*}$config -min -180 $master_inputs
+set_output_delay {*}$config -max 1080 $master_outputs
+set_output_delay {*}$config -min -180 $master_outputs
 
 # test access, 30% of the period: chains 0 to 3 on clk, chain 4 on axi_clk
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
@@ -87,3 +99,10 @@ set_max_delay -ignore_clock_latency 900 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1800 -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
+
+# axi_rst_out_n is the AXI reset synchronizer's output, passed to the next cluster's axi_rst_n, where
+# it again reaches only a synchronizer's asynchronous resets. Its assertion runs through from
+# axi_rst_n at once and its release leaves a flop of the synchronizer on an axi_clk edge, so one
+# period bounds the wire to the pin in both cases, as at axi_rst_n, and hold is not checked.
+set_max_delay -ignore_clock_latency 1800 -to [get_ports axi_rst_out_n]
+set_false_path -hold -to [get_ports axi_rst_out_n]

@@ -55,8 +55,10 @@ set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # configuration ports and chain 4, 30% of the period
-set config_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready scan_in[4]}]
-set config_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp* scan_out[4]}]
+set config_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready
+  m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp* m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* scan_in[4]}]
+set config_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*
+  m_axi_awvalid m_axi_awaddr* m_axi_wvalid m_axi_wdata* m_axi_wstrb* m_axi_bready m_axi_arvalid m_axi_araddr* m_axi_rready scan_out[4]}]
 set_input_delay {*}$config -max 3000 $config_inputs
 set_input_delay {*}$config -min 0 $config_inputs
 set_output_delay {*}$config -max 3000 $config_outputs
@@ -71,3 +73,7 @@ set_max_delay -ignore_clock_latency 900 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1800 -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
+
+# axi_rst_out_n passes the AXI reset on to the next cluster's synchronizer, bounded as axi_rst_n is.
+set_max_delay -ignore_clock_latency 1800 -to [get_ports axi_rst_out_n]
+set_false_path -hold -to [get_ports axi_rst_out_n]

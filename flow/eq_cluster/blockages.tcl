@@ -42,3 +42,5 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] - [dict get $depth east]}] [expr {[$box yMax] - [dict get $depth north]}]
   }
 }
+
+source [file join [file dirname [info script]] forward_region.tcl]

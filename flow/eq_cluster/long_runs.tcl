@@ -1,6 +1,7 @@
 # Long runs of the north strip, which the bus plan puts on M6 and M7: the gradient lanes from each
-# slice's grad_out pins through its station and the adder's station to the adder, and the wires
-# between the AXI slave (with its crossing) and the update controller. A net counts from its
+# slice's grad_out pins through its station and the adder's station to the adder, the wires
+# between the AXI slave (with its crossing) and the update controller, and the wires between the
+# AXI slave and the master port's registers at the east edge. A net counts from its
 # register or slice pin through the buffers and inverters that repair puts in, to the registers
 # and gates that it feeds.
 
@@ -86,7 +87,8 @@ proc ::long_runs::nets {} {
   set adder {u_funnel.* g_slice*.u_station.lane*}
   set axi {u_axi.* u_crossing.*}
   set update {u_update.*}
-  set ::long_runs::counts [dict create lanes 0 axi 0]
+  set forward {u_forward.*}
+  set ::long_runs::counts [dict create lanes 0 axi 0 forward 0]
   set chosen {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
@@ -112,6 +114,11 @@ proc ::long_runs::nets {} {
     } elseif {[::long_runs::in $source $axi]} {
       foreach sink [::long_runs::sinks $net] {
         if {[::long_runs::in $sink $update]} { set kind axi }
+        if {[::long_runs::in $sink $forward]} { set kind forward }
+      }
+    } elseif {[::long_runs::in $source $forward]} {
+      foreach sink [::long_runs::sinks $net] {
+        if {[::long_runs::in $sink {u_axi.*}]} { set kind forward }
       }
     } elseif {[::long_runs::in $source $update]} {
       foreach sink [::long_runs::sinks $net] {

@@ -68,7 +68,7 @@ foreach slice $slices step {0 1 2 3 4 5 6 7} {
     [expr {$west + 1.0}] [expr {$east - 1.0}]
 }
 set centre [expr {$die_width / 2}]
-spread_pins {clk rst_n} bottom [expr {$centre - 0.5}] [expr {$centre + 0.5}]
+spread_pins {axi_clk clk rst_n} bottom [expr {$centre - 1.5}] [expr {$centre + 0.5}]
 
 # north edge: time step k of the outputs above slice k
 set outputs [port_bits eq_out]
@@ -90,17 +90,20 @@ spread_pins scan_en top $centre $centre
 set overlap_in [port_bits overlap_in]
 spread_pins $overlap_in left 2.0 [expr {2.0 + 0.432 * ([llength $overlap_in] - 1)}]
 
-# west edge, upper part: configuration clock, reset and AXI slave, beside the north strip
-set config {axi_clk axi_rst_n}
+# west edge, upper part: AXI reset and slave, beside the north strip. The east edge takes the reset
+# out and the master port in the same order, so that each pin meets its partner in a lane.
+set slave {axi_rst_n}
+set master {axi_rst_out_n}
 foreach name {
-  s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb
-  s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr
-  s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp
+  awvalid awready awaddr wvalid wready wdata wstrb bvalid bready bresp arvalid arready araddr
+  rvalid rready rdata rresp
 } {
-  lappend config {*}[port_bits $name]
+  lappend slave {*}[port_bits s_axi_$name]
+  lappend master {*}[port_bits m_axi_$name]
 }
 set top [expr {$die_height - 2.0}]
-spread_pins $config left $top [expr {$top - 0.432 * ([llength $config] - 1)}]
+spread_pins $slave left $top [expr {$top - 0.432 * ([llength $slave] - 1)}]
+spread_pins $master right $top [expr {$top - 0.432 * ([llength $master] - 1)}]
 
 # east edge, lower part: overlap to the next cluster
 set overlap_out [port_bits overlap_out]
