@@ -8,8 +8,9 @@ set_signoff_parts -noise_cures 0
 # estimates as extraction will find them, as ahead of the tree
 set_extraction_rules_file $::env(RCX_RULES)
 
-# The long runs of the north strip, the gradient lanes and the wires between the AXI slave and the
-# update controller, keep to M6 and M7, which cross the slices (the specification's bus plan).
+# The long runs of the north strip, the gradient lanes, the wires between the AXI slave and the
+# update controller and those between the slave and the master port at the east edge, keep to M6
+# and M7, which cross the slices (the specification's bus plan).
 # set_net_routing hands the range on to the nets behind the buffers that later steps put in.
 source [file join [file dirname [info script]] ../flow/eq_cluster/long_runs.tcl]
 set long_runs [::long_runs::nets]
@@ -18,7 +19,8 @@ if {![llength $long_runs]} {
 }
 set_net_routing -layers M6-M7 $long_runs
 puts "long runs on M6 and M7: [llength $long_runs] nets ([dict get $::long_runs::counts lanes] of the\
- gradient lanes, [dict get $::long_runs::counts axi] between the AXI slave and the update controller)"
+ gradient lanes, [dict get $::long_runs::counts axi] between the AXI slave and the update controller,\
+ [dict get $::long_runs::counts forward] between the slave and the master port)"
 
 # The tree was balanced on placement estimates, and repair_clock_tree evens it out again on the
 # global routes, ahead of hold repair. The flow sets the cells to leave out only after this hook,
