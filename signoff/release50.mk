@@ -1,4 +1,4 @@
-# Release 5.0's levels, which release 5.1 keeps file for file
+# Release 5.0's slice, which release 6.0 keeps file for file
 
 ifndef check_expect_failure
 $(error signoff/release50.mk needs signoff/checks.mk included before it)
@@ -13,17 +13,14 @@ RELEASE50_CASE := $(CHECK_ROOT)/tests/cases/release50_sha256_changed.txt
 RELEASE50_BUILD ?= $(CHECK_ROOT)/build
 RELEASE50_SELFTEST ?= $(CHECK_ROOT)/build/release50/selftest
 
-.PHONY: check-release50 check-release50-selftest check-handoff-release50
+.PHONY: check-release50 check-release50-selftest
 
 release50_compare = python3 $(CHECK_ROOT)/scripts/manifest_sha256.py check $(1) $(RELEASE50_BUILD) $(2)
 
-# Both levels after make signoff's layout steps
+# The slice after make signoff's layout steps. Release 6.0 lays the top out anew, so the manifest's
+# top rows are no longer compared; release 5.1 is rebuilt from its own commit to compare them.
 check-release50:
-	@$(call release50_compare,$(RELEASE50_SUMS),--level eq_slice --level eq_cluster)
-
-# The top's LEF and Liberty after make handoff
-check-handoff-release50:
-	@$(call release50_compare,$(RELEASE50_SUMS),--level handoff)
+	@$(call release50_compare,$(RELEASE50_SUMS),--level eq_slice)
 
 # The checksums with the one value that tests/cases/release50_sha256_changed.txt gives
 RELEASE50_CHANGED = $(shell awk '!/^\#/ && NF == 2 { print $$1 }' $(RELEASE50_CASE))
@@ -35,5 +32,5 @@ check-release50-selftest:
 	  { print } \
 	  END { if (changed != 1) { print "release50: " path " found " changed + 0 " times" > "/dev/stderr"; exit 1 } }' \
 	  $(RELEASE50_CASE) $(RELEASE50_SUMS) > $(RELEASE50_SELFTEST)/release-5.0.sha256
-	@$(call check_expect_failure,$(call release50_compare,$(RELEASE50_SELFTEST)/release-5.0.sha256,--level eq_slice --level eq_cluster), \
+	@$(call check_expect_failure,$(call release50_compare,$(RELEASE50_SELFTEST)/release-5.0.sha256,--level eq_slice), \
 	  $(RELEASE50_SELFTEST)/verdict.txt,release 5.0 comparison,DIFF++$(RELEASE50_CHANGED) rebuild:+FAIL.+1+of+)
