@@ -1093,7 +1093,11 @@ other would need 2.0 ns of the 1.8 ns period. About 90 wires cross the die betwe
 to register at ``axi_clk``: the request (hop count, address, data and strobes, write and start)
 eastward, and the response (done, response code and read data) westward. They run on M6 and M7
 over the slices with the north strip's other long runs, and form a row of the bus table. At
-1.8 ns a 400 um run has most of the period to spare.
+1.8 ns a 400 um run has most of the period to spare. The master port's valid and ready outputs fall
+with the AXI reset at once, as the slave's do, and the ``m_axi`` outputs carry about 150 ps of hold
+padding at FF for their -180 ps minimum. A gate from the slave's reset synchronizer at the west end
+would put that padding on a path across the die, so the master port has a reset synchronizer of
+its own beside it, on ``axi_rst_n`` as well, which also drives ``axi_rst_out_n``.
 
 The forwarder's registers load only on a transfer, behind clock gates, and so do the slave's new
 ones (hop count, byte offset, strobes and bit 0 of the response), because the top's own cells

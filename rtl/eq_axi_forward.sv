@@ -149,7 +149,7 @@ module eq_axi_forward (
     read_data <= m_axi_rdata;
   end
 
-  // Valid and ready fall with the reset synchronizer, as at the slave.
+  // Valid and ready fall with the master port's own reset synchronizer, as at the slave.
   assign m_axi_awvalid = awvalid && axi_reset_sync_n;
   assign m_axi_wvalid = wvalid && axi_reset_sync_n;
   assign m_axi_arvalid = arvalid && axi_reset_sync_n;

@@ -69,6 +69,7 @@ module eq_cluster
   logic                              axi_reset_n;
   logic                              core_reset_in_axi_n;
   logic                              axi_reset_sync_n;
+  logic                              master_reset_sync_n;
 
   // datapath
   logic [8*WINDOW_BITS-1:0]          windows;
@@ -135,11 +136,12 @@ module eq_cluster
     .axi_reset_in_core_n (axi_reset_in_core_n),
     .axi_reset_n         (axi_reset_n),
     .core_reset_in_axi_n (core_reset_in_axi_n),
-    .axi_reset_sync_n    (axi_reset_sync_n)
+    .axi_reset_sync_n    (axi_reset_sync_n),
+    .master_reset_sync_n (master_reset_sync_n)
   );
 
   // The next cluster's AXI reset asserts with ours at once and is released one synchronizer later.
-  assign axi_rst_out_n = axi_reset_sync_n;
+  assign axi_rst_out_n = master_reset_sync_n;
 
   // south strip
   eq_cluster_samples u_samples (
@@ -320,7 +322,7 @@ module eq_cluster
   eq_axi_forward u_forward (
     .axi_clk          (axi_clk),
     .axi_reset_n      (axi_reset_n),
-    .axi_reset_sync_n (axi_reset_sync_n),
+    .axi_reset_sync_n (master_reset_sync_n),
     .scan_en          (scan_en),
     .start            (forward_start),
     .write            (forward_write),

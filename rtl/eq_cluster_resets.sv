@@ -8,7 +8,8 @@ module eq_cluster_resets (
   output logic axi_reset_in_core_n,
   output logic axi_reset_n,
   output logic core_reset_in_axi_n,
-  output logic axi_reset_sync_n
+  output logic axi_reset_sync_n,
+  output logic master_reset_sync_n
 );
 
   logic       core_reset_sync_n;
@@ -28,6 +29,15 @@ module eq_cluster_resets (
     .clk         (axi_clk),
     .async_rst_n (axi_rst_n),
     .sync_rst_n  (axi_reset_sync_n)
+  );
+
+  // A second AXI synchronizer stands by the master port at the east edge, for its valid and ready
+  // outputs and the next cluster's reset, so that no path from the west one crosses the die into
+  // those outputs, whose hold padding would then delay it too.
+  eq_reset_sync u_master_sync (
+    .clk         (axi_clk),
+    .async_rst_n (axi_rst_n),
+    .sync_rst_n  (master_reset_sync_n)
   );
 
   // core domain

@@ -1,6 +1,7 @@
-# The master port's registers stand beside the east edge, by their pins: the forwarder's cells are
-# held to the rows east of slice 7 and the north strip above its east half, from the lowest AXI pin
-# of the east edge up. Repair and clock buffers stay free.
+# The master port's registers stand beside the east edge, by their pins: the forwarder's cells and
+# the master port's reset synchronizer are held to the rows east of slice 7 and the north strip
+# above its east half, from the lowest AXI pin of the east edge up. Repair and clock buffers stay
+# free.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -38,7 +39,7 @@ set group [odb::dbGroup_create $region forward_port]
 
 set members 0
 foreach inst [$block getInsts] {
-  if {[string match u_forward.* [$inst getName]]} {
+  if {[string match u_forward.* [$inst getName]] || [string match u_resets.u_master_sync.* [$inst getName]]} {
     $group addInst $inst
     incr members
   }
