@@ -317,6 +317,7 @@ def check_sdc(sdc, netlist, libraries, sta):
 
     findings = {}
     notes = []
+    output_notes = []
     idle = spares = None
     state = "checks"
     for line in lines[start + 1:]:
@@ -334,6 +335,8 @@ def check_sdc(sdc, netlist, libraries, sta):
             state = "done"
         elif line.startswith(PREFIX + "input bounded by set_max_delay alone: "):
             notes.append(line.rsplit(": ", 1)[1])
+        elif line.startswith(PREFIX + "output bounded by set_max_delay alone: "):
+            output_notes.append(line.rsplit(": ", 1)[1])
         elif re.match(re.escape(PREFIX) + r"endpoints that no path reaches in this mode: \d+$", line):
             idle = int(line.rsplit(" ", 1)[1])
         elif re.match(re.escape(PREFIX) + r"tied spare flops without a clock: \d+$", line):
@@ -354,6 +357,8 @@ def check_sdc(sdc, netlist, libraries, sta):
     summary = f"design {design}, {len(libraries)} Liberty files"
     if notes:
         summary += "; inputs bounded by set_max_delay alone: " + " ".join(sorted(notes))
+    if output_notes:
+        summary += "; outputs bounded by set_max_delay alone: " + " ".join(sorted(output_notes))
     if idle:
         summary += f"; {idle} endpoints that no path reaches in this mode"
     if spares:

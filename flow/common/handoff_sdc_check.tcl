@@ -57,6 +57,10 @@ proc paths_from {name} {
   llength [find_timing_paths -path_delay max -from [object $name]]
 }
 
+proc paths_into {name} {
+  llength [find_timing_paths -path_delay max -to [object $name]]
+}
+
 # Inputs without set_input_delay
 # An asynchronous input without a budget is accepted where a set_max_delay bounds its paths.
 foreach name [findings -no_input_delay] {
@@ -67,8 +71,13 @@ foreach name [findings -no_input_delay] {
   }
 }
 
+# Outputs without set_output_delay, such as a reset passed on, likewise
 foreach name [findings -no_output_delay] {
-  puts "sdc check: output without set_output_delay: $name"
+  if {[paths_into $name]} {
+    puts "sdc check: output bounded by set_max_delay alone: $name"
+  } else {
+    puts "sdc check: output without set_output_delay: $name"
+  }
 }
 # Spare flops have no clock once tied; one that is not tied is named with its pins. A spare flop that
 # an ECO took into use must have a clock like any other register.
