@@ -35,11 +35,6 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "both resets are held inactive during scan shift"
 
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
-
 [[inserted]]
 hold = { scan_en = 0, "eq_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
