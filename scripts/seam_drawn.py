@@ -18,6 +18,10 @@ import klayout.rdb as rdb
 
 SENDER = "overlap_out"
 RECEIVER = "overlap_in"
+AXI_SENDER = "m_axi_"
+AXI_RECEIVER = "s_axi_"
+RESET_SENDER = "axi_rst_out_n"
+RESET_RECEIVER = "axi_rst_n"
 
 
 class InputError(Exception):
@@ -50,6 +54,22 @@ def file_sha256(path):
 def bus_bit(name):
     match = re.fullmatch(r"(.+)\[(\d+)\]", name)
     return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def partner(name):
+    """The west edge pin of the next cluster that an east edge pin meets in a lane, or None."""
+    base, bit = bus_bit(name)
+    if base == SENDER and bit is not None:
+        return f"{RECEIVER}[{bit}]"
+    if name.startswith(AXI_SENDER):
+        return AXI_RECEIVER + name[len(AXI_SENDER):]
+    if name == RESET_SENDER:
+        return RESET_RECEIVER
+    return None
+
+
+def is_axi(name):
+    return name in (RESET_SENDER, RESET_RECEIVER) or name.startswith((AXI_SENDER, AXI_RECEIVER))
 
 
 def name_ranges(names):
@@ -654,7 +674,9 @@ def check(arguments, findings):
     if not bits_out or bits_out != bits_in:
         findings.fail(f"overlap bus: the LEF has {len(bits_out)} {SENDER} bits on the east edge and "
                       f"{len(bits_in)} {RECEIVER} bits on the west edge")
+    axi_senders = {name: partner(name) for name, _, _ in sides["east"] if is_axi(name) and partner(name)}
     joined = defaultdict(set)
+    axi_joined = defaultdict(set)
     wrong = []
     supply_pairs = Counter()
     for group, name, other_name, probe, other_probe in touches:
@@ -663,6 +685,10 @@ def check(arguments, findings):
         if base == SENDER and other_base == RECEIVER and bit is not None:
             joined[bit].add(other_bit)
             if bit == other_bit:
+                continue
+        elif name in axi_senders and other_name and is_axi(other_name):
+            axi_joined[name].add(other_name)
+            if other_name == axi_senders[name]:
                 continue
         elif name and name == other_name and name in supplies:
             supply_pairs[name] += 1
@@ -688,6 +714,49 @@ def check(arguments, findings):
                     f"on {RECEIVER}[i] of the east die, on {', '.join(sorted({touch[0] for touch in touches}))}")
     else:
         findings.fail(f"overlap bus: {good} of {total_bits} bits touch across the seam bit for bit")
+
+    # AXI and its reset, by name
+    west_names = list(dict.fromkeys(name for name, _, _ in sides["west"]))
+    east_names = list(dict.fromkeys(name for name, _, _ in sides["east"]))
+    without_sender = [name for name in west_names if is_axi(name) and name not in axi_senders.values()]
+    axi_good = 0
+    for name, expected in axi_senders.items():
+        found = axi_joined.get(name)
+        if found == {expected}:
+            axi_good += 1
+        elif not found:
+            findings.fail(f"AXI bit {name}: {name} of the west die touches nothing of the east die")
+        elif expected not in found:
+            findings.fail(f"AXI bit {name}: {name} of the west die touches {', '.join(sorted(found))} of the east die, "
+                          f"not {expected}")
+        else:
+            findings.fail(f"AXI bit {name}: {name} of the west die touches {', '.join(sorted(found - {expected}))} of "
+                          f"the east die beside {expected}")
+    axi_total = len(axi_senders) + len(without_sender)
+    if axi_total and axi_good == axi_total:
+        rects = [rect for name, _, rect in sides["west"] if is_axi(name)]
+        groups = sorted({touch[0] for touch in touches if touch[1] in axi_senders})
+        findings.ok(f"AXI bits: {axi_good} of {axi_total} touch their partners, {AXI_SENDER}*[i] of the west die on "
+                    f"{AXI_RECEIVER}*[i] of the east die and {RESET_SENDER} on {RESET_RECEIVER}, on {', '.join(groups)}, "
+                    f"from y = {min(rect[1] for rect in rects):g} to {max(rect[3] for rect in rects):g} um")
+    else:
+        findings.fail(f"AXI bits: {axi_good} of {axi_total} touch their partners")
+    from_top = sorted(((rect[3], name) for name, _, rect in sides["west"] if is_axi(name)), reverse=True)
+    findings.note(f"     west edge's AXI pins from the top: {', '.join(name_ranges(name for _, name in from_top))}")
+
+    # Pins without a partner on the other edge
+    lone_west = [name for name in west_names if name not in {partner(other) for other in east_names}]
+    lone_east = [name for name in east_names if partner(name) not in west_names]
+    if lone_west:
+        findings.fail(f"edge partners: west edge pins without a partner on the east edge ({len(lone_west)}): "
+                      f"{', '.join(name_ranges(lone_west))}")
+    if lone_east:
+        findings.fail(f"edge partners: east edge pins without a partner on the west edge ({len(lone_east)}): "
+                      f"{', '.join(name_ranges(lone_east))}")
+    if not lone_west and not lone_east:
+        findings.ok(f"edge partners: each of the {len(west_names)} pins of the west edge has its partner on the east "
+                    f"edge, and each of the {len(east_names)} of the east edge its partner on the west edge")
+
     places = defaultdict(list)
     for group, name, other_name, probe in wrong:
         places[(group, name, other_name)].append(probe)
@@ -708,22 +777,6 @@ def check(arguments, findings):
                     f"({', '.join(f'{name} {count}' for name, count in sorted(supply_pairs.items()))})")
     else:
         findings.ok(f"supply: no {' or '.join(sorted(supplies))} shape meets the other die at the seam")
-
-    # The west edge's other pins
-    others = [(name, rect) for name, layer, rect in sides["west"] if bus_bit(name)[0] != RECEIVER]
-    names = [name for name, _ in others]
-    hit = sorted({touch[2] for touch in touches if touch[2] in names})
-    if hit:
-        findings.fail(f"west edge's other pins: {', '.join(hit)} of the east die touch the west die")
-    elif others:
-        axi = [name for name in names if name.startswith("s_axi_")]
-        low = min(rect[1] for _, rect in others)
-        high = max(rect[3] for _, rect in others)
-        findings.ok(f"west edge's other pins: {len(others)} pins ({len(axi)} s_axi_*, "
-                    f"{', '.join(name for name in names if not name.startswith('s_axi_'))}) from y = {low:g} to {high:g} um "
-                    f"face the neighbour's east edge by the edge plan, the open item on AXI; none touches the other die")
-        from_top = sorted(names, key=lambda name: -dict(others)[name][1])
-        findings.ok(f"west edge's other pins: {', '.join(name_ranges(from_top))}")
 
     # Marker counts
     pool.shutdown(wait=True)
