@@ -597,15 +597,19 @@ check-floorplan-selftest: $(CI_DEF) tests/cases/eq_slice.floorplan_bad.mk script
 	@echo "selftest: the floorplan rules failed the bad slice and the untied spare flop as expected"
 
 # On the top's final DEF in RULES_FINAL, an M6 strap of the pair at the slices' centre row moved by
-# 1 um must fail the supply pair rule alone, and overlap_out[5] moved by 0.5 um the pin place rule
-# alone. It needs the routed top, so make signoff runs it and CI does not.
+# 1 um must fail the supply pair rule alone, overlap_out[5] moved by 0.5 um and m_axi_wdata[7] by
+# 0.432 um each the pin place rule alone, and the master port's flop u_forward.done moved 30 um west
+# the master port register rule alone. It needs the routed top, so make signoff runs it and CI runs
+# only the AXI pin's case, on the top's floorplan.
 .PHONY: check-floorplan-top-selftest
 TOP_SELFTEST_DIR := $(ROOT)/build/eq_cluster/selftest
 
 check-floorplan-top-selftest: tests/cases/supply_strap_moved.tcl tests/cases/overlap_pin_moved.tcl \
-    $(RULES_FINAL)/eq_cluster/final/eq_cluster.def $(COMMON_DIR)/floorplan_rules.tcl
+    tests/cases/axi_pin_moved.tcl tests/cases/forward_flop_moved.tcl $(RULES_FINAL)/eq_cluster/final/eq_cluster.def \
+    $(COMMON_DIR)/floorplan_rules.tcl
 	mkdir -p $(TOP_SELFTEST_DIR)
-	for case in "supply_strap_moved supply pairs" "overlap_pin_moved pin places"; do \
+	for case in "supply_strap_moved supply pairs" "overlap_pin_moved pin places" "axi_pin_moved pin places" \
+	    "forward_flop_moved master port registers"; do \
 	  set -- $$case; fault=$$1; shift; rule="$$*"; \
 	  if $(call floorplan_rules,$(ROOT)/flow/eq_cluster/config.mk,$(TOP_SELFTEST_DIR),floorplan_rules_$$fault, \
 	      $(RULES_FINAL)/eq_cluster/final/eq_cluster.def,RULES_FAULT=$(ROOT)/tests/cases/$$fault.tcl) \
@@ -616,7 +620,59 @@ check-floorplan-top-selftest: tests/cases/supply_strap_moved.tcl tests/cases/ove
 	    && grep -q '^floorplan rules of eq_cluster: [0-9]* passed, 1 failed$$' $(TOP_SELFTEST_DIR)/$$fault.log \
 	    || { echo "selftest: $$fault did not fail the $$rule rule alone"; exit 1; }; \
 	done
-	@echo "selftest: the floorplan rules failed the moved supply strap and the moved overlap pin of the top as expected"
+	@echo "selftest: the floorplan rules failed each moved strap, pin and flop of the top as expected"
+
+# The top's floorplan in CI, where no slice is laid out: the slice's LEF is written from the slice's
+# own floorplan, which fixes its outline and pins, and the top's floorplan stage runs from the
+# synthesized netlist in a folder of its own, with the slice as a macro without timing. The rules
+# stop at the pins there, since the chains are stitched and the cells placed only later.
+TOP_FLOORPLAN_DIR := $(ROOT)/build/eq_cluster/ci_floorplan
+TOP_FLOORPLAN_RESULTS := $(TOP_FLOORPLAN_DIR)/results/asap7/eq_cluster/base
+TOP_FLOORPLAN_DEF := $(TOP_FLOORPLAN_DIR)/2_floorplan.def
+TOP_FLOORPLAN_SLICE := $(ROOT)/build/eq_slice/results/asap7/eq_slice/base/2_floorplan.odb
+TOP_FLOORPLAN_ARGS = DESIGN_CONFIG=$(ROOT)/flow/eq_cluster/config.mk WORK_HOME=$(TOP_FLOORPLAN_DIR) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' SLICE_ABSTRACT=$(TOP_FLOORPLAN_DIR)/slice SLICE_SLOW_LIB= SLICE_FAST_LIB=
+top_floorplan_rules = $(call floorplan_rules,$(ROOT)/flow/eq_cluster/config.mk,$(TOP_FLOORPLAN_DIR),$(1), \
+  $(TOP_FLOORPLAN_DEF),RULES_STAGE=floorplan SLICE_ABSTRACT=$(TOP_FLOORPLAN_DIR)/slice $(2))
+
+.PHONY: check-floorplan-top-early check-floorplan-top-early-selftest
+
+ifeq ($(DESIGN),eq_cluster)
+$(TOP_FLOORPLAN_SLICE):
+	$(MAKE) --no-print-directory DESIGN=eq_slice floorplan
+
+$(TOP_FLOORPLAN_DEF): $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_HOOKS) $(TOP_FLOORPLAN_SLICE) \
+    $(addprefix $(COMMON_DIR)/,abstract.tcl abstract_lef.tcl export.tcl)
+	rm -rf $(TOP_FLOORPLAN_DIR) && mkdir -p $(TOP_FLOORPLAN_DIR)/slice $(TOP_FLOORPLAN_RESULTS)
+	$(LAYOUT_FLOW) DESIGN_CONFIG=$(ROOT)/flow/eq_slice/config.mk WORK_HOME=$(TOP_FLOORPLAN_DIR)/slice run \
+	  RUN_SCRIPT=$(COMMON_DIR)/abstract.tcl RUN_LOG_NAME_STEM=slice_lef ABSTRACT_CORNER=typ \
+	  ABSTRACT_DIR=$(TOP_FLOORPLAN_DIR)/slice ABSTRACT_DB=$(TOP_FLOORPLAN_SLICE) ABSTRACT_PARASITICS=placement
+	cp $(NETLIST) $(TOP_FLOORPLAN_RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(TOP_FLOORPLAN_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) $(TOP_FLOORPLAN_ARGS) do-1_synth do-floorplan
+	$(LAYOUT_FLOW) $(TOP_FLOORPLAN_ARGS) run RUN_SCRIPT=$(COMMON_DIR)/export.tcl RUN_LOG_NAME_STEM=export \
+	  EXPORT_DB=$(TOP_FLOORPLAN_RESULTS)/2_floorplan.odb EXPORT_DIR=$(TOP_FLOORPLAN_DIR)
+
+check-floorplan-top-early: $(TOP_FLOORPLAN_DEF) $(COMMON_DIR)/floorplan_rules.tcl
+	$(call top_floorplan_rules,floorplan_rules)
+
+# On that floorplan, m_axi_wdata[7] moved north by one step of the AXI pins must fail the pin place
+# rule alone.
+check-floorplan-top-early-selftest: $(TOP_FLOORPLAN_DEF) $(COMMON_DIR)/floorplan_rules.tcl tests/cases/axi_pin_moved.tcl
+	if $(call top_floorplan_rules,floorplan_rules_axi_pin_moved,RULES_FAULT=$(ROOT)/tests/cases/axi_pin_moved.tcl) \
+	    > $(TOP_FLOORPLAN_DIR)/axi_pin_moved.log 2>&1; then \
+	  echo "selftest: the floorplan rules passed the moved AXI pin"; exit 1; fi
+	grep -E '^(PASS|FAIL|     |floorplan rules)' $(TOP_FLOORPLAN_DIR)/axi_pin_moved.log
+	grep -q '^FAIL pin places: ' $(TOP_FLOORPLAN_DIR)/axi_pin_moved.log \
+	  && grep -q '^     m_axi_wdata\[7\] stands at y ' $(TOP_FLOORPLAN_DIR)/axi_pin_moved.log \
+	  && grep -q '^floorplan rules of eq_cluster: [0-9]* passed, 1 failed, at the floorplan$$' \
+	    $(TOP_FLOORPLAN_DIR)/axi_pin_moved.log \
+	  || { echo "selftest: the moved AXI pin did not fail the pin place rule alone"; exit 1; }
+	@echo "selftest: the floorplan rules failed the moved AXI pin of the top's floorplan as expected"
+else
+check-floorplan-top-early check-floorplan-top-early-selftest:
+	@echo "$@: the top's floorplan needs DESIGN=eq_cluster"; exit 1
+endif
 
 # The drop analysis's feed points in the top's sign-off settings must be those of the bump map of the
 # final top's die, and must not pass for a die 4.5 um narrower (tests/cases/bump_die_narrow.def).

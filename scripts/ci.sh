@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing: model, benches of both levels, slice placement, equivalence, early
-# sign-off, floorplan rules, the self-tests of the GDS comparison and of the bump grid sweep
+# sign-off, floorplan rules of the slice and of the top's floorplan, the self-tests of the GDS
+# comparison and of the bump grid sweep
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -78,6 +79,8 @@ step synth-cluster flow DESIGN=eq_cluster synth
 step early-cluster signoff_step early-cluster run signoff/eq_cluster.toml --early build/eq_cluster/synth/eq_cluster.v --out build/ci/signoff/eq_cluster.early
 step floorplan-rules flow DESIGN=eq_slice check-floorplan
 step floorplan-selftest flow DESIGN=eq_slice check-floorplan-selftest
+step floorplan-top flow DESIGN=eq_cluster check-floorplan-top-early
+step floorplan-top-selftest flow DESIGN=eq_cluster check-floorplan-top-early-selftest
 step gds-xor-selftest flow check-gds-xor-selftest
 step grid-sweep-selftest flow grid-sweep-selftest
 

@@ -30,8 +30,8 @@ set targets [dict create \
     keep_out 2.0] \
   eq_cluster [dict create \
     top_layer M7 \
-    edges {south {sample_in* clk rst_n} west {overlap_in* s_axi_* axi_clk axi_rst_n} \
-      east {overlap_out*} north *} \
+    edges {south {sample_in* clk rst_n axi_clk} west {overlap_in* s_axi_* axi_rst_n} \
+      east {overlap_out* m_axi_* axi_rst_out_n} north *} \
     chains {clk {0 1 2 3} axi_clk {4}} \
     unchained {u_resets.*_sync.*} \
     slices 8 \
@@ -40,7 +40,13 @@ set targets [dict create \
     supply_pairs {M6 {gap 0.3 middle 0.01} M8 {ends 6.4}} \
     slice_buses {sample_in 24 eq_out 32} \
     overlap_bits 48 \
-    west_upper {s_axi_* axi_clk axi_rst_n}]]
+    west_upper {s_axi_* axi_rst_n} \
+    east_upper {m_axi_* axi_rst_out_n} \
+    partners {m_axi_ s_axi_ axi_rst_out_n axi_rst_n} \
+    axi_pins 111 \
+    track_tolerance 0.001 \
+    clock_pins {axi_clk clk 3.0} \
+    master_registers {ports m_axi_* cells {u_forward.* u_resets.u_master_sync.*} over_slice 0.5 below 4.32}]]
 if {![dict exists $targets $design]} {
   puts "FAIL setup: no floorplan targets for $design"
   exit 1
@@ -448,7 +454,8 @@ foreach bterm [$block getBTerms] {
 judge "pins by edge" $faults [join [lmap {edge count} $counts { expr {"$count $edge"} }] ", "]
 
 # Pin places: each slice's samples under it and its outputs above it, overlap_out at the height of
-# overlap_in bit by bit, and overlap below the configuration pins on the west edge
+# overlap_in bit by bit, the AXI pins above the overlap on both sides with each master pin level with
+# its slave partner, and axi_clk beside clk between two slices
 if {[dict exists $target slice_buses]} {
   set faults {}
   set spans {}
@@ -458,9 +465,10 @@ if {[dict exists $target slice_buses]} {
     }
   }
 
-  # pins by group and bit, and the layers of each group
+  # pins by group and bit, and the layers of each group and of each AXI pin
   set groups [dict create]
   set group_layers [dict create]
+  set pin_layers [dict create]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set group ""
@@ -469,6 +477,9 @@ if {[dict exists $target slice_buses]} {
       set group $bus
     } elseif {[matches_any $name [dict get $target west_upper]]} {
       set group west_upper
+      set bit $name
+    } elseif {[matches_any $name [dict get $target east_upper]]} {
+      set group east_upper
       set bit $name
     } else {
       continue
@@ -480,6 +491,7 @@ if {[dict exists $target slice_buses]} {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         dict lappend group_layers $group [[$box getTechLayer] getName]
+        dict lappend pin_layers $name [[$box getTechLayer] getName]
       }
     }
     set box [$bterm getBBox]
@@ -533,38 +545,122 @@ if {[dict exists $target slice_buses]} {
     }
   }
 
-  # overlap_in below every configuration pin
-  set overlap_top ""
-  set config_bottom ""
-  if {[dict exists $groups overlap_in]} {
-    dict for {bit pin} [dict get $groups overlap_in] {
-      if {$overlap_top eq "" || [lindex $pin 3] > [lindex $overlap_top 1]} {
-        set overlap_top [list "overlap_in\[$bit\]" [lindex $pin 3]]
+  # AXI pins on each side: their count, and the lowest of them above the highest overlap pin
+  set marks [dict create]
+  foreach {overlap group} {overlap_in west_upper overlap_out east_upper} {
+    set overlap_top ""
+    if {[dict exists $groups $overlap]} {
+      dict for {bit pin} [dict get $groups $overlap] {
+        if {$overlap_top eq "" || [lindex $pin 3] > [lindex $overlap_top 1]} {
+          set overlap_top [list "$overlap\[$bit\]" [lindex $pin 3]]
+        }
       }
     }
-  }
-  if {[dict exists $groups west_upper]} {
-    dict for {name pin} [dict get $groups west_upper] {
-      if {$config_bottom eq "" || [lindex $pin 1] < [lindex $config_bottom 1]} {
-        set config_bottom [list $name [lindex $pin 1]]
+    set bottom ""
+    set count 0
+    if {[dict exists $groups $group]} {
+      set count [dict size [dict get $groups $group]]
+      dict for {name pin} [dict get $groups $group] {
+        if {$bottom eq "" || [lindex $pin 1] < [lindex $bottom 1]} {
+          set bottom [list $name [lindex $pin 1]]
+        }
       }
     }
-  }
-  if {$config_bottom eq ""} {
-    lappend faults "no pin of [join [dict get $target west_upper] ", "]"
-  } elseif {$overlap_top ne "" && [lindex $overlap_top 1] >= [lindex $config_bottom 1]} {
-    lappend faults [format "%s reaches y %.3f um, above %s at %.3f um" [lindex $overlap_top 0] \
-      [um [lindex $overlap_top 1]] [lindex $config_bottom 0] [um [lindex $config_bottom 1]]]
+    dict set marks $group $bottom
+    dict set marks $overlap $overlap_top
+    if {$count != [dict get $target axi_pins]} {
+      lappend faults "$count pins of [join [dict get $target $group] ", "], not [dict get $target axi_pins]"
+    }
+    if {$bottom ne "" && $overlap_top ne "" && [lindex $overlap_top 1] >= [lindex $bottom 1]} {
+      lappend faults [format "%s reaches y %.3f um, above %s at %.3f um" [lindex $overlap_top 0] \
+        [um [lindex $overlap_top 1]] [lindex $bottom 0] [um [lindex $bottom 1]]]
+    }
   }
 
-  set layers [lmap group [concat [dict keys [dict get $target slice_buses]] overlap_in overlap_out west_upper] {
-    set found [expr {[dict exists $group_layers $group] ? [lsort -unique [dict get $group_layers $group]] : "none"}]
-    expr {"[expr {$group eq "west_upper" ? "configuration" : $group}] [join $found " "]"}
+  # Each master pin on the track and layer of its slave partner, so that two clusters in a lane
+  # meet pin to pin. Both ways round, so that no pin of either side goes without a partner.
+  set tolerance [expr {round([dict get $target track_tolerance] * $dbu)}]
+  set partners [dict get $target partners]
+  set pairs 0
+  set worst 0
+  foreach {group other map} [list east_upper west_upper $partners west_upper east_upper [lreverse $partners]] {
+    if {![dict exists $groups $group]} {
+      continue
+    }
+    dict for {name pin} [dict get $groups $group] {
+      set partner [string map $map $name]
+      if {$partner eq $name || ![dict exists $groups $other $partner]} {
+        lappend faults "$name has no partner $partner on the [expr {$other eq "west_upper" ? "west" : "east"}] edge"
+        continue
+      }
+      if {$group eq "west_upper"} {
+        continue
+      }
+      incr pairs
+      set other_pin [dict get $groups $other $partner]
+      set offset [expr {abs(([lindex $pin 1] + [lindex $pin 3]) - ([lindex $other_pin 1] + [lindex $other_pin 3])) / 2.0}]
+      set worst [expr {max($worst, $offset)}]
+      if {$offset > $tolerance} {
+        lappend faults [format "%s stands at y %.3f um, %s at %.3f um" $name \
+          [um [expr {([lindex $pin 1] + [lindex $pin 3]) / 2.0}]] $partner \
+          [um [expr {([lindex $other_pin 1] + [lindex $other_pin 3]) / 2.0}]]]
+      }
+      set layers [lsort -unique [dict get $pin_layers $name]]
+      set other_layers [lsort -unique [dict get $pin_layers $partner]]
+      if {$layers ne $other_layers} {
+        lappend faults "$name is on [join $layers ", "], $partner on [join $other_layers ", "]"
+      }
+    }
+  }
+
+  # axi_clk beside clk, both in a channel between two slices
+  lassign [dict get $target clock_pins] near_name far_name distance
+  set clock_text "no clock pins"
+  set centres {}
+  set channels {}
+  foreach name [list $near_name $far_name] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+      lappend faults "$name has no pin"
+      continue
+    }
+    set box [$bterm getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set channel ""
+    for {set step 1} {$step < $slice_count} {incr step} {
+      if {[dict exists $spans [expr {$step - 1}]] && [dict exists $spans $step] \
+          && [$box xMin] >= [lindex [dict get $spans [expr {$step - 1}]] 1] \
+          && [$box xMax] <= [lindex [dict get $spans $step] 0]} {
+        set channel $step
+      }
+    }
+    if {$channel eq ""} {
+      lappend faults [format "%s at x %.3f um is in no channel between two slices" $name [um [lindex $centres end]]]
+    }
+    lappend channels $channel
+  }
+  if {[llength $centres] == 2} {
+    set apart [um [expr {abs([lindex $centres 0] - [lindex $centres 1])}]]
+    if {$apart > $distance} {
+      lappend faults [format "%s stands %.3f um from %s, limit %.1f um" $near_name $apart $far_name $distance]
+    }
+    set clock_text [format "%s %.3f um from %s" $near_name $apart $far_name]
+    if {[lindex $channels 0] ne "" && [lindex $channels 0] eq [lindex $channels 1]} {
+      append clock_text " between slices [expr {[lindex $channels 0] - 1}] and [lindex $channels 0]"
+    }
+  }
+
+  set places [lmap group {west_upper overlap_in east_upper overlap_out} {
+    set place [dict get $marks $group]
+    if {$place eq ""} { string cat none } else { format %.3f [um [lindex $place 1]] }
   }]
-  set summary [format "sample_in and eq_out by slice, overlap_out beside overlap_in on %d bits, overlap_in up to\
- %s um and configuration from %s um; layers %s" $bits \
-    [expr {$overlap_top eq "" ? "none" : [format %.3f [um [lindex $overlap_top 1]]]}] \
-    [expr {$config_bottom eq "" ? "none" : [format %.3f [um [lindex $config_bottom 1]]]}] [join $layers ", "]]
+  set layers [lmap group [concat [dict keys [dict get $target slice_buses]] overlap_in overlap_out west_upper east_upper] {
+    set found [expr {[dict exists $group_layers $group] ? [lsort -unique [dict get $group_layers $group]] : "none"}]
+    expr {"[string map {west_upper slave east_upper master} $group] [join $found " "]"}
+  }]
+  set summary [format "sample_in and eq_out by slice, overlap_out beside overlap_in on %d bits; slave pins from %s um\
+ over overlap_in up to %s um, master pins from %s um over overlap_out up to %s um, %d master pins level with\
+ their partners (worst %.4f um); %s; layers %s" $bits {*}$places $pairs [um $worst] $clock_text [join $layers ", "]]
   judge "pin places" $faults $summary
 }
 
@@ -590,6 +686,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 judge "routing layers" $faults "signals up to $top_layer"
+
+# A floorplan has no stitched chains and no placed cells yet, so the rules stop here for it.
+if {[info exists ::env(RULES_STAGE)] && $::env(RULES_STAGE) eq "floorplan"} {
+  puts "floorplan rules of $design: $passed passed, $failed failed, at the floorplan"
+  exit [expr {$failed ? 1 : 0}]
+}
 
 # Scan chains
 
@@ -876,6 +978,136 @@ if {$in_use} {
   append summary "; $in_use spare flops in use on them"
 }
 judge "scan chains" $faults $summary
+
+# Master port registers: the flops that drive the master port's outputs or take its inputs through
+# logic alone stand beside the master pins, east of the middle of the last slice and from just below
+# the lowest master pin up.
+proc port_flops {bterm} {
+  set flops {}
+  set seen {}
+  set nets [list [$bterm getNet]]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[is_flop $master]} {
+          if {$output || [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+            dict set flops $inst 1
+          }
+        } elseif {![$master isBlock] && [$master findMTerm CLK] eq "NULL"} {
+          foreach other [$inst getITerms] {
+            if {($output ? [$other isInputSignal] : [$other isOutputSignal]) && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  dict keys $flops
+}
+
+if {[dict exists $target master_registers]} {
+  set settings [dict get $target master_registers]
+  set south_reach [expr {round([dict get $settings below] * $dbu)}]
+  set faults {}
+  set ports 0
+  set registers [dict create]
+  set others [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match [dict get $settings ports] [$bterm getName]]} {
+      continue
+    }
+    incr ports
+    foreach inst [port_flops $bterm] {
+      if {[matches_any [$inst getName] [dict get $settings cells]]} {
+        dict set registers $inst 1
+      } else {
+        dict set others [$inst getName] 1
+      }
+    }
+  }
+  set pin_bottom ""
+  foreach bterm [$block getBTerms] {
+    if {[matches_any [$bterm getName] [dict get $target east_upper]] && [llength [$bterm getBPins]]} {
+      set bottom [[$bterm getBBox] yMin]
+      set pin_bottom [expr {$pin_bottom eq "" ? $bottom : min($pin_bottom, $bottom)}]
+    }
+  }
+  if {!$ports} {
+    lappend faults "no port matches [dict get $settings ports]"
+  } elseif {![dict size $registers]} {
+    lappend faults "no flop of [join [dict get $settings cells] ", "] drives or takes a port of\
+ [dict get $settings ports]"
+  }
+  if {$pin_bottom eq ""} {
+    lappend faults "no pin of [join [dict get $target east_upper] ", "]"
+    set pin_bottom [$die yMax]
+  }
+  set east_slice [$die xMax]
+  set east_width 0
+  foreach inst $slices {
+    set box [$inst getBBox]
+    if {$east_width == 0 || [$box xMax] > $east_slice} {
+      set east_slice [$box xMax]
+      set east_width [$box dx]
+    }
+  }
+  if {!$east_width} {
+    lappend faults "no slice"
+  }
+  set east_reach [expr {round([dict get $settings over_slice] * $east_width)}]
+  set west_limit [expr {$east_slice - $east_reach}]
+  set south_limit [expr {$pin_bottom - $south_reach}]
+  set farthest 0
+  set lowest [$die yMax]
+  set misplaced {}
+  foreach inst [dict keys $registers] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      lappend faults "[$inst getName] is not placed"
+      continue
+    }
+    set box [$inst getBBox]
+    set away [expr {$east_slice - [$box xMin]}]
+    set below [expr {max(0, $pin_bottom - [$box yMin])}]
+    set farthest [expr {max($farthest, $away)}]
+    set lowest [expr {min($lowest, [$box yMin])}]
+    set where {}
+    if {[$box xMin] < $west_limit} {
+      lappend where [format "%.3f um west of the last slice's east edge" [um $away]]
+    }
+    if {[$box yMin] < $south_limit} {
+      lappend where [format "%.3f um below the lowest master pin" [um $below]]
+    }
+    if {[llength $where]} {
+      lappend misplaced [list [expr {max($away, $below)}] [format "%s at (%.3f, %.3f) um is %s" [$inst getName] \
+        [um [$box xMin]] [um [$box yMin]] [join $where " and "]]]
+    }
+  }
+  foreach entry [lsort -integer -decreasing -index 0 $misplaced] {
+    lappend faults [lindex $entry 1]
+  }
+  set summary [format "%d flops of %s on %d ports of %s, up to %.3f um west of the last slice's east edge (limit\
+ %.3f um) and %.3f um below the lowest master pin (limit %.2f um)" [dict size $registers] \
+    [join [dict get $settings cells] ", "] \
+    $ports [dict get $settings ports] [um $farthest] [um $east_reach] [um [expr {max(0, $pin_bottom - $lowest)}]] \
+    [dict get $settings below]]
+  if {[dict size $others]} {
+    append summary "; [dict size $others] other flops on the ports, such as [lindex [lsort [dict keys $others]] 0]"
+  }
+  judge "master port registers" $faults $summary
+}
 
 puts "floorplan rules of $design: $passed passed, $failed failed"
 if {$failed} {
