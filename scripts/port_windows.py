@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Windows of the overlap ports and the west paths, setup from one corner and hold from another."""
+"""Windows of the overlap and AXI ports and the west paths, setup from one corner and hold from another."""
 import argparse
 import os
 import re
@@ -15,15 +15,22 @@ REGISTER_FIELDS = "level group key register x y leaf early late middle to_mean t
 WINDOW_NUMBERS = ("launch_edge launch external capture_edge capture check_time uncertainty crpr output credit "
                   "arrival required residual slack delay limit padding").split()
 REGISTER_NUMBERS = "x y early late middle to_mean to_reference".split()
-GROUPS = ("overlap_in", "overlap_out", "west")
+GROUPS = ("overlap_in", "overlap_out", "west", "s_axi_in", "s_axi_out", "m_axi_in", "m_axi_out")
+# The overlap and the west paths count from clk, the AXI ports from axi_clk, each clock in a report of
+# its own, CORNER.txt and CORNER_axi.txt.
+CLOCKS = {"clk": "", "axi_clk": "_axi"}
+# Each slave port faces a master port of the other direction, bit for bit.
+PARTNERS = {"s_axi_in": "m_axi_out", "s_axi_out": "m_axi_in"}
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--dir", required=True, help="folder of CORNER.txt, .log and .status")
+parser.add_argument("--dir", required=True, help="folder of CORNER.txt and CORNER_axi.txt, .log and .status")
 parser.add_argument("--setup-corner", required=True)
 parser.add_argument("--hold-corner", required=True)
 parser.add_argument("--levels", nargs="+", required=True, help="abstract (the slices' timing views), flat or both")
 parser.add_argument("--bits", type=int, required=True, help="width of overlap_in and of overlap_out")
 parser.add_argument("--west-paths", type=int, required=True, help="slice pins that the west registers drive")
+parser.add_argument("--axi-inputs", type=int, required=True, help="input ports of the AXI slave, outputs of the master")
+parser.add_argument("--axi-outputs", type=int, required=True, help="output ports of the AXI slave, inputs of the master")
 parser.add_argument("--slices", type=int, required=True)
 parser.add_argument("--hold-cost", type=float, required=True,
                     help="delay at the setup corner that one ps of hold padding at the hold corner costs")
@@ -52,44 +59,53 @@ def fields_of(names, values, numbers, line):
 
 def load(corner, level):
     """Windows and registers of one corner and level, or the faults that keep them out."""
-    stem = os.path.join(args.dir, corner)
-    report = Report(stem + ".txt", stem + ".log")
     faults = []
-    status = session_status(stem + ".status")
-    if status != 0:
-        faults.append(f"the session ended with status {status}")
-    if report.one("corner")[0] != corner:
-        faults.append(f"the report is of corner {report.one('corner')[0]}")
-    if not [fields for fields in report.all("measured") if fields == [level]]:
-        raise ReportError(f"{stem}.txt holds no {level} section")
-    design = [fields for fields in report.all("design") if fields[0] == level]
-    mean = [fields for fields in report.all("mean") if fields[0] == level]
-    reference = [fields for fields in report.all("reference") if fields[0] == level]
-    candidates = [fields for fields in report.all("candidates") if fields[0] == level]
-    if len(design) != 1 or len(mean) != 1 or len(reference) != 1 or len(candidates) != 1:
-        raise ReportError(f"{stem}.txt: the {level} section lacks its design, mean, reference or candidates line")
-    _, slices, hierarchical, untimed = design[0]
-    if int(slices) != args.slices:
-        faults.append(f"{slices} slices, not {args.slices}")
-    if hierarchical != ("1" if level == "flat" else "0"):
-        faults.append("the slices are " + ("timing views" if hierarchical == "0" else "netlists"))
-    if int(untimed):
-        faults.append(f"{untimed} cells without timing")
-    _, clock, count, own_mean, helper_mean = mean[0]
-    if abs(float(own_mean) - float(helper_mean)) > 0.01:
-        faults.append(f"the mean {clock} arrival over {count} registers is {own_mean} ps here and {helper_mean} ps "
-                      f"in the budgets' helper")
-    _, _, own_reference, helper_reference, reference_early, reference_late, gap = reference[0]
-    if own_reference != helper_reference:
-        faults.append(f"the nearest register to the mean is {own_reference} here and {helper_reference} in the "
-                      f"budgets' helper")
-    for fields in report.all("missing") + report.all("unparsed"):
-        if fields[0] == level:
-            faults.append(f"no {fields[3]} path for {fields[2]}")
+    lines = []
+    summary = {}
+    for clock, suffix in CLOCKS.items():
+        stem = os.path.join(args.dir, corner + suffix)
+        report = Report(stem + ".txt", stem + ".log")
+        status = session_status(stem + ".status")
+        if status != 0:
+            faults.append(f"the {clock} session ended with status {status}")
+        if report.one("corner")[0] != corner:
+            faults.append(f"{stem}.txt is of corner {report.one('corner')[0]}")
+        if not [fields for fields in report.all("measured") if fields == [level]]:
+            raise ReportError(f"{stem}.txt holds no {level} section")
+        design = [fields for fields in report.all("design") if fields[0] == level]
+        mean = [fields for fields in report.all("mean") if fields[:2] == [level, clock]]
+        reference = [fields for fields in report.all("reference") if fields[:2] == [level, clock]]
+        candidates = [fields for fields in report.all("candidates") if fields[:2] == [level, clock]]
+        if len(design) != 1 or len(mean) != 1 or len(reference) != 1 or len(candidates) != 1:
+            raise ReportError(f"{stem}.txt: the {level} section lacks its design, or its mean, reference or "
+                              f"candidates line of {clock}")
+        _, slices, hierarchical, untimed = design[0]
+        if int(slices) != args.slices:
+            faults.append(f"{slices} slices, not {args.slices}")
+        if hierarchical != ("1" if level == "flat" else "0"):
+            faults.append("the slices are " + ("timing views" if hierarchical == "0" else "netlists"))
+        if int(untimed):
+            faults.append(f"{untimed} cells without timing")
+        _, _, count, own_mean, helper_mean = mean[0]
+        if abs(float(own_mean) - float(helper_mean)) > 0.01:
+            faults.append(f"the mean {clock} arrival over {count} registers is {own_mean} ps here and {helper_mean} ps "
+                          f"in the budgets' helper")
+        _, _, own_reference, helper_reference, reference_early, reference_late, gap = reference[0]
+        if own_reference != helper_reference:
+            faults.append(f"the nearest {clock} register to the mean is {own_reference} here and {helper_reference} "
+                          f"in the budgets' helper")
+        summary[clock] = {"clock": clock, "mean": float(own_mean), "registers": int(count),
+                          "reference": own_reference, "reference_early": float(reference_early),
+                          "reference_late": float(reference_late), "gap": float(gap),
+                          "candidates": int(candidates[0][2]), "reach": candidates[0][3]}
+        for fields in report.all("missing") + report.all("unparsed"):
+            if fields[0] == level:
+                faults.append(f"no {fields[3]} path for {fields[2]}")
+        lines += report.lines
 
     windows = {}
     registers = {}
-    for line in report.lines:
+    for line in lines:
         if line[0] == "window" and line[1] == level:
             row = fields_of(WINDOW_FIELDS, line[1:], WINDOW_NUMBERS, line)
             if abs(row["residual"]) > 0.01:
@@ -115,8 +131,17 @@ def load(corner, level):
             registers[(row["group"], row["key"])] = row
 
     expected = {group: [f"{group}[{bit}]" for bit in range(args.bits)] for group in ("overlap_in", "overlap_out")}
+    counts = {"west": args.west_paths, "s_axi_in": args.axi_inputs, "m_axi_out": args.axi_inputs,
+              "s_axi_out": args.axi_outputs, "m_axi_in": args.axi_outputs}
     for group in GROUPS:
         keys = sorted({key for (kind, key) in registers if kind == group})
+        if group in PARTNERS:
+            partner = PARTNERS[group]
+            other = {key for (kind, key) in registers if kind == partner}
+            alone = [key for key in keys if "m" + key[1:] not in other] + \
+                [key for key in sorted(other) if "s" + key[1:] not in keys]
+            if alone:
+                faults.append(f"{len(alone)} AXI ports without a partner of the other port, such as {alone[0]}")
         if group in expected:
             missing = [name for name in expected[group] if name not in keys]
             if missing:
@@ -125,15 +150,12 @@ def load(corner, level):
             extra = [key for key in keys if key not in expected[group]]
             if extra:
                 faults.append(f"{group} has unexpected paths {', '.join(extra[:3])}")
-        elif len(keys) != args.west_paths:
-            faults.append(f"{len(keys)} west paths, not {args.west_paths}")
+        elif len(keys) != counts[group]:
+            faults.append(f"{len(keys)} {'west paths' if group == 'west' else f'{group} ports'}, not {counts[group]}")
         for key in keys:
             for check in ("setup", "hold"):
                 if (group, key, check) not in windows:
                     faults.append(f"{key} has no {check} window")
-    summary = {"clock": clock, "mean": float(own_mean), "registers": int(count), "reference": own_reference,
-               "reference_early": float(reference_early), "reference_late": float(reference_late),
-               "gap": float(gap), "candidates": int(candidates[0][1]), "reach": candidates[0][2]}
     return faults, windows, registers, summary
 
 
@@ -147,8 +169,11 @@ for level in args.levels:
             verdicts.judge(f"ports {item}", False, str(error))
             continue
         verdicts.judge(f"ports {item}", not faults, "; ".join(faults) if faults else
-                       f"{args.bits} overlap_in, {args.bits} overlap_out and {args.west_paths} west paths; budgets from "
-                       f"{summary['reference']} at {summary['mean']:+.1f} ps mean over {summary['registers']} registers")
+                       f"{args.bits} overlap_in, {args.bits} overlap_out and {args.west_paths} west paths, "
+                       f"{args.axi_inputs} inputs and {args.axi_outputs} outputs of the AXI slave and the master "
+                       f"mirrored; budgets from " + " and ".join(
+                           f"{value['reference']} at {value['mean']:+.1f} ps mean over {value['registers']} "
+                           f"{clock} registers" for clock, value in summary.items()))
         if not faults:
             data[(corner, level)] = (windows, registers, summary)
 
@@ -228,12 +253,12 @@ if levels:
         text.append(f"== {level}: setup at {args.setup_corner}, hold at {args.hold_corner} "
                     f"({'slices on their timing views' if level == 'abstract' else 'both levels flat'})")
         for corner in corners:
-            summary = data[(corner, level)][2]
-            text.append(f"{corner}: mean {summary['clock']} arrival {summary['mean']:.3f} ps over "
-                        f"{summary['registers']} registers; reference {short(summary['reference'])} "
-                        f"(early {summary['reference_early']:.1f}, late {summary['reference_late']:.1f}, "
-                        f"{summary['gap']:.3f} ps off the mean); {summary['candidates']} other registers within "
-                        f"{summary['reach']} ps of the mean")
+            for summary in data[(corner, level)][2].values():
+                text.append(f"{corner}: mean {summary['clock']} arrival {summary['mean']:.3f} ps over "
+                            f"{summary['registers']} registers; reference {short(summary['reference'])} "
+                            f"(early {summary['reference_early']:.1f}, late {summary['reference_late']:.1f}, "
+                            f"{summary['gap']:.3f} ps off the mean); {summary['candidates']} other registers "
+                            f"within {summary['reach']} ps of the mean")
         header = ("path", "register", "x um", "y um", "leaf",
                   f"{args.setup_corner} -mean", f"{args.setup_corner} -ref", f"{args.hold_corner} -mean",
                   f"{args.hold_corner} -ref", f"clocks {args.setup_corner}", f"clocks {args.hold_corner}",

@@ -1,4 +1,4 @@
-# Windows of the overlap ports and of the west registers' paths into the slices, in one corner
+# Windows of the overlap and AXI ports and of the west registers' paths into the slices, one corner
 
 set out [open $::env(PORT_WINDOWS_REPORT) w]
 proc record {key args} {
@@ -10,7 +10,10 @@ proc ps {value} {
   format %.3f $value
 }
 
-set clock clk
+# The overlap and the west paths count from clk, the AXI ports from axi_clk, each clock in a session of
+# its own. Path objects after the second link go bad once a session has made 1,024 of them, which
+# both clocks together would pass.
+set clock $::env(PORT_WINDOWS_CLOCK)
 set mean_shift $::env(PORT_WINDOWS_MEAN_SHIFT)
 set padding_names $::env(PORT_WINDOWS_PADDING)
 record corner $::env(PORT_WINDOWS_CORNER)
@@ -100,6 +103,10 @@ proc clock_chain {clock_pin} {
 # Reconvergence credit that the common part of two clock paths gives: late less early arrival at
 # their last common pin
 proc common_credit {first second} {
+  # A path from the reference register itself shares the whole clock path, up to the clock pin.
+  if {[get_full_name $first] eq [get_full_name $second]} {
+    return [expr {[get_property $first arrival_max_rise] - [get_property $first arrival_min_rise]}]
+  }
   set common ""
   foreach one [lreverse [clock_chain $first]] other [lreverse [clock_chain $second]] {
     if {[lindex $one 0] ne [lindex $other 0]} {
@@ -171,7 +178,7 @@ proc window {level group key selection} {
     set capture_pin [get_property $path endpoint_clock_pin]
     set to_port [get_property $end is_port]
     if {$register eq ""} {
-      set register [expr {$group eq "overlap_in" ? $capture_pin : $launch_pin}]
+      set register [expr {$from_port ? $capture_pin : $launch_pin}]
     }
 
     set terms [path_terms $selection $side]
@@ -290,17 +297,9 @@ proc constrain {} {
   set_propagated_clock [all_clocks]
 }
 
-proc measure {level} {
-  upvar #0 clock clock mean mean reference reference candidates candidates mean_shift mean_shift
-  set slices [get_cells -filter "ref_name == $::env(PORT_WINDOWS_SLICE)" *]
-  set untimed 0
-  foreach cell [get_cells -hierarchical *] {
-    set master [get_property $cell ref_name]
-    if {![llength [get_lib_cells -quiet */$master]] && $master ne $::env(PORT_WINDOWS_SLICE)} {
-      incr untimed
-    }
-  }
-  record design $level [llength $slices] [get_property [lindex $slices 0] is_hierarchical] $untimed
+# The budgets' mean arrival and reference register of one clock, for the windows that follow
+proc clock_reference {level clock} {
+  upvar #0 mean mean reference reference candidates candidates mean_shift mean_shift
 
   # The clock's registers as the budgets' helper counts them (no macros, clock gates or
   # dividers), their mean arrival midway between early and late, and the nearest of them. The
@@ -354,10 +353,30 @@ proc measure {level} {
   }
   set lates [lmap entry $candidates { lindex $entry 2 }]
   set earlies [lmap entry $candidates { lindex $entry 1 }]
-  record candidates $level [llength $candidates] [ps $reach] \
+  record candidates $level $clock [llength $candidates] [ps $reach] \
     {*}[expr {[llength $candidates] ? [list [ps [tcl::mathfunc::min {*}$earlies]] \
       [ps [tcl::mathfunc::max {*}$earlies]] [ps [tcl::mathfunc::min {*}$lates]] [ps [tcl::mathfunc::max {*}$lates]]] \
       : {none none none none}}]
+}
+
+proc measure {level} {
+  upvar #0 clock clock
+  set slices [get_cells -filter "ref_name == $::env(PORT_WINDOWS_SLICE)" *]
+  set untimed 0
+  foreach cell [get_cells -hierarchical *] {
+    set master [get_property $cell ref_name]
+    if {![llength [get_lib_cells -quiet */$master]] && $master ne $::env(PORT_WINDOWS_SLICE)} {
+      incr untimed
+    }
+  }
+  record design $level [llength $slices] [get_property [lindex $slices 0] is_hierarchical] $untimed
+
+  clock_reference $level $clock
+  if {$clock eq "axi_clk"} {
+    measure_axi $level
+    record measured $level
+    return
+  }
 
   # overlap ports
   foreach port [lsort -dictionary [lmap port [get_ports overlap_in*] { get_full_name $port }]] {
@@ -389,7 +408,21 @@ proc measure {level} {
       : [list -to $through]}]
     window $level west $pin $selection
   }
+
   record measured $level
+}
+
+# AXI ports of both edges, the slave's on the west and the master's on the east
+proc measure_axi {level} {
+  foreach {group pattern direction} {
+    s_axi_in s_axi_* input s_axi_out s_axi_* output m_axi_in m_axi_* input m_axi_out m_axi_* output
+  } {
+    set from [expr {$direction eq "input" ? "-from" : "-to"}]
+    set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+    foreach port [lsort -dictionary [lmap port $ports { get_full_name $port }]] {
+      window $level $group $port [list $from [get_ports [string map {[ \\[ ] \\]} $port]]]
+    }
+  }
 }
 
 # On the slices' timing views
