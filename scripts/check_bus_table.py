@@ -20,6 +20,7 @@ BUSES = {
     "gradient fan-in": "gradient",
     "broadcast and control": "broadcast",
     "axi and configuration": "axi",
+    "axi forward": "forward",
     "samples": "samples",
     "clock": "clock",
     "reset": "reset",
@@ -37,6 +38,7 @@ REGIONS = {
 FEEDTHROUGH_WORDS = "through the slices"
 COLUMNS = {
     "bus": "bus",
+    "width": "width",
     "stations": "stations",
     "layers": "layers",
     "route": "route",
@@ -171,6 +173,9 @@ try:
     for fields in layout.all("stations"):
         stations[fields[0]] = None if fields[1] == "none" else (int(fields[1]), int(fields[2]))
     nets = {fields[0]: int(fields[1]) for fields in layout.all("nets")}
+    links = {fields[0]: int(fields[1]) for fields in layout.all("links")}
+    # wires across the line between the two ends of a crossing, for a bus that has such ends
+    wires = {fields[0]: int(fields[1]) for fields in layout.all("wires")}
     feedthroughs = {}
     outside = []
     for slice_name, net, where, buses in layout.all("feedthrough"):
@@ -227,8 +232,8 @@ def worst_slew(bus):
 
 # measured table
 measured = {}
-print(f"{'bus':<12} {'nets':>5} {'um':>8} {'stations':>8} {'ft':>3} {'setup':>7} {'hold':>6} {'slew':>6}  "
-      "layers; regions")
+print(f"{'bus':<12} {'nets':>5} {'links':>5} {'wires':>5} {'um':>8} {'stations':>8} {'ft':>3} {'setup':>7} "
+      f"{'hold':>6} {'slew':>6}  layers; regions")
 for bus in BUSES.values():
     by_layer = {}
     by_region = {}
@@ -250,8 +255,9 @@ for bus in BUSES.values():
     span = stations.get(bus)
     span_text = "none" if span is None else (f"{span[0]}" if span[0] == span[1] else f"{span[0]}-{span[1]}")
     show = lambda value: "none" if value is None else f"{value:.1f}"
-    print(f"{bus:<12} {nets.get(bus, 0):>5} {total:>8.0f} {span_text:>8} {through:>3} {show(setup):>7} "
-          f"{show(hold):>6} {show(slew):>6}  {share_text(layer_share)}; {share_text(region_share)}")
+    print(f"{bus:<12} {nets.get(bus, 0):>5} {links.get(bus, 0):>5} {wires.get(bus, '-'):>5} {total:>8.0f} "
+          f"{span_text:>8} {through:>3} {show(setup):>7} {show(hold):>6} {show(slew):>6}  "
+          f"{share_text(layer_share)}; {share_text(region_share)}")
 print()
 
 # judgements
@@ -316,6 +322,20 @@ for bus, row in plan.items():
                       f"and {found['through']} nets feed through a slice copy")
     verdicts.judge(f"route {bus}", not faults, "; ".join(faults) if faults else
                    f"measured {share_text(found['regions'])}")
+
+    # A bus measured in wires gives their count at the head of its width, and the check holds it
+    # to the count.
+    listed_wires = re.match(r"\s*(\d[\d,]*)\s+wires\b", row["width"])
+    if bus in wires or listed_wires:
+        if not listed_wires:
+            verdicts.judge(f"wires {bus}", False, f"the width '{row['width']}' gives no count of wires, "
+                           f"measured {wires[bus]}")
+        elif bus not in wires:
+            verdicts.judge(f"wires {bus}", False, "the layout report counts no wires of this bus")
+        else:
+            count = int(listed_wires.group(1).replace(",", ""))
+            verdicts.judge(f"wires {bus}", count == wires[bus],
+                           f"table {count}, measured {wires[bus]} links across the line between its ends")
 
     span = found["stations"] or (0, 0)
     verdicts.judge(f"stations {bus}", listed_stations == span,

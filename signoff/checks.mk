@@ -304,7 +304,7 @@ check-scan-plan-selftest:
 	@mkdir -p $(CHECK_SELFTEST)
 	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_DIR)/scan \
 	  --level eq_slice 4 --level eq_cluster 5 --plan $(CHECK_ROOT)/tests/cases/plan_scan_chains_bad.rst, \
-	  $(CHECK_SELFTEST)/scan_plan.txt,scan shift,FAIL+chains+eq_cluster:+chain+4+holds+77+flops$(comma)+the+plan+76 \
+	  $(CHECK_SELFTEST)/scan_plan.txt,scan shift,FAIL+chains+eq_cluster:+chain+4+holds+176+flops$(comma)+the+plan+175 \
 	  PASS+chains+eq_slice:)
 
 # The slice with the untied spare flop, whose chains must still shift
@@ -329,6 +329,8 @@ check-buses-selftest: checks-bus-runs
 	@mkdir -p $(CHECK_SELFTEST)/buses
 	@$(call check_expect_failure,$(call check_buses_judge,$(CHECK_ROOT)/tests/cases/plan_bus_table_bad.rst), \
 	  $(CHECK_SELFTEST)/buses/verdict.txt,bus table,FAIL+layers+windows)
+	@$(call check_expect_failure,$(call check_buses_judge,$(CHECK_ROOT)/tests/cases/plan_bus_table_forward_bad.rst), \
+	  $(CHECK_SELFTEST)/buses/forward_verdict.txt,bus table,FAIL+wires+forward:+table+8)
 
 # Sign-off reports whose drops add up to more than 2%, and an SDC that limits clock-path slew. Then
 # the top's report with each die of tests/cases/targets_outline.txt in place of its own, one

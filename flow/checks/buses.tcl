@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 # of clock gates. A link belongs to a bus by the top ports and slice pins on it, by the register
 # that drives it or by a register it loads. Register names are taken without bit indices.
 set port_buses {
-  clk clock axi_clk clock rst_n reset axi_rst_n reset scan_en scan_enable scan_in scan_chains
+  clk clock axi_clk clock rst_n reset axi_rst_n reset axi_rst_out_n reset scan_en scan_enable scan_in scan_chains
   scan_out scan_chains sample_in samples overlap_in overlap_in overlap_out overlap_out eq_out outputs
 }
 set slice_pin_buses {
@@ -242,7 +242,7 @@ foreach link [array names members] {
     if {$end_kind eq "port"} {
       set pinned 1
       set base [base_name $name]
-      if {[string match s_axi_* $base]} {
+      if {[string match ?_axi_* $base]} {
         lappend buses axi
       } elseif {[dict exists $port_buses $base]} {
         lappend buses [dict get $port_buses $base]
@@ -270,8 +270,115 @@ foreach link [array names members] {
 }
 record unclassified_links $unclassified
 
-set bus_names {windows outputs overlap_in overlap_out gradient broadcast axi samples clock reset scan_enable
-  scan_chains}
+# The crossing between the AXI slave and the master port: every link on a path from a register of
+# one to a data or enable input of the other, through logic as well as repeaters. Logic cells lose
+# their module in the netlist, so a path is found as the links that lie both downstream of the
+# sending registers and upstream of the receiving ones.
+set crossing_ends {u_axi.* u_forward.*}
+array set logic_inputs {}
+array set logic_outputs {}
+foreach link [array names ends] {
+  foreach end $ends($link) {
+    lassign $end role end_kind name
+    if {$end_kind eq "logic" && $role eq "driver"} {
+      lappend logic_outputs($name) $link
+    } elseif {$end_kind eq "logic"} {
+      lappend logic_inputs($name) $link
+    }
+  }
+}
+proc crossing_cone {pattern direction} {
+  upvar #0 ends ends logic_inputs logic_inputs logic_outputs logic_outputs
+  set queue {}
+  foreach link [array names ends] {
+    foreach end $ends($link) {
+      lassign $end role end_kind name pin
+      if {![string match $pattern $name]} {
+        continue
+      }
+      if {$direction eq "down" && $role eq "driver" && $end_kind eq "register"} {
+        lappend queue $link
+      } elseif {$direction eq "up" && $role eq "load" && (($end_kind eq "register" && $pin eq "D") \
+          || ($end_kind eq "gate" && $pin ni {CLK SE}))} {
+        lappend queue $link
+      }
+    }
+  }
+  set found [dict create]
+  while {[llength $queue]} {
+    set link [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $found $link]} {
+      continue
+    }
+    dict set found $link 1
+    foreach end $ends($link) {
+      lassign $end role end_kind name
+      if {$end_kind ne "logic"} {
+        continue
+      }
+      if {$direction eq "down" && $role eq "load" && [info exists logic_outputs($name)]} {
+        lappend queue {*}$logic_outputs($name)
+      } elseif {$direction eq "up" && $role eq "driver" && [info exists logic_inputs($name)]} {
+        lappend queue {*}$logic_inputs($name)
+      }
+    }
+  }
+  return $found
+}
+
+# A wire of the crossing is a link with ends on both sides of the line midway between the two
+# groups of registers, so that the logic at either end does not count.
+proc end_x {end} {
+  set object [lindex $end 4]
+  set box [expr {[lindex $end 1] eq "port" ? [$object getBBox] : [[$object getInst] getBBox]}]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+set middles {}
+foreach pattern $crossing_ends {
+  set sum 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {$kind([$inst getName]) eq "register" && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no register of $pattern in the layout"
+  }
+  lappend middles [expr {$sum / $count}]
+}
+set cut [expr {([lindex $middles 0] + [lindex $middles 1]) / 2}]
+record crossing_line {*}$crossing_ends [um [lindex $middles 0]] [um [lindex $middles 1]] [um $cut]
+set wires 0
+foreach {from to} [concat $crossing_ends [lreverse $crossing_ends]] {
+  set downstream [crossing_cone $from down]
+  set upstream [crossing_cone $to up]
+  set count 0
+  set across 0
+  dict for {link -} $downstream {
+    if {![dict exists $upstream $link]} {
+      continue
+    }
+    lappend link_buses($link) forward
+    incr count
+    set xs [lmap end $ends($link) { end_x $end }]
+    if {[tcl::mathfunc::min {*}$xs] < $cut && [tcl::mathfunc::max {*}$xs] > $cut} {
+      incr across
+    }
+  }
+  record crossing $from $to $count $across
+  incr wires $across
+}
+record wires forward $wires
+foreach link [array names link_buses] {
+  set link_buses($link) [lsort -unique $link_buses($link)]
+}
+
+set bus_names {windows outputs overlap_in overlap_out gradient broadcast axi forward samples clock reset
+  scan_enable scan_chains}
 set net_list [open $::env(BUSES_NETS) w]
 array set bus_nets {}
 foreach link [array names members] {
@@ -283,8 +390,15 @@ foreach link [array names members] {
   }
 }
 close $net_list
+array set bus_links {}
+foreach link [array names members] {
+  foreach bus $link_buses($link) {
+    incr bus_links($bus)
+  }
+}
 foreach bus $bus_names {
   record nets $bus [expr {[info exists bus_nets($bus)] ? [llength $bus_nets($bus)] : 0}]
+  record links $bus [expr {[info exists bus_links($bus)] ? $bus_links($bus) : 0}]
 }
 
 # Stations: registers of the top met along the bus from each port and slice pin on it, through
@@ -317,7 +431,7 @@ proc pin_bus {end_kind name pin} {
     return [expr {[dict exists $slice_pin_buses $base] ? [dict get $slice_pin_buses $base] : ""}]
   }
   set base [base_name $name]
-  if {[string match s_axi_* $base]} {
+  if {[string match ?_axi_* $base]} {
     return axi
   }
   return [expr {[dict exists $port_buses $base] ? [dict get $port_buses $base] : ""}]
