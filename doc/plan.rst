@@ -1015,7 +1015,7 @@ south  ``axi_clk``                                 1     beside ``clk``, 1 um we
 
 Bit i of ``m_axi_X`` stands at the height of bit i of ``s_axi_X`` and ``axi_rst_out_n`` at that of
 ``axi_rst_n``, so that abutted clusters connect without a route, as the overlap does. The AXI pins
-end at y = 119.6 um, 97 um above the top overlap pin. ``axi_clk`` leaves the west edge because the
+end at y = 120.0 um, 97.7 um above the top overlap pin. ``axi_clk`` leaves the west edge because the
 neighbour's east edge would face it, and it joins ``clk`` at the south centre, where the chip's
 clock tree already reaches.
 
@@ -1252,12 +1252,14 @@ Level           Chain Clock     Flops
 ``eq_cluster``  1     clk       5,795
 ``eq_cluster``  2     clk       5,795
 ``eq_cluster``  3     clk       5,796
-``eq_cluster``  4     axi_clk   77
+``eq_cluster``  4     axi_clk   176
 =============== ===== ========= =======
 
 Each core chain of the cluster holds chain i of all eight slices (5,336 flops) and the top's own
-``clk`` flops in between. Chain 4 holds the 77 flops of the ``axi_clk`` domain, among them the two
-of ``EVENTS`` (``blocks_seen`` and ``block_done``).
+``clk`` flops in between. Chain 4 holds the 176 flops of the ``axi_clk`` domain: the slave's 82,
+among them the two of ``EVENTS`` (``blocks_seen`` and ``block_done``), the forwarder's 90 and the
+four registered reset stages. It held 77 until release 6.0, which adds the slave's hop count, byte
+offset, strobes and response bit and the master port's registers.
 
 Clock gates (``eq_clock_gate``, whose test enable is ``scan_en``) sit on the tap registers, the
 update engine, the gradient path and the configuration registers. The datapath pipeline has none.
