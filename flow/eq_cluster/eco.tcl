@@ -67,6 +67,28 @@ proc own_rvt_buffers {pin} {
   return $buffers
 }
 
+# Delay cells of an earlier round that drive the endpoint through buffers alone, the nearest first
+proc own_eco_cells {pin} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      break
+    }
+    set driver [lsearch -inline -not [$net getITerms] $iterm]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {[string match eco_hold* [$inst getName]]} {
+      lappend cells $inst
+    }
+    set iterm [$inst findITerm A]
+  }
+  return $cells
+}
+
 # Buffers and hold cells that drive an output port and nothing else, the port's own first
 proc own_port_buffers {port} {
   set buffers {}
@@ -189,6 +211,7 @@ proc repair_round {round ends} {
     set buffers [expr {[is_port $pin] ? {} : [own_rvt_buffers $pin]}]
     set added 0
     set swapped 0
+    set removed 0
     set need_hold [needed_hold $pin]
     set need_setup [needed_setup $pin]
     # An input's own chain goes to LVT first, so that the delay cells then added buy hold at the
@@ -305,6 +328,22 @@ proc repair_round {round ends} {
           break
         }
         incr swapped
+      } elseif {$round > 1 && ![is_port $pin] && $removed == 0 && [llength [own_eco_cells $pin]]} {
+        # A delay cell of an earlier round that gave more hold once routed than its estimate, and
+        # left setup short, is taken out again where hold keeps its margin without it; else it is
+        # put back. One a round, since each is judged on the routes that follow.
+        set inst [lindex [own_eco_cells $pin] 0]
+        remove_buffers [$inst getName]
+        incr removed
+        if {[hold_slack $pin] < $need_hold} {
+          set cell [insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name eco_hold -net_name eco_hold]
+          set inst [sta::sta_to_db_inst $cell]
+          lappend new_cells $inst
+          lappend changed_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+          incr removed -1
+          break
+        }
+        lappend changed_nets [[sta::sta_to_db_pin $pin] getNet]
       } elseif {[llength $buffers]} {
         # A swap that breaks hold is taken back, and the endpoint keeps the setup it has.
         set buffers [lassign $buffers inst]
@@ -319,8 +358,8 @@ proc repair_round {round ends} {
         break
       }
     }
-    puts [format "round %d, %s: hold %.1f to %.1f ps, setup %.1f to %.1f ps, %d delay cells, %d buffers to LVT" \
-      $round $name $hold_before [hold_slack $pin] $setup_before [setup_slack $pin] $added [expr {$swapped + $lvt}]]
+    puts [format "round %d, %s: hold %.1f to %.1f ps, setup %.1f to %.1f ps, %d delay cells, %d buffers to LVT, %d delay cells out" \
+      $round $name $hold_before [hold_slack $pin] $setup_before [setup_slack $pin] $added [expr {$swapped + $lvt}] $removed]
   }
   return [list $new_cells $changed_nets]
 }

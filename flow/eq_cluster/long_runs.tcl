@@ -3,7 +3,8 @@
 # between the AXI slave (with its crossing) and the update controller, and the wires between the
 # AXI slave and the master port's registers at the east edge. A net counts from its
 # register or slice pin through the buffers and inverters that repair puts in, to the registers
-# and gates that it feeds.
+# and gates that it feeds. The crossing to the master port also passes through logic at either end,
+# so it is taken as the nets on paths between the two groups that leave both groups' spans.
 
 namespace eval long_runs {}
 
@@ -114,11 +115,6 @@ proc ::long_runs::nets {} {
     } elseif {[::long_runs::in $source $axi]} {
       foreach sink [::long_runs::sinks $net] {
         if {[::long_runs::in $sink $update]} { set kind axi }
-        if {[::long_runs::in $sink $forward]} { set kind forward }
-      }
-    } elseif {[::long_runs::in $source $forward]} {
-      foreach sink [::long_runs::sinks $net] {
-        if {[::long_runs::in $sink {u_axi.*}]} { set kind forward }
       }
     } elseif {[::long_runs::in $source $update]} {
       foreach sink [::long_runs::sinks $net] {
@@ -130,6 +126,113 @@ proc ::long_runs::nets {} {
       dict incr ::long_runs::counts $kind
     }
   }
+  foreach net [::long_runs::crossing u_axi.* $forward] {
+    if {$net ni $chosen} {
+      lappend chosen $net
+      dict incr ::long_runs::counts forward
+    }
+  }
   return $chosen
+}
+
+# Registers, clock gates, synchronizers and macros end a path; every other cell passes it on.
+proc ::long_runs::stops {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}
+}
+
+# Nets reached from the registers of one group through logic, downstream or upstream. Upstream
+# starts at data and enable inputs only, so that scan and clock wiring stay out.
+proc ::long_runs::cone {pattern direction} {
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] || ![::long_runs::stops $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {($direction eq "down" && [$iterm isOutputSignal]) ||
+          ($direction eq "up" && [$iterm isInputSignal] && $pin in {D ENA})} {
+        lappend queue $net
+      }
+    }
+  }
+  set found [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set step [expr {$direction eq "down" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {!$step || [::long_runs::stops $inst]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        set onward [expr {$direction eq "down" ? [$other isOutputSignal] : [$other isInputSignal]}]
+        if {$onward && $next ne "NULL" && [$next getSigType] eq "SIGNAL"} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# x span of a group's registers
+proc ::long_runs::span {pattern} {
+  set low ""
+  set high ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [::long_runs::stops $inst]} {
+      set box [$inst getBBox]
+      set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+      set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+    }
+  }
+  if {$low eq ""} {
+    error "long_runs: no register of $pattern"
+  }
+  list $low $high
+}
+
+proc ::long_runs::within {net low high} {
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {[$box xMin] < $low || [$box xMax] > $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nets on a path between two groups, either way, less those whose cells all lie within one group's
+# span widened by 10 um, which are the logic at the ends
+proc ::long_runs::crossing {west east} {
+  set margin [ord::microns_to_dbu 10]
+  set spans {}
+  foreach pattern [list $west $east] {
+    lassign [::long_runs::span $pattern] low high
+    lappend spans [list [expr {$low - $margin}] [expr {$high + $margin}]]
+  }
+  set found [dict create]
+  foreach {from to} [list $west $east $east $west] {
+    set upstream [::long_runs::cone $to up]
+    dict for {name net} [::long_runs::cone $from down] {
+      if {[dict exists $upstream $name] && ![::long_runs::within $net {*}[lindex $spans 0]] &&
+          ![::long_runs::within $net {*}[lindex $spans 1]]} {
+        dict set found $name $net
+      }
+    }
+  }
+  dict values $found
 }
 
