@@ -272,72 +272,81 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
      - M2, M3, M4, M6
      - south strip, over the slices on M6, channels
      - 0
-     - 229.7
-     - 21.1
-     - 141.4
+     - 220.6
+     - 18.8
+     - 187.7
    * - outputs
      - 8 x 32
      - 2 (slice output register, top output register)
      - M2, M3, M4, M5, M6, M7
      - straight north into the north strip
      - 0
-     - 190.2
-     - 8.4
-     - 135.3
+     - 78.7
+     - 15.9
+     - 233.7
    * - overlap in
      - 48
      - 1 (west register)
      - M2, M3, M4, M5, M6, M7
      - west end, south strip, over the slices
      - 0
-     - 8.4
-     - 7.6
-     - 46.1
+     - 7.3
+     - 0.8
+     - 63.5
    * - overlap out
      - 48
      - 1 (overlap register)
      - M2, M3, M4, M5, M6, M7
      - south strip from the step 6 and 7 pins, over the slices, channels, east end
      - 0
-     - 13.5
-     - 3.2
-     - 127.7
+     - 5.8
+     - 10.5
+     - 125.2
    * - gradient fan-in
      - 8 x 33
      - 2 to 3 (slice port register, station above the slice, station at the adder for the 19 bits of the partial gradient)
      - M2, M4, M6, M7
      - north strip on M6 and M7, over the slices, channels
      - 0
-     - 121.2
-     - 16.0
-     - 197.3
+     - 99.1
+     - 14.4
+     - 163.0
    * - broadcast and control
      - 50 to every slice
      - 3 (register at the centre, station above each slice, slice port register)
      - M2, M3, M4, M6
      - north strip
      - 0
-     - 136.3
-     - 16.1
-     - 202.5
+     - 133.3
+     - 16.9
+     - 158.2
    * - AXI and configuration
-     - 106 pins, about 80 wires to the controller
-     - 0 to 1 (slave registers at the west end)
+     - 110 pins at each edge, about 80 wires to the controller
+     - 0 to 2 (slave registers at the west end, master port registers at the east end)
      - M2, M3, M4, M5, M6, M7
-     - north strip, over the slices, west end, channels
+     - north strip, over the slices, east end, channels
      - 0
-     - 18.1
-     - 11.4
-     - 183.1
+     - 15.2
+     - 8.8
+     - 231.9
+   * - AXI forward
+     - 87 wires, register to register: 52 eastward (request) and 35 westward (response)
+     - 0 (slave registers to the master port's registers)
+     - M2, M4, M6, M7
+     - north strip, over the slices, channels
+     - 0
+     - 33.6
+     - 11.1
+     - 175.5
    * - samples
      - 192
      - 1 (sample register)
      - M2, M3, M4, M5
      - south strip
      - 0
-     - 75.8
-     - 25.5
-     - 127.7
+     - 123.4
+     - 15.4
+     - 125.2
    * - clock
      - ``clk`` and ``axi_clk``
      - 0
@@ -346,36 +355,36 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
      - 0
      - none
      - none
-     - 97.6
+     - 92.1
    * - reset
-     - ``rst_n`` and ``axi_rst_n``, one to every slice
-     - 6 (two synchronizer flops, two registered stages, the reset register below the slice, the slice's reset register)
+     - ``rst_n``, ``axi_rst_n`` and ``axi_rst_out_n``, one to every slice
+     - 2 to 6 (two synchronizer flops to ``axi_rst_out_n``; two synchronizer flops, two registered stages, the reset register below the slice, the slice's reset register)
      - M2, M3, M4, M5, M6, M7
-     - north strip, south strip, channels
+     - north strip, south strip, channels, over the slices
      - 0
-     - 128.9
-     - 20.7
-     - 170.7
+     - 32.1
+     - 20.4
+     - 152.1
    * - scan enable
      - 1 to every slice
      - 0
      - M2, M3, M4, M5, M6, M7
      - north strip, south strip, channels, over the slices
      - 0
-     - 9.8
-     - 37.0
-     - 135.8
+     - 19.2
+     - 27.9
+     - 138.6
    * - scan chains
      - 4 through the slices, 1 in the top
      - 1 to 2 (a slice's first or last scan flop at each end)
      - M2, M3, M4, M5, M6
      - north strip, over the slices, channels
      - 0
-     - 6662.2
-     - 20.7
-     - 149.1
+     - 6209.0
+     - 25.4
+     - 174.4
 
-The slack and slew columns are the worst of each bus in flat timing of the release 5.0 run at
+The slack and slew columns are the worst of each bus in flat timing of the release 6.0 layout at
 900 ps (``make check-buses``). They change with every layout and are compared with the run, not
 judged. Against release 3.1 at 1.0 GHz the AXI bus lost about 37 ps, on the paths between the AXI
 slave and the update controller, which are timed in one ``clk`` period.
@@ -400,8 +409,10 @@ register at the south-east corner, at most about 110 um, well inside the 450 ps 
 the strips, and enters at the slice's pin beside the clock pin on the south edge. ``scan_en`` and
 the top's scan segments run mostly in the north strip.
 
-The top is routed on M2 to M7 with no router marker, on 153.3 mm of wire (release 5.0 run; 152.6
-mm in release 4.0's), 29% of it on M6 (24% in release 4.0). Over a slice the top's wires
+The top is routed on M2 to M7 with no router marker, on 212.8 mm of wire in release 6.0's layout
+(153.3 mm in release 5.0's run, 152.6 mm in release 4.0's), 35% of it on M6 (29% in release 5.0).
+The AXI crossing of release 6.0 takes 39.8 mm of it, 63% on M6 and 19% on M7, and the AXI ports'
+own wiring with their hold padding 44.4 mm. Over a slice the top's wires
 use only M6 and M7, apart from the vias that land on the slice's M5 pins, and no slice copy carries
 a top-level net. Besides the gradient lanes, parts of other buses cross the slices on M6: a
 fifth of the AXI wiring on its way from the west end to the controller, a quarter of the overlap
@@ -410,7 +421,7 @@ takes a shorter path over the row than along the strip (release 5.0 run). The gr
 reach the adder's multiplexer straight from the station above the slice.
 
 The table was written again from the output of ``make check-buses`` on the routed top of release
-5.0, and the check compares it with every new layout. A net belongs to a bus by the top ports, slice pins
+6.0, and the check compares it with every new layout. A net belongs to a bus by the top ports, slice pins
 and bus registers on it, together with the buffers and inverters between them. Layers and route
 regions name every layer or region that carries more than 5% of the bus's wire, and the strips
 hold the local wiring to the registers, so M2 and M3 appear beside the layers of the long runs.
