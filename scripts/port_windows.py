@@ -16,11 +16,23 @@ WINDOW_NUMBERS = ("launch_edge launch external capture_edge capture check_time u
                   "arrival required residual slack delay limit padding").split()
 REGISTER_NUMBERS = "x y early late middle to_mean to_reference".split()
 GROUPS = ("overlap_in", "overlap_out", "west", "s_axi_in", "s_axi_out", "m_axi_in", "m_axi_out")
+AXI_GROUPS = GROUPS[3:]
 # The overlap and the west paths count from clk, the AXI ports from axi_clk, each clock in a report of
 # its own, CORNER.txt and CORNER_axi.txt.
 CLOCKS = {"clk": "", "axi_clk": "_axi"}
 # Each slave port faces a master port of the other direction, bit for bit.
 PARTNERS = {"s_axi_in": "m_axi_out", "s_axi_out": "m_axi_in"}
+# The master port's valid and ready outputs fall with its own reset synchronizer, so each is fed by its
+# flag and by the synchronizer's second flop. Its response valids end at the ready flag, done, and the
+# response registers and their clock gates. Any of these may hold a port's worst path at one corner
+# and not at the other, so its row may name another register at each corner. No other port may.
+MASTER_SYNCHRONIZER = "u_resets.u_master_sync.sync_rst_n"
+HANDSHAKE_REGISTERS = {f"m_axi_{flag}": {f"u_forward.{flag}", MASTER_SYNCHRONIZER}
+                       for flag in ("awvalid", "wvalid", "arvalid", "bready", "rready")}
+HANDSHAKE_REGISTERS["m_axi_bvalid"] = {"u_forward.bready", "u_forward.done", "u_forward.u_response_gate.u_icg"}
+HANDSHAKE_REGISTERS["m_axi_rvalid"] = {"u_forward.rready", "u_forward.done", "u_forward.response[0]",
+                                       "u_forward.response[1]", "u_forward.u_response_gate.u_icg",
+                                       "u_forward.u_read_data_gate.u_icg"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="folder of CORNER.txt and CORNER_axi.txt, .log and .status")
@@ -55,6 +67,11 @@ def fields_of(names, values, numbers, line):
         except ValueError:
             raise Unparsed(f"'{' '.join(line)}' holds no number for {name}")
     return row
+
+
+def register_name(instance):
+    """An instance's name without the suffix that synthesis gives a flop, such as $_DFFE_PP_."""
+    return re.sub(r"\$_\w+$", "", instance)
 
 
 def load(corner, level):
@@ -105,6 +122,7 @@ def load(corner, level):
 
     windows = {}
     registers = {}
+    ends = {}
     for line in lines:
         if line[0] == "window" and line[1] == level:
             row = fields_of(WINDOW_FIELDS, line[1:], WINDOW_NUMBERS, line)
@@ -129,6 +147,27 @@ def load(corner, level):
             except ValueError:
                 faults.append(f"{row['key']}: register {row['register']} has no place or clock arrival")
             registers[(row["group"], row["key"])] = row
+        elif line[0] == "ends" and line[1] == level:
+            if len(line) < 5 or not line[4].isdigit() or int(line[4]) != len(line) - 5:
+                raise Unparsed(f"'{' '.join(line)}' does not hold its count of registers")
+            ends[(line[2], line[3])] = set(line[5:])
+
+    # every AXI port's row names one of the registers at the far end of its paths, and the master's
+    # handshake ports run to exactly their own
+    for (group, key), row in registers.items():
+        if group not in AXI_GROUPS:
+            continue
+        if (group, key) not in ends:
+            faults.append(f"{key} has no list of the registers at the far end of its paths")
+            continue
+        row["ends"] = ends[(group, key)]
+        if row["register"] not in row["ends"]:
+            faults.append(f"{key}: register {row['register']} is none of the {len(row['ends'])} at the far end "
+                          f"of its paths")
+        names = {register_name(name) for name in row["ends"]}
+        if key in HANDSHAKE_REGISTERS and names != HANDSHAKE_REGISTERS[key]:
+            faults.append(f"{key} runs to {', '.join(sorted(names)) or 'no register'}, not to "
+                          f"{', '.join(sorted(HANDSHAKE_REGISTERS[key]))}")
 
     expected = {group: [f"{group}[{bit}]" for bit in range(args.bits)] for group in ("overlap_in", "overlap_out")}
     counts = {"west": args.west_paths, "s_axi_in": args.axi_inputs, "m_axi_out": args.axi_inputs,
@@ -177,16 +216,26 @@ for level in args.levels:
         if not faults:
             data[(corner, level)] = (windows, registers, summary)
 
-# Both corners must see the same register on each path.
+# Both corners must see the same register on each path, but for the master's handshake ports, which
+# may see any two of their own.
 for level in args.levels:
     if all((corner, level) in data for corner in corners):
         first, second = (data[(corner, level)][1] for corner in corners)
-        differ = [key for (group, key), row in first.items()
+        differ = [(group, key) for (group, key), row in first.items()
                   if (group, key) not in second or second[(group, key)]["register"] != row["register"]]
-        verdicts.judge(f"registers {level}", not differ and len(first) == len(second),
-                       f"{len(differ)} paths end at other registers in {' and '.join(corners)}, such as "
-                       f"{', '.join(differ[:3])}" if differ or len(first) != len(second) else
-                       f"the same register on every path in {' and '.join(corners)}")
+        handshakes = [(group, key) for group, key in differ if key in HANDSHAKE_REGISTERS and (group, key) in second
+                      and {register_name(registers[(group, key)]["register"]) for registers in (first, second)}
+                      <= HANDSHAKE_REGISTERS[key]]
+        refused = [key for group, key in differ if (group, key) not in handshakes]
+        moved = [f"{key} (" + ", ".join(f"{register_name(registers[(group, key)]['register'])} at {corner}"
+                                        for registers, corner in zip((first, second), corners)) + ")"
+                 for group, key in handshakes]
+        verdicts.judge(f"registers {level}", not refused and len(first) == len(second),
+                       f"{len(refused)} paths end at other registers in {' and '.join(corners)}, such as "
+                       f"{', '.join(refused[:3])}" if refused or len(first) != len(second) else
+                       f"the same register on every path in {' and '.join(corners)}"
+                       + (f" but {len(moved)} of the master's handshake ports, each at two of its own registers: "
+                          + " and ".join(moved) if moved else ""))
 
 levels = [level for level in args.levels if all((corner, level) in data for corner in corners)]
 

@@ -54,10 +54,12 @@ port-windows: port-windows-runs
 	@$(call port_windows_join,$(PORT_WINDOWS_DIR))
 
 # The runs' reports with the lines of one path taken out of one corner, as a case of tests/cases
-# says. The join must fail on that path and pass the other corner: an overlap path as a missing bit,
-# and an AXI port as a port whose partner on the other edge stands alone.
+# says, or with its row's register replaced where the case names one. The join must fail on that path
+# and pass the other corner: an overlap path as a missing bit, an AXI port as a port whose partner on
+# the other edge stands alone, and a register that moves between corners as a path that ends at other
+# registers.
 PORT_WINDOWS_SELFTEST ?= $(CHECK_SELFTEST)/port_windows
-port_windows_case = $(word $(2),$(shell awk '!/^\#/ && NF == 4' $(CHECK_ROOT)/tests/cases/$(1).txt))
+port_windows_case = $(word $(2),$(shell awk '!/^\#/ && NF >= 4' $(CHECK_ROOT)/tests/cases/$(1).txt))
 port_windows_bit = $(lastword $(subst [, ,$(subst ],,$(call port_windows_case,$(1),4))))
 port_windows_other = $(filter-out $(call port_windows_case,$(1),1),$(PORT_WINDOWS_SETUP_CORNER) $(PORT_WINDOWS_HOLD_CORNER))
 port_windows_run = $(call port_windows_case,$(1),1)+$(call port_windows_case,$(1),2)
@@ -66,13 +68,16 @@ PORT_WINDOWS_LINES_port_windows_missing = \
   FAIL+ports+$(call port_windows_run,port_windows_missing):+.*$(call port_windows_case,port_windows_missing,3)+misses+bit+$(call port_windows_bit,port_windows_missing)
 PORT_WINDOWS_LINES_port_windows_axi_missing = \
   FAIL+ports+$(call port_windows_run,port_windows_axi_missing):+.*1+AXI+ports+without+a+partner+of+the+other+port
+PORT_WINDOWS_LINES_port_windows_register_moved = FAIL+registers+$(call port_windows_case,port_windows_register_moved,2):+1+paths+end+at+other+registers+.*$(subst [,\[,$(subst ],\],$(call port_windows_case,port_windows_register_moved,4)))
 
 define port_windows_selftest_case
 @rm -rf $(PORT_WINDOWS_SELFTEST)/$(1) && mkdir -p $(PORT_WINDOWS_SELFTEST)/$(1)
 @cp $(PORT_WINDOWS_DIR)/*.txt $(PORT_WINDOWS_DIR)/*.log $(PORT_WINDOWS_DIR)/*.status $(PORT_WINDOWS_SELFTEST)/$(1)/
-@awk 'FNR == NR { if (!/^#/ && NF == 4) { level = $$2; group = $$3; key = $$4 } next } \
-  ($$1 == "window" || $$1 == "register") && $$2 == level && $$3 == group && $$4 == key { dropped++; next } { print } \
-  END { if (!dropped) { print "port windows case: no lines of " key > "/dev/stderr"; exit 1 } }' \
+@awk 'FNR == NR { if (!/^#/ && NF >= 4) { level = $$2; group = $$3; key = $$4; register = $$5 } next } \
+  ($$1 == "window" || $$1 == "register") && $$2 == level && $$3 == group && $$4 == key { \
+    if (register == "") { changed++; next } if ($$1 == "register" && $$5 != register) { $$5 = register; changed++ } } \
+  { print } \
+  END { if (!changed) { print "port windows case: no lines of " key > "/dev/stderr"; exit 1 } }' \
   $(CHECK_ROOT)/tests/cases/$(1).txt $(PORT_WINDOWS_DIR)/$(call port_windows_report,$(1)).txt \
   > $(PORT_WINDOWS_SELFTEST)/$(1)/$(call port_windows_report,$(1)).txt
 @$(call check_expect_failure,$(call port_windows_join,$(PORT_WINDOWS_SELFTEST)/$(1)), \
@@ -83,3 +88,4 @@ endef
 port-windows-selftest: port-windows-runs
 	$(call port_windows_selftest_case,port_windows_missing)
 	$(call port_windows_selftest_case,port_windows_axi_missing)
+	$(call port_windows_selftest_case,port_windows_register_moved)

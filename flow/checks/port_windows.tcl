@@ -291,8 +291,11 @@ proc window {level group key selection} {
     [ps [expr {$middle - $mean}]] [ps [expr {$middle - $reference_middle}]]
 }
 
+# A new link numbers the pins afresh, and a pin handle that a clock chain kept from the last link
+# would then name another pin, so the chains are found again after each link.
 proc constrain {} {
   set ::clock_tree_built 1
+  set ::chains [dict create]
   read_sdc $::env(PORT_WINDOWS_SDC)
   set_propagated_clock [all_clocks]
 }
@@ -412,7 +415,8 @@ proc measure {level} {
   record measured $level
 }
 
-# AXI ports of both edges, the slave's on the west and the master's on the east
+# AXI ports of both edges, the slave's on the west and the master's on the east, each with the
+# registers at the far end of all its paths, of which the window's path takes the worst
 proc measure_axi {level} {
   foreach {group pattern direction} {
     s_axi_in s_axi_* input s_axi_out s_axi_* output m_axi_in m_axi_* input m_axi_out m_axi_* output
@@ -420,7 +424,14 @@ proc measure_axi {level} {
     set from [expr {$direction eq "input" ? "-from" : "-to"}]
     set ports [get_ports -quiet -filter "direction == $direction" $pattern]
     foreach port [lsort -dictionary [lmap port $ports { get_full_name $port }]] {
-      window $level $group $port [list $from [get_ports [string map {[ \\[ ] \\]} $port]]]
+      set object [get_ports [string map {[ \\[ ] \\]} $port]]
+      window $level $group $port [list $from $object]
+      set pins [expr {$direction eq "input" ? [get_fanout -from $object -endpoints_only -flat] \
+        : [get_fanin -to $object -startpoints_only -flat]}]
+      set ends [lsort -unique [lmap pin $pins {
+        expr {[get_property $pin is_port] ? [get_full_name $pin] : [instance_of $pin]}
+      }]]
+      record ends $level $group $port [llength $ends] {*}$ends
     }
   }
 }
