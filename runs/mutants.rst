@@ -180,3 +180,64 @@ state case statements. The bench holds only for the RTL: on the netlist with sca
 pulse shifts the chains and overwrites the registers. In the RTL a ``scan_en`` pulse also reloads
 the coefficient registers through their open gates, so the bench keeps the input at zero and
 checks only that ``eq_out`` stays at 0.
+
+Release 6.0
+-----------
+
+Release 6.0 adds the master port (``eq_axi_forward``) and the slave's hop decode. The cluster's
+bench keeps every access at hop count 0 and ties the master port's inputs low, as the last cluster
+of a lane has them, so it reaches the new logic only through its checks that no ``m_axi`` valid
+ever rises and that ``axi_rst_out_n`` follows ``axi_rst_n``. The lane's bench
+(``tb/eq_lane_tb.sv``), a third bench of the top's configuration, joins four clusters and
+forwards every kind of access through them.
+
+A first run with seed 2 left one survivor in the new logic: 5, the forwarder's ``response[0]``
+stuck at 0. No cluster ever answers with bit 0 of a response set (OKAY is 00 and SLVERR 10), and
+the last cluster's master port has its inputs tied low, so four real clusters cannot show it. The
+lane's bench gained the run ``responder``, in which a slave of the bench (``tb/eq_axi_responder.sv``)
+takes cluster 1's place at seam 1, answers with all four response codes and random data, and takes
+the address and the data of a write at different edges with its readies and responses held back.
+It fails on the mutant at the first write answered EXOKAY::
+
+  BENCH FAIL cycle 630: cluster 1 offset 0x004: the response at seam 1 (EXOKAY, 0x00000000) differs from the one at the first cluster (OKAY, 0x00000000)
+
+The runs of ``signoff run signoff/eq_cluster.toml --only lock,design,bench,coverage,mutants``
+with the final benches, seeds 2 and 3 with ``--seed``, and of the slice's configuration gave:
+
+=============== ======= ===== ======= ============================ ====== ========
+Configuration   Seed    All   Control Survivors                    Lines  Branches
+=============== ======= ===== ======= ============================ ====== ========
+eq_cluster      default 30/30 17/20   101, 105, 108                99.4%  99.2%
+eq_cluster      2       28/30 17/20   25, 29, 95, 99, 100          99.4%  99.2%
+eq_cluster      3       26/30 18/20   6, 16, 20, 24, 90, 94        99.4%  99.2%
+eq_slice        default 30/30 18/20   92, 102                      100%   100%
+=============== ======= ===== ======= ============================ ====== ========
+
+The default draw places five mutants in ``eq_axi_forward.sv``. 12 (``wvalid`` stuck at 1) and 91
+(``m_axi_awvalid`` inverted) fail the cluster's bench, which sees a valid on the last cluster's
+master port, 111 (``done`` in every cycle without a write response) fails every forwarded access
+of the lane, and 109 (``awvalid`` stuck at 1 in the clock gate's enable) was proved to change no
+output. 101 leaves ``rready`` out of the reset. From a start of all ones the master port then
+holds ``m_axi_rready`` high until its first forwarded read, which AXI allows and no port rule of
+the specification forbids, so no two-state run can fail on it. The four-state check does: its
+``m_axi_rready`` stays unknown after reset, and ``tests/cases/eq_axi_forward.unreset.sv``, the
+check's bad case, holds this fault with the rest of the handshake state. Seed 2 places one mutant
+in the forwarder, 5, which the run ``responder`` catches, and seed 3 one, 1 (``awvalid`` never
+raised), which every forwarded write catches. The slave drew fifteen mutants over the three
+seeds, and only 25 survives.
+
+The other survivors lie outside the new logic. 105 is ``eq_slice_update.sv`` 134, 99 and 100 its
+lines 98 and 139, 90 and 108 ``eq_cluster_funnel.sv`` 68, 25 the reset value of the slave's
+``request_tag``, and 29 and 95 ``eq_slice_gradient.sv`` 77, all listed above for release 1.0. Of
+seed 3's, 16 releases the core reset's synchronizer one ``clk`` edge early, which the
+initialization's window of 72 to 88 cycles absorbs, and 94 opens the clock gate of a station's
+data registers in every cycle, whose extra loads nothing reads: the slice takes ``bcast_in`` only
+with an apply or a write, and the funnel takes a lane only with its valid. 6, 20 and 24 are in
+the slice's gradient (a cross pair's first channel, the snapshot enable and the hold of a
+read-modify-write) and were not examined for this release.
+
+Coverage with all three benches is 621 of 625 lines and 240 of 242 branches, the two ``default``
+arms as before. At a release only the cluster's own bench counts, and it leaves the forwarder and
+the slave's forwarding state unreached: 93.0% of lines and 90.5% of branches (94.9% and 94.2% with
+the scan bench, which does not count there either). The forwarder's mutants then count as
+survivors too, as 111 did in a run without the lane's bench.

@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="folder of RUN.log and RUN.status")
 parser.add_argument("--run", action="append", required=True, help="name of a run: rtl, netlist")
 parser.add_argument("--srams", type=int, required=True, help="SRAMs that the design holds")
+parser.add_argument("--masters", type=int, default=1, help="clusters whose ports the bound monitor watches")
 args = parser.parse_args()
 
 # The testbench's own monitor reports unknown AXI outputs with these words.
@@ -22,14 +23,15 @@ for run in args.run:
         status = session_status(os.path.join(args.dir, f"{run}.status"))
         with open(log_path, errors="replace") as source:
             log = source.read()
-        summary = re.search(r"^XPROP srams (\d+) sram_checks (\d+) port_checks (\d+) unknown (\d+)$", log, flags=re.M)
+        summary = re.search(r"^XPROP srams (\d+) sram_checks (\d+) masters (\d+) port_checks (\d+) unknown (\d+)$", log,
+                            flags=re.M)
         closing = re.findall(r"^BENCH (PASS|FAIL)", log, flags=re.M)
         if not summary or not closing:
             raise ReportError(f"the simulation did not run to its end (status {status}){last_error(log_path)}")
     except (ReportError, OSError) as error:
         verdicts.judge(f"run {run}", False, str(error))
         continue
-    srams, sram_checks, port_checks, unknown = (int(value) for value in summary.groups())
+    srams, sram_checks, masters, port_checks, unknown = (int(value) for value in summary.groups())
     verdicts.judge(f"run {run}", True, f"ran to its end with status {status}, the testbench closing with "
                                        f"BENCH {closing[-1]}")
 
@@ -56,7 +58,18 @@ for run in args.run:
     verdicts.judge(f"AXI outputs {run}", not faults,
                    "; ".join(faults) if faults else f"valid, ready and response outputs known at {port_checks} clk edges")
 
-    if unknown > len(sram_unknown) + len(port_unknown):
+    master_unknown = re.findall(r"XPROP unknown master output at (\d+): (.*)", log)
+    faults = []
+    if masters != args.masters:
+        faults.append(f"{masters} clusters monitored, not {args.masters}")
+    if not port_checks:
+        faults.append("no clk edge after both resets")
+    if master_unknown:
+        faults.append(f"unknown at {master_unknown[0][0]}: {master_unknown[0][1]}")
+    verdicts.judge(f"master port {run}", not faults,
+                   "; ".join(faults) if faults else f"m_axi valid and ready outputs and axi_rst_out_n known at {port_checks} clk edges")
+
+    if unknown > len(sram_unknown) + len(port_unknown) + len(master_unknown):
         verdicts.note(f"{run}: {unknown} unknown values in all, the first ten of them listed in {log_path}")
     assertions = len(re.findall(r"assertion failed", log))
     if assertions:

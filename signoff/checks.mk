@@ -258,7 +258,7 @@ check_expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: $(str
   || { echo "selftest: no line '$(subst +, ,$(line))'"; exit 1; };) \
   echo "selftest: $(strip $(3)) failed its bad input, as it must"
 
-check-selftests: check-flat-selftest check-scan-selftest check-scan-plan-selftest check-xprop-selftest \
+check-selftests: check-flat-selftest check-scan-selftest check-scan-plan-selftest check-xprop-selftest check-xprop-master-selftest \
   check-targets-selftest check-buses-selftest power-breakdown-selftest check-flat-spare-selftest check-scan-spare-selftest \
   power-breakdown-spare-selftest power-breakdown-reference-selftest $(if $(SPARE_USED_eq_cluster),check-spare-used-selftest)
 
@@ -323,6 +323,13 @@ check-xprop-selftest: checks-cell-models
 	@$(call check_xprop_run,rtl,--replace rtl/eq_sram_128x64.sv=tests/cases/eq_sram_128x64.unreset.sv)
 	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_xprop.py --dir $(CHECK_XPROP) --run rtl \
 	  --srams $(CHECK_SRAMS),$(CHECK_XPROP)/verdict.txt,four-state reset,PASS+run+rtl FAIL+SRAM+enables+rtl)
+
+# The master port with its handshake state out of reset must leave m_axi_rready unknown
+check-xprop-master-selftest: CHECK_XPROP := $(CHECK_SELFTEST)/xprop_master
+check-xprop-master-selftest: checks-cell-models
+	@$(call check_xprop_run,rtl,--replace rtl/eq_axi_forward.sv=tests/cases/eq_axi_forward.unreset.sv)
+	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_xprop.py --dir $(CHECK_XPROP) --run rtl \
+	  --srams $(CHECK_SRAMS),$(CHECK_XPROP)/verdict.txt,four-state reset,PASS+run+rtl FAIL+master+port+rtl)
 
 # The bus plan's table with M2 left out of the windows' layers and M8 put in
 check-buses-selftest: checks-bus-runs

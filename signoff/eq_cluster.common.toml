@@ -11,6 +11,18 @@ files = ["tb/eq_tb_pkg.sv", "tb/eq_stream.sv", "tb/eq_axi_master.sv", "tb/eq_axi
   "tb/eq_cluster_scan_tb.sv"]
 plusargs = ["+test=scan_hold"]
 
+# Four clusters joined as a lane and configured through the first one's slave port: every cluster's
+# registers at its hop count, the latency of each hop, resets in the lane and the longest wait. The
+# runs of min_resets start from random state, and in the run responder a slave of the bench takes
+# cluster 1's place. It counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "eq_lane_tb"
+files = ["tb/eq_tb_pkg.sv", "tb/eq_axi_master.sv", "tb/eq_axi_monitor.sv", "tb/eq_axi_responder.sv",
+  "tb/eq_lane_stream.sv", "tb/eq_lane_tb.sv"]
+plusargs = ["+test=registers", "+test=coefficients", "+test=axi_reset", "+test=core_reset", "+test=held_read",
+  "+test=longest_wait", "+test=min_resets +access=read +verilator+rand+reset+2",
+  "+test=min_resets +access=write +verilator+rand+reset+2", "+test=responder"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eq_cluster.func.sdc"]

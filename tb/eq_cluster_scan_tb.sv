@@ -25,7 +25,7 @@ module eq_cluster_scan_tb;
 
   logic awvalid;
   logic awready;
-  logic [11:0] awaddr;
+  logic [13:0] awaddr;
   logic wvalid;
   logic wready;
   logic [31:0] wdata;
@@ -35,11 +35,22 @@ module eq_cluster_scan_tb;
   logic [1:0] bresp;
   logic arvalid;
   logic arready;
-  logic [11:0] araddr;
+  logic [13:0] araddr;
   logic rvalid;
   logic rready;
   logic [31:0] rdata;
   logic [1:0] rresp;
+
+  logic axi_rst_out_n;
+  logic m_awvalid;
+  logic [13:0] m_awaddr;
+  logic m_wvalid;
+  logic [31:0] m_wdata;
+  logic [3:0] m_wstrb;
+  logic m_bready;
+  logic m_arvalid;
+  logic [13:0] m_araddr;
+  logic m_rready;
 
   longint cycle = 0;
   real period_ns = 1.0;
@@ -72,6 +83,24 @@ module eq_cluster_scan_tb;
     .s_axi_rready  (rready),
     .s_axi_rdata   (rdata),
     .s_axi_rresp   (rresp),
+    .axi_rst_out_n (axi_rst_out_n),
+    .m_axi_awvalid (m_awvalid),
+    .m_axi_awready (1'b0),
+    .m_axi_awaddr  (m_awaddr),
+    .m_axi_wvalid  (m_wvalid),
+    .m_axi_wready  (1'b0),
+    .m_axi_wdata   (m_wdata),
+    .m_axi_wstrb   (m_wstrb),
+    .m_axi_bvalid  (1'b0),
+    .m_axi_bready  (m_bready),
+    .m_axi_bresp   (2'b00),
+    .m_axi_arvalid (m_arvalid),
+    .m_axi_arready (1'b0),
+    .m_axi_araddr  (m_araddr),
+    .m_axi_rvalid  (1'b0),
+    .m_axi_rready  (m_rready),
+    .m_axi_rdata   (32'h0),
+    .m_axi_rresp   (2'b00),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
@@ -109,28 +138,29 @@ module eq_cluster_scan_tb;
   );
 
   eq_axi_monitor u_monitor (
-    .clk       (clk),
-    .axi_clk   (axi_clk),
-    .rst_n     (rst_n),
-    .axi_rst_n (axi_rst_n),
-    .cycle     (cycle),
-    .awvalid   (awvalid),
-    .awready   (awready),
-    .awaddr    (awaddr),
-    .wvalid    (wvalid),
-    .wready    (wready),
-    .wdata     (wdata),
-    .wstrb     (wstrb),
-    .bvalid    (bvalid),
-    .bready    (bready),
-    .bresp     (bresp),
-    .arvalid   (arvalid),
-    .arready   (arready),
-    .araddr    (araddr),
-    .rvalid    (rvalid),
-    .rready    (rready),
-    .rdata     (rdata),
-    .rresp     (rresp)
+    .clk          (clk),
+    .axi_clk      (axi_clk),
+    .rst_n        (rst_n),
+    .axi_rst_n    (axi_rst_n),
+    .master_rst_n (axi_rst_n),
+    .cycle        (cycle),
+    .awvalid      (awvalid),
+    .awready      (awready),
+    .awaddr       (awaddr),
+    .wvalid       (wvalid),
+    .wready       (wready),
+    .wdata        (wdata),
+    .wstrb        (wstrb),
+    .bvalid       (bvalid),
+    .bready       (bready),
+    .bresp        (bresp),
+    .arvalid      (arvalid),
+    .arready      (arready),
+    .araddr       (araddr),
+    .rvalid       (rvalid),
+    .rready       (rready),
+    .rdata        (rdata),
+    .rresp        (rresp)
   );
 
   // axi_clk rises with every second rising edge of clk
@@ -181,6 +211,10 @@ module eq_cluster_scan_tb;
       idle_edges++;
       if (bvalid !== 1'b0 || rvalid !== 1'b0)
         fail($sformatf("bvalid %b, rvalid %b with no AXI transfer open", bvalid, rvalid));
+      if ({m_awvalid, m_wvalid, m_arvalid} !== 3'b0)
+        fail($sformatf("m_axi valid high with no request forwarded (aw %b w %b ar %b)", m_awvalid, m_wvalid,
+                       m_arvalid));
+      if (axi_rst_out_n !== 1'b1) fail($sformatf("axi_rst_out_n %b while scan_en is high", axi_rst_out_n));
       if (eq_out !== '0) fail($sformatf("eq_out 0x%064h on zero input", eq_out));
       if (overlap_out !== '0) fail($sformatf("overlap_out 0x%012h on zero input", overlap_out));
     end
@@ -213,8 +247,8 @@ module eq_cluster_scan_tb;
     longint accepted;
     longint answered;
     u_axi.write(address, data, 4'hF, resp, done, accepted, answered);
-    if (!done) fail($sformatf("write 0x%03h = 0x%08h did not complete", address, data));
-    else if (resp !== OKAY) fail($sformatf("write 0x%03h = 0x%08h: %s", address, data, resp_name(resp)));
+    if (!done) fail($sformatf("write 0x%04h = 0x%08h did not complete", address, data));
+    else if (resp !== OKAY) fail($sformatf("write 0x%04h = 0x%08h: %s", address, data, resp_name(resp)));
   endtask
 
   task automatic axi_read(logic [11:0] address, output logic [31:0] data);
@@ -223,14 +257,14 @@ module eq_cluster_scan_tb;
     longint accepted;
     longint answered;
     u_axi.read(address, data, resp, done, accepted, answered);
-    if (!done) fail($sformatf("read 0x%03h did not complete", address));
-    else if (resp !== OKAY) fail($sformatf("read 0x%03h: %s", address, resp_name(resp)));
+    if (!done) fail($sformatf("read 0x%04h did not complete", address));
+    else if (resp !== OKAY) fail($sformatf("read 0x%04h: %s", address, resp_name(resp)));
   endtask
 
   task automatic check_read(logic [11:0] address, logic [31:0] expected, string what);
     logic [31:0] data;
     axi_read(address, data);
-    if (data !== expected) fail($sformatf("read 0x%03h %s: 0x%08h, expected 0x%08h", address, what, data, expected));
+    if (data !== expected) fail($sformatf("read 0x%04h %s: 0x%08h, expected 0x%08h", address, what, data, expected));
   endtask
 
   task automatic wait_status(bit idle, int limit);
