@@ -25,8 +25,9 @@ ports and pins, and the behaviour at every port in every cycle of functional mod
 part of its RTL. What changes for the chip is the clock (section Clocks), the port budgets and the
 lane's clock at the seam (section The seam between clusters), the wrap-around (section Wrap-around
 of the overlap) and the test patterns (section Scan). Release 3.1 stays the 1.0 GHz part. Each measured
-figure in these notes names its run: the pins, clocks, seam, wrap-around and bump plan are
-release 5.0's, and some sections keep release 3.0 or 3.1 figures at 1.0 GHz.
+figure in these notes names its run: the pins, clocks, seam and power are release 6.0's, the
+wrap-around release 5.0's and the uniform bump grid release 5.1's, and some sections keep release
+3.0 or 3.1 figures at 1.0 GHz.
 
 Release 5.0 takes area out of the top (Luganville-EQ specification, section Release 5.0: area
 recovery at the top). The slice is release 4.0's, file for file, and the top is laid out anew at
@@ -44,6 +45,17 @@ cluster's bump map, a hand-off view at which the top's drop is now signed off (s
 the project's own checks of two abutted clusters at the seam, as drawn and as timed (section The
 seam between clusters).
 
+Release 6.0 carries configuration through the lane (Luganville-EQ specification, section Release
+6.0: configuration through the lane). In a lane only the first cluster's west edge is free, so each
+cluster now passes every AXI request that is not its own to the next one east, through a master
+port ``m_axi_*`` on its east edge that abuts the next cluster's slave, and passes the AXI reset on
+through ``axi_rst_out_n`` (section Configuration through the lane). The slice is release 5.0's file
+for file, and the top is laid out anew in release 5.0's die with release 5.1's bump map. Release 6.0
+is not a drop-in for release 5.1: ports are added, the address widens from 12 to 14 bits,
+``axi_clk`` moves to the south edge beside ``clk``, and the order of every scan chain changes
+(section Scan). Release 6.0 is the part for a lane of abutted clusters, and release 5.1 stays the
+part for a chip that reaches each cluster's west edge. Each is rebuilt from its own commit.
+
 Hand-off views
 --------------
 
@@ -55,10 +67,10 @@ was written from, it stops and names the file and the make target that writes it
 handed off from its spare stage (``7_spare.odb``, the files of ``make spare-gds`` and the slice's
 views of ``make DESIGN=eq_slice spare-views``), and the manifest also gives the checksum of the
 database that the stage started from, the slice's final database and the top's final ECO. The
-views of release 4.0 are at 900 ps; release 3.1's come from its own commit. Release 5.1's views are
-release 5.0's: ``make check-release50`` and ``make check-handoff-release50`` hold the databases,
-DEFs, netlists, GDS, LEFs and Liberty of both levels to release 5.0's manifest, and the bump map is
-the one new view.
+views of release 4.0 are at 900 ps; release 3.1's come from its own commit. Release 5.1's views were
+release 5.0's with the bump map added. Release 6.0 writes the top's views anew, with the new ports,
+and ``make check-release50`` holds the slice's database, DEF, netlist, GDS, LEF and Liberty to
+release 5.0's manifest.
 
 ================== ================================== ======================================
 View               ``eq_slice/``                      ``eq_cluster/``
@@ -110,8 +122,8 @@ credits the clock path that a port shares with that register, which numbers cann
 output budgets come out 4 to 21 ps tighter than in our own timing, and the input budgets equal.
 Each file is read in a fresh OpenSTA session on the hand-off netlist and the Liberty of its
 corner, and the hand-off fails on a name that matches nothing, an input or output without a
-budget (the two resets have a maximum delay), a register without a clock and an unconstrained
-endpoint. In shift mode the kit's clock gates pass no edge in OpenSTA with their test enable held,
+budget (the two reset inputs and ``axi_rst_out_n`` have a maximum delay instead), a register
+without a clock and an unconstrained endpoint. In shift mode the kit's clock gates pass no edge in OpenSTA with their test enable held,
 so about 1,700 endpoints of each level have no path there, and the check counts them.
 
 Each view is checked against its database before the manifest is written. A LEF must have the same
@@ -187,16 +199,19 @@ in ``eq_slice.func.sdc``. The scan budgets are 30% of the 900 ps period in funct
 Pins by edge
 ------------
 
-The cluster has 665 signal pins. The south and north pins are on M5 and the west and east pins on
+The cluster has 780 signal pins. The south and north pins are on M5 and the west and east pins on
 M4. Each pin is 0.024 um wide, reaches 0.24 um into the die from its edge and stands on a track of
 its layer. Positions are given in um from the die's south-west corner, as the pins stand in the
-routed top of release 5.0. Releases 1.0 to 4.0 had the same pins in the same order on a die of
-448.69 x 178.47 um, with the samples and outputs of each time step over its slice on a pitch of
-55.73 um and the AXI pins 8.91 um higher. On the south and north edges bit 0 of each bus
-stands furthest west, and the overlap buses have bit 0 lowest. The AXI pins run down the edge from
-``axi_clk`` in the order of the interface's list, each bus with bit 0 uppermost.
+routed top of release 6.0. Release 5.0 and 5.1 had 665 pins: no master port, a 12-bit address and
+``axi_clk`` on the west edge above ``axi_rst_n``, with the slave's pins from 121.30 to 167.54 um.
+Releases 1.0 to 4.0 had those pins in the same order on a die of 448.69 x 178.47 um, with the
+samples and outputs of each time step over its slice on a pitch of 55.73 um and the AXI pins
+8.91 um higher. On the south and north edges bit 0 of each bus stands furthest west, and the
+overlap buses have bit 0 lowest. The AXI pins run down the west edge from ``axi_rst_n`` in the
+order of the interface's list, each bus with bit 0 uppermost, and the east edge holds
+``axi_rst_out_n`` and the master port's pins at the same heights in the same order.
 
-South edge (y = 0), 194 pins:
+South edge (y = 0), 195 pins:
 
 ================================= ====== ===== ==================================================
 Pins                              Count  Layer Position (x)
@@ -204,6 +219,7 @@ Pins                              Count  Layer Position (x)
 ``sample_in``, time step k        8 x 24 M5    under slice k, from 1 um inside its west edge to
                                                1 um inside its east edge (step 0 from 9.18 to
                                                52.52, step 7 from 375.08 to 418.43)
+``axi_clk``                       1      M5    210.73, beside ``clk``
 ``clk``                           1      M5    211.74, the centre
 ``rst_n``                         1      M5    212.70, beside ``clk``
 ================================= ====== ===== ==================================================
@@ -220,31 +236,23 @@ Pins                              Count  Layer Position (x)
 ``scan_out[3:0]``                 4      M5    east end, 420.44 to 422.99
 ================================= ====== ===== ==================================================
 
-West edge (x = 0), 156 pins, listed from the south:
+West edge (x = 0), 159 pins, and east edge (x = 424.49), 159 pins, listed from the south:
 
-================================= ====== ===== ==================================================
-Pins                              Count  Layer Position (y)
-================================= ====== ===== ==================================================
-``overlap_in``                    48     M4    1.98 to 22.28
-read data (``s_axi_r*``)          36     M4    121.31 to 136.43
-read address (``s_axi_ar*``)      14     M4    136.86 to 142.48
-write response (``s_axi_b*``)     4      M4    142.91 to 144.20
-write data (``s_axi_w*``)         38     M4    144.64 to 160.62
-write address (``s_axi_aw*``)     14     M4    161.05 to 166.67
-``axi_rst_n``                     1      M4    167.10
-``axi_clk``                       1      M4    167.53
-================================= ====== ===== ==================================================
+========================================== ========================================== ====== ===== =================
+West edge                                  East edge                                  Count  Layer Position (y)
+========================================== ========================================== ====== ===== =================
+``overlap_in``                             ``overlap_out``                            48     M4    1.98 to 22.28
+read data (``s_axi_r*``)                   ``m_axi_r*``                               36     M4    120.01 to 135.13
+read address (``s_axi_ar*``)               ``m_axi_ar*``                              16     M4    135.56 to 142.04
+write response (``s_axi_b*``)              ``m_axi_b*``                               4      M4    142.48 to 143.77
+write data (``s_axi_w*``)                  ``m_axi_w*``                               38     M4    144.20 to 160.19
+write address (``s_axi_aw*``)              ``m_axi_aw*``                              16     M4    160.62 to 167.10
+``axi_rst_n``                              ``axi_rst_out_n``                          1      M4    167.53
+========================================== ========================================== ====== ===== =================
 
-East edge (x = 424.49), 48 pins:
-
-================================= ====== ===== ==================================================
-Pins                              Count  Layer Position (y)
-================================= ====== ===== ==================================================
-``overlap_out``                   48     M4    1.98 to 22.28
-================================= ====== ===== ==================================================
-
-The ``overlap_in`` and ``overlap_out`` pins stand 0.432 um apart, and bit i of one stands at the
-height of bit i of the other.
+The pins of each edge stand 0.432 um apart, and each east pin stands at the height of its partner
+on the west edge: bit i of ``overlap_out`` at that of bit i of ``overlap_in``, ``m_axi_X[i]`` at that
+of ``s_axi_X[i]`` and ``axi_rst_out_n`` at that of ``axi_rst_n``.
 
 ``VDD`` and ``VSS`` are pins on M9. Each net has 66 stripes of 2.0 um on a pitch of 6.4 um,
 running north to south from 1.07 to 168.49 um, and the two nets alternate 3.2 um apart. The first
@@ -257,8 +265,9 @@ The seam between clusters
 with no wire in between. Both buses stand on M4 at the same heights (section Pins by edge), so the
 pins of bit i touch across the seam and connect by abutment. The clusters of a lane must therefore
 stand at the same height and in the same orientation (R0), exactly 424.49 um apart (448.69 um
-for releases 1.0 to 4.0). The seam's condition is unchanged by releases 5.0 and 5.1, and release
-5.1 checks the seam as drawn and as timed, below.
+for releases 1.0 to 4.0). The seam's condition is unchanged by releases 5.0 to 6.0, and release
+5.1 checks the seam as drawn and as timed, below. Release 6.0 adds the AXI port across the same
+seam (section Configuration through the lane), and both checks take it in.
 
 The transfer takes one cycle of 900 ps. Each cluster keeps 350 ps of it for its own register and
 wiring, which is what the 550 ps budgets on ``overlap_out`` and ``overlap_in`` leave, and the
@@ -319,37 +328,44 @@ makes markers. Several rules of the deck fire in every stock block, so the lone 
 baseline, and the seam passes when it adds no rule that both lone edges keep clean and no rule
 counts more markers there than the two lone edges together.
 
-======================= ========== ========== ========== ==========
-Rule (markers counted)  West edge  East edge  Sum        Seam
-======================= ========== ========== ========== ==========
-LIG.LISD.S.7            8          0          8          8
-LIG.S.4-5               4          252        256        256
-M1.S.2                  8          251        259        259
-M4.S.3                  0          12         12         12
-M4.S.5                  4          28         32         32
-V0.S.1                  2          0          2          2
-V2.M3.AUX.2             1,242      4,075      5,317      5,317
-V4.M5.AUX.2             2,488      1,334      3,822      3,822
-V5.M6.AUX.2             1,400      2,230      3,630      3,630
-V6.M7.AUX.2             2,352      2,499      4,851      4,851
-V7.M8.AUX.2             14,196     14,196     28,392     28,392
-======================= ========== ========== ========== ==========
+======================= ========== ========== ========== ========== ==============
+Rule (markers counted)  West edge  East edge  Sum        Seam       Release 5.1
+======================= ========== ========== ========== ========== ==============
+LIG.LISD.S.7            0          8          8          8          8
+LIG.S.4-5               0          260        260        260        256
+M1.S.2                  0          266        266        266        259
+M4.S.3                  0          10         10         10         12
+M4.S.5                  4          44         48         48         32
+M5.S.5                  2          12         14         14         0
+V0.S.1                  0          2          2          2          2
+V2.M3.AUX.2             1,242      4,075      5,317      5,317      5,317
+V4.M5.AUX.2             2,488      1,334      3,822      3,822      3,822
+V5.M6.AUX.2             1,387      2,483      3,870      3,870      3,630
+V6.M7.AUX.2             2,352      2,499      4,851      4,851      4,851
+V7.M8.AUX.2             14,196     14,196     28,392     28,392     28,392
+======================= ========== ========== ========== ========== ==============
 
-In the release 5.1 run every count at the seam equals the sum of the lone edges, and no rule is new
-there (runs, release 5.1). All eleven rules are among those that the top's sign-off takes as broken
-by stock blocks too, and 247 rules of the deck count no marker in any window.
+In the release 6.0 run every count at the seam equals the sum of the lone edges, and no rule is new
+there, as in release 5.1's (runs, release 6.0). The new top moves some markers between the edges,
+and M5.S.5 now counts markers at both lone edges. All twelve rules are among those that the top's
+sign-off takes as broken by stock blocks too, and 246 rules of the deck count no marker in any
+window.
 
 The same layout is checked for connectivity from the GDS's pin shapes and labels, on M1 to M9
 within 1 um of the seam. All 48 ``overlap_out`` bits of the west cluster touch the ``overlap_in``
-bit of the same number on the east cluster, on M4, and no shape touches a shape of another net.
+bit of the same number on the east cluster, on M4, and so do all 111 AXI pins (each ``m_axi_X[i]``
+on ``s_axi_X[i]`` and ``axi_rst_out_n`` on ``axi_rst_n``), and no shape touches a shape of another
+net. Every one of the 159 pins of the west edge has its partner on the east edge, and the check
+fails by name on a pin of either edge without one.
 No supply shape reaches the seam, because the M9 stripes and the rails stop 1.08 um inside each
 edge, so the lane's supply joins the clusters through the bumps alone. The dies' outlines (LEF,
-DEF and the GDS's boundary) abut without overlap. The 108 other pins of the west edge (106
-``s_axi_*``, ``axi_clk`` and ``axi_rst_n``, from y = 121.30 to 167.54 um) touch nothing on the
-neighbour, and the check lists them beside the open item on AXI (section Open items). The check
-fails with the east cluster moved west by one M4 pitch (the outlines overlap by 0.048 um), moved
-east by 0.012 um (96 new M4.S.2 spacing markers at the seam, and no overlap bit touching), and
-with the labels of ``overlap_in[3]`` and ``overlap_in[4]`` swapped.
+DEF and the GDS's boundary) abut without overlap. In release 5.1 the 108 AXI pins of the west edge
+(106 ``s_axi_*``, ``axi_clk`` and ``axi_rst_n``, from y = 121.30 to 167.54 um) touched nothing on
+the neighbour. The check fails with the east cluster moved west by one M4 pitch (the outlines
+overlap by 0.048 um), moved east by 0.012 um (new M4.S.2 spacing markers at the seam, two for each
+of the 159 pairs of pins, and no pin touching), with the labels of ``overlap_in[3]`` and
+``overlap_in[4]`` swapped, with those of ``s_axi_wdata[3]`` and ``s_axi_wdata[4]`` swapped, and with
+``m_axi_rresp[1]`` left out of the east edge.
 
 This is our own check of the lane and not a sign-off: each level's DRC is the sign-off's, and the
 deck's rules that reach further than the windows' 1 um margin, such as the 30 um latch-up rule,
@@ -359,9 +375,10 @@ Seam as timed
 ~~~~~~~~~~~~~
 
 ``make check-seam-timed`` joins two clusters at the seam in one netlist and times the 48 overlap
-bits on the top's hand-off Liberty views, at SS for setup and FF for hold, at 900 ps with the
-constraints' uncertainties (30 ps setup, 8 ps hold). The receiving cluster's clock is moved against
-the sender's by a source latency.
+bits and the 110 AXI bits on the top's hand-off Liberty views, at SS for setup and FF for hold, at
+900 ps and 1.8 ns with the constraints' uncertainties (30 ps setup, 8 ps hold). The receiving
+cluster's clock is moved against the sender's by a source latency, and each cluster has an
+``axi_clk`` of its own.
 
 The views were written with the constraints' 5% derates in force, but they do not hold them in
 every arc. Timed against the top's own hand-off netlist and SPEF with the functional constraints,
@@ -370,23 +387,36 @@ SS and 15 ps at FF away from the figures without derates), while the clock-to-``
 equal the figures without derates within 1 ps. The timing model keeps the derates in its check
 arcs and leaves them out of its delay arcs. A chip that times the cluster on these views must
 therefore derate the cluster's cell delays by 5% (1.05 late, 0.95 early), which moves the
-clock-to-output arcs alone, and the lane check does so. Only the overlap arcs were compared; the
-other ports' arcs are of the same two kinds.
+clock-to-output arcs alone, and the lane check does so. Every overlap and AXI arc of the lane
+matches the top's own derated timing within 1 ps at both corners (release 6.0 run).
 
-==================================== ============================== ============================
-Case                                 Worst slack (bit)              Limit
-==================================== ============================== ============================
-setup at SS, receiver 0 ps early     +324.3 ps (``overlap_in[24]``) every bit at least 0
-setup at SS, receiver 200 ps early   +124.3 ps (``overlap_in[24]``) every bit at least 0
-hold at FF, receiver 0 ps late       +154.6 ps (``overlap_in[16]``) every bit at least 0
-hold at FF, receiver 100 ps late     +54.6 ps (``overlap_in[16]``)  every bit at least 0
-==================================== ============================== ============================
+The overlap's cases take the receiver early for setup and late for hold, on ``clk``. The AXI cases
+take the four corners of the ``axi_clk`` window at the seam (section Configuration through the
+lane): requests run from the west cluster's ``m_axi`` outputs into the east cluster's ``s_axi``
+inputs, so the east cluster is their receiver, and responses and readies run back, so the west
+cluster is theirs and the east cluster late is the setup case. A skew is the east cluster's
+``axi_clk`` arrival less the west cluster's.
+
+=========================================== ================================== ======================
+Case                                        Worst slack (bit), release 6.0     Release 5.1
+=========================================== ================================== ======================
+overlap setup at SS, receiver 0 ps early    +308.0 ps (``overlap_in[47]``)     +324.3 ps
+overlap setup at SS, receiver 200 ps early  +108.0 ps (``overlap_in[47]``)     +124.3 ps
+overlap hold at FF, receiver 0 ps late      +149.1 ps (``overlap_in[45]``)     +154.6 ps
+overlap hold at FF, receiver 100 ps late    +49.1 ps (``overlap_in[45]``)      +54.6 ps
+requests setup at SS, east 280 ps early     +225.6 ps (``s_axi_wdata[4]``)     none
+requests hold at FF, east 180 ps late       +98.4 ps (``s_axi_awaddr[1]``)     none
+responses setup at SS, east 180 ps late     +192.5 ps (``m_axi_arready``)      none
+responses hold at FF, east 280 ps early     +94.6 ps (``m_axi_rdata[30]``)     none
+=========================================== ================================== ======================
 
 Every bit meets every case, and each slack moves one for one with the skew. The self-test derives
-its skews from these slacks, 25 ps past the point where each fails: with the receiver 349.3 ps
-early setup fails (41 of 48 bits) while hold passes, and with it 179.6 ps late hold fails (48 of 48
-bits) while setup passes. Without the derate on the output arcs the lane would read 32 ps more
-setup and 16 ps more hold than it has.
+its skews from these slacks, 25 ps past the point where each fails, and each must fail its own
+case alone: the overlap's receiver 333.0 ps early fails setup and 174.1 ps late fails hold, and
+the east cluster's ``axi_clk`` at -530.6 ps fails request setup, at +303.4 ps request hold, at
++397.5 ps response setup and at -399.6 ps response hold (release 6.0 run). Without the derate on the
+output arcs the lane would read about 30 ps (overlap) and 50 ps (AXI) more setup and 15 to 23 ps
+more hold than it has.
 
 Wrap-around of the overlap
 --------------------------
@@ -433,6 +463,72 @@ gains that time for setup and loses it for hold. The lane must then time its reg
 two clusters' actual arrivals, with the -50 ps minimum delays of both ports. The lane must plan
 the placement of this register, the route of the wrap and its clock early.
 
+Configuration through the lane
+------------------------------
+
+The chip's AXI interconnect reaches the first cluster of each lane on its west edge, and every
+other cluster is reached through the clusters west of it. Each cluster's master port ``m_axi_*``
+on its east edge abuts the next cluster's slave ``s_axi_*``, pin for pin (section Pins by edge), and
+no wire joins them. The port's behaviour is given in Luganville-EQ interface, section
+Configuration through the lane.
+
+=================== ========= ==================================================================
+Address             Hop count Cluster of the lane
+=================== ========= ==================================================================
+``0x0000-0x0FFF``   0         cluster 0, whose west edge the interconnect reaches
+``0x1000-0x1FFF``   1         cluster 1
+``0x2000-0x2FFF``   2         cluster 2
+``0x3000-0x3FFF``   3         cluster 3, the last
+=================== ========= ==================================================================
+
+The lane is one 16 KB window of 14-bit addresses, bits 13 and 12 being the hop count. Within each
+4 KB the registers are those of one cluster. The chip must tie the last cluster's ``m_axi`` inputs
+(``m_axi_awready``, ``m_axi_wready``, ``m_axi_bvalid``, ``m_axi_bresp``, ``m_axi_arready``,
+``m_axi_rvalid``, ``m_axi_rdata`` and ``m_axi_rresp``) low and may leave its ``m_axi`` outputs and
+``axi_rst_out_n`` open. The last cluster never raises a valid there, because no hop count passes
+it. A lane of fewer clusters must not use hop counts beyond its last, since such a request would
+wait on the tied inputs until ``axi_rst_n``.
+
+Each cluster carries out one transaction at a time and holds its port while a forwarded one is on
+its way, so the lane's configuration traffic is serialized at the first cluster.
+
+========================================== ===============================================
+Access with every port on the way idle     ``axi_clk`` cycles, address taken to response valid
+========================================== ===============================================
+register of cluster 0                      2
+register of cluster 1                      7
+register of cluster 2                      12
+register of cluster 3                      17
+each hop                                   5 more
+========================================== ===============================================
+
+A coefficient access adds its time in the core of its cluster, within 40 ``clk`` cycles while the
+update controller is idle or capturing. The longest wait of a request is set by the transaction
+ahead of it. A coefficient access that meets an update's gradient, funnel or apply phase in any
+cluster holds the whole lane for up to 2,520 ``clk`` cycles (1,260 ``axi_clk`` cycles) plus its way
+through the lane, and a cluster on the way that is in a core reset or initializing its
+coefficients takes no new request until it has finished. Software that polls one cluster while
+another adapts should keep that in mind.
+
+The AXI reset is passed east: the chip drives ``axi_rst_n`` of the first cluster only, and each
+cluster drives the next cluster's ``axi_rst_n`` from ``axi_rst_out_n``. An assertion reaches every
+cluster of the lane at once and drops the valid and ready outputs of every port. The release moves
+east one synchronizer, two ``axi_clk`` cycles, a cluster: cluster k's slave leaves its reset on the
+(2k + 4)-th ``axi_clk`` edge after the first cluster's ``axi_rst_n`` rises, the 10th for cluster 3.
+The minimum length of 8 ``axi_clk`` cycles at the first cluster clears the whole lane, and a request
+made right after the release waits at each cluster until it is out of reset. ``rst_n`` stays a pin
+of each cluster and resets its core alone. A core reset of a cluster on the way never ends or
+answers a request that it has already forwarded, so its response passes back unchanged.
+
+At the seam the AXI signals cross between two clusters' ``axi_clk`` trees. The lane holds ``clk``
+to its window (each cluster 0 to 200 ps before its western neighbour, up to 100 ps after it,
+section The seam between clusters), and the chip delivers ``axi_clk`` within 40 ps of the aligned
+``clk`` edge at each cluster (section Clocks). At the seam the east cluster's ``axi_clk`` may
+therefore be from 280 ps early to 180 ps late against the west cluster's, and the port budgets
+cover exactly that window (Luganville-EQ specification, section Release 6.0: configuration through
+the lane). Both rules are the lane's conditions for configuration through the lane, as the clock
+window is for the overlap.
+
 Clocks
 ------
 
@@ -444,41 +540,44 @@ uncertainty (30 ps for setup, 8 ps for hold) on every path between them, so a la
 covered by its timing. The divider may start in either phase, that is with its rising edges on the
 even or on the odd ``clk`` edges, because the core finds out by itself which of its edges are
 aligned. Scan shift runs both clocks at 100 MHz (section Scan). Release 3.1 ran ``clk`` at
-1.0 GHz and ``axi_clk`` at 2.0 ns.
+1.0 GHz and ``axi_clk`` at 2.0 ns. From release 6.0 ``axi_clk`` enters at the south centre, 1 um
+west of ``clk``, where the chip's clock tree reaches the cluster anyway; until release 5.1 it stood
+on the west edge, which faces the neighbour in a lane.
 
 The port budgets count from the mean clock arrival at the cluster's port registers. The chip uses
 the insertion delay from the ``clk`` pin to that mean when it balances the cluster against its
 neighbours, the converter front end and the FEC. The cluster's Liberty view carries it (section
-Hand-off views). The figures below are release 5.0's beside release 4.0's, the means from the
-top's sign-off and the spread from flat timing of both levels. Release 5.0 has a new tree at the
-top and release 4.0's slices. As in release 4.0, the top's tree gives each slice's clock pin one
+Hand-off views). The figures below are release 6.0's beside release 5.0's, the means from the
+top's sign-off and the spread from flat timing of both levels. Release 6.0 has a new tree at the
+top and release 5.0's slices. As in release 4.0, the top's tree gives each slice's clock pin one
 buffer stage more than the tree builder chose, so that the slices' registers, which set the flat
 mean, are not clocked before the top's own (Luganville-EQ specification, section Release 5.0:
 area recovery at the top).
 
 =============================================== ============== ============== ============== ==============
-Clock figure                                    SS, 5.0        FF, 5.0        SS, 4.0        FF, 4.0
+Clock figure                                    SS, 6.0        FF, 6.0        SS, 5.0        FF, 5.0
 =============================================== ============== ============== ============== ==============
-``clk`` mean at the top's port registers (ps)   417.2          226.8          402.7          228.9
-``clk`` spread over both levels' registers (ps) 37.3           39.1           40.6           37.5
-``axi_clk`` mean (ps)                           446.7          232.0          430.8          221.9
-``axi_clk`` registers                           79             79             79             79
+``clk`` mean at the top's port registers (ps)   376.2          212.9          417.2          226.8
+``clk`` spread over both levels' registers (ps) 51.0           38.5           37.3           39.1
+``axi_clk`` mean (ps)                           388.9          219.6          446.7          232.0
+``axi_clk`` registers                           180            180            79             79
 =============================================== ============== ============== ============== ==============
 
-In release 5.0 the mean of each slice's registers lies within 8.1 ps (SS) and 7.2 ps (FF) of the
-top's mean (release 4.0: 7.2 and 11.8 ps), and the top's farthest port register is 16.8 ps (SS)
-and 23.8 ps (FF) from it (release 4.0: 10.9 and 22.2 ps). The flat mean lies at 420.6 ps (SS) and
-230.9 ps (FF). The hand-off SDC names the register nearest each mean, from which the budgets
-count, with its arrival (section Hand-off views), and the top's Liberty carries the insertion
-delays of release 5.0: ``clk`` 354.6 to 421.2 ps at SS and 196.6 to 243.6 ps at FF, ``axi_clk``
-427.0 to 447.5 ps at SS and 221.7 to 232.2 ps at FF (release 4.0: ``clk`` 353.5 to 418.6 ps and
-194.3 to 237.5 ps, ``axi_clk`` 413.0 to 436.3 ps and 212.8 to 224.9 ps).
+In release 6.0 the mean of each slice's registers lies within 13.8 ps (SS) and 10.4 ps (FF) of the
+top's mean (release 5.0: 8.1 and 7.2 ps), with the slices clocked before the top's own flops. The
+flat mean lies at 367.7 ps (SS) and 207.4 ps (FF) (release 5.0: 420.6 and 230.9 ps). The
+``axi_clk`` tree now reaches the master port at the east end as well as the slave at the west end
+from the south centre, and its registers arrive from 378.5 to 397.2 ps at SS and 213.7 to 224.7 ps
+at FF. The hand-off SDC names the register nearest each mean, from which the budgets count, with
+its arrival (section Hand-off views), and the top's Liberty carries the insertion delays of the
+release as its clock tree paths.
 
 Resets
 ------
 
 Both resets are active low and asynchronous at the pins. ``rst_n`` enters at the south centre
-beside ``clk``, and ``axi_rst_n`` on the west edge beside ``axi_clk``. Either may be asserted at
+beside ``clk``, and ``axi_rst_n`` at the top of the west edge, from where ``axi_rst_out_n`` passes it
+on to the next cluster (section Configuration through the lane). Either may be asserted at
 any time, in any cycle of a transfer, alone or with the other, and the cluster synchronizes the
 release to its own clocks. Both clocks must run while a reset is low, because the minimum lengths
 count clock cycles.
@@ -487,7 +586,8 @@ count clock cycles.
 Reset           Minimum length         After release
 =============== ====================== ==================================================
 ``rst_n``       16 ``clk`` cycles      coefficient initialization, then the port accepts
-``axi_rst_n``   8 ``axi_clk`` cycles   the port accepts
+``axi_rst_n``   8 ``axi_clk`` cycles   the port accepts; at the first cluster of a lane,
+                                       8 cycles clear the whole lane
 =============== ====================== ==================================================
 
 After ``rst_n`` the cluster writes the default coefficients into every slice, and the AXI port
@@ -518,8 +618,10 @@ i = 0 to 3 ``clk``     5,795  chain i of slices 0 to 7 (667 flops each), from we
                               the top's segment i (459 flops, 460 in chain 3, which therefore
                               holds 5,796) between slices 2i + 1 and 2i + 2, and segment 3 after
                               slice 7
-4          ``axi_clk`` 77     the ``axi_clk`` flops of the top, at the west end of the north
-                              strip, with the two ``EVENTS`` flops (75 flops in release 3.0)
+4          ``axi_clk`` 176    the ``axi_clk`` flops of the top: the slave's 82 at the west end of
+                              the north strip, with the two ``EVENTS`` flops, the master port's
+                              90 at the east end and four reset stages (77 flops in releases
+                              4.0 to 5.1, 75 in release 3.0)
 ========== =========== ====== ================================================================
 
 Release 4.0 keeps the count, clock and length of every chain, at the top as in the table and in each
@@ -527,22 +629,25 @@ slice four chains of 667 flops. The two ``EVENTS`` flops come from the RTL and s
 the order of the flops along a chain may change, so the order within each segment is the
 layout's. The
 chip must regenerate its test patterns for release 4.0's netlists, because release 3.1's patterns
-follow release 3.1's order.
+follow release 3.1's order. Release 6.0 lays the top out anew, so the order of the top's segments in
+chains 0 to 3 changes as well as chain 4, which grows to 176 flops. The chip must regenerate its
+patterns for all five chains of release 6.0; release 5.1's patterns would fail a good die.
 
 The chains enter at the west end of the north edge and leave at its east end, except chain 4, which
-enters and leaves at the west end (section Pins by edge). Every flop is a scan flop except the two
+enters and leaves at the west end of the north edge although it also holds the master port's flops
+at the east end (section Pins by edge). Every flop is a scan flop except the two
 of each reset synchronizer and the spare flops that stand unused, which are on no chain (section
 Spare cells). The chains hold no lockup
 latches, since no chain crosses a clock, and each hop between a slice and the top's segments is
 timed in shift mode like any other (hold between registers +10.3 ps at FF in flat timing of the release 4.0 run, +9.3 ps in release 3.1). The
 kit's scan flop has only an inverted output, so every stage inverts. A bit therefore leaves chains 0
-to 2 and 4, which hold an odd number of flops, inverted, and chain 3, which holds an even number, as
-it entered.
+to 2, which hold an odd number of flops, inverted, and chains 3 and 4, which hold an even number, as
+it entered (chain 4 held 77 and inverted until release 6.0).
 
 One load of the core chains takes 5,796 shift cycles, about 58 us (release 3.1 run). A shift of a
 pattern through every chain of both levels passes in the project's scan check (``make check-scan``)
-on the routed netlists of the release 3.1 run, chain 4 at 77 flops, with the unused spare flops off
-the chains.
+on the routed netlists of the release 3.1 run, chain 4 at 77 flops, and of the release 6.0 run,
+chain 4 at 176 flops, with the unused spare flops off the chains.
 
 In functional mode ``scan_en`` is timed like a data input on ``clk``, and its cycle is split
 between the chip, the top and the slices:
@@ -612,8 +717,10 @@ and releases 1.0 to 4.0 anchored the same grid at (22, 22) um on their 448.69 um
 k x 19.494 um modulo 45 um, and its nets repeat every 90 um. For the chip's information we ran the
 top's drop under such a grid with the map's rows at 20 phases 4.5 um apart over 90 um, once with a
 bump that lies partly on the die feeding the stripes under its part there, and once with whole
-bumps alone. The phase is the x of an even column of the chip's grid from the die's west edge
-(runs, release 5.1):
+bumps alone. The phase is the x of an even column of the chip's grid from the die's west edge.
+The sweep ran on release 5.0's layout, which release 5.1 kept (runs, release 5.1), and was not run
+again for release 6.0, whose die, grid, straps and slices are the same and whose top cells differ
+only in the north strip's AXI logic:
 
 =========================== ================ ================ ========================================
 Uniform 45 um grid          Worst ``VDD``    Worst ``VSS``    Where
@@ -639,15 +746,15 @@ is the reason the cluster brings its own map.
 Every analysis counts 1.67 mW for each SRAM at 900 ps (1.5 mW at 1.0 GHz, scaled with the clock),
 which is 5.0 mW per slice and 40 mW per cluster. The SRAM has a typical view only, so this is the
 specification's figure and not a measurement, and every power and drop figure that includes it is
-an estimate. The figures below are release 5.1's (runs, release 5.1), whose layouts are release
-5.0's.
+an estimate. The figures below are release 6.0's (runs, release 6.0), from the slice of release
+5.0 and the top laid out anew; release 5.1 gave the same to 0.1 mW and 0.01 points.
 
 ========================================= =========== ============================================
 Figure                                    Value       Run
 ========================================= =========== ============================================
-power of one slice under the workload     22.3 mW,    release 5.1 run, the slice's sign-off
+power of one slice under the workload     22.3 mW,    release 6.0 run, the slice's sign-off
                                           estimate
-power of the cluster under the workload   184.2 mW,   release 5.1 run, the top's sign-off with
+power of the cluster under the workload   184.2 mW,   release 6.0 run, the top's sign-off with
                                           estimate    each slice at 22.3 mW
 mean current per bump of either net       13.2 mA,    from the cluster's 184.2 mW at 0.7 V, shared
                                           estimate    evenly by 20 bumps
@@ -782,12 +889,14 @@ Open items
 
 These need the chip's decision or confirmation:
 
-* The AXI pins stand on the upper part of the west edge. When clusters abut, they face the east
-  edge of the western neighbour, with no channel between, so the chip cannot reach them from the
-  side, and it cannot reach them from above either. Where the AXI port is reached from, or whether
-  the clusters of a lane leave a channel for it, needs the chip's decision. Only the first cluster
-  of a lane has its west edge free. ``make check-seam-drawn`` lists these 108 pins and shows that
-  they touch nothing on the neighbour (section Seam as drawn).
+* Release 6.0 closes the item on AXI of release 5.1, whose 108 west pins faced the neighbour in a
+  lane: each cluster now passes configuration east (section Configuration through the lane), and
+  ``make check-seam-drawn`` finds every west pin touching its partner on the neighbour's east edge.
+  What remains is the chip's: its AXI interconnect must reach the first cluster's west edge, tie
+  the last cluster's ``m_axi`` inputs low, keep the lane's ``axi_clk`` at the seam within 280 ps
+  early and 180 ps late (``clk``'s window and the 40 ps rule), and accept that one lane's
+  configuration is serialized at its first cluster, with a coefficient access during an update
+  holding the lane for up to about 2,520 ``clk`` cycles.
 * The top's drop is signed off at the cluster's bump map (section Power), which the chip's bump
   plan must keep over each cluster: ten columns at 42.449 um and four rows at 45 um, each bump
   joined to the M9 stripes of its net under it, and the current that a bump may carry must be
@@ -807,8 +916,9 @@ These need the chip's decision or confirmation:
   decide how its clock generator gives ``axi_clk`` this test clock, for example by bypassing the
   divider during test.
 * The chip must deliver ``scan_en`` within its 270 ps budget (section Scan).
-* The chip must regenerate its scan patterns for release 4.0's netlists, whose chains keep their
-  count, clocks and lengths but not their order (section Scan).
+* The chip must regenerate its scan patterns for release 6.0's netlists, for all five chains: the
+  top is laid out anew, so the order of every chain changes, and chain 4 grows from 77 to 176 flops
+  (section Scan).
 
 This is the cluster's own:
 
