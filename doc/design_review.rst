@@ -13,8 +13,9 @@ rows SP1 to SP5 from the review of release 3.0, which adds spare cells to both r
 adds ``EVENTS.BLOCK_DONE`` to the top as ECO 2 from its spare cells, rows G1 to G6 from the
 review of the request for release 4.0, the 900 ps grade laid out anew as a drop-in for release
 3.1, rows H1 to H3 from the review of the request for release 5.0, the top laid out anew in a
-smaller die around release 4.0's slice, and rows I1 to I5 from the review of the request for
-release 5.1, the cluster checked in its lane with its own bump map.
+smaller die around release 4.0's slice, rows I1 to I5 from the review of the request for
+release 5.1, the cluster checked in its lane with its own bump map, and rows J1 to J6 from the
+review of the request for release 6.0, which passes configuration east through the lane.
 
 The last two columns name what covers each row in this repository and whether it has run. The
 testbench runs are those of the top-level testbench (``tb/eq_cluster_tb.sv``), and the model checks
@@ -644,3 +645,76 @@ the scan shift of the project's own checks.
      - passes (release 5.1 run: 20 phases over 90 um with each column's net from the chip's
        column; the same geometry with the nets swapped differs by up to 0.1 points, for example
        VSS 1.48% at 22.5 um and 1.58% at 67.5 um with edge bumps joined)
+   * - J1
+     - serious
+     - The ``axi_clk`` window at the seam does not follow from ``clk``'s window and the 40 ps rule:
+       with the west cluster's ``clk`` at 0 and its ``axi_clk`` at +40 ps, and the east cluster's
+       ``clk`` at -200 ps and its ``axi_clk`` at -240 ps, request setup at SS is 80 ps short, since
+       800 + 800 ps inside the two clusters meet 1,800 - 280 ps; response hold at FF and request
+       hold with the east cluster 180 ps late are each 80 ps short.
+     - The ``m_axi`` port takes the extra 80 ps: inputs 1.0 ns with a -180 ps minimum, outputs
+       1.08 ns with a -180 ps minimum; ``s_axi`` keeps 1.0 ns each way, with a -100 ps minimum on
+       its outputs. The specification derives the sums.
+     - The top's port budgets in the sign-off; ``make check-seam-timed`` at the widened window.
+     - passes (release 6.0 run: the top's sign-off holds ``s_axi_*`` to 1.0 ns each way with a
+       -100 ps output minimum and ``m_axi_*`` to 1.0 ns in and 1.08 ns out with -180 ps minima;
+       ``make port-windows`` gives the ``m_axi`` inputs +15.2 ps of setup and +8.8 ps of hold and
+       its outputs +16.1 and +25.0 ps; the seam at the window's corners: requests +225.6 ps of
+       setup with the east cluster 280 ps early and +98.4 ps of hold with it 180 ps late, responses
+       +192.5 ps of setup 180 ps late and +94.6 ps of hold 280 ps early)
+   * - J2
+     - serious
+     - A core reset of a cluster in the middle would drop a forwarded request and pair its late
+       response with the next one: cluster 1 forwards a ``COEF`` read to cluster 2, which holds it
+       in its gradient phase; cluster 1's ``rst_n`` ends the read with SLVERR, and after the
+       initialization cluster 2 returns the ``COEF`` data as the answer to a ``STATUS`` read.
+     - Forwarding lives in the AXI domain: ``rst_n`` and the initialization block new requests but
+       never end or answer a forwarded one, and the SLVERR of a core reset covers the cluster's own
+       coefficient accesses only.
+     - The lane testbench's case of exactly this sequence.
+     - passes (lane testbench, run ``held_read``: cluster 1's ``rst_n`` at four points of a
+       ``COEF`` read that cluster 2's gradient phase holds, the last 5 cycles before cluster 2
+       answers; each time the read ends OKAY with cluster 2's updated coefficient and a read of
+       cluster 2's ``STATUS`` returns ``STATUS``; cluster 2's own ``rst_n`` gives SLVERR, passed
+       back unchanged)
+   * - J3
+     - serious
+     - Seam skews in a zero-delay RTL lane deadlock the first hop: with the east cluster 200 ps
+       early it raises ``s_axi_awready`` before the west cluster's edge, the west cluster sees the
+       handshake at once and drops valid, and the east cluster, which sees valid low at its next
+       edge, holds ready while the west cluster waits for BVALID forever.
+     - The RTL lane runs every cluster on the same clock edges, and the seam's skew is the timed
+       check's.
+     - The lane testbench.
+     - passes (lane testbench: nine runs on one ``clk`` and one ``axi_clk`` reach every register of
+       every cluster at hop counts 0 to 3; the seam's skew is the timed check's, row J4)
+   * - J4
+     - moderate
+     - Release 5.1's timed cases pair setup with an early receiver and hold with a late one. For
+       responses the receiver is the west cluster, so the worst response hold case (east 280 ps
+       early, minima with no spare) would never run, nor its self-test.
+     - Four AXI cases, each at its own corner of the window and with its own self-test skew.
+     - ``make check-seam-timed`` and its self-test.
+     - passes (release 6.0 run: all four AXI cases and the overlap's meet; the self-test's skews
+       of -530.6, +303.4, +397.5 and -399.6 ps each fail their own case alone)
+   * - J5
+     - moderate
+     - "One write and one read in flight, as now" does not hold: the slave carries out one
+       transaction at a time, so the lane serializes at the first cluster, and a ``COEF`` read to
+       cluster 3 during its gradient phase holds all four clusters for up to about 2,520 cycles,
+       which the longest wait left out.
+     - One transaction at a time per cluster, as in release 5.1, and a longest wait that includes
+       coefficient accesses (interface, section Configuration through the lane).
+     - The specification and the lane testbench's measured wait.
+     - passes (interface, sections Ordering and latency and Longest wait; the lane testbench
+       measures 2,545 ``clk`` cycles for a write queued behind a ``COEF`` read that cluster 3's
+       gradient phase holds, and 2,510 for the held read)
+   * - J6
+     - moderate
+     - The top is laid out anew, so the order of the top's segments in chains 0 to 3 changes too,
+       and release 5.1's patterns on those chains would fail a good die.
+     - The notes ask the chip to regenerate patterns for all five chains.
+     - The integration notes (Scan, Open items) and ``make check-scan``.
+     - passes (integration notes, Scan and Open items, ask for new patterns on all five chains;
+       ``make check-scan`` traces chains 0 to 3 at 5,795, 5,795, 5,795 and 5,796 flops and chain 4
+       at 176 in the release 6.0 run)

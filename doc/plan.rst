@@ -1113,7 +1113,9 @@ its own beside it, on ``axi_rst_n`` as well, which also drives ``axi_rst_out_n``
 The forwarder's registers load only on a transfer, behind clock gates, and so do the slave's new
 ones (hop count, byte offset, strobes and bit 0 of the response), because the top's own cells
 already use 4.93 pJ of their 5.1 pJ per clock. The longer ``axi_clk`` trunk to the east edge was
-estimated at about 0.05 pJ. The new flops join chain 4, whose clock stays and whose length grows
+estimated at about 0.05 pJ. In the release 6.0 run the top's own cells use 4.96 pJ, and the
+forwarder's 1,024 cells, most of them hold padding of the ``m_axi`` ports, draw 0.002 mW under the
+workload, which carries no AXI traffic (runs, release 6.0). The new flops join chain 4, whose clock stays and whose length grows
 (section Scan and clock gating).
 
 What stays

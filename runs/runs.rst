@@ -511,3 +511,57 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 0
      - 1,529.5
+   * - release 6.0 trial 1, the new RTL without a placement region (release-6.0.rst)
+     - eq_cluster
+     - final ECO and spare stage; the master port's registers spread from x = 264 to 371 um
+     - +9.7 SS (flow)
+     - 0
+     - +5.0 FF (flow)
+     - 0
+     - n/a
+     - 1,652.3
+   * - release 6.0 trial 2, the forwarder held to the east end (release-6.0.rst)
+     - eq_cluster
+     - final ECO stopped: ``m_axi_awvalid`` short of setup behind the slave's reset synchronizer
+     - -12.1 SS (flow)
+     - -12.2
+     - +7.1 FF (flow)
+     - 0
+     - n/a
+     - n/a
+   * - release 6.0 trial 3, the master port's own reset synchronizer (release-6.0.rst)
+     - eq_cluster
+     - sign-off, every check but the constant-output allowance, the slice's stale report and the record; 36 of 87 crossing wires below M6
+     - +19.2 SS
+     - 0
+     - +6.6 FF
+     - 0
+     - 0
+     - 1,755.3
+   * - release 6.0 trial 4, the crossing on M6 and M7 through its logic, the ECO taking delay cells back (release-6.0.rst)
+     - eq_cluster
+     - sign-off, every check but the slice's stale report and the record; the release's layout
+     - +2.5 SS
+     - 0
+     - +5.5 FF
+     - 0
+     - 0
+     - 1,735.9
+   * - release 6.0, commit 3794208 (release-6.0.rst)
+     - eq_slice
+     - sign-off, PASS (and --release); release 5.0's slice, equal to its manifest
+     - +34.7 SS
+     - 0
+     - +7.0 FF
+     - 0
+     - 0
+     - 2,498.6
+   * - release 6.0, commit 3794208 (release-6.0.rst)
+     - eq_cluster
+     - sign-off, PASS (and --release); configuration through the lane; flat +5.8 SS / +0.8 FF; logic energy 4.96 pJ; drop at the map 1.31% / 1.30%; seam drawn and timed checks pass with the AXI bits
+     - +2.5 SS
+     - 0
+     - +5.5 FF
+     - 0
+     - 0 (two draws)
+     - 1,735.9

@@ -62,20 +62,20 @@ eq_cluster_spares,bench_overlap_cycles,1
 eq_cluster_spares,bench_samples_per_cycle,32
 eq_cluster_spares,bench_update_cycles,2602
 eq_cluster_spares,bench_update_cycles_s64,10604
-eq_cluster_spares,cell_area_um2,1529.46
+eq_cluster_spares,cell_area_um2,1735.85
 eq_cluster_spares,core_area_um2,70698.7
 eq_cluster_spares,die_area_um2,71977.2
-eq_cluster_spares,excepted_endpoints,16
-eq_cluster_spares,exceptions,9
-eq_cluster_spares,hold_slack_ns,0.005148
-eq_cluster_spares,logic_energy_pj,4.93309
+eq_cluster_spares,excepted_endpoints,28
+eq_cluster_spares,exceptions,13
+eq_cluster_spares,hold_slack_ns,0.005489
+eq_cluster_spares,logic_energy_pj,4.95931
 eq_cluster_spares,max_delays_ns,2.7
 eq_cluster_spares,period_ns,0.9
-eq_cluster_spares,power_mw,184.169
-eq_cluster_spares,setup_slack_ns,0.014218
-eq_cluster_spares,synth_cells,4868
-eq_cluster_spares,timed_endpoints,12393
-eq_cluster_spares,wire_length_um,153309
+eq_cluster_spares,power_mw,184.198
+eq_cluster_spares,setup_slack_ns,0.002514
+eq_cluster_spares,synth_cells,5150
+eq_cluster_spares,timed_endpoints,13056
+eq_cluster_spares,wire_length_um,212765
 eq_slice,bench_latency_cycles,8
 eq_slice,bench_overlap_cycles,1
 eq_slice,bench_samples_per_cycle,32
