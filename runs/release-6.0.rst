@@ -25,7 +25,8 @@ record's commit carries:
 The uniform grid sweep of release 5.1 was not run again: the die, the grid, the straps and the
 slices are the same, and the top's drop at the map repeats release 5.1's to 0.01 points (below).
 The whole run took 96.5 minutes (22:16 to 23:53 UTC). CI passed on a clean clone of 3794208 with an
-empty ``HOME`` (15 steps, 13.3 minutes beside the release run). The top's databases, final DEF and
+empty ``HOME`` (15 steps, 13.3 minutes beside the release run), and on 79bec14, the commit of this
+record, after it (15 steps, 13.4 minutes). The top's databases, final DEF and
 netlist of the run are equal byte for byte to those of the working build from which the trials'
 figures come, so the figures of the last trial are the release's.
 
