@@ -11,9 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails within half a micron of it, and the grid generator leaves those rails unfed.
 #
 # Each rail reaches M5 through a stack whose M4-to-M5 via has a single cut, about 19 ohm in all,
-# so the static drop follows the current per stack. Straps 1.62 um apart keep the hottest rows of
-# the product array near 0.35% against the slice's share of 0.5%. Wider straps gave the stack more
-# cuts but crowded M3 and M5 for little gain.
+# so the static drop follows the current per stack. Straps 1.62 um apart hold the slice's worst rail
+# to 0.14% (release 5.0's sign-off) against its share of 0.3% of the 2% per rail; the top holds the
+# other 1.7%. Wider straps gave the stack more cuts but crowded M3 and M5 for little gain.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_ring -grid core -layers {M5 M4} -widths {0.12 0.12} -spacings {0.072} -core_offset {0.084}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
