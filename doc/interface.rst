@@ -214,10 +214,15 @@ the gradient, funnel or apply phase waits until that phase has ended, at most
 Ordering
 ~~~~~~~~
 
-* The slave carries out one transaction at a time. When a read address and a write (address and
-  data) are both waiting at the same ``axi_clk`` edge, the read goes first. Two accesses to the
-  same coefficient therefore complete in the order in which they were accepted, and a read
-  accepted together with a write of the same address returns the old value.
+* The slave takes one request at an ``axi_clk`` edge and carries out one transaction at a time.
+  It raises ``awready`` and ``wready`` together, once ``awvalid`` and ``wvalid`` are both high, so
+  it takes a write's address and data at the same edge.
+* The readies come from registers, so the slave chooses at the edge before the handshake. When a
+  read address and a write (address and data) both wait at that edge, the kind that was not taken
+  last goes first, and the read after ``axi_rst_n``. A waiting request is therefore taken after at
+  most one transaction ahead of it, whatever the other channel does.
+* A read and a write of one address complete in the order in which they were taken: the read
+  returns the old value if it was taken first and the written value if the write was.
 * A coefficient write and an update never meet on one coefficient, because the write is refused
   unless the controller is idle with adaptation disabled.
 * ``BLOCKS``, ``GRAD_PEAK`` and ``STATUS`` are read from the core without waiting. A read in the

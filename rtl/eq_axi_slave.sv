@@ -1,9 +1,10 @@
 // AXI4-Lite slave and configuration registers
 //
 // One transaction runs at a time. A waiting read or write is first granted a registered ready,
-// so that a read waiting at the same edge as a write goes first, and then decoded from the
-// latched address. A request whose hop count (address bits 13:12) is not zero goes to the
-// forwarder, and the slave holds the port until its response comes back, whatever the core does.
+// and then decoded from the latched address. When both wait, the kind not granted last goes
+// first, so that neither waits behind more than one transaction of the other. A request whose hop
+// count (address bits 13:12) is not zero goes to the forwarder, and the slave holds the port until
+// its response comes back, whatever the core does.
 // Register accesses end in this domain. A coefficient access becomes a tagged request to the
 // core, and the slave waits for the answer with that tag or for a core reset.
 // EVENTS.BLOCK_DONE (0x01C) is set when the count of blocks, as this domain sees it, changes
@@ -84,6 +85,9 @@ module eq_axi_slave
   state_t      state;
   logic        read_ready;
   logic        write_ready;
+  logic        write_turn;
+  logic        read_grant;
+  logic        write_grant;
   logic        bvalid;
   logic        rvalid;
   logic        error;
@@ -149,6 +153,8 @@ module eq_axi_slave
 
   // handshakes
   assign port_open = axi_reset_n && core_reset_n && init_done;
+  assign write_grant = port_open && s_axi_awvalid && s_axi_wvalid && (write_turn || !s_axi_arvalid);
+  assign read_grant = port_open && s_axi_arvalid && !write_grant;
   assign read_handshake = (state == READ_ACCEPT) && s_axi_arvalid && core_reset_n;
   assign write_handshake = (state == WRITE_ACCEPT) && s_axi_awvalid && s_axi_wvalid && core_reset_n;
 
@@ -157,6 +163,7 @@ module eq_axi_slave
       state <= IDLE;
       read_ready <= 1'b0;
       write_ready <= 1'b0;
+      write_turn <= 1'b0;
       bvalid <= 1'b0;
       rvalid <= 1'b0;
       request_valid <= 1'b0;
@@ -165,12 +172,14 @@ module eq_axi_slave
     end else begin
       case (state)
         IDLE: begin
-          if (port_open && s_axi_arvalid) begin
+          if (read_grant) begin
             state <= READ_ACCEPT;
             read_ready <= 1'b1;
-          end else if (port_open && s_axi_awvalid && s_axi_wvalid) begin
+            write_turn <= 1'b1;
+          end else if (write_grant) begin
             state <= WRITE_ACCEPT;
             write_ready <= 1'b1;
+            write_turn <= 1'b0;
           end
         end
 
