@@ -127,8 +127,10 @@ Registers
 The slave serves a request whose hop count (address bits 13 and 12, below) is 0 and decodes
 ``awaddr[11:0]`` and ``araddr[11:0]``. An address whose two low bits are not
 zero, an address that is not listed, a write to a read-only register, or a write whose ``wstrb``
-is not ``4'b1111`` ends with SLVERR and changes nothing. A read of an unlisted address returns
-zero data with SLVERR. Unused bits read as zero and ignore writes.
+is not ``4'b1111`` ends with SLVERR and changes nothing. Every read that ends with SLVERR returns
+zero data. An access that ends with SLVERR for its address, its strobes or a read-only register
+takes a register access's time, 2 + 5n ``axi_clk`` cycles (Ordering and latency, below). Unused
+bits read as zero and ignore writes.
 
 =========== ============== ====== ======== ===========================================================
 Offset      Name           Access Reset    Fields
@@ -148,7 +150,8 @@ Offset      Name           Access Reset    Fields
 ``CTRL``, ``STRIDE``, ``MU``, ``READ_SLICE`` and ``EVENTS`` live in the ``axi_clk`` domain. ``STATUS``,
 ``BLOCKS`` and ``GRAD_PEAK`` are read from the core. ``CTRL`` is reset by ``axi_rst_n`` and also by ``rst_n`` alone,
 so a core reset always leaves adaptation disabled. The other writable registers are reset by
-``axi_rst_n`` only.
+``axi_rst_n`` only. A write that sets ADAPT_EN with the controller idle starts a block at once, so
+every read after its response returns ``STATUS.IDLE`` = 0 until the block ends.
 
 Gradient peak
 ~~~~~~~~~~~~~
@@ -169,11 +172,12 @@ Block done
 ~~~~~~~~~~
 
 ``EVENTS.BLOCK_DONE`` tells software, in one read, whether the cluster has completed an update
-block since it last looked, which ``BLOCKS`` (a wrapping count) and ``STATUS.IDLE`` (0 while blocks
+block since software last cleared it, which ``BLOCKS`` (a wrapping count) and ``STATUS.IDLE`` (0 while blocks
 run back to back) cannot.
 
 * Set: in the ``axi_clk`` cycle in which ``BLOCKS``, as the AXI domain sees it, counts a completed
-  block. A read of ``BLOCKS`` in the following cycle returns the new count.
+  block. A read of ``BLOCKS`` in the following cycle returns the new count. ``EVENTS`` shows a
+  completed block to reads one ``axi_clk`` cycle later than ``BLOCKS`` and ``GRAD_PEAK`` do.
 * Clear: a write to ``0x01C`` with ``wstrb`` = ``4'b1111`` and ``wdata[0]`` = 1 clears the bit and
   ends with OKAY. A write with ``wdata[0]`` = 0 ends with OKAY and leaves the bit. Bits 31 to 1
   read as zero and ignore writes. An unaligned address or a partial ``wstrb`` ends with SLVERR and
@@ -200,16 +204,19 @@ Coefficient access
 
 A read of ``COEF[c]`` returns coefficient c of the slice that ``READ_SLICE`` names, as it is in
 that slice's coefficient SRAM when the read reaches the slice. A write of ``COEF[c]`` writes the
-value to coefficient c of all eight slices and sets the taps that follow from it. The write
+value to coefficient c of all eight slices and sets the taps that follow from it. Every word that
+enters ``sample_in`` after the write's response is equalized with the new taps. The write
 ends with OKAY only when ``CTRL.ADAPT_EN`` is 0 and the update controller is idle
 (``STATUS.IDLE`` = 1) at the time the write reaches the core. Otherwise it ends with SLVERR and
 changes nothing. Clearing ADAPT_EN lets a running block finish, so software waits for IDLE before
 it writes coefficients.
 
 A coefficient access is carried out between update phases that do not hold the coefficient SRAM:
-while the controller is idle or capturing, it completes within 40 cycles. One that arrives during
-the gradient, funnel or apply phase waits until that phase has ended, at most
-``GRADIENT_CYCLES`` + 200 cycles. A read that waited returns the coefficient after the update.
+while the controller is idle or capturing, it completes within 40 cycles. A read that arrives
+during the gradient, funnel or apply phase waits until that phase has ended, at most
+``GRADIENT_CYCLES`` + 200 cycles. A read that waited returns the coefficient after the update. A
+write is answered at once, within 40 cycles, in every phase. Both bounds are counted from the edge
+that takes the access to the first edge at which its response is valid.
 
 Ordering
 ~~~~~~~~
@@ -275,8 +282,10 @@ A register access to cluster n takes 2 + 5n ``axi_clk`` cycles from the edge tha
 at the first cluster to the first edge at which the response is valid there, when every port on
 the way is idle and open: 2 cycles for cluster 0, 7, 12 and 17 for clusters 1 to 3. Each hop adds
 one cycle in the forwarding cluster's slave, one in its master port's registers, the next
-cluster's own accept and decode, and one cycle to carry the response back. A coefficient access
-adds its time in the target's core (Coefficient access, above).
+cluster's own accept and decode, and one cycle to carry the response back. At a cluster that
+forwards, the request is valid on ``m_axi`` at the second ``axi_clk`` edge after its slave takes
+it, and the response is valid on ``s_axi`` at the second edge after ``m_axi`` takes it. A
+coefficient access adds its time in the target's core (Coefficient access, above).
 
 Longest wait
 ~~~~~~~~~~~~
@@ -346,20 +355,24 @@ Reset           Minimum length What happens
                                ``axi_rst_out_n`` fall with the reset, without waiting for a clock edge.
 =============== ============== =================================================================================
 
-The port accepts no transfer while ``axi_rst_n`` is low, while the core is in reset (seen in the
-AXI domain within two ``axi_clk`` cycles of ``rst_n`` falling), or while the coefficient
-initialization runs. While ``rst_n`` alone is low:
+The port accepts no transfer while ``axi_rst_n`` is low, while the core is in reset, or while the
+coefficient initialization runs. After ``rst_n`` falls the port can still take a transfer on the
+first two ``axi_clk`` edges, and takes none from the third. While ``rst_n`` alone is low:
 
 * a coefficient access that is outstanding ends with SLVERR (read data zero), and an answer to it
   that comes later is dropped;
 * ``CTRL.ADAPT_EN`` is cleared;
-* non-coefficient registers keep their values, and their reads and writes wait until the port
-  accepts again.
+* ``STRIDE``, ``MU``, ``READ_SLICE`` and ``EVENTS`` keep their values, and their reads and writes
+  wait until the port accepts again. A read taken on the first two ``axi_clk`` edges after
+  ``rst_n`` falls returns the old or the reset value of ``CTRL``, ``STATUS``, ``BLOCKS`` and
+  ``GRAD_PEAK``.
 
 While ``axi_rst_n`` alone is low, the core drops every answer that it holds for the AXI domain and
 ignores answers to requests made before the reset. The update controller finishes a running block
 and then stays idle, because ADAPT_EN is now 0. The datapath runs on.
 
 Each reset may be asserted at any time, in any cycle of a transfer, alone or with the other.
-After release, the first access may be presented in the first cycle. It is accepted once the port
-is ready, and completes normally.
+After release, the first access may be presented in the first cycle. A request that waits at the
+release of ``axi_rst_n`` is taken on the sixth ``axi_clk`` edge after ``axi_rst_n`` rises at the
+cluster's pin, two edges after its slave leaves its reset, unless the core is in reset or
+initializes. It completes normally.

@@ -76,8 +76,10 @@ cycle.
 
 1. Capture. Every S-th cycle each slice writes snapshot a = 0 to 127: its window and the four
    errors that this window produced. Snapshot a holds the sample word that entered the cluster
-   S x a cycles after the word of snapshot 0. The position of snapshot 0 is fixed by the design
-   but not specified.
+   S x a cycles after the word of snapshot 0. A block started from idle takes as snapshot 0 the
+   word on ``sample_in`` in the cycle that begins at the ``axi_clk`` edge that takes the ``CTRL``
+   write setting ADAPT_EN. A block that follows another takes its snapshot 0 T cycles, at the
+   earlier block's stride, after the earlier one's.
 2. Gradient. For each feature f and output i the slice forms g_(4f+i) = sum over a of
    e_i[a] x feature_f[a] on 19 bits, and writes it beside coefficient 4f + i. The phase takes
    ``GRADIENT_CYCLES`` = 128 x (12 + ``NUM_CROSS``) + 16 cycles.
@@ -220,7 +222,9 @@ Edge   Ports                                        Pins  Placement
 south  ``sample_in``                                192   24 pins of time step k under slice k
 south  ``axi_clk``, ``clk``, ``rst_n``              3     centre
 north  ``eq_out``                                   256   32 pins of time step k above slice k
-north  ``scan_en``, ``scan_in``, ``scan_out``       11    beside the centre
+north  ``scan_in[4:0]``, ``scan_out[4]``            6     west end
+north  ``scan_en``                                  1     centre
+north  ``scan_out[3:0]``                            4     east end
 west   ``overlap_in``                               48    lower part
 west   ``axi_rst_n``, ``s_axi_*``                   111   upper part
 east   ``overlap_out``                              48    lower part
