@@ -1,6 +1,6 @@
 # RTL of the working tree against a release's RTL, register by register, by gatesyn and eqcheck
 
-RTL_RELEASE_COMMIT ?= ba5f2c3
+RTL_RELEASE_COMMIT ?= 3794208
 RTL_RELEASE_PATCH := eco/eco2_rtl.patch
 RTL_RELEASE_COMPARED ?= $(ROOT)/rtl
 BUILD_ROOT ?= $(ROOT)/build
