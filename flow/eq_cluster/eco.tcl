@@ -109,6 +109,52 @@ proc own_port_buffers {port} {
   return $buffers
 }
 
+# RVT buffers and hold cells on an endpoint's setup path, the nearest first. Those before the
+# port's own buffers drive other endpoints too.
+proc path_rvt_cells {pin} {
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[is_port $point_pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $point_pin]
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [$inst isDoNotTouch] ||
+        ![regexp {^(BUF|HB).*_R$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set cells [linsert $cells 0 $inst]
+  }
+  return $cells
+}
+
+# A buffer to its LVT twin, taken back where the endpoint's hold falls below its margin
+proc lvt_keeps_hold {inst pin need_hold} {
+  set master [[$inst getMaster] getName]
+  replace_cell [$inst getName] [regsub {_R$} $master _L]
+  if {[hold_slack $pin] < $need_hold} {
+    replace_cell [$inst getName] $master
+    return 0
+  }
+  return 1
+}
+
+# Hold left beyond each endpoint's own margin, over the paths through a cell's output
+proc hold_spare_through {inst} {
+  set output [get_pins -quiet "[$inst getName]/Y"]
+  if {![llength $output]} {
+    return -1.0
+  }
+  set spare 1e9
+  foreach path [find_timing_paths -path_delay min -scenes fast -through $output -group_path_count 50 \
+    -endpoint_path_count 1] {
+    set spare [expr {min($spare, [get_property $path slack] - [needed_hold [get_property $path endpoint]])}]
+  }
+  return $spare
+}
+
 # A slower twin of a buffer: LVT to RVT, which keeps the footprint and the wires, a larger RVT
 # buffer down to BUFx2, or an RVT delay cell up to the next, whose pins move. The output buffer that
 # repair sized down to a delay cell had no twin, and overlap_out[2] kept 3.2 ps of flat hold in the
@@ -318,14 +364,31 @@ proc repair_round {round ends} {
             break
           }
         }
+        if {$faster ne ""} {
+          if {![lvt_keeps_hold $faster $pin $need_hold]} {
+            break
+          }
+          incr swapped
+          continue
+        }
+        # With its own buffers all LVT, the output takes a hold cell of the stretch that it shares
+        # with other ports to LVT, where every endpoint through that cell keeps its hold margin
+        # (m_axi_araddr[4] beside m_axi_awaddr[4], which share one register and its hold cells).
+        foreach inst [path_rvt_cells $pin] {
+          if {$inst ni $refused} {
+            set faster $inst
+            break
+          }
+        }
         if {$faster eq ""} {
           break
         }
         set master [[$faster getMaster] getName]
         replace_cell [$faster getName] [regsub {_R$} $master _L]
-        if {[hold_slack $pin] < $need_hold} {
+        if {[hold_spare_through $faster] < 0.0} {
           replace_cell [$faster getName] $master
-          break
+          lappend refused $faster
+          continue
         }
         incr swapped
       } elseif {$round > 1 && ![is_port $pin] && $removed == 0 && [llength [own_eco_cells $pin]]} {
@@ -347,10 +410,7 @@ proc repair_round {round ends} {
       } elseif {[llength $buffers]} {
         # A swap that breaks hold is taken back, and the endpoint keeps the setup it has.
         set buffers [lassign $buffers inst]
-        set master [[$inst getMaster] getName]
-        replace_cell [$inst getName] [regsub {_R$} $master _L]
-        if {[hold_slack $pin] < $need_hold} {
-          replace_cell [$inst getName] $master
+        if {![lvt_keeps_hold $inst $pin $need_hold]} {
           break
         }
         incr swapped
