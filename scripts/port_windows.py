@@ -24,8 +24,7 @@ CLOCKS = {"clk": "", "axi_clk": "_axi"}
 PARTNERS = {"s_axi_in": "m_axi_out", "s_axi_out": "m_axi_in"}
 # The master port's valid and ready outputs fall with its own reset synchronizer, so each is fed by its
 # flag and by the synchronizer's second flop. Its response valids end at the ready flag, done, and the
-# response registers and their clock gates. Any of these may hold a port's worst path at one corner
-# and not at the other, so its row may name another register at each corner. No other port may.
+# response registers and their clock gates. Each of these ports runs to exactly its own.
 MASTER_SYNCHRONIZER = "u_resets.u_master_sync.sync_rst_n"
 HANDSHAKE_REGISTERS = {f"m_axi_{flag}": {f"u_forward.{flag}", MASTER_SYNCHRONIZER}
                        for flag in ("awvalid", "wvalid", "arvalid", "bready", "rready")}
@@ -216,16 +215,21 @@ for level in args.levels:
         if not faults:
             data[(corner, level)] = (windows, registers, summary)
 
-# Both corners must see the same register on each path, but for the master's handshake ports, which
-# may see any two of their own.
+# Both corners must see the same register on each path, but for an AXI port whose paths end at
+# several registers, which may see any two of its own: the slave's arvalid reaches the grant of
+# both kinds, and its valid outputs a flag and the reset synchronizer, as the master's do.
+def several_own(group, key, first, second):
+    rows = [registers[(group, key)] for registers in (first, second)]
+    return all(len(row.get("ends", ())) > 1 and row["register"] in row["ends"] for row in rows)
+
+
 for level in args.levels:
     if all((corner, level) in data for corner in corners):
         first, second = (data[(corner, level)][1] for corner in corners)
         differ = [(group, key) for (group, key), row in first.items()
                   if (group, key) not in second or second[(group, key)]["register"] != row["register"]]
-        handshakes = [(group, key) for group, key in differ if key in HANDSHAKE_REGISTERS and (group, key) in second
-                      and {register_name(registers[(group, key)]["register"]) for registers in (first, second)}
-                      <= HANDSHAKE_REGISTERS[key]]
+        handshakes = [(group, key) for group, key in differ
+                      if (group, key) in second and several_own(group, key, first, second)]
         refused = [key for group, key in differ if (group, key) not in handshakes]
         moved = [f"{key} (" + ", ".join(f"{register_name(registers[(group, key)]['register'])} at {corner}"
                                         for registers, corner in zip((first, second), corners)) + ")"
@@ -234,7 +238,7 @@ for level in args.levels:
                        f"{len(refused)} paths end at other registers in {' and '.join(corners)}, such as "
                        f"{', '.join(refused[:3])}" if refused or len(first) != len(second) else
                        f"the same register on every path in {' and '.join(corners)}"
-                       + (f" but {len(moved)} of the master's handshake ports, each at two of its own registers: "
+                       + (f" but {len(moved)} ports, each at two of the registers that its paths reach: "
                           + " and ".join(moved) if moved else ""))
 
 levels = [level for level in args.levels if all((corner, level) in data for corner in corners)]
