@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Checks of every landing: model, benches of both levels, slice placement, equivalence, early
-# sign-off, floorplan rules of the slice and of the top's floorplan, the self-tests of the GDS
-# comparison and of the bump grid sweep
+# Checks of every landing: model, benches of both levels, the four-state cluster bench, slice
+# placement, equivalence, early sign-off, floorplan rules of the slice and of the top's floorplan,
+# the self-tests of the GDS comparison and of the bump grid sweep
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -71,6 +71,9 @@ benches() {
 }
 
 step benches benches
+# The cluster bench in four states, with the assertions bound into the RTL, which the sign-off's
+# own bench may not hold
+step sim-bench env SIM_BENCH_JOBS="$THREADS" SIM_BENCH_DIR=build/ci/sim_bench tools/sim_bench.sh
 step place-slice flow DESIGN=eq_slice check-place
 step equiv-slice flow DESIGN=eq_slice equiv
 step power-estimate-selftest flow DESIGN=eq_slice power-estimate-selftest

@@ -8,7 +8,7 @@ related_clocks = [["clk", "axi_clk"]]
 [[extra_bench]]
 top = "eq_cluster_scan_tb"
 files = ["tb/eq_tb_pkg.sv", "tb/eq_stream.sv", "tb/eq_axi_master.sv", "tb/eq_axi_monitor.sv",
-  "tb/eq_cluster_scan_tb.sv"]
+  "tb/eq_slice_assertions.sv", "tb/eq_cluster_scan_tb.sv"]
 plusargs = ["+test=scan_hold"]
 
 # Four clusters joined as a lane and configured through the first one's slave port: every cluster's
@@ -18,10 +18,33 @@ plusargs = ["+test=scan_hold"]
 [[extra_bench]]
 top = "eq_lane_tb"
 files = ["tb/eq_tb_pkg.sv", "tb/eq_axi_master.sv", "tb/eq_axi_monitor.sv", "tb/eq_axi_responder.sv",
-  "tb/eq_lane_stream.sv", "tb/eq_lane_tb.sv"]
+  "tb/eq_lane_stream.sv", "tb/eq_slice_assertions.sv", "tb/eq_lane_tb.sv"]
 plusargs = ["+test=registers", "+test=coefficients", "+test=axi_reset", "+test=core_reset", "+test=held_read",
   "+test=longest_wait", "+test=min_resets +access=read +verilator+rand+reset+2",
   "+test=min_resets +access=write +verilator+rand+reset+2", "+test=responder"]
+
+# Each breaks one of the assertions that tb/eq_slice_assertions.sv binds into the RTL. The design
+# check refuses binds in design.json's bench, so the project's four-state run of that bench, which
+# adds them, must print the assertion's message.
+[[fault]]
+patch = "tests/cases/eq_slice_op_in_gradient.patch"
+command = "tools/sim_bench.sh +test=adapt"
+says = "eq_slice: coefficient operation on ctl_in during the gradient phase"
+
+[[fault]]
+patch = "tests/cases/eq_slice_capture_in_gradient.patch"
+command = "tools/sim_bench.sh +test=adapt"
+says = "eq_slice_gradient: capture while snapshots are read"
+
+[[fault]]
+patch = "tests/cases/eq_slice_grad_valid_early.patch"
+command = "tools/sim_bench.sh +test=adapt"
+says = "eq_slice_update: grad_valid not five cycles after a funnel or read on ctl_in"
+
+[[fault]]
+patch = "tests/cases/eq_update_ctrl_step_on_funnel.patch"
+command = "tools/sim_bench.sh +test=adapt"
+says = "eq_update_ctrl: step to apply in the cycle of a funnel issue"
 
 [[mode]]
 name = "func"

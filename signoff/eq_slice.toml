@@ -24,7 +24,8 @@ model = ["sim/fakeram7_128x64.sv"]
 # cluster's bench cannot look
 [[extra_bench]]
 top = "eq_slice_tb"
-files = ["tb/eq_tb_pkg.sv", "tb/eq_slice_checker.sv", "tb/eq_slice_tb.sv"]
+files = ["tb/eq_tb_pkg.sv", "tb/eq_slice_checker.sv", "tb/eq_slice_assertions.sv",
+  "tb/eq_slice_tb.sv"]
 plusargs = ["+test=ports"]
 
 # Port budgets, one set for all eight positions (specification, Port budgets)
