@@ -957,13 +957,18 @@ module eq_lane_tb;
     coef_check(hop, 3, "after refused writes");
   endtask
 
-  // A read and a write presented at the same edge: the read goes first, wherever either goes
+  // A read and a write presented at the same edge. The first cluster's slave takes first the kind
+  // that it did not take last, wherever either goes, so each pair follows a lone read or write of
+  // the first cluster that sets which kind that is.
   task automatic ordering();
     logic [31:0] read_data;
+    logic [31:0] lone_data;
+    logic [31:0] expected;
     logic [1:0] read_resp;
     logic [1:0] write_resp;
     bit read_done;
     bit write_done;
+    bit write_first;
     longint read_accepted;
     longint read_answered;
     longint write_accepted;
@@ -976,17 +981,25 @@ module eq_lane_tb;
       read_hop = pair % CLUSTERS;
       write_hop = pair < CLUSTERS ? read_hop : CLUSTERS - 1 - read_hop;
       value = 32'(pair + 2);
+      write_first = pair % 2 == 0;
+      if (write_first) read_register(0, ADDR_STATUS, lone_data);
+      else write_register(0, ADDR_EVENTS, 32'h0);
       axi_edge();
       fork
         lane_read(read_hop, ADDR_MU, PLAIN, read_data, read_resp, read_done, read_accepted, read_answered);
         lane_write(write_hop, ADDR_MU, value, 4'hF, PLAIN, write_resp, write_done, write_accepted, write_answered);
       join
-      if (!read_done || read_resp !== OKAY || read_data !== mu_model[read_hop])
-        fail($sformatf("MU of cluster %0d read beside a write to cluster %0d: %s 0x%08h, expected the old 0x%08h",
-                       read_hop, write_hop, resp_name(read_resp), read_data, mu_model[read_hop]));
+      expected = write_first && write_hop == read_hop ? value : mu_model[read_hop];
+      if (!read_done || read_resp !== OKAY || read_data !== expected)
+        fail($sformatf("MU of cluster %0d read beside a write to cluster %0d, %s first: %s 0x%08h, expected 0x%08h",
+                       read_hop, write_hop, write_first ? "write" : "read", resp_name(read_resp), read_data,
+                       expected));
       if (!write_done || write_resp !== OKAY)
         fail($sformatf("MU write to cluster %0d beside a read: %s", write_hop, resp_name(write_resp)));
-      if (write_accepted <= read_answered)
+      if (write_first && read_accepted <= write_answered)
+        fail($sformatf("read of cluster %0d accepted before the write to cluster %0d beside it was answered",
+                       read_hop, write_hop));
+      if (!write_first && write_accepted <= read_answered)
         fail($sformatf("write to cluster %0d accepted before the read of cluster %0d beside it was answered",
                        write_hop, read_hop));
       mu_model[write_hop] = value;
