@@ -56,6 +56,15 @@ is not a drop-in for release 5.1: ports are added, the address widens from 12 to
 (section Scan). Release 6.0 is the part for a lane of abutted clusters, and release 5.1 stays the
 part for a chip that reaches each cluster's west edge. Each is rebuilt from its own commit.
 
+Release 6.1 is a drop-in for release 6.0 at every pin and in every view but timing and scan. Its
+slave takes a waiting request after at most one transaction ahead of it, whatever the other channel
+does: when a read and a write both wait, the kind that was not taken last goes first
+(Luganville-EQ interface, section Ordering). Release 6.0 took a waiting read first, so a master
+that kept a read waiting, software polling ``STATUS`` for example, held a write off for as long as
+it polled. The slice is release 5.0's file for file, and the top is laid out anew in the same die
+with the same pins and bump map, so its timing views and its scan chains change (chain 4 holds 177
+flops, section Scan). A chip that uses release 6.0 should move to release 6.1.
+
 Hand-off views
 --------------
 
@@ -618,10 +627,10 @@ i = 0 to 3 ``clk``     5,795  chain i of slices 0 to 7 (667 flops each), from we
                               the top's segment i (459 flops, 460 in chain 3, which therefore
                               holds 5,796) between slices 2i + 1 and 2i + 2, and segment 3 after
                               slice 7
-4          ``axi_clk`` 176    the ``axi_clk`` flops of the top: the slave's 82 at the west end of
+4          ``axi_clk`` 177    the ``axi_clk`` flops of the top: the slave's 83 at the west end of
                               the north strip, with the two ``EVENTS`` flops, the master port's
-                              90 at the east end and four reset stages (77 flops in releases
-                              4.0 to 5.1, 75 in release 3.0)
+                              90 at the east end and four reset stages (176 flops in release 6.0,
+                              77 in releases 4.0 to 5.1, 75 in release 3.0)
 ========== =========== ====== ================================================================
 
 Release 4.0 keeps the count, clock and length of every chain, at the top as in the table and in each
@@ -629,9 +638,10 @@ slice four chains of 667 flops. The two ``EVENTS`` flops come from the RTL and s
 the order of the flops along a chain may change, so the order within each segment is the
 layout's. The
 chip must regenerate its test patterns for release 4.0's netlists, because release 3.1's patterns
-follow release 3.1's order. Release 6.0 lays the top out anew, so the order of the top's segments in
-chains 0 to 3 changes as well as chain 4, which grows to 176 flops. The chip must regenerate its
-patterns for all five chains of release 6.0; release 5.1's patterns would fail a good die.
+follow release 3.1's order. Releases 6.0 and 6.1 each lay the top out anew, so the order of the
+top's segments in chains 0 to 3 changes as well as chain 4, which grows to 176 flops in release 6.0
+and 177 in release 6.1. The chip must regenerate its patterns for all five chains of release 6.1;
+release 6.0's patterns would fail a good die.
 
 The chains enter at the west end of the north edge and leave at its east end, except chain 4, which
 enters and leaves at the west end of the north edge although it also holds the master port's flops
@@ -641,13 +651,13 @@ Spare cells). The chains hold no lockup
 latches, since no chain crosses a clock, and each hop between a slice and the top's segments is
 timed in shift mode like any other (hold between registers +10.3 ps at FF in flat timing of the release 4.0 run, +9.3 ps in release 3.1). The
 kit's scan flop has only an inverted output, so every stage inverts. A bit therefore leaves chains 0
-to 2, which hold an odd number of flops, inverted, and chains 3 and 4, which hold an even number, as
-it entered (chain 4 held 77 and inverted until release 6.0).
+to 2 and 4, which hold an odd number of flops, inverted, and chain 3, which holds an even number, as
+it entered (chain 4 held 176 and did not invert in release 6.0).
 
 One load of the core chains takes 5,796 shift cycles, about 58 us (release 3.1 run). A shift of a
 pattern through every chain of both levels passes in the project's scan check (``make check-scan``)
-on the routed netlists of the release 3.1 run, chain 4 at 77 flops, and of the release 6.0 run,
-chain 4 at 176 flops, with the unused spare flops off the chains.
+on the routed netlists of the release 3.1 run, chain 4 at 77 flops, and of the release 6.1 run,
+chain 4 at 177 flops, with the unused spare flops off the chains.
 
 In functional mode ``scan_en`` is timed like a data input on ``clk``, and its cycle is split
 between the chip, the top and the slices:
@@ -916,9 +926,9 @@ These need the chip's decision or confirmation:
   decide how its clock generator gives ``axi_clk`` this test clock, for example by bypassing the
   divider during test.
 * The chip must deliver ``scan_en`` within its 270 ps budget (section Scan).
-* The chip must regenerate its scan patterns for release 6.0's netlists, for all five chains: the
-  top is laid out anew, so the order of every chain changes, and chain 4 grows from 77 to 176 flops
-  (section Scan).
+* The chip must regenerate its scan patterns for release 6.1's netlists, for all five chains: the
+  top is laid out anew, so the order of every chain changes, and chain 4 holds 177 flops (section
+  Scan).
 
 This is the cluster's own:
 

@@ -276,81 +276,81 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
      - M2, M3, M4, M6
      - south strip, over the slices on M6, channels
      - 0
-     - 220.6
-     - 18.8
-     - 187.7
+     - 205.7
+     - 26.3
+     - 157.3
    * - outputs
      - 8 x 32
      - 2 (slice output register, top output register)
      - M2, M3, M4, M5, M6, M7
-     - straight north into the north strip
+     - north into the north strip, over the slices
      - 0
-     - 78.7
-     - 15.9
-     - 233.7
+     - 134.3
+     - 14.7
+     - 153.8
    * - overlap in
      - 48
      - 1 (west register)
      - M2, M3, M4, M5, M6, M7
      - west end, south strip, over the slices
      - 0
-     - 7.3
-     - 0.8
-     - 63.5
+     - 22.3
+     - 0.7
+     - 43.4
    * - overlap out
      - 48
      - 1 (overlap register)
      - M2, M3, M4, M5, M6, M7
      - south strip from the step 6 and 7 pins, over the slices, channels, east end
      - 0
-     - 5.8
-     - 10.5
-     - 125.2
+     - 0.3
+     - 12.2
+     - 133.6
    * - gradient fan-in
      - 8 x 33
      - 2 to 3 (slice port register, station above the slice, station at the adder for the 19 bits of the partial gradient)
      - M2, M4, M6, M7
      - north strip on M6 and M7, over the slices, channels
      - 0
-     - 99.1
-     - 14.4
-     - 163.0
+     - 118.2
+     - 14.2
+     - 201.8
    * - broadcast and control
      - 50 to every slice
      - 3 (register at the centre, station above each slice, slice port register)
      - M2, M3, M4, M6
      - north strip
      - 0
-     - 133.3
-     - 16.9
-     - 158.2
+     - 168.3
+     - 17.6
+     - 187.9
    * - AXI and configuration
      - 110 pins at each edge, about 80 wires to the controller
      - 0 to 2 (slave registers at the west end, master port registers at the east end)
      - M2, M3, M4, M5, M6, M7
      - north strip, over the slices, east end, channels
      - 0
-     - 15.2
-     - 8.8
-     - 231.9
+     - 14.0
+     - 8.4
+     - 201.0
    * - AXI forward
      - 87 wires, register to register: 52 eastward (request) and 35 westward (response)
      - 0 (slave registers to the master port's registers)
      - M2, M4, M6, M7
      - north strip, over the slices, channels
      - 0
-     - 33.6
-     - 11.1
-     - 175.5
+     - 36.5
+     - 14.2
+     - 201.0
    * - samples
      - 192
      - 1 (sample register)
      - M2, M3, M4, M5
      - south strip
      - 0
-     - 123.4
-     - 15.4
-     - 125.2
+     - 137.4
+     - 20.2
+     - 133.6
    * - clock
      - ``clk`` and ``axi_clk``
      - 0
@@ -359,36 +359,36 @@ feeds through a slice, so the eight copies of the slice carry no top-level wire.
      - 0
      - none
      - none
-     - 92.1
+     - 120.7
    * - reset
      - ``rst_n``, ``axi_rst_n`` and ``axi_rst_out_n``, one to every slice
      - 2 to 6 (two synchronizer flops to ``axi_rst_out_n``; two synchronizer flops, two registered stages, the reset register below the slice, the slice's reset register)
      - M2, M3, M4, M5, M6, M7
      - north strip, south strip, channels, over the slices
      - 0
-     - 32.1
-     - 20.4
-     - 152.1
+     - 32.7
+     - 21.0
+     - 136.8
    * - scan enable
      - 1 to every slice
      - 0
      - M2, M3, M4, M5, M6, M7
      - north strip, south strip, channels, over the slices
      - 0
-     - 19.2
-     - 27.9
-     - 138.6
+     - 36.7
+     - 23.5
+     - 175.1
    * - scan chains
      - 4 through the slices, 1 in the top
      - 1 to 2 (a slice's first or last scan flop at each end)
      - M2, M3, M4, M5, M6
      - north strip, over the slices, channels
      - 0
-     - 6209.0
-     - 25.4
-     - 174.4
+     - 6189.7
+     - 28.1
+     - 160.2
 
-The slack and slew columns are the worst of each bus in flat timing of the release 6.0 layout at
+The slack and slew columns are the worst of each bus in flat timing of the release 6.1 layout at
 900 ps (``make check-buses``). They change with every layout and are compared with the run, not
 judged. Against release 3.1 at 1.0 GHz the AXI bus lost about 37 ps, on the paths between the AXI
 slave and the update controller, which are timed in one ``clk`` period.
@@ -398,8 +398,8 @@ busiest cut, west of the centre, against 250 M4 and 187 M6 tracks in 12 um. Rele
 at 9.72 um from its register rows and local wiring (section Release 5.0: area recovery at the top)
 and gives its long runs, the gradient lanes and the wires between the AXI slave and the update
 controller, the layers M6 and M7: they run on the strip's M6 and, where it fills, on M6 over the
-slices, which hold about 2,400 M6 tracks each less the top's power straps (23% of the gradient's
-wire and 21% of the AXI bus's in the release run). The south strip carries at most about
+slices, which hold about 2,400 M6 tracks each less the top's power straps (42% of the gradient's
+wire and 26% of the AXI bus's in the release 6.1 run). The south strip carries at most about
 62 wires past any channel (the window wires and the overlap) on 90 M4 and 67 M6 tracks in 4.32 um.
 
 The longest gradient lane runs about 195 um, from the station above slice 0 or 7 to the station at
@@ -413,10 +413,10 @@ register at the south-east corner, at most about 110 um, well inside the 450 ps 
 the strips, and enters at the slice's pin beside the clock pin on the south edge. ``scan_en`` and
 the top's scan segments run mostly in the north strip.
 
-The top is routed on M2 to M7 with no router marker, on 212.8 mm of wire in release 6.0's layout
-(153.3 mm in release 5.0's run, 152.6 mm in release 4.0's), 35% of it on M6 (29% in release 5.0).
-The AXI crossing of release 6.0 takes 39.8 mm of it, 63% on M6 and 19% on M7, and the AXI ports'
-own wiring with their hold padding 44.4 mm. Over a slice the top's wires
+The top is routed on M2 to M7 with no router marker, on 209.8 mm of wire in release 6.1's layout
+(212.8 mm in release 6.0's, 153.3 mm in release 5.0's run, 152.6 mm in release 4.0's), 35% of it
+on M6 (29% in release 5.0). The AXI crossing takes 40.5 mm of it, 60% on M6 and 16% on M7, and the
+AXI ports' own wiring with their hold padding 44.4 mm. Over a slice the top's wires
 use only M6 and M7, apart from the vias that land on the slice's M5 pins, and no slice copy carries
 a top-level net. Besides the gradient lanes, parts of other buses cross the slices on M6: a
 fifth of the AXI wiring on its way from the west end to the controller, a quarter of the overlap
@@ -425,7 +425,7 @@ takes a shorter path over the row than along the strip (release 5.0 run). The gr
 reach the adder's multiplexer straight from the station above the slice.
 
 The table was written again from the output of ``make check-buses`` on the routed top of release
-6.0, and the check compares it with every new layout. A net belongs to a bus by the top ports, slice pins
+6.1, and the check compares it with every new layout. A net belongs to a bus by the top ports, slice pins
 and bus registers on it, together with the buffers and inverters between them. Layers and route
 regions name every layer or region that carries more than 5% of the bus's wire, and the strips
 hold the local wiring to the registers, so M2 and M3 appear beside the layers of the long runs.
@@ -1269,14 +1269,15 @@ Level           Chain Clock     Flops
 ``eq_cluster``  1     clk       5,795
 ``eq_cluster``  2     clk       5,795
 ``eq_cluster``  3     clk       5,796
-``eq_cluster``  4     axi_clk   176
+``eq_cluster``  4     axi_clk   177
 =============== ===== ========= =======
 
 Each core chain of the cluster holds chain i of all eight slices (5,336 flops) and the top's own
-``clk`` flops in between. Chain 4 holds the 176 flops of the ``axi_clk`` domain: the slave's 82,
-among them the two of ``EVENTS`` (``blocks_seen`` and ``block_done``), the forwarder's 90 and the
-four registered reset stages. It held 77 until release 6.0, which adds the slave's hop count, byte
-offset, strobes and response bit and the master port's registers.
+``clk`` flops in between. Chain 4 holds the 177 flops of the ``axi_clk`` domain: the slave's 83,
+among them the two of ``EVENTS`` (``blocks_seen`` and ``block_done``) and ``write_turn``, the
+forwarder's 90 and the four registered reset stages. It held 77 until release 6.0, which adds the
+slave's hop count, byte offset, strobes and response bit and the master port's registers, and 176
+in release 6.0, before ``write_turn``.
 
 Clock gates (``eq_clock_gate``, whose test enable is ``scan_en``) sit on the tap registers, the
 update engine, the gradient path and the configuration registers. The datapath pipeline has none.
