@@ -708,7 +708,10 @@ the scan shift of the project's own checks.
      - The specification and the lane testbench's measured wait.
      - passes (interface, sections Ordering and latency and Longest wait; the lane testbench
        measures 2,545 ``clk`` cycles for a write queued behind a ``COEF`` read that cluster 3's
-       gradient phase holds, and 2,510 for the held read)
+       gradient phase holds, and 2,510 for the held read). The bound needs the slave's choice of
+       release 6.1: release 6.0 took a waiting read first, and the cluster testbench's phases run
+       held an ``MU`` write 3,581 ``axi_clk`` cycles behind 895 back-to-back reads there, against 1
+       to 4 cycles behind at most one read in release 6.1 (interface, section Ordering).
    * - J6
      - moderate
      - The top is laid out anew, so the order of the top's segments in chains 0 to 3 changes too,

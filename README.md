@@ -188,8 +188,16 @@ Release 6.0 changes the top's RTL in its AXI slave alone, for a reason from a re
 reached, so three clusters of every lane could not be configured. The slave gains a hop count in
 address bits 13 and 12 and a forwarder (`eq_axi_forward`) with the master port `m_axi_*` and
 `axi_rst_out_n` on the east edge, and `axi_clk` moves to the south edge. Every other register of
-the top and the whole slice stay; `make check-rtl-release` proves them against release 5.1
+the top and the whole slice stay; `make check-rtl-release` proved them against release 5.1
 (ba5f2c3) register by register.
+
+Release 6.1 changes the slave's choice between a waiting read and a waiting write, for a reason
+from a failing case: a master that presented a read of `STATUS` or `BLOCKS` at the edge after each
+response held a write of `MU` off for 3,583 `axi_clk` cycles, until its 900th read, far past the
+interface's longest wait. A register `write_turn` records the kind granted last, and the kind not
+granted last goes first (interface, section Ordering). `make check-rtl-release` now proves the RTL
+against release 6.0 (3794208) with the slave's `state[1:0]`, `read_ready`, `write_ready` and
+`write_turn` listed (`signoff/eq_cluster.rtl_changes.txt`); the slice is equal throughout.
 
 ## Use
 
