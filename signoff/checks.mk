@@ -304,7 +304,7 @@ check-scan-plan-selftest:
 	@mkdir -p $(CHECK_SELFTEST)
 	@$(call check_expect_failure,python3 $(CHECK_ROOT)/scripts/check_scan.py --dir $(CHECK_DIR)/scan \
 	  --level eq_slice 4 --level eq_cluster 5 --plan $(CHECK_ROOT)/tests/cases/plan_scan_chains_bad.rst, \
-	  $(CHECK_SELFTEST)/scan_plan.txt,scan shift,FAIL+chains+eq_cluster:+chain+4+holds+176+flops$(comma)+the+plan+175 \
+	  $(CHECK_SELFTEST)/scan_plan.txt,scan shift,FAIL+chains+eq_cluster:+chain+4+holds+177+flops$(comma)+the+plan+176 \
 	  PASS+chains+eq_slice:)
 
 # The slice with the untied spare flop, whose chains must still shift
