@@ -14,6 +14,11 @@ fails = "bench"
 patch = "tests/cases/eq_cluster_events_core_reset.patch"
 fails = "bench"
 
+# A read always granted before a write that waits with it must fail the bench
+[[fault]]
+patch = "tests/cases/eq_axi_slave_read_first.patch"
+fails = "bench"
+
 [files]
 synth = "build/eq_cluster/synth/eq_cluster.v"
 def = "build/eq_cluster/final/eq_cluster.def"
