@@ -25,7 +25,7 @@ ports and pins, and the behaviour at every port in every cycle of functional mod
 part of its RTL. What changes for the chip is the clock (section Clocks), the port budgets and the
 lane's clock at the seam (section The seam between clusters), the wrap-around (section Wrap-around
 of the overlap) and the test patterns (section Scan). Release 3.1 stays the 1.0 GHz part. Each measured
-figure in these notes names its run: the pins, clocks, seam and power are release 6.0's, the
+figure in these notes names its run: the pins, clocks, seam and power are release 6.1's, the
 wrap-around release 5.0's and the uniform bump grid release 5.1's, and some sections keep release
 3.0 or 3.1 figures at 1.0 GHz.
 
@@ -77,8 +77,8 @@ handed off from its spare stage (``7_spare.odb``, the files of ``make spare-gds`
 views of ``make DESIGN=eq_slice spare-views``), and the manifest also gives the checksum of the
 database that the stage started from, the slice's final database and the top's final ECO. The
 views of release 4.0 are at 900 ps; release 3.1's come from its own commit. Release 5.1's views were
-release 5.0's with the bump map added. Release 6.0 writes the top's views anew, with the new ports,
-and ``make check-release50`` holds the slice's database, DEF, netlist, GDS, LEF and Liberty to
+release 5.0's with the bump map added. Releases 6.0 and 6.1 write the top's views anew, 6.0 with
+the new ports, and ``make check-release50`` holds the slice's database, DEF, netlist, GDS, LEF and Liberty to
 release 5.0's manifest.
 
 ================== ================================== ======================================
@@ -151,25 +151,25 @@ this is the commit checked out when ``make handoff`` runs, and the layout that i
 been built at an earlier one. ``HANDOFF_BUILD`` and ``HANDOFF_DIR`` point the hand-off at another
 build and output folder, and the sessions keep their logs in ``build/handoff_work/``.
 
-The latest sign-off is the release 5.1 run (runs, release 5.1). It built both levels from a clean
+The latest sign-off is the release 6.1 run (runs, release 6.1). It built both levels from a clean
 clone, spare stages included, and both give SIGNOFF PASS. Its main figures are:
 
 =================================================== ============== ==============
 Figure                                              ``eq_slice``   ``eq_cluster``
 =================================================== ============== ==============
 verdict                                             SIGNOFF PASS   SIGNOFF PASS
-setup WNS, functional, SS (ps)                      +34.7          +14.2
-hold WNS, functional, FF (ps)                       +7.0           +5.1
-setup WNS, shift, SS (ps)                           +6,709.4       +734.1
-farthest port register from the mean (ps, max 45)   14.3           23.8
-clock slew at the registers, TT (ps, max 60)        36.0           35.4
-wire length (mm)                                    87.3           153.3
+setup WNS, functional, SS (ps)                      +34.7          +14.0
+hold WNS, functional, FF (ps)                       +7.0           +4.3
+setup WNS, shift, SS (ps)                           +6,709.4       +1,552.2
+farthest port register from the mean (ps, max 45)   14.3           17.3
+clock slew at the registers, TT (ps, max 60)        36.0           41.2
+wire length (mm)                                    87.3           209.8
 DRC, LVS                                            clean, clean   clean, clean
 =================================================== ============== ==============
 
 The top's timing takes the slices from their abstract views. Flat timing of both extracted
-levels meets in both modes at SS and FF (``make check-flat``), with +3.3 ps of setup at SS and
-+7.5 ps of hold at FF at the ports (release 5.1 run).
+levels meets in both modes at SS and FF (``make check-flat``), with +0.3 ps of setup at SS and
++0.7 ps of hold at FF at the ports (release 6.1 run).
 The slice's timing takes its SRAMs from their typical view with 10% of derate at every corner, so
 its SRAM paths are estimates too.
 
@@ -211,8 +211,8 @@ Pins by edge
 The cluster has 780 signal pins. The south and north pins are on M5 and the west and east pins on
 M4. Each pin is 0.024 um wide, reaches 0.24 um into the die from its edge and stands on a track of
 its layer. Positions are given in um from the die's south-west corner, as the pins stand in the
-routed top of release 6.0. Release 5.0 and 5.1 had 665 pins: no master port, a 12-bit address and
-``axi_clk`` on the west edge above ``axi_rst_n``, with the slave's pins from 121.30 to 167.54 um.
+routed top of release 6.1, where they stand as in release 6.0. Release 5.0 and 5.1 had 665 pins:
+no master port, a 12-bit address and ``axi_clk`` on the west edge above ``axi_rst_n``, with the slave's pins from 121.30 to 167.54 um.
 Releases 1.0 to 4.0 had those pins in the same order on a die of 448.69 x 178.47 um, with the
 samples and outputs of each time step over its slice on a pitch of 55.73 um and the AXI pins
 8.91 um higher. On the south and north edges bit 0 of each bus stands furthest west, and the
@@ -338,27 +338,26 @@ baseline, and the seam passes when it adds no rule that both lone edges keep cle
 counts more markers there than the two lone edges together.
 
 ======================= ========== ========== ========== ========== ==============
-Rule (markers counted)  West edge  East edge  Sum        Seam       Release 5.1
+Rule (markers counted)  West edge  East edge  Sum        Seam       Release 6.0
 ======================= ========== ========== ========== ========== ==============
 LIG.LISD.S.7            0          8          8          8          8
-LIG.S.4-5               0          260        260        260        256
-M1.S.2                  0          266        266        266        259
-M4.S.3                  0          10         10         10         12
-M4.S.5                  4          44         48         48         32
-M5.S.5                  2          12         14         14         0
+LIG.S.4-5               17         265        282        282        260
+M1.S.2                  34         275        309        309        266
+M4.S.3                  4          10         14         14         10
+M4.S.5                  8          38         46         46         48
+M5.S.5                  0          12         12         12         14
 V0.S.1                  0          2          2          2          2
 V2.M3.AUX.2             1,242      4,075      5,317      5,317      5,317
 V4.M5.AUX.2             2,488      1,334      3,822      3,822      3,822
-V5.M6.AUX.2             1,387      2,483      3,870      3,870      3,630
+V5.M6.AUX.2             1,393      2,460      3,853      3,853      3,870
 V6.M7.AUX.2             2,352      2,499      4,851      4,851      4,851
 V7.M8.AUX.2             14,196     14,196     28,392     28,392     28,392
 ======================= ========== ========== ========== ========== ==============
 
-In the release 6.0 run every count at the seam equals the sum of the lone edges, and no rule is new
-there, as in release 5.1's (runs, release 6.0). The new top moves some markers between the edges,
-and M5.S.5 now counts markers at both lone edges. All twelve rules are among those that the top's
-sign-off takes as broken by stock blocks too, and 246 rules of the deck count no marker in any
-window.
+In the release 6.1 run every count at the seam equals the sum of the lone edges, and no rule is new
+there, as in releases 6.0 and 5.1 (runs, release 6.1). The new top moves some markers between the
+edges. All twelve rules are among those that the top's sign-off takes as broken by stock blocks
+too, and 246 rules of the deck count no marker in any window.
 
 The same layout is checked for connectivity from the GDS's pin shapes and labels, on M1 to M9
 within 1 um of the seam. All 48 ``overlap_out`` bits of the west cluster touch the ``overlap_in``
@@ -397,7 +396,7 @@ equal the figures without derates within 1 ps. The timing model keeps the derate
 arcs and leaves them out of its delay arcs. A chip that times the cluster on these views must
 therefore derate the cluster's cell delays by 5% (1.05 late, 0.95 early), which moves the
 clock-to-output arcs alone, and the lane check does so. Every overlap and AXI arc of the lane
-matches the top's own derated timing within 1 ps at both corners (release 6.0 run).
+matches the top's own derated timing within 1 ps at both corners (release 6.1 run).
 
 The overlap's cases take the receiver early for setup and late for hold, on ``clk``. The AXI cases
 take the four corners of the ``axi_clk`` window at the seam (section Configuration through the
@@ -407,23 +406,23 @@ cluster is theirs and the east cluster late is the setup case. A skew is the eas
 ``axi_clk`` arrival less the west cluster's.
 
 =========================================== ================================== ======================
-Case                                        Worst slack (bit), release 6.0     Release 5.1
+Case                                        Worst slack (bit), release 6.1     Release 6.0
 =========================================== ================================== ======================
-overlap setup at SS, receiver 0 ps early    +308.0 ps (``overlap_in[47]``)     +324.3 ps
-overlap setup at SS, receiver 200 ps early  +108.0 ps (``overlap_in[47]``)     +124.3 ps
-overlap hold at FF, receiver 0 ps late      +149.1 ps (``overlap_in[45]``)     +154.6 ps
-overlap hold at FF, receiver 100 ps late    +49.1 ps (``overlap_in[45]``)      +54.6 ps
-requests setup at SS, east 280 ps early     +225.6 ps (``s_axi_wdata[4]``)     none
-requests hold at FF, east 180 ps late       +98.4 ps (``s_axi_awaddr[1]``)     none
-responses setup at SS, east 180 ps late     +192.5 ps (``m_axi_arready``)      none
-responses hold at FF, east 280 ps early     +94.6 ps (``m_axi_rdata[30]``)     none
+overlap setup at SS, receiver 0 ps early    +327.3 ps (``overlap_in[22]``)     +308.0 ps
+overlap setup at SS, receiver 200 ps early  +127.3 ps (``overlap_in[22]``)     +108.0 ps
+overlap hold at FF, receiver 0 ps late      +151.5 ps (``overlap_in[34]``)     +149.1 ps
+overlap hold at FF, receiver 100 ps late    +51.5 ps (``overlap_in[34]``)      +49.1 ps
+requests setup at SS, east 280 ps early     +286.8 ps (``s_axi_wdata[25]``)    +225.6 ps
+requests hold at FF, east 180 ps late       +73.5 ps (``s_axi_awaddr[7]``)     +98.4 ps
+responses setup at SS, east 180 ps late     +232.0 ps (``m_axi_arready``)      +192.5 ps
+responses hold at FF, east 280 ps early     +95.8 ps (``m_axi_rdata[21]``)     +94.6 ps
 =========================================== ================================== ======================
 
 Every bit meets every case, and each slack moves one for one with the skew. The self-test derives
 its skews from these slacks, 25 ps past the point where each fails, and each must fail its own
-case alone: the overlap's receiver 333.0 ps early fails setup and 174.1 ps late fails hold, and
-the east cluster's ``axi_clk`` at -530.6 ps fails request setup, at +303.4 ps request hold, at
-+397.5 ps response setup and at -399.6 ps response hold (release 6.0 run). Without the derate on the
+case alone: the overlap's receiver 352.3 ps early fails setup and 176.5 ps late fails hold, and
+the east cluster's ``axi_clk`` at -591.8 ps fails request setup, at +278.5 ps request hold, at
++437.0 ps response setup and at -400.8 ps response hold (release 6.1 run). Without the derate on the
 output arcs the lane would read about 30 ps (overlap) and 50 ps (AXI) more setup and 15 to 23 ps
 more hold than it has.
 
@@ -556,27 +555,27 @@ on the west edge, which faces the neighbour in a lane.
 The port budgets count from the mean clock arrival at the cluster's port registers. The chip uses
 the insertion delay from the ``clk`` pin to that mean when it balances the cluster against its
 neighbours, the converter front end and the FEC. The cluster's Liberty view carries it (section
-Hand-off views). The figures below are release 6.0's beside release 5.0's, the means from the
-top's sign-off and the spread from flat timing of both levels. Release 6.0 has a new tree at the
-top and release 5.0's slices. As in release 4.0, the top's tree gives each slice's clock pin one
+Hand-off views). The figures below are release 6.1's beside release 5.0's, the means and the
+spread from flat timing of both levels (``make check-targets`` and ``make port-windows``). Release
+6.1 has a new tree at the top and release 5.0's slices. As in release 4.0, the top's tree gives each slice's clock pin one
 buffer stage more than the tree builder chose, so that the slices' registers, which set the flat
 mean, are not clocked before the top's own (Luganville-EQ specification, section Release 5.0:
 area recovery at the top).
 
 =============================================== ============== ============== ============== ==============
-Clock figure                                    SS, 6.0        FF, 6.0        SS, 5.0        FF, 5.0
+Clock figure                                    SS, 6.1        FF, 6.1        SS, 5.0        FF, 5.0
 =============================================== ============== ============== ============== ==============
-``clk`` mean at the top's port registers (ps)   376.2          212.9          417.2          226.8
-``clk`` spread over both levels' registers (ps) 51.0           38.5           37.3           39.1
-``axi_clk`` mean (ps)                           388.9          219.6          446.7          232.0
-``axi_clk`` registers                           180            180            79             79
+``clk`` mean at the top's port registers (ps)   375.6          210.0          417.2          226.8
+``clk`` spread over both levels' registers (ps) 49.7           34.2           37.3           39.1
+``axi_clk`` mean (ps)                           389.0          221.5          446.7          232.0
+``axi_clk`` registers                           181            181            79             79
 =============================================== ============== ============== ============== ==============
 
-In release 6.0 the mean of each slice's registers lies within 13.8 ps (SS) and 10.4 ps (FF) of the
+In release 6.1 the mean of each slice's registers lies within 18.2 ps (SS) and 8.5 ps (FF) of the
 top's mean (release 5.0: 8.1 and 7.2 ps), with the slices clocked before the top's own flops. The
-flat mean lies at 367.7 ps (SS) and 207.4 ps (FF) (release 5.0: 420.6 and 230.9 ps). The
-``axi_clk`` tree now reaches the master port at the east end as well as the slave at the west end
-from the south centre, and its registers arrive from 378.5 to 397.2 ps at SS and 213.7 to 224.7 ps
+flat mean lies at 364.2 ps (SS) and 206.9 ps (FF) (release 5.0: 420.6 and 230.9 ps). The
+``axi_clk`` tree reaches the master port at the east end as well as the slave at the west end
+from the south centre, and its registers arrive from 383.9 to 393.5 ps at SS and 214.6 to 227.4 ps
 at FF. The hand-off SDC names the register nearest each mean, from which the budgets count, with
 its arrival (section Hand-off views), and the top's Liberty carries the insertion delays of the
 release as its clock tree paths.
@@ -729,8 +728,8 @@ top's drop under such a grid with the map's rows at 20 phases 4.5 um apart over 
 bump that lies partly on the die feeding the stripes under its part there, and once with whole
 bumps alone. The phase is the x of an even column of the chip's grid from the die's west edge.
 The sweep ran on release 5.0's layout, which release 5.1 kept (runs, release 5.1), and was not run
-again for release 6.0, whose die, grid, straps and slices are the same and whose top cells differ
-only in the north strip's AXI logic:
+again for releases 6.0 and 6.1, whose die, grid, straps and slices are the same and whose top cells
+differ only in the north strip's AXI logic:
 
 =========================== ================ ================ ========================================
 Uniform 45 um grid          Worst ``VDD``    Worst ``VSS``    Where
@@ -756,15 +755,15 @@ is the reason the cluster brings its own map.
 Every analysis counts 1.67 mW for each SRAM at 900 ps (1.5 mW at 1.0 GHz, scaled with the clock),
 which is 5.0 mW per slice and 40 mW per cluster. The SRAM has a typical view only, so this is the
 specification's figure and not a measurement, and every power and drop figure that includes it is
-an estimate. The figures below are release 6.0's (runs, release 6.0), from the slice of release
-5.0 and the top laid out anew; release 5.1 gave the same to 0.1 mW and 0.01 points.
+an estimate. The figures below are release 6.1's (runs, release 6.1), from the slice of release
+5.0 and the top laid out anew; releases 6.0 and 5.1 gave the same to 0.1 mW and 0.01 points.
 
 ========================================= =========== ============================================
 Figure                                    Value       Run
 ========================================= =========== ============================================
-power of one slice under the workload     22.3 mW,    release 6.0 run, the slice's sign-off
+power of one slice under the workload     22.3 mW,    release 6.1 run, the slice's sign-off
                                           estimate
-power of the cluster under the workload   184.2 mW,   release 6.0 run, the top's sign-off with
+power of the cluster under the workload   184.2 mW,   release 6.1 run, the top's sign-off with
                                           estimate    each slice at 22.3 mW
 mean current per bump of either net       13.2 mA,    from the cluster's 184.2 mW at 0.7 V, shared
                                           estimate    evenly by 20 bumps

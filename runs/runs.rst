@@ -565,3 +565,39 @@ from the flow's report otherwise. Area is the cell area without taps and fill.
      - 0
      - 0 (two draws)
      - 1,735.9
+   * - release 6.1 trial, new slave, ECO of release 6.0 (release-6.1.rst)
+     - eq_cluster
+     - ECO, stopped: ``m_axi_araddr[4]`` short of setup behind hold cells that it shares with ``m_axi_awaddr[4]``
+     - -15.9 SS (ECO)
+     - -16.3 (ECO)
+     - +9.1 FF (ECO)
+     - 0
+     - 0
+     - n/a
+   * - release 6.1 trial, the ECO taking shared hold cells to LVT (release-6.1.rst)
+     - eq_cluster
+     - sign-off, every check but the design check (binds in the design's bench, taken out) and the bench; the release's layout
+     - +14.0 SS
+     - 0
+     - +4.3 FF
+     - 0
+     - 0
+     - 1,722.9
+   * - release 6.1, commit 60110d5 (release-6.1.rst)
+     - eq_slice
+     - sign-off, PASS (and --release); release 5.0's slice, equal to its manifest
+     - +34.7 SS
+     - 0
+     - +7.0 FF
+     - 0
+     - 0
+     - 2,498.6
+   * - release 6.1, commit 60110d5 (release-6.1.rst)
+     - eq_cluster
+     - sign-off, PASS (and --release); the slave's fair choice; flat +0.3 SS / +0.7 FF; logic energy 4.91 pJ; drop at the map 1.31% / 1.30%; seam drawn and timed checks pass
+     - +14.0 SS
+     - 0
+     - +4.3 FF
+     - 0
+     - 0 (two draws)
+     - 1,722.9

@@ -62,20 +62,20 @@ eq_cluster_spares,bench_overlap_cycles,1
 eq_cluster_spares,bench_samples_per_cycle,32
 eq_cluster_spares,bench_update_cycles,2602
 eq_cluster_spares,bench_update_cycles_s64,10604
-eq_cluster_spares,cell_area_um2,1735.85
+eq_cluster_spares,cell_area_um2,1722.9
 eq_cluster_spares,core_area_um2,70698.7
 eq_cluster_spares,die_area_um2,71977.2
 eq_cluster_spares,excepted_endpoints,28
 eq_cluster_spares,exceptions,13
-eq_cluster_spares,hold_slack_ns,0.005489
-eq_cluster_spares,logic_energy_pj,4.95931
+eq_cluster_spares,hold_slack_ns,0.004342
+eq_cluster_spares,logic_energy_pj,4.91475
 eq_cluster_spares,max_delays_ns,2.7
 eq_cluster_spares,period_ns,0.9
-eq_cluster_spares,power_mw,184.198
-eq_cluster_spares,setup_slack_ns,0.002514
-eq_cluster_spares,synth_cells,5150
-eq_cluster_spares,timed_endpoints,13056
-eq_cluster_spares,wire_length_um,212765
+eq_cluster_spares,power_mw,184.149
+eq_cluster_spares,setup_slack_ns,0.014031
+eq_cluster_spares,synth_cells,5208
+eq_cluster_spares,timed_endpoints,13061
+eq_cluster_spares,wire_length_um,209837
 eq_slice,bench_latency_cycles,8
 eq_slice,bench_overlap_cycles,1
 eq_slice,bench_samples_per_cycle,32
