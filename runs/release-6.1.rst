@@ -55,7 +55,8 @@ Step                                         Time
 
 Both ``--release`` runs give SIGNOFF PASS (slice 29 passed, top 31 passed, the top's record and
 levels checks among them). The whole run took 90.5 minutes (10:10 to 11:41 UTC). CI passed on a
-clean clone of 60110d5 with an empty ``HOME`` (16 steps, 12.8 minutes beside the release run).
+clean clone of 60110d5 with an empty ``HOME`` (16 steps, 12.8 minutes beside the release run), and
+on 3ed088f, the commit of this record, after it (16 steps, 10.8 minutes).
 
 Trials before the release
 -------------------------
