@@ -57,13 +57,12 @@ is not a drop-in for release 5.1: ports are added, the address widens from 12 to
 part for a chip that reaches each cluster's west edge. Each is rebuilt from its own commit.
 
 Release 6.1 is a drop-in for release 6.0 at every pin and in every view but timing and scan. Its
-slave takes a waiting request after at most one transaction ahead of it, whatever the other channel
-does: when a read and a write both wait, the kind that was not taken last goes first
-(Luganville-EQ interface, section Ordering). Release 6.0 took a waiting read first, so a master
-that kept a read waiting, software polling ``STATUS`` for example, held a write off for as long as
-it polled. The slice is release 5.0's file for file, and the top is laid out anew in the same die
-with the same pins and bump map, so its timing views and its scan chains change (chain 4 holds 177
-flops, section Scan). A chip that uses release 6.0 should move to release 6.1.
+slave chooses between a waiting read and a waiting write as the Luganville-EQ interface, section
+Ordering, states. Release 6.0 took a waiting read first, so a master that kept a read waiting,
+software polling ``STATUS`` for example, held a write off for as long as it polled. The slice is
+release 5.0's file for file, and the top is laid out anew in the same die with the same pins and
+bump map, so its timing views and its scan chains change (chain 4 holds 177 flops, section Scan). A
+chip that uses release 6.0 should move to release 6.1.
 
 Hand-off views
 --------------

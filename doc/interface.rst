@@ -226,8 +226,9 @@ Ordering
   it takes a write's address and data at the same edge.
 * The readies come from registers, so the slave chooses at the edge before the handshake. When a
   read address and a write (address and data) both wait at that edge, the kind that was not taken
-  last goes first, and the read after ``axi_rst_n``. A waiting request is therefore taken after at
-  most one transaction ahead of it, whatever the other channel does.
+  last goes first, and the read after ``axi_rst_n``. When both wait at the first choice after the
+  port opens again from ``rst_n``, either may go first. A waiting request is therefore taken after
+  at most one transaction ahead of it, whatever the other channel does.
 * A read and a write of one address complete in the order in which they were taken: the read
   returns the old value if it was taken first and the written value if the write was.
 * A coefficient write and an update never meet on one coefficient, because the write is refused

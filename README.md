@@ -211,8 +211,8 @@ the top and the whole slice stay; `make check-rtl-release` proved them against r
 Release 6.1 changes the slave's choice between a waiting read and a waiting write, for a reason
 from a failing case: a master that presented a read of `STATUS` or `BLOCKS` at the edge after each
 response held a write of `MU` off for 3,583 `axi_clk` cycles, until its 900th read, far past the
-interface's longest wait. A register `write_turn` records the kind granted last, and the kind not
-granted last goes first (interface, section Ordering). `make check-rtl-release` now proves the RTL
+interface's longest wait. A register `write_turn` records the kind granted last, and the slave
+chooses by it (interface, section Ordering). `make check-rtl-release` now proves the RTL
 against release 6.0 (3794208) with the slave's `state[1:0]`, `read_ready`, `write_ready` and
 `write_turn` listed (`signoff/eq_cluster.rtl_changes.txt`); the slice is equal throughout.
 
